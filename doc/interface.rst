@@ -1,0 +1,531 @@
+Interface
+=========
+
+Crumhorn-TMU is seen from outside through its vector streams, its edge lanes, the match interface, the status outputs and the test access port.
+This document gives the behaviour at every port, cycle by cycle, fully enough to build a reference model and a self-checking testbench from it.
+Cycle numbers count rising edges of ``clk``.
+An input "in cycle t" is the value sampled at the rising edge that ends cycle t, and an output "in cycle t" is the value driven between the edge that starts cycle t and the next one.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``clk`` domain, active low
+   * - ``vec_valid``
+     - in
+     - 8
+     - ``clk``
+     - stream ``d`` offers a word
+   * - ``vec_ready``
+     - out
+     - 8
+     - ``clk``
+     - stream ``d`` takes the word offered
+   * - ``vec_data``
+     - in
+     - 640
+     - ``clk``
+     - word of stream ``d`` in bits ``80d+79`` to ``80d``
+   * - ``edge_valid``
+     - out
+     - 4
+     - ``clk``
+     - lane ``i`` carries an edge
+   * - ``edge_fraction``
+     - out
+     - 32
+     - ``clk``
+     - lane ``i`` fraction in bits ``8i+7`` to ``8i``
+   * - ``edge_type``
+     - out
+     - 20
+     - ``clk``
+     - lane ``i`` edge type in bits ``5i+4`` to ``5i``
+   * - ``edge_domain``
+     - out
+     - 12
+     - ``clk``
+     - lane ``i`` leading domain in bits ``3i+2`` to ``3i``
+   * - ``edge_merged``
+     - out
+     - 32
+     - ``clk``
+     - lane ``i`` domains merged into the edge, one bit a domain, in bits ``8i+7`` to ``8i``
+   * - ``edge_overflow``
+     - out
+     - 1
+     - ``clk``
+     - an edge of this output cycle found no lane
+   * - ``match_valid``
+     - in
+     - 1
+     - ``clk``
+     - a match event
+   * - ``match_domains``
+     - in
+     - 8
+     - ``clk``
+     - domains that the event restarts
+   * - ``match_restart``
+     - out
+     - 1
+     - ``clk``
+     - the domains of an event accept vectors again
+   * - ``match_timestamp``
+     - out
+     - 48
+     - ``clk``
+     - the common start cycle ``T`` of the last restart
+   * - ``status_late``
+     - out
+     - 8
+     - ``clk``
+     - sticky, a marker of domain ``d`` was dropped as late
+   * - ``status_overflow``
+     - out
+     - 8
+     - ``clk``
+     - sticky, an edge of domain ``d`` was dropped for lack of a lane
+   * - ``status_error``
+     - out
+     - 8
+     - ``clk``
+     - sticky, stream ``d`` delivered a word that breaks a rule below
+   * - ``status_active``
+     - out
+     - 8
+     - ``clk``
+     - domain ``d`` has been started and accepts traffic
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 20 MHz, asynchronous to ``clk``
+   * - ``trst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``tck`` domain, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 1 each
+     - ``tck`` rising
+     - TAP mode select and data in
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck`` falling
+     - TAP data out
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - 1 during scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk``
+     - scan chains; ``scan_out`` is 0 in the RTL, since chains are stitched in the layout
+
+Every output is driven from a register, except ``tdo``, which comes from a falling-edge register of ``tck``.
+All outputs of the ``clk`` domain are 0 while ``rst_n`` is asserted.
+
+Stream words
+------------
+
+Each stream follows the valid/ready rule: a word is accepted in a cycle in which both ``vec_valid[d]`` and ``vec_ready[d]`` are 1, and a word offered must be held, unchanged, until it is accepted.
+The two top bits select the kind of word.
+
+.. list-table:: Stream word
+   :header-rows: 1
+
+   * - bits
+     - vector (kind 0)
+     - configuration packet (kind 1)
+   * - 79:78
+     - 0
+     - 1
+   * - 77:46
+     - ``period``, unsigned, 1/256 cycle units
+     - 77:72 ``address``, 71:48 not used
+   * - 45:28
+     - ``offset0``, unsigned, 1/256 cycle units
+     - 47:0 ``data``
+   * - 27:10
+     - ``offset1``, unsigned, 1/256 cycle units
+     -
+   * - 9:5
+     - ``type0``
+     -
+   * - 4:0
+     - ``type1``
+     -
+
+Kinds 2 and 3 are reserved.
+A reserved word is accepted, has no other effect and sets ``status_error[d]``.
+The sequencer must keep vectors at least four cycles apart on each stream.
+The block itself takes vectors at least two cycles apart: ``vec_ready[d]`` is 0 in the cycle after a vector is accepted, except in the drain cycles of a realignment.
+
+Markers
+-------
+
+Each domain keeps a vector start time ``S``, 56 bits wide in 1/256 cycle units, whose upper 48 bits are a cycle and lower 8 bits a fraction.
+A vector accepted on stream ``d`` makes two edge times, ``S + offset0`` and ``S + offset1`` (modulo 2^56), and then advances ``S`` by ``period``.
+An edge whose type is 0 is no edge and makes no marker.
+The others become 64-bit markers, written into the domain's queue in time order, the earlier first, with edge 0 first when both times are equal.
+
+.. list-table:: Marker
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:16
+     - ``cycle``, upper 48 bits of the edge time
+   * - 15:8
+     - ``fraction``, lower 8 bits of the edge time
+   * - 7:3
+     - ``type``
+   * - 2:0
+     - ``domain``
+
+A marker must never precede the last marker written for its domain.
+Each domain keeps the time ``L`` of its last marker written, and a marker whose time is before ``L`` (``(t - L) mod 2^56`` at or above 2^55) is not written and sets ``status_error[d]``.
+A restart sets both ``S`` and ``L`` to ``T`` with fraction 0.
+
+The queue of a domain holds 256 markers in a pair of SRAMs, the low 32 bits in the first and the high 32 bits in the second.
+
+Domain pipeline
+---------------
+
+The lead of a marker, the fill of the queue and every effect of a configuration packet follow from the pipeline of the domain, which is specified exactly here.
+A word accepted in cycle ``a`` passes these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - ``a+1``
+     - port register below the north pins, decode
+   * - ``a+2``
+     - slice input, accumulator computes both times and advances ``S``, order check against ``L``, errors set
+   * - ``a+3``
+     - write register holds the first marker, written into the SRAMs at the end of the cycle
+   * - ``a+4``
+     - write register holds the second marker
+   * - ``a+3``
+     - a configuration packet takes effect: the register reads its new value from cycle ``a+3`` on
+
+A marker written at the end of cycle ``w`` can be read from cycle ``w+1``.
+The queue reads at most one marker a cycle.
+A read decided in cycle ``t`` puts the marker into the head buffer in cycle ``t+4`` (address register in ``t+1``, data capture register in ``t+3``).
+The head buffer is a first-in first-out store of ``HEAD_DEPTH + 2`` markers, of which the oldest ``HEAD_DEPTH`` form the head window.
+In cycle ``t`` the queue decides a read when it holds a marker not yet read and the head buffer's fill in that cycle plus the reads decided in cycles ``t-1``, ``t-2`` and ``t-3`` is below ``HEAD_DEPTH + 2``.
+Pops of cycle ``t`` do not count in that decision.
+
+With the domain empty, the first marker of a vector accepted in cycle ``a`` is in the head window from cycle ``a+8`` and the second from cycle ``a+9``.
+The lead of a vector is therefore 9 cycles: both edges of a vector accepted in cycle ``a`` are released on time when the later edge falls in cycle ``a+9`` or later, and the later edge is dropped as late when it falls in cycle ``a+8``.
+
+The fill of the queue sets ``vec_ready``.
+Each domain counts reserved entries ``R``.
+A vector accepted outside the discard cycles of a realignment reserves two entries in its cycle of acceptance.
+An entry is released by the read of a marker and by an edge that makes no marker or fails the order check, and the port sees a release two cycles after the cycle in which the read was decided or the vector was in its slice input stage.
+In formula form, with ``k(t)`` 1 when a vector is accepted in cycle ``t`` and ``r(t)`` the entries released in cycle ``t``:
+
+``R(t+1) = R(t) + 2 k(t) - r(t-2)``
+
+A restart sets ``R`` to 0 at the end of its flush cycle, and releases of that cycle and earlier are not counted after it.
+
+``vec_ready[d]`` in cycle ``t`` is
+
+- 0 while ``rst_n`` is asserted and while the domain is parked (below);
+- 1 in the drain cycles 2 and 3 of a realignment that names the domain;
+- otherwise 1 when the domain is started, no vector that reserved entries was accepted in cycle ``t-1``, and ``R(t)`` is at most 254.
+
+Head window
+-----------
+
+``now`` is a 48-bit cycle counter.
+It is 0 in the first cycle after reset and advances by one every cycle, modulo 2^48.
+A marker is due when its cycle equals ``now``, late when ``(cycle - now) mod 2^48`` has bit 47 set, and waits otherwise.
+
+In each cycle ``c`` every domain compares the markers in its head window with ``now``.
+The longest run of due or late markers from the oldest one is popped in that cycle.
+Late markers are dropped and set ``status_late[d]``.
+Due markers are the candidates of cycle ``c``.
+A domain therefore releases up to ``HEAD_DEPTH`` edges in one cycle.
+A due marker that is not yet in the head window when its cycle comes, for instance the second of two edges in one cycle at ``HEAD_DEPTH`` of 1, is dropped as late in a later cycle.
+
+``HEAD_DEPTH`` is 2 in this design.
+
+Merge and lanes
+---------------
+
+The candidates of cycle ``c`` appear on the edge lanes in cycle ``c+6``, which is the fixed latency of a due marker.
+
+Each candidate has its fraction ``f``, its domain ``d`` and its window slot ``s`` (0 for the oldest).
+Its occurrence ``k`` is the number of candidates of the same domain and fraction in lower slots, so that a domain's second edge at one fraction has ``k`` of 1.
+Candidates with equal ``f`` and ``k`` form a group and make one edge.
+The group's leader is its member of the lowest domain number.
+Groups are ordered by ``f``, then by ``k``, and group ``i`` of that order drives lane ``i``.
+
+.. list-table:: Lane ``i`` in cycle ``c+6``
+   :header-rows: 1
+
+   * - output
+     - value
+   * - ``edge_valid[i]``
+     - 1 when group ``i`` exists
+   * - ``edge_fraction``
+     - ``f`` of the group
+   * - ``edge_type``
+     - type of the leader
+   * - ``edge_domain``
+     - domain of the leader
+   * - ``edge_merged``
+     - bit ``d`` set for every domain ``d`` with a member in the group
+
+A lane without a group drives 0 on every field.
+Groups beyond the fourth are dropped, ``edge_overflow`` is 1 in cycle ``c+6``, and ``status_overflow[d]`` is set for every domain ``d`` with a member in a dropped group.
+With all eight domains at the minimum period of four cycles and both edges enabled, at most four groups fall in any cycle when the sequencer spreads the domains' phases, and the block sustains four edges per cycle.
+
+Status
+------
+
+The sticky flags ``late``, ``overflow`` and ``error`` of each domain are kept inside the block and shown on ``status_*`` one cycle later.
+A flag is set at the end of the cycle of its event and read as 1 on its output from the cycle after next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - event in cycle ``x``
+     - output is 1 from
+   * - ``late``
+     - a marker dropped as late in the head window
+     - ``x+2``
+   * - ``overflow``
+     - a group dropped, whose lane cycle is ``x+1``
+     - ``x+2``
+   * - ``error``
+     - a word in its slice input stage that is reserved, a configuration packet with an unknown address or a global address on a stream other than 0, or a marker that fails the order check
+     - ``x+2``
+
+The flags are cleared only by ``rst_n`` and by the configuration register ``STATUS_CLEAR``.
+A set and a clear of one flag in the same cycle leave it set.
+``status_active[d]`` is 1 from the cycle after a domain is started (cycle 5 of its realignment) and 0 from the cycle after it is parked.
+
+Configuration registers
+-----------------------
+
+A configuration packet writes one register.
+It is accepted like a vector, reserves no entry and takes effect in cycle ``a+3``.
+Global registers may be written only from stream 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - scope
+     - bits
+     - reset
+     - function
+   * - 0x00
+     - ``STATUS_CLEAR``
+     - domain
+     - 2:0
+     - 
+     - writing 1 clears ``late`` (bit 0), ``overflow`` (bit 1), ``error`` (bit 2) of the stream's own domain; the clear acts in cycle ``a+2``
+   * - 0x20
+     - ``RESTART_LEAD``
+     - global
+     - 15:0
+     - 12
+     - cycles from a match event's cycle 1 to the common start ``T``
+   * - 0x21
+     - ``NOW_LOAD``
+     - global
+     - 47:0
+     - 
+     - ``now`` equals ``data`` in cycle ``a+3`` and advances from there
+
+Any other address, and a global address on streams 1 to 7, is ignored and sets ``status_error[d]``.
+The reset value of ``RESTART_LEAD`` is the shortest lead that keeps both edges of the first vector after a restart on time: the vector is accepted in cycle 4 at the earliest, its later marker reaches the window in cycle 13, and ``T = now(1) + 12`` falls in cycle 13.
+A smaller value is accepted, and the first edges after a restart may then be dropped as late.
+
+Realignment
+-----------
+
+A match event is ``match_valid`` at 1 in cycle 0.
+It names the domains in ``match_domains``, which it flushes and restarts on the common start ``T``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - effect
+   * - 0
+     - the event is taken at the west pins
+   * - 1
+     - ``T = now + RESTART_LEAD``, with both values as they are in cycle 1
+   * - 2, 3
+     - drain: ``vec_ready`` is 1 on every named stream
+   * - 3
+     - flush: every named domain releases no marker, and its port, slice input, write register, queue, reads in flight and head buffer are cleared; ``S`` and ``L`` are set to ``T``, ``R`` to 0; the domain is started
+   * - 4
+     - the named domains accept vectors; ``match_restart`` is 1 and ``match_timestamp`` shows ``T``
+   * - 5
+     - ``status_active`` is 1 for every named domain
+
+On a named stream every word accepted in cycles 1 to 3 is discarded, whether vector, configuration packet or reserved word, and sets no flag.
+A vector accepted in cycle 0 or earlier loses every marker not popped by cycle 2.
+A configuration packet accepted in cycle 0 or earlier takes effect as usual.
+A word that the sequencer holds at the port during the event is taken in cycle 2 and discarded, so a stream whose queue was full starts again with the others.
+The sequencer learns of the restart from the match event, which it receives as the block does, and offers the first vector of its new pattern in cycle 4 or later.
+``match_timestamp`` holds ``T`` until the next restart and is 0 after reset.
+``match_restart`` is 1 for one cycle for each event, also for an event that names no domain.
+
+Events are taken in every cycle and overlap freely.
+A domain named by two events is flushed twice and starts on the later ``T``, and the words it accepts between the two flushes are lost.
+
+Parked domains
+--------------
+
+After reset, and after a memory test, every domain is parked: ``vec_ready`` is 0 and ``status_active`` is 0 until a match event names the domain.
+Only a restart gives a domain a start time, so every started domain has a defined ``T``, and domains restarted together share it.
+The sequencer starts a run with a match event that names the domains it uses.
+``RESTART_LEAD`` and ``NOW_LOAD`` can be written once domain 0 has been started, and a further event then restarts the domains on the new time base.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain.
+It asserts at once and is released through a two-stage synchronizer: when ``rst_n`` rises within cycle ``r``, the block leaves reset at the end of cycle ``r+1`` and cycle ``r+2`` is the first cycle after reset, with ``now`` at 0.
+A match event in cycle ``r+2`` is taken.
+``rst_n`` must stay low for at least 150 ns, three ``tck`` periods, so that the test access port sees it.
+A reset of the ``clk`` domain clears every domain, the flags, ``now``, the configuration registers and a running memory test, and parks every domain.
+The test access port sees it at once: its ``core_in_reset`` bit reads 1, a memory test start is refused, and a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
+
+``trst_n`` resets the ``tck`` domain and the TAP controller, also asynchronously, and must stay low for at least 150 ns.
+It clears the TAP's result register, so every ``pass`` bit and ``done`` read 0.
+The ``clk`` domain sees it at once and takes no memory test start while it lasts.
+A test already running in the ``clk`` domain runs to its end and parks the domains, and its results are lost.
+In test mode (``test_mode`` at 1) ``rst_n`` acts directly, without the synchronizer, and ``trst_n`` does not act on any ``clk`` register, so that every scan chain shifts while the TAP is held in reset.
+
+No port accepts a transfer while the logic behind it is in reset: ``vec_ready`` is 0, match events are ignored during ``rst_n``, and the TAP takes no instruction during ``trst_n``.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 for its controller states, with ``tms`` and ``tdi`` sampled on the rising edge of ``tck`` and ``tdo`` changed on the falling edge.
+The instruction register is 4 bits long and captures 0101.
+The block has no boundary-scan register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, 0x1C7A5001; selected after TAP reset
+   * - ``MBIST_START``
+     - 1000
+     - 1 bit; Update-DR with 1 requests a memory test
+   * - ``MBIST_STATUS``
+     - 1001
+     - 20 bits, read only, loaded at Capture-DR
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit, captures 0
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 15:0
+     - ``pass``
+     - macro ``m`` passed a complete test; macros ``2d`` and ``2d+1`` are the low and high word of domain ``d``
+   * - 16
+     - ``done``
+     - the last test requested has completed
+   * - 17
+     - ``busy``
+     - a test is requested or running
+   * - 18
+     - ``core_in_reset``
+     - the ``clk`` domain is in reset
+   * - 19
+     - ``refused``
+     - a request was refused since the last accepted one
+
+A request is accepted when ``busy`` and ``core_in_reset`` are 0, and is then marked busy with ``done`` and every ``pass`` bit at 0.
+Otherwise it is refused and sets ``refused``.
+Data shifted out lowest bit first.
+
+Memory test
+-----------
+
+An accepted request reaches the ``clk`` domain through synchronizers.
+There every domain is flushed as in a realignment and parked, and every match event in progress is cancelled.
+Match events are ignored while the test runs.
+After one idle cycle of both ports of every SRAM, the SRAMs' ``BIST_EN`` inputs rise and all 16 macros are tested together through their own test ports with a March C- sequence over all 256 words, with all-zero and all-one data:
+up (write 0); up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down (read 1, write 0); up (read 0).
+A macro passes when every read returned the expected word.
+After the last read ``BIST_EN`` falls with an idle cycle on each side, and the ``clk`` domain reports done and a pass bit for each macro to the TAP.
+A pass bit in the ``clk`` domain is 0 after reset and is set only at the end of a complete test without a miscompare, so a reset at any moment of the transfer to ``tck`` can only clear a pass, never show one.
+The domains stay parked after the test until a match event restarts them.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - configuration packet and match event on one domain
+     - a packet accepted in cycles 1 to 3 of the event is discarded; one accepted earlier takes effect in its cycle ``a+3``
+   * - ``NOW_LOAD`` or ``RESTART_LEAD`` and a match event
+     - the event reads both in its cycle 1 as they are then
+   * - two match events on one domain
+     - both flush it, the later ``T`` stands
+   * - a match event and a memory test
+     - the test cancels events in progress and ignores new ones
+   * - a flush and reads in flight
+     - reads decided before the flush never reach the head buffer
+   * - a write and a read of one SRAM address
+     - cannot meet: a marker is read in the cycle after its write at the earliest
+   * - a late set and ``STATUS_CLEAR`` in one cycle
+     - the flag stays set
+   * - two edges of one domain at one instant
+     - two groups, occurrence 0 and 1, on two lanes
+   * - edges of several domains at one instant
+     - one group, led by the lowest domain, with all of them in ``edge_merged``
+   * - ``rst_n`` during the copy of test results
+     - the copy may lose pass bits, never gain one
