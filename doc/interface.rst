@@ -148,7 +148,7 @@ Ports
      - ``clk``
      - scan chains; ``scan_out`` is 0 in the RTL, since chains are stitched in the layout
 
-Every output is driven from a register, except ``tdo``, which comes from a falling-edge register of ``tck``.
+Every output is driven from a register, except ``tdo``, which comes from a falling-edge register of ``tck``, and ``scan_out``, which is 0 in the RTL and comes from the last flip-flop of its chain once the chains are stitched.
 All outputs of the ``clk`` domain are 0 while ``rst_n`` is asserted.
 
 Stream words
@@ -231,11 +231,9 @@ A word accepted in cycle ``a`` passes these stages.
    * - ``a+2``
      - slice input, accumulator computes both times and advances ``S``, order check against ``L``, errors set
    * - ``a+3``
-     - write register holds the first marker, written into the SRAMs at the end of the cycle
+     - write register holds the first marker, written into the SRAMs at the end of the cycle, or a configuration register reads its new value
    * - ``a+4``
      - write register holds the second marker
-   * - ``a+3``
-     - a configuration packet takes effect: the register reads its new value from cycle ``a+3`` on
 
 A marker written at the end of cycle ``w`` can be read from cycle ``w+1``.
 The queue reads at most one marker a cycle.
@@ -250,7 +248,7 @@ The lead of a vector is therefore 9 cycles: both edges of a vector accepted in c
 The fill of the queue sets ``vec_ready``.
 Each domain counts reserved entries ``R``.
 A vector accepted outside the discard cycles of a realignment reserves two entries in its cycle of acceptance.
-An entry is released by the read of a marker and by an edge that makes no marker or fails the order check, and the port sees a release two cycles after the cycle in which the read was decided or the vector was in its slice input stage.
+An entry is released by the read of a marker, in the cycle in which the read is decided, and by an edge that makes no marker or fails the order check, in the vector's slice input cycle. A release in cycle ``x`` lowers ``R`` from cycle ``x+3`` on.
 In formula form, with ``k(t)`` 1 when a vector is accepted in cycle ``t`` and ``r(t)`` the entries released in cycle ``t``:
 
 ``R(t+1) = R(t) + 2 k(t) - r(t-2)``
@@ -424,6 +422,7 @@ Resets
 ``rst_n`` resets the ``clk`` domain.
 It asserts at once and is released through a two-stage synchronizer: when ``rst_n`` rises within cycle ``r``, the block leaves reset at the end of cycle ``r+1`` and cycle ``r+2`` is the first cycle after reset, with ``now`` at 0.
 A match event in cycle ``r+2`` is taken.
+This count holds when ``rst_n`` rises at least 1 ns away from a rising edge of ``clk``; closer to the edge it may be one cycle more.
 ``rst_n`` must stay low for at least 150 ns, three ``tck`` periods, so that the test access port sees it.
 A reset of the ``clk`` domain clears every domain, the flags, ``now``, the configuration registers and a running memory test, and parks every domain.
 The test access port sees it at once: its ``core_in_reset`` bit reads 1, a memory test start is refused, and a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
@@ -441,6 +440,7 @@ Test access port
 
 The TAP follows IEEE 1149.1 for its controller states, with ``tms`` and ``tdi`` sampled on the rising edge of ``tck`` and ``tdo`` changed on the falling edge.
 The instruction register is 4 bits long and captures 0101.
+``tdo`` is 0 outside the Shift-IR and Shift-DR states.
 The block has no boundary-scan register.
 
 .. list-table::
@@ -492,7 +492,9 @@ Memory test
 -----------
 
 An accepted request reaches the ``clk`` domain through synchronizers.
-There every domain is flushed as in a realignment and parked, and every match event in progress is cancelled.
+There every domain is flushed as in a realignment's cycle 3 and parked, with no drain cycles, so ``vec_ready`` stays 0, and every match event in progress is cancelled.
+A cancelled or ignored event gives no ``match_restart`` and leaves ``match_timestamp`` unchanged.
+The cycle in which the request arrives is not specified, since it crosses from ``tck``, so the outcome of an event close to it is free.
 Match events are ignored while the test runs.
 After one idle cycle of both ports of every SRAM, the SRAMs' ``BIST_EN`` inputs rise and all 16 macros are tested together through their own test ports with a March C- sequence over all 256 words, with all-zero and all-one data:
 up (write 0); up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down (read 1, write 0); up (read 0).

@@ -1,0 +1,774 @@
+Specification
+=============
+
+Crumhorn-TMU puts the edges of eight tester time domains on one timeline.
+Each domain receives period vectors from the pattern sequencer on a separate stream, turns each vector into up to two timed edge markers, and keeps the markers in a queue of 256 entries held in a pair of SRAMs.
+The oldest markers of each queue wait in a head window.
+In each cycle the merge tree takes the heads that fall due in that cycle, orders them by fraction, merges coincident edges of different domains and drives up to four edges to the pin electronics.
+A match event from the compare logic flushes the domains that it names and restarts them on a common start cycle ``T``.
+
+The block is one flat level, ``crumhorn_tmu``, in IHP SG13G2 with 16 SRAM macros and about 32,000 standard cells (estimate).
+It runs at 140 MHz on ``clk``, and its test access port runs at 20 MHz on ``tck``.
+The behaviour at the ports and registers is specified in ``doc/interface.rst`` and is not repeated here.
+The sign-off targets are those of ``signoff/crumhorn_tmu.limits.toml``.
+
+No synthesis, placement, timing or power run has been made on this design at the time of writing.
+Figures read from the kit's Liberty, LEF or datasheet say so.
+All other sizes, delays, cell counts and powers in this document are estimates, and the first synthesis and placement replace them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 8 50
+
+   * - module
+     - instance
+     - copies
+     - function
+   * - ``crumhorn_tmu``
+     -
+     - 1
+     - top level, ports, the eight slices and the common units
+   * - ``tmu_reset_sync``
+     - ``u_reset_sync``
+     - 1
+     - release of ``rst_n`` through two stages, bypassed in test mode
+   * - ``tmu_timeline``
+     - ``u_timeline``
+     - 1
+     - 48-bit cycle counter ``now`` with ``NOW_LOAD``, and a registered copy of ``now`` for each slice
+   * - ``tmu_realign``
+     - ``u_realign``
+     - 1
+     - match port registers, ``T = now + RESTART_LEAD``, flush and restart of the named domains, ``match_restart`` and ``match_timestamp``
+   * - ``tmu_merge_tree``
+     - ``u_merge_tree``
+     - 1
+     - candidate registers, fraction compare, groups and leaders, lane select, overflow, edge output registers
+   * - ``tmu_status``
+     - ``u_status``
+     - 1
+     - sticky flags, ``status_*`` outputs, global configuration registers
+   * - ``tmu_tap``
+     - ``u_tap``
+     - 1
+     - IEEE 1149.1 controller on ``tck`` with its instruction and data registers, and the synchronizer of the ``clk`` domain's reset flag
+   * - ``tmu_mbist``
+     - ``u_mbist``
+     - 1
+     - March C- sequencer on ``clk``, quiesce and flush of the slices, pass bits, synchronizers of the test request and of the ``tck`` domain's reset flag
+   * - ``tmu_domain``
+     - ``g_domain[d].u_domain``
+     - 8
+     - slice of domain ``d``, holding the seven instances below
+   * - ``tmu_vector_in``
+     - ``u_vector_in``
+     - 8
+     - stream handshake, reservation count ``R``, word decode, configuration registers of the domain
+   * - ``tmu_accumulator``
+     - ``u_accumulator``
+     - 8
+     - start time ``S``, last time ``L``, two edge times per vector, order check, pending second marker
+   * - ``tmu_queue``
+     - ``u_queue``
+     - 8
+     - write register, pointers, read decision, read address and capture registers, flush
+   * - ``tmu_head_window``
+     - ``u_head_window``
+     - 8
+     - head buffer of ``HEAD_DEPTH + 2`` markers, due and late compare, pop, release register
+   * - ``tmu_mbist_collar``
+     - ``u_collar``
+     - 8
+     - BIST port registers of the pair, pattern expansion, compare of the captured words
+   * - ``tmu_sram_2p``
+     - ``u_sram_low``, ``u_sram_high``
+     - 16
+     - wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for the low and the high word of a marker
+   * - ``tmu_clock_gate``
+     -
+     - many
+     - wrapper of ``sg13g2_slgcp_1`` for register banks with a common load enable
+   * - ``tmu_sync``
+     -
+     - several
+     - two-flop synchronizer for single control bits between ``clk`` and ``tck``
+
+The instance tree is as follows.
+
+.. code-block:: text
+
+   crumhorn_tmu
+     u_reset_sync            tmu_reset_sync
+     u_timeline              tmu_timeline
+     u_realign               tmu_realign
+     u_merge_tree            tmu_merge_tree
+     u_status                tmu_status
+     u_tap                   tmu_tap
+     u_mbist                 tmu_mbist
+     g_domain[0..7].u_domain tmu_domain
+       u_vector_in           tmu_vector_in
+       u_accumulator         tmu_accumulator
+       u_queue               tmu_queue
+       u_head_window         tmu_head_window
+       u_collar              tmu_mbist_collar
+       u_sram_low            tmu_sram_2p
+       u_sram_high           tmu_sram_2p
+
+Placement does not follow the hierarchy.
+The port register of each ``u_vector_in`` stands under its pins on the north edge of the centre, the queue's write, address and capture registers and the collar stand in the slice's macro channel, and the rest of the slice sits at the channel's centre end.
+
+``HEAD_DEPTH`` is 2.
+The requirements allow 1 to 3 after trial synthesis, and the merge tree sees ``8 * HEAD_DEPTH`` candidates per cycle, so the depth moves the area more than any other parameter.
+A change of depth changes ``doc/interface.rst`` as well, where the number of edges that one domain releases in a cycle is stated.
+
+Pipeline and latency
+--------------------
+
+A due marker takes the following path, with ``c`` the marker's cycle.
+Each row names the cycle in which the logic works and at whose end its result is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - work
+   * - ``c``
+     - head window compares its entries with ``now``, pops the run of due and late entries, loads the due ones into the slice's release register
+   * - ``c+1``
+     - release registers reach the candidate registers of the merge tree in the centre
+   * - ``c+2``
+     - fraction compare matrix over the 16 candidates
+   * - ``c+3``
+     - occurrences, groups, leaders and ranks
+   * - ``c+4``
+     - lane select and merge masks
+   * - ``c+5``
+     - lanes reach the edge output registers in the east strip
+   * - ``c+6``
+     - edge on the lanes
+
+The due latency is therefore 6 cycles against the limit of 8.
+
+The head-select loop (timeline compare, pop and window advance) closes in one cycle inside ``u_head_window``.
+Pops never wait for the merge tree, because an edge that finds no lane is dropped and flagged.
+The loop reads the slice's copy of ``now``, which ``u_timeline`` loads from the next value of ``now`` so that it equals ``now`` in the same cycle.
+The compare then needs no correction, and no path of the loop leaves the slice.
+
+The stages of a vector from its acceptance to the head window, the lead of 9 cycles and the reset value of ``RESTART_LEAD`` are given in ``doc/interface.rst``.
+They are placed as follows.
+The port register (``a+1``) stands under the north pins, the slice input and accumulator (``a+2``) at the channel's centre end, and the write register (``a+3``) at the macro pins in the channel.
+A read decided in cycle ``t`` loads the address register at the address pins, the macros are read at the edge that ends cycle ``t+1``, the capture registers at the data pins take the words at the end of ``t+2``, and the head buffer at the centre end takes them at the end of ``t+3``.
+The wires of up to 700 um along the channel thus get a full cycle in each direction.
+
+A match event is registered in the west strip at the end of cycle 0.
+In cycle 1 ``u_realign`` computes ``T`` and registers the flush for the named domains, and the ``vec_ready`` registers under the north pins are loaded for the drain cycles 2 and 3.
+The flush and ``T`` travel to the slices in cycle 2, each named slice clears its registers and queue in cycle 3, and vectors are accepted from cycle 4.
+The path from the west strip to the centre is about 1 mm long and has all of cycle 1.
+
+Throughput is four edges per cycle with all eight domains at the minimum period of four cycles and both edges enabled.
+A domain releases up to ``HEAD_DEPTH`` edges in a cycle.
+The queues then run at their full rate, which is one write and one read of each SRAM pair every two cycles, because a vector makes two markers and vectors come at most once in four cycles.
+The bench run ``+test=sustained`` measures the throughput and gives the activity of the sustained workload.
+
+Memories
+--------
+
+Each slice holds two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros of 702.83 um by 136.97 um, from the kit's LEF.
+Its 372 signal pins lie on Metal2 along the bottom edge, its three supply pins are Metal4 stripes (see Power grid and IR drop), and Metal1 to Metal4 are blocked over the macro.
+The address and control pins lie between 316 um and 387 um from the macro's left edge, and the data pins along the whole edge.
+Port A writes and port B reads, in functional use and in the memory test, so one marker can be written and one read in each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - pins
+     - connection
+   * - ``A_MEN``, ``A_WEN``
+     - write enable of the queue
+   * - ``A_ADDR``, ``A_DIN``
+     - write address, marker word
+   * - ``B_MEN``, ``B_REN``
+     - read enable of the queue
+   * - ``B_ADDR``, ``B_DOUT``
+     - read address, marker word to the capture register
+   * - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_ADDR``, ``A_BIST_DIN``
+     - write port of the collar
+   * - ``B_BIST_MEN``, ``B_BIST_REN``, ``B_BIST_ADDR``
+     - read port of the collar
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - test enable from the collar
+   * - ``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``
+     - ``clk``
+   * - ``A_DLY``, ``B_DLY``
+     - tied to 1, as the datasheet requires
+   * - ``A_BM``, ``A_BIST_BM``
+     - tied to 1
+   * - ``A_REN``, ``A_BIST_REN``, ``B_WEN``, ``B_BIST_WEN``, ``B_DIN``, ``B_BIST_DIN``, ``B_BM``, ``B_BIST_BM``
+     - tied to 0
+
+198 pins of each macro are tied.
+Their tie cells are placed in the channel and each drives a few neighbouring pins.
+
+Each read data bit goes from ``B_DOUT`` straight into a flip-flop placed at the pin, with no logic between them.
+The captured word feeds both the head buffer and the collar's compare.
+Each flop-driven input with a hold requirement gets delay cells next to the macro, and the inputs without a function are tied rather than driven, so that they need none.
+The budgets of both paths are derived under Timing budgets below.
+
+The queue never reads an address in the cycle in which it writes it, because the macro has no collision handling.
+A marker is read in the cycle after its write at the earliest.
+
+The memory test uses the BIST ports of the macros, so no multiplexer is added to the functional inputs.
+``u_mbist`` broadcasts address, operation and a data pattern select to the eight collars, and each collar expands the pattern to 32 bits and compares the captured words of its two macros.
+The datasheet (section Operation Tables) allows no access on either port in the cycle before and the cycle after ``BIST_EN`` changes.
+On an accepted request each slice is therefore flushed and parked and its reads in flight drain, each slice reports idle, one idle cycle passes and ``BIST_EN`` rises.
+At the end ``BIST_EN`` falls after the last read with an idle cycle on each side, and the domains stay parked, because the test has overwritten the queues.
+A pass bit per macro is 0 after reset and is set only at the end of a complete test without a miscompare.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - clock
+     - period
+     - relation
+   * - ``clk``
+     - 7.142 ns (140 MHz) in ``func`` and ``mbist``, 40 ns (25 MHz) in ``shift``
+     - core clock, uncertainty 0.21 ns for setup and 0.05 ns for hold
+   * - ``tck``
+     - 50 ns (20 MHz) in every mode
+     - asynchronous to ``clk``, same uncertainties
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - functional traffic
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 25 MHz, ``tck`` domain held in reset by ``trst_n``
+   * - ``mbist``
+     - 0
+     - 0
+     - memory test at speed, with the paths to the BIST ports timed at 140 MHz
+
+``rst_n`` resets the ``clk`` domain.
+It asserts at once and is released through ``u_reset_sync``, whose output drives the asynchronous resets of the ``clk`` flip-flops through a buffer tree.
+The release is timed as a recovery and removal check at 140 MHz, so it must reach the farthest flip-flop within one cycle.
+``trst_n`` resets the ``tck`` domain.
+The minimum lengths and the effect of each reset on the other domain are given in ``doc/interface.rst``.
+
+.. list-table:: Crossings between ``clk`` and ``tck``
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - signal
+     - direction
+     - method
+   * - test request
+     - ``tck`` to ``clk``
+     - level held by ``u_tap`` until seen, ``tmu_sync`` in ``u_mbist``
+   * - done and pass bits
+     - ``clk`` to ``tck``
+     - pass bits held stable, done through ``tmu_sync`` in ``u_tap``, pass bits copied into ``tck`` registers on the synchronized done, reset only by ``trst_n``
+   * - ``clk`` domain in reset
+     - ``clk`` to ``tck``
+     - flag that asserts at once with ``rst_n`` and is released through two ``tck`` stages in ``u_tap``
+   * - ``tck`` domain in reset (``tap_in_reset``)
+     - ``tck`` to ``clk``
+     - flag that asserts at once with ``trst_n`` and is released through two ``clk`` stages in ``u_mbist``
+
+The asynchronous reset of the ``tap_in_reset`` synchronizer is ``trst_n`` OR ``test_mode``.
+Its two flip-flops are on the scan chains, and the tester holds ``trst_n`` low during scan, so without ``test_mode`` in their reset they could not shift.
+No other ``clk`` flip-flop sees ``trst_n``.
+
+Scan
+----
+
+All ``clk`` flip-flops are scan flip-flops (``sg13g2_sdfrbpq_1`` and its variants), about 8,000 in all.
+They form 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced to within one flip-flop, so each chain holds about 500 and a load takes about 20 us at 25 MHz.
+The flip-flops are swapped to scan cells after the floorplan and stitched by location after the first global placement, and chains start and end near their pins on the south edge.
+The SRAMs are not on the chains, since the memory test covers them.
+
+The chains follow these rules.
+
+- The ``tck`` domain is kept off the chains. It is held in reset by ``trst_n`` during scan and is tested through the TAP.
+- The test enable of each clock gate is ``scan_en``, so the gates are open during shift and their functional enables are exercised in capture.
+- In test mode ``u_reset_sync`` is bypassed and ``rst_n`` acts directly, so the tester controls the reset. ``rst_n`` is held high during shift.
+- No chain ends on the first stage of a synchronizer. A first stage that drove ``scan_out`` would carry an unresolved value to a port in functional mode and would take a larger load, which lengthens its settling.
+- The ``tap_in_reset`` synchronizer is released by ``test_mode`` as described above.
+- ``scan_en`` is distributed by a buffer tree and timed in ``shift``.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, sized for 53% utilization of the core with the macros counted as placed area.
+
+.. list-table:: Area
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - item
+     - count
+     - each (um²)
+     - total (mm²)
+   * - SRAM macro, 702.83 um by 136.97 um (LEF)
+     - 16
+     - 96,266.6
+     - 1.5403
+   * - scan flip-flop ``sg13g2_sdfrbpq_1`` (Liberty area)
+     - 8,000
+     - 63.50
+     - 0.5080
+   * - hold delay cell ``sg13g2_dlygate4sd3_1`` (Liberty area)
+     - 2,080
+     - 16.33
+     - 0.0340
+   * - other cells, estimated average
+     - 21,900
+     - 9.1
+     - 0.1993
+   * - total
+     - 
+     - 
+     - 2.2816
+
+The counts of flip-flops, delay cells and other cells are estimates, and the delay cells are derived under Timing budgets.
+The core then needs 2.2816 / 0.53 = 4.305 mm².
+The die is 3:2, and the core sits inside it with a margin of 10.08 um (21 sites) east and west and 11.34 um (3 rows) north and south.
+With the core height rounded to whole rows and the width to whole sites, that gives the outline below.
+The floorplan script repeats this calculation with the cell area of the synthesized netlist, scan cells included, so the first placement fixes the outline.
+
+.. list-table:: Outline (estimate)
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - item
+     - size
+     - note
+   * - core
+     - 2547.84 um by 1689.66 um, 4.3050 mm²
+     - 5308 sites by 447 rows, 53.0% utilization
+   * - die
+     - 2568.00 um by 1712.34 um, 4.3973 mm²
+     - 3:2 to within 0.03%
+
+Across the core the macros stand in two columns of four pairs, with a strip at each side and the centre between the columns.
+Each macro keeps a halo of 5 um, which lies inside the neighbouring region.
+
+.. list-table:: Regions from west to east (core coordinates)
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - region
+     - x (um)
+     - contents
+   * - west strip
+     - 0 to 120.00
+     - match port registers, ``u_realign``
+   * - west column
+     - 120.00 to 822.83
+     - domains 0 to 3, north to south
+   * - centre
+     - 822.83 to 1725.01
+     - vector port registers under the north pins, the rest of each slice at its channel end, ``u_merge_tree``, ``u_timeline``, ``u_status``, ``u_mbist``, and ``u_tap`` near the south pins
+   * - east column
+     - 1725.01 to 2427.84
+     - domains 4 to 7, north to south
+   * - east strip
+     - 2427.84 to 2547.84
+     - edge output registers
+
+The centre is 2547.84 − 2 × 120 − 2 × 702.83 = 902.18 um wide.
+It carries the 656 vector pins on the north edge at an average pitch of 1.38 um, or 2.9 tracks of Metal2 at 0.48 um.
+
+Each pair stacks an upper macro placed R0, whose pins face down, and a lower macro placed MX, whose pins face up, so the two share one channel.
+``u_sram_low`` is the upper macro, and both columns use the same orientations.
+The channel holds the write registers with their delay cells, the address registers, the capture registers, the collar and the tie cells, about 206 flip-flops, 260 delay cells and 350 other cells, or 0.020 mm² (estimate).
+Along the 702.83 um of the channel that area fills 28 um of rows.
+The channel is made 110 um high, two halos of 5 um and 100 um of rows, and the height above the 28 um of cells is for wiring.
+The 750 macro pins of the channel need room for their escapes.
+About 175 signals run along the channel towards its centre end on Metal3 and Metal5, which takes about 37% of the tracks of those two layers over 100 um.
+The cells then fill about 28% of the rows, which leaves room to place each flip-flop at its pin.
+
+.. list-table:: Column stack, north to south
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - height (um)
+     - note
+   * - margin above the column
+     - 46.95
+     - feed points, routing around the column
+   * - pair (macro, channel, macro)
+     - 136.97 + 110 + 136.97 = 383.94
+     - four pairs
+   * - gap between pairs
+     - 20
+     - three gaps, no cells, wires on Metal2 to Metal4 between the centre and the strips
+   * - margin below the column
+     - 46.95
+     -
+
+The stack is 4 × 383.94 + 3 × 20 = 1595.76 um, which leaves (1689.66 − 1595.76) / 2 = 46.95 um above and below.
+The channel of domain 0 lies at about y = 1396 um to 1506 um and that of domain 3 at about 184 um to 294 um in core coordinates, and the east column repeats these heights.
+
+.. list-table:: Pins (planned)
+   :header-rows: 1
+   :widths: 14 50 10 26
+
+   * - side
+     - ports
+     - pins
+     - position
+   * - north
+     - ``vec_valid``, ``vec_ready``, ``vec_data``
+     - 656
+     - over the centre in eight equal slots, domains 0 to 3 from the west to the middle, domains 4 to 7 from the east edge of the centre to the middle
+   * - east
+     - ``edge_*``
+     - 101
+     - middle third of the east edge
+   * - west
+     - ``match_*``
+     - 58
+     - middle third of the west edge
+   * - south
+     - ``clk``, ``rst_n``, ``status_*``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 73
+     - ``clk`` and ``rst_n`` at the middle, status west of them and test ports east of them, all over the centre
+
+Pins on the north and south edges are on Metal2 and those on the east and west edges on Metal3.
+The pair channels are the crowded places, with 750 macro pins each, and the centre is where the buses of eight slices meet.
+Signals between a strip and the centre pass through the channels and the gaps between pairs or over the macros on Metal5 and TopMetal1.
+
+Clock tree
+----------
+
+``clk`` enters at the south centre.
+A trunk runs north through the centre, with a branch into each of the eight channels and the two strips.
+The farthest sinks, at the west end of the domain 0 channel and the east end of the domain 4 channel, lie about 1,150 um west or east and 1,460 um north of the pin, about 2.6 mm along the wires.
+A tree built under the fanout limit of 8 would spend 2.8 to 4.1 ns at the slow corner against the limit of 3.0 ns.
+The trunk is therefore built by script from ``sg13g2_buf_16`` every 0.8 to 1 mm on Metal5 and TopMetal1, and the tree is budgeted at 2.5 ns at the slow corner.
+Its north-south run lies beside the stripes of the middle feed column rather than over them.
+
+.. list-table:: Insertion delay to the farthest sink, slow corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - segment
+     - ns
+   * - pin to trunk root buffer
+     - 0.10
+   * - trunk, three ``sg13g2_buf_16`` stages at 0.23 to 0.26 ns with wire
+     - 0.70
+   * - branch along a channel or strip, one ``sg13g2_buf_16`` stage
+     - 0.35
+   * - clock gate ``sg13g2_slgcp_1`` at 0.2 ns input slew
+     - 0.35
+   * - leaf tree, three levels of ``sg13g2_buf_8``
+     - 0.70
+   * - final wires
+     - 0.10
+   * - total
+     - 2.30
+
+The budget of 2.5 ns leaves 0.2 ns for the balancing that the tree builder adds and 0.5 ns below the limit.
+Skew is limited to 0.6 ns over all register and macro clock pins at each corner.
+The four clock pins of each macro hang on the same leaf buffers as the flip-flops at its pins, which keeps the local skew between a macro and those flip-flops within 0.1 ns.
+The timing budgets below use that figure.
+A script of the project measures insertion delay, skew and clock slews on the routed block.
+
+``tck`` drives about 100 flip-flops of ``u_tap`` near the south pins and has a small separate tree.
+
+Power grid and IR drop
+----------------------
+
+The block uses Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
+Metal1 follow-pins feed the rows, Metal5 straps run east to west and TopMetal1 trunks run north to south.
+The chip feeds each rail at six points on TopMetal1, three on the north edge and three on the south edge, near one sixth, one half and five sixths of the die width (x of about 428 um, 1284 um and 2140 um).
+At each feed column a TopMetal1 stripe of each rail runs from edge to edge, ``VSS`` west of ``VDD``, set into the nearest gap between the regular TopMetal1 stripes.
+In the final grid these stripes become trunks of about 30 um.
+The sign-off configuration gives the six points of each rail as its sources.
+
+The macros' Metal4 supply pins are vertical stripes.
+``VSS`` and part of ``VDD`` run the full macro height, further ``VDD`` stripes cover only the 47 um interface band along the pin edge, and ``VDDARRAY`` covers only the array band from 53 um to 137 um.
+The Metal5 straps over each macro therefore cross both bands with each rail, and ``VDDARRAY`` joins ``VDD``.
+
+The IR case is the bench run ``+test=virus``.
+The limit is 2% per rail at 1.25 times the power of that run.
+Static drop scales with current, so at the virus's own power the limit is 2% / 1.25 = 1.6%, or 0.016 × 1.2 V = 19.2 mV per rail.
+
+.. list-table:: Power of the virus run, typical corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - contributor
+     - mW
+   * - 16 SRAMs, each with one write (33.45 pJ) and one read (26.01 pJ) every two cycles from the typical Liberty, 16 × 70 MHz × 59.46 pJ
+     - 66.6
+   * - clock pins of 8,000 scan flip-flops, about 26 fJ per cycle from the typical Liberty, at 140 MHz
+     - 29
+   * - clock tree buffers and wires
+     - 10 to 15
+   * - data switching in flip-flops and logic at the virus's activity
+     - 35 to 60
+   * - total
+     - 140 to 170
+
+That is 117 mA to 142 mA per rail.
+The SRAM power sits in the outer thirds of the width, and about three quarters of the rest sits in the centre, which is the middle feed column's band.
+The middle column therefore carries the most current, 0.75 × (73 to 103 mW) / 1.2 V = 46 mA to 65 mA.
+
+.. list-table:: IR drop per rail at the virus's power, worst point (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - share
+     - mV
+   * - middle TopMetal1 trunk, 1690 um / 30 um × 0.021 ohm = 1.183 ohm fed from both ends, drop I × R / 8 with I = 46 to 65 mA
+     - 6.8 to 9.6
+   * - Metal5 straps between trunks, span L = 849 um fed from both ends, 6% of Metal5 per rail, drop J × L² × 0.103 ohm / (8 × 0.06) with J = 2.9 to 3.7 × 10⁻⁸ A/um² near the centre
+     - 4.4 to 5.6
+   * - vias and Metal1 rails
+     - 1.0
+   * - total
+     - 12.2 to 16.2
+   * - limit
+     - 19.2
+
+The worst point lies at mid-height on the boundary between the centre and a column, about 845 um from the north and south edges and 425 um from the nearest feed column.
+The Metal5 share corresponds, for example, to straps of 5 um on an 84 um pitch for each rail.
+
+The first grid is the kit's stock grid without its TopMetal2 stripes and ring, with the stripes of the feed columns and the Metal5 straps over the macros.
+Its IR map is the map before the grid work.
+That grid reaches its regular TopMetal1 stripes from the feed columns only through the Metal1 rails and the macro straps, so its map is expected to lie well above the limit.
+The final grid is designed from that map.
+It adds Metal5 straps of about 6% per rail across the core, which tie the TopMetal1 stripes to the feed columns, and widens the feed-column stripes into trunks, the middle ones first.
+The straps in the centre take Metal5 and TopMetal1 tracks from the buses that cross there, so their pitch is set from both the IR map and the global-route congestion map.
+The map after the grid work is made on the final routed block with the virus run's activity.
+The drop of the chip grid above the feed points is not part of this budget.
+
+Timing budgets
+--------------
+
+All budgets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and the hold budgets also at the fast corner (1.32 V, −40 C for the cells, −55 C for the macros).
+Macro figures are read from the kit's Liberty of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and cell figures from the kit's standard-cell Liberty, at a clock slew of 0.1 ns to 0.2 ns unless stated.
+Wire and logic delays are estimates.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Clock to ``B_DOUT`` at the slow corner is 5.25 ns at the smallest clock slew and load of the table (5.255 ns rising, 5.145 ns falling).
+It grows to 5.30 ns at 0.1 ns of clock slew and 4 fF, and to 5.39 ns at 0.35 ns and 10 fF, which is taken as the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - clock period
+     - 7.142
+   * - setup uncertainty
+     - −0.210
+   * - clock to ``B_DOUT``, 0.35 ns clock slew, 10 fF
+     - −5.390
+   * - 5% late derate on it
+     - −0.270
+   * - wire from the pin to the capture flip-flop
+     - −0.020
+   * - setup of ``sg13g2_sdfrbpq_1``, data slew 0.07 ns
+     - −0.310
+   * - skew between macro clock pin and capture flip-flop
+     - −0.100
+   * - slack
+     - 0.842
+
+A gate and a wire to the centre end of the channel would take about 0.6 ns of it, and a capture flip-flop away from the macro's leaf buffers could see the full skew of 0.6 ns instead of 0.1 ns.
+These leave 0.24 ns and 0.34 ns, and together they fail by 0.26 ns.
+The capture flip-flops therefore stand at the pins on the same leaf buffers as the macro clock.
+
+Hold on SRAM inputs
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Hold requirement of the macro inputs (Liberty)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - pins
+     - slow (ns)
+     - fast (ns)
+   * - ``A_DIN``, ``A_BIST_DIN``
+     - 0.91 to 1.07
+     - 0.31 to 0.42
+   * - ``A_ADDR``, ``B_ADDR`` and their BIST pins
+     - 0.70 to 1.01
+     - 0.28 to 0.48
+   * - ``A_MEN``, ``A_WEN``, ``B_MEN``, ``B_REN`` and their BIST pins
+     - 0.37 to 0.53
+     - 0.16 to 0.32
+
+The launching flip-flop gives 0.36 ns of clock to output at the slow corner and 0.17 ns at the fast one, 0.34 ns and 0.16 ns after the 5% early derate.
+``sg13g2_dlygate4sd3_1`` gives 0.57 ns to 0.60 ns at the slow corner and 0.26 ns at the fast one, 0.54 ns and 0.25 ns after the early derate.
+
+.. list-table:: Hold budget of the data inputs
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - slow (ns)
+     - fast (ns)
+   * - macro hold requirement, largest
+     - 1.07
+     - 0.42
+   * - hold uncertainty
+     - 0.05
+     - 0.05
+   * - macro clock later than the launching flip-flop
+     - 0.10
+     - 0.05
+   * - required data delay
+     - 1.22
+     - 0.52
+   * - clock to output after derate, and wire
+     - −0.36
+     - −0.18
+   * - shortfall
+     - 0.86
+     - 0.34
+   * - two ``sg13g2_dlygate4sd3_1`` after derate
+     - 1.08
+     - 0.50
+   * - margin
+     - 0.22
+     - 0.16
+
+The slow corner sets the count.
+The address inputs fall short by 1.01 + 0.15 − 0.36 = 0.80 ns and also take two delay cells, which leaves 0.28 ns.
+The enables fall short by 0.53 + 0.15 − 0.36 = 0.32 ns and take one, which leaves 0.22 ns.
+The delay cells cost nothing on setup, because the write registers stand at the pins and the data setup of the macro is negative (−0.93 ns at the slow corner).
+The path from a write register through two delay cells arrives by 1.7 ns and leaves more than 5 ns.
+
+A pair has 128 data and address nets with a high hold requirement (64 ``A_DIN``, 16 address, 32 ``A_BIST_DIN`` common to both macros, 16 BIST address) and 4 enable nets, which is 128 × 2 + 4 = 260 delay cells per pair and 2,080 in the block (estimate).
+They count in the channel area and in the cell count.
+Launching these inputs from falling-edge registers would give half a cycle of hold margin instead, at the cost of half the setup budget and of ordering those registers at the ends of their chains.
+That is not done.
+
+Head-select loop
+~~~~~~~~~~~~~~~~
+
+.. list-table:: One cycle of the loop, slow corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ns
+   * - copy of ``now``, clock to output
+     - 0.37
+   * - late test, bit 47 of ``cycle − now`` through a 6-level prefix carry and an XOR (the due test, a 48-bit equality of 0.95 ns, runs beside it)
+     - 1.60
+   * - pop of the run of due and late entries from the oldest slot
+     - 0.30
+   * - fan-out of the advance select to about 250 multiplexers, three buffer levels
+     - 0.60
+   * - window advance multiplexer
+     - 0.30
+   * - setup of the head buffer register
+     - 0.31
+   * - total
+     - 3.48
+
+The cycle offers 7.142 − 0.21 = 6.93 ns, less 0.17 ns of late derate on the path and 0.10 ns of local skew, which leaves 6.66 ns and a slack of about 3.2 ns.
+The loop stays inside ``u_head_window``, which is placed as one group at the channel's centre end.
+The release register's path to the candidate registers in the centre, about 1 mm, has all of cycle ``c+1``.
+
+Port groups
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers, and the minimum external delays are 0.
+Each input is driven by ``sg13g2_buf_4`` and each output is loaded with 20 fF.
+An input path keeps 0.82 ns in reserve (setup uncertainty 0.21 ns, setup 0.31 ns, and 0.30 ns for a port register whose clock arrives earlier than the mean, half the skew limit).
+An output path keeps 1.11 ns (uncertainty 0.21 ns, 0.30 ns for a late clock, and 0.60 ns for clock to output and ``sg13g2_buf_4`` into 20 fF with derate).
+
+.. list-table:: Port budgets, slow corner
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - ports
+     - external (ns)
+     - inside (ns)
+     - reserve (ns)
+     - left (ns)
+   * - ``vec_valid``, ``vec_data`` in
+     - 2.900
+     - 4.242
+     - 0.82
+     - 3.42
+   * - ``vec_ready`` out
+     - 2.900
+     - 4.242
+     - 1.11
+     - 3.13
+   * - ``edge_*`` out
+     - 3.200
+     - 3.942
+     - 1.11
+     - 2.83
+   * - ``status_*`` out
+     - 3.600
+     - 3.542
+     - 1.11
+     - 2.43
+   * - ``match_valid``, ``match_domains`` in, 65%
+     - 4.642
+     - 2.500
+     - 0.82
+     - 1.68
+   * - ``match_restart``, ``match_timestamp`` out, 65%
+     - 4.642
+     - 2.500
+     - 1.11
+     - 1.39
+   * - ``tms``, ``tdi`` in, ``tck`` rising
+     - 20.0
+     - 30.0
+     - 0.82
+     - 29.2
+   * - ``tdo`` out, launched on ``tck`` falling
+     - 15.0
+     - 10.0
+     - 1.11
+     - 8.9
+   * - ``scan_in`` in, ``scan_en`` in, 40% of 40 ns
+     - 16.0
+     - 24.0
+     - 0.82
+     - 23.2
+   * - ``scan_out`` out, 40% of 40 ns
+     - 16.0
+     - 24.0
+     - 1.11
+     - 22.9
+
+The inside figure is the period less the external delay, and for ``tdo`` the half period after the falling edge less the external delay (50 − 25 − 15 = 10 ns).
+The vector inputs leave 4.2 ns inside, and the port register under the pins uses little of it.
+The match inputs leave 2.5 ns, or 2.29 ns after the uncertainty, so their first register stands in the west strip at the pins and the fan-out to the eight slices takes the next cycle.
+The match outputs are likewise driven from registers in the west strip.
+The other ports also have their registers next to them.
