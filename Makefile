@@ -1,0 +1,112 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := crumhorn_tmu
+BUILD_DIR ?= build
+HEAD_DEPTHS := 1 2 3
+export BUILD_DIR
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(SDC_FILES)
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+SYNTH := $(BUILD_DIR)/synth
+NETLIST := $(SYNTH)/$(DESIGN).v
+FLOORPLAN := $(BUILD_DIR)/floorplan/1_floorplan.odb
+SCAN := $(BUILD_DIR)/scan/2_scan.odb
+GRID := $(BUILD_DIR)/grid/3_grid.odb
+PLACE := $(BUILD_DIR)/place/4_place.odb
+PLACE_DEF := $(BUILD_DIR)/place/4_place.def
+
+.PHONY: all synth synth-depths floorplan scan grid place early-def early ci-flow check-floorplan picture cts route finish clean FORCE
+all: place
+
+# stage stamps
+# a stage reruns when the content of its inputs or the tool's version changes, so each stamp
+# holds their hashes and is rewritten only when these differ
+define stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+# the netlist keeps the RTL's own HEAD_DEPTH
+$(eval $(call stamp,$(SYNTH)/inputs.sha256,$(RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION)))
+$(NETLIST): $(SYNTH)/inputs.sha256
+	$(call synthesize,$(SYNTH),rtl)
+synth: $(NETLIST)
+
+# trial synthesis at every depth
+define depth_rule
+$(eval $(call stamp,$(SYNTH)/depth$(1)/inputs.sha256,$(RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION) head_depth $(1)))
+$(SYNTH)/depth$(1)/counts.tsv: $(SYNTH)/depth$(1)/inputs.sha256
+	$$(call synthesize,$(SYNTH)/depth$(1),$(1))
+endef
+$(foreach depth,$(HEAD_DEPTHS),$(eval $(call depth_rule,$(depth))))
+$(SYNTH)/depths.tsv: $(foreach depth,$(HEAD_DEPTHS),$(SYNTH)/depth$(depth)/counts.tsv)
+	{ head -1 $<; for file in $^; do tail -n +2 $$file; done; } > $@
+	cat $@
+synth-depths: $(SYNTH)/depths.tsv
+
+# floorplan, macros and pins
+$(eval $(call stamp,$(BUILD_DIR)/floorplan/inputs.sha256,$(NETLIST) flow/floorplan.tcl flow/macro_placement.tcl flow/pin_placement.tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.sha256
+	$(call layout,flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log)
+floorplan: $(FLOORPLAN)
+
+# scan flip-flops
+$(eval $(call stamp,$(BUILD_DIR)/scan/inputs.sha256,$(FLOORPLAN) flow/scan_swap.tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(SCAN): $(BUILD_DIR)/scan/inputs.sha256
+	$(call layout,flow/scan_swap.tcl,$(BUILD_DIR)/scan/scan_swap.log)
+scan: $(SCAN)
+
+# first power grid
+$(eval $(call stamp,$(BUILD_DIR)/grid/inputs.sha256,$(SCAN) flow/power_grid.tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(GRID) $(BUILD_DIR)/grid/3_grid.def &: $(BUILD_DIR)/grid/inputs.sha256
+	$(call layout,flow/power_grid.tcl,$(BUILD_DIR)/grid/power_grid.log)
+grid: $(GRID)
+
+# global placement, electrical repair and legal rows
+$(eval $(call stamp,$(BUILD_DIR)/place/inputs.sha256,$(GRID) flow/place.tcl flow/timing_report.tcl flow/checks.tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(PLACE) $(PLACE_DEF) &: $(BUILD_DIR)/place/inputs.sha256
+	$(call layout,flow/place.tcl,$(BUILD_DIR)/place/place.log)
+place: $(PLACE)
+early-def: $(PLACE_DEF)
+
+early: $(PLACE_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF)
+
+# floorplan and scan targets
+CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS)) \
+	    --start $(BUILD_DIR)/grid/3_grid.def --placed $(PLACE_DEF) --scan $(BUILD_DIR)/scan/scan_swap.txt
+
+ci-flow: place check-floorplan
+
+# picture of the placed block
+picture: $(BUILD_DIR)/place/layout.png
+$(BUILD_DIR)/place/layout.png: $(PLACE_DEF)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACE_DEF) PICTURE=$@ openroad -no_init -threads $(TOOL_THREADS) -exit scripts/layout_picture.tcl
+
+# later stages
+# each one reads the database of the stage before and needs its own script in flow/
+define later_stage
+$(eval $(call stamp,$(BUILD_DIR)/$(1)/inputs.sha256,$(3) flow/$(1).tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(2): $(BUILD_DIR)/$(1)/inputs.sha256
+	$$(call layout,flow/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log)
+$(1): $(2)
+endef
+$(eval $(call later_stage,cts,$(BUILD_DIR)/cts/5_cts.odb,$(PLACE)))
+$(eval $(call later_stage,route,$(BUILD_DIR)/route/6_route.odb,$(BUILD_DIR)/cts/5_cts.odb))
+$(eval $(call later_stage,finish,$(BUILD_DIR)/finish/7_final.odb,$(BUILD_DIR)/route/6_route.odb))
+
+clean:
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/grid $(BUILD_DIR)/place

@@ -1,0 +1,70 @@
+set faults {}
+
+# every endpoint constrained, every input delayed
+with_output_to_variable setup_findings {check_setup -verbose}
+if {[string trim $setup_findings] ne ""} {
+    lappend faults "the timing setup is not clean:\n$setup_findings"
+}
+
+# macros inside the core, on the grid, apart from each other
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+        lappend faults "macro $name stands in [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro $name leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend faults "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend faults "macros $name and [$other getName] overlap"
+        }
+    }
+    lappend macros $inst
+}
+if {[llength $macros] != 16} {
+    lappend faults "[llength $macros] macros, 16 expected"
+}
+
+# legal rows
+with_output_to_variable placement_findings {set failed [catch {check_placement} message]}
+if {$failed} {
+    lappend faults "the placement is not legal: $message\n$placement_findings"
+}
+
+# every supply pin on its rail, and each rail connected
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set rail [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $rail} {
+            lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $rail"
+        }
+    }
+}
+foreach rail {VDD VSS} {
+    with_output_to_variable grid_findings {set failed [catch {check_power_grid -net $rail} message]}
+    puts -nonewline $grid_findings
+    if {$failed || !$message} {
+        lappend faults "the $rail grid is not connected: $message\n$grid_findings"
+    }
+}
+
+if {[llength $faults]} {
+    error "checks failed:\n[join $faults \n]"
+}
+puts "checks: timing setup, macros and supply pins clean"

@@ -1,0 +1,47 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set middle [expr {$die_width / 2}]
+set centre_left [expr {$west_column + $macro_width}]
+set centre_right $east_column
+
+proc ports_named {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# clock and reset at the south centre
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$middle - 2.4}] 0] -pin_size {0.26 1.0}
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$middle + 2.4}] 0] -pin_size {0.26 1.0}
+
+# vector streams on the north edge over the centre, domains 0 to 3 west of the middle
+# the east half is mirrored like the east column, so domain 4 lies farthest east
+set slot [expr {$centre_width / 8}]
+for {set domain 0} {$domain < 8} {incr domain} {
+    set position [expr {$domain < 4 ? $domain : 11 - $domain}]
+    set left [expr {$centre_left + $position * $slot}]
+    set low [expr {80 * $domain}]
+    set names [list "vec_valid\[$domain\]" "vec_ready\[$domain\]"]
+    for {set bit $low} {$bit < $low + 80} {incr bit} {
+        lappend names "vec_data\[$bit\]"
+    }
+    set_io_pin_constraint -pin_names $names -region top:[expr {$left + 2}]-[expr {$left + $slot - 2}]
+}
+
+# edge lanes mid-east and match interface mid-west
+set third [expr {$die_height / 3}]
+set_io_pin_constraint -pin_names [ports_named {^edge_}] -region right:$third-[expr {2 * $third}]
+set_io_pin_constraint -pin_names [ports_named {^match_}] -region left:$third-[expr {2 * $third}]
+
+# status west and test east of the clock on the south edge
+set_io_pin_constraint -pin_names [ports_named {^status_}] -region bottom:[expr {$centre_left + 2}]-[expr {$middle - 10}]
+set_io_pin_constraint -pin_names [ports_named {^(tck|tms|tdi|tdo|trst_n|test_mode|scan_)}] \
+    -region bottom:[expr {$middle + 10}]-[expr {$centre_right - 2}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,61 @@
+set design crumhorn_tmu
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# libraries
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_master.lef]
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set flow_sdc constraints/func.sdc
+
+# cells
+# clock gates come only from tmu_clock_gate, and the block has no latches or three-state buses
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
+# a bus holder and an antenna diode are no logic, and the platform keeps dfrbp_2 out to ease congestion
+lappend dont_use_cells sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
+# scan flip-flops are swapped in after the floorplan, and delay cells are left to hold repair
+set synthesis_dont_use {sg13g2_sdf* sg13g2_dlygate*}
+
+# floorplan
+set core_utilization 0.53
+set die_aspect 1.5
+set core_margin 10.08
+set site CoreSite
+set strip_width 120.0
+set pin_channel 110.0
+set pair_gap 20.0
+set macro_halo 5.0
+set upper_macro u_sram_low
+set lower_macro u_sram_high
+
+# routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# scan
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_excluded u_tap.*
+
+# power grid
+set rail_width 0.44
+set stock_stripe_width 2.2
+set stock_stripe_pitch 75.6
+set stock_stripe_offset 13.6
+set feed_stripe_width 10.0
+set feed_stripe_spacing 5.0
+set sram_strap_width 2.0
+set sram_strap_pitch 40.0
+set sram_strap_offset 10.0
+
+# placement
+set place_density 0.65
