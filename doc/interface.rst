@@ -242,8 +242,9 @@ The head buffer is a first-in first-out store of ``HEAD_DEPTH + 2`` markers, of 
 In cycle ``t`` the queue decides a read when it holds a marker not yet read and the head buffer's fill in that cycle plus the reads decided in cycles ``t-1``, ``t-2`` and ``t-3`` is below ``HEAD_DEPTH + 2``.
 Pops of cycle ``t`` do not count in that decision.
 
-With the domain empty, the first marker of a vector accepted in cycle ``a`` is in the head window from cycle ``a+8`` and the second from cycle ``a+9``.
-The lead of a vector is therefore 9 cycles: both edges of a vector accepted in cycle ``a`` are released on time when the later edge falls in cycle ``a+9`` or later, and the later edge is dropped as late when it falls in cycle ``a+8``.
+With the domain empty, the first marker of a vector accepted in cycle ``a`` is in the head buffer from cycle ``a+8`` and the second from cycle ``a+9``.
+The lead of a vector is therefore 9 cycles: both edges of a vector accepted in cycle ``a`` are released on time when the later edge falls in cycle ``a+9`` or later, and in a cycle after the earlier edge, and the later edge is dropped as late when it falls in cycle ``a+8``.
+With a head window of one marker, the second marker moves into the window in the cycle after the first is popped.
 
 The fill of the queue sets ``vec_ready``.
 Each domain counts reserved entries ``R``.
@@ -275,7 +276,9 @@ Due markers are the candidates of cycle ``c``.
 A domain therefore releases up to ``HEAD_DEPTH`` edges in one cycle.
 A due marker that is not yet in the head window when its cycle comes, for instance the second of two edges in one cycle at ``HEAD_DEPTH`` of 1, is dropped as late in a later cycle.
 
-``HEAD_DEPTH`` is 2 in this design.
+``HEAD_DEPTH`` is 1 in this design, the depth whose synthesized cell count lies nearest the planned 32,000 cells.
+A domain therefore releases one edge a cycle, and two edges of one vector that fall in one cycle lose the second as late.
+The sequencer keeps the two edges of a vector in different cycles.
 
 Merge and lanes
 ---------------
@@ -370,7 +373,7 @@ Global registers may be written only from stream 0.
      - ``now`` equals ``data`` in cycle ``a+3`` and advances from there
 
 Any other address, and a global address on streams 1 to 7, is ignored and sets ``status_error[d]``.
-The reset value of ``RESTART_LEAD`` is the shortest lead that keeps both edges of the first vector after a restart on time: the vector is accepted in cycle 4 at the earliest, its later marker reaches the window in cycle 13, and ``T = now(1) + 12`` falls in cycle 13.
+The reset value of ``RESTART_LEAD`` is the shortest lead that keeps both edges of the first vector after a restart on time: the vector is accepted in cycle 4 at the earliest, its later marker reaches the head buffer in cycle 13, and ``T = now(1) + 12`` falls in cycle 13.
 A smaller value is accepted, and the first edges after a restart may then be dropped as late.
 
 Realignment
@@ -428,6 +431,8 @@ A reset of the ``clk`` domain clears every domain, the flags, ``now``, the confi
 The test access port sees it at once: its ``core_in_reset`` bit reads 1, a memory test start is refused, and a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
 
 ``trst_n`` resets the ``tck`` domain and the TAP controller, also asynchronously, and must stay low for at least 150 ns.
+Its release passes a two-stage synchronizer on ``tck``, so the TAP controller ignores the first two rising edges of ``tck`` after ``trst_n`` rises and acts on ``tms`` from the third.
+The test equipment holds ``tms`` at 1 during those edges.
 It clears the TAP's result register, so every ``pass`` bit and ``done`` read 0.
 The ``clk`` domain sees it at once and takes no memory test start while it lasts.
 A test already running in the ``clk`` domain runs to its end and parks the domains, and its results are lost.
