@@ -1,0 +1,827 @@
+#!/usr/bin/env python3
+"""Writes the generated bench cases of crumhorn_tmu (tests/cases/*.hex).
+
+usage: generate_cases.py [--head-depth N] [OUTPUT_FOLDER]
+
+Every file this script writes is generated: edit the script, not the files.
+Each run of the testbench reads one file with $readmemh.  The reference
+model gives the expected outputs of every cycle, stored as the cycles in
+which an output group changes.
+"""
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+here = Path(__file__).resolve().parent
+sys.path.insert(0, str(here.parents[1] / "model"))
+
+from tmu_model import (DOMAINS, HEAD_DEPTH, MASK48, QUEUE_ENTRIES, Segment, config_word, reserved_word,  # noqa: E402
+                       run_segment, vector_word, word_kind, ADDRESS_NOW_LOAD,
+                       ADDRESS_RESTART_LEAD, ADDRESS_STATUS_CLEAR, KIND_VECTOR)
+
+CYCLE = 256
+PERIOD = 4 * CYCLE
+RELEASE = 22          # rst_n released at a clock edge: 22 cycles is the first count above 150 ns
+EXACT_RELEASE = 21    # rst_n released 150 ns after it fell, within cycle 21
+ALL = 0xFF
+
+TAG_HEADER = 0x01
+TAG_WORD = 0x02
+TAG_MATCH = 0x03
+TAG_READY = 0x04
+TAG_EDGES = 0x05
+TAG_RESTART = 0x06
+TAG_STATUS = 0x07
+TAG_ACTION = 0x08
+TAG_MASK = 0x09
+TAG_FIGURE = 0x0A
+TAG_END = 0x0F
+
+HEADER_EXACT_RESET = 1 << 0
+HEADER_MEASURE = 1 << 1
+HEADER_TRST_TOGETHER = 1 << 2
+HEADER_ACCESS_AFTER_TRST = 1 << 3
+
+ANCHOR_STATIC = 0
+ANCHOR_UPDATE = 1        # the clk cycle of Update-DR of the last memory test request
+ANCHOR_TEST_END = 2      # that cycle plus the measured length of a memory test
+ANCHOR_PROBE = 3         # the first cycle in which a probing event was taken
+ANCHOR_DONE = 4          # the cycle in which a status poll first read done
+
+OP_IDCODE = 1
+OP_MBIST_START = 2
+OP_STATUS = 3
+OP_POLL_DONE = 4
+OP_TRST = 5
+OP_PROBE = 6
+OP_POLICY = 8
+
+START_MASK = 1           # mask the clk outputs from Update-DR on
+POLL_UNMASK = 1          # end the mask when done is read
+POLL_FIRST_BUSY = 2      # the first read must show busy
+TRST_SCAN = 1            # shift a memory test request while trst_n is low
+TRST_ACCESS_AFTER = 2    # read IDCODE in the first tck cycle after trst_n rises
+PROBE_MEASURE = 1        # store the length of the memory test
+STATUS_TWICE = 1
+
+POLICY_CLEAN = 0
+POLICY_OPEN = 1
+POLICY_COMPLETE = 2
+
+GROUP_READY = 1
+GROUP_EDGES = 2
+GROUP_MATCH = 4
+GROUP_STATUS = 8
+
+FIGURE_EDGES = 1
+FIGURE_LATENCY = 2
+
+STATUS_PASS = 0xFFFF
+STATUS_DONE = 1 << 16
+STATUS_BUSY = 1 << 17
+STATUS_IN_RESET = 1 << 18
+STATUS_REFUSED = 1 << 19
+STATUS_ALL = 0xFFFFF
+
+TAP_TEST_DELAY = 300      # a memory test request reaches the clk domain well before this
+
+depth = HEAD_DEPTH
+
+
+@dataclass
+class Plan:
+    segment: Segment
+    anchor: tuple = (ANCHOR_STATIC, 0)
+    flags: int = 0
+    actions: list = field(default_factory=list)
+    masks: list = field(default_factory=list)
+    figures: list = field(default_factory=list)
+
+    @property
+    def first(self):
+        return self.segment.release + 2
+
+    def action(self, op, cycle=0, anchor=ANCHOR_STATIC, arg0=0, arg1=0, arg2=0):
+        self.actions.append((op, anchor, cycle, arg0, arg1, arg2))
+
+    def word(self, stream, word, earliest=0, gap_word=1, gap_vector=4, stop=0):
+        self.segment.add_word(stream, word, earliest, gap_word, gap_vector, stop)
+
+    def event(self, cycle, domains):
+        self.segment.add_event(cycle, domains)
+
+
+def new_plan(length, release=RELEASE, **keywords):
+    plan = Plan(Segment(length=length + 1, release=release), **keywords)
+    if release == EXACT_RELEASE:
+        plan.flags |= HEADER_EXACT_RESET
+    return plan
+
+
+def record(tag, a, payload):
+    assert 0 <= a < (1 << 32) and 0 <= payload < (1 << 152)
+    return (tag << 184) | (a << 152) | payload
+
+
+def signed32(value):
+    return value & 0xFFFFFFFF
+
+
+def edge_payload(out):
+    return ((out.edge_valid << 97) | (out.edge_overflow << 96) | (out.edge_fraction << 64)
+            | (out.edge_type << 44) | (out.edge_domain << 32) | out.edge_merged)
+
+
+def status_payload(out):
+    return ((out.status_late << 24) | (out.status_overflow << 16) | (out.status_error << 8)
+            | out.status_active)
+
+
+def encode_plan(index, plan):
+    segment = plan.segment
+    trace = run_segment(segment, depth)
+    length = segment.length - 1
+    body = []
+
+    for stream in range(DOMAINS):
+        for entry in segment.words[stream]:
+            payload = ((stream << 144) | (entry.gap_word << 136) | (entry.gap_vector << 128)
+                       | (entry.stop << 96) | entry.word)
+            body.append(record(TAG_WORD, entry.earliest, payload))
+
+    for op, anchor, offset, arg0, arg1, arg2 in plan.actions:
+        payload = ((op << 144) | (anchor << 136) | (signed32(offset) << 104)
+                   | (arg0 << 72) | (arg1 << 40) | arg2)
+        body.append(record(TAG_ACTION, 0, payload))
+
+    timed = []
+    for cycle, domains in segment.events.items():
+        timed.append((cycle, 0, record(TAG_MATCH, cycle, domains)))
+    for start, stop, groups in plan.masks:
+        timed.append((start, 1, record(TAG_MASK, start, (stop << 32) | groups)))
+    for kind, start, stop in plan.figures:
+        timed.append((start, 1, record(TAG_FIGURE, start, (kind << 64) | (stop << 32))))
+    previous = None
+    for t in range(1, length + 1):
+        out = trace.outputs[t]
+        groups = (out.vec_ready, edge_payload(out), out.match(), status_payload(out))
+        if previous is None or groups[0] != previous[0]:
+            timed.append((t, 2, record(TAG_READY, t, groups[0])))
+        if previous is None or groups[1] != previous[1]:
+            timed.append((t, 2, record(TAG_EDGES, t, groups[1])))
+        if previous is None or groups[2] != previous[2]:
+            timed.append((t, 2, record(TAG_RESTART, t, (groups[2][0] << 48) | groups[2][1])))
+        if previous is None or groups[3] != previous[3]:
+            timed.append((t, 2, record(TAG_STATUS, t, groups[3])))
+        previous = groups
+    timed.sort(key=lambda item: (item[0], item[1]))
+    body.extend(item[2] for item in timed)
+
+    kind, offset = plan.anchor
+    header = record(TAG_HEADER, length,
+                    (segment.release << 120) | (kind << 112) | (signed32(offset) << 80)
+                    | (plan.flags << 64) | (len(body) << 32) | index)
+    return [header] + body, trace
+
+
+def write_run(folder, name, plans, watchdog):
+    records = []
+    summary = []
+    for index, plan in enumerate(plans):
+        encoded, trace = encode_plan(index, plan)
+        records.extend(encoded)
+        summary.append(trace)
+    records.append(record(TAG_END, watchdog, 0))
+    text = "".join(f"{value:048x}\n" for value in records)
+    (folder / f"{name}.hex").write_text(text)
+    return summary
+
+
+# traffic patterns
+
+def spread_vectors(plan, stream, start, count, slot, fraction0, fraction1, type0, type1,
+                   ahead=0, stop=0, gap_vector=4):
+    """Both edges of every vector, one vector every four cycles.
+
+    The early edge falls in slot, the late one two cycles later, so that with
+    slots 0 to 3 over the eight domains every cycle holds four edges.
+    """
+    offset0 = (ahead + slot) * CYCLE + fraction0
+    offset1 = (ahead + slot + 2) * CYCLE + fraction1
+    for n in range(count):
+        # a held word taken in drain cycle 2 must not delay the new pattern
+        gap = 2 if n == 0 and not stop else gap_vector
+        plan.word(stream, vector_word(PERIOD, offset0, offset1, type0, type1),
+                  earliest=start, gap_vector=gap, stop=stop)
+
+
+def sustained_traffic(plan, start, count, ahead=0, stop=0, domains=range(DOMAINS)):
+    for d in domains:
+        spread_vectors(plan, d, start, count, d % 4, 32 * d + 3, 32 * d + 19,
+                       1 + d, 9 + d, ahead=ahead, stop=stop)
+
+
+def virus_offsets():
+    """Offsets for the power virus and the bits they toggle."""
+    best = None
+    for extra in range(2 * CYCLE, 64 * CYCLE, CYCLE):
+        toggles = 0
+        for slot in range(4):
+            for fraction in (0x0F, 0x1F):
+                even0 = extra + slot * CYCLE + fraction
+                even1 = extra + (slot + 2) * CYCLE + (~fraction & 0xFF)
+                odd1 = extra - 341 + slot * CYCLE + fraction
+                odd0 = extra - 341 + (slot + 2) * CYCLE + (~fraction & 0xFF)
+                toggles += bin(even0 ^ odd0).count("1") + bin(even1 ^ odd1).count("1")
+        if best is None or toggles > best[0]:
+            best = (toggles, extra)
+    return best[1]
+
+
+# early-edge fractions of the eight domains, found by a search for the set whose
+# sorted lanes change the most bits from cycle to cycle, with the four edges of
+# every cycle on distinct fractions
+VIRUS_FRACTIONS = [0x8F, 0xE6, 0xAE, 0x77, 0x76, 0x2E, 0x77, 0x0F]
+
+
+def virus_traffic(plan, start, count):
+    """The sustained traffic with every field complementing from vector to vector.
+
+    Periods alternate 0x555 and 0x2AB, which keeps the mean at the minimum of
+    four cycles.  Fractions and types complement, and the order of the two
+    edges swaps every vector, so that the markers written alternate too.
+    """
+    extra = virus_offsets()
+    for d in range(DOMAINS):
+        slot = d % 4
+        fraction = VIRUS_FRACTIONS[d]
+        inverse = ~fraction & 0xFF
+        type_a, type_b = 0b01010, 0b10101
+        for n in range(count):
+            if n % 2 == 0:
+                word = vector_word(0x555, extra + slot * CYCLE + fraction,
+                                   extra + (slot + 2) * CYCLE + inverse, type_a, type_b)
+            else:
+                word = vector_word(0x2AB, extra - 341 + (slot + 2) * CYCLE + inverse,
+                                   extra - 341 + slot * CYCLE + fraction, type_b, type_a)
+            plan.word(d, word, earliest=start, gap_vector=2 if n == 0 else 4)
+
+
+# runs
+
+def run_sustained():
+    count = 640
+    plan = new_plan(length=EXACT_RELEASE + 2 + 4 * count + 60, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER
+    event = plan.first
+    plan.event(event, ALL)
+    sustained_traffic(plan, event + 4, count)
+    plan.figures.append((FIGURE_EDGES, event + 40, event + 4 * count))
+    return [plan]
+
+
+def run_virus():
+    count = 640
+    plan = new_plan(length=EXACT_RELEASE + 2 + 4 * count + 200, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER
+    event = plan.first
+    plan.event(event, ALL)
+    virus_traffic(plan, event + 4, count)
+    return [plan]
+
+
+def random_vector(rng, profile):
+    low, high = profile["period"]
+    period = rng.randrange(low * CYCLE, high * CYCLE)
+    if rng.random() < profile["disorder"]:
+        span = 3 * period
+    else:
+        span = period
+    if rng.random() < profile["coarse"]:
+        offsets = [min(rng.randrange(0, span) & ~0x3F, (1 << 18) - 1) for _ in range(2)]
+    else:
+        offsets = [rng.randrange(0, span) for _ in range(2)]
+    if rng.random() < 0.05:
+        offsets[1] = offsets[0]
+    if depth == 1 and abs(offsets[0] - offsets[1]) < CYCLE:
+        # at a depth of one the sequencer keeps the two edges of a vector in different cycles
+        offsets[1] = offsets[0] + CYCLE
+    types = [rng.randrange(1, 32) if rng.random() > profile["no_edge"] else 0 for _ in range(2)]
+    ahead = profile["ahead"] * CYCLE
+    return vector_word(period, offsets[0] + ahead, offsets[1] + ahead, types[0], types[1])
+
+
+def random_word(rng, stream, profile):
+    roll = rng.random()
+    if roll < profile["config"]:
+        choice = rng.random()
+        if choice < 0.4:
+            return config_word(ADDRESS_STATUS_CLEAR, rng.randrange(0, 8))
+        if choice < 0.65:
+            return config_word(ADDRESS_RESTART_LEAD, rng.randrange(6, 40))
+        if choice < 0.67 and profile["now_load"]:
+            return config_word(ADDRESS_NOW_LOAD, rng.randrange(0, 1 << 48))
+        if choice < 0.85:
+            return config_word(rng.choice([0x01, 0x1F, 0x22, 0x3F]), rng.randrange(0, 1 << 48))
+        return reserved_word(rng.choice([2, 3]), rng.randrange(0, 1 << 78))
+    return random_vector(rng, profile)
+
+
+def random_plan(rng, profile, length, release):
+    plan = new_plan(length=length, release=release)
+    first = plan.first
+    events = [first]
+    cycle = first
+    while True:
+        cycle += rng.randrange(profile["event_gap"] // 4, profile["event_gap"])
+        if cycle >= length - 60:
+            break
+        events.append(cycle)
+        if rng.random() < 0.15:
+            events.append(cycle + rng.randrange(1, 5))
+    for index, cycle in enumerate(sorted(set(events))):
+        if index == 0:
+            domains = ALL if rng.random() < 0.7 else rng.randrange(1, 256) | 1
+        elif rng.random() < 0.05:
+            domains = 0
+        else:
+            domains = rng.randrange(1, 256)
+        plan.event(cycle, domains)
+    for stream in range(DOMAINS):
+        earliest = rng.randrange(1, first + 8)
+        while earliest < length - 30:
+            word = random_word(rng, stream, profile)
+            pause = 0
+            if word_kind(word) == KIND_VECTOR and rng.random() < profile["pause"]:
+                # the pattern pauses only after a long period, so S stays ahead of now
+                pause = rng.randrange(10, 120)
+                word += (pause * CYCLE) << 46
+            plan.word(stream, word, earliest=earliest, gap_word=rng.randrange(1, 3))
+            if word_kind(word) == KIND_VECTOR:
+                earliest += rng.choice(profile["vector_gaps"]) + pause
+            else:
+                earliest += rng.randrange(1, 4)
+    return plan
+
+
+PROFILES = {
+    "random_light": dict(period=(4, 9), disorder=0.02, coarse=0.3, no_edge=0.08, ahead=10,
+                         config=0.05, now_load=False, event_gap=900, vector_gaps=[4, 4, 5, 6, 9],
+                         pause=0.02),
+    "random_heavy": dict(period=(2, 24), disorder=0.05, coarse=0.6, no_edge=0.15, ahead=6,
+                         config=0.08, now_load=True, event_gap=1400, vector_gaps=[4, 4, 4, 5],
+                         pause=0.01),
+}
+
+
+def run_random(name, seed):
+    rng = random.Random(seed)
+    profile = PROFILES[name]
+    plans = []
+    for index in range(4):
+        release = EXACT_RELEASE if index == 0 else rng.randrange(RELEASE, 40)
+        plans.append(random_plan(rng, profile, rng.randrange(2500, 4000), release))
+    plans[0].flags |= HEADER_TRST_TOGETHER
+    return plans
+
+
+def run_directed():
+    plans = []
+
+    # lead of nine cycles after reset and after a restart, coincidence, no-edge vectors
+    plan = new_plan(length=900, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER | HEADER_MEASURE
+    e = plan.first
+    plan.event(e, ALL)
+    plan.word(0, vector_word(PERIOD, 0, 0, 3, 4), earliest=e + 4)
+    plan.word(1, vector_word(PERIOD, 0, 0, 5, 6), earliest=e + 5)
+    plan.word(2, vector_word(PERIOD, 30 * CYCLE, 31 * CYCLE, 0, 0), earliest=e + 4)
+    plan.word(2, vector_word(PERIOD, 30 * CYCLE, 30 * CYCLE + 9, 0, 7), earliest=e + 8)
+    plan.word(2, vector_word(PERIOD, 30 * CYCLE + 9, 30 * CYCLE, 0, 8), earliest=e + 12)
+    for d in range(3, 8):
+        plan.word(d, vector_word(PERIOD, 40 * CYCLE + 77, 41 * CYCLE + 77, d, 31 - d),
+                  earliest=e + 4)
+        plan.word(d, vector_word(PERIOD, 40 * CYCLE + 5 * d, 40 * CYCLE + 5 * d, d + 8, d + 16),
+                  earliest=e + 8)
+    e2 = e + 200
+    plan.event(e2, ALL)
+    plan.word(3, vector_word(PERIOD, 0, 0, 11, 12), earliest=e2 + 4)
+    plan.word(4, vector_word(PERIOD, 0, 0, 13, 14), earliest=e2 + 5)
+    plan.word(5, vector_word(PERIOD, 0, 0, 15, 0), earliest=e2 + 5)
+    plan.word(6, vector_word(PERIOD, 0, CYCLE, 17, 18), earliest=e2 + 5)
+    plan.word(2, vector_word(PERIOD, 0, 0, 0, 21), earliest=e2 + 5)
+    for n in range(40):
+        plan.word(7, vector_word(PERIOD, 20 * CYCLE + 3 * n, 21 * CYCLE, 19, 20),
+                  earliest=e2 + 4)
+    e3 = e2 + 400
+    plan.event(e3, 0b00110011)
+    plan.event(e3 + 2, 0)
+    sustained_traffic(plan, e3 + 4, 40, domains=[0, 1, 4, 5])
+    plan.figures.append((FIGURE_LATENCY, 1, 1))
+    plans.append(plan)
+
+    # a match in every cycle of a vector's path and of a configuration packet's
+    plan = new_plan(length=24 + 11 * 160 + 100)
+    e = plan.first
+    plan.event(e, ALL)
+    plan.word(0, config_word(ADDRESS_RESTART_LEAD, 12), earliest=e + 4)
+    base = e + 100
+    for index, offset in enumerate(range(-5, 6)):
+        event = base + 160 * index
+        accept = event + offset
+        plan.event(event, 0b00000111)
+        plan.word(1, vector_word(PERIOD, 60 * CYCLE, 61 * CYCLE + 5, 1, 2),
+                  earliest=accept - 60, gap_vector=4)
+        plan.word(1, vector_word(PERIOD, 60 * CYCLE + 1, 62 * CYCLE, 3, 4),
+                  earliest=accept, gap_vector=2)
+        plan.word(2, reserved_word(2), earliest=accept - 20)
+        plan.word(2, config_word(ADDRESS_STATUS_CLEAR, 4), earliest=accept)
+        plan.word(0, config_word(ADDRESS_RESTART_LEAD, 20 + index), earliest=accept)
+        plan.word(0, config_word(ADDRESS_RESTART_LEAD, 12), earliest=accept + 100)
+        for d in (0, 1, 2):
+            plan.word(d, vector_word(PERIOD, 2 * CYCLE + 40, 3 * CYCLE + 40, 9, 10),
+                      earliest=event + 4, gap_vector=2)
+        plan.event(event + 80, 0b01000000)
+    plans.append(plan)
+
+    # a vector waiting at a full queue while a match flushes the domain
+    plan = new_plan(length=1400)
+    e = plan.first
+    plan.event(e, ALL)
+    # the vectors that fill the queue and the head buffer, and one more that waits at the port
+    filling = (QUEUE_ENTRIES + depth) // 2 + 1
+    for n in range(filling + 1):
+        plan.word(5, vector_word(300 * CYCLE, 1000 * CYCLE, 1001 * CYCLE, 1, 2), earliest=e + 4)
+    sustained_traffic(plan, e + 4, 60, domains=[0, 1, 2, 3, 4, 6, 7])
+    e2 = e + 900
+    plan.event(e2, ALL)
+    for d in range(DOMAINS):
+        for n in range(30):
+            plan.word(d, vector_word(PERIOD, 20 * CYCLE + 100, 21 * CYCLE + 100, 4, 5 + d),
+                      earliest=e2 + 4, gap_vector=2 if n == 0 else 4)
+    plans.append(plan)
+
+    # configuration, status clear, overflow, late, window depth
+    plan = new_plan(length=1500)
+    e = plan.first
+    plan.event(e, ALL)
+    for d in range(6):
+        plan.word(d, vector_word(PERIOD, 30 * CYCLE + 10 * d, 50 * CYCLE + 40, 1 + d, 2 + d),
+                  earliest=e + 4)
+    plan.word(6, vector_word(PERIOD, 0, 0, 1, 1), earliest=e + 40)
+    plan.word(6, config_word(ADDRESS_STATUS_CLEAR, 1), earliest=e + 47)
+    plan.word(7, vector_word(0, 60 * CYCLE + 8, 60 * CYCLE + 8, 5, 6), earliest=e + 4)
+    plan.word(7, vector_word(0, 60 * CYCLE + 8, 60 * CYCLE + 9, 7, 8), earliest=e + 8)
+    plan.word(7, vector_word(0, 59 * CYCLE, 61 * CYCLE, 9, 10), earliest=e + 12)
+    c = e + 200
+    plan.word(3, reserved_word(2, 5), earliest=c)
+    plan.word(3, reserved_word(3, 7), earliest=c + 1)
+    plan.word(4, config_word(0x05, 1), earliest=c)
+    plan.word(5, config_word(ADDRESS_NOW_LOAD, 9), earliest=c)
+    for d in range(6):
+        plan.word(d, config_word(ADDRESS_STATUS_CLEAR, 1 << (d % 3)), earliest=c + 40)
+    plan.word(6, config_word(ADDRESS_STATUS_CLEAR, 7), earliest=c + 42)
+    plan.word(7, config_word(ADDRESS_STATUS_CLEAR, 3), earliest=c + 43)
+    plan.word(3, reserved_word(2), earliest=c + 80)
+    plan.word(3, config_word(ADDRESS_STATUS_CLEAR, 4), earliest=c + 81)
+    plan.word(0, config_word(ADDRESS_RESTART_LEAD, 5), earliest=c + 100)
+    plan.event(c + 120, 0b11)
+    plan.word(0, vector_word(PERIOD, 0, 2 * CYCLE, 3, 4), earliest=c + 124)
+    plan.word(1, vector_word(PERIOD, 7 * CYCLE, 8 * CYCLE, 5, 6), earliest=c + 124)
+    plan.word(0, config_word(ADDRESS_NOW_LOAD, 5000), earliest=c + 200)
+    plan.event(c + 210, 0b1)
+    plan.word(0, config_word(ADDRESS_RESTART_LEAD, 12), earliest=c + 214)
+    plan.word(0, vector_word(PERIOD, 10 * CYCLE, 10 * CYCLE + 1, 3, 4), earliest=c + 218)
+    plan.word(1, vector_word(PERIOD, 200 * CYCLE, 200 * CYCLE + 1, 3, 4), earliest=c + 260)
+    for d in range(DOMAINS):
+        plan.word(d, config_word(ADDRESS_STATUS_CLEAR, 7), earliest=c + 900)
+    plans.append(plan)
+
+    return plans
+
+
+def run_wrap():
+    plans = []
+    plan = new_plan(length=1800, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER
+    e = plan.first
+    plan.event(e, 0b1)
+    load = (1 << 48) - 400
+    plan.word(0, config_word(ADDRESS_NOW_LOAD, load), earliest=e + 4)
+    # now(e + 7) is load, so the event in e + 20 gives T = load + 14 + 12
+    e2 = e + 20
+    plan.event(e2, ALL)
+    sustained_traffic(plan, e2 + 4, 150, ahead=20)
+    rng = random.Random(7)
+    e3 = e2 + 700
+    plan.event(e3, ALL)
+    for d in range(DOMAINS):
+        for n in range(120):
+            period = rng.randrange(4 * CYCLE, 9 * CYCLE)
+            offsets = [20 * CYCLE + rng.randrange(0, period) for _ in range(2)]
+            if depth == 1 and abs(offsets[0] - offsets[1]) < CYCLE:
+                offsets[1] = offsets[0] + CYCLE
+            plan.word(d, vector_word(period, offsets[0], offsets[1], rng.randrange(1, 32),
+                                     rng.randrange(0, 32)),
+                      earliest=e3 + 4)
+    plans.append(plan)
+
+    # a restart whose T lies past the wrap
+    plan = new_plan(length=1600)
+    e = plan.first
+    plan.event(e, 0b1)
+    plan.word(0, config_word(ADDRESS_NOW_LOAD, MASK48 - 5), earliest=e + 4)
+    plan.event(e + 10, ALL)
+    sustained_traffic(plan, e + 14, 120)
+    plan.word(0, config_word(ADDRESS_NOW_LOAD, MASK48 - 5), earliest=e + 600, gap_word=1)
+    plans.append(plan)
+    return plans
+
+
+def run_resets():
+    plans = []
+
+    # trst_n alone in mid-traffic: the clk domain goes on as the model says
+    plan = new_plan(length=3300, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER
+    e = plan.first
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, 800, ahead=30)
+    plan.action(OP_IDCODE, 40)
+    plan.action(OP_TRST, 1100, arg0=150, arg1=TRST_ACCESS_AFTER)
+    plan.action(OP_TRST, 1600, arg0=2500, arg1=TRST_SCAN)
+    plan.action(OP_IDCODE, 2100)
+    plans.append(plan)
+
+    # reset of the minimum length alone, words held across it, match in r+2
+    plan = new_plan(length=900, release=EXACT_RELEASE)
+    e = plan.first
+    for d in range(DOMAINS):
+        plan.word(d, vector_word(PERIOD, 0, 0, 30, 31), earliest=1)
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, 200)
+    plans.append(plan)
+
+    # both resets together at the minimum length, TAP access right after
+    plan = new_plan(length=700, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER | HEADER_ACCESS_AFTER_TRST
+    e = plan.first
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, 150)
+    e2 = e + 300
+    plan.event(e2, 0b10101010)
+    plans.append(plan)
+
+    # reset in mid-realignment, cut in cycle 2 of an event
+    plan = new_plan(length=300)
+    e = plan.first
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, 60)
+    plan.event(e + 250 - 2, ALL)
+    plans.append(plan)
+
+    # a long reset: the TAP reads core_in_reset and refuses a memory test
+    release = 900
+    plan = new_plan(length=release + 600, release=release)
+    e = plan.first
+    plan.action(OP_STATUS, 60, arg0=STATUS_IN_RESET, arg1=STATUS_IN_RESET | STATUS_BUSY | STATUS_DONE)
+    plan.action(OP_MBIST_START, 61)
+    plan.action(OP_STATUS, 62, arg0=STATUS_IN_RESET | STATUS_REFUSED, arg1=STATUS_ALL)
+    plan.action(OP_STATUS, release + 150, arg0=STATUS_REFUSED, arg1=STATUS_ALL)
+    for d in range(DOMAINS):
+        plan.word(d, vector_word(PERIOD, 0, 0, 1, 2), earliest=release - 5)
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, 120)
+    plans.append(plan)
+    return plans
+
+
+def mbist_segment(plan, start, restart, traffic_count, ahead):
+    """Traffic, a memory test at cycle start, and a restart after it."""
+    e = plan.first
+    plan.event(e, ALL)
+    fill = (start - e) // 4
+    sustained_traffic(plan, e + 4, fill, ahead=ahead)
+    sustained_traffic(plan, e + 4, 200, ahead=ahead, stop=start + TAP_TEST_DELAY + 100)
+    plan.segment.memory_test_park = start + TAP_TEST_DELAY
+    plan.segment.memory_test_end = start + TAP_TEST_DELAY + 1
+    plan.action(OP_MBIST_START, start, arg0=START_MASK, arg1=start + TAP_TEST_DELAY)
+    plan.action(OP_MBIST_START, start + 1)
+    plan.action(OP_STATUS, start + 2, arg0=STATUS_BUSY | STATUS_REFUSED, arg1=STATUS_ALL)
+    plan.action(OP_POLL_DONE, start + 3, arg0=restart - 100, arg1=STATUS_PASS,
+                arg2=POLL_UNMASK)
+    plan.action(OP_STATUS, start + 4, arg0=STATUS_DONE | STATUS_PASS | STATUS_REFUSED,
+                arg1=STATUS_ALL)
+    plan.event(restart, ALL)
+    sustained_traffic(plan, restart + 4, traffic_count)
+
+
+def run_mbist():
+    plans = []
+    plan = new_plan(length=8800, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER
+    plan.action(OP_IDCODE, 30)
+    mbist_segment(plan, 1200, 7600, 250, ahead=150)
+    plans.append(plan)
+
+    # a memory test with the domains started and idle, then a reset during a test
+    plan = new_plan(length=6000)
+    e = plan.first
+    plan.event(e, ALL)
+    plan.action(OP_MBIST_START, 100, arg0=START_MASK, arg1=100 + TAP_TEST_DELAY)
+    plan.action(OP_POLL_DONE, 101, arg0=5000, arg1=STATUS_PASS, arg2=POLL_UNMASK | POLL_FIRST_BUSY)
+    plan.action(OP_STATUS, 102, arg0=STATUS_DONE | STATUS_PASS, arg1=STATUS_ALL)
+    plan.segment.memory_test_park = 100 + TAP_TEST_DELAY
+    plan.segment.memory_test_end = 101 + TAP_TEST_DELAY
+    for d in range(DOMAINS):
+        plan.word(d, vector_word(PERIOD, 0, 0, 1, 2), earliest=110 + TAP_TEST_DELAY)
+    plan.event(5300, ALL)
+    sustained_traffic(plan, 5304, 100)
+    plans.append(plan)
+
+    # a reset 1000 cycles into a test ends it with no result
+    plans.append(trial_plan(LONG_TRIAL, TRIAL_START))
+    plan = trial_plan(SHORT_TRIAL, TRIAL_START, status_check=(0, STATUS_ALL))
+    plan.actions = [action for action in plan.actions if action[0] != OP_MBIST_START]
+    plan.anchor = (ANCHOR_UPDATE, 1000)
+    plans.append(plan)
+    return plans
+
+
+def trial_plan(length, start, policy=None, status_check=None, release=RELEASE):
+    """A reset, a restart in r+2, some traffic and a memory test request."""
+    plan = new_plan(length=length, release=release)
+    e = plan.first
+    if policy is not None:
+        plan.action(OP_POLICY, 70, arg0=policy)
+    if status_check is not None:
+        plan.action(OP_STATUS, 70, arg0=status_check[0], arg1=status_check[1])
+    for d in range(DOMAINS):
+        plan.word(d, vector_word(PERIOD, 0, 0, 2, 3), earliest=1)
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, 40, ahead=8)
+    plan.action(OP_MBIST_START, start, arg0=START_MASK, arg1=start + TAP_TEST_DELAY)
+    return plan
+
+
+CLEAN = (0, STATUS_PASS | STATUS_DONE | STATUS_BUSY | STATUS_IN_RESET)
+TRIAL_START = 600         # after the status read that opens a trial
+SHORT_TRIAL = 900
+LONG_TRIAL = 6000
+PROBE_AFTER_UPDATE = 50   # the request has reached the clk domain by then
+REQUEST_CYCLES = range(0, 10)
+COPY_OFFSETS = range(-12, 68, 4)
+COPY_CLEAN_BELOW = -2
+COPY_COMPLETE_FROM = 56   # eight tck periods after the test has ended
+
+
+def copy_policy(offset):
+    if offset <= COPY_CLEAN_BELOW:
+        return POLICY_CLEAN
+    if offset >= COPY_COMPLETE_FROM:
+        return POLICY_COMPLETE
+    return POLICY_OPEN
+
+
+def reference_trial(plans, start, length):
+    """An uninterrupted memory test that measures its length with probing events."""
+    plan = trial_plan(length, start, status_check=CLEAN)
+    plan.action(OP_PROBE, PROBE_AFTER_UPDATE, anchor=ANCHOR_UPDATE, arg0=PROBE_MEASURE)
+    plan.action(OP_POLL_DONE, start + 1, arg0=length - 10, arg1=STATUS_PASS)
+    plans.append(plan)
+
+
+def opening_plan(start):
+    """Both resets at the minimum length, an IDCODE check and a first request."""
+    plan = trial_plan(start + 300, start, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER
+    plan.action(OP_IDCODE, 30)
+    return plan
+
+
+def run_crossing_reset():
+    plans = [opening_plan(1100)]
+    for k in REQUEST_CYCLES:
+        plan = trial_plan(SHORT_TRIAL, TRIAL_START, status_check=CLEAN)
+        plan.anchor = (ANCHOR_UPDATE, k)
+        plans.append(plan)
+    reference_trial(plans, TRIAL_START, LONG_TRIAL)
+    # each trial is cut by the reset that starts the next one, which judges it
+    previous = None
+    for offset in COPY_OFFSETS:
+        if previous is None:
+            plan = trial_plan(LONG_TRIAL, TRIAL_START, policy=POLICY_COMPLETE)
+            plan.anchor = (ANCHOR_DONE, 40)
+        else:
+            plan = trial_plan(LONG_TRIAL, TRIAL_START, policy=copy_policy(previous))
+            plan.anchor = (ANCHOR_TEST_END, previous)
+        plans.append(plan)
+        previous = offset
+    last = trial_plan(SHORT_TRIAL, TRIAL_START, policy=copy_policy(previous))
+    last.actions = [action for action in last.actions if action[0] != OP_MBIST_START]
+    last.anchor = (ANCHOR_TEST_END, previous)
+    plans.append(last)
+    return plans
+
+
+def trst_trial(anchor, offset):
+    plan = trial_plan(LONG_TRIAL, TRIAL_START)
+    plan.action(OP_TRST, offset, anchor=anchor, arg0=150)
+    plan.action(OP_PROBE, offset + 40, anchor=anchor)
+    plan.action(OP_STATUS, 10, anchor=ANCHOR_PROBE, arg0=0,
+                arg1=STATUS_PASS | STATUS_DONE | STATUS_BUSY, arg2=STATUS_TWICE)
+    return plan
+
+
+def run_crossing_trst():
+    first = opening_plan(1100)
+    first.actions = [action for action in first.actions if action[0] != OP_MBIST_START]
+    plans = [first]
+    reference_trial(plans, TRIAL_START, LONG_TRIAL)
+    for k in REQUEST_CYCLES:
+        plan = trst_trial(ANCHOR_UPDATE, k)
+        plan.anchor = (ANCHOR_DONE, 40) if k == REQUEST_CYCLES[0] else (ANCHOR_PROBE, 700)
+        plans.append(plan)
+    for offset in COPY_OFFSETS:
+        plan = trst_trial(ANCHOR_TEST_END, offset)
+        plan.anchor = (ANCHOR_PROBE, 700)
+        plans.append(plan)
+    last = trial_plan(SHORT_TRIAL, TRIAL_START, status_check=CLEAN)
+    last.actions = [action for action in last.actions if action[0] != OP_MBIST_START]
+    last.anchor = (ANCHOR_PROBE, 700)
+    plans.append(last)
+    return plans
+
+
+RUNS = {
+    "sustained": run_sustained,
+    "virus": run_virus,
+    "random_light": lambda: run_random("random_light", 11),
+    "random_heavy": lambda: run_random("random_heavy", 23),
+    "directed": run_directed,
+    "wrap": run_wrap,
+    "resets": run_resets,
+    "mbist": run_mbist,
+    "crossing_reset": run_crossing_reset,
+    "crossing_trst": run_crossing_trst,
+}
+
+WATCHDOG_SLACK = 20000
+
+
+def toggles(plan, trace):
+    """Bit changes of the stream words and of the edge lanes over a run."""
+    words = 0
+    for stream in plan.segment.words:
+        for before, after in zip(stream, stream[1:]):
+            words += bin(before.word ^ after.word).count("1")
+    lanes = 0
+    for before, after in zip(trace.outputs, trace.outputs[1:]):
+        lanes += bin(edge_payload(before) ^ edge_payload(after)).count("1")
+    return words, lanes
+
+
+def generate(folder):
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    report = {}
+    for name, build in RUNS.items():
+        plans = build()
+        watchdog = sum(plan.segment.length for plan in plans) + WATCHDOG_SLACK
+        traces = write_run(folder, name, plans, watchdog)
+        report[name] = (plans, traces)
+    sustained = toggles(report["sustained"][0][0], report["sustained"][1][0])
+    virus = toggles(report["virus"][0][0], report["virus"][1][0])
+    assert virus[0] > sustained[0] and virus[1] > sustained[1], (virus, sustained)
+    assert report["virus"][1][0].model.overflow_drops == 0
+    assert report["virus"][1][0].model.late_drops == 0
+    report["toggles"] = (sustained, virus)
+    return report
+
+
+def main():
+    global depth
+    parser = argparse.ArgumentParser(description="Writes the generated bench cases.")
+    parser.add_argument("--head-depth", type=int, default=HEAD_DEPTH)
+    parser.add_argument("folder", nargs="?", default=here)
+    arguments = parser.parse_args()
+    depth = arguments.head_depth
+    report = generate(arguments.folder)
+    sustained, virus = report.pop("toggles")
+    print(f"bit changes of stream words and lanes: sustained {sustained[0]} and {sustained[1]}, "
+          f"virus {virus[0]} and {virus[1]}")
+    for name, (plans, traces) in report.items():
+        cycles = sum(plan.segment.length for plan in plans)
+        edges = sum(trace.model.edges_released for trace in traces)
+        late = sum(trace.model.late_drops for trace in traces)
+        overflow = sum(trace.model.overflow_drops for trace in traces)
+        errors = sum(trace.model.order_errors for trace in traces)
+        print(f"{name:16s} segments {len(plans):3d} cycles {cycles:7d} edges {edges:6d} "
+              f"late {late:5d} overflow {overflow:4d} order errors {errors:4d}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,74 @@
+import filecmp
+from pathlib import Path
+
+import pytest
+
+import generate_cases
+from generate_cases import RUNS, generate, run_segment
+
+committed = Path(__file__).resolve().parent / "cases"
+
+
+@pytest.fixture(scope="module")
+def fresh(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("cases")
+    report = generate(folder)
+    return folder, report
+
+
+def test_committed_cases_are_current(fresh):
+    folder, _ = fresh
+    made = sorted(path.name for path in folder.glob("*.hex"))
+    kept = sorted(path.name for path in committed.glob("*.hex"))
+    assert made == kept
+    for name in made:
+        assert filecmp.cmp(folder / name, committed / name, shallow=False), name
+
+
+def test_case_budget():
+    assert len(RUNS) <= 12
+    assert sum(path.stat().st_size for path in committed.glob("*.hex")) < 10 * 1024 * 1024
+
+
+def test_virus_toggles_more_than_sustained(fresh):
+    _, report = fresh
+    sustained, virus = report["toggles"]
+    assert virus[0] > sustained[0]
+    assert virus[1] > sustained[1]
+
+
+def test_sustained_fills_four_lanes():
+    plan = RUNS["sustained"]()[0]
+    trace = run_segment(plan.segment)
+    kind, start, stop = plan.figures[0]
+    lanes = [bin(trace.outputs[t].edge_valid).count("1") for t in range(start, stop)]
+    assert set(lanes) == {4}
+    assert trace.model.overflow_drops == 0 and trace.model.late_drops == 0
+
+
+def test_full_queue_word_taken_in_drain_cycle():
+    plan = RUNS["directed"]()[2]
+    trace = run_segment(plan.segment)
+    restart = sorted(plan.segment.events)[1]
+    assert trace.outputs[restart - 1].vec_ready >> 5 & 1 == 0
+    assert trace.accepted[restart + 2] >> 5 & 1 == 1
+    # domain 5 starts with the others: every first edge of the new pattern is one merged group
+    first = min(t for t in range(restart, len(trace.outputs)) if trace.outputs[t].edge_valid)
+    assert trace.outputs[first].edge_merged & 0xFF == 0xFF
+
+
+def test_memory_test_segment_parks_and_restarts():
+    plan = RUNS["mbist"]()[0]
+    trace = run_segment(plan.segment)
+    park = plan.segment.memory_test_park
+    restart = max(plan.segment.events)
+    quiet = trace.outputs[park + 20:restart]
+    assert all(out.vec_ready == 0 and out.status_active == 0 and out.edge_valid == 0 for out in quiet)
+    assert trace.outputs[restart + 5].status_active == 0xFF
+    assert trace.model.late_drops == 0
+
+
+def test_copy_policy_bounds():
+    assert generate_cases.copy_policy(-3) == generate_cases.POLICY_CLEAN
+    assert generate_cases.copy_policy(0) == generate_cases.POLICY_OPEN
+    assert generate_cases.copy_policy(60) == generate_cases.POLICY_COMPLETE
