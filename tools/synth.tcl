@@ -3,7 +3,7 @@ set rtl_files [lrange $argv 2 end]
 
 source flow/settings.tcl
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 8}]
 
 # slow corner, macro last
 foreach lib $slow_libs {
@@ -37,7 +37,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 read_sdc -read_dir /opt/signoff $flow_sdc
 
-synthesize -effort medium
+# the inner stages guide the equivalence check and leave the netlist as it is
+if {$head_depth eq "rtl"} {
+    file delete -force $out_dir/stages
+    synthesize -effort medium -stages $out_dir/stages
+} else {
+    synthesize -effort medium
+}
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt

@@ -5,12 +5,35 @@ EQCHECK ?= eqcheck
 TOOL_THREADS := 8
 SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 LAYOUT_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
 # synthesis at a HEAD_DEPTH, or at the RTL's own for rtl: $(call synthesize,folder,depth)
-synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(RTL_FILES) 2>&1 | tee $(1)/synth.log
+synthesize = TOOL_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(RTL_FILES) 2>&1 | tee $(1)/synth.log
 
 # one layout stage: $(call layout,script,log)
 layout = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -exit $(1) 2>&1 | tee $(2)
+
+# equivalence check
+EQUIVALENCE_THREADS := 4
+EQUIVALENCE_WALL_SECONDS := 600
+
+# reference without the scan outputs: $(call equivalence_reference,file)
+equivalence_reference = $(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+    --threads $(EQUIVALENCE_THREADS) --findings $(basename $(1)).findings -o $(1) $(RTL_FILES) 2>&1 | tee $(basename $(1)).log
+
+# job on a netlist, with paths taken from the build folder: $(call equivalence_job,netlist,job)
+comma := ,
+in_build = $(patsubst $(BUILD_DIR)/%,%,$(1))
+quoted_list = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))]
+equivalence_job = sed -e "s|@DESIGN@|$(DESIGN)|g" -e "s|@REFERENCE@|$(call in_build,$(REFERENCE))|g" \
+    -e "s|@CANDIDATE@|$(call in_build,$(1))|" -e "s|@STAGES@|$(call in_build,$(SYNTH)/stages)|" \
+    -e "s|@LIBERTY@|$(call quoted_list,$(SLOW_LIBERTY))|" -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" \
+    -e "s|@WALL_SECONDS@|$(EQUIVALENCE_WALL_SECONDS)|" -e "s|@REPORT@|$(call in_build,$(basename $(2)).json)|" \
+    -e "s|@LOG@|$(call in_build,$(basename $(2)).log)|" tools/equivalence.yaml > $(2)
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
+# build folder with every input in a folder below: $(call prove_equivalence,job)
+prove_equivalence = cd "$$(realpath $(BUILD_DIR))" && $(EQCHECK) --config $(call in_build,$(1))
 
 .PHONY: tool-versions
 tool-versions:
