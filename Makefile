@@ -23,6 +23,7 @@ PLACE := $(BUILD_DIR)/place/4_place.odb
 PLACE_DEF := $(BUILD_DIR)/place/4_place.def
 
 .PHONY: all synth synth-depths floorplan scan grid place early-def early ci-flow check-floorplan picture cts route finish clean FORCE
+.PHONY: placed-netlist equiv equiv-mutant
 all: place
 
 # stage stamps
@@ -91,6 +92,38 @@ check-floorplan: $(PLACE_DEF)
 
 ci-flow: place check-floorplan
 
+# placed netlist, once as laid out and once without the scan outputs
+EQUIV := $(BUILD_DIR)/equiv
+PLACED_NETLIST := $(EQUIV)/4_place.v
+PROOF_NETLIST := $(EQUIV)/4_place_without_scan_out.v
+$(eval $(call stamp,$(EQUIV)/netlist_inputs.sha256,$(PLACE) flow/placed_netlist.tcl flow/settings.tcl,$(LAYOUT_VERSION)))
+$(PLACED_NETLIST) $(PROOF_NETLIST) &: $(EQUIV)/netlist_inputs.sha256
+	$(call layout,flow/placed_netlist.tcl,$(EQUIV)/placed_netlist.log)
+placed-netlist: $(PLACED_NETLIST)
+
+# reference from the RTL
+SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+REFERENCE := $(EQUIV)/$(DESIGN)_reference.v
+$(eval $(call stamp,$(EQUIV)/reference_inputs.sha256,$(RTL_FILES),$(SYNTHESIS_VERSION)))
+$(REFERENCE): $(EQUIV)/reference_inputs.sha256
+	$(call equivalence_reference,$@)
+
+# equivalence of the placed netlist and the RTL
+# the synthesized netlist stands in the hashes for the inner stages of its run, which guide the proof
+$(eval $(call stamp,$(EQUIV)/proof_inputs.sha256,$(REFERENCE) $(PROOF_NETLIST) $(NETLIST) tools/equivalence.yaml,$(EQUIVALENCE_VERSION)))
+$(EQUIV)/proof.passed: $(EQUIV)/proof_inputs.sha256
+	$(call equivalence_job,$(PROOF_NETLIST),$(EQUIV)/proof.yaml)
+	$(call prove_equivalence,$(EQUIV)/proof.yaml)
+	touch $@
+equiv: $(EQUIV)/proof.passed
+
+# the same job must refute a copy of the netlist with one gate of the merge tree changed
+equiv-mutant: $(PROOF_NETLIST) $(REFERENCE) $(NETLIST)
+	python3 tests/cases/swap_merge_gate.py $(PROOF_NETLIST) $(EQUIV)/4_place_mutant.v
+	$(call equivalence_job,$(EQUIV)/4_place_mutant.v,$(EQUIV)/mutant.yaml)
+	if $(call prove_equivalence,$(EQUIV)/mutant.yaml); then echo "the changed netlist passed"; exit 1; else test $$? -eq 1; fi
+
 # picture of the placed block
 picture: $(BUILD_DIR)/place/layout.png
 $(BUILD_DIR)/place/layout.png: $(PLACE_DEF)
@@ -109,4 +142,4 @@ $(eval $(call later_stage,route,$(BUILD_DIR)/route/6_route.odb,$(BUILD_DIR)/cts/
 $(eval $(call later_stage,finish,$(BUILD_DIR)/finish/7_final.odb,$(BUILD_DIR)/route/6_route.odb))
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/grid $(BUILD_DIR)/place
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/grid $(BUILD_DIR)/place $(BUILD_DIR)/equiv
