@@ -953,7 +953,10 @@ module tmu_tb;
         tap_check(value[1:0] === 2'b10, $sformatf("unused code 0110 shifted %b, expected 10", value[1:0]));
       end
       OP_IDCODE_AFTER_TRST: begin
-        check_idcode("in the first tck cycle after trst_n");
+        // the release of trst_n is synchronized, so tms stays 1 for the two edges that it takes
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        check_idcode("in the first access after trst_n");
         // resynchronize, so that a lost first edge fails this check alone
         for (int i = 0; i < 5; i++) tap_step(1'b1, 1'b0, out);
         tap_ir = IR_IDCODE;

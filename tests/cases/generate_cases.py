@@ -63,7 +63,7 @@ START_MASK = 1           # mask the clk outputs from Update-DR on
 POLL_UNMASK = 1          # end the mask when done is read
 POLL_FIRST_BUSY = 2      # the first read must show busy
 TRST_SCAN = 1            # shift a memory test request while trst_n is low
-TRST_ACCESS_AFTER = 2    # read IDCODE in the first tck cycle after trst_n rises
+TRST_ACCESS_AFTER = 2    # read IDCODE in the first access after trst_n rises
 PROBE_MEASURE = 1        # store the length of the memory test
 STATUS_TWICE = 1
 
