@@ -41,3 +41,7 @@ tool-versions:
 	$(LAYPNR) -version
 	$(POPPY) --version
 	$(EQCHECK) --version
+
+# one bench run in the simulator: $(call simulate,file list,run name,log)
+SIMULATION_THREADS := 4
+simulate = $(POPPY) sim -f $(1) --top tmu_tb -nospecify --threads $(SIMULATION_THREADS) +test=$(2) +period_ns=7.142 > $(3) 2>&1
