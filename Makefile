@@ -22,8 +22,8 @@ GRID := $(BUILD_DIR)/grid/3_grid.odb
 PLACE := $(BUILD_DIR)/place/4_place.odb
 PLACE_DEF := $(BUILD_DIR)/place/4_place.def
 
-.PHONY: all synth synth-depths floorplan scan grid place early-def early ci-flow check-floorplan picture cts route finish clean FORCE
-.PHONY: placed-netlist equiv equiv-mutant
+.PHONY: all synth synth-depths floorplan scan grid place early-def early ci-flow ci function-signoff model-tests check-floorplan picture cts route finish clean FORCE
+.PHONY: placed-netlist equiv equiv-mutant bench
 all: place
 
 # stage stamps
@@ -81,7 +81,7 @@ place: $(PLACE)
 early-def: $(PLACE_DEF)
 
 early: $(PLACE_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(BUILD_DIR)/signoff/early -j $(TOOL_THREADS)
 
 # floorplan and scan targets
 CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -90,7 +90,35 @@ check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS)) \
 	    --start $(BUILD_DIR)/grid/3_grid.def --placed $(PLACE_DEF) --scan $(BUILD_DIR)/scan/scan_swap.txt
 
-ci-flow: place check-floorplan
+ci-flow: place check-floorplan equiv
+
+# sign-off of the sources: lock, design.json, the bench on the RTL and its mutants
+function-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function -j $(TOOL_THREADS)
+
+# bench on the RTL in the simulator, every run of design.json
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH := $(BUILD_DIR)/bench
+$(BENCH)/files.f: $(RTL_FILES) tb/tmu_tb.sv design.json
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(RTL_FILES) tb/tmu_tb.sv; \
+	  printf '%s\n' $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $@
+$(BENCH)/%.log: $(BENCH)/files.f $(wildcard tests/cases/*.hex)
+	$(call simulate,$<,$*,$@)
+	tail -1 $@ | grep -qx 'BENCH PASS'
+bench: $(foreach run,$(BENCH_RUNS),$(BENCH)/$(run).log)
+	@echo "bench: $(words $(BENCH_RUNS)) runs passed"
+
+# model and generated cases
+model-tests:
+	python3 -m pytest -q tests
+
+# the test command of continuous integration
+ci: function-signoff ci-flow early
+	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
 EQUIV := $(BUILD_DIR)/equiv

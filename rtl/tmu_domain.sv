@@ -65,6 +65,17 @@ module tmu_domain #(
   logic [31:0] sram_bist_write_data;
   logic        sram_bist_read_enable;
   logic [7:0]  sram_bist_read_address;
+  logic        slice_mbist_flush;
+
+  // the sequencer sits in the centre, up to 2 mm from the slice, so its flush
+  // pulse is registered on the way and acts one cycle after the event cancel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_mbist_flush <= 1'b0;
+    end else begin
+      slice_mbist_flush <= mbist_flush;
+    end
+  end
 
   tmu_vector_in #(
     .DOMAIN (DOMAIN)
@@ -78,7 +89,7 @@ module tmu_domain #(
     .event_stage1      (event_stage1),
     .event_stage2      (event_stage2),
     .event_stage3      (event_stage3),
-    .mbist_flush       (mbist_flush),
+    .mbist_flush       (slice_mbist_flush),
     .release_count     (release_count),
     .port_vector       (port_vector),
     .port_clear        (port_clear),
@@ -100,7 +111,7 @@ module tmu_domain #(
     .port_payload     (port_payload),
     .event_stage2     (event_stage2),
     .stage2_timestamp (stage2_timestamp),
-    .mbist_flush      (mbist_flush),
+    .mbist_flush      (slice_mbist_flush),
     .flush            (flush),
     .first_write      (first_write),
     .first_marker     (first_marker),

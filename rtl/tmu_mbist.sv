@@ -31,7 +31,7 @@ module tmu_mbist (
   } mbist_state_t;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
-  localparam logic [2:0] SETTLE_CYCLES = 3'd2;
+  localparam logic [2:0] SETTLE_CYCLES = 3'd3;
   localparam logic [2:0] DRAIN_DISABLE = 3'd1;
   localparam logic [2:0] DRAIN_CYCLES = 3'd4;
 
