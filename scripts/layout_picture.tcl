@@ -5,4 +5,4 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_def $::env(PLACED_DEF)
-save_image -width 1400 $::env(PICTURE)
+save_image -width 800 $::env(PICTURE)
