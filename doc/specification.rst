@@ -120,8 +120,9 @@ The instance tree is as follows.
 Placement does not follow the hierarchy.
 The port register of each ``u_vector_in`` stands under its pins on the north edge of the centre, the queue's write, address and capture registers and the collar stand in the slice's macro channel, and the rest of the slice sits at the channel's centre end.
 
-``HEAD_DEPTH`` is 2.
+``HEAD_DEPTH`` is 1.
 The requirements allow 1 to 3 after trial synthesis, and the merge tree sees ``8 * HEAD_DEPTH`` candidates per cycle, so the depth moves the area more than any other parameter.
+The trial synthesis counted 31,731 cells at depth 1, 42,121 at depth 2 and 58,166 at depth 3, and depth 1 lies nearest the planned 32,000 (``runs/head_depth.rst``).
 A change of depth changes ``doc/interface.rst`` as well, where the number of edges that one domain releases in a cycle is stated.
 
 Pipeline and latency
@@ -141,7 +142,7 @@ Each row names the cycle in which the logic works and at whose end its result is
    * - ``c+1``
      - release registers reach the candidate registers of the merge tree in the centre
    * - ``c+2``
-     - fraction compare matrix over the 16 candidates
+     - fraction compare matrix over the ``8 * HEAD_DEPTH`` candidates
    * - ``c+3``
      - occurrences, groups, leaders and ranks
    * - ``c+4``
@@ -367,6 +368,23 @@ The floorplan script repeats this calculation with the cell area of the synthesi
    * - die
      - 2568.00 um by 1712.34 um, 4.3973 mm²
      - 3:2 to within 0.03%
+
+The first placement at ``HEAD_DEPTH`` 1 (run place-d1-flush in ``runs/``) repeated the calculation with 687,999 um² of synthesized cells, scan flip-flops included, and 1.5403 mm² of macros, and fixed the outline below.
+The estimates in the rest of this section keep the estimated width, and the placed block is 31.68 um narrower, all of it in the centre.
+
+.. list-table:: Outline (run place-d1-flush)
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - item
+     - size
+     - note
+   * - core
+     - 2516.16 um by 1670.76 um, 4.2039 mm²
+     - 5242 sites by 442 rows, 53.0% utilization at the start of placement
+   * - die
+     - 2536.32 um by 1693.44 um, 4.2951 mm²
+     - ratio 1.4977
 
 Across the core the macros stand in two columns of four pairs, with a strip at each side and the centre between the columns.
 Each macro keeps a halo of 5 um, which lies inside the neighbouring region.
