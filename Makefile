@@ -80,17 +80,28 @@ $(PLACE) $(PLACE_DEF) &: $(BUILD_DIR)/place/inputs.sha256
 place: $(PLACE)
 early-def: $(PLACE_DEF)
 
+# scan chains, stitched by location
+.PHONY: stitch scan-shift scan-shift-bad
+STITCH := $(BUILD_DIR)/stitch/4_stitch.odb
+STITCH_DEF := $(BUILD_DIR)/stitch/4_stitch.def
+STITCH_NETLIST := $(BUILD_DIR)/stitch/4_stitch.v
+CHAINS := $(BUILD_DIR)/stitch/chains.txt
+$(eval $(call stamp,$(BUILD_DIR)/stitch/inputs.sha256,$(PLACE) flow/scan_stitch.tcl flow/timing_report.tcl flow/checks.tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(STITCH) $(STITCH_DEF) $(STITCH_NETLIST) $(CHAINS) &: $(BUILD_DIR)/stitch/inputs.sha256
+	$(call layout,flow/scan_stitch.tcl,$(BUILD_DIR)/stitch/scan_stitch.log)
+stitch: $(STITCH)
+
 early: $(PLACE_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(BUILD_DIR)/signoff/early -j $(TOOL_THREADS)
 
 # floorplan and scan targets
 CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-check-floorplan: $(PLACE_DEF)
+check-floorplan: $(STITCH_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS)) \
-	    --start $(BUILD_DIR)/grid/3_grid.def --placed $(PLACE_DEF) --scan $(BUILD_DIR)/scan/scan_swap.txt
+	    --start $(BUILD_DIR)/grid/3_grid.def --placed $(STITCH_DEF) --scan $(BUILD_DIR)/scan/scan_swap.txt
 
-ci-flow: place check-floorplan equiv
+ci-flow: place stitch check-floorplan equiv
 
 # sign-off of the sources: lock, design.json, the bench on the RTL and its mutants
 function-signoff:
@@ -151,6 +162,33 @@ equiv-mutant: $(PROOF_NETLIST) $(REFERENCE) $(NETLIST)
 	python3 tests/cases/swap_merge_gate.py $(PROOF_NETLIST) $(EQUIV)/4_place_mutant.v
 	$(call equivalence_job,$(EQUIV)/4_place_mutant.v,$(EQUIV)/mutant.yaml)
 	if $(call prove_equivalence,$(EQUIV)/mutant.yaml); then echo "the changed netlist passed"; exit 1; else test $$? -eq 1; fi
+
+# scan shift through every chain in the simulator, with the TAP held in reset
+SCAN_SHIFT := $(BUILD_DIR)/scan_shift
+SCAN_MODELS := $(addprefix --model $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+    $(addprefix --library $(KIT_VERILOG)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+define scan_shift_run
+$(SCAN_SHIFT)/$(1)/shift.log: $(2) $(CHAINS) scripts/scan_shift.py
+	python3 scripts/scan_shift.py bench --netlist $(2) --chains $(CHAINS) --test-mode $(3) $(SCAN_MODELS) --out $(SCAN_SHIFT)/$(1)
+	$$(call simulate_scan,$(SCAN_SHIFT)/$(1)/files.f,$$@)
+endef
+$(eval $(call scan_shift_run,shift,$(STITCH_NETLIST),1))
+$(eval $(call scan_shift_run,held,$(STITCH_NETLIST),0))
+$(eval $(call scan_shift_run,swapped,$(SCAN_SHIFT)/swapped/4_stitch_swapped.v,1))
+$(SCAN_SHIFT)/swapped/4_stitch_swapped.v: $(STITCH_NETLIST) $(CHAINS) tests/cases/swap_scan_links.py
+	@mkdir -p $(@D)
+	python3 tests/cases/swap_scan_links.py --chains $(CHAINS) $< $@
+
+scan-shift: $(SCAN_SHIFT)/shift/shift.log
+	python3 scripts/scan_shift.py check --chains $(CHAINS) --out $(SCAN_SHIFT)/shift --log $< | tee $(SCAN_SHIFT)/shift/check.txt
+
+# the check must fail on a chain with two links swapped, and on a shift with test_mode low
+scan-shift-bad: $(SCAN_SHIFT)/swapped/shift.log $(SCAN_SHIFT)/held/shift.log
+	for run in swapped held; do \
+	    if python3 scripts/scan_shift.py check --chains $(CHAINS) --out $(SCAN_SHIFT)/$$run --log $(SCAN_SHIFT)/$$run/shift.log \
+	        > $(SCAN_SHIFT)/$$run/check.txt; then echo "the $$run run passed"; exit 1; else test $$? -eq 1; fi; \
+	    echo "$$run:"; cat $(SCAN_SHIFT)/$$run/check.txt; \
+	done
 
 # picture of the placed block
 picture: $(BUILD_DIR)/place/layout.png
