@@ -45,3 +45,6 @@ tool-versions:
 # one bench run in the simulator: $(call simulate,file list,run name,log)
 SIMULATION_THREADS := 4
 simulate = $(POPPY) sim -f $(1) --top tmu_tb -nospecify --threads $(SIMULATION_THREADS) +test=$(2) +period_ns=7.142 > $(3) 2>&1
+
+# scan shift run in the simulator: $(call simulate_scan,file list,log)
+simulate_scan = $(POPPY) sim -f $(1) --top scan_shift_tb -nospecify --threads $(SIMULATION_THREADS) > $(2) 2>&1
