@@ -3,8 +3,13 @@ import argparse
 import re
 import sys
 
-GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "layers", "scan")
+GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "layers", "scan", "chains")
 TEST_PORTS = re.compile(r"^(tck|tms|tdi|tdo|trst_n|test_mode|scan_en|scan_in|scan_out)\b")
+CHAINS = 16
+# cells that a chain link may pass through: buffers and hold delay cells
+LINK_CELLS = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
+# tmu_sync and tmu_reset_sync name their first flip-flop first_stage
+FIRST_STAGE = re.compile(r"\.first_stage\$")
 
 
 def read_settings(path):
@@ -27,6 +32,22 @@ def read_sizes(paths):
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_outputs(paths):
+    outputs = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                outputs[macro] = set()
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[macro].add(pin)
+    return outputs
 
 
 def sections(path):
@@ -108,8 +129,12 @@ class Design:
         for statement in found.get("SPECIALNETS", []):
             self.supply_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
         self.signal_layers = set()
+        self.nets = {}
         for statement in found.get("NETS", []):
             self.signal_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+            connections = statement.split(" + ")[0]
+            self.nets[statement.split()[1]] = [(instance.replace("\\", ""), pin)
+                                               for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
 
     @property
     def core(self):
@@ -299,6 +324,68 @@ def check_scan(check, settings, design, scan_report):
     check.report("scan", not stray, f"{len(plain)} plain flip-flops, {len(stray)} outside {excluded}* {stray[:3]}")
 
 
+def check_chains(check, settings, design, outputs):
+    net_of = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def reached(net):
+        """Scan inputs and ports that a net reaches through buffers."""
+        found = []
+        nets = [net]
+        while nets:
+            for instance, pin in design.nets.get(nets.pop(), []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append(("port", pin))
+                    continue
+                master = design.components[instance][0]
+                if master.startswith("sg13g2_sdf") and pin == "SCD":
+                    found.append(("flop", instance))
+                elif LINK_CELLS.match(master) and pin not in outputs.get(master, ()):
+                    nets += [net_of[(instance, out)] for out in outputs[master] if (instance, out) in net_of]
+        return found
+
+    chains = []
+    broken = []
+    for index in range(CHAINS):
+        port = f"scan_in[{index}]"
+        flops = []
+        targets = reached(net_of[("PIN", port)]) if ("PIN", port) in net_of else []
+        while True:
+            if len(targets) != 1:
+                broken.append(f"scan_in[{index}] after {len(flops)} flip-flops reaches {len(targets)} scan inputs or ports")
+                break
+            kind, name = targets[0]
+            if kind == "port":
+                if name == f"scan_out[{index}]":
+                    chains.append(flops)
+                else:
+                    broken.append(f"scan_in[{index}] reaches {name}")
+                break
+            if name in flops:
+                broken.append(f"scan_in[{index}] runs into a loop at {name}")
+                break
+            flops.append(name)
+            targets = reached(net_of.get((name, "Q")))
+    check.report("chains", not broken, f"{len(chains)} of {CHAINS} chains from scan_in to scan_out of the same index {broken[:3]}")
+
+    lengths = [len(flops) for flops in chains]
+    if lengths:
+        check.report("chains", max(lengths) - min(lengths) <= 1, f"chains of {min(lengths)} to {max(lengths)} flip-flops")
+    scan = {name for name, (master, _, _) in design.components.items() if master.startswith("sg13g2_sdf")}
+    chained = [name for flops in chains for name in flops]
+    check.report("chains", len(chained) == len(set(chained)) == len(scan) and set(chained) == scan,
+                 f"{len(set(chained))} of {len(scan)} scan flip-flops on a chain")
+    excluded = settings["scan_excluded"].rstrip("*")
+    test_clock = [name for name in chained if name.startswith(excluded)]
+    check.report("chains", not test_clock, f"{len(test_clock)} flip-flops of {excluded}* on a chain {test_clock[:3]}")
+    first_stages = [flops[-1] for flops in chains if flops and FIRST_STAGE.search(flops[-1])]
+    check.report("chains", len(chains) == CHAINS and not first_stages,
+                 f"{len(chains)} scan_out ports driven by the last flip-flop of their chain, {len(first_stages)} of them a first synchronizer stage {first_stages}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed crumhorn_tmu to its floorplan and scan targets.")
     parser.add_argument("--settings", default="flow/settings.tcl")
@@ -335,6 +422,8 @@ def main():
         if not arguments.scan:
             parser.error("the scan group needs --scan")
         check_scan(check, settings, placed, arguments.scan)
+    if "chains" in groups:
+        check_chains(check, settings, placed, read_outputs(arguments.lef))
 
     if check.failed:
         print(f"{check.failed} floorplan or scan targets missed")
