@@ -10,8 +10,9 @@ Rows R1 to R14 are the findings of that review.
 Rows R15 to R18 are cases found later by reading the plan against the requirements.
 They also failed under the plan, and the specification now settles them.
 
-Bench runs are named by their plusarg where it is fixed (``+test=sustained``, ``+test=virus``) and otherwise by their subject.
-None of the covering runs or checks had been run when this table was written, and the run table in ``runs/`` records each one with its result.
+Bench runs are named by their plusarg.
+The bench runs named here pass on the RTL (sign-off bench check of 2026-12-23).
+The checks on the routed block (clock tree, power, IR) come with the first full pass to GDS and have not been run, and ``runs/`` records each run with its result.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +27,17 @@ None of the covering runs or checks had been run when this table was written, an
      - Under sustained traffic a match is registered in cycle 0 but the slices act in cycle 3, so a vector accepted in cycle 2 is placed after ``T`` and its domain runs one vector ahead of the others. A marker pair split across the flush also leaves an old marker in the emptied queue.
      - serious
      - The flush clears every register from the vector port to the SRAM write register, a pending second marker included, and words accepted on a flushed stream in cycles 1 to 3 are discarded.
-     - the realignment run, with a match in each cycle from 0 to 4 of a vector's path, configuration packets included
+     - ``+test=directed``, with a match in each cycle from 0 to 4 of a vector's path, configuration packets included
    * - R2
      - With the queue empty, a vector with offsets 0 and 128 puts both edges in one cycle. The second marker reaches the window a cycle after the first and is dropped as late, so a ``RESTART_LEAD`` derived from the first marker loses an edge after each restart.
      - serious
      - The lead is stated for the later marker (9 cycles), and the reset value of ``RESTART_LEAD`` (12) is derived from it.
-     - lead cases of the realignment run at the lead itself, after reset and after a restart
+     - ``+test=directed``, a vector at the lead itself and one cycle short, after reset and after a restart
    * - R3
      - Two edges of one domain at one instant (offsets 256 and 256) tie on fraction and domain. They either share lane 0 with the OR of two types or both vanish without an overflow flag. A type-0 marker could also lead a real edge at the same instant.
      - serious
      - Edges are grouped by fraction and occurrence, with the lowest domain leading, so two edges of one domain at one instant take two lanes. Type 0 writes no marker.
-     - the merge run (same-domain and cross-domain coincidence, vectors without edges), checked against the reference model
+     - ``+test=directed`` (same-domain and cross-domain coincidence, vectors without edges), checked against the reference model
    * - R4
      - At the minimum period of four cycles each SRAM port is busy every second cycle, as in the sustained run, so a virus defined by a higher queue rate (133 mW of macro power) cannot be produced.
      - serious
@@ -46,17 +47,17 @@ None of the covering runs or checks had been run when this table was written, an
      - With the queues running, ``A_MEN`` or ``B_MEN`` is 1 in the cycle before ``BIST_EN`` rises, which the datasheet forbids. After the test the pointers still count markers that the March sequence has overwritten, and the overwritten words come out as markers of arbitrary times, which are dropped as late or block the window until their cycle comes.
      - serious
      - All slices are quiesced with an idle cycle on each side of both ``BIST_EN`` edges, and all domains are flushed and parked after the test.
-     - the MBIST run, started in mid-traffic and followed by traffic, on RTL and the final netlist
+     - ``+test=mbist``, started in mid-traffic and followed by traffic, on RTL (the final netlist comes with the routed block)
    * - R6
      - ``rst_n`` asserted just before the ``tck`` edge that copies the test result clears done and the fail flags while the ``tck`` copy of done is still 1, so the TAP reads a false pass or a changing bit. The TAP also accepted a test start during ``rst_n``.
      - serious
      - Results are copied into ``tck`` registers reset only by ``trst_n``. A reset flag that asserts at once makes the TAP refuse starts during ``rst_n``, the same holds for ``trst_n`` towards ``clk``, and each reset lasts at least 150 ns.
-     - the reset run, each reset alone and both together, at the minimum length, in each cycle of each transfer between the clocks
+     - ``+test=resets``, each reset alone and both together at the minimum length, and ``+test=crossing_reset`` and ``+test=crossing_trst``, in each cycle of each transfer between the clocks
    * - R7
      - ``now`` wraps after 2^48 cycles (23.3 days at 140 MHz). After the wrap a magnitude compare marks all markers late or blocks the windows.
      - serious
      - Compares are taken modulo 2^48, and ``NOW_LOAD`` lets a run start just before the wrap.
-     - the wrap run, started shortly before the wrap
+     - ``+test=wrap``, started shortly before the wrap
    * - R8
      - The farthest sinks are about 2.6 mm from the ``clk`` pin, and a tree built under the fanout limit of 8 spends 2.8 to 4.1 ns at the slow corner against the limit of 3.0 ns.
      - serious
@@ -65,8 +66,8 @@ None of the covering runs or checks had been run when this table was written, an
    * - R9
      - Choosing the depth whose cell count is nearest 32,000 could select depth 1, which drops the second of two edges in one cycle.
      - minor
-     - No change to the rule, because the requirements accept depths 1 to 3. The interface states what the chosen depth releases per cycle, and ``HEAD_DEPTH`` is 2.
-     - the merge run, two edges of one vector in one cycle at the chosen depth
+     - No change to the rule, because the requirements accept depths 1 to 3. The interface states what the chosen depth releases per cycle. The trial synthesis gave 31,731 cells at depth 1 and 42,121 at depth 2, so ``HEAD_DEPTH`` is 1 and the second of two edges of one domain in one cycle is dropped as late.
+     - ``+test=directed``, two edges of one vector in one cycle at the chosen depth
    * - R10
      - ``tck`` was declared only in ``func``, which left the TAP registers unclocked and the TAP ports untimed in ``shift`` and ``mbist``.
      - minor
@@ -91,24 +92,24 @@ None of the covering runs or checks had been run when this table was written, an
      - Late is found when a marker reaches the window and not in an output cycle, so a late pulse on ``edge_overflow`` had no defined cycle.
      - minor
      - ``edge_overflow`` carries overflow only, and late goes to ``status_late``.
-     - late and overflow cases of the merge run
+     - late and overflow cases of ``+test=directed`` and ``+test=random_light``
    * - R15
      - A vector waiting at a full queue during a match was taken as the first vector after the restart and misaligned its domain.
      - serious
      - On flushed streams ``vec_ready`` is 1 in the drain cycles 2 and 3 and all words accepted in cycles 1 to 3 are discarded, so a waiting word is consumed and the new pattern starts at ``T``.
-     - a directed case of the realignment run, full queue with a word waiting
+     - ``+test=directed``, full queue with a word waiting
    * - R16
      - The ``clk`` side synchronizer of the ``trst_n`` flag would hold scanned flip-flops in reset during scan while the TAP is held in reset.
      - serious
      - Its reset input is ``trst_n`` OR ``test_mode``, so no ``clk`` flip-flop is held by ``trst_n`` in test mode.
-     - the scan shift simulation with ``trst_n`` held low, planned with the chain stitching and not yet run
+     - ``make scan-shift``, every chain shifted bit for bit with ``test_mode`` at 1 and ``trst_n`` held low on the stitched netlist; with ``test_mode`` at 0 the same run fails (``make scan-shift-bad``)
    * - R17
      - ``rst_n`` during the copy of the test results could report a faulty SRAM as passed.
      - serious
      - Each macro has a pass bit that is 0 after reset and is set only at the end of a complete test without a miscompare, so a reset can only clear a pass.
-     - the reset run, with ``rst_n`` in each cycle of the result transfer
+     - ``+test=crossing_reset``, with ``rst_n`` in each cycle of the result transfer
    * - R18
      - Domains had no defined start time after a memory test or a reset.
      - serious
      - After reset and after a memory test all domains are parked with ``vec_ready`` at 0 until a match event restarts it on a common ``T``.
-     - directed cases of the bench after reset and after the memory test
+     - ``+test=resets`` and ``+test=mbist``, parked domains after reset and after the memory test
