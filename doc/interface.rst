@@ -436,7 +436,7 @@ The test equipment holds ``tms`` at 1 during those edges.
 It clears the TAP's result register, so every ``pass`` bit and ``done`` read 0.
 The ``clk`` domain sees it at once and takes no memory test start while it lasts.
 A test already running in the ``clk`` domain runs to its end and parks the domains, and its results are lost.
-In test mode (``test_mode`` at 1) ``rst_n`` acts directly, without the synchronizer, and ``trst_n`` does not act on any ``clk`` register, so that every scan chain shifts while the TAP is held in reset.
+In test mode (``test_mode`` at 1) ``rst_n`` acts directly, without the synchronizer, so the cycle in which ``rst_n`` rises is the first cycle after reset, and ``trst_n`` does not act on any ``clk`` register, so that every scan chain shifts while the TAP is held in reset.
 
 No port accepts a transfer while the logic behind it is in reset: ``vec_ready`` is 0, match events are ignored during ``rst_n``, and the TAP takes no instruction during ``trst_n``.
 

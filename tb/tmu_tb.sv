@@ -27,6 +27,7 @@ module tmu_tb;
   localparam int HEADER_MEASURE = 2;
   localparam int HEADER_TRST_TOGETHER = 4;
   localparam int HEADER_ACCESS_AFTER_TRST = 8;
+  localparam int HEADER_TEST_MODE = 16;
 
   localparam int ANCHOR_STATIC = 0;
   localparam int ANCHOR_UPDATE = 1;
@@ -43,6 +44,7 @@ module tmu_tb;
   localparam int OP_POLICY = 8;
   localparam int OP_IDCODE_AFTER_TRST = 9;
   localparam int OP_SCAN_IN_TRST = 10;
+  localparam int OP_PAUSE_SCANS = 11;
 
   localparam int POLICY_CLEAN = 0;
   localparam int POLICY_OPEN = 1;
@@ -386,6 +388,13 @@ module tmu_tb;
     rst_n = 1'b0;
     vec_valid = '0;
     match_now = 1'b0;
+    // test_mode moves 1 ns into the reset, once the synchronizer is cleared, so that the reset mux cannot glitch high
+    fork
+      begin
+        #1.0;
+        test_mode = (segment_flags & HEADER_TEST_MODE) != 0;
+      end
+    join_none
     probing = 1'b0;
     test_mask = 1'b0;
     update_cycle = -1;
@@ -709,10 +718,15 @@ module tmu_tb;
     tap_queued++;
   endtask
 
+  // in test mode rst_n bypasses its two-stage synchronizer, so it rises in the first cycle of the model
+  function automatic longint release_cycle();
+    return (segment_flags & HEADER_TEST_MODE) != 0 ? segment_release + 2 : segment_release;
+  endfunction
+
   // stream words and match events of the current cycle
 
   task automatic drive_inputs();
-    if (segment_started && (segment_flags & HEADER_EXACT_RESET) == 0 && rel == segment_release) rst_n = 1'b1;
+    if (segment_started && (segment_flags & HEADER_EXACT_RESET) == 0 && rel == release_cycle()) rst_n = 1'b1;
 
     if (probing) begin
       match_valid = 1'b1;
@@ -913,6 +927,69 @@ module tmu_tb;
     tap_step(1'b0, 1'b0, out);
   endtask
 
+  // tdo must stay 0 outside the shift states
+  task automatic quiet_step(input bit mode);
+    bit out;
+    int state;
+    state = tap_state;
+    tap_step(mode, 1'b0, out);
+    tap_check(out === 1'b0, $sformatf("tdo %b in TAP state %0d", out, state));
+  endtask
+
+  task automatic pause_steps(input int length);
+    for (int i = 0; i < length; i++) quiet_step(1'b0);
+    quiet_step(1'b1);
+  endtask
+
+  task automatic shift_bits(input int first, input int last, input logic [31:0] data, inout logic [31:0] value);
+    bit out;
+    for (int i = first; i <= last; i++) begin
+      tap_step(i == last, data[i], out);
+      value[i] = out;
+    end
+  endtask
+
+  // no shift after capture, then pauses before and inside the shift
+  task automatic paused_ir_scan(input logic [3:0] code);
+    logic [31:0] captured;
+    tap_to_idle();
+    quiet_step(1'b1);
+    quiet_step(1'b1);
+    quiet_step(1'b0);
+    quiet_step(1'b1);
+    pause_steps(3);
+    quiet_step(1'b0);
+    captured = '0;
+    shift_bits(0, 1, 32'(code), captured);
+    pause_steps(2);
+    quiet_step(1'b0);
+    shift_bits(2, 3, 32'(code), captured);
+    pause_steps(1);
+    quiet_step(1'b1);
+    quiet_step(1'b0);
+    tap_ir = code;
+    tap_check(captured[3:0] === IR_CAPTURE, $sformatf("instruction register captured %b through pauses, expected %b",
+                                                      captured[3:0], IR_CAPTURE));
+  endtask
+
+  task automatic paused_dr_scan(input int length, input int split, input logic [31:0] data,
+                                output logic [31:0] value);
+    tap_to_idle();
+    value = '0;
+    quiet_step(1'b1);
+    quiet_step(1'b0);
+    quiet_step(1'b1);
+    pause_steps(2);
+    quiet_step(1'b0);
+    shift_bits(0, split - 1, data, value);
+    pause_steps(4);
+    quiet_step(1'b0);
+    shift_bits(split, length - 1, data, value);
+    pause_steps(1);
+    quiet_step(1'b1);
+    quiet_step(1'b0);
+  endtask
+
   task automatic read_status(output logic [19:0] value);
     logic [31:0] shifted;
     if (tap_ir != IR_MBIST_STATUS) ir_scan(IR_MBIST_STATUS);
@@ -951,6 +1028,18 @@ module tmu_tb;
         ir_scan(4'b0110);
         dr_scan(2, 32'h3, value);
         tap_check(value[1:0] === 2'b10, $sformatf("unused code 0110 shifted %b, expected 10", value[1:0]));
+      end
+      OP_PAUSE_SCANS: begin
+        paused_ir_scan(IR_BYPASS);
+        dr_scan(9, 32'h0B3, value);
+        tap_check(value[8:0] === 9'h166, $sformatf("BYPASS after a paused scan shifted 0x%0h, expected 0x166",
+                                                   value[8:0]));
+        paused_ir_scan(IR_IDCODE);
+        paused_dr_scan(32, 13, 32'h0, value);
+        tap_check(value === IDCODE, $sformatf("IDCODE through pauses read 0x%0h", value));
+        ir_scan(IR_BYPASS);
+        paused_dr_scan(9, 4, 32'h15A, value);
+        tap_check(value[8:0] === 9'h0B4, $sformatf("BYPASS through pauses shifted 0x%0h, expected 0x0b4", value[8:0]));
       end
       OP_IDCODE_AFTER_TRST: begin
         // the release of trst_n is synchronized, so tms stays 1 for the two edges that it takes

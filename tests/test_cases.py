@@ -72,3 +72,14 @@ def test_copy_policy_bounds():
     assert generate_cases.copy_policy(-3) == generate_cases.POLICY_CLEAN
     assert generate_cases.copy_policy(0) == generate_cases.POLICY_OPEN
     assert generate_cases.copy_policy(60) == generate_cases.POLICY_COMPLETE
+
+
+def test_order_check_writes_at_the_last_marker_and_drops_before_it():
+    plan = generate_cases.order_check_plan()
+    trace = run_segment(plan.segment)
+    trials = len(generate_cases.ORDER_KINDS) * len(generate_cases.ORDER_FRACTIONS)
+    # a marker at L is written and then dropped as late, and one 1 or 2 units before L fails the check
+    assert trace.model.late_drops == 8 * trials
+    behind_vectors = 2 * 3 * len(generate_cases.ORDER_FRACTIONS)
+    assert trace.model.order_errors == 8 * (2 * trials + behind_vectors)
+    assert trace.model.overflow_drops == 0

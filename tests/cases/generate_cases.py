@@ -44,6 +44,7 @@ HEADER_EXACT_RESET = 1 << 0
 HEADER_MEASURE = 1 << 1
 HEADER_TRST_TOGETHER = 1 << 2
 HEADER_ACCESS_AFTER_TRST = 1 << 3
+HEADER_TEST_MODE = 1 << 4
 
 ANCHOR_STATIC = 0
 ANCHOR_UPDATE = 1        # the clk cycle of Update-DR of the last memory test request
@@ -58,6 +59,7 @@ OP_POLL_DONE = 4
 OP_TRST = 5
 OP_PROBE = 6
 OP_POLICY = 8
+OP_PAUSE_SCANS = 11
 
 START_MASK = 1           # mask the clk outputs from Update-DR on
 POLL_UNMASK = 1          # end the mask when done is read
@@ -500,7 +502,57 @@ def run_directed():
         plan.word(d, config_word(ADDRESS_STATUS_CLEAR, 7), earliest=c + 900)
     plans.append(plan)
 
+    plans.append(order_check_plan())
     return plans
+
+
+# fractions of the last marker written, each bit both 0 and 1
+ORDER_FRACTIONS = [0x00, 0xFF, 0x55, 0xAA]
+ORDER_KINDS = ["pair", "pair_swapped", "single", "single_swapped", "no_edge", "behind"]
+
+
+def order_check_plan():
+    """The first marker of a vector at, and 1 or 2 units before, the last one written.
+
+    A vector sets L by its later marker, by its only marker, or leaves it as it
+    was when a vector between makes no marker or fails the check.  The next
+    vector puts its earlier marker at L, L - 1 or L - 2, and a status clear
+    follows, so that every check shows on its own.  Domains start one cycle
+    apart, which keeps every cycle within four groups.
+    """
+    plan = new_plan(length=1500)
+    e = plan.first
+    plan.event(e, ALL)
+    for d in range(DOMAINS):
+        ahead = 16 + d
+        for kind in ORDER_KINDS:
+            for fraction in ORDER_FRACTIONS[d % 4:] + ORDER_FRACTIONS[:d % 4]:
+                for behind in (0, 1, 2):
+                    early = ahead * CYCLE + 0x40
+                    last = (ahead + 2) * CYCLE + fraction
+                    if kind == "pair":
+                        words = [vector_word(PERIOD, early, last, 3, 4)]
+                    elif kind == "pair_swapped":
+                        words = [vector_word(PERIOD, last, early, 4, 3)]
+                    elif kind == "single":
+                        words = [vector_word(PERIOD, early, last, 0, 4)]
+                    elif kind == "single_swapped":
+                        words = [vector_word(PERIOD, last, early, 4, 0)]
+                    elif kind == "no_edge":
+                        words = [vector_word(PERIOD, early, last, 3, 4),
+                                 vector_word(PERIOD, last - PERIOD - 9, last - PERIOD + 9, 0, 0)]
+                    else:
+                        words = [vector_word(PERIOD, early, last, 3, 4),
+                                 vector_word(PERIOD, last - PERIOD - 0x30, last - PERIOD - 0x20, 7, 8)]
+                    first = last - behind - len(words) * PERIOD
+                    if kind == "pair_swapped":
+                        words.append(vector_word(PERIOD, first + 3 * CYCLE, first, 6, 5))
+                    else:
+                        words.append(vector_word(PERIOD, first, first + 3 * CYCLE, 5, 6))
+                    for word in words:
+                        plan.word(d, word, earliest=e + 4)
+                    plan.word(d, config_word(ADDRESS_STATUS_CLEAR, 7), earliest=e + 4)
+    return plan
 
 
 def run_wrap():
@@ -596,6 +648,16 @@ def run_resets():
     plan.event(e, ALL)
     sustained_traffic(plan, e + 4, 120)
     plans.append(plan)
+
+    # test mode, where rst_n bypasses its synchronizer and the testbench releases it
+    # two cycles after the model's release
+    plan = new_plan(length=500)
+    plan.flags |= HEADER_TEST_MODE
+    e = plan.first
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, 80)
+    plan.event(e + 200, 0b01010101)
+    plans.append(plan)
     return plans
 
 
@@ -648,7 +710,25 @@ def run_mbist():
     plan.actions = [action for action in plan.actions if action[0] != OP_MBIST_START]
     plan.anchor = (ANCHOR_UPDATE, 1000)
     plans.append(plan)
+
+    plans.append(withdrawn_plan())
     return plans
+
+
+def withdrawn_plan():
+    """Scans through the pause states, a test withdrawn by trst_n, then a new request.
+
+    The new request must report done with every pass bit set.
+    """
+    plan = trial_plan(9000, 1000)
+    plan.action(OP_PAUSE_SCANS, 30)
+    plan.action(OP_TRST, 1000, anchor=ANCHOR_UPDATE, arg0=150)
+    plan.action(OP_PROBE, 1040, anchor=ANCHOR_UPDATE)
+    plan.action(OP_STATUS, 10, anchor=ANCHOR_PROBE, arg0=0, arg1=STATUS_PASS | STATUS_DONE | STATUS_BUSY)
+    plan.action(OP_MBIST_START, 20, anchor=ANCHOR_PROBE)
+    plan.action(OP_POLL_DONE, 21, anchor=ANCHOR_PROBE, arg0=8800, arg1=STATUS_PASS, arg2=POLL_FIRST_BUSY)
+    plan.action(OP_STATUS, 22, anchor=ANCHOR_PROBE, arg0=STATUS_DONE | STATUS_PASS, arg1=STATUS_ALL)
+    return plan
 
 
 def trial_plan(length, start, policy=None, status_check=None, release=RELEASE):
