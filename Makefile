@@ -203,9 +203,27 @@ $(2): $(BUILD_DIR)/$(1)/inputs.sha256
 	$$(call layout,flow/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log)
 $(1): $(2)
 endef
-$(eval $(call later_stage,cts,$(BUILD_DIR)/cts/5_cts.odb,$(PLACE)))
-$(eval $(call later_stage,route,$(BUILD_DIR)/route/6_route.odb,$(BUILD_DIR)/cts/5_cts.odb))
-$(eval $(call later_stage,finish,$(BUILD_DIR)/finish/7_final.odb,$(BUILD_DIR)/route/6_route.odb))
+STAGE_REPORTS := flow/timing_report.tcl flow/clock_report.tcl flow/checks.tcl
+$(eval $(call later_stage,cts,$(BUILD_DIR)/cts/5_cts.odb,$(STITCH) $(STAGE_REPORTS)))
+$(eval $(call later_stage,route,$(BUILD_DIR)/route/6_route.odb,$(BUILD_DIR)/cts/5_cts.odb $(STAGE_REPORTS)))
+$(eval $(call later_stage,finish,$(BUILD_DIR)/finish/7_final.odb,$(BUILD_DIR)/route/6_route.odb $(STAGE_REPORTS)))
+
+# layout stream, the kit's cell and SRAM layouts merged in by KLayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+FINAL_DEF := $(BUILD_DIR)/finish/$(DESIGN).def
+FINAL_GDS := $(BUILD_DIR)/finish/$(DESIGN).gds
+STREAM_TECH := $(BUILD_DIR)/finish/$(DESIGN).lyt
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+$(FINAL_DEF): $(BUILD_DIR)/finish/7_final.odb
+$(STREAM_TECH): $(PLATFORM_DIR)/sg13g2.lyt
+	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    -e 's|<map-file>sg13g2.map|<map-file>$(PLATFORM_DIR)/sg13g2.map|' $< > $@
+# the SRAM layout holds bit-cell kit cells that are empty by design
+$(FINAL_GDS): $(FINAL_DEF) $(STREAM_TECH) $(KIT_GDS)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(STREAM_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/finish/stream.log
+finish: $(FINAL_GDS)
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/grid $(BUILD_DIR)/place $(BUILD_DIR)/equiv

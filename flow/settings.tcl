@@ -59,3 +59,25 @@ set sram_strap_offset 10.0
 
 # placement
 set place_density 0.65
+
+# clock tree
+set trunk_buffer sg13g2_buf_16
+set trunk_layers Metal5-TopMetal1
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the Liberty fanout limit of 8 holds on clock nets too
+set clock_fanout 8
+set clock_tree_skew 0.3
+
+# timing repair
+# the SRAM inputs need hold margin for the router's detours
+set hold_margin 0.1
+
+# routing
+set metal2_adjustment 0.65
+set metal3_adjustment 0.5
+set upper_adjustment 0.15
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# finish
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,0 +1,332 @@
+source flow/settings.tcl
+source flow/procs.tcl
+
+read_db $build_dir/stitch/4_stitch.odb
+source flow/libraries.tcl
+read_checked_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set die [$block getDieArea]
+set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# macro columns and the channel of each pair
+set pairs [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {^(.*)\.(u_sram_[a-z]+)\.u_macro$} [$inst getName] -> slice macro]} {
+        error "macro [$inst getName] is in no slice"
+    }
+    dict set pairs $slice $macro $inst
+}
+set columns [dict create west {} east {}]
+set channels [dict create]
+foreach slice [dict keys $pairs] {
+    set upper [[dict get $pairs $slice $upper_macro] getBBox]
+    set lower [[dict get $pairs $slice $lower_macro] getBBox]
+    set side [expr {[$upper xMin] < $die_middle_x ? "west" : "east"}]
+    dict lappend columns $side [$upper xMin] [$upper xMax]
+    regexp {g_domain\\?\[([0-9]+)} $slice -> domain
+    dict set channels channel$domain [list $side [expr {([$lower yMax] + [$upper yMin]) / 2}]]
+}
+set west_edge [tcl::mathfunc::min {*}[dict get $columns west]]
+set west_inner [tcl::mathfunc::max {*}[dict get $columns west]]
+set east_inner [tcl::mathfunc::min {*}[dict get $columns east]]
+set east_edge [tcl::mathfunc::max {*}[dict get $columns east]]
+
+# the rows of the centre are cut into bands at the heights of the west channels
+set bands {}
+dict for {name channel} $channels {
+    lassign $channel side y
+    if {$side eq "west"} {
+        lappend bands [list $y $name]
+    }
+}
+set bands [lsort -integer -decreasing -index 0 $bands]
+
+proc nearest_channel {side y} {
+    global channels
+    set best ""
+    set best_distance 0
+    dict for {name channel} $channels {
+        lassign $channel channel_side channel_y
+        if {$channel_side ne $side} continue
+        set distance [expr {abs($channel_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc tap_region {x y} {
+    global west_edge west_inner east_inner east_edge die_middle_x
+    if {$x < $west_edge} {
+        return west_strip
+    }
+    if {$x > $east_edge} {
+        return east_strip
+    }
+    if {$x <= $west_inner} {
+        return [nearest_channel west $y]
+    }
+    if {$x >= $east_inner} {
+        return [nearest_channel east $y]
+    }
+    set band [string range [nearest_channel west $y] 7 end]
+    return centre${band}_[expr {$x < $die_middle_x ? "west" : "east"}]
+}
+
+# sinks of clk by region
+set clock_net [$block findNet clk]
+set regions [dict create]
+foreach iterm [$clock_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend regions [tap_region $x $y] [list $iterm $x $y]
+}
+dict for {region sinks} $regions {
+    puts "cts: $region has [llength $sinks] sinks"
+}
+
+# trunk
+# sg13g2_buf_16 about every 0.8 mm, routed on Metal5 and TopMetal1: root at the pin, a centre
+# buffer at mid height, one level buffer per channel height, and a tap buffer at the middle of
+# each region, under which the tree builder grows the leaves
+set trunk_master [$db findMaster $trunk_buffer]
+set site_width [$trunk_master getWidth]
+set row_height [$trunk_master getHeight]
+set trunk_cells {}
+set trunk_nets {}
+proc trunk_buffer {name x y input} {
+    global block trunk_master site_width row_height trunk_cells trunk_nets
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    set x [expr {round(double($x) / $site_width) * $site_width - [$trunk_master getWidth] / 2}]
+    set y [expr {round(double($y) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm X] connect $output
+    lappend trunk_cells $inst
+    lappend trunk_nets $output
+    return $output
+}
+
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set core [$block getCoreArea]
+set root [trunk_buffer clk_trunk_root $pin_x [expr {[$core yMin] + 2 * $row_height}] $clock_net]
+set centre [trunk_buffer clk_trunk_centre $pin_x $die_middle_y $root]
+
+set tap_nets {}
+proc tap_buffer {region input} {
+    global regions tap_nets trunk_nets
+    set sinks [dict get $regions $region]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set count [llength $sinks]
+    set net [trunk_buffer clk_tap_$region [expr {$sum_x / $count}] [expr {$sum_y / $count}] $input]
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set trunk_nets [lrange $trunk_nets 0 end-1]
+    lappend tap_nets $net
+}
+
+# each level feeds the two channels at its height and the two halves of the centre beside them
+foreach band $bands {
+    lassign $band y west_channel
+    set east_channel [nearest_channel east $y]
+    set band_name [string range $west_channel 7 end]
+    set level [trunk_buffer clk_trunk_level$band_name $pin_x $y $centre]
+    foreach region [list $west_channel $east_channel centre${band_name}_west centre${band_name}_east] {
+        if {[dict exists $regions $region]} {
+            tap_buffer $region $level
+        }
+    }
+}
+
+# the strips take one more buffer at the mouth of the middle gap, which matches the level stage
+foreach side {west east} {
+    set region ${side}_strip
+    if {![dict exists $regions $region]} continue
+    set mouth_x [expr {$side eq "west" ? $west_inner + 10 * $site_width : $east_inner - 10 * $site_width}]
+    set mouth [trunk_buffer clk_trunk_$side $mouth_x $die_middle_y $centre]
+    tap_buffer $region $mouth
+}
+
+if {[llength [$clock_net getITerms]] != 1} {
+    error "clk still drives [expr {[llength [$clock_net getITerms]] - 1}] sinks beside the trunk"
+}
+
+# legal rows for the trunk
+detailed_placement
+set_net_routing -layers $trunk_layers [lmap net [concat [list $clock_net] $trunk_nets] {get_nets [$net getName]}]
+
+# leaves
+# tck and the inverted tck behind it get their own small tree
+set leaf_nets [lmap net $tap_nets {$net getName}]
+set tck_net [$block findNet tck]
+lappend leaf_nets tck
+foreach iterm [$tck_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst findITerm CLK] ne "NULL"} continue
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend leaf_nets [[$output getNet] getName]
+        }
+    }
+}
+puts "cts: [llength $leaf_nets] nets get leaf trees"
+
+# the gated trees come first, so that the trees above see their delay and start them early
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $trunk_buffer \
+    -sink_clustering_size $clock_fanout -max_skew $clock_tree_skew
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf $trunk_buffer \
+    -sink_clustering_size $clock_fanout -max_skew $clock_tree_skew
+
+# tap of each register clock pin, found up the tree
+set tap_of_net [dict create]
+proc tap_of {net} {
+    global tap_of_net
+    set name [$net getName]
+    if {[dict exists $tap_of_net $name]} {
+        return [dict get $tap_of_net $name]
+    }
+    set tap ""
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match clk_tap_* [$inst getName]]} {
+            set tap [$inst getName]
+        } else {
+            foreach input {A CLK} {
+                set iterm [$inst findITerm $input]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    set tap [tap_of [$iterm getNet]]
+                    break
+                }
+            }
+        }
+    }
+    dict set tap_of_net $name $tap
+    return $tap
+}
+
+proc tap_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set tap [tap_of [$iterm getNet]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $arrivals $tap]} {
+            dict set arrivals $tap [list $arrival $arrival]
+        }
+        lassign [dict get $arrivals $tap] early late
+        dict set arrivals $tap [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+    }
+    return $arrivals
+}
+
+# taps that arrive early get delay cells ahead of their buffer, until their middles meet
+proc delay_tap {tap master} {
+    global block delay_cells
+    set buffer [$block findInst $tap]
+    set input [[$buffer findITerm A] getNet]
+    set name ${tap}_delay[llength [lsearch -all $delay_cells ${tap}_delay*]]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [$buffer getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm X] connect $output
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $output
+    lappend delay_cells $name
+}
+
+# the middle of the latest tap is the aim, and a cell goes in only where it will not overshoot it,
+# at about 0.7 ns for dlygate4sd3_1, 0.3 ns for dlygate4sd1_1 and 0.1 ns for buf_2 at the slow corner
+set delay_cells {}
+set aim ""
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [tap_arrivals]
+    if {$aim eq ""} {
+        set aim 0
+        dict for {tap window} $arrivals {
+            lassign $window early late
+            set aim [expr {max($aim, ($early + $late) / 2)}]
+        }
+    }
+    set changed 0
+    dict for {tap window} $arrivals {
+        lassign $window early late
+        puts [format "cts: round %d %-28s %.3f .. %.3f" $round $tap $early $late]
+        set short [expr {$aim - ($early + $late) / 2}]
+        foreach {least master} {0.75 sg13g2_dlygate4sd3_1 0.33 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2} {
+            if {$short > $least} {
+                delay_tap $tap $master
+                incr changed
+                break
+            }
+        }
+    }
+    if {!$changed} break
+}
+detailed_placement
+
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [concat [lmap inst $trunk_cells {get_cells [$inst getName]}] [lmap name $delay_cells {get_cells $name}]]
+set_dont_touch [lmap net $trunk_nets {get_nets [$net getName]}]
+global_connect
+write_db $build_dir/cts/5_1_tree.odb
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_checked_sdc $flow_sdc
+estimate_parasitics -placement
+
+# setup and hold at both corners, then legal rows
+set cells_before [llength [$block getInsts]]
+repair_timing -setup
+set cells_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set setup_cells [expr {$cells_setup - $cells_before}]
+set hold_cells [expr {[llength [$block getInsts]] - $cells_setup}]
+puts "cts: setup repair added $setup_cells cells, hold repair $hold_cells"
+estimate_parasitics -placement
+
+set timing_dir $build_dir/cts
+source flow/timing_report.tcl
+source flow/clock_report.tcl
+source flow/checks.tcl
+
+set summary [open $build_dir/cts/cts.txt w]
+puts $summary "trunk_cells [llength $trunk_cells]"
+puts $summary "balance_cells [llength $delay_cells]"
+puts $summary "setup_repair_cells $setup_cells"
+puts $summary "hold_repair_cells $hold_cells"
+puts $summary "instances [llength [$block getInsts]]"
+close $summary
+
+write_db $build_dir/cts/5_cts.odb
