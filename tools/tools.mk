@@ -48,3 +48,12 @@ simulate = $(POPPY) sim -f $(1) --top tmu_tb -nospecify --threads $(SIMULATION_T
 
 # scan shift run in the simulator: $(call simulate_scan,file list,log)
 simulate_scan = $(POPPY) sim -f $(1) --top scan_shift_tb -nospecify --threads $(SIMULATION_THREADS) > $(2) 2>&1
+
+# four-state reset run in the simulator: $(call simulate_reset_x,file list,log)
+simulate_reset_x = $(POPPY) sim -f $(1) --top reset_x_tb -nospecify --threads $(SIMULATION_THREADS) > $(2) 2>&1
+
+# bench run with the net activity of the design from a start time to the end of the run, both in ps:
+# $(call simulate_activity,file list,run name,activity file,start,end,log)
+simulate_activity = $(POPPY) sim -f $(1) --top power_window_tb -nospecify --threads $(SIMULATION_THREADS) \
+    +test=$(2) +period_ns=7.142 +window_to_ps=$(5) --activity $(3) --activity-scope power_window_tb.bench.dut \
+    --activity-from $(4) > $(6) 2>&1
