@@ -23,7 +23,7 @@ PLACE := $(BUILD_DIR)/place/4_place.odb
 PLACE_DEF := $(BUILD_DIR)/place/4_place.def
 
 .PHONY: all synth synth-depths floorplan scan grid place early-def early ci-flow ci function-signoff model-tests check-floorplan picture cts route finish clean FORCE
-.PHONY: placed-netlist equiv equiv-mutant bench
+.PHONY: placed-netlist equiv equiv-mutant bench clock-tree signoff
 all: place
 
 # stage stamps
@@ -225,5 +225,82 @@ $(FINAL_GDS): $(FINAL_DEF) $(STREAM_TECH) $(KIT_GDS)
 	    -rd out_file=$@ -rd tech_file=$(STREAM_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/finish/stream.log
 finish: $(FINAL_GDS)
 
+# clock insertion and skew on the routed block, every register and macro clock pin, each corner
+clock-tree: $(BUILD_DIR)/finish/7_final.odb
+	python3 scripts/clock_tree.py --out $(BUILD_DIR)/finish/clock_tree.txt
+
+# the whole sign-off of the routed block, with the project's own checks beside it
+signoff: finish clock-tree scan-shift scan-shift-bad
+	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) -j $(TOOL_THREADS)
+
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/grid $(BUILD_DIR)/place $(BUILD_DIR)/equiv
+
+# final netlist, written with the database, and the kit's models for simulating it
+FINAL_NETLIST := $(BUILD_DIR)/finish/$(DESIGN).v
+$(FINAL_NETLIST): $(BUILD_DIR)/finish/7_final.odb
+SRAM_MODELS := $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+CELL_MODELS := $(addprefix $(KIT_VERILOG)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+
+# four-state reset run of the RTL and of the final netlist from an unknown start
+.PHONY: xcheck xcheck-bad
+XCHECK := $(BUILD_DIR)/xcheck
+define xcheck_run
+$(XCHECK)/$(1)/files.f: $(2) tb/reset_x_tb.sv
+	@mkdir -p $$(@D)
+	{ printf '%s\n' $(2) tb/reset_x_tb.sv $(SRAM_MODELS); printf -- '-v %s\n' $(CELL_MODELS); } > $$@
+$(XCHECK)/$(1)/reset_x.log: $(XCHECK)/$(1)/files.f
+	$$(call simulate_reset_x,$$<,$$@)
+endef
+$(eval $(call xcheck_run,rtl,$(RTL_FILES)))
+$(eval $(call xcheck_run,netlist,$(FINAL_NETLIST)))
+$(eval $(call xcheck_run,tied,$(XCHECK)/tied/$(DESIGN).v))
+$(XCHECK)/tied/$(DESIGN).v: $(FINAL_NETLIST) tests/cases/tie_off_reset.py
+	@mkdir -p $(@D)
+	python3 tests/cases/tie_off_reset.py $< $@
+
+xcheck: $(XCHECK)/rtl/reset_x.log $(XCHECK)/netlist/reset_x.log scripts/reset_x.py
+	python3 scripts/reset_x.py --log $(XCHECK)/rtl/reset_x.log --design rtl/$(DESIGN).sv --out $(XCHECK)/rtl/summary.txt
+	python3 scripts/reset_x.py --log $(XCHECK)/netlist/reset_x.log --design $(FINAL_NETLIST) --out $(XCHECK)/netlist/summary.txt
+
+# the check must fail on a netlist whose status_late[0] register is never reset
+xcheck-bad: $(XCHECK)/tied/reset_x.log scripts/reset_x.py
+	if python3 scripts/reset_x.py --log $< --design $(XCHECK)/tied/$(DESIGN).v --out $(XCHECK)/tied/summary.txt; then \
+	    echo "the tied netlist passed"; exit 1; else test $$? -eq 1; fi
+
+# power of the virus and the sustained run on the final netlist, typical corner, in one run of the timer
+.PHONY: power power-bad
+POWER := $(BUILD_DIR)/power
+# both runs carry full traffic from cycle 280 to cycle 2520, after the restart and before the streams drain
+POWER_WINDOW_PS := 2000000 18000000
+$(POWER)/files.f: $(FINAL_NETLIST) tb/tmu_tb.sv tb/power_window_tb.sv
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(FINAL_NETLIST) tb/tmu_tb.sv tb/power_window_tb.sv $(SRAM_MODELS); printf -- '-v %s\n' $(CELL_MODELS); } > $@
+$(POWER)/%.saif: $(POWER)/files.f $(wildcard tests/cases/*.hex)
+	$(call simulate_activity,$<,$*,$@,$(word 1,$(POWER_WINDOW_PS)),$(word 2,$(POWER_WINDOW_PS)),$(POWER)/$*.log)
+	grep -Eq '^WINDOW end .* mismatches 0 ' $(POWER)/$*.log
+$(POWER)/power.tsv: $(POWER)/virus.saif $(POWER)/sustained.saif $(FINAL_DEF) scripts/power.py scripts/power.tcl
+	python3 scripts/power.py --def $(FINAL_DEF) --activity virus=$(POWER)/virus.saif \
+	    --activity sustained=$(POWER)/sustained.saif --out $(POWER)
+power: $(POWER)/power.tsv
+
+# the comparison must fail with the two activity files swapped
+power-bad: $(POWER)/virus.saif $(POWER)/sustained.saif $(FINAL_DEF) scripts/power.py scripts/power.tcl
+	if python3 scripts/power.py --def $(FINAL_DEF) --activity virus=$(POWER)/sustained.saif \
+	    --activity sustained=$(POWER)/virus.saif --out $(POWER)/swapped; then \
+	    echo "the swapped activity passed"; exit 1; else test $$? -eq 1; fi
+
+# maps of the static IR drop of each rail, from the sign-off run or from another folder given as IR_DIR
+.PHONY: ir-maps ir-maps-bad
+IRMAP := $(BUILD_DIR)/irmap
+IR_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)/ir
+ir-maps: scripts/ir_map.py
+	python3 scripts/ir_map.py --ir $(IR_DIR) --config signoff/$(DESIGN).toml --out $(IRMAP) $(if $(IRMAP_LABEL),--label "$(IRMAP_LABEL)")
+
+# the maps must refuse a voltage file cut short
+ir-maps-bad: scripts/ir_map.py
+	@mkdir -p $(IRMAP)/truncated/ir
+	head -c 1000000 $(IR_DIR)/VDD.voltage.csv > $(IRMAP)/truncated/ir/VDD.voltage.csv
+	cp $(IR_DIR)/VSS.voltage.csv $(IRMAP)/truncated/ir/
+	if python3 scripts/ir_map.py --ir $(IRMAP)/truncated/ir --config signoff/$(DESIGN).toml --out $(IRMAP)/truncated; then \
+	    echo "the truncated file passed"; exit 1; else test $$? -eq 2; fi
