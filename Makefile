@@ -103,9 +103,9 @@ check-floorplan: $(STITCH_DEF)
 
 ci-flow: place stitch check-floorplan equiv
 
-# sign-off of the sources: lock, design.json, the bench on the RTL and its mutants
+# sign-off of the sources: lock, design.json, the bench on the RTL, its coverage and its mutants
 function-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function -j $(TOOL_THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function -j $(TOOL_THREADS)
 
 # bench on the RTL in the simulator, every run of design.json
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -230,11 +230,13 @@ clock-tree: $(BUILD_DIR)/finish/7_final.odb
 	python3 scripts/clock_tree.py --out $(BUILD_DIR)/finish/clock_tree.txt
 
 # the whole sign-off of the routed block, with the project's own checks beside it
-signoff: finish clock-tree scan-shift scan-shift-bad
-	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) -j $(TOOL_THREADS)
+# the IR maps read the sign-off run's voltage files, so they follow it even when it fails
+signoff: finish clock-tree scan-shift scan-shift-bad xcheck xcheck-bad power power-bad
+	status=0; signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) -j $(TOOL_THREADS) || status=$$?; \
+	    $(MAKE) ir-maps ir-maps-bad || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/scan $(BUILD_DIR)/grid $(BUILD_DIR)/place $(BUILD_DIR)/equiv
+	rm -rf $(BUILD_DIR)/*
 
 # final netlist, written with the database, and the kit's models for simulating it
 FINAL_NETLIST := $(BUILD_DIR)/finish/$(DESIGN).v

@@ -38,7 +38,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # asynchronous resets
 # rst_n and trst_n assert at once and are released through synchronizers, so they carry no
-# port budget and their wires are bounded to one core period instead
+# port budget and their wires are bounded to one core period instead. In test mode rst_n
+# bypasses its synchronizer, and the same bound then covers the whole reset tree.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 # release is synchronized inside the block, so hold from the pins is not checked
 set_false_path -hold -from [get_ports {rst_n trst_n}]
@@ -49,8 +50,10 @@ set clk_arrival [at_mean_arrival clk]
 set tck_arrival [at_mean_arrival tck]
 
 # resets, whose paths the bounds above hold
-set_input_delay {*}$clk_arrival 0.0 [get_ports rst_n]
-set_input_delay {*}$tck_arrival 0.0 [get_ports trst_n]
+# their delay counts from the clock edge at the pin and not from a register's clock arrival,
+# so that each bound covers the reset tree alone
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 
 # test access port
 set_input_delay {*}$tck_arrival -max 20.0 [get_ports {tms tdi}]

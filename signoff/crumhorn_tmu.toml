@@ -33,3 +33,32 @@ reason = "scan flip-flops are swapped after the floorplan and stitched by placem
 [power]
 sources.VDD = [["TopMetal1", 428.08, 1.0], ["TopMetal1", 428.08, 1692.44], ["TopMetal1", 1259.68, 1.0], ["TopMetal1", 1259.68, 1692.44], ["TopMetal1", 2129.08, 1.0], ["TopMetal1", 2129.08, 1692.44]]
 sources.VSS = [["TopMetal1", 413.08, 1.0], ["TopMetal1", 413.08, 1692.44], ["TopMetal1", 1244.68, 1.0], ["TopMetal1", 1244.68, 1692.44], ["TopMetal1", 2114.08, 1.0], ["TopMetal1", 2114.08, 1692.44]]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request", "u_mbist.done"]
+reason = "the memory-test request and its done are single level bits, each taken through a two-stage tmu_sync in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "the core reset pin asserts at once and is released through u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_mbist.u_tap_reset.first_stage", "u_mbist.u_tap_reset.second_stage", "u_tap.u_tap_reset.first_stage", "u_tap.u_tap_reset.second_stage"]
+reason = "the TAP reset pin asserts at once and is released through a tmu_reset_sync on tck for the TAP and on clk for the core's tap_in_reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.second_stage"]
+reason = "the synchronized core reset sets the TAP's core_in_reset flag at once through u_tap.u_core_reset, released after two tck edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.pass"]
+to = ["u_tap.result_pass"]
+reason = "the pass bits are held from done until the request falls, and result_pass loads only on the done seen through u_tap.u_done_sync"
