@@ -5,49 +5,57 @@ It takes period vectors for eight time domains from the pattern sequencer, turns
 A merge-compare tree orders the edges due in each cycle by fraction, merges coincident edges by domain priority and drives up to four edges per cycle to the pin electronics, while a realignment unit restarts chosen domains on a common timestamp when the compare logic reports a match.
 The block is one flat level, `crumhorn_tmu`, in IHP SG13G2 with sixteen two-port 256x32 SRAMs, built for a 140 MHz core clock.
 
-![placed block](runs/placed.png)
+![routed block](runs/routed.png)
 
-The picture shows the block after global placement (run place-d1-flush): the two macro columns with their pin channels, the logic in the centre and the channels, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the TopMetal1 stripes of the first power grid.
+The picture shows the routed block (run full-1): the two macro columns with their pin channels, the logic in the centre and the channels, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the TopMetal1 stripes of the power grid.
 
 **The block is not signed off.**
-It has been synthesized and placed at full size, and the flow has not yet reached the clock tree, routing or GDS.
+It has reached GDS, and the whole sign-off of that layout has run once (run full-1 in `runs/`); what is still open stands in `signoff/pending` and below.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | WNS +0.578 ns after global placement, ideal clocks | place-d1-flush, `038d2c1` |
-| placed setup within 5% of the period | WNS no worse than -0.36 ns | +0.578 ns | place-d1-flush, `038d2c1` |
-| hold at the fast corner, 50 ps uncertainty | 0 ns | -0.267 ns before hold repair | place-d1-flush, `038d2c1` |
-| throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained`, sign-off bench check |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.595 ns on the routed block, extracted | sign-off timing, `351779d` |
+| hold, fast corner, 50 ps uncertainty, every mode | 0 ns | +0.047 ns | sign-off timing, `351779d` |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.131 ns | `make clock-tree`, full-1 |
+| clock skew, every register and macro clock pin | at most 0.6 ns | 0.381 ns slow, 0.154 ns fast | `make clock-tree`, full-1 |
+| throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained` |
 | latency of a due marker | at most 8 cycles | 6 | bench `+test=directed` |
 | restart after a match event | at most 4 cycles | 4 | bench `+test=directed` |
-| cells | about 32,000 (ceiling 64,000) | 31,498 at synthesis, before hold repair | `make synth`, `038d2c1` |
-| utilization at the start of placement | 53% | 53.0% | place-d1-flush |
-| outline | 3:2 rectangle | die 2536.32 x 1693.44 um, core 2516.16 x 1670.76 um | place-d1-flush |
-| clock skew and insertion delay | 0.6 ns and 3.0 ns | not built yet | |
-| static IR drop, power virus | 1.6% at the virus's own power | not analysed yet | |
-| timing in scan shift (25 MHz) and memory test modes | every mode | constraints checked by the early sign-off run, no slack yet | `make early` |
+| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.78% (9.37 mV VDD, 9.34 mV VSS), first grid | sign-off ir, full-1 |
+| power, virus above sustained | virus higher | 84.8 mW against 77.2 mW, typical corner | `make power`, full-1 |
+| cells | about 32,000 (ceiling 64,000) | 30,324 logic cells at synthesis, 42,785 instances routed with 1,410 hold cells | sign-off size, full-1 |
+| utilization at the start of placement | 53% | 53.0% | `make check-floorplan`, full-1 |
+| outline | 3:2 rectangle | die 2536.32 x 1693.44 um, core 2516.16 x 1670.76 um | full-1 |
+| routing | Metal1 to TopMetal1, no violation | 0 router violations, 0 antenna faults | sign-off routing, full-1 |
+| coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 
 `HEAD_DEPTH` is 1, the depth whose cell count lies nearest the planned 32,000 (`runs/head_depth.rst`).
 The block is one flat level, so flat timing across a hierarchy does not apply.
+The IR maps of the first grid are `runs/ir_first_grid_vdd.png` and `runs/ir_first_grid_vss.png`.
+
+## RTL freeze
+
+The RTL is frozen at commit `038d2c1`, the last RTL change, which the first pass to GDS and its sign-off called for no change to.
+From here an RTL change needs a reason from a report, a review or a failing test, named in its commit, and CI runs coverage with the bench and the mutants.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the review table (`doc/design_review.rst`), the reference model, the full RTL, the self-checking bench with ten runs that pass on the RTL, mutants in CI, the constraints of the three modes, synthesis, floorplan, scan flip-flop swap, the first power grid, global placement within the placed timing target, equivalence of the placed netlist with the RTL, and the early sign-off run in every mode.
+Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the review table (`doc/design_review.rst`), the reference model, the RTL, the self-checking bench with ten runs on the RTL and on both netlists, coverage and mutants, the constraints of the three modes, synthesis, floorplan, scan insertion and stitching, the clock tree, routing and GDS, and the project's own checks (clock tree, scan shift with the TAP in reset, four-state reset, power of both workloads, IR maps, floorplan and chains).
 
-Open: scan chain stitching, the clock tree, hold repair, routing, antenna repair, fill, GDS, the sign-off run on the routed block, coverage, power of both workloads, the IR maps, the scan shift simulation with the TAP held in reset, and the memory test on the final netlist.
-The RTL is not frozen.
+Open: the items of `signoff/pending`, the final power grid that the plan designs from the first IR map and the congestion map, the IR map after that grid work, and the hand-off views other than GDS, DEF and netlist (LEF, Liberty, SPEF and SDC per mode).
 
 ## Building
 
-The tools that the project needs are the sign-off command `signoff`, which judges every result, the team's synthesis, layout, simulation and equivalence tools (versions and the step that each one runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, Verilator, which `signoff` uses for the bench, and Python 3 with pytest.
+The tools that the project needs are the sign-off command `signoff`, which judges every result, the team's synthesis, layout, simulation and equivalence tools (versions and the step that each one runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures and the power analysis, KLayout for the GDS merge, Verilator, which `signoff` uses for the bench, and Python 3 with the packages of `requirements.txt`.
 The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 `build/` holds every result and is never committed.
 
 | command | result |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off of lock, design, bench and mutants, the flow through global placement with its checks, the equivalence proof, the early sign-off run and the model tests |
+| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, the flow through global placement and scan stitch with its checks, the equivalence proof, the early sign-off run and the model tests |
 | `make bench` | every bench run on the RTL in the simulator |
 | `make synth`, `make synth-depths` | the netlist, and the trial at depths 1 to 3 |
 | `make place` | floorplan, scan swap, first power grid and global placement |
@@ -55,6 +63,9 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make equiv` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF, every mode and corner |
 | `make picture` | the layout picture of the placed block |
+| `make finish` | scan stitch, clock tree, routing, fill, DEF, netlist and GDS |
+| `make signoff` | the whole sign-off of the routed block with the project's own checks |
+| `make clock-tree`, `make scan-shift`, `make xcheck`, `make power`, `make ir-maps` | the own checks, each with a `-bad` target that shows it failing where it has one |
 
 A stage is rebuilt when the content of its inputs changes.
 
