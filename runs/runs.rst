@@ -59,5 +59,27 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``place_depth1.rst``
 
-Overflow and DRC come with global and detailed routing, which these runs did not reach.
+   * - full-1
+     - ``5682aeb``
+     - GDS, whole sign-off
+     - +0.793
+     - 0
+     - +0.063
+     - 13 edges, 1 track each
+     - 0 router violations
+     - die 4,295,106
+     - ``full_pass_1.rst``
+   * - full-1 timing
+     - ``351779d``
+     - sign-off timing on the full-1 layout, every mode
+     - +0.595
+     - 0
+     - +0.047
+     - 
+     - 
+     - 
+     - ``full_pass_1.rst``
+
+Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
+For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures.
 The area column gives the synthesized area with macros for the depth trial and the die area for the placements.
