@@ -576,7 +576,8 @@ The Metal5 share corresponds, for example, to straps of 5 um on an 84 um pitch f
 
 The first grid is the kit's stock grid without its TopMetal2 stripes and ring, with the stripes of the feed columns and the Metal5 straps over the macros.
 Its IR map is the map before the grid work.
-That grid reaches its regular TopMetal1 stripes from the feed columns only through the Metal1 rails and the macro straps, so its map is expected to lie well above the limit.
+That grid reaches its regular TopMetal1 stripes from the feed columns only through the Metal1 rails and the macro straps, so its map was expected to lie well above the limit.
+The first routed block (run full-1) measured otherwise: the virus draws 84.8 mW at the typical corner, with 34.7 mW in the SRAMs against the 66.6 mW estimated above, and the first grid drops 9.37 mV (0.78%) on VDD and 9.34 mV on VSS at its worst point, on the east edge of the centre at mid-height.
 The final grid is designed from that map.
 It adds Metal5 straps of about 6% per rail across the core, which tie the TopMetal1 stripes to the feed columns, and widens the feed-column stripes into trunks, the middle ones first.
 The straps in the centre take Metal5 and TopMetal1 tracks from the buses that cross there, so their pitch is set from both the IR map and the global-route congestion map.
