@@ -306,3 +306,37 @@ ir-maps-bad: scripts/ir_map.py
 	cp $(IR_DIR)/VSS.voltage.csv $(IRMAP)/truncated/ir/
 	if python3 scripts/ir_map.py --ir $(IRMAP)/truncated/ir --config signoff/$(DESIGN).toml --out $(IRMAP)/truncated; then \
 	    echo "the truncated file passed"; exit 1; else test $$? -eq 2; fi
+
+# hand-off views of the routed block, each read back by a check
+.PHONY: handoff
+HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_MODES := func shift mbist
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LEF := $(HANDOFF)/$(DESIGN).lef
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF_LEF) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(DESIGN).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LEF) $(HANDOFF_SPEFS) &: $(BUILD_DIR)/finish/7_final.odb flow/handoff.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF)/work
+	HANDOFF_STEP=block $(call layout,flow/handoff.tcl,$(HANDOFF)/work/block.log)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF)/$(DESIGN).v
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(call layout,flow/handoff.tcl,$(HANDOFF)/work/constraints_$*.log)
+
+# each timing view has a run of its own with one corner loaded, because with several
+# corners every view gets the slow corner's clock-to-output
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc
+	HANDOFF_STEP=timing HANDOFF_CORNER=$* $(call layout,flow/handoff.tcl,$(HANDOFF)/work/timing_$*.log)
+
+$(HANDOFF)/views.txt: $(HANDOFF_VIEWS) $(FINAL_DEF)
+	cmp $(FINAL_GDS) $(HANDOFF)/$(DESIGN).gds
+	HANDOFF_STEP=check $(call layout,flow/handoff.tcl,$(HANDOFF)/work/check.log)
+handoff: $(HANDOFF)/views.txt

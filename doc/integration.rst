@@ -152,28 +152,45 @@ A memory test of all 16 SRAMs runs as follows.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from a clean checkout with ``make handoff``.
-None has been built at the time of writing.
+``make handoff`` builds the views of the routed block into ``build/handoff/`` from the final database in ``build/finish/``.
+It then reads the views back in a fresh run of the layout tool and compares their pins with the ports of the netlist and the pins of the routed block, and it compares the GDS byte for byte with the final layout.
+It fails on any mismatch, and otherwise writes ``build/handoff/views.txt`` with the size of each file and what was checked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 40 60
 
-   * - view
+   * - files
      - content
-   * - GDS
-     - final layout with the SRAM and cell layouts merged, Metal1 to TopMetal1
-   * - LEF
-     - abstract with outline, signal pins, the TopMetal1 supply taps, and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - timing model of the block at the slow and fast corners, with the clock insertion delay
-   * - netlist
-     - final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics of the final routed block
-   * - SDC
-     - constraints of the block for each mode (``func``, ``shift``, ``mbist``)
-   * - power
-     - power reports of the sustained run (``+test=sustained``) and the virus run (``+test=virus``)
-   * - IR maps
-     - static IR maps of the virus run on the first grid and on the final grid
+   * - ``crumhorn_tmu.gds``
+     - copy of the final layout with the SRAM and cell layouts merged, Metal1 to TopMetal1
+   * - ``crumhorn_tmu.v``
+     - final Verilog netlist with the scan chains stitched, without fill cells and supply ports
+   * - ``crumhorn_tmu.lef``
+     - abstract with the outline, the signal pins, the supply pins ``VDD`` and ``VSS`` on their TopMetal1 taps, and an obstruction over the block on each layer from Metal1 to TopMetal1
+   * - ``crumhorn_tmu_slow_1p08V_125C.lib``, ``crumhorn_tmu_typ_1p20V_25C.lib``, ``crumhorn_tmu_fast_1p32V_m40C.lib``
+     - timing model of the block in functional use at each corner, with the insertion delay of ``clk`` and ``tck``
+   * - ``crumhorn_tmu_slow_1p08V_125C.spef``, ``crumhorn_tmu_typ_1p20V_25C.spef``, ``crumhorn_tmu_fast_1p32V_m40C.spef``
+     - parasitics of the routed block at each corner
+   * - ``crumhorn_tmu_func.sdc``, ``crumhorn_tmu_shift.sdc``, ``crumhorn_tmu_mbist.sdc``
+     - constraints of each mode as the timer holds them once the clock tree is built
+
+The parasitics are extracted with the OpenRCX rules of the IHP SG13G2 platform (``rcx_patterns.rules``, the same file as the kit's ``IHP_rcx_patterns.rules``).
+These rules hold one typical model, which gives the typical file.
+The slow file (maximum RC) and the fast file (minimum RC) scale every capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, as the sign-off extraction does.
+Resistance is the same in all three, with the via resistances of the technology LEF.
+
+The SDC files are written by the timer rather than copied from ``constraints/``.
+The committed files compute the reference of each port budget from the block's clock arrivals with a helper of the sign-off installation, so they can only be read beside the routed block and that installation.
+The written files hold the same clocks, budgets, exceptions, derates and case analysis with every value resolved.
+Each input and output delay counts from a register clock pin inside the block (``-reference_pin``), and every name matches ``crumhorn_tmu.v``.
+
+Each Liberty view is written in a run of the layout tool with only its own corner's libraries and parasitics loaded, because with several corners loaded every view takes the slow corner's delays.
+The check therefore requires the insertion delay and the minimum period of ``clk`` to fall from the slow view to the fast one.
+The views are written from ``crumhorn_tmu_func.sdc`` without its ``set_driving_cell`` lines, since the timing model would otherwise add the clock port's driver to every arc.
+They carry the block's 5% OCV derates.
+Paths between ``clk`` and ``tck`` stay inside the block and do not appear in the views.
+The SRAM has no Liberty view at -40 C, so its -55 C view stands in at the fast corner.
+
+The power reports and IR maps are built by their own targets.
+``make power`` writes ``build/power/power.tsv`` for the sustained run (``+test=sustained``) and the virus run (``+test=virus``), and ``make ir-maps`` writes the static IR map of each rail (``VDD.png``, ``VSS.png``) and ``summary.txt`` into ``build/irmap/`` from the sign-off run of the virus.
