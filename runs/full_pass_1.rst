@@ -84,4 +84,6 @@ The static drop of the virus on the first grid, fed at the six points of each ra
 The worst point lies at the east edge of the centre at mid-height (``ir_first_grid_vdd.png``, ``ir_first_grid_vss.png``).
 The plan estimated 140 to 170 mW and 12 to 16 mV, so the SRAMs draw about half the estimate and the first grid already meets the limit with 9.8 mV to spare.
 
-Not checked in this pass: the GDS DRC result is recorded in ``runs.rst`` when its run ends, and the grid work that the plan foresees (a final grid designed from this map and the congestion map) has not started.
+The kit's DRC deck found no violation in the GDS (check drc, 3 of 3 items, after 2 hours 3 minutes, most of it in the deck's extra rules on one core each).
+The verdict lines of the run are in ``signoff_full1.txt``.
+Not done in this pass: the grid work that the plan foresees, a final grid designed from this map and the congestion map.

@@ -18,13 +18,13 @@ It has reached GDS, and the whole sign-off of that layout has run once (run full
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.595 ns on the routed block, extracted | sign-off timing, `351779d` |
 | hold, fast corner, 50 ps uncertainty, every mode | 0 ns | +0.047 ns | sign-off timing, `351779d` |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.131 ns | `make clock-tree`, full-1 |
-| clock skew, every register and macro clock pin | at most 0.6 ns | 0.381 ns slow, 0.154 ns fast | `make clock-tree`, full-1 |
+| clock insertion delay, slow corner | at most 3.0 ns | 2.122 ns | `make clock-tree`, full-2 |
+| clock skew, every register and macro clock pin | at most 0.6 ns | 0.372 ns slow, 0.161 ns fast | `make clock-tree`, full-2 |
 | throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained` |
 | latency of a due marker | at most 8 cycles | 6 | bench `+test=directed` |
 | restart after a match event | at most 4 cycles | 4 | bench `+test=directed` |
 | static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.78% (9.37 mV VDD, 9.34 mV VSS), first grid | sign-off ir, full-1 |
-| power, virus above sustained | virus higher | 84.8 mW against 77.2 mW, typical corner | `make power`, full-1 |
+| power, virus above sustained | virus higher | 89.4 mW against 72.4 mW, typical corner | `make power`, full-2 |
 | cells | about 32,000 (ceiling 64,000) | 30,324 logic cells at synthesis, 42,785 instances routed with 1,410 hold cells | sign-off size, full-1 |
 | utilization at the start of placement | 53% | 53.0% | `make check-floorplan`, full-1 |
 | outline | 3:2 rectangle | die 2536.32 x 1693.44 um, core 2516.16 x 1670.76 um | full-1 |
@@ -45,7 +45,7 @@ From here an RTL change needs a reason from a report, a review or a failing test
 
 Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the review table (`doc/design_review.rst`), the reference model, the RTL, the self-checking bench with ten runs on the RTL and on both netlists, coverage and mutants, the constraints of the three modes, synthesis, floorplan, scan insertion and stitching, the clock tree, routing and GDS, and the project's own checks (clock tree, scan shift with the TAP in reset, four-state reset, power of both workloads, IR maps, floorplan and chains).
 
-Open: the items of `signoff/pending`, the final power grid that the plan designs from the first IR map and the congestion map, the IR map after that grid work, and the hand-off views other than GDS, DEF and netlist (LEF, Liberty, SPEF and SDC per mode).
+Open: the items of `signoff/pending`, the final power grid that the plan designs from the first IR map and the congestion map, and the IR map after that grid work. The hand-off views are built (`make handoff`) but have not been used by a chip-level run.
 
 ## Building
 
@@ -65,6 +65,7 @@ The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make picture` | the layout picture of the placed block |
 | `make finish` | scan stitch, clock tree, routing, fill, DEF, netlist and GDS |
 | `make signoff` | the whole sign-off of the routed block with the project's own checks |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and the netlist, each read back |
 | `make clock-tree`, `make scan-shift`, `make xcheck`, `make power`, `make ir-maps` | the own checks, each with a `-bad` target that shows it failing where it has one |
 
 A stage is rebuilt when the content of its inputs changes.
