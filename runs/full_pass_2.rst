@@ -39,4 +39,35 @@ The two power analyses differ by more than the layouts do.
 In full-2 the activity files matched 44,187 of the 44,456 nets of the layout (99.4% of the pins), against every pin in full-1, and the sign-off's own power of the virus run is 85.1 mW in both, so the split between the two workloads carries an uncertainty of a few milliwatts.
 The virus stays above the sustained run in both.
 
-Every check of the sign-off that had finished when this record was written passed, slack in every mode and corner and crossings included (``signoff_full2.txt``).
+The whole sign-off passed: 29 checks, with frozen, rebuilt, levels and faults not applicable and record written for the first time (``signoff_full2.txt``, ``signoff.csv``).
+
+::
+
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed, 6777 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS crumhorn_tmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off, full-2
+   * - setup slack, func and mbist, slow corner (ns)
+     - +0.805
+   * - setup slack, shift, slow corner (ns)
+     - +0.137
+   * - hold slack, fast corner, every mode (ns)
+     - +0.047
+   * - clock latency and skew at the registers on port paths (ns)
+     - 1.954 and 0.278
+   * - power of the virus run (mW)
+     - 85.1
+   * - IR drop, VDD and VSS (mV)
+     - 9.37 and 9.34 (0.78%)
+   * - placed cells, utilization of the core
+     - 42,755, 56.1%
+
+The worst setup path moved into shift mode: the reset tree that ``rst_n`` drives through the test-mode bypass now leaves +0.137 ns under its one-period bound, against +0.595 ns on the full-1 layout, because the flow repairs only the func mode and the tree is placed anew.
+The own checks ran on the same layout and passed: ``make clock-tree``, ``scan-shift`` and ``scan-shift-bad``, ``xcheck`` and ``xcheck-bad``, ``power`` and ``power-bad``, and ``ir-maps`` with ``ir-maps-bad`` on the voltage files of this run.
+The sign-off and the own checks were started one by one on this build, not as one ``make signoff``.

@@ -80,6 +80,17 @@ A dash marks a figure that the stage does not give.
      - 
      - ``full_pass_1.rst``
 
+   * - full-2
+     - ``351779d``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.137
+     - 0
+     - +0.047
+     - 6 edges, 1 track each
+     - 0
+     - die 4,295,106
+     - ``full_pass_2.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
-For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures.
+For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 they are the sign-off figures.
 The area column gives the synthesized area with macros for the depth trial and the die area for the placements.

@@ -7,28 +7,28 @@ The block is one flat level, `crumhorn_tmu`, in IHP SG13G2 with sixteen two-port
 
 ![routed block](runs/routed.png)
 
-The picture shows the routed block (run full-1): the two macro columns with their pin channels, the logic in the centre and the channels, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the TopMetal1 stripes of the power grid.
+The picture shows the routed block (run full-1, the same floorplan as full-2): the two macro columns with their pin channels, the logic in the centre and the channels, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the TopMetal1 stripes of the power grid.
 
-**The block is not signed off.**
-It has reached GDS, and the whole sign-off of that layout has run once (run full-1 in `runs/`); what is still open stands in `signoff/pending` and below.
+**Run full-2 gave SIGNOFF PASS** (29 checks passed, `runs/signoff_full2.txt`) on the layout that `make finish` built from commit `351779d`, and the project's own checks (`make clock-tree scan-shift scan-shift-bad xcheck xcheck-bad power power-bad ir-maps ir-maps-bad`) passed on the same layout.
+The sign-off and the own checks were started one by one on that build, not as one `make signoff` from a clean checkout, and the grid work of the plan (below) is still open.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.595 ns on the routed block, extracted | sign-off timing, `351779d` |
-| hold, fast corner, 50 ps uncertainty, every mode | 0 ns | +0.047 ns | sign-off timing, `351779d` |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.805 ns in func and mbist, +0.137 ns in shift (the bypassed reset tree) | sign-off slack, full-2 |
+| hold, fast corner, 50 ps uncertainty, every mode | 0 ns | +0.047 ns | sign-off slack, full-2 |
 | clock insertion delay, slow corner | at most 3.0 ns | 2.122 ns | `make clock-tree`, full-2 |
 | clock skew, every register and macro clock pin | at most 0.6 ns | 0.372 ns slow, 0.161 ns fast | `make clock-tree`, full-2 |
 | throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained` |
 | latency of a due marker | at most 8 cycles | 6 | bench `+test=directed` |
 | restart after a match event | at most 4 cycles | 4 | bench `+test=directed` |
-| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.78% (9.37 mV VDD, 9.34 mV VSS), first grid | sign-off ir, full-1 |
+| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.78% (9.37 mV VDD, 9.34 mV VSS), first grid | sign-off ir, full-2 |
 | power, virus above sustained | virus higher | 89.4 mW against 72.4 mW, typical corner | `make power`, full-2 |
-| cells | about 32,000 (ceiling 64,000) | 30,324 logic cells at synthesis, 42,785 instances routed with 1,410 hold cells | sign-off size, full-1 |
-| utilization at the start of placement | 53% | 53.0% | `make check-floorplan`, full-1 |
-| outline | 3:2 rectangle | die 2536.32 x 1693.44 um, core 2516.16 x 1670.76 um | full-1 |
-| routing | Metal1 to TopMetal1, no violation | 0 router violations, 0 antenna faults | sign-off routing, full-1 |
+| cells | about 32,000 (ceiling 64,000) | 30,324 logic cells at synthesis, 42,755 placed cells routed, hold cells included | sign-off size and placement, full-2 |
+| utilization at the start of placement | 53% | 53.0% (56.1% on the routed block) | `make check-floorplan` and sign-off placement, full-2 |
+| outline | 3:2 rectangle | die 2536.32 x 1693.44 um, core 2516.16 x 1670.76 um | full-2 |
+| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations, LVS clean | sign-off, full-2 |
 | coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 
@@ -45,7 +45,7 @@ From here an RTL change needs a reason from a report, a review or a failing test
 
 Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the review table (`doc/design_review.rst`), the reference model, the RTL, the self-checking bench with ten runs on the RTL and on both netlists, coverage and mutants, the constraints of the three modes, synthesis, floorplan, scan insertion and stitching, the clock tree, routing and GDS, and the project's own checks (clock tree, scan shift with the TAP in reset, four-state reset, power of both workloads, IR maps, floorplan and chains).
 
-Open: the items of `signoff/pending`, the final power grid that the plan designs from the first IR map and the congestion map, and the IR map after that grid work. The hand-off views are built (`make handoff`) but have not been used by a chip-level run.
+Open: the final power grid that the plan designs from the first IR map and the congestion map, and the IR map after that grid work. The hand-off views are built (`make handoff`) but have not been used by a chip-level run.
 
 ## Building
 
