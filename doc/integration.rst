@@ -181,7 +181,7 @@ The slow file (maximum RC) and the fast file (minimum RC) scale every capacitanc
 Resistance is the same in all three, with the via resistances of the technology LEF.
 
 The SDC files are written by the timer rather than copied from ``constraints/``.
-The committed files compute the reference of each port budget from the block's clock arrivals with a helper of the sign-off installation, so they can only be read beside the routed block and that installation.
+The committed files compute the reference of each port budget from the block's clock arrivals with a procedure of the sign-off installation, so they can only be read beside the routed block and that installation.
 The written files hold the same clocks, budgets, exceptions, derates and case analysis with every value resolved.
 Each input and output delay counts from a register clock pin inside the block (``-reference_pin``), and every name matches ``crumhorn_tmu.v``.
 
