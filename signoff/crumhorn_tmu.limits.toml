@@ -104,3 +104,8 @@ max = 8
 [[goal]]
 figure = "bench_restart_cycles"
 max = 4
+
+# outline at RTL freeze: 3:2, 53% starting utilization, die 2536.32 um x 1693.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 4295200
