@@ -189,17 +189,17 @@ Port A writes and port B reads, in functional use and in the memory test, so one
 
    * - pins
      - connection
-   * - ``A_MEN``, ``A_WEN``
+   * - ``A_MEN``
      - write enable of the queue
    * - ``A_ADDR``, ``A_DIN``
      - write address, marker word
-   * - ``B_MEN``, ``B_REN``
+   * - ``B_MEN``
      - read enable of the queue
    * - ``B_ADDR``, ``B_DOUT``
      - read address, marker word to the capture register
-   * - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_ADDR``, ``A_BIST_DIN``
+   * - ``A_BIST_MEN``, ``A_BIST_ADDR``, ``A_BIST_DIN``
      - write port of the collar
-   * - ``B_BIST_MEN``, ``B_BIST_REN``, ``B_BIST_ADDR``
+   * - ``B_BIST_MEN``, ``B_BIST_ADDR``
      - read port of the collar
    * - ``A_BIST_EN``, ``B_BIST_EN``
      - test enable from the collar
@@ -207,12 +207,14 @@ Port A writes and port B reads, in functional use and in the memory test, so one
      - ``clk``
    * - ``A_DLY``, ``B_DLY``
      - tied to 1, as the datasheet requires
-   * - ``A_BM``, ``A_BIST_BM``
+   * - ``A_BM``, ``A_BIST_BM``, ``A_WEN``, ``A_BIST_WEN``, ``B_REN``, ``B_BIST_REN``
      - tied to 1
    * - ``A_REN``, ``A_BIST_REN``, ``B_WEN``, ``B_BIST_WEN``, ``B_DIN``, ``B_BIST_DIN``, ``B_BM``, ``B_BIST_BM``
      - tied to 0
 
-198 pins of each macro are tied.
+202 pins of each macro are tied.
+The write enable of the write port and the read enable of the read port are tied high because the memory enable alone then selects the access (with ``MEN`` low the datasheet's operation table gives no operation whatever ``WEN`` and ``REN`` are).
+Driven from the same register as ``MEN``, they would carry no information, and power analysis, which takes the Liberty's ``when`` conditions over independent pin probabilities, would count each access at about half its energy.
 Their tie cells are placed in the channel and each drives a few neighbouring pins.
 
 Each read data bit goes from ``B_DOUT`` straight into a flip-flop placed at the pin, with no logic between them.
@@ -640,7 +642,7 @@ Hold on SRAM inputs
    * - ``A_ADDR``, ``B_ADDR`` and their BIST pins
      - 0.70 to 1.01
      - 0.28 to 0.48
-   * - ``A_MEN``, ``A_WEN``, ``B_MEN``, ``B_REN`` and their BIST pins
+   * - ``A_MEN``, ``B_MEN`` and their BIST pins
      - 0.37 to 0.53
      - 0.16 to 0.32
 
