@@ -35,8 +35,8 @@ foreach inst [scan_candidates] {
 set cell_area [expr {$cell_area + $scan_area}]
 
 # outline
-# the die is 3:2 and the core inside it holds cells and macros at the planned utilization,
-# with margins on whole sites across and whole rows up
+# the die was sized at RTL freeze for the planned utilization and is fixed since, so that a
+# late change of the cell area cannot move the outline that chip integration receives
 foreach lib [[ord::get_db] getLibs] {
     set core_site [$lib findSite $site]
     if {$core_site ne "NULL"} break
@@ -45,15 +45,11 @@ set site_width [microns [$core_site getWidth]]
 set row_height [microns [$core_site getHeight]]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set excess [expr {2 * ($die_aspect * $margin_y - $margin_x)}]
-set core_height [expr {(sqrt($excess ** 2 + 4 * $die_aspect * $core_target) - $excess) / (2 * $die_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2 (scan %.0f), macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $scan_area $macro_area $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 (scan %.0f), macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.4f" \
+    $cell_area $scan_area $macro_area $core_width $core_height $die_width $die_height $start_utilization]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -20,8 +20,10 @@ lappend dont_use_cells sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
 set synthesis_dont_use {sg13g2_sdf* sg13g2_dlygate*}
 
 # floorplan
-set core_utilization 0.53
-set die_aspect 1.5
+# outline of RTL freeze, 3:2, sized for 53% utilization at the start of placement
+set die_width 2536.32
+set die_height 1693.44
+set planned_utilization 0.53
 set core_margin 10.08
 set site CoreSite
 set strip_width 120.0

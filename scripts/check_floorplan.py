@@ -169,16 +169,16 @@ class Check:
 def check_outline(check, settings, design):
     width = design.die[2] - design.die[0]
     height = design.die[3] - design.die[1]
-    aspect = float(settings["die_aspect"])
-    check.report("outline", abs(width / height - aspect) <= 0.005 * aspect,
-                 f"die {width:.2f} x {height:.2f} um, ratio {width / height:.4f}, target {aspect}")
+    target = (float(settings["die_width"]), float(settings["die_height"]))
+    check.report("outline", abs(width - target[0]) < 0.005 and abs(height - target[1]) < 0.005,
+                 f"die {width:.2f} x {height:.2f} um, ratio {width / height:.4f}, fixed outline {target[0]} x {target[1]} um")
 
 
 def check_utilization(check, settings, design, sizes):
     core = design.core
     area = sum(sizes[master][0] * sizes[master][1] for master, _, _ in design.components.values())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    target = float(settings["core_utilization"])
+    target = float(settings["planned_utilization"])
     check.report("utilization", abs(area / core_area - target) <= 0.01,
                  f"{area / core_area:.4f} of the core at the start of placement, target {target}")
 
