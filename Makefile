@@ -101,7 +101,24 @@ check-floorplan: $(STITCH_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS)) \
 	    --start $(BUILD_DIR)/grid/3_grid.def --placed $(STITCH_DEF) --scan $(BUILD_DIR)/scan/scan_swap.txt
 
-ci-flow: place stitch check-floorplan equiv
+# the constraint reader in the router and in OpenROAD: the committed constraints pass, and a
+# copy with one port misnamed must fail in both
+.PHONY: sdc-check
+SDC_CHECK := $(BUILD_DIR)/sdc_check
+sdc-check: $(NETLIST) scripts/read_sdc.tcl flow/procs.tcl tests/cases/misname_sdc_port.py
+	@mkdir -p $(SDC_CHECK)
+	python3 tests/cases/misname_sdc_port.py constraints $(SDC_CHECK)/misnamed
+	SDC_DIR=constraints $(call layout,scripts/read_sdc.tcl,$(SDC_CHECK)/router.log)
+	SDC_DIR=constraints openroad -no_init -threads $(TOOL_THREADS) -exit scripts/read_sdc.tcl 2>&1 | tee $(SDC_CHECK)/openroad.log
+	if SDC_DIR=$(SDC_CHECK)/misnamed $(call layout,scripts/read_sdc.tcl,$(SDC_CHECK)/router_misnamed.log); then \
+	    echo "the router read the misnamed port"; exit 1; fi
+	if SDC_DIR=$(SDC_CHECK)/misnamed openroad -no_init -threads $(TOOL_THREADS) -exit scripts/read_sdc.tcl \
+	    > $(SDC_CHECK)/openroad_misnamed.log 2>&1; then echo "OpenROAD read the misnamed port"; exit 1; fi
+	grep -q "names objects that do not exist" $(SDC_CHECK)/router_misnamed.log
+	grep -q "names objects that do not exist" $(SDC_CHECK)/openroad_misnamed.log
+	@echo "sdc-check: both programs read the constraints and refused the misnamed port"
+
+ci-flow: place stitch check-floorplan equiv sdc-check
 
 # sign-off of the sources: lock, design.json, the bench on the RTL, its coverage and its mutants
 function-signoff:

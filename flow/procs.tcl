@@ -1,11 +1,32 @@
 # the constraints are read with their messages kept, because a name that matches nothing is
 # only a warning to the timer and would silently drop the constraint
+# the capture runs the body in a frame of its own and swallows its errors, so the command
+# goes in with its path substituted and reports its own failure; a name that cannot exist is
+# asked for first, and if its warning is not seen the messages cannot be read and the proc fails
 proc read_checked_sdc {sdc} {
-    with_output_to_variable messages {read_sdc $sdc}
+    with_output_to_variable probe {get_ports no_such_port_for_the_message_probe}
+    if {![string match "*no_such_port_for_the_message_probe*not found*" $probe]} {
+        error "read_checked_sdc: the timer's messages cannot be captured here, so $sdc is not read"
+    }
+
+    set ::sdc_read_status unknown
+    with_output_to_variable messages [list read_sdc_with_status $sdc]
     puts -nonewline $messages
+    if {$::sdc_read_status ne "read"} {
+        error "read_checked_sdc: $sdc was not read: $::sdc_read_status"
+    }
+
     set misses [regexp -all -line -inline {^.*(?:not found|no valid objects).*$} $messages]
     if {[llength $misses]} {
         error "$sdc names objects that do not exist:\n[join $misses \n]"
+    }
+}
+
+proc read_sdc_with_status {sdc} {
+    if {[catch {read_sdc $sdc} failure]} {
+        set ::sdc_read_status $failure
+    } else {
+        set ::sdc_read_status read
     }
 }
 
