@@ -64,7 +64,33 @@ foreach rail {VDD VSS} {
     }
 }
 
+# every standard cell with an output drives a load
+set unloaded {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        incr loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                incr loads
+            }
+        }
+    }
+    if {$outputs && !$loads} {
+        lappend unloaded [$inst getName]
+    }
+}
+if {[llength $unloaded]} {
+    lappend faults "[llength $unloaded] cells drive nothing: [lrange $unloaded 0 9]"
+}
+
 if {[llength $faults]} {
     error "checks failed:\n[join $faults \n]"
 }
-puts "checks: timing setup, macros and supply pins clean"
+puts "checks: timing setup, macros, supply pins and cell loads clean"

@@ -185,30 +185,56 @@ proc locate {} {
     return $where
 }
 
-proc exchange {a b} {
-    global chain
-    lassign $a chain_a position_a
-    lassign $b chain_b position_b
-    set inst [lindex $chain($chain_a) $position_a]
-    lset chain($chain_a) $position_a [lindex $chain($chain_b) $position_b]
-    lset chain($chain_b) $position_b $inst
-}
-
 # synchronizers
 # a second stage follows its own first stage on the chain, so that the first stage drives no
-# other flip-flop
+# other flip-flop; the second stages are taken out and put back behind their first stages,
+# and the chains are then evened out again with ordinary flip-flops
+set is_stage [dict create]
 foreach flop $flops {
     set inst [lindex $flop 0]
-    if {![string match $first_stage [$inst getName]]} continue
-    set second [$block findInst [string map {first_stage second_stage} [$inst getName]]]
-    set where [locate]
-    lassign [dict get $where $inst] index position
-    if {$position >= [llength $chain($index)] - 2} {
-        exchange [list $index $position] [list $index [expr {$position - 1}]]
-        incr position -1
+    if {[string match $first_stage [$inst getName]] || [string match $second_stage [$inst getName]]} {
+        dict set is_stage $inst 1
     }
-    exchange [list $index [expr {$position + 1}]] [dict get [locate] $second]
 }
+for {set index 0} {$index < $chains} {incr index} {
+    set kept {}
+    foreach inst $chain($index) {
+        if {![string match $second_stage [$inst getName]]} {
+            lappend kept $inst
+        }
+    }
+    set chain($index) $kept
+}
+for {set index 0} {$index < $chains} {incr index} {
+    set placed {}
+    foreach inst $chain($index) {
+        lappend placed $inst
+        if {[string match $first_stage [$inst getName]]} {
+            lappend placed [$block findInst [string map {first_stage second_stage} [$inst getName]]]
+        }
+    }
+    set chain($index) $placed
+}
+
+proc chain_lengths {} {
+    global chain chains
+    set lengths {}
+    for {set index 0} {$index < $chains} {incr index} {
+        lappend lengths [list $index [llength $chain($index)]]
+    }
+    lsort -integer -index 1 $lengths
+}
+while {1} {
+    set lengths [chain_lengths]
+    lassign [lindex $lengths 0] short short_length
+    lassign [lindex $lengths end] long long_length
+    if {$long_length - $short_length <= 1} break
+    # the first ordinary flip-flop of the longest chain moves to the start of the shortest
+    for {set position 0} {[dict exists $is_stage [lindex $chain($long) $position]]} {incr position} {}
+    set chain($short) [linsert $chain($short) 0 [lindex $chain($long) $position]]
+    set chain($long) [lreplace $chain($long) $position $position]
+}
+
 set where [locate]
 foreach flop $flops {
     set inst [lindex $flop 0]
@@ -253,11 +279,13 @@ proc remove_unloaded {net} {
 }
 
 # stitching
+set holding_nets {}
 # the tie-off that holds scan_out low in the netlist goes once the port has its chain
 for {set index 0} {$index < $chains} {incr index} {
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     foreach inst $chain($index) {
         set scan_data [$inst findITerm SCD]
+        lappend holding_nets [[$scan_data getNet] getName]
         $scan_data disconnect
         $scan_data connect $previous
         set previous [[$inst findITerm Q] getNet]
@@ -272,6 +300,15 @@ for {set index 0} {$index < $chains} {incr index} {
         -buffer_name scan_in_input -net_name scan_in_buffered
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_ports "scan_out\[$index\]"] -location $out_place($index) \
         -buffer_name scan_out_output -net_name scan_out_buffered
+}
+
+# placement repair may have buffered a flop's hold loop, and those cells now drive nothing
+# once every flop output has its chain load, so only such cells can go
+foreach name $holding_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        remove_unloaded $net
+    }
 }
 
 # long chain links and port wires
