@@ -6,8 +6,17 @@ read_db $build_dir/scan/2_scan.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+
+# the first grid is kept buildable, because its IR map is the reference of the grid work
+set variant [expr {[info exists ::env(GRID_VARIANT)] ? $::env(GRID_VARIANT) : "final"}]
+dict for {name value} [dict get $grid_variants $variant] {
+    set $name $value
+}
+puts "grid: $variant variant"
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -18,36 +27,73 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
-
-# core grid
-# the kit's stock grid without its TopMetal2 stripes and ring, which belong to the chip,
-# and with the TopMetal1 stripes taken to the die edge where the chip's straps land
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $stock_stripe_width -pitch $stock_stripe_pitch \
-    -offset $stock_stripe_offset -starts_with GROUND -extend_to_boundary
 
-# feed columns
-# the chip feeds each rail on the north and the south edge at one sixth, one half and five
-# sixths of the width, so a wide stripe of each rail runs there from edge to edge
-# each pair sits in the gap between two stock stripes nearest its place, because a stripe
-# that touches a stock stripe is dropped from the grid
-set feeds [open $build_dir/grid/feed_points.txt w]
-set half_gap [expr {$stock_stripe_pitch / 4}]
-set feed_step [expr {($feed_stripe_width + $feed_stripe_spacing) / 2}]
-foreach share {1 3 5} {
-    set target [expr {$share * $die_width / 6}]
-    set gap [expr {round(($target - $core_left - $stock_stripe_offset - $half_gap) / (2 * $half_gap))}]
-    set centre [expr {$stock_stripe_offset + $half_gap + 2 * $gap * $half_gap}]
-    foreach {net offset} [list VSS [expr {$centre - $feed_step}] VDD [expr {$centre + $feed_step}]] {
-        add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $feed_stripe_width \
-            -offset $offset -pitch $die_width -number_of_straps 1 -extend_to_boundary
-        set x [expr {$core_left + $offset}]
-        puts $feeds [format "%s TopMetal1 %.3f %.3f" $net $x 1.0]
-        puts $feeds [format "%s TopMetal1 %.3f %.3f" $net $x [expr {[microns [$die yMax]] - 1.0}]]
+# centre between the macro columns
+set centre_start 0.0
+set centre_end $die_width
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] < $die_width / 2} {
+        set centre_start [expr {max($centre_start, [microns [$box xMax]])}]
+    } else {
+        set centre_end [expr {min($centre_end, [microns [$box xMin]])}]
     }
 }
+
+# regular TopMetal1 stripes
+# each one is laid alone, so that the centre can have its own pitch and no stripe runs under
+# a feed trunk
+set stock_positions {}
+for {set x [expr {$core_left + $stock_stripe_offset}]} {$x < $core_right} {set x [expr {$x + $stock_stripe_pitch}]} {
+    set index [expr {round(($x - $core_left - $stock_stripe_offset) / $stock_stripe_pitch)}]
+    if {$x > $centre_start && $x < $centre_end && $index % $centre_stripe_step} continue
+    lappend stock_positions VSS $x VDD [expr {$x + $stock_stripe_pitch / 2}]
+}
+
+# feed trunks
+# the chip feeds each rail on the north and the south edge at one sixth, one half and five
+# sixths of the width, so a trunk of each rail runs there from edge to edge, VSS west of VDD
+# the first grid set each pair into the nearest gap between two regular stripes
+set trunks {}
+set half_gap [expr {$stock_stripe_pitch / 4}]
+foreach share {1 3 5} {
+    set target [expr {$share * $die_width / 6}]
+    if {$feed_in_gap} {
+        set gap [expr {round(($target - $core_left - $stock_stripe_offset - $half_gap) / (2 * $half_gap))}]
+        set target [expr {$core_left + $stock_stripe_offset + $half_gap + 2 * $gap * $half_gap}]
+    }
+    set trunk_width [dict get $feed_trunk_width $share]
+    set step [expr {($trunk_width + $feed_stripe_spacing) / 2}]
+    lappend trunks VSS [expr {$target - $step}] $trunk_width VDD [expr {$target + $step}] $trunk_width
+}
+
+set feeds [open $build_dir/grid/feed_points.txt w]
+foreach {net x width} $trunks {
+    add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $width -offset [expr {$x - $core_left}] \
+        -pitch $die_width -number_of_straps 1 -extend_to_boundary
+    puts $feeds [format "%s TopMetal1 %.3f %.3f" $net $x 1.0]
+    puts $feeds [format "%s TopMetal1 %.3f %.3f" $net $x [expr {$die_height - 1.0}]]
+}
 close $feeds
+
+set regular 0
+foreach {net x} $stock_positions {
+    if {$x + $stock_stripe_width / 2 > $core_right} continue
+    set clear 1
+    foreach {trunk_net trunk_x width} $trunks {
+        if {abs($x - $trunk_x) < ($width + $stock_stripe_width) / 2 + $feed_stripe_spacing} {
+            set clear 0
+        }
+    }
+    if {!$clear} continue
+    add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $stock_stripe_width \
+        -offset [expr {$x - $core_left}] -pitch $die_width -number_of_straps 1 -extend_to_boundary
+    incr regular
+}
+puts [format "grid: %d regular TopMetal1 stripes, centre %.2f to %.2f um" $regular $centre_start $centre_end]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # macro grid

@@ -10,6 +10,7 @@ set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_mas
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set flow_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 
 # cells
 # clock gates come only from tmu_clock_gate, and the block has no latches or three-state buses
@@ -53,11 +54,26 @@ set rail_width 0.44
 set stock_stripe_width 2.2
 set stock_stripe_pitch 75.6
 set stock_stripe_offset 13.6
-set feed_stripe_width 10.0
 set feed_stripe_spacing 5.0
-set sram_strap_width 2.0
-set sram_strap_pitch 40.0
 set sram_strap_offset 10.0
+set sram_strap_pitch 40.0
+# the first grid is the reference of the IR map before the grid work, the final grid is
+# derived in the specification from that map and the congestion map
+# trunk widths are given for the feed columns at one, three and five sixths of the width
+set grid_variants {
+    first {
+        centre_stripe_step 1
+        feed_in_gap 1
+        feed_trunk_width {1 10.0 3 10.0 5 10.0}
+        sram_strap_width 2.0
+    }
+    final {
+        centre_stripe_step 2
+        feed_in_gap 0
+        feed_trunk_width {1 30.0 3 30.0 5 30.0}
+        sram_strap_width 4.0
+    }
+}
 
 # placement
 set place_density 0.65
@@ -73,6 +89,8 @@ set clock_tree_skew 0.3
 # timing repair
 # the SRAM inputs need hold margin for the router's detours
 set hold_margin 0.1
+# slack kept in hand on the test-mode reset tree, for the routing and extraction to come
+set reset_tree_margin 1.0
 
 # routing
 set metal2_adjustment 0.65
