@@ -38,11 +38,13 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # asynchronous resets
 # rst_n and trst_n assert at once and are released through synchronizers, so they carry no
-# port budget and their wires are bounded to one core period instead. In test mode rst_n
-# bypasses its synchronizer, and the same bound then covers the whole reset tree.
+# port budget and their wires are bounded to one core period instead. In test mode both
+# bypass their synchronizers, and the same bound then covers the whole reset tree.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
-# release is synchronized inside the block, so hold from the pins is not checked
-set_false_path -hold -from [get_ports {rst_n trst_n}]
+# the two stages of each synchronizer take the release, so removal is not checked at them.
+# Behind a bypass in test mode it is checked, for a release at or after the clock edge at the pin.
+set_false_path -hold -from [get_ports {rst_n trst_n}] \
+    -to [get_cells {u_reset_sync.*_stage* u_tap.u_tap_reset.*_stage* u_mbist.u_tap_reset.*_stage*}]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

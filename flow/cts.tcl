@@ -302,7 +302,7 @@ write_db $build_dir/cts/5_1_tree.odb
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_checked_sdc $flow_sdc
+read_mode_constraints
 estimate_parasitics -placement
 
 # setup and hold at both corners, then legal rows

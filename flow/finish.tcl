@@ -4,7 +4,7 @@ source flow/procs.tcl
 read_db $build_dir/route/6_route.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
-read_checked_sdc $flow_sdc
+read_mode_constraints
 read_spef $build_dir/route/6_route.spef
 set block [ord::get_db_block]
 set finish_dir $build_dir/finish

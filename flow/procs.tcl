@@ -48,3 +48,21 @@ proc scan_candidates {} {
     }
     return $found
 }
+
+# functional and shift constraints in modes of their own, for the repairs after the tree
+# in test mode rst_n bypasses its synchronizer and drives every clk register through the
+# reset tree, so the shift mode holds that tree to its one-period bound less a margin that
+# the flow keeps in hand, and its removal is repaired there too
+proc read_mode_constraints {} {
+    global flow_sdc shift_sdc slow_libs fast_libs reset_tree_margin
+    set_mode func
+    read_checked_sdc $flow_sdc
+    set core_period [get_property [get_clocks clk] period]
+
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty $slow_libs
+    define_scene shift_fast -mode shift -liberty $fast_libs
+    read_checked_sdc $shift_sdc
+    set_max_delay [expr {$core_period - $reset_tree_margin}] -ignore_clock_latency -from [get_ports rst_n]
+    set_mode func
+}

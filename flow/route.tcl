@@ -4,7 +4,7 @@ source flow/procs.tcl
 read_db $build_dir/cts/5_cts.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
-read_checked_sdc $flow_sdc
+read_mode_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

@@ -13,6 +13,11 @@ foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 10
     incr failing
 }
 puts $report "setup_failing_endpoints_slow $failing"
+# the shift mode, where the stage has one, holds the test-mode reset tree
+if {"shift_slow" in [lmap scene [sta::scenes] {$scene name}]} {
+    puts $report [format "setup_wns_shift_slow_ns %.3f" [worst_slack -max -scene shift_slow]]
+    puts $report [format "hold_wns_shift_fast_ns %.3f" [worst_slack -min -scene shift_fast]]
+}
 
 # worst paths with their depth and the distance their signal travels
 puts $report "\nslack_ns\tcells\tdistance_um\tstart\tend\tcells_by_module"
