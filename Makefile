@@ -118,7 +118,17 @@ sdc-check: $(NETLIST) scripts/read_sdc.tcl flow/procs.tcl tests/cases/misname_sd
 	grep -q "names objects that do not exist" $(SDC_CHECK)/openroad_misnamed.log
 	@echo "sdc-check: both programs read the constraints and refused the misnamed port"
 
-ci-flow: place stitch check-floorplan equiv sdc-check
+# the port group must fail on a copy of the placed DEF with a match register in the middle of the die
+.PHONY: check-floorplan-bad
+MOVED_REGISTER := $(BUILD_DIR)/stitch/moved_match_register
+check-floorplan-bad: $(STITCH_DEF) tests/cases/move_match_register.py
+	python3 tests/cases/move_match_register.py $(STITCH_DEF) $(MOVED_REGISTER).def
+	if python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS)) --only ports \
+	    --placed $(MOVED_REGISTER).def > $(MOVED_REGISTER).txt; then echo "the moved register passed"; exit 1; else test $$? -eq 1; fi
+	cat $(MOVED_REGISTER).txt
+	grep -q '^FAIL ports: match: .* largest distance .* u_realign\.match_named\[0\]' $(MOVED_REGISTER).txt
+
+ci-flow: place stitch check-floorplan check-floorplan-bad equiv sdc-check
 
 # sign-off of the sources: lock, design.json, the bench on the RTL, its coverage and its mutants
 function-signoff:

@@ -478,6 +478,104 @@ Pins on the north and south edges are on Metal2 and those on the east and west e
 The pair channels are the crowded places, with 750 macro pins each, and the centre is where the buses of eight slices meet.
 Signals between a strip and the centre pass through the channels and the gaps between pairs or over the macros on Metal5 and TopMetal1.
 
+Port registers
+~~~~~~~~~~~~~~
+
+The first registers of the match, edge, vector and status interfaces are placed in exclusive placement regions beside their pins.
+Without them, timing-driven placement pulls a port register towards its loads, for ``u_realign.match_named`` up to about 950 um from the west pins.
+Each region holds the cells between its ports and their first registers, found in the netlist after port buffering.
+From an input port the search runs forward through the port buffer and any gates up to the first registers, and from an output port it runs back through the buffer to the register that drives it.
+The match inputs pass the acceptance gate (``match_valid`` with the memory test idle) before ``match_named`` and ``match_taken``, and ``vec_valid`` passes the handshake logic before ``port_valid``, the reservation count and ``vec_ready``, so the search crosses gates and not only the port buffer.
+The clock gate of each vector port register bank is found the same way and placed with its registers.
+Buffers that repair, hold fixing and the clock tree add later join no region and are placed outside.
+
+A region runs along its edge over the span of its pins, 8 um beyond the outer pins at each end.
+On the south and north edges it stays within the centre, and the eight vector regions, one per domain, end halfway between the pins of neighbouring domains where they would otherwise overlap.
+Its depth is the cell area of its members at a fill of 0.5, rounded up to whole rows on the north and south edges and to whole sites on the east and west edges.
+The fill of 0.5 leaves the legalizer room and the pin escapes their tracks.
+The figures below come from the netlist and pin placement at RTL freeze.
+
+.. list-table:: Port regions
+   :header-rows: 1
+   :widths: 18 10 12 10 12 20 18
+
+   * - interface
+     - ports
+     - registers
+     - cells
+     - area (um²)
+     - pin span along the edge (um)
+     - region, along by deep (um)
+   * - match, west
+     - 58
+     - 58
+     - 127
+     - 4,202
+     - y 1044.1 to 1129.0 (84.8)
+     - 100.8 by 83.5
+   * - edge, east
+     - 101
+     - 101
+     - 202
+     - 7,147
+     - y 658.6 to 877.0 (218.4)
+     - 234.4 by 61.4
+   * - vector, north, each domain
+     - 82
+     - 90
+     - 199 to 201
+     - 6,568 to 6,584
+     - 77.8 to 103.7
+     - 88.2 to 109.0 by 121.0 to 151.2
+   * - status, south
+     - 32
+     - 32
+     - 64
+     - 2,264
+     - x 835.2 to 1257.6 (422.4)
+     - 427.7 by 11.3
+
+The match region, for example, is 84.8 + 2 × 8 = 100.8 um long, and 4,202 / 0.5 / 100.8 = 83.4 um rounds up to 83.5 um, well inside the 120 um strip.
+The vector regions of domains 1, 2, 5 and 6 are the deepest, because their pins span only 77.8 um.
+
+A register that stays in its region lies no farther from any pin of its interface than the far corner of the region.
+That distance is the pin's distance from the core edge (10.1 um east and west, 11.3 um north and south, less 0.4 um for the pin's centre), plus the depth, plus the pin span and the 8 um beyond the far outer pin.
+The floorplan check measures, for every port and every register that the same search finds in the placed DEF, the Manhattan distance from the pin to the register's D or Q pin, and fails where the largest distance of an interface exceeds its bound below.
+The bounds are the far-corner distances rounded up to 10 um.
+
+.. list-table:: Largest pin-to-register distance
+   :header-rows: 1
+   :widths: 22 26 14 18 20
+
+   * - interface
+     - far corner (um)
+     - bound (um)
+     - without regions (um)
+     - with regions (um)
+   * - match
+     - 9.7 + 83.5 + 84.8 + 8 = 186.1
+     - 190
+     - 929.2
+     - 163.2
+   * - edge
+     - 9.7 + 61.4 + 218.4 + 8 = 297.6
+     - 300
+     - 190.4
+     - 99.7
+   * - vector
+     - 11.0 + 151.2 + 77.8 + 8 = 247.9
+     - 250
+     - 893.8
+     - 230.8
+   * - status
+     - 11.0 + 11.3 + 422.4 + 8 = 452.7
+     - 460
+     - 1941.4
+     - 283.5
+
+At 190 um the match input wire costs well under 0.1 ns of the 1.68 ns left inside the block, so the fan-out to the eight slices stays in cycle 1 as planned.
+A pin placement that widens a pin span changes the far corner and needs a new bound.
+
 Clock tree
 ----------
 

@@ -78,6 +78,16 @@ set grid_variants {
 # placement
 set place_density 0.65
 
+# port regions
+set port_region_density 0.5
+set port_region_margin 8.0
+
+# largest pin-to-register distance of each interface
+set match_register_distance 190
+set edge_register_distance 300
+set vector_register_distance 250
+set status_register_distance 460
+
 # clock tree
 set trunk_buffer sg13g2_buf_16
 set trunk_layers Metal5-TopMetal1

@@ -3,13 +3,21 @@ import argparse
 import re
 import sys
 
-GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "layers", "scan", "chains")
+GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "layers", "scan", "chains", "ports")
 TEST_PORTS = re.compile(r"^(tck|tms|tdi|tdo|trst_n|test_mode|scan_en|scan_in|scan_out)\b")
 CHAINS = 16
 # cells that a chain link may pass through: buffers and hold delay cells
 LINK_CELLS = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 # tmu_sync and tmu_reset_sync name their first flip-flop first_stage
 FIRST_STAGE = re.compile(r"\.first_stage\$")
+# flip-flops, latches and clock gates end a walk from a port
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl]|s?lgcp)")
+INTERFACES = (
+    ("match", re.compile(r"^match_"), "match_register_distance"),
+    ("edge", re.compile(r"^edge_"), "edge_register_distance"),
+    ("vector", re.compile(r"^vec_"), "vector_register_distance"),
+    ("status", re.compile(r"^status_"), "status_register_distance"),
+)
 
 
 def read_settings(path):
@@ -48,6 +56,29 @@ def read_outputs(paths):
             elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
                 outputs[macro].add(pin)
     return outputs
+
+
+def read_pin_centres(paths):
+    centres = {}
+    for path in paths:
+        macro = pin = None
+        boxes = []
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                centres[macro] = {}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                boxes = []
+            elif macro and pin and len(words) >= 5 and words[0] == "RECT":
+                boxes.append([float(value) for value in words[1:5]])
+            elif macro and pin and words[:2] == ["END", pin]:
+                if boxes:
+                    centres[macro][pin] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                           (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+                pin = None
+    return centres
 
 
 def sections(path):
@@ -113,9 +144,13 @@ class Design:
                 width, height = height, width
             self.components[name] = (master, (x, y, x + width, y + height), match.group(6))
         self.pins = {}
+        self.directions = {}
         self.pin_layers = set()
         for statement in found.get("PINS", []):
             name = statement.split()[1].replace("\\", "")
+            direction = re.search(r"\+ DIRECTION (\S+)", statement)
+            if direction:
+                self.directions[name] = direction.group(1)
             self.pin_layers.update(re.findall(r"\+ LAYER (\S+)", statement))
             placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
             if placed and "+ SPECIAL" not in statement:
@@ -135,6 +170,12 @@ class Design:
             connections = statement.split(" + ")[0]
             self.nets[statement.split()[1]] = [(instance.replace("\\", ""), pin)
                                                for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
+        self.net_of = {}
+        self.pins_of = {}
+        for net, connections in self.nets.items():
+            for instance, pin in connections:
+                self.net_of[(instance, pin)] = net
+                self.pins_of.setdefault(instance, []).append((pin, net))
 
     @property
     def core(self):
@@ -325,10 +366,7 @@ def check_scan(check, settings, design, scan_report):
 
 
 def check_chains(check, settings, design, outputs):
-    net_of = {}
-    for net, connections in design.nets.items():
-        for connection in connections:
-            net_of[connection] = net
+    net_of = design.net_of
 
     def reached(net):
         """Scan inputs and ports that a net reaches through buffers."""
@@ -386,6 +424,75 @@ def check_chains(check, settings, design, outputs):
                  f"{len(chains)} scan_out ports driven by the last flip-flop of their chain, {len(first_stages)} of them a first synchronizer stage {first_stages}")
 
 
+def pin_location(design, centres, instance, pin):
+    master, box, orientation = design.components[instance]
+    x, y = centres[master][pin]
+    width, height = box[2] - box[0], box[3] - box[1]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    placed = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+              "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orientation]
+    return box[0] + placed[0], box[1] + placed[1]
+
+
+def port_registers(design, outputs, port):
+    """Registers at the far end of a port's buffer and logic, with the pin that faces the port."""
+    net_of = design.net_of
+    found = set()
+    seen = set()
+    nets = [net_of[("PIN", port)]] if ("PIN", port) in net_of else []
+    inward = design.directions.get(port) == "INPUT"
+    while nets:
+        net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design.nets[net]:
+            if instance == "PIN":
+                continue
+            master = design.components[instance][0]
+            driving = pin in outputs.get(master, ())
+            if driving == inward:
+                continue
+            if SEQUENTIAL.match(master):
+                if pin in ("D", "Q"):
+                    found.add((instance, pin))
+                continue
+            for other, other_net in design.pins_of[instance]:
+                if (other in outputs[master]) == inward:
+                    nets.append(other_net)
+    return found
+
+
+def check_ports(check, settings, design, centres, outputs):
+    for interface, pattern, key in INTERFACES:
+        bound = float(settings[key])
+        ports = sorted(name for name in design.pins if pattern.match(name))
+        if not ports:
+            check.report("ports", False, f"{interface}: no ports found")
+            continue
+        worst = (-1.0, None, None)
+        registers = set()
+        lost = []
+        for port in ports:
+            found = port_registers(design, outputs, port)
+            if not found or port not in design.pins:
+                lost.append(port)
+                continue
+            px, py = design.pins[port]
+            for instance, pin in found:
+                registers.add(instance)
+                rx, ry = pin_location(design, centres, instance, pin)
+                distance = abs(rx - px) + abs(ry - py)
+                if distance > worst[0]:
+                    worst = (distance, port, f"{instance}/{pin}")
+        check.report("ports", not lost, f"{interface}: {len(ports) - len(lost)} of {len(ports)} ports placed and reaching a register {lost[:4]}")
+        if registers:
+            check.report("ports", worst[0] <= bound,
+                         f"{interface}: {len(registers)} port registers, largest distance {worst[0]:.1f} um "
+                         f"({worst[1]} to {worst[2]}), bound {bound:.1f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed crumhorn_tmu to its floorplan and scan targets.")
     parser.add_argument("--settings", default="flow/settings.tcl")
@@ -424,6 +531,8 @@ def main():
         check_scan(check, settings, placed, arguments.scan)
     if "chains" in groups:
         check_chains(check, settings, placed, read_outputs(arguments.lef))
+    if "ports" in groups:
+        check_ports(check, settings, placed, read_pin_centres(arguments.lef), read_outputs(arguments.lef))
 
     if check.failed:
         print(f"{check.failed} floorplan or scan targets missed")
