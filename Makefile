@@ -297,7 +297,7 @@ xcheck-bad: $(XCHECK)/tied/reset_x.log scripts/reset_x.py
 	if python3 scripts/reset_x.py --log $< --design $(XCHECK)/tied/$(DESIGN).v --out $(XCHECK)/tied/summary.txt; then \
 	    echo "the tied netlist passed"; exit 1; else test $$? -eq 1; fi
 
-# power of the virus and the sustained run on the final netlist, typical corner, in one run of the timer
+# power of the virus and the sustained run on the final netlist, at the three corners in one run of the timer
 .PHONY: power power-bad
 POWER := $(BUILD_DIR)/power
 # both runs carry full traffic from cycle 280 to cycle 2520, after the restart and before the streams drain
@@ -310,14 +310,21 @@ $(POWER)/%.saif: $(POWER)/files.f $(wildcard tests/cases/*.hex)
 	grep -Eq '^WINDOW end .* mismatches 0 ' $(POWER)/$*.log
 $(POWER)/power.tsv: $(POWER)/virus.saif $(POWER)/sustained.saif $(FINAL_DEF) scripts/power.py scripts/power.tcl
 	python3 scripts/power.py --def $(FINAL_DEF) --activity virus=$(POWER)/virus.saif \
-	    --activity sustained=$(POWER)/sustained.saif --out $(POWER)
+	    --activity sustained=$(POWER)/sustained.saif --threads $(TOOL_THREADS) --out $(POWER)
+	cat $(POWER)/power.rst
 power: $(POWER)/power.tsv
 
-# the comparison must fail with the two activity files swapped
+# the comparison must fail with the two activity files swapped, and the annotation with a
+# third of the repair nets renamed after the simulation, as a later layout run would
 power-bad: $(POWER)/virus.saif $(POWER)/sustained.saif $(FINAL_DEF) scripts/power.py scripts/power.tcl
 	if python3 scripts/power.py --def $(FINAL_DEF) --activity virus=$(POWER)/sustained.saif \
-	    --activity sustained=$(POWER)/virus.saif --out $(POWER)/swapped; then \
+	    --activity sustained=$(POWER)/virus.saif --threads $(TOOL_THREADS) --out $(POWER)/swapped; then \
 	    echo "the swapped activity passed"; exit 1; else test $$? -eq 1; fi
+	@mkdir -p $(POWER)/renamed
+	sed -E 's/^\((net[0-9]*[147]) /(\1_renamed /' $(POWER)/virus.saif > $(POWER)/renamed/virus.saif
+	if python3 scripts/power.py --def $(FINAL_DEF) --activity virus=$(POWER)/renamed/virus.saif \
+	    --activity sustained=$(POWER)/sustained.saif --threads $(TOOL_THREADS) --out $(POWER)/renamed; then \
+	    echo "the renamed activity passed"; exit 1; else test $$? -eq 1; fi
 
 # maps of the static IR drop of each rail, from the sign-off run or from another folder given as IR_DIR
 .PHONY: ir-maps ir-maps-bad

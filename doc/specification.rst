@@ -633,26 +633,80 @@ The IR case is the bench run ``+test=virus``.
 The limit is 2% per rail at 1.25 times the power of that run.
 Static drop scales with current, so at the virus's own power the limit is 2% / 1.25 = 1.6%, or 0.016 × 1.2 V = 19.2 mV per rail.
 
-.. list-table:: Power of the virus run, typical corner (estimate)
+Power analysis takes the activity of the virus and the sustained run on the final netlist, over the window of full traffic from cycle 280 to cycle 2520, and reads both into one run of the timer on the routed block with the same extracted parasitics.
+Every pin of the layout takes its activity from the simulation, and the analysis must show the virus above the sustained run at each corner.
+The table gives run power-corners, on the routed layout of commit ``e8dc839``.
+The groups are the timer's: the registers include their clock pins, and the clock network holds the clock buffers and gates.
+The SRAM figures rest on the kit's Liberty, which gives one scalar energy per access, and are estimates.
+
+.. list-table:: Power of both workloads, final routed block, run power-corners (mW)
    :header-rows: 1
-   :widths: 70 30
 
-   * - contributor
-     - mW
-   * - 16 SRAMs, each with one write (33.45 pJ) and one read (26.01 pJ) every two cycles from the typical Liberty, 16 × 70 MHz × 59.46 pJ
-     - 66.6
-   * - clock pins of 8,000 scan flip-flops, about 26 fJ per cycle from the typical Liberty, at 140 MHz
-     - 29
-   * - clock tree buffers and wires
-     - 10 to 15
-   * - data switching in flip-flops and logic at the virus's activity
-     - 35 to 60
-   * - total
-     - 140 to 170
+   * - corner
+     - run
+     - SRAMs
+     - clock network
+     - registers
+     - other logic
+     - leakage
+     - total
+   * - typical (1.20 V, 25 C)
+     - ``+test=virus``
+     - 70.2
+     - 18.1
+     - 32.4
+     - 7.0
+     - 0.013
+     - 127.8
+   * - typical (1.20 V, 25 C)
+     - ``+test=sustained``
+     - 69.7
+     - 18.1
+     - 26.1
+     - 3.3
+     - 0.013
+     - 117.2
+   * - slow (1.08 V, 125 C)
+     - ``+test=virus``
+     - 59.3
+     - 14.4
+     - 27.3
+     - 5.9
+     - 0.043
+     - 106.9
+   * - slow (1.08 V, 125 C)
+     - ``+test=sustained``
+     - 59.0
+     - 14.4
+     - 21.3
+     - 2.8
+     - 0.044
+     - 97.5
+   * - fast (1.32 V, −40 C)
+     - ``+test=virus``
+     - 89.9
+     - 22.6
+     - 39.1
+     - 8.4
+     - 0.023
+     - 160.0
+   * - fast (1.32 V, −40 C)
+     - ``+test=sustained``
+     - 88.9
+     - 22.6
+     - 31.5
+     - 4.0
+     - 0.024
+     - 147.0
 
-That is 117 mA to 142 mA per rail.
+In the window each SRAM makes one write and one read every two cycles, 70 million of each per second.
+At the typical Liberty's 33.45 pJ per write and 26.01 pJ per read these draw 4.16 mW, and the address and data pins bring each macro to 4.34 mW to 4.43 mW.
+The sign-off's own power check, which runs the whole virus run with its reset and drain, gives 120.2 mW at the typical corner with 64.9 mW in the SRAMs (run sram-tie, same layout).
+
+At 127.8 mW the virus draws 106 mA per rail.
 The SRAM power sits in the outer thirds of the width, and about three quarters of the rest sits in the centre, which is the middle feed column's band.
-The middle column therefore carries the most current, 0.75 × (73 to 103 mW) / 1.2 V = 46 mA to 65 mA.
+The middle column therefore carries the most current, 0.75 × 57.6 mW / 1.2 V = 36 mA.
+The drop below was estimated for 46 mA to 65 mA, when the logic outside the SRAMs was put at 73 mW to 103 mW, so it lies above what the measured power gives.
 
 .. list-table:: IR drop per rail at the virus's power, worst point (estimate)
    :header-rows: 1
@@ -677,7 +731,9 @@ The Metal5 share corresponds, for example, to straps of 5 um on an 84 um pitch f
 The first grid is the kit's stock grid without its TopMetal2 stripes and ring, with the stripes of the feed columns and the Metal5 straps over the macros.
 Its IR map is the map before the grid work.
 That grid reaches its regular TopMetal1 stripes from the feed columns only through the Metal1 rails and the macro straps, so its map was expected to lie well above the limit.
-The first routed block (run full-1) measured otherwise: the virus draws 84.8 mW at the typical corner, with 34.7 mW in the SRAMs against the 66.6 mW estimated above, and the first grid drops 9.37 mV (0.78%) on VDD and 9.34 mV on VSS at its worst point, on the east edge of the centre at mid-height.
+The first routed block measured otherwise: in run full-2 the first grid drops 9.37 mV (0.78%) on VDD and 9.34 mV on VSS at its worst point, on the east edge of the centre at mid-height.
+That map was made at 85.1 mW, when the SRAM wrapper still drove the write and read enables from the memory enables and power analysis counted each access at about half its energy (run record "SRAM access power").
+Static drop scales with power, so at the 120.2 mW of run sram-tie the first grid would drop about 13.2 mV (estimate), inside the 19.2 mV limit, and the IR check has not yet run on that layout.
 The final grid is designed from that map.
 It adds Metal5 straps of about 6% per rail across the core, which tie the TopMetal1 stripes to the feed columns, and widens the feed-column stripes into trunks, the middle ones first.
 The straps in the centre take Metal5 and TopMetal1 tracks from the buses that cross there, so their pitch is set from both the IR map and the global-route congestion map.
