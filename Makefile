@@ -341,36 +341,75 @@ ir-maps-bad: scripts/ir_map.py
 	if python3 scripts/ir_map.py --ir $(IRMAP)/truncated/ir --config signoff/$(DESIGN).toml --out $(IRMAP)/truncated; then \
 	    echo "the truncated file passed"; exit 1; else test $$? -eq 2; fi
 
-# hand-off views of the routed block, each read back by a check
-.PHONY: handoff
+# hand-off views of the routed block, each read back by the program that takes it
+.PHONY: handoff handoff-bad
 HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift mbist
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LEF := $(HANDOFF)/$(DESIGN).lef
+HANDOFF_NETLIST := $(HANDOFF)/$(DESIGN).v
+HANDOFF_PHYSICAL := $(HANDOFF)/$(DESIGN)_physical.v
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF_LEF) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+HANDOFF_SCRIPT := flow/handoff.tcl $(FLOW_COMMON)
+FEED_POINTS := $(BUILD_DIR)/grid/feed_points.txt
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/$(DESIGN).v: $(FINAL_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
 
-$(HANDOFF_LEF) $(HANDOFF_SPEFS) &: $(BUILD_DIR)/finish/7_final.odb flow/handoff.tcl $(FLOW_COMMON)
-	@mkdir -p $(HANDOFF)/work
-	HANDOFF_STEP=block $(call layout,flow/handoff.tcl,$(HANDOFF)/work/block.log)
-$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF)/$(DESIGN).v
-	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(call layout,flow/handoff.tcl,$(HANDOFF)/work/constraints_$*.log)
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) $(HANDOFF_SPEFS) &: $(BUILD_DIR)/finish/7_final.odb $(FEED_POINTS) $(HANDOFF_SCRIPT)
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_STEP=block $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/block.log)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) constraints/%.sdc
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/constraints_$*.log)
 
 # each timing view has a run of its own with one corner loaded, because with several
 # corners every view gets the slow corner's clock-to-output
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc
-	HANDOFF_STEP=timing HANDOFF_CORNER=$* $(call layout,flow/handoff.tcl,$(HANDOFF)/work/timing_$*.log)
+	HANDOFF_STEP=timing HANDOFF_CORNER=$* $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/timing_$*.log)
 
-$(HANDOFF)/views.txt: $(HANDOFF_VIEWS) $(FINAL_DEF)
-	cmp $(FINAL_GDS) $(HANDOFF)/$(DESIGN).gds
-	HANDOFF_STEP=check $(call layout,flow/handoff.tcl,$(HANDOFF)/work/check.log)
+# checks, each writing its rows of views.txt
+$(HANDOFF_WORK)/netlist.rows: $(HANDOFF_NETLIST) $(FINAL_DEF)
+	HANDOFF_STEP=check_netlist $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_netlist.log)
+$(HANDOFF_WORK)/physical.rows: $(HANDOFF_PHYSICAL) $(FINAL_DEF)
+	HANDOFF_STEP=check_physical $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_physical.log)
+$(HANDOFF_WORK)/lef.rows: $(HANDOFF_LEF) $(FINAL_DEF) $(FEED_POINTS) signoff/$(DESIGN).toml
+	HANDOFF_STEP=check_lef $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_lef.log)
+$(HANDOFF_WORK)/timing_files.rows: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
+	HANDOFF_STEP=check_timing_files $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_timing_files.log)
+$(HANDOFF_WORK)/gds.rows: $(HANDOFF)/$(DESIGN).gds $(FINAL_GDS) $(FINAL_DEF) scripts/handoff_gds.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_gds.py --gds $< --reference $(FINAL_GDS) --def $(FINAL_DEF) --top $(DESIGN) --out $@
+
+# port timing through each view against the same ports of the routed block, same corner and parasitics
+$(HANDOFF_WORK)/ports_flat_%.tsv: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_NETLIST)
+	HANDOFF_STEP=flat_ports HANDOFF_CORNER=$* $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/flat_ports_$*.log)
+$(HANDOFF_WORK)/ports_model_%.tsv $(HANDOFF_WORK)/lib_facts_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF_LEF) $(HANDOFF)/$(DESIGN)_func.sdc
+	HANDOFF_STEP=model_ports HANDOFF_CORNER=$* $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/model_ports_$*.log)
+$(HANDOFF_WORK)/lib.rows: $(foreach kind,ports_flat ports_model,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(kind)_$(corner).tsv)) scripts/handoff_timing.py
+	python3 scripts/handoff_timing.py --design $(DESIGN) --corners $(HANDOFF_CORNERS) --flat $(HANDOFF_WORK) --model $(HANDOFF_WORK) --out $@
+
+HANDOFF_ROWS := $(addprefix $(HANDOFF_WORK)/,gds.rows netlist.rows physical.rows lef.rows lib.rows timing_files.rows)
+$(HANDOFF)/views.txt: $(HANDOFF_ROWS) $(HANDOFF_LIBS)
+	{ printf 'file\tprogram\tcheck\tresult\n'; cat $(HANDOFF_ROWS); } > $@
+	cat $@
 handoff: $(HANDOFF)/views.txt
+
+# the checks must refuse an abstract without one signal pin and a timing view without one setup arc
+HANDOFF_BAD := $(HANDOFF)/bad
+handoff-bad: $(HANDOFF_LEF) $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.lib $(HANDOFF_WORK)/ports_flat_slow_1p08V_125C.tsv tests/cases/damage_view.py
+	@mkdir -p $(HANDOFF_BAD)
+	python3 tests/cases/damage_view.py lef --pin 'vec_data[17]' $(HANDOFF_LEF) $(HANDOFF_BAD)/$(DESIGN).lef
+	if HANDOFF_STEP=check_lef HANDOFF_LEF=$(HANDOFF_BAD)/$(DESIGN).lef HANDOFF_WORK=$(HANDOFF_BAD) \
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_BAD)/check_lef.log); then echo "the damaged abstract passed"; exit 1; fi
+	grep -F 'FAULT lef: pin vec_data[17] of the routed block is missing' $(HANDOFF_BAD)/check_lef.log
+	python3 tests/cases/damage_view.py liberty --pin match_valid --arc setup_rising \
+	    $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.lib $(HANDOFF_BAD)/$(DESIGN)_slow_1p08V_125C.lib
+	HANDOFF_STEP=model_ports HANDOFF_CORNER=slow_1p08V_125C HANDOFF_LIB=$(HANDOFF_BAD)/$(DESIGN)_slow_1p08V_125C.lib \
+	    HANDOFF_WORK=$(HANDOFF_BAD) $(call layout,flow/handoff.tcl,$(HANDOFF_BAD)/model_ports.log)
+	if python3 scripts/handoff_timing.py --design $(DESIGN) --corners slow_1p08V_125C --flat $(HANDOFF_WORK) --model $(HANDOFF_BAD) \
+	    --out $(HANDOFF_BAD)/lib.rows > $(HANDOFF_BAD)/lib_check.log; then echo "the damaged timing view passed"; exit 1; else test $$? -eq 1; fi
+	grep -F 'FAULT match_valid: the view has no setup check' $(HANDOFF_BAD)/lib_check.log

@@ -1,196 +1,486 @@
 Integration
 ===========
 
-Crumhorn-TMU is delivered to the chip as a hard block with a complete power grid up to TopMetal1.
-It takes vectors from the pattern sequencer on its north edge, drives edges to the pin electronics on its east edge, exchanges match events with the compare logic on its west edge, and has its clock, reset, test and status ports on its south edge.
-The behaviour at the ports is specified in ``doc/interface.rst``, and the derivation of the sizes and budgets below is in ``doc/specification.rst``.
+Crumhorn-TMU is delivered to the chip as a hard block in IHP SG13G2 with its own power grid up to TopMetal1.
+It takes period vectors from the pattern sequencer on its north edge, drives edges to the pin electronics on its east edge, exchanges match events with the compare logic on its west edge, and has its clock, reset, test and status ports on its south edge.
+The behaviour at the ports is given in the Interface document, and the derivation of the sizes and budgets in the Specification.
 
-The outline, pin positions and power figures below are planned values.
-The first placement of the block fixes the outline and pins, and the hand-off LEF is the reference for them.
+The figures below come from the routed block in ``build/finish`` and name the make target that measured them.
+Figures taken from the sign-off run full-2 are marked as such, and that run was made on the layout of an earlier commit with the same outline and feed points.
 
-Outline and pins
-----------------
-
-The die is a rectangle of about 2568 um by 1712 um (3:2, estimate until the first placement).
-The block uses Metal1 to TopMetal1 and has no shapes on TopMetal2.
-
-.. list-table:: Pin sides (planned)
-   :header-rows: 1
-   :widths: 14 56 30
-
-   * - side
-     - ports
-     - position
-   * - north
-     - ``vec_valid``, ``vec_ready``, ``vec_data``
-     - over the centre of the edge, domains 0 to 3 from the west and 4 to 7 from the east
-   * - east
-     - ``edge_*``
-     - middle third of the edge
-   * - west
-     - ``match_*``
-     - middle third of the edge
-   * - south
-     - ``clk``, ``rst_n``, ``status_*``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - ``clk`` and ``rst_n`` at the middle, status west and test ports east of them
-
-Pins on the north and south edges are on Metal2, and those on the east and west edges on Metal3.
-
-Power
------
-
-The chip feeds each rail at six taps on TopMetal1, where its TopMetal2 straps land.
-Three taps of each rail lie on the north edge and three on the south edge, near one sixth, one half and five sixths of the die width (x of about 428 um, 1284 um and 2140 um).
-At each of these columns the ``VSS`` tap lies west of the ``VDD`` tap.
-The hand-off LEF gives the exact tap shapes.
-
-TopMetal2 is reserved for the chip, which may route over the whole block on it.
-The chip's straps must cover the taps and drop TopVia2 onto them at both edges, because each trunk of the block is fed from both ends.
-The SRAM array supply (``VDDARRAY``) joins ``VDD`` inside the block.
-
-The block's static IR limit is 2% per rail at 1.25 times the power of the virus run, counted from its taps.
-The drop of the chip's grid above the taps adds to it and is the chip's share.
-The virus run is estimated at 140 mW to 170 mW at the typical corner, which is up to 142 mA per rail, and the middle tap column carries the largest part of it, up to 65 mA (estimates).
-
-Clock and reset
----------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - port
-     - requirement
-   * - ``clk``
-     - 140 MHz in functional use and during the memory test, 25 MHz during scan shift. Insertion delay inside the block is at most 3.0 ns (budget 2.5 ns at the slow corner) and skew at most 0.6 ns. The chip balances the clocks of the sequencer, the pin electronics and the compare logic to the block's insertion delay, which the Liberty view carries.
-   * - ``rst_n``
-     - Active low, asserts asynchronously, low for at least 150 ns. Its release is synchronized inside the block and may come at any time.
-   * - ``tck``
-     - 20 MHz, asynchronous to ``clk``, in every mode.
-   * - ``trst_n``
-     - Active low, asserts asynchronously, low for at least 150 ns, and held low during scan shift.
-
-The port budgets count from the mean arrival of ``clk`` at the block's port registers.
-
-Pattern sequencer
------------------
-
-The sequencer must follow these rules on each stream.
-
-- Vectors are at least four cycles apart. The block accepts them two cycles apart, but the throughput and the queue sizing assume four.
-- An offered word keeps ``vec_valid`` and its data unchanged until it is accepted.
-- After reset and after a memory test all domains are parked, and the sequencer starts with a match event that names the domains it uses.
-- The first vector of a new pattern is offered in cycle 4 or later, counted from the match event in cycle 0.
-- A word still held at the port during a match event is taken in the drain cycles and discarded, and the sequencer drops it from the old pattern.
-- Global configuration registers (``RESTART_LEAD``, ``NOW_LOAD``) are written only on stream 0 and only after domain 0 has been started.
-- Domain phases are spread so that no more than four edge groups fall in one cycle.
-
-The sequencer learns of a restart from the match event itself.
-The chip therefore delivers ``match_valid`` and ``match_domains`` to the sequencer in the same cycle as to the block.
-
-Signal budgets
---------------
-
-.. list-table:: External budgets at the block's pins
-   :header-rows: 1
-   :widths: 40 16 44
-
-   * - ports
-     - budget
-     - meaning for the chip
-   * - ``vec_valid``, ``vec_data``
-     - 2.9 ns
-     - valid at the pins 2.9 ns after the clock edge
-   * - ``vec_ready``
-     - 2.9 ns
-     - 2.9 ns from the pins to the sequencer's registers
-   * - ``edge_*``
-     - 3.2 ns
-     - 3.2 ns from the pins to the pin electronics
-   * - ``status_*``
-     - 3.6 ns
-     - 3.6 ns from the pins to their receivers
-   * - ``match_valid``, ``match_domains``
-     - 65%, 4.642 ns
-     - valid at the pins 4.642 ns after the clock edge
-   * - ``match_restart``, ``match_timestamp``
-     - 65%, 4.642 ns
-     - 4.642 ns from the pins to the compare logic
-   * - ``tms``, ``tdi``
-     - 20 ns of ``tck``
-     - valid 20 ns after the rising edge of ``tck``
-   * - ``tdo``
-     - 15 ns of ``tck``
-     - 15 ns from the pin to the receiver, which samples on the rising edge
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - 40% of the shift clock
-     - 16 ns at 25 MHz
-
-The match interface leaves the compare logic, which sits across the die, 65% of the cycle in each direction, and the block uses the remaining 2.5 ns for its side.
-The block meets its budgets with minimum external delays of 0.
-Its inputs may therefore change from the clock edge on, and its outputs do not change before the clock edge.
-Each input is assumed to be driven like ``sg13g2_buf_4`` and each output to be loaded with at most 20 fF, so longer chip wires need a buffer near the pin.
-
-Test interface
---------------
-
-Scan uses 16 chains of about 500 flip-flops each (estimate), balanced to within one flip-flop, from ``scan_in[15:0]`` to ``scan_out[15:0]``.
-During shift ``test_mode`` and ``scan_en`` are 1, ``clk`` runs at 25 MHz, ``rst_n`` is held high and ``trst_n`` is held low.
-During capture ``scan_en`` is 0 and ``test_mode`` stays 1, and ``rst_n`` then acts directly on the flip-flops.
-``test_mode`` is static and is 0 in functional use and during the memory test.
-The ``tck`` domain and the SRAMs are not on the chains.
-
-The test access port follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan register, and its instructions are listed in ``doc/interface.rst``.
-``tdo`` has no high-impedance state, so a chip that shares ``tdo`` with other controllers selects it outside the block.
-A memory test of all 16 SRAMs runs as follows.
-
-1. Shift ``MBIST_START`` into the instruction register and update the data register with 1.
-2. Read ``MBIST_STATUS`` until ``busy`` is 0 and ``done`` is 1. A request made during ``rst_n`` or during a test sets ``refused`` instead.
-3. Read the 16 ``pass`` bits, one per macro, two per domain.
-4. Restart the domains with a match event, since the test leaves them parked.
-
-Hand-off views
---------------
-
-``make handoff`` builds the views of the routed block into ``build/handoff/`` from the final database in ``build/finish/``.
-It then reads the views back in a fresh run of the layout tool and compares their pins with the ports of the netlist and the pins of the routed block, and it compares the GDS byte for byte with the final layout.
-It fails on any mismatch, and otherwise writes ``build/handoff/views.txt`` with the size of each file and what was checked.
+Outline and layers
+------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - files
-     - content
+   * - item
+     - value
+   * - die (the outline of the abstract)
+     - 2536.32 um by 1693.44 um, origin at the lower left corner
+   * - layers used by the block
+     - Metal1 to TopMetal1, each blocked over the whole outline in the abstract
+   * - layers left to the chip
+     - TopVia2 and TopMetal2, with no shape of the block on them
+   * - signal pins
+     - 888, Metal2 on the north and south edges, Metal3 on the east and west edges
+
+These figures are checked by ``make handoff`` against the routed DEF.
+The pins ``clk`` and ``rst_n`` are 1 um long and centred on the south edge, so they reach 0.5 um below the outline, in the abstract and in the GDS alike.
+The chip must keep that strip free of its own shapes on Metal2.
+
+Pins by side
+------------
+
+.. list-table:: Pin positions of the routed block (``make handoff``)
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - side
+     - ports
+     - layer
+     - position (um)
+   * - north
+     - ``vec_data[639:0]``, ``vec_valid[7:0]``, ``vec_ready[7:0]``
+     - Metal2
+     - x from 835.2 to 1701.1, domains 0 to 3 in the west half
+   * - east
+     - ``edge_valid[3:0]``, ``edge_fraction[31:0]``, ``edge_type[19:0]``, ``edge_domain[11:0]``, ``edge_merged[31:0]``, ``edge_overflow``
+     - Metal3
+     - y from 658.6 to 877.0
+   * - west
+     - ``match_valid``, ``match_domains[7:0]``, ``match_restart``, ``match_timestamp[47:0]``
+     - Metal3
+     - y from 1044.1 to 1129.0
+   * - south
+     - ``clk``, ``rst_n``
+     - Metal2
+     - x of 1265.8 and 1270.6
+   * - south
+     - ``status_active``, ``status_error``, ``status_late``, ``status_overflow`` (8 bits each)
+     - Metal2
+     - x from 835.2 to 1257.6
+   * - south
+     - ``scan_out[15:0]``
+     - Metal2
+     - x from 1278.7 to 1296.0
+   * - south
+     - ``scan_en``, ``tdi``, ``tms``, ``tck``, ``tdo``, ``trst_n``, ``test_mode``
+     - Metal2
+     - x from 1491.8 to 1559.0
+   * - south
+     - ``scan_in[15:0]``
+     - Metal2
+     - x from 1684.8 to 1701.1
+
+The count per side is 656 north, 101 east, 58 west and 73 south.
+The exact shape of each pin is in the abstract.
+
+Supplies and feed points
+------------------------
+
+The block has one supply, ``VDD`` at 1.2 V, and its ground ``VSS``.
+The SRAM array supply ``VDDARRAY`` is joined to ``VDD`` inside the block.
+The chip feeds each rail at six points on TopMetal1, three on the north edge and three on the south edge, where its TopMetal2 straps land with TopVia2.
+Each feed point lies on a TopMetal1 feed stripe 10 um wide that runs from edge to edge, so each stripe is fed from both ends.
+The abstract gives each rail six pin shapes, a 10 um square at each end of its three feed stripes, and no other supply shape.
+
+.. list-table:: Feed points (``make grid``, ``build/grid/feed_points.txt``, and the sign-off configuration's power sources)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - west column, x (um)
+     - middle column, x (um)
+     - east column, x (um)
+   * - ``VSS``
+     - 413.08
+     - 1244.68
+     - 2114.08
+   * - ``VDD``
+     - 428.08
+     - 1259.68
+     - 2129.08
+
+The x value is the centre of the stripe, and the squares span y from 0 to 10 um on the south edge and from 1683.44 to 1693.44 um on the north edge.
+The chip's straps must cover all twelve squares, because the block's IR figures assume that every feed point is at the supply voltage.
+
+IR drop and its share
+~~~~~~~~~~~~~~~~~~~~~
+
+The limit of the static drop is 2% per rail at 1.25 times the power of the virus run (``+test=virus``).
+The drops of the block and of the chip's grid above the feed points add, so the chip's grid gets what the block leaves of the 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - figure
+     - value
+     - source
+   * - virus power, typical corner
+     - 89.4 mW
+     - ``make power``, run full-2
+   * - sustained power, typical corner
+     - 72.4 mW
+     - ``make power``, run full-2
+   * - current per rail at the virus power
+     - 74.5 mA
+     - 89.4 mW at 1.2 V
+   * - block drop with the first grid at the virus power
+     - 9.37 mV on ``VDD``, 9.34 mV on ``VSS`` (0.78%)
+     - sign-off ir, run full-2
+   * - the same at 1.25 times the virus power
+     - 11.7 mV (0.98%)
+     - scaled from the line above
+
+With the first grid the block takes 0.98% of the 2%, which leaves 1.02% (12.3 mV) at 1.25 times the virus power for the chip's grid above the feed points.
+The block's drop with its final grid, and so the share left to the chip, will be given here from the IR run on the final routed block.
+The current that each feed point carries will be given here from the same run.
+
+Clock
+-----
+
+``clk`` enters at the south centre and drives every register and the clock pins of the 16 SRAMs through a trunk and tree built inside the block.
+The chip must balance the clocks of the sequencer, the pin electronics and the compare logic to the block's insertion delay, which the timing views carry on their ``clk`` pin.
+
+.. list-table:: Insertion delay and skew over every register and macro clock pin
+   :header-rows: 1
+   :widths: 14 10 18 14 44
+
+   * - corner
+     - clock
+     - insertion (ns)
+     - skew (ns)
+     - source
+   * - slow
+     - ``clk``
+     - 2.084
+     - 0.347
+     - ``make clock-tree``
+   * - slow
+     - ``tck``
+     - 0.795
+     - 0.257
+     - ``make clock-tree``
+   * - typical
+     - ``clk``
+     - 1.217
+     - not measured
+     - clock tree path of the typical timing view, ``make handoff``
+   * - fast
+     - ``clk``
+     - 0.911
+     - 0.162
+     - ``make clock-tree``
+   * - fast
+     - ``tck``
+     - 0.340
+     - 0.109
+     - ``make clock-tree``
+
+The limits are 3.0 ns of insertion and 0.6 ns of skew for ``clk`` at each corner.
+``make clock-tree`` times the routed DEF with the typical extraction of the routing stage and measures the slow and fast corners only.
+The clock tree paths in the timing views are 1.943 ns, 1.217 ns and 0.807 ns from slow to fast (``make handoff``).
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of the clock at the block's registers, so the chip's timer must see the block's insertion delay for the budgets to hold.
+Each input is assumed to be driven like ``sg13g2_buf_4`` and each output to be loaded with at most 20 fF, so longer chip wires need a buffer near the pin.
+The minimum external delays are 0, so inputs may change from the clock edge on.
+
+.. list-table:: External delays by interface and mode (constraints of each mode)
+   :header-rows: 1
+   :widths: 36 12 18 18 16
+
+   * - ports
+     - clock
+     - ``func`` and ``mbist`` (ns)
+     - ``shift`` (ns)
+     - direction
+   * - ``vec_valid``, ``vec_data``
+     - ``clk``
+     - 2.9
+     - 16.0
+     - in
+   * - ``vec_ready``
+     - ``clk``
+     - 2.9
+     - 16.0
+     - out
+   * - ``edge_*``
+     - ``clk``
+     - 3.2
+     - 16.0
+     - out
+   * - ``status_*``
+     - ``clk``
+     - 3.6
+     - 16.0
+     - out
+   * - ``match_valid``, ``match_domains``
+     - ``clk``
+     - 4.642 (65%)
+     - 16.0
+     - in
+   * - ``match_restart``, ``match_timestamp``
+     - ``clk``
+     - 4.642 (65%)
+     - 16.0
+     - out
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 2.857 (40%)
+     - 16.0 (40%)
+     - in
+   * - ``scan_out``
+     - ``clk``
+     - 2.857 (40%)
+     - 16.0 (40%)
+     - out
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 20.0
+     - 20.0
+     - in
+   * - ``tdo``
+     - ``tck``
+     - 15.0
+     - 15.0
+     - out, launched on the falling edge
+
+``clk`` runs at 7.142 ns in ``func`` and ``mbist`` and at 40 ns in ``shift``, and ``tck`` at 50 ns in every mode.
+The two clocks are asynchronous, and no path between them leaves the block.
+``rst_n`` and ``trst_n`` have no budget, because they are released through synchronizers inside the block.
+The match interface gives the compare logic 65% of the cycle in each direction and leaves the block 2.5 ns.
+
+Pattern sequencer
+-----------------
+
+.. list-table:: Rules at each vector stream (Interface, sections Stream words, Merge and lanes, Realignment and Parked domains)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - reason
+   * - vectors at least four cycles apart
+     - the block takes them two cycles apart, but the throughput and the queue sizing assume four
+   * - an offered word is held unchanged until accepted
+     - valid and ready handshake
+   * - first vector of a new pattern in cycle 4 of its match event or later
+     - words accepted in cycles 1 to 3 of the event are discarded
+   * - ``RESTART_LEAD`` and ``NOW_LOAD`` written on stream 0 only, after domain 0 has been started
+     - global registers
+   * - domain phases spread so that at most four edge groups fall in one cycle
+     - further groups are dropped and flagged as overflow
+
+The sequencer learns of a restart from the match event itself, so the chip delivers ``match_valid`` and ``match_domains`` to the sequencer in the same cycle as to the block.
+
+Reset
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - reset
+     - minimum length
+     - release
+   * - ``rst_n``
+     - 150 ns (three ``tck`` periods)
+     - asserts at once, released through two ``clk`` stages; when ``rst_n`` rises within cycle ``r``, cycle ``r+2`` is the first cycle after reset and a match event in it is taken
+   * - ``trst_n``
+     - 150 ns
+     - asserts at once, released through two ``tck`` stages; the TAP controller ignores the first two rising edges of ``tck`` after ``trst_n`` rises and acts on ``tms`` from the third
+
+``clk`` and ``tck`` must run during both resets and until they are released, because each release passes a synchronizer.
+``tms`` must be held at 1 on the two ignored edges of ``tck``.
+Each reset acts alone, and the other domain sees it at once: the TAP refuses a memory test while ``rst_n`` is asserted, and the core takes no memory test start while ``trst_n`` is asserted.
+After ``rst_n`` every domain is parked, and the sequencer starts with a match event that names the domains it uses, offering its first vector in cycle 4 of that event or later.
+The timing of an ``rst_n`` release is exact when it rises at least 1 ns away from a rising edge of ``clk``, and may be one cycle later otherwise.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 for its controller states, with ``tms`` and ``tdi`` sampled on the rising edge of ``tck`` and ``tdo`` changed on the falling edge.
+The instruction register is 4 bits long, and the block has no boundary-scan register.
+``tdo`` has no high-impedance state, so a chip that shares ``tdo`` with other controllers must select it outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, 0x1C7A5001, selected after TAP reset
+   * - ``MBIST_START``
+     - 1000
+     - 1 bit, Update-DR with 1 requests a memory test
+   * - ``MBIST_STATUS``
+     - 1001
+     - 20 bits, read only: ``pass[15:0]``, ``done`` (16), ``busy`` (17), ``core_in_reset`` (18), ``refused`` (19)
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+Memory test
+~~~~~~~~~~~
+
+All 16 SRAMs are tested together through their own test ports with a March C- sequence over all 256 words.
+
+1. Shift ``MBIST_START`` into the instruction register and update its data register with 1.
+2. Wait for the test, or poll ``MBIST_STATUS`` until ``busy`` is 0 and ``done`` is 1. A request made during ``rst_n`` or during a test sets ``refused`` instead.
+3. Read the 16 ``pass`` bits, one per macro, where macros ``2d`` and ``2d+1`` are the low and high word of domain ``d``.
+4. Restart the domains with a match event, since the test leaves them parked with their queues overwritten.
+
+The sequence makes 2,560 SRAM operations, one per ``clk`` cycle (one write, four read and write pairs and one read over 256 words), with about 15 further cycles to quiesce the slices, start and drain.
+At 140 MHz the test therefore takes about 18.4 us from the request's arrival in the core, and ``done`` reaches the TAP two ``tck`` periods later.
+The figure is counted from the sequence in the Interface document, section Memory test, and the bench run ``+test=mbist`` runs the test to its end on the RTL.
+``vec_ready`` stays 0 and match events are ignored while the test runs, so the sequencer must wait for ``done``.
+
+Scan
+----
+
+Every ``clk`` flip-flop is on one of 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``.
+The ``tck`` domain and the SRAMs are not on the chains.
+
+.. list-table:: Chains (``make stitch``, ``build/stitch/chains.txt``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - flip-flops on chains
+     - 7,314
+   * - chain length
+     - 458 on chains 0 and 10, 457 on the others
+   * - shift clock
+     - ``clk`` at 25 MHz (40 ns)
+   * - one load or unload
+     - 458 cycles, 18.3 us
+
+.. list-table:: Control inputs by phase
+   :header-rows: 1
+   :widths: 20 14 14 14 14 24
+
+   * - phase
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``trst_n``
+     - ``clk``
+   * - functional and memory test
+     - 0
+     - 0
+     - as needed
+     - as needed
+     - 140 MHz
+   * - shift
+     - 1
+     - 1
+     - 1
+     - 0
+     - 25 MHz
+   * - capture
+     - 1
+     - 0
+     - acts directly on the flip-flops
+     - 0
+     - capture pulses
+
+``test_mode`` is static: it is set before the first shift and held through every load, capture and unload, and it bypasses the reset synchronizer so that the tester controls ``rst_n``.
+``trst_n`` is held low for the whole scan test, so the TAP stays in reset, and ``test_mode`` releases the two flip-flops of the core's copy of the TAP reset so that they shift with their chain.
+``make scan-shift`` shifts a pattern through every chain of the stitched netlist in the simulator with the TAP held in reset.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final database and reads each one back in the program that would take it at the chip, and it fails on any mismatch.
+``build/handoff/views.txt`` lists each file with the program that read it, what was checked and the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - file
+     - read back by
+     - checked against the routed block
    * - ``crumhorn_tmu.gds``
-     - copy of the final layout with the SRAM and cell layouts merged, Metal1 to TopMetal1
+     - KLayout
+     - same bytes as the final layout, one top cell, every cell laid out, extent, a label over every pin, nothing on TopVia2 or TopMetal2
    * - ``crumhorn_tmu.v``
-     - final Verilog netlist with the scan chains stitched, without fill cells and supply ports
+     - the timer
+     - logical netlist without fill and antenna cells or supply ports, ports and cell counts equal to the routed DEF, every cell linked to its Liberty
+   * - ``crumhorn_tmu_physical.v``
+     - the router
+     - netlist for the chip's LVS with every cell, fill and antenna diodes included, and ``VDD`` and ``VSS`` on every supply pin
    * - ``crumhorn_tmu.lef``
-     - abstract with the outline, the signal pins, the supply pins ``VDD`` and ``VSS`` on their TopMetal1 taps, and an obstruction over the block on each layer from Metal1 to TopMetal1
+     - the router
+     - outline, every pin's shape, layer and side, the twelve feed squares over the feed points, obstructions on Metal1 to TopMetal1
    * - ``crumhorn_tmu_slow_1p08V_125C.lib``, ``crumhorn_tmu_typ_1p20V_25C.lib``, ``crumhorn_tmu_fast_1p32V_m40C.lib``
-     - timing model of the block in functional use at each corner, with the insertion delay of ``clk`` and ``tck``
+     - the timer
+     - pins, corner, arcs, and the slack at every port through the view against the routed block
    * - ``crumhorn_tmu_slow_1p08V_125C.spef``, ``crumhorn_tmu_typ_1p20V_25C.spef``, ``crumhorn_tmu_fast_1p32V_m40C.spef``
-     - parasitics of the routed block at each corner
+     - the timer
+     - capacitance unit of the corner, every loaded net annotated
    * - ``crumhorn_tmu_func.sdc``, ``crumhorn_tmu_shift.sdc``, ``crumhorn_tmu_mbist.sdc``
-     - constraints of each mode as the timer holds them once the clock tree is built
+     - the timer
+     - read with no unmatched name, clock periods of the mode
 
-The parasitics are extracted with the OpenRCX rules of the IHP SG13G2 platform (``rcx_patterns.rules``, the same file as the kit's ``IHP_rcx_patterns.rules``).
-These rules hold one typical model, which gives the typical file.
-The slow file (maximum RC) and the fast file (minimum RC) scale every capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, as the sign-off extraction does.
-Resistance is the same in all three, with the via resistances of the technology LEF.
+``make handoff-bad`` shows the checks failing on an abstract without the pin ``vec_data[17]`` and on a slow timing view without the setup arc of ``match_valid``.
 
-The SDC files are written by the timer rather than copied from ``constraints/``.
-The committed files compute the reference of each port budget from the block's clock arrivals with a procedure of the sign-off installation, so they can only be read beside the routed block and that installation.
-The written files hold the same clocks, budgets, exceptions, derates and case analysis with every value resolved.
-Each input and output delay counts from a register clock pin inside the block (``-reference_pin``), and every name matches ``crumhorn_tmu.v``.
+Timing views
+~~~~~~~~~~~~
 
-Each Liberty view is written in a run of the layout tool with only its own corner's libraries and parasitics loaded, because with several corners loaded every view takes the slow corner's delays.
-The check therefore requires the insertion delay and the minimum period of ``clk`` to fall from the slow view to the fast one.
-The views are written from ``crumhorn_tmu_func.sdc`` without its ``set_driving_cell`` lines, since the timing model would otherwise add the clock port's driver to every arc.
-They carry the block's 5% OCV derates.
-Paths between ``clk`` and ``tck`` stay inside the block and do not appear in the views.
-The SRAM has no Liberty view at -40 C, so its -55 C view stands in at the fast corner.
+Each timing view is written in a run of its own with one corner's libraries and parasitics loaded, because with several corners loaded every view takes the slow corner's delays.
+The views model functional use with the constraints of ``func`` and without input drivers, since the chip gives each pin its own.
+They hold no OCV derate, so the chip must apply its derate to the block's arcs as to its own cells.
+The check places each view as the only cell of a wrapper, times every port through it with the block's 5% derate, a ``sg13g2_buf_4`` driver and a 20 fF load, and compares each slack with the same port of the routed block timed with the logical netlist and the same parasitics.
 
-The power reports and IR maps are built by their own targets.
-``make power`` writes ``build/power/power.tsv`` for the sustained run (``+test=sustained``) and the virus run (``+test=virus``), and ``make ir-maps`` writes the static IR map of each rail (``VDD.png``, ``VSS.png``) and ``summary.txt`` into ``build/irmap/`` from the sign-off run of the virus.
+.. list-table:: Largest slack difference through the views (``make handoff``)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - setup
+     - hold
+   * - slow
+     - −12.4 ps (``match_domains[7]``)
+     - +11.2 ps (``match_domains[7]``)
+   * - typical
+     - −10.2 ps (``vec_data[238]``)
+     - +9.4 ps (``match_domains[7]``)
+   * - fast
+     - −7.9 ps (``vec_data[238]``)
+     - +7.3 ps (``match_domains[7]``)
+
+A negative difference means the view is the more pessimistic, and the check fails beyond 20 ps.
+The resets' recovery arcs are not compared, since inside the block their paths are bounded by a maximum delay that ignores the clock latency, which a view cannot hold.
+Paths between ``clk`` and ``tck`` stay inside the block and are not in the views.
+The SRAM has no Liberty view at −40 °C, so its −55 °C view stands in at the fast corner.
+
+Parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parasitics are extracted with the OpenRCX rules of the IHP SG13G2 platform, which hold one typical model and give the typical file.
+The slow and fast files scale every capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, as the sign-off extraction does, and keep the resistance.
+The seven antenna diodes are left out before extraction, so the files name only cells of the logical netlist, and the diodes' own capacitance is not in them.
+
+The constraint files are written by the timer with every value resolved.
+Their input and output delays count from a register clock pin inside the block (``-reference_pin``), so they serve to time the block alone with its netlist and parasitics, and the chip times the block through its views.
+
+Limits and what was not checked
+-------------------------------
+
+- The views have not been used by a chip-level run, and the chip's LVS has not been run with the physical netlist.
+- The views model functional use only. Shift and the memory test run at the same or a lower clock rate and are timed inside the block by sign-off.
+- The IR figures above rest on the first grid and run full-2. The final grid and its IR map are still open.
+- The power figures hold at the typical corner only.
+- The typical skew is not measured, and the typical insertion delay is the view's clock tree path.
+- Parasitics of the slow and fast corners are scaled from one typical extraction, not extracted from corner models.
+- ``tdo`` has no high-impedance state, and the block has no boundary-scan register.
