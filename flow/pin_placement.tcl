@@ -17,8 +17,9 @@ proc ports_named {pattern} {
 }
 
 # clock and reset at the south centre
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$middle - 2.4}] 0] -pin_size {0.26 1.0}
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$middle + 2.4}] 0] -pin_size {0.26 1.0}
+# the location is the pin's centre, so it stands half its length above the edge to stay inside the die
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$middle - 2.4}] 0.5] -pin_size {0.26 1.0}
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$middle + 2.4}] 0.5] -pin_size {0.26 1.0}
 
 # vector streams on the north edge over the centre, domains 0 to 3 west of the middle
 # the east half is mirrored like the east column, so domain 4 lies farthest east
