@@ -67,8 +67,10 @@ $(SCAN): $(BUILD_DIR)/scan/inputs.sha256
 	$(call layout,flow/scan_swap.tcl,$(BUILD_DIR)/scan/scan_swap.log)
 scan: $(SCAN)
 
-# first power grid
-$(eval $(call stamp,$(BUILD_DIR)/grid/inputs.sha256,$(SCAN) flow/power_grid.tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+# power grid, the final one unless GRID_VARIANT names the first
+GRID_VARIANT ?= final
+export GRID_VARIANT
+$(eval $(call stamp,$(BUILD_DIR)/grid/inputs.sha256,$(SCAN) flow/power_grid.tcl $(FLOW_COMMON),$(LAYOUT_VERSION) grid $(GRID_VARIANT)))
 $(GRID) $(BUILD_DIR)/grid/3_grid.def &: $(BUILD_DIR)/grid/inputs.sha256
 	$(call layout,flow/power_grid.tcl,$(BUILD_DIR)/grid/power_grid.log)
 grid: $(GRID)
@@ -258,9 +260,19 @@ clock-tree: $(BUILD_DIR)/finish/7_final.odb
 
 # the whole sign-off of the routed block, with the project's own checks beside it
 # the IR maps read the sign-off run's voltage files, so they follow it even when it fails
-signoff: finish clock-tree scan-shift scan-shift-bad xcheck xcheck-bad power power-bad
-	status=0; signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) -j $(TOOL_THREADS) || status=$$?; \
-	    $(MAKE) ir-maps ir-maps-bad || status=1; exit $$status
+# the record of the figures (runs/signoff.csv) is written again by this run
+OWN_CHECKS := check-floorplan check-floorplan-bad sdc-check clock-tree scan-shift scan-shift-bad xcheck xcheck-bad \
+    power power-bad handoff handoff-bad ir-first
+signoff: finish $(OWN_CHECKS)
+	status=0; signoff run signoff/$(DESIGN).toml --record --out $(BUILD_DIR)/signoff/$(DESIGN) -j $(TOOL_THREADS) \
+	    || status=$$?; $(MAKE) ir-maps ir-maps-bad || status=1; exit $$status
+
+# release: the same checks under the release bars, with nothing pending and the figures
+# within the record
+.PHONY: release
+release: finish $(OWN_CHECKS)
+	status=0; signoff run signoff/$(DESIGN).toml --release --out $(BUILD_DIR)/signoff/release -j $(TOOL_THREADS) \
+	    || status=$$?; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/release/ir || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/*
@@ -330,8 +342,35 @@ power-bad: $(POWER)/virus.saif $(POWER)/sustained.saif $(FINAL_DEF) scripts/powe
 .PHONY: ir-maps ir-maps-bad
 IRMAP := $(BUILD_DIR)/irmap
 IR_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)/ir
+# both grids' maps share one colour scale, whose top is the specification's limit at the virus's power
+IR_SCALE_MV := 19.2
 ir-maps: scripts/ir_map.py
-	python3 scripts/ir_map.py --ir $(IR_DIR) --config signoff/$(DESIGN).toml --out $(IRMAP) $(if $(IRMAP_LABEL),--label "$(IRMAP_LABEL)")
+	python3 scripts/ir_map.py --ir $(IR_DIR) --config signoff/$(DESIGN).toml --out $(IRMAP) --scale-mv $(IR_SCALE_MV) \
+	    --label "final grid"
+
+# the first grid, laid out again on the same netlist, with the sign-off's power and IR checks
+# on it: the map before the grid work, at the same power
+.PHONY: ir-first
+FIRST_GRID := $(BUILD_DIR)/first_grid
+$(FIRST_GRID)/finish/$(DESIGN).def: $(NETLIST) FORCE
+	@mkdir -p $(FIRST_GRID)
+	rm -rf $(FIRST_GRID)/synth
+	cp -a $(SYNTH) $(FIRST_GRID)/synth
+	$(MAKE) BUILD_DIR=$(FIRST_GRID) GRID_VARIANT=first $(FIRST_GRID)/finish/7_final.odb
+$(FIRST_GRID)/$(DESIGN).toml: $(FIRST_GRID)/finish/$(DESIGN).def signoff/$(DESIGN).toml scripts/signoff_variant.py
+	python3 scripts/signoff_variant.py --config signoff/$(DESIGN).toml --build $(FIRST_GRID) \
+	    --feed-points $(FIRST_GRID)/grid/feed_points.txt --out $@
+ir-first: $(FIRST_GRID)/$(DESIGN).toml scripts/ir_map.py
+	signoff run $(FIRST_GRID)/$(DESIGN).toml --only power,ir --out $(FIRST_GRID)/signoff -j $(TOOL_THREADS)
+	python3 scripts/ir_map.py --ir $(FIRST_GRID)/signoff/ir --config $(FIRST_GRID)/$(DESIGN).toml --out $(IRMAP)/first \
+	    --scale-mv $(IR_SCALE_MV) --label "first grid"
+
+# the kit's extra DRC rules, which routine runs and a release of this size leave out, once on the final layout
+.PHONY: drc-extra
+$(BUILD_DIR)/drc_extra/$(DESIGN).toml: signoff/$(DESIGN).toml scripts/signoff_variant.py
+	python3 scripts/signoff_variant.py --config $< --extra-rules --out $@
+drc-extra: $(FINAL_GDS) $(BUILD_DIR)/drc_extra/$(DESIGN).toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN).toml --only drc --out $(BUILD_DIR)/signoff/drc_extra -j $(TOOL_THREADS)
 
 # the maps must refuse a voltage file cut short
 ir-maps-bad: scripts/ir_map.py

@@ -94,7 +94,13 @@ foreach {net x} $stock_positions {
     incr regular
 }
 puts [format "grid: %d regular TopMetal1 stripes, centre %.2f to %.2f um" $regular $centre_start $centre_end]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# under a wide trunk a via stack as wide as the trunk would block Metal2 to Metal4 at every row,
+# so the stacks from the rails keep the width of a regular stripe's
+if {$rail_stack_columns} {
+    add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
+} else {
+    add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+}
 
 # macro grid
 # Metal5 straps cross the macros' VDD!, VDDARRAY! and VSS! pins, which run upright on Metal4

@@ -9,6 +9,7 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_master.lef]
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 set flow_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 
@@ -66,12 +67,14 @@ set grid_variants {
         feed_in_gap 1
         feed_trunk_width {1 10.0 3 10.0 5 10.0}
         sram_strap_width 2.0
+        rail_stack_columns 0
     }
     final {
         centre_stripe_step 2
         feed_in_gap 0
         feed_trunk_width {1 30.0 3 30.0 5 30.0}
         sram_strap_width 4.0
+        rail_stack_columns 5
     }
 }
 

@@ -9,7 +9,7 @@ parser.add_argument("--def", dest="layout_def", default="build/finish/crumhorn_t
 parser.add_argument("--spef", default="build/route/6_route.spef")
 parser.add_argument("--insertion-limit", type=float, default=3.0, help="ns")
 parser.add_argument("--skew-limit", type=float, default=0.6, help="ns")
-parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
 parser.add_argument("--out", help="table of the figures")
 args = parser.parse_args()
 

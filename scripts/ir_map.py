@@ -53,7 +53,7 @@ def feed_points(config, net):
     return [(float(x), float(y)) for _, x, y in sources]
 
 
-def draw(net, points, drop, feeds, worst, supply, bin_um, title, picture):
+def draw(net, points, drop, feeds, worst, supply, bin_um, title, picture, scale_mv):
     # the worst drop of the pins in each bin
     x_edges = numpy.arange(points[:, 0].min(), points[:, 0].max() + bin_um, bin_um)
     y_edges = numpy.arange(points[:, 1].min(), points[:, 1].max() + bin_um, bin_um)
@@ -65,7 +65,8 @@ def draw(net, points, drop, feeds, worst, supply, bin_um, title, picture):
 
     figure, axes = pyplot.subplots(figsize=(12, 8.5))
     image = axes.imshow(grid, origin="lower", cmap="inferno", interpolation="nearest",
-                        extent=(x_edges[0], x_edges[-1] + bin_um, y_edges[0], y_edges[-1] + bin_um))
+                        extent=(x_edges[0], x_edges[-1] + bin_um, y_edges[0], y_edges[-1] + bin_um),
+                        vmin=0.0 if scale_mv else None, vmax=scale_mv)
     figure.colorbar(image, ax=axes, shrink=0.8, label=f"{net} drop (mV)")
     axes.plot([x for x, _ in feeds], [y for _, y in feeds], linestyle="none", marker="^", markersize=11,
               markerfacecolor="cyan", markeredgecolor="black", label="feed points")
@@ -73,7 +74,9 @@ def draw(net, points, drop, feeds, worst, supply, bin_um, title, picture):
     label = f"worst {worst_drop * 1000:.2f} mV ({100 * worst_drop / supply:.2f}% of {supply:g} V)"
     axes.plot([worst_x], [worst_y], linestyle="none", marker="X", markersize=13, markerfacecolor="lime",
               markeredgecolor="black", label=label)
-    axes.annotate(f"{worst_drop * 1000:.2f} mV", (worst_x, worst_y), xytext=(14, 14), textcoords="offset points",
+    # the label goes to the left of a worst point near the east edge, to stay inside the frame
+    offset = (-90, 14) if worst_x > x_edges[0] + 0.8 * (x_edges[-1] - x_edges[0]) else (14, 14)
+    axes.annotate(f"{worst_drop * 1000:.2f} mV", (worst_x, worst_y), xytext=offset, textcoords="offset points",
                   fontsize=11, fontweight="bold", bbox={"boxstyle": "round", "facecolor": "white", "alpha": 0.85})
     axes.set_xlabel("x (um)")
     axes.set_ylabel("y (um)")
@@ -96,6 +99,7 @@ parser.add_argument("--rail", action="append", metavar="NET=VOLTS",
 parser.add_argument("--supply", type=float, default=1.2, help="volts that a drop is a share of")
 parser.add_argument("--bin", type=float, default=10.0, help="bin of the map in um")
 parser.add_argument("--label", default="", help="added to the titles")
+parser.add_argument("--scale-mv", type=float, help="top of the colour scale, so that maps of two runs compare")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -135,7 +139,9 @@ lines.append("rail\tnominal_v\tpins\tworst_mv\tworst_pct\tmean_mv\tworst_x_um\tw
 for net, nominal, points, drop, worst, feeds in results:
     picture = out / f"{net}.png"
     title = f"{net} static IR drop" + (f", {arguments.label}" if arguments.label else "")
-    draw(net, points, drop, feeds, worst, arguments.supply, arguments.bin, title, picture)
+    if arguments.scale_mv and worst[2] * 1000 > arguments.scale_mv:
+        cannot_run(f"{net}: the worst drop {worst[2] * 1000:.2f} mV lies above the colour scale of {arguments.scale_mv} mV")
+    draw(net, points, drop, feeds, worst, arguments.supply, arguments.bin, title, picture, arguments.scale_mv)
     lines.append(f"{net}\t{nominal:g}\t{len(points)}\t{worst[2] * 1000:.2f}\t{100 * worst[2] / arguments.supply:.3f}\t"
                  f"{drop.mean() * 1000:.2f}\t{worst[0]:.1f}\t{worst[1]:.1f}\t{picture}")
 lines.append("")

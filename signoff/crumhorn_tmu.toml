@@ -30,9 +30,15 @@ stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched by placement; the RTL holds the scan ports with scan_out tied low"
 
 # the chip's TopMetal2 straps land on these TopMetal1 points, three on the north edge and three on the south edge of each rail
+# the feed points of the final grid, the centres of its trunks at both edges
 [power]
-sources.VDD = [["TopMetal1", 428.08, 1.0], ["TopMetal1", 428.08, 1692.44], ["TopMetal1", 1259.68, 1.0], ["TopMetal1", 1259.68, 1692.44], ["TopMetal1", 2129.08, 1.0], ["TopMetal1", 2129.08, 1692.44]]
-sources.VSS = [["TopMetal1", 413.08, 1.0], ["TopMetal1", 413.08, 1692.44], ["TopMetal1", 1244.68, 1.0], ["TopMetal1", 1244.68, 1692.44], ["TopMetal1", 2114.08, 1.0], ["TopMetal1", 2114.08, 1692.44]]
+sources.VDD = [["TopMetal1", 440.22, 1.00], ["TopMetal1", 440.22, 1692.44], ["TopMetal1", 1285.66, 1.00], ["TopMetal1", 1285.66, 1692.44], ["TopMetal1", 2131.10, 1.00], ["TopMetal1", 2131.10, 1692.44]]
+sources.VSS = [["TopMetal1", 405.22, 1.00], ["TopMetal1", 405.22, 1692.44], ["TopMetal1", 1250.66, 1.00], ["TopMetal1", 1250.66, 1692.44], ["TopMetal1", 2096.10, 1.00], ["TopMetal1", 2096.10, 1692.44]]
+
+# the kit's extra rules take about two hours on one core each at this size, and a release of
+# over 10,000 cells leaves them out, so routine runs do too; make drc-extra runs them once
+[decks]
+extra_rules = false
 
 # clock-domain crossings
 [[crossing]]
