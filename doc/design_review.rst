@@ -9,6 +9,7 @@ The fixes are carried by ``doc/specification.rst`` and ``doc/interface.rst``.
 Rows R1 to R14 are the findings of that review.
 Rows R15 to R18 are cases found later by reading the plan against the requirements.
 They also failed under the plan, and the specification now settles them.
+Rows R19 to R22 were found by reading the first signed-off block (run full-2) against the plan, and R22 by the IR map that followed R19.
 
 Bench runs are named by their plusarg.
 The bench runs named here pass on the RTL (sign-off bench check of 2026-12-23).
@@ -113,3 +114,23 @@ The checks on the routed block ran in the first pass to GDS (run full-1), and ``
      - serious
      - After reset and after a memory test all domains are parked with ``vec_ready`` at 0 until a match event restarts it on a common ``T``.
      - ``+test=resets`` and ``+test=mbist``, parked domains after reset and after the memory test
+   * - R19
+     - The IR case counted each SRAM access at about half its energy. The wrapper drove ``A_WEN`` and ``B_REN`` from the registers of ``A_MEN`` and ``B_MEN``, and power analysis evaluates the Liberty's ``when`` conditions over independent pin probabilities, so a write weighed P² instead of P. The virus's power and the signed-off drop were about 35 mW short.
+     - serious
+     - ``A_WEN`` and ``B_REN`` (and their BIST twins) are tied high, which the datasheet's operation table allows, so the memory enable alone selects an access.
+     - the sign-off's power check (run record "SRAM access power") and ``make power``, which fails when a macro's power falls below its accesses at the Liberty's energy
+   * - R20
+     - The match input registers were placed up to 950 um from the west pins, so the 2.3 ns left inside the block went to the wire before the register, and the place moved with each run.
+     - minor
+     - The first registers of each interface stand in regions beside their pins, and the floorplan check bounds each interface's pin-to-register distance.
+     - ``make check-floorplan`` and ``make check-floorplan-bad`` in CI
+   * - R21
+     - In test mode ``rst_n`` bypasses its synchronizer and drives about 7,300 reset pins against its one-period bound, which the flow did not repair (0.137 ns left in run full-2), and the hold exception from ``rst_n`` also hid removal behind the bypass.
+     - minor
+     - The repairs after the tree see the shift mode and keep 1.0 ns in hand on that bound, and removal is checked behind both bypasses, for a release at the clock edge at the pin.
+     - the sign-off's slack check in the shift mode at both corners
+   * - R22
+     - At the corrected SRAM power the first grid drops 17.4 mV on ``VDD`` in the east strip, 1.45% against the 1.6% limit, because the outer columns are fed across the macros by 2 um Metal5 straps from 10 um feed stripes.
+     - serious
+     - The final grid widens the feed stripes into 30 um trunks and the macro straps to 4 um, and takes every other regular stripe out of the centre, where the map leaves room.
+     - the sign-off's IR check on the final grid, and the map of the first grid at the same power (``make ir-first``)

@@ -620,10 +620,9 @@ Power grid and IR drop
 
 The block uses Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
 Metal1 follow-pins feed the rows, Metal5 straps run east to west and TopMetal1 trunks run north to south.
-The chip feeds each rail at six points on TopMetal1, three on the north edge and three on the south edge, near one sixth, one half and five sixths of the die width (x of about 428 um, 1284 um and 2140 um).
-At each feed column a TopMetal1 stripe of each rail runs from edge to edge, ``VSS`` west of ``VDD``, set into the nearest gap between the regular TopMetal1 stripes.
-In the final grid these stripes become trunks of about 30 um.
-The sign-off configuration gives the six points of each rail as its sources.
+The chip feeds each rail at six points on TopMetal1, three on the north edge and three on the south edge, at one sixth, one half and five sixths of the die width.
+At each feed column a TopMetal1 trunk of each rail runs from edge to edge, ``VSS`` west of ``VDD``.
+The feed points are the centres of the trunks at both edges (``VDD`` at x = 440.22 um, 1285.66 um and 2131.10 um, ``VSS`` 35 um west of each), and the sign-off configuration gives them as its sources.
 
 The macros' Metal4 supply pins are vertical stripes.
 ``VSS`` and part of ``VDD`` run the full macro height, further ``VDD`` stripes cover only the 47 um interface band along the pin edge, and ``VDDARRAY`` covers only the array band from 53 um to 137 um.
@@ -728,17 +727,74 @@ The drop below was estimated for 46 mA to 65 mA, when the logic outside the SRAM
 The worst point lies at mid-height on the boundary between the centre and a column, about 845 um from the north and south edges and 425 um from the nearest feed column.
 The Metal5 share corresponds, for example, to straps of 5 um on an 84 um pitch for each rail.
 
-The first grid is the kit's stock grid without its TopMetal2 stripes and ring, with the stripes of the feed columns and the Metal5 straps over the macros.
-Its IR map is the map before the grid work.
-That grid reaches its regular TopMetal1 stripes from the feed columns only through the Metal1 rails and the macro straps, so its map was expected to lie well above the limit.
-The first routed block measured otherwise: in run full-2 the first grid drops 9.37 mV (0.78%) on VDD and 9.34 mV on VSS at its worst point, on the east edge of the centre at mid-height.
-That map was made at 85.1 mW, when the SRAM wrapper still drove the write and read enables from the memory enables and power analysis counted each access at about half its energy (run record "SRAM access power").
-Static drop scales with power, so at the 120.2 mW of run sram-tie the first grid would drop about 13.2 mV (estimate), inside the 19.2 mV limit, and the IR check has not yet run on that layout.
-The final grid is designed from that map.
-It adds Metal5 straps of about 6% per rail across the core, which tie the TopMetal1 stripes to the feed columns, and widens the feed-column stripes into trunks, the middle ones first.
-The straps in the centre take Metal5 and TopMetal1 tracks from the buses that cross there, so their pitch is set from both the IR map and the global-route congestion map.
-The map after the grid work is made on the final routed block with the virus run's activity.
-The drop of the chip grid above the feed points is not part of this budget.
+First and final grid
+~~~~~~~~~~~~~~~~~~~~
+
+The first grid is the kit's stock grid without its TopMetal2 stripes and ring: 2.2 um TopMetal1 stripes of each rail every 75.6 um, joined to the Metal1 rails by via stacks, a 10 um stripe of each rail on each feed column, and 2 um Metal5 straps every 40 um over the macros.
+``make ir-first`` lays it out again on the final netlist (``GRID_VARIANT=first``) and runs the sign-off's power and IR checks on it, so that its map is the map before the grid work at the same power.
+
+At the corrected SRAM power the first grid drops 17.41 mV (1.45%) on ``VDD`` and 14.29 mV on ``VSS`` (trial run grid-first on the layout of commit ``e8dc839``, 120.2 mW).
+The worst point is in the east strip at mid-height, and the rows of the east column's pin channels follow at 12 mV to 14 mV.
+The centre stays below 8 mV.
+The map shows where the current runs.
+The outer columns take 65 mW of SRAM power and about 30 mW of logic, and their current reaches the strips and the channel rows across the macros on the Metal5 straps, up to 280 um from the feed column, after running north to south from the edge on the 10 um feed stripes.
+The regular TopMetal1 stripes outside the macros join the feed columns only through the Metal1 rails.
+
+The final grid has its own target of 1.2% (14.4 mV) per rail at the virus's power.
+The 0.4% left to the limit covers what the analysis leaves out: glitch power (the activity comes from a simulation without cell delays), the kit's single typical energy per SRAM access, and a heavier workload than the virus.
+In the first block the signal wires use 3.4% of the TopMetal1 tracks and 8.4% of the Metal5 tracks in the centre, against 22.3% and 1.4% that the grid blocks there, and 25% of the Metal5 tracks in the pin channels (``scripts/grid_tracks.py`` on the routed layout).
+Global routing overflowed at six gcell edges, at the mouths of the pin channels and in the centre, with TopMetal1 the fullest layer at 32% of its capacity.
+The final grid therefore puts metal where the map shows the drop and takes it from the centre:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - part
+     - first grid
+     - final grid
+   * - feed columns
+     - 10 um stripe of each rail
+     - 30 um trunk of each rail
+   * - Metal5 straps over the macros
+     - 2 um every 40 um per rail
+     - 4 um every 40 um per rail
+   * - regular TopMetal1 stripes in the centre
+     - 2.2 um every 75.6 um per rail
+     - 2.2 um every 151.2 um per rail
+   * - regular TopMetal1 stripes elsewhere
+     - 2.2 um every 75.6 um per rail
+     - unchanged, none under a trunk
+
+A trunk of 30 um has a resistance of 846 um × 0.021 ohm / 30 um = 0.59 ohm from an edge to mid-height, a third of the first grid's stripe, and a 4 um strap has 7.1 ohm across 276 um of macro, half of the first grid's.
+Without the alternate stripes, the Metal1 rails of the centre run up to 151 um between stripes of their rail, which adds about 0.2 mV at the centre's current density.
+Metal5 straps across the rows, as first planned, were left out, because the map puts the drop in the outer columns and not at the centre, and Metal5 in the rows would take tracks in the pin channels and the centre without shortening the path that sets the drop.
+
+.. list-table:: Trial of the final grid (run grid-E1, layout of commit ``e8dc839`` with the final grid)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - first grid
+     - final grid
+   * - worst ``VDD`` drop
+     - 17.41 mV (1.45%), east strip
+     - 10.59 mV (0.88%), east strip
+   * - worst ``VSS`` drop
+     - 14.29 mV (1.19%)
+     - 8.44 mV (0.70%)
+   * - TopMetal1 tracks blocked by the grid, centre
+     - 22.3%
+     - 15.4%
+   * - TopMetal1 tracks blocked by the grid, pin channels
+     - 23.7%
+     - 27.1%
+   * - Metal5 tracks blocked by the grid, centre and pin channels
+     - 1.4%
+     - 1.6% and 2.2%
+
+The figures of the final routed block are in ``runs/grid.rst``.
+The drop of the chip's grid above the feed points is not part of this budget and adds to it (see the integration notes).
 
 Timing budgets
 --------------
