@@ -243,12 +243,15 @@ if {$step eq "constraints"} {
 
 # the timing views and the port timing that checks them take the functional constraints,
 # with the driving cells of the loaded corner and not of the slow library they name
+# commands that name cells or pins inside the block are left out too, since the view has none
 proc port_constraints {file} {
     global handoff_dir design
     set channel [open $handoff_dir/${design}_func.sdc]
+    set text [string map [list "\\\n" " "] [read $channel]]
     set kept {}
-    foreach line [split [read $channel] \n] {
+    foreach line [split $text \n] {
         if {[regexp {^\s*set_(input|output)_delay} $line]} continue
+        if {[regexp {get_cells|get_pins} $line]} continue
         regsub {\s-library \S+} $line {} line
         lappend kept $line
     }
