@@ -219,10 +219,14 @@ scan-shift-bad: $(SCAN_SHIFT)/swapped/shift.log $(SCAN_SHIFT)/held/shift.log
 	    echo "$$run:"; cat $(SCAN_SHIFT)/$$run/check.txt; \
 	done
 
-# picture of the placed block
+# pictures of the placed and of the routed block
 picture: $(BUILD_DIR)/place/layout.png
 $(BUILD_DIR)/place/layout.png: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACE_DEF) PICTURE=$@ openroad -no_init -threads $(TOOL_THREADS) -exit scripts/layout_picture.tcl
+.PHONY: routed-picture
+routed-picture: $(BUILD_DIR)/finish/layout.png
+$(BUILD_DIR)/finish/layout.png: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=$@ openroad -no_init -threads $(TOOL_THREADS) -exit scripts/layout_picture.tcl
 
 # later stages
 # each one reads the database of the stage before and needs its own script in flow/

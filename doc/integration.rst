@@ -253,7 +253,7 @@ The minimum external delays are 0, so inputs may change from the clock edge on.
 
 ``clk`` runs at 7.142 ns in ``func`` and ``mbist`` and at 40 ns in ``shift``, and ``tck`` at 50 ns in every mode.
 The two clocks are asynchronous, and no path between them leaves the block.
-``rst_n`` and ``trst_n`` have no budget, because they are released through synchronizers inside the block.
+``rst_n`` and ``trst_n`` have no budget, because they are released through synchronizers inside the block, except in test mode (see Reset).
 The match interface gives the compare logic 65% of the cycle in each direction and leaves the block 2.5 ns.
 
 Pattern sequencer
@@ -300,6 +300,10 @@ Reset
 Each reset acts alone, and the other domain sees it at once: the TAP refuses a memory test while ``rst_n`` is asserted, and the core takes no memory test start while ``trst_n`` is asserted.
 After ``rst_n`` every domain is parked, and the sequencer starts with a match event that names the domains it uses, offering its first vector in cycle 4 of that event or later.
 The timing of an ``rst_n`` release is exact when it rises at least 1 ns away from a rising edge of ``clk``, and may be one cycle later otherwise.
+
+In test mode (``test_mode`` at 1) both resets bypass their synchronizers and act on the flip-flops directly.
+The tester must then release ``rst_n`` at or after a rising edge of ``clk`` at the pin, and ``trst_n`` at or after a rising edge of ``tck``, and keep the next edge at least 7.142 ns away.
+The block's constraints check removal for a release at that edge and bound each bypassed reset tree to 7.142 ns, which the layout meets with about 1 ns to spare (sign-off slack in the ``shift`` mode).
 
 Test access port
 ----------------
