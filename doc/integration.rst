@@ -5,8 +5,8 @@ Crumhorn-TMU is delivered to the chip as a hard block in IHP SG13G2 with its own
 It takes period vectors from the pattern sequencer on its north edge, drives edges to the pin electronics on its east edge, exchanges match events with the compare logic on its west edge, and has its clock, reset, test and status ports on its south edge.
 The behaviour at the ports is given in the Interface document, and the derivation of the sizes and budgets in the Specification.
 
-The figures below come from the routed block in ``build/finish`` and name the make target that measured them.
-Figures taken from the sign-off run full-2 are marked as such, and that run was made on the layout of an earlier commit with the same outline and feed points.
+The figures below come from run final-1, ``make signoff`` from a clean checkout of commit ``b8fbe1c``, and name the make target or sign-off check that measured them.
+``make handoff`` builds the same views again from any later build of that commit.
 
 Outline and layers
 ------------------
@@ -27,8 +27,7 @@ Outline and layers
      - 888, Metal2 on the north and south edges, Metal3 on the east and west edges
 
 These figures are checked by ``make handoff`` against the routed DEF.
-The pins ``clk`` and ``rst_n`` are 1 um long and centred on the south edge, so they reach 0.5 um below the outline, in the abstract and in the GDS alike.
-The chip must keep that strip free of its own shapes on Metal2.
+Every pin lies inside the outline and touches its edge.
 
 Pins by side
 ------------
@@ -83,8 +82,8 @@ Supplies and feed points
 The block has one supply, ``VDD`` at 1.2 V, and its ground ``VSS``.
 The SRAM array supply ``VDDARRAY`` is joined to ``VDD`` inside the block.
 The chip feeds each rail at six points on TopMetal1, three on the north edge and three on the south edge, where its TopMetal2 straps land with TopVia2.
-Each feed point lies on a TopMetal1 feed stripe 10 um wide that runs from edge to edge, so each stripe is fed from both ends.
-The abstract gives each rail six pin shapes, a 10 um square at each end of its three feed stripes, and no other supply shape.
+Each feed point lies on a TopMetal1 trunk 30 um wide that runs from edge to edge, so each trunk is fed from both ends.
+The abstract gives each rail six pin shapes, a 10 um square centred on each end of its three trunks, and no other supply shape.
 
 .. list-table:: Feed points (``make grid``, ``build/grid/feed_points.txt``, and the sign-off configuration's power sources)
    :header-rows: 1
@@ -95,15 +94,15 @@ The abstract gives each rail six pin shapes, a 10 um square at each end of its t
      - middle column, x (um)
      - east column, x (um)
    * - ``VSS``
-     - 413.08
-     - 1244.68
-     - 2114.08
+     - 405.22
+     - 1250.66
+     - 2096.10
    * - ``VDD``
-     - 428.08
-     - 1259.68
-     - 2129.08
+     - 440.22
+     - 1285.66
+     - 2131.10
 
-The x value is the centre of the stripe, and the squares span y from 0 to 10 um on the south edge and from 1683.44 to 1693.44 um on the north edge.
+The x value is the centre of the trunk, and the squares span y from 0 to 10 um on the south edge and from 1683.44 to 1693.44 um on the north edge.
 The chip's straps must cover all twelve squares, because the block's IR figures assume that every feed point is at the supply voltage.
 
 IR drop and its share
@@ -119,25 +118,29 @@ The drops of the block and of the chip's grid above the feed points add, so the 
    * - figure
      - value
      - source
-   * - virus power, typical corner
-     - 89.4 mW
-     - ``make power``, run full-2
-   * - sustained power, typical corner
-     - 72.4 mW
-     - ``make power``, run full-2
-   * - current per rail at the virus power
-     - 74.5 mA
-     - 89.4 mW at 1.2 V
-   * - block drop with the first grid at the virus power
-     - 9.37 mV on ``VDD``, 9.34 mV on ``VSS`` (0.78%)
-     - sign-off ir, run full-2
-   * - the same at 1.25 times the virus power
-     - 11.7 mV (0.98%)
+   * - virus power, typical corner, whole run
+     - 121.6 mW
+     - sign-off power check, run final-1
+   * - virus and sustained power, typical corner, full traffic
+     - 129.2 mW and 118.4 mW
+     - ``make power``, run final-1
+   * - current per rail at the virus's power
+     - 101 mA
+     - 121.6 mW at 1.2 V
+   * - block drop at the virus's power, ``VDD`` and ``VSS``
+     - 10.29 mV (0.86%) and 8.13 mV (0.68%)
+     - sign-off IR check, run final-1
+   * - the same at 1.25 times the virus's power
+     - 12.86 mV (1.07%)
      - scaled from the line above
+   * - left to the chip's grid above the feed points
+     - 0.93% (11.1 mV)
+     - 2% less the block's 1.07%
 
-With the first grid the block takes 0.98% of the 2%, which leaves 1.02% (12.3 mV) at 1.25 times the virus power for the chip's grid above the feed points.
-The block's drop with its final grid, and so the share left to the chip, will be given here from the IR run on the final routed block.
-The current that each feed point carries will be given here from the same run.
+The block takes 1.07% of the 2%, at its worst point in the east strip, which leaves 0.93% (11.1 mV) at 1.25 times the virus's power for the chip's grid between its supply and the feed points.
+The drop is static, and the sign-off's solver feeds all six points of a rail at the supply voltage, so the chip's straps must hold each feed point within that share.
+The split of the rail current between the six feed points is not given, because the solver's current file joins the points of a rail into one terminal.
+The IR maps of both grids are in ``runs/`` (``ir_first_grid_*.png``, ``ir_final_grid_*.png``, record ``grid.rst``).
 
 Clock
 -----
@@ -145,44 +148,49 @@ Clock
 ``clk`` enters at the south centre and drives every register and the clock pins of the 16 SRAMs through a trunk and tree built inside the block.
 The chip must balance the clocks of the sequencer, the pin electronics and the compare logic to the block's insertion delay, which the timing views carry on their ``clk`` pin.
 
-.. list-table:: Insertion delay and skew over every register and macro clock pin
+.. list-table:: Insertion delay and skew over every register and macro clock pin (``make clock-tree``, run final-1)
    :header-rows: 1
-   :widths: 14 10 18 14 44
+   :widths: 16 12 24 24 24
 
    * - corner
      - clock
      - insertion (ns)
      - skew (ns)
-     - source
+     - earliest arrival (ns)
    * - slow
      - ``clk``
-     - 2.084
-     - 0.347
-     - ``make clock-tree``
+     - 2.187
+     - 0.389
+     - 1.798
    * - slow
      - ``tck``
-     - 0.795
-     - 0.257
-     - ``make clock-tree``
+     - 0.791
+     - 0.249
+     - 0.542
    * - typical
      - ``clk``
-     - 1.217
-     - not measured
-     - clock tree path of the typical timing view, ``make handoff``
+     - 1.413
+     - 0.257
+     - 1.156
+   * - typical
+     - ``tck``
+     - 0.509
+     - 0.160
+     - 0.348
    * - fast
      - ``clk``
-     - 0.911
-     - 0.162
-     - ``make clock-tree``
+     - 0.954
+     - 0.172
+     - 0.782
    * - fast
      - ``tck``
      - 0.340
-     - 0.109
-     - ``make clock-tree``
+     - 0.105
+     - 0.236
 
 The limits are 3.0 ns of insertion and 0.6 ns of skew for ``clk`` at each corner.
-``make clock-tree`` times the routed DEF with the typical extraction of the routing stage and measures the slow and fast corners only.
-The clock tree paths in the timing views are 1.943 ns, 1.217 ns and 0.807 ns from slow to fast (``make handoff``).
+``make clock-tree`` times the routed DEF with the typical extraction of the routing stage at each corner's Liberty.
+The sign-off's clock check gives a mean arrival at the port registers of 2.030 ns, 1.305 ns and 0.891 ns from slow to fast, and the timing views carry the clock tree path on their ``clk`` pin (``make handoff``).
 
 Port budgets
 ------------
@@ -353,7 +361,7 @@ Scan
 Every ``clk`` flip-flop is on one of 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``.
 The ``tck`` domain and the SRAMs are not on the chains.
 
-.. list-table:: Chains (``make stitch``, ``build/stitch/chains.txt``)
+.. list-table:: Chains (``make stitch``, ``build/stitch/chains.txt``, run final-1)
    :header-rows: 1
    :widths: 50 50
 
@@ -362,7 +370,7 @@ The ``tck`` domain and the SRAMs are not on the chains.
    * - flip-flops on chains
      - 7,314
    * - chain length
-     - 458 on chains 0 and 10, 457 on the others
+     - 458 on chains 0 and 2, 457 on the others
    * - shift clock
      - ``clk`` at 25 MHz (40 ns)
    * - one load or unload
@@ -446,7 +454,7 @@ The views model functional use with the constraints of ``func`` and without inpu
 They hold no OCV derate, so the chip must apply its derate to the block's arcs as to its own cells.
 The check places each view as the only cell of a wrapper, times every port through it with the block's 5% derate, a ``sg13g2_buf_4`` driver and a 20 fF load, and compares each slack with the same port of the routed block timed with the logical netlist and the same parasitics.
 
-.. list-table:: Largest slack difference through the views (``make handoff``)
+.. list-table:: Largest slack difference through the views (``make handoff``, run final-1)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -454,14 +462,14 @@ The check places each view as the only cell of a wrapper, times every port throu
      - setup
      - hold
    * - slow
-     - −12.4 ps (``match_domains[7]``)
-     - +11.2 ps (``match_domains[7]``)
+     - −9.9 ps (``tdo``)
+     - −8.3 ps (``tdi``)
    * - typical
-     - −10.2 ps (``vec_data[238]``)
-     - +9.4 ps (``match_domains[7]``)
+     - −5.8 ps (``tdo``)
+     - −5.9 ps (``tdi``)
    * - fast
-     - −7.9 ps (``vec_data[238]``)
-     - +7.3 ps (``match_domains[7]``)
+     - −5.8 ps (``tdo``)
+     - −5.4 ps (``tdi``)
 
 A negative difference means the view is the more pessimistic, and the check fails beyond 20 ps.
 The resets' recovery arcs are not compared, since inside the block their paths are bounded by a maximum delay that ignores the clock latency, which a view cannot hold.
@@ -473,7 +481,7 @@ Parasitics and constraints
 
 The parasitics are extracted with the OpenRCX rules of the IHP SG13G2 platform, which hold one typical model and give the typical file.
 The slow and fast files scale every capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, as the sign-off extraction does, and keep the resistance.
-The seven antenna diodes are left out before extraction, so the files name only cells of the logical netlist, and the diodes' own capacitance is not in them.
+The antenna diodes are left out before extraction, so the files name only cells of the logical netlist, and the diodes' own capacitance is not in them.
 
 The constraint files are written by the timer with every value resolved.
 Their input and output delays count from a register clock pin inside the block (``-reference_pin``), so they serve to time the block alone with its netlist and parasitics, and the chip times the block through its views.
@@ -483,8 +491,9 @@ Limits and what was not checked
 
 - The views have not been used by a chip-level run, and the chip's LVS has not been run with the physical netlist.
 - The views model functional use only. Shift and the memory test run at the same or a lower clock rate and are timed inside the block by sign-off.
-- The IR figures above rest on the first grid and run full-2. The final grid and its IR map are still open.
-- The power figures hold at the typical corner only.
-- The typical skew is not measured, and the typical insertion delay is the view's clock tree path.
+- The power figures are given at three corners (Specification, Power grid and IR drop), and the IR case at the typical corner, as the sign-off takes it. The SRAM power rests on the kit's single access energy and is an estimate.
+- The IR drop is static and counts no glitch power. The current of each feed point is not given.
 - Parasitics of the slow and fast corners are scaled from one typical extraction, not extracted from corner models.
+- The hold slack at the SRAM data inputs is +0.024 ns at the fast corner (run final-1), the thinnest in the block.
+- The SRAMs are black boxes to DRC and LVS, as the kit delivers them, and the density rules were not run. The kit's extra DRC rules run apart, once on the final layout (``make drc-extra``).
 - ``tdo`` has no high-impedance state, and the block has no boundary-scan register.

@@ -7,14 +7,13 @@ The oldest markers of each queue wait in a head window.
 In each cycle the merge tree takes the heads that fall due in that cycle, orders them by fraction, merges coincident edges of different domains and drives up to four edges to the pin electronics.
 A match event from the compare logic flushes the domains that it names and restarts them on a common start cycle ``T``.
 
-The block is one flat level, ``crumhorn_tmu``, in IHP SG13G2 with 16 SRAM macros and about 32,000 standard cells (estimate).
+The block is one flat level, ``crumhorn_tmu``, in IHP SG13G2 with 16 SRAM macros and about 32,000 standard cells (31,769 in the synthesized netlist of run final-1, 30,233 of them without buffers and ties).
 It runs at 140 MHz on ``clk``, and its test access port runs at 20 MHz on ``tck``.
 The behaviour at the ports and registers is specified in ``doc/interface.rst`` and is not repeated here.
 The sign-off targets are those of ``signoff/crumhorn_tmu.limits.toml``.
 
-No synthesis, placement, timing or power run has been made on this design at the time of writing.
-Figures read from the kit's Liberty, LEF or datasheet say so.
-All other sizes, delays, cell counts and powers in this document are estimates, and the first synthesis and placement replace them.
+Figures read from the kit's Liberty, LEF or datasheet say so, and figures measured on the design name the run that made them (``runs/runs.rst``).
+The remaining sizes, delays and powers are the plan's estimates from before the first synthesis, and are marked as such.
 
 Units
 -----
@@ -634,11 +633,11 @@ Static drop scales with current, so at the virus's own power the limit is 2% / 1
 
 Power analysis takes the activity of the virus and the sustained run on the final netlist, over the window of full traffic from cycle 280 to cycle 2520, and reads both into one run of the timer on the routed block with the same extracted parasitics.
 Every pin of the layout takes its activity from the simulation, and the analysis must show the virus above the sustained run at each corner.
-The table gives run power-corners, on the routed layout of commit ``e8dc839``.
+The table gives run final-1, ``make signoff`` from a clean checkout of commit ``b8fbe1c``.
 The groups are the timer's: the registers include their clock pins, and the clock network holds the clock buffers and gates.
 The SRAM figures rest on the kit's Liberty, which gives one scalar energy per access, and are estimates.
 
-.. list-table:: Power of both workloads, final routed block, run power-corners (mW)
+.. list-table:: Power of both workloads, final routed block, run final-1 (mW)
    :header-rows: 1
 
    * - corner
@@ -652,59 +651,59 @@ The SRAM figures rest on the kit's Liberty, which gives one scalar energy per ac
    * - typical (1.20 V, 25 C)
      - ``+test=virus``
      - 70.2
-     - 18.1
-     - 32.4
-     - 7.0
-     - 0.013
-     - 127.8
+     - 18.9
+     - 32.9
+     - 7.2
+     - 0.014
+     - 129.2
    * - typical (1.20 V, 25 C)
      - ``+test=sustained``
      - 69.7
-     - 18.1
-     - 26.1
-     - 3.3
-     - 0.013
-     - 117.2
+     - 18.9
+     - 26.3
+     - 3.6
+     - 0.014
+     - 118.4
    * - slow (1.08 V, 125 C)
      - ``+test=virus``
      - 59.3
-     - 14.4
-     - 27.3
-     - 5.9
-     - 0.043
-     - 106.9
+     - 15.0
+     - 27.7
+     - 6.0
+     - 0.045
+     - 108.1
    * - slow (1.08 V, 125 C)
      - ``+test=sustained``
      - 59.0
-     - 14.4
-     - 21.3
-     - 2.8
-     - 0.044
-     - 97.5
+     - 15.0
+     - 21.5
+     - 3.0
+     - 0.046
+     - 98.5
    * - fast (1.32 V, −40 C)
      - ``+test=virus``
      - 89.9
-     - 22.6
-     - 39.1
-     - 8.4
-     - 0.023
-     - 160.0
+     - 23.5
+     - 39.7
+     - 8.6
+     - 0.024
+     - 161.6
    * - fast (1.32 V, −40 C)
      - ``+test=sustained``
      - 88.9
-     - 22.6
-     - 31.5
-     - 4.0
+     - 23.5
+     - 31.7
+     - 4.2
      - 0.024
-     - 147.0
+     - 148.3
 
 In the window each SRAM makes one write and one read every two cycles, 70 million of each per second.
 At the typical Liberty's 33.45 pJ per write and 26.01 pJ per read these draw 4.16 mW, and the address and data pins bring each macro to 4.34 mW to 4.43 mW.
-The sign-off's own power check, which runs the whole virus run with its reset and drain, gives 120.2 mW at the typical corner with 64.9 mW in the SRAMs (run sram-tie, same layout).
+The sign-off's own power check, which runs the whole virus run with its reset and drain, gives 121.6 mW at the typical corner with 64.9 mW in the SRAMs (run final-1), and the IR case is taken at that power.
 
-At 127.8 mW the virus draws 106 mA per rail.
+At 129.2 mW the virus draws 108 mA per rail.
 The SRAM power sits in the outer thirds of the width, and about three quarters of the rest sits in the centre, which is the middle feed column's band.
-The middle column therefore carries the most current, 0.75 × 57.6 mW / 1.2 V = 36 mA.
+The middle column therefore carries the most current, 0.75 × 59.0 mW / 1.2 V = 37 mA.
 The drop below was estimated for 46 mA to 65 mA, when the logic outside the SRAMs was put at 73 mW to 103 mW, so it lies above what the measured power gives.
 
 .. list-table:: IR drop per rail at the virus's power, worst point (estimate)
@@ -733,7 +732,7 @@ First and final grid
 The first grid is the kit's stock grid without its TopMetal2 stripes and ring: 2.2 um TopMetal1 stripes of each rail every 75.6 um, joined to the Metal1 rails by via stacks, a 10 um stripe of each rail on each feed column, and 2 um Metal5 straps every 40 um over the macros.
 ``make ir-first`` lays it out again on the final netlist (``GRID_VARIANT=first``) and runs the sign-off's power and IR checks on it, so that its map is the map before the grid work at the same power.
 
-At the corrected SRAM power the first grid drops 17.41 mV (1.45%) on ``VDD`` and 14.29 mV on ``VSS`` (trial run grid-first on the layout of commit ``e8dc839``, 120.2 mW).
+At the corrected SRAM power the first grid dropped 17.41 mV (1.45%) on ``VDD`` and 14.29 mV on ``VSS`` (trial run grid-first on the layout of commit ``e8dc839``, 120.2 mW), and 14.56 mV (1.21%) on the final netlist, whose port registers stand in their regions (run final-1).
 The worst point is in the east strip at mid-height, and the rows of the east column's pin channels follow at 12 mV to 14 mV.
 The centre stays below 8 mV.
 The map shows where the current runs.
@@ -765,12 +764,16 @@ The final grid therefore puts metal where the map shows the drop and takes it fr
    * - regular TopMetal1 stripes elsewhere
      - 2.2 um every 75.6 um per rail
      - unchanged, none under a trunk
+   * - via stacks from the rails to TopMetal1
+     - as wide as the stripe
+     - at most 5 cuts wide, also under a trunk
 
 A trunk of 30 um has a resistance of 846 um × 0.021 ohm / 30 um = 0.59 ohm from an edge to mid-height, a third of the first grid's stripe, and a 4 um strap has 7.1 ohm across 276 um of macro, half of the first grid's.
 Without the alternate stripes, the Metal1 rails of the centre run up to 151 um between stripes of their rail, which adds about 0.2 mV at the centre's current density.
+Via stacks as wide as a 30 um trunk would block Metal2 to Metal4 under the trunk at every row, and in trial they raised the first global route's overflow from 22 to 236 gcell edges along the trunks, so the stacks keep the width of a regular stripe's.
 Metal5 straps across the rows, as first planned, were left out, because the map puts the drop in the outer columns and not at the centre, and Metal5 in the rows would take tracks in the pin channels and the centre without shortening the path that sets the drop.
 
-.. list-table:: Trial of the final grid (run grid-E1, layout of commit ``e8dc839`` with the final grid)
+.. list-table:: First and final grid on the same netlist, run final-1
    :header-rows: 1
    :widths: 40 30 30
 
@@ -778,21 +781,22 @@ Metal5 straps across the rows, as first planned, were left out, because the map 
      - first grid
      - final grid
    * - worst ``VDD`` drop
-     - 17.41 mV (1.45%), east strip
-     - 10.59 mV (0.88%), east strip
+     - 14.56 mV (1.21%), east strip
+     - 10.29 mV (0.86%), east strip
    * - worst ``VSS`` drop
-     - 14.29 mV (1.19%)
-     - 8.44 mV (0.70%)
-   * - TopMetal1 tracks blocked by the grid, centre
-     - 22.3%
-     - 15.4%
-   * - TopMetal1 tracks blocked by the grid, pin channels
-     - 23.7%
-     - 27.1%
+     - 12.01 mV (1.00%), east strip
+     - 8.13 mV (0.68%), centre
+   * - TopMetal1 tracks blocked by the grid, centre and pin channels
+     - 22.3% and 23.7%
+     - 15.4% and 27.1%
    * - Metal5 tracks blocked by the grid, centre and pin channels
-     - 1.4%
-     - 1.6% and 2.2%
+     - 1.4% and 1.4%
+     - 0.6% and 1.1%
+   * - overflow of the first global route
+     - 22 gcell edges
+     - 6 gcell edges
 
+The final grid meets its own target of 14.4 mV with 4.1 mV to spare, and the limit of 19.2 mV with 8.9 mV.
 The figures of the final routed block are in ``runs/grid.rst``.
 The drop of the chip's grid above the feed points is not part of this budget and adds to it (see the integration notes).
 

@@ -87,3 +87,8 @@ The plan estimated 140 to 170 mW and 12 to 16 mV, so the SRAMs draw about half t
 The kit's DRC deck found no violation in the GDS (check drc, 3 of 3 items, after 2 hours 3 minutes, most of it in the deck's extra rules on one core each).
 The verdict lines of the run are in ``signoff_full1.txt``.
 Not done in this pass: the grid work that the plan foresees, a final grid designed from this map and the congestion map.
+
+Worst paths
+-----------
+
+The sign-off folder of this run was emptied by the runs that followed, so its five worst setup and hold paths cannot be listed; the records of runs full-2 and final-1 list theirs.

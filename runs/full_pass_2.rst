@@ -71,3 +71,112 @@ The whole sign-off passed: 29 checks, with frozen, rebuilt, levels and faults no
 The worst setup path moved into shift mode: the reset tree that ``rst_n`` drives through the test-mode bypass now leaves +0.137 ns under its one-period bound, against +0.595 ns on the full-1 layout, because the flow repairs only the func mode and the tree is placed anew.
 The own checks ran on the same layout and passed: ``make clock-tree``, ``scan-shift`` and ``scan-shift-bad``, ``xcheck`` and ``xcheck-bad``, ``power`` and ``power-bad``, and ``ir-maps`` with ``ir-maps-bad`` on the voltage files of this run.
 The sign-off and the own checks were started one by one on this build, not as one ``make signoff``.
+
+Worst paths
+-----------
+
+The tables come from the sign-off's timing reports of this run (``scripts/worst_paths.py``), read again after the run.
+The setup paths of ``func`` and ``mbist`` are the same: the period accumulation of a domain (``slice_payload`` to ``start_time``, the 56-bit sum of start time and period) and the match input register (``match_valid`` to ``u_realign.match_named``), which the placer had pulled away from the west pins.
+The hold paths end at the SRAM data inputs behind their delay cells, and at a vector input register.
+
+.. list-table:: Five worst setup paths, func, slow corner, run full-2
+   :header-rows: 1
+
+   * - mode
+     - start
+     - end
+     - check
+     - slack (ns)
+   * - func
+     - ``g_domain[3].u_domain.u_accumulator.slice_payload[46]$_DFF_PP0_``
+     - ``g_domain[3].u_domain.u_accumulator.start_time[37]$_DFF_PP0_``
+     - setup
+     - +0.805
+   * - func
+     - ``g_domain[3].u_domain.u_accumulator.slice_payload[46]$_DFF_PP0_``
+     - ``g_domain[3].u_domain.u_accumulator.start_time[38]$_DFF_PP0_``
+     - setup
+     - +0.828
+   * - func
+     - ``match_valid``
+     - ``u_realign.match_named[0]$_DFF_PP0_``
+     - setup
+     - +0.834
+   * - func
+     - ``match_valid``
+     - ``u_realign.match_named[6]$_DFF_PP0_``
+     - setup
+     - +0.838
+   * - func
+     - ``g_domain[3].u_domain.u_accumulator.slice_payload[46]$_DFF_PP0_``
+     - ``g_domain[3].u_domain.u_accumulator.start_time[36]$_DFF_PP0_``
+     - setup
+     - +0.843
+
+.. list-table:: Five worst setup paths, mbist, slow corner, run full-2
+   :header-rows: 1
+
+   * - mode
+     - start
+     - end
+     - check
+     - slack (ns)
+   * - mbist
+     - ``g_domain[3].u_domain.u_accumulator.slice_payload[46]$_DFF_PP0_``
+     - ``g_domain[3].u_domain.u_accumulator.start_time[37]$_DFF_PP0_``
+     - setup
+     - +0.805
+   * - mbist
+     - ``g_domain[3].u_domain.u_accumulator.slice_payload[46]$_DFF_PP0_``
+     - ``g_domain[3].u_domain.u_accumulator.start_time[38]$_DFF_PP0_``
+     - setup
+     - +0.828
+   * - mbist
+     - ``match_valid``
+     - ``u_realign.match_named[0]$_DFF_PP0_``
+     - setup
+     - +0.834
+   * - mbist
+     - ``match_valid``
+     - ``u_realign.match_named[6]$_DFF_PP0_``
+     - setup
+     - +0.838
+   * - mbist
+     - ``g_domain[3].u_domain.u_accumulator.slice_payload[46]$_DFF_PP0_``
+     - ``g_domain[3].u_domain.u_accumulator.start_time[36]$_DFF_PP0_``
+     - setup
+     - +0.843
+
+.. list-table:: Five worst hold paths, func, fast corner, run full-2
+   :header-rows: 1
+
+   * - mode
+     - start
+     - end
+     - check
+     - slack (ns)
+   * - func
+     - ``g_domain[3].u_domain.u_queue.write_marker[55]$_DFF_PP0_``
+     - ``g_domain[3].u_domain.u_sram_high.u_macro``
+     - hold
+     - +0.047
+   * - func
+     - ``g_domain[1].u_domain.u_queue.write_marker[3]$_DFF_PP0_``
+     - ``g_domain[1].u_domain.u_sram_low.u_macro``
+     - hold
+     - +0.055
+   * - func
+     - ``g_domain[7].u_domain.u_queue.write_marker[33]$_DFF_PP0_``
+     - ``g_domain[7].u_domain.u_sram_high.u_macro``
+     - hold
+     - +0.062
+   * - func
+     - ``g_domain[3].u_domain.u_queue.write_marker[17]$_DFF_PP0_``
+     - ``g_domain[3].u_domain.u_sram_low.u_macro``
+     - hold
+     - +0.063
+   * - func
+     - ``vec_data[514]``
+     - ``g_domain[6].u_domain.u_vector_in.port_word[34]$_DFF_PP0_``
+     - hold
+     - +0.064

@@ -3,7 +3,8 @@ Power of both workloads at three corners
 
 ``make power`` simulates the virus run (``+test=virus``) and the sustained run (``+test=sustained``) on the final netlist, over the window of full traffic from cycle 280 to cycle 2520 (2 us to 18 us), and reads both activity files into one run of the timer on the routed block.
 The parasitics are extracted once and read for the typical corner, and with every capacitance scaled by 1.12 and 0.88 for the slow and fast corners.
-Run power-corners is that command on the routed layout of commit ``e8dc839``, whose SRAM wrapper ties ``A_WEN`` and ``B_REN`` high (run record "SRAM access power").
+Run power-corners was that command on the routed layout of commit ``e8dc839``, whose SRAM wrapper ties ``A_WEN`` and ``B_REN`` high (run record "SRAM access power"), and the checks below were seen to fail on it.
+The results are those of run final-1, ``make signoff`` from a clean checkout of commit ``b8fbe1c`` with the final grid.
 
 Annotation in run full-2
 ------------------------
@@ -22,7 +23,7 @@ The names themselves were read correctly: the layout escapes the brackets of the
 The script now requires that the activity of each run and the layout hold exactly the same nets.
 Otherwise it lists every net that is missing on either side, with its pin count and the reason, in ``RUN.unmatched.tsv``, and fails before the timer starts.
 The timer lists every pin that it leaves without activity, and the script fails on any such pin.
-On the current layout both runs annotate all 151,617 pins from 43,935 nets, so no pin is left without activity.
+In run final-1 both runs annotate all 154,502 pins from 45,380 nets, so no pin is left without activity.
 
 Checks
 ------
@@ -51,7 +52,7 @@ Results
 The groups are the timer's: the registers include their clock pins, and the clock network holds the clock buffers and gates.
 Each group gives internal and switching power, and leakage is shown apart.
 
-.. list-table:: Run power-corners, final routed block (mW)
+.. list-table:: Run final-1, final routed block (mW)
    :header-rows: 1
 
    * - corner
@@ -65,58 +66,58 @@ Each group gives internal and switching power, and leakage is shown apart.
    * - typical (1.20 V, 25 C)
      - ``+test=virus``
      - 70.2
-     - 18.1
-     - 32.4
-     - 7.0
-     - 0.013
-     - 127.8
+     - 18.9
+     - 32.9
+     - 7.2
+     - 0.014
+     - 129.2
    * - typical (1.20 V, 25 C)
      - ``+test=sustained``
      - 69.7
-     - 18.1
-     - 26.1
-     - 3.3
-     - 0.013
-     - 117.2
+     - 18.9
+     - 26.3
+     - 3.6
+     - 0.014
+     - 118.4
    * - slow (1.08 V, 125 C)
      - ``+test=virus``
      - 59.3
-     - 14.4
-     - 27.3
-     - 5.9
-     - 0.043
-     - 106.9
+     - 15.0
+     - 27.7
+     - 6.0
+     - 0.045
+     - 108.1
    * - slow (1.08 V, 125 C)
      - ``+test=sustained``
      - 59.0
-     - 14.4
-     - 21.3
-     - 2.8
-     - 0.044
-     - 97.5
+     - 15.0
+     - 21.5
+     - 3.0
+     - 0.046
+     - 98.5
    * - fast (1.32 V, −40 C)
      - ``+test=virus``
      - 89.9
-     - 22.6
-     - 39.1
-     - 8.4
-     - 0.023
-     - 160.0
+     - 23.5
+     - 39.7
+     - 8.6
+     - 0.024
+     - 161.6
    * - fast (1.32 V, −40 C)
      - ``+test=sustained``
      - 88.9
-     - 22.6
-     - 31.5
-     - 4.0
+     - 23.5
+     - 31.7
+     - 4.2
      - 0.024
-     - 147.0
+     - 148.3
 
 Each SRAM counts 70.0 million writes and 70.0 million reads per second in both runs, which is 4.162 mW at the typical Liberty's energy, 3.497 mW at the slow and 5.270 mW at the fast corner.
 The analysis gives 4.34 mW to 4.43 mW per macro under the virus at the typical corner.
-The virus draws 10.5 mW more than the sustained run at the typical corner, 6.3 mW of it in the registers, 3.7 mW in the other logic and 0.5 mW in the SRAMs' data pins, while the clock network is the same in both.
+The virus draws 10.8 mW more than the sustained run at the typical corner, 6.6 mW of it in the registers, 3.7 mW in the other logic and 0.5 mW in the SRAMs' data pins, while the clock network is the same in both.
 
-The earlier script used the extracted parasitics in memory, and on the same layout it gave the virus 120.2 mW with 7.3 mW of switching power and 15.3 mW in the clock network.
-Read back from the written SPEF, the parasitics give 14.8 mW of switching power and 18.1 mW in the clock network, near the 14.0 mW and 17.6 mW of the sign-off's own check, which also reads a SPEF.
+The earlier script used the extracted parasitics in memory, and on the layout of run power-corners it gave the virus 120.2 mW with 7.3 mW of switching power and 15.3 mW in the clock network.
+Read back from the written SPEF, the parasitics gave 14.8 mW of switching power and 18.1 mW in the clock network there, near the 14.0 mW and 17.6 mW of the sign-off's own check, which also reads a SPEF.
 
 Not checked
 -----------
@@ -125,4 +126,3 @@ The SRAM figures rest on the kit's Liberty, which gives one scalar energy per ac
 At the fast corner the SRAM's view is characterized at −55 C and stands in for −40 C.
 The slow and fast parasitics are the typical extraction with its capacitance scaled, not extractions of their own.
 Glitch power is not counted, because the activity comes from a simulation without cell delays.
-The sign-off's IR check was not run on this layout, so the IR drop of the first grid (9.37 mV) still rests on the 85.1 mW of run full-2.

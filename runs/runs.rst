@@ -91,6 +91,95 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``full_pass_2.rst``
 
+   * - sram-tie
+     - ``e8dc839``
+     - sign-off power and IR on the first grid with the SRAM enables tied
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 4,295,106
+     - ``sram_power.rst``
+
+   * - grid-first
+     - ``e8dc839``
+     - sign-off power and IR, first grid: 17.41 mV (1.45%)
+     - +0.641 (flow)
+     - 0
+     - +0.068 (flow)
+     - 9 edges
+     - 0 router violations
+     - die 4,295,106
+     - ``grid.rst``
+
+   * - grid-E1
+     - ``e8dc839`` with the final grid
+     - GDS, sign-off power and IR: 10.59 mV
+     - +0.613 (flow)
+     - 0
+     - +0.031 (flow)
+     - 236 edges
+     - 0 router violations
+     - die 4,295,106
+     - ``grid.rst``
+
+   * - grid-E2
+     - as grid-E1, centre stripes kept
+     - GDS, sign-off power and IR: 11.13 mV
+     - +0.671 (flow)
+     - 0
+     - +0.068 (flow)
+     - 255 edges
+     - 0 router violations
+     - die 4,295,106
+     - ``grid.rst``
+
+   * - check-1
+     - ``74f296f``
+     - GDS, sign-off without DRC, LVS, coverage and mutants: 25 passed, 9.38 mV
+     - +0.517
+     - 0
+     - +0.029
+     - 164 edges
+     - 0 router violations
+     - die 4,295,106
+     - ``grid.rst``
+
+   * - grid-E3
+     - ``657c760``
+     - GDS, sign-off power and IR: 10.29 mV
+     - +0.617 (flow)
+     - 0
+     - +0.057 (flow)
+     - 6 edges
+     - 0 router violations
+     - die 4,295,106
+     - ``grid.rst``
+
+   * - clean-1
+     - ``bae2742``, fresh clone
+     - make signoff: stopped at the hand-off port comparison
+     - +0.617 (flow)
+     - 0
+     - +0.057 (flow)
+     - 6 edges
+     - 0 router violations
+     - die 4,295,106
+     - ``final_1.rst``
+
+   * - final-1
+     - ``b8fbe1c``, fresh clone
+     - make signoff: GDS, own checks, SIGNOFF PASS (28 passed)
+     - +0.570
+     - 0
+     - +0.024
+     - 6 edges
+     - 0 (extra rules: make drc-extra)
+     - die 4,295,106
+     - ``final_1.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
-For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 they are the sign-off figures.
+For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
+The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.
 The area column gives the synthesized area with macros for the depth trial and the die area for the placements.
