@@ -12,8 +12,7 @@ They also failed under the plan, and the specification now settles them.
 Rows R19 to R22 were found by reading the first signed-off block (run full-2) against the plan, and R22 by the IR map that followed R19.
 
 Bench runs are named by their plusarg.
-The bench runs named here pass on the RTL (sign-off bench check of 2026-12-23).
-The checks on the routed block ran in the first pass to GDS (run full-1), and ``runs/`` records each run with its result.
+The bench runs named here pass on the RTL and on both netlists, and the checks on the routed block pass, in run final-1 (``make signoff`` from a clean checkout), and ``runs/`` records each run with its result.
 
 .. list-table::
    :header-rows: 1
