@@ -179,6 +179,17 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``final_1.rst``
 
+   * - release-1
+     - ``a5565e8``, fresh clone
+     - make release: GDS, own checks, SIGNOFF PASS under the release bars (30 passed)
+     - +0.570
+     - 0
+     - +0.024
+     - 6 edges
+     - 0 (extra rules: make drc-extra)
+     - die 4,295,106
+     - ``release_1.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.
