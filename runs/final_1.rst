@@ -5,7 +5,7 @@ Run final-1 is ``make signoff`` in a fresh clone of commit ``b8fbe1c`` with an e
 It synthesized the RTL, laid the block out with the final grid to GDS, ran every own check, laid out the first grid again for the map before the grid work, and ran the sign-off with ``--record``.
 The sign-off ended with ``SIGNOFF PASS crumhorn_tmu: 28 passed`` and every own check passed, and make exited with 0.
 The verdict lines are in ``signoff_final1.txt``, and the recorded figures in ``signoff.csv``.
-The clone lay outside the project's usual folder, so the lock check had nothing to compare (N/A); ``signoff lock`` in the project's folder passes.
+The clone lay outside the project's usual folder, so the lock check had nothing to compare and was not applicable (its line is left out of ``signoff_final1.txt``); ``signoff lock`` in the project's folder passes, and the release run compared it.
 The kit's extra DRC rules were left out, as ``decks.extra_rules = false`` says, and run once on the same layout by ``make drc-extra`` (see below).
 
 Changes since run full-2
