@@ -179,7 +179,8 @@ Violations brought by the changes
 DRC with the kit's extra rules
 ------------------------------
 
-``make drc-extra`` runs the sign-off's DRC check with the kit's extra rules on the layout of this run (built again from the same commit in the project's folder, with the same DEF to the byte).
+``make drc-extra`` ran the sign-off's DRC check with the kit's extra rules on the layout of this run, built again from the same commit in the project's folder with the same DEF to the byte.
+It passed with 0 violations in 7,371 s, most of it the latch-up rules on one core (``signoff_drc_extra.txt``).
 
 Not checked
 -----------

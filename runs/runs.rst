@@ -175,7 +175,7 @@ A dash marks a figure that the stage does not give.
      - 0
      - +0.024
      - 6 edges
-     - 0 (extra rules: make drc-extra)
+     - 0, and 0 with the extra rules (make drc-extra)
      - die 4,295,106
      - ``final_1.rst``
 
@@ -186,7 +186,7 @@ A dash marks a figure that the stage does not give.
      - 0
      - +0.024
      - 6 edges
-     - 0 (extra rules: make drc-extra)
+     - 0, and 0 with the extra rules (make drc-extra)
      - die 4,295,106
      - ``release_1.rst``
 

@@ -7,81 +7,87 @@ The block is one flat level, `crumhorn_tmu`, in IHP SG13G2 with sixteen two-port
 
 ![routed block](runs/routed.png)
 
-The picture shows the routed block (run full-1, the same floorplan as full-2): the two macro columns with their pin channels, the logic in the centre and the channels, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the TopMetal1 stripes of the power grid.
+The picture shows the routed block of run final-1: the two macro columns with their pin channels, the logic in the centre, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the three 30 um TopMetal1 trunks of the power grid at one, three and five sixths of the width.
 
-**Run full-2 gave SIGNOFF PASS** (29 checks passed, `runs/signoff_full2.txt`) on the layout that `make finish` built from commit `351779d`, and the project's own checks (`make clock-tree scan-shift scan-shift-bad xcheck xcheck-bad power power-bad ir-maps ir-maps-bad`) passed on the same layout.
-The sign-off and the own checks were started one by one on that build, not as one `make signoff` from a clean checkout, and the grid work of the plan (below) is still open.
+**Run final-1, `make signoff` from a clean checkout of commit `b8fbe1c`, gave SIGNOFF PASS** (28 checks passed, `runs/signoff_final1.txt`) with every own check of the project passing, on the final power grid and with the virus run, every SRAM access at its full energy, as the IR case.
+**Release 1.0 is commit `a5565e8`**: `make release` in a fresh clone of it gave SIGNOFF PASS under the release bars (30 checks passed, the lock and the record included, nothing pending; `runs/release_1.rst`) with every own check passing, on the same layout to the byte. The commits after it change documents and records only.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.805 ns in func and mbist, +0.137 ns in shift (the bypassed reset tree) | sign-off slack, full-2 |
-| hold, fast corner, 50 ps uncertainty, every mode | 0 ns | +0.047 ns | sign-off slack, full-2 |
-| clock insertion delay, slow corner | at most 3.0 ns | 2.122 ns | `make clock-tree`, full-2 |
-| clock skew, every register and macro clock pin | at most 0.6 ns | 0.372 ns slow, 0.161 ns fast | `make clock-tree`, full-2 |
-| throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained` |
-| latency of a due marker | at most 8 cycles | 6 | bench `+test=directed` |
-| restart after a match event | at most 4 cycles | 4 | bench `+test=directed` |
-| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.78% (9.37 mV VDD, 9.34 mV VSS), first grid | sign-off ir, full-2 |
-| power, virus above sustained | virus higher | 89.4 mW against 72.4 mW, typical corner | `make power`, full-2 |
-| cells | about 32,000 (ceiling 64,000) | 30,324 logic cells at synthesis, 42,755 placed cells routed, hold cells included | sign-off size and placement, full-2 |
-| utilization at the start of placement | 53% | 53.0% (56.1% on the routed block) | `make check-floorplan` and sign-off placement, full-2 |
-| outline | 3:2 rectangle | die 2536.32 x 1693.44 um, core 2516.16 x 1670.76 um | full-2 |
-| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations, LVS clean | sign-off, full-2 |
-| coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.570 ns in func and mbist, +1.597 ns in shift | sign-off slack, final-1 |
+| hold, fast corner, 50 ps uncertainty, every mode | 0 ns | +0.024 ns (SRAM data inputs) | sign-off slack, final-1 |
+| clock insertion delay | at most 3.0 ns | 2.187 ns slow, 1.413 ns typical, 0.954 ns fast | `make clock-tree`, final-1 |
+| clock skew, every register and macro clock pin | at most 0.6 ns | 0.389 ns slow, 0.257 ns typical, 0.172 ns fast | `make clock-tree`, final-1 |
+| throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained`, final-1 |
+| latency of a due marker | at most 8 cycles | 6 | bench `+test=directed`, final-1 |
+| restart after a match event | at most 4 cycles | 4 | bench `+test=directed`, final-1 |
+| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.86% (10.29 mV) on VDD, 0.68% (8.13 mV) on VSS, final grid; the first grid gives 1.21% on the same netlist | sign-off ir and `make ir-first`, final-1 |
+| power, virus above sustained | virus higher | 129.2 mW against 118.4 mW at the typical corner over full traffic; 121.6 mW for the whole virus run in the sign-off | `make power` and sign-off power, final-1 |
+| cells | about 32,000 (ceiling 64,000) | 31,769 standard cells synthesized, 30,233 without buffers and ties; 43,677 placed on the routed block | sign-off size and placement, final-1 |
+| utilization at the start of placement | 53% | 53.01% (56.5% on the routed block) | `make check-floorplan` and sign-off placement, final-1 |
+| outline | 3:2 rectangle, die at most 4,295,200 um2 | die 2536.32 x 1693.44 um (4,295,106 um2), core 2516.16 x 1670.76 um | sign-off placement and goals, final-1 |
+| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean; 0 DRC violations with the kit's extra rules too (`runs/signoff_drc_extra.txt`) | sign-off, final-1, and `make drc-extra` |
+| coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage, final-1 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants, final-1 |
 
-`HEAD_DEPTH` is 1, the depth whose cell count lies nearest the planned 32,000 (`runs/head_depth.rst`).
+The cell counts are those of the sign-off: `synth_cells` counts every standard cell of the synthesized netlist and `logic_cells` the same without buffers and tie cells, both without the 16 macros.
+The synthesis script's own `counts.tsv` counts the macros too (31,785 and 30,249 for the same netlist).
+The depth trial's 31,731 cells at `HEAD_DEPTH` 1 (`runs/head_depth.rst`) are that script's count on the RTL of its time, before the later RTL changes, and the figures of run full-2 (31,788 and 30,324) belong to the RTL before the SRAM wrapper change.
+`HEAD_DEPTH` is 1, the depth whose cell count lies nearest the planned 32,000.
 The block is one flat level, so flat timing across a hierarchy does not apply.
-The IR maps of the first grid are `runs/ir_first_grid_vdd.png` and `runs/ir_first_grid_vss.png`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `038d2c1`, the last RTL change, which the first pass to GDS and its sign-off called for no change to.
-From here an RTL change needs a reason from a report, a review or a failing test, named in its commit, and CI runs coverage with the bench and the mutants.
+The RTL was frozen at commit `038d2c1`, when the outline joined the limits.
+One change followed, `e6e90cd`, which ties the write port's `A_WEN` and the read port's `B_REN` of each SRAM high, because power analysis counted each access at about half its energy with them driven (`runs/sram_power.rst`).
+It left the outline unchanged and the bench, coverage and mutants passing.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the review table (`doc/design_review.rst`), the reference model, the RTL, the self-checking bench with ten runs on the RTL and on both netlists, coverage and mutants, the constraints of the three modes, synthesis, floorplan, scan insertion and stitching, the clock tree, routing and GDS, and the project's own checks (clock tree, scan shift with the TAP in reset, four-state reset, power of both workloads, IR maps, floorplan and chains).
+Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the review table (`doc/design_review.rst`, R1 to R22), the reference model, the RTL, the self-checking bench with ten runs on the RTL and on both netlists, coverage and mutants, the constraints of the three modes, synthesis, the fixed outline, scan insertion and stitching, port registers beside their pins, the clock tree, the test-mode reset tree, the final power grid with the IR maps before and after it (`runs/grid.rst`), routing and GDS, the power of both workloads at three corners (`runs/power.rst`), the hand-off views with their read-back (`make handoff`), the integration notes (`doc/integration.rst`), and the own checks (clock tree, scan shift with the TAP in reset, four-state reset, power, IR maps, floorplan and port distances, constraint reader, hand-off views).
 
-Open: the final power grid that the plan designs from the first IR map and the congestion map, and the IR map after that grid work. The hand-off views are built (`make handoff`) but have not been used by a chip-level run.
+Open: the hand-off views have not been used by a chip-level run. The hold slack at the SRAM data inputs is +0.024 ns at the fast corner, positive but thin. The density rules of the kit were not run, and the SRAMs are black boxes to DRC and LVS.
 
 ## Building
 
-The tools that the project needs are the sign-off command `signoff`, which judges every result, the team's synthesis, layout, simulation and equivalence tools (versions and the step that each one runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures and the power analysis, KLayout for the GDS merge, Verilator, which `signoff` uses for the bench, and Python 3 with the packages of `requirements.txt`.
+The tools that the project needs are the sign-off command `signoff`, which judges every result, the team's synthesis, layout, simulation and equivalence tools (versions and the step that each one runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, the power analysis and one side of the constraint reader check, KLayout for the GDS merge and the GDS read-back, Verilator, which `signoff` uses for the bench, and Python 3 with the packages of `requirements.txt`.
 The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
 `build/` holds every result and is never committed.
 
 | command | result |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, the flow through global placement and scan stitch with its checks, the equivalence proof, the early sign-off run and the model tests |
+| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run and the model tests |
 | `make bench` | every bench run on the RTL in the simulator |
 | `make synth`, `make synth-depths` | the netlist, and the trial at depths 1 to 3 |
-| `make place` | floorplan, scan swap, first power grid and global placement |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make place` | floorplan, scan swap, power grid and global placement with the port regions |
+| `make check-floorplan`, `make check-floorplan-bad` | the placed design against the floorplan, port and scan targets, and a moved register that must fail |
+| `make sdc-check` | the constraint reader in the router and in OpenROAD, with a misnamed port that must fail |
 | `make equiv` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF, every mode and corner |
-| `make picture` | the layout picture of the placed block |
 | `make finish` | scan stitch, clock tree, routing, fill, DEF, netlist and GDS |
-| `make signoff` | the whole sign-off of the routed block with the project's own checks |
-| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and the netlist, each read back |
-| `make clock-tree`, `make scan-shift`, `make xcheck`, `make power`, `make ir-maps` | the own checks, each with a `-bad` target that shows it failing where it has one |
+| `make signoff` | everything to GDS, every own check, the first grid's IR map and the whole sign-off with `--record` |
+| `make release` | the same under the release bars |
+| `make drc-extra` | the kit's extra DRC rules on the final layout |
+| `make handoff`, `make handoff-bad` | GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and both netlists, each read back |
+| `make clock-tree`, `make scan-shift`, `make xcheck`, `make power`, `make ir-maps`, `make ir-first` | the own checks, each with a `-bad` target that shows it failing where it has one |
+| `make picture`, `make routed-picture` | pictures of the placed and the routed block |
 
-A stage is rebuilt when the content of its inputs changes.
+A stage is rebuilt when the content of its inputs changes, and the layout repeats exactly at the pinned thread count.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the benches of the own checks |
 | `model/` | the cycle-accurate reference model |
 | `tests/` | model tests, and in `tests/cases/` the generated bench cases with their generator and the project's bad inputs |
 | `constraints/` | SDC of the modes `func`, `shift` and `mbist` |
-| `flow/` | the layout stages |
-| `scripts/` | the floorplan check and the picture |
+| `flow/` | the layout stages and their settings |
+| `scripts/` | the own checks, the analysis scripts and the pictures |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, review table and integration notes |
-| `runs/` | the run table and the record of each deciding run |
+| `runs/` | the run table, the record of each deciding run, pictures and the recorded sign-off figures |
 | `tools/` | everything that names the team's tools |
