@@ -14,6 +14,91 @@ FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(SDC_FILES)
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
+# what each target needs before it starts, checked by scripts/check_needs.py
+# NEEDS.target lists program:NAME (found on PATH), module:NAME (imported by python3),
+# pyexe-module:NAME (imported by $PYTHON_EXE where it is set), env:NAME (set) and file:PATH (exists);
+# the goals on the command line are checked once, as the Makefile is read, so make stops before any
+# stage, also with -j or -n; recursive makes are covered by their parent's goals, and NEEDS_CHECK=0 skips it
+needs_tools = $(foreach step,$(1),$(patsubst $(step)=%,program:%,$(filter $(step)=%,$(TOOL_PROGRAMS))))
+needs_of = $(foreach goal,$(1),$(NEEDS.$(goal)))
+NEEDS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+NEEDS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NEEDS_LIBERTY := file:$(NEEDS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    file:$(NEEDS_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+NEEDS_LEF := $(addprefix file:,$(NEEDS_PLATFORM)/lef/sg13g2_tech.lef $(NEEDS_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(NEEDS_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
+NEEDS_MODELS := $(addprefix file:$(NEEDS_KIT)/,sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
+    sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+NEEDS_STREAM := program:klayout $(addprefix file:,$(FLOW_HOME)/util/def2stream.py $(NEEDS_PLATFORM)/sg13g2.lyt \
+    $(NEEDS_PLATFORM)/gds/sg13g2_stdcell.gds $(NEEDS_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds)
+# the sign-off command, the programs it runs in every run, and those of its bench and its layout checks
+NEEDS_SIGNOFF := program:signoff program:git program:yosys
+NEEDS_SIGNOFF_BENCH := $(NEEDS_SIGNOFF) program:verilator
+NEEDS_SIGNOFF_LAYOUT := $(NEEDS_SIGNOFF) program:openroad program:klayout pyexe-module:klayout.db
+
+NEEDS.synth = program:python3 env:PDK_ROOT env:FLOW_HOME $(call needs_tools,synthesis) $(NEEDS_LIBERTY)
+NEEDS.synth-depths = $(NEEDS.synth)
+NEEDS.place = $(NEEDS.synth) $(call needs_tools,layout) $(NEEDS_LEF)
+$(foreach goal,all floorplan scan grid early-def stitch placed-netlist check-floorplan check-floorplan-bad cts route \
+    handoff-bad,$(eval NEEDS.$(goal) = $$(NEEDS.place)))
+NEEDS.sdc-check = $(NEEDS.place) program:openroad
+NEEDS.equiv = $(NEEDS.place) $(call needs_tools,equivalence)
+NEEDS.equiv-mutant = $(NEEDS.equiv)
+NEEDS.early = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad
+NEEDS.picture = $(NEEDS.place) program:openroad
+NEEDS.routed-picture = $(NEEDS.picture)
+NEEDS.clock-tree = $(NEEDS.picture)
+NEEDS.finish = $(NEEDS.place) $(NEEDS_STREAM)
+NEEDS.handoff = $(NEEDS.finish) module:klayout.db
+NEEDS.bench = program:python3 env:PDK_ROOT $(call needs_tools,simulation) $(NEEDS_MODELS)
+NEEDS.scan-shift = $(NEEDS.place) $(NEEDS.bench)
+NEEDS.scan-shift-bad = $(NEEDS.scan-shift)
+NEEDS.xcheck = $(NEEDS.scan-shift)
+NEEDS.xcheck-bad = $(NEEDS.scan-shift)
+NEEDS.power = $(NEEDS.scan-shift) program:openroad
+NEEDS.power-bad = $(NEEDS.power)
+NEEDS.ir-maps = program:python3 module:matplotlib module:numpy module:tomllib
+NEEDS.ir-maps-bad = $(NEEDS.ir-maps)
+NEEDS.ir-first = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad $(NEEDS.ir-maps)
+NEEDS.drc-extra = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT)
+NEEDS.function-signoff = program:python3 $(NEEDS_SIGNOFF_BENCH)
+NEEDS.signoff = $(call needs_of,finish check-floorplan sdc-check clock-tree scan-shift xcheck power handoff ir-first ir-maps) \
+    $(NEEDS_SIGNOFF_BENCH) $(NEEDS_SIGNOFF_LAYOUT)
+NEEDS.release = $(NEEDS.signoff)
+NEEDS.model-tests = program:python3 module:pytest
+NEEDS.needs-bad = program:python3
+NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff ci-flow early model-tests)
+NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
+
+NEEDS_CHECK ?= 1
+NEEDS_GOALS := $(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))
+NEEDS := $(sort $(call needs_of,$(NEEDS_GOALS)))
+needs_args = --label "make $(NEEDS_GOALS)" \
+    $(foreach kind,program module pyexe-module env file,$(if $(filter $(kind):%,$(1)),--$(kind) $(patsubst $(kind):%,%,$(filter $(kind):%,$(1)))))
+ifeq ($(NEEDS_CHECK) $(MAKELEVEL),1 0)
+ifneq ($(NEEDS),)
+NEEDS_STATUS := $(shell python3 scripts/check_needs.py $(call needs_args,$(NEEDS)) >&2 && echo 0 || echo $$?)
+ifeq ($(NEEDS_STATUS),127)
+$(error python3 is not on PATH: install Python 3.11 or later, as README.md (Building) says)
+else ifneq ($(NEEDS_STATUS),0)
+$(error make $(NEEDS_GOALS) stopped before any stage: install what is missing above, as README.md (Building) says)
+endif
+endif
+endif
+
+# the check must fail on a program and a module that do not exist, naming both, and pass on ones that do
+.PHONY: needs-bad
+needs-bad: scripts/check_needs.py
+	@mkdir -p $(BUILD_DIR)/needs_bad
+	python3 scripts/check_needs.py --label needs-bad --program python3 --module json
+	if python3 scripts/check_needs.py --label needs-bad --program python3 crumhorn-no-such-program --module json crumhorn_no_such_module \
+	    > $(BUILD_DIR)/needs_bad/check.txt 2>&1; then echo "the check passed a missing program and module"; exit 1; else test $$? -eq 1; fi
+	cat $(BUILD_DIR)/needs_bad/check.txt
+	grep -q '^  program crumhorn-no-such-program: not found on PATH' $(BUILD_DIR)/needs_bad/check.txt
+	grep -q '^  Python module crumhorn_no_such_module: python3 .* cannot import it' $(BUILD_DIR)/needs_bad/check.txt
+	test $$(grep -c '^  ' $(BUILD_DIR)/needs_bad/check.txt) -eq 2
+
 SYNTH := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH)/$(DESIGN).v
 FLOORPLAN := $(BUILD_DIR)/floorplan/1_floorplan.odb
@@ -157,7 +242,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: function-signoff ci-flow early
+ci: needs-bad function-signoff ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs

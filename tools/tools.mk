@@ -2,13 +2,16 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+# the programs that each step runs, as step=program; the Makefile checks them before a target starts
+TOOL_PROGRAMS = synthesis=$(GATESYN) layout=$(LAYPNR) simulation=$(POPPY) equivalence=$(GATESYN) equivalence=$(EQCHECK)
 TOOL_THREADS := 8
 SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 LAYOUT_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
 EQUIVALENCE_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
-# synthesis at a HEAD_DEPTH, or at the RTL's own for rtl: $(call synthesize,folder,depth)
-synthesize = TOOL_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(RTL_FILES) 2>&1 | tee $(1)/synth.log
+# synthesis at a HEAD_DEPTH, or at the RTL's own for rtl, of the project's RTL or of the files
+# given: $(call synthesize,folder,depth[,files])
+synthesize = TOOL_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(if $(3),$(3),$(RTL_FILES)) 2>&1 | tee $(1)/synth.log
 
 # one layout stage: $(call layout,script,log)
 layout = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -exit $(1) 2>&1 | tee $(2)

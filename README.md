@@ -52,13 +52,16 @@ Open: the hand-off views have not been used by a chip-level run. The hold slack 
 
 ## Building
 
-The tools that the project needs are the sign-off command `signoff`, which judges every result, the team's synthesis, layout, simulation and equivalence tools (versions and the step that each one runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, the power analysis and one side of the constraint reader check, KLayout for the GDS merge and the GDS read-back, Verilator, which `signoff` uses for the bench, and Python 3 with the packages of `requirements.txt`.
-The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`.
+The tools that the project needs are the sign-off command `signoff`, which judges every result, the team's synthesis, layout, simulation and equivalence tools (versions and the step that each one runs are in [tools/README.rst](tools/README.rst)), OpenROAD for pictures, the power analysis and one side of the constraint reader check, KLayout for the GDS merge and the GDS read-back, Verilator, which `signoff` uses for the bench, Yosys and git, which `signoff` also runs, and Python 3.11 or later with the packages of `requirements.txt`.
+The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and the flow's platform from `$FLOW_HOME/platforms/ihp-sg13g2`.
+
+Install the Python packages with `python3 -m pip install -r requirements.txt`, put the programs above on `PATH` and set `PDK_ROOT` and `FLOW_HOME`.
+Before its first stage, each target checks what it needs (`scripts/check_needs.py`, with the needs declared at the top of the `Makefile`) and stops at once, naming what is missing and how to install it; `NEEDS_CHECK=0` skips the check.
 `build/` holds every result and is never committed.
 
 | command | result |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run and the model tests |
+| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
 | `make bench` | every bench run on the RTL in the simulator |
 | `make synth`, `make synth-depths` | the netlist, and the trial at depths 1 to 3 |
 | `make place` | floorplan, scan swap, power grid and global placement with the port regions |
