@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Check that the programs, Python modules, environment variables and files that a make target
-needs are there, and report every missing one with the way to install it.
-
-Exit 0 when everything is there, 1 when anything is missing, 2 on a wrong call.
-The Makefile runs it once, before any stage, for the goals on make's command line."""
 import argparse
 import os
 import re
@@ -70,7 +65,7 @@ def module_hint(module, pip):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="check the programs, modules, variables and files that a make target needs")
     parser.add_argument("--programs", "--program", nargs="+", default=[], metavar="NAME", action="extend",
                         help="programs that must be found on PATH")
     parser.add_argument("--modules", "--module", nargs="+", default=[], metavar="NAME", action="extend",
