@@ -49,7 +49,7 @@ NEEDS.picture = $(NEEDS.place) program:openroad
 NEEDS.routed-picture = $(NEEDS.picture)
 NEEDS.clock-tree = $(NEEDS.picture)
 NEEDS.finish = $(NEEDS.place) $(NEEDS_STREAM)
-NEEDS.handoff = $(NEEDS.finish) module:klayout.db
+NEEDS.handoff-views = $(NEEDS.finish) module:klayout.db
 NEEDS.bench = program:python3 env:PDK_ROOT $(call needs_tools,simulation) $(NEEDS_MODELS)
 NEEDS.scan-shift = $(NEEDS.place) $(NEEDS.bench)
 NEEDS.scan-shift-bad = $(NEEDS.scan-shift)
@@ -62,13 +62,23 @@ NEEDS.ir-maps-bad = $(NEEDS.ir-maps)
 NEEDS.ir-first = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad $(NEEDS.ir-maps)
 NEEDS.drc-extra = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT)
 NEEDS.function-signoff = program:python3 $(NEEDS_SIGNOFF_BENCH)
-NEEDS.signoff = $(call needs_of,finish check-floorplan sdc-check clock-tree scan-shift xcheck power handoff ir-first ir-maps) \
+NEEDS.signoff-1.0 = $(call needs_of,finish check-floorplan sdc-check clock-tree scan-shift xcheck power handoff-views ir-first ir-maps) \
     $(NEEDS_SIGNOFF_BENCH) $(NEEDS_SIGNOFF_LAYOUT)
-NEEDS.release = $(NEEDS.signoff)
+NEEDS.release-1.0 = $(NEEDS.signoff-1.0)
+NEEDS.release-1.0-hashes = $(NEEDS.finish)
+NEEDS.eco = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT) program:patch
+$(foreach goal,eco-layout eco-start-bad eco-cones-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco)))
+NEEDS.eco-source = program:python3 program:patch
+NEEDS.handoff = $(NEEDS.eco) $(NEEDS.handoff-views)
+NEEDS.eco-checks = $(NEEDS.eco) $(call needs_of,clock-tree scan-shift xcheck power handoff-views)
+NEEDS.eco-signoff = $(NEEDS.eco-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps)
+NEEDS.eco-function-signoff = $(NEEDS.eco-source) $(NEEDS_SIGNOFF_BENCH)
+NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff)
+NEEDS.release = $(NEEDS.eco-signoff)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff ci-flow early model-tests)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -113,11 +123,12 @@ all: place
 
 # stage stamps
 # a stage reruns when the content of its inputs or the tool's version changes, so each stamp
-# holds their hashes and is rewritten only when these differ
+# holds their hashes and is rewritten only when these differ; paths count from the build
+# folder, so that a copy of the folder keeps its stages
 define stamp
 $(1): FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@{ sha256sum $(2) | sed 's| $(BUILD_DIR)/| |'; echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -242,7 +253,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff ci-flow early
+ci: needs-bad function-signoff eco-function-signoff ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -286,10 +297,12 @@ $(SCAN_SHIFT)/$(1)/shift.log: $(2) $(CHAINS) scripts/scan_shift.py
 	python3 scripts/scan_shift.py bench --netlist $(2) --chains $(CHAINS) --test-mode $(3) $(SCAN_MODELS) --out $(SCAN_SHIFT)/$(1)
 	$$(call simulate_scan,$(SCAN_SHIFT)/$(1)/files.f,$$@)
 endef
-$(eval $(call scan_shift_run,shift,$(STITCH_NETLIST),1))
-$(eval $(call scan_shift_run,held,$(STITCH_NETLIST),0))
+# the stitched netlist, or the final one of an ECO as SCAN_NETLIST
+SCAN_NETLIST ?= $(STITCH_NETLIST)
+$(eval $(call scan_shift_run,shift,$(SCAN_NETLIST),1))
+$(eval $(call scan_shift_run,held,$(SCAN_NETLIST),0))
 $(eval $(call scan_shift_run,swapped,$(SCAN_SHIFT)/swapped/4_stitch_swapped.v,1))
-$(SCAN_SHIFT)/swapped/4_stitch_swapped.v: $(STITCH_NETLIST) $(CHAINS) tests/cases/swap_scan_links.py
+$(SCAN_SHIFT)/swapped/4_stitch_swapped.v: $(SCAN_NETLIST) $(CHAINS) tests/cases/swap_scan_links.py
 	@mkdir -p $(@D)
 	python3 tests/cases/swap_scan_links.py --chains $(CHAINS) $< $@
 
@@ -336,32 +349,51 @@ $(FINAL_DEF): $(BUILD_DIR)/finish/7_final.odb
 $(STREAM_TECH): $(PLATFORM_DIR)/sg13g2.lyt
 	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    -e 's|<map-file>sg13g2.map|<map-file>$(PLATFORM_DIR)/sg13g2.map|' $< > $@
-# the SRAM layout holds bit-cell kit cells that are empty by design
+# the SRAM layout holds bit-cell kit cells that are empty by design: $(call stream_gds,def,gds,log)
+stream_gds = GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+    klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1) -rd in_files="$(KIT_GDS)" -rd seal_file= \
+    -rd out_file=$(2) -rd tech_file=$(STREAM_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3)
 $(FINAL_GDS): $(FINAL_DEF) $(STREAM_TECH) $(KIT_GDS)
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	    klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) -rd in_files="$(KIT_GDS)" -rd seal_file= \
-	    -rd out_file=$@ -rd tech_file=$(STREAM_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/finish/stream.log
+	$(call stream_gds,$(FINAL_DEF),$@,$(BUILD_DIR)/finish/stream.log)
 finish: $(FINAL_GDS)
 
 # clock insertion and skew on the routed block, every register and macro clock pin, each corner
+ROUTED_SPEF ?= $(BUILD_DIR)/route/6_route.spef
 clock-tree: $(BUILD_DIR)/finish/7_final.odb
-	python3 scripts/clock_tree.py --out $(BUILD_DIR)/finish/clock_tree.txt
+	python3 scripts/clock_tree.py --def $(FINAL_DEF) --spef $(ROUTED_SPEF) --out $(BUILD_DIR)/finish/clock_tree.txt
 
-# the whole sign-off of the routed block, with the project's own checks beside it
+# the whole sign-off of release 1.0's routed block, with the project's own checks beside it
 # the IR maps read the sign-off run's voltage files, so they follow it even when it fails
 # the record of the figures (runs/signoff.csv) is written again by this run
 OWN_CHECKS := check-floorplan check-floorplan-bad sdc-check clock-tree scan-shift scan-shift-bad xcheck xcheck-bad \
-    power power-bad handoff handoff-bad ir-first
-signoff: finish $(OWN_CHECKS)
+    power power-bad handoff-views handoff-bad ir-first
+.PHONY: signoff-1.0 release-1.0 release-1.0-hashes
+signoff-1.0: finish $(OWN_CHECKS)
 	status=0; signoff run signoff/$(DESIGN).toml --record --out $(BUILD_DIR)/signoff/$(DESIGN) -j $(TOOL_THREADS) \
 	    || status=$$?; $(MAKE) ir-maps ir-maps-bad || status=1; exit $$status
 
-# release: the same checks under the release bars, with nothing pending and the figures
+# release 1.0: the same checks under the release bars, with nothing pending and the figures
 # within the record
-.PHONY: release
-release: finish $(OWN_CHECKS)
+release-1.0: finish $(OWN_CHECKS)
 	status=0; signoff run signoff/$(DESIGN).toml --release --out $(BUILD_DIR)/signoff/release -j $(TOOL_THREADS) \
 	    || status=$$?; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/release/ir || status=1; exit $$status
+
+# the layout that make builds from the frozen files must be release 1.0's, DEF and GDS
+release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --record $(ECO_START_RECORD)
+
+# every level: release 1.0's layout and ECO 1 on it, each with its sign-off and own checks
+signoff:
+	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+
+# release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
+# frozen files rebuilding release 1.0 to its recorded hashes
+.PHONY: release
+release: eco-layout release-1.0-hashes
+	status=0; $(MAKE) eco-checks || status=1; \
+	    signoff run signoff/$(DESIGN)_eco1.toml --release --out $(BUILD_DIR)/signoff/release_eco1 -j $(TOOL_THREADS) \
+	    || status=1; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/release_eco1/ir IRMAP=$(ECO)/irmap \
+	    IR_CONFIG=signoff/$(DESIGN)_eco1.toml || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/*
@@ -382,7 +414,8 @@ $(XCHECK)/$(1)/files.f: $(2) tb/reset_x_tb.sv
 $(XCHECK)/$(1)/reset_x.log: $(XCHECK)/$(1)/files.f
 	$$(call simulate_reset_x,$$<,$$@)
 endef
-$(eval $(call xcheck_run,rtl,$(RTL_FILES)))
+XCHECK_RTL ?= $(RTL_FILES)
+$(eval $(call xcheck_run,rtl,$(XCHECK_RTL)))
 $(eval $(call xcheck_run,netlist,$(FINAL_NETLIST)))
 $(eval $(call xcheck_run,tied,$(XCHECK)/tied/$(DESIGN).v))
 $(XCHECK)/tied/$(DESIGN).v: $(FINAL_NETLIST) tests/cases/tie_off_reset.py
@@ -390,7 +423,7 @@ $(XCHECK)/tied/$(DESIGN).v: $(FINAL_NETLIST) tests/cases/tie_off_reset.py
 	python3 tests/cases/tie_off_reset.py $< $@
 
 xcheck: $(XCHECK)/rtl/reset_x.log $(XCHECK)/netlist/reset_x.log scripts/reset_x.py
-	python3 scripts/reset_x.py --log $(XCHECK)/rtl/reset_x.log --design rtl/$(DESIGN).sv --out $(XCHECK)/rtl/summary.txt
+	python3 scripts/reset_x.py --log $(XCHECK)/rtl/reset_x.log --design $(filter %/$(DESIGN).sv,$(XCHECK_RTL)) --out $(XCHECK)/rtl/summary.txt
 	python3 scripts/reset_x.py --log $(XCHECK)/netlist/reset_x.log --design $(FINAL_NETLIST) --out $(XCHECK)/netlist/summary.txt
 
 # the check must fail on a netlist whose status_late[0] register is never reset
@@ -403,9 +436,10 @@ xcheck-bad: $(XCHECK)/tied/reset_x.log scripts/reset_x.py
 POWER := $(BUILD_DIR)/power
 # both runs carry full traffic from cycle 280 to cycle 2520, after the restart and before the streams drain
 POWER_WINDOW_PS := 2000000 18000000
-$(POWER)/files.f: $(FINAL_NETLIST) tb/tmu_tb.sv tb/power_window_tb.sv
+POWER_BENCH ?= tb/tmu_tb.sv
+$(POWER)/files.f: $(FINAL_NETLIST) $(POWER_BENCH) tb/power_window_tb.sv
 	@mkdir -p $(@D)
-	{ printf '%s\n' $(FINAL_NETLIST) tb/tmu_tb.sv tb/power_window_tb.sv $(SRAM_MODELS); printf -- '-v %s\n' $(CELL_MODELS); } > $@
+	{ printf '%s\n' $(FINAL_NETLIST) $(POWER_BENCH) tb/power_window_tb.sv $(SRAM_MODELS); printf -- '-v %s\n' $(CELL_MODELS); } > $@
 $(POWER)/%.saif: $(POWER)/files.f $(wildcard tests/cases/*.hex)
 	$(call simulate_activity,$<,$*,$@,$(word 1,$(POWER_WINDOW_PS)),$(word 2,$(POWER_WINDOW_PS)),$(POWER)/$*.log)
 	grep -Eq '^WINDOW end .* mismatches 0 ' $(POWER)/$*.log
@@ -433,8 +467,9 @@ IRMAP := $(BUILD_DIR)/irmap
 IR_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)/ir
 # both grids' maps share one colour scale, whose top is the specification's limit at the virus's power
 IR_SCALE_MV := 19.2
+IR_CONFIG ?= signoff/$(DESIGN).toml
 ir-maps: scripts/ir_map.py
-	python3 scripts/ir_map.py --ir $(IR_DIR) --config signoff/$(DESIGN).toml --out $(IRMAP) --scale-mv $(IR_SCALE_MV) \
+	python3 scripts/ir_map.py --ir $(IR_DIR) --config $(IR_CONFIG) --out $(IRMAP) --scale-mv $(IR_SCALE_MV) \
 	    --label "final grid"
 
 # the first grid, laid out again on the same netlist, with the sign-off's power and IR checks
@@ -466,11 +501,11 @@ ir-maps-bad: scripts/ir_map.py
 	@mkdir -p $(IRMAP)/truncated/ir
 	head -c 1000000 $(IR_DIR)/VDD.voltage.csv > $(IRMAP)/truncated/ir/VDD.voltage.csv
 	cp $(IR_DIR)/VSS.voltage.csv $(IRMAP)/truncated/ir/
-	if python3 scripts/ir_map.py --ir $(IRMAP)/truncated/ir --config signoff/$(DESIGN).toml --out $(IRMAP)/truncated; then \
+	if python3 scripts/ir_map.py --ir $(IRMAP)/truncated/ir --config $(IR_CONFIG) --out $(IRMAP)/truncated; then \
 	    echo "the truncated file passed"; exit 1; else test $$? -eq 2; fi
 
 # hand-off views of the routed block, each read back by the program that takes it
-.PHONY: handoff handoff-bad
+.PHONY: handoff-views handoff-bad
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift mbist
@@ -524,7 +559,7 @@ HANDOFF_ROWS := $(addprefix $(HANDOFF_WORK)/,gds.rows netlist.rows physical.rows
 $(HANDOFF)/views.txt: $(HANDOFF_ROWS) $(HANDOFF_LIBS)
 	{ printf 'file\tprogram\tcheck\tresult\n'; cat $(HANDOFF_ROWS); } > $@
 	cat $@
-handoff: $(HANDOFF)/views.txt
+handoff-views: $(HANDOFF)/views.txt
 
 # the checks must refuse an abstract without one signal pin and a timing view without one setup arc
 HANDOFF_BAD := $(HANDOFF)/bad
@@ -541,3 +576,178 @@ handoff-bad: $(HANDOFF_LEF) $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.lib $(HANDOFF_W
 	if python3 scripts/handoff_timing.py --design $(DESIGN) --corners slow_1p08V_125C --flat $(HANDOFF_WORK) --model $(HANDOFF_BAD) \
 	    --out $(HANDOFF_BAD)/lib.rows > $(HANDOFF_BAD)/lib_check.log; then echo "the damaged timing view passed"; exit 1; else test $$? -eq 1; fi
 	grep -F 'FAULT match_valid: the view has no setup check' $(HANDOFF_BAD)/lib_check.log
+
+# hold paths of clk at the fast corner taken apart into their components, on one database with
+# one set of parasitics: a SPEF file, or none for the estimates from the global-route guides
+# (scripts/hold_paths.tcl); the inputs are overridable, to run it on another database later
+.PHONY: hold-paths hold-compare hold-paths-bad
+HOLD_DIR ?= $(BUILD_DIR)/hold_paths
+# the sign-off's parasitics of release 1.0, which the ECO also times against
+HOLD_SIGNOFF_DIR ?= $(BUILD_DIR)/eco1/start_parasitics
+HOLD_SIGNOFF_SPEF ?= $(HOLD_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+HOLD_DB ?= $(BUILD_DIR)/finish/7_final.odb
+HOLD_SPEF ?= $(HOLD_SIGNOFF_SPEF)
+HOLD_OUT ?= $(HOLD_DIR)/hold_paths.tsv
+HOLD_CORNER ?= fast
+HOLD_PATHS ?= 60
+HOLD_MODES ?= func shift
+HOLD_ENDPOINTS ?=
+HOLD_BELOW ?= 0.08
+hold_paths = HOLD_DB=$(1) HOLD_SPEF=$(2) HOLD_OUT=$(3) HOLD_ENDPOINTS=$(4) HOLD_CORNER=$(HOLD_CORNER) HOLD_PATHS=$(HOLD_PATHS) \
+    HOLD_MODES="$(HOLD_MODES)" $(call layout,scripts/hold_paths.tcl,$(basename $(3)).log)
+
+hold-paths: scripts/hold_paths.tcl $(FLOW_COMMON)
+	@mkdir -p $(dir $(HOLD_OUT))
+	$(call hold_paths,$(HOLD_DB),$(HOLD_SPEF),$(HOLD_OUT),$(HOLD_ENDPOINTS))
+
+# the same endpoints in three states: the sign-off's parasitics of the final layout pick the
+# endpoints (the worst and every one under HOLD_BELOW ns, with their edge), and the global-route
+# database with its estimates and the final layout with the flow's own extraction follow them;
+# the flow's extraction once more with its capacitance scaled by 0.88, as the sign-off's fast
+# corner scales it, splits the step from the flow's extraction to the sign-off's
+hold-compare: scripts/hold_paths.tcl scripts/hold_compare.py $(FLOW_COMMON)
+	@mkdir -p $(HOLD_DIR)
+	$(call hold_paths,$(BUILD_DIR)/finish/7_final.odb,$(HOLD_SIGNOFF_SPEF),$(HOLD_DIR)/signoff.tsv,)
+	awk -F'\t' '!/^#/ && $$1 == "func" && $$3 == "worst" && $$6 + 0 < $(HOLD_BELOW) {print $$4, $$13}' \
+	    $(HOLD_DIR)/signoff.tsv > $(HOLD_DIR)/endpoints.txt
+	$(call hold_paths,$(BUILD_DIR)/route/6_1_global_route.odb,none,$(HOLD_DIR)/global.tsv,$(HOLD_DIR)/endpoints.txt)
+	$(call hold_paths,$(BUILD_DIR)/finish/7_final.odb,$(BUILD_DIR)/route/6_route.spef,$(HOLD_DIR)/route.tsv,$(HOLD_DIR)/endpoints.txt)
+	python3 scripts/hold_compare.py --state global=$(HOLD_DIR)/global.tsv --state route=$(HOLD_DIR)/route.tsv \
+	    --state signoff=$(HOLD_DIR)/signoff.tsv --worst 5 --below $(HOLD_BELOW) --out $(HOLD_DIR)/compare.txt
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(BUILD_DIR)/route/6_route.spef > $(HOLD_DIR)/route_c088.spef
+	grep -q '^\*C_UNIT 0.88 PF' $(HOLD_DIR)/route_c088.spef
+	$(call hold_paths,$(BUILD_DIR)/finish/7_final.odb,$(HOLD_DIR)/route_c088.spef,$(HOLD_DIR)/route_c088.tsv,$(HOLD_DIR)/endpoints.txt)
+	python3 scripts/hold_compare.py --state route=$(HOLD_DIR)/route.tsv --state route_c088=$(HOLD_DIR)/route_c088.tsv \
+	    --state signoff=$(HOLD_DIR)/signoff.tsv --worst 5 --below $(HOLD_BELOW) --out $(HOLD_DIR)/compare_c088.txt > /dev/null
+
+# the script must refuse parasitics that do not cover the design: a file cut inside a net, one
+# cut after the first 20,000 of its nets, and one whose nets all bear other names
+HOLD_BAD := $(HOLD_DIR)/bad
+hold-paths-bad: scripts/hold_paths.tcl $(FLOW_COMMON)
+	@mkdir -p $(HOLD_BAD)
+	rm -f $(HOLD_BAD)/*.tsv
+	head -c 30000000 $(HOLD_SIGNOFF_SPEF) > $(HOLD_BAD)/cut_short.spef
+	awk '/^\*END/ {ended++} {print} ended >= 20000 {exit}' $(HOLD_SIGNOFF_SPEF) > $(HOLD_BAD)/half_nets.spef
+	awk '/^\*NAME_MAP/ {names = 1; print; next} names && /^\*[0-9]+ / {print $$1, "other_" $$2; next} \
+	    /^\*(PORTS|D_NET)/ {names = 0} {print}' $(HOLD_SIGNOFF_SPEF) > $(HOLD_BAD)/other_names.spef
+	for case in cut_short half_nets other_names; do \
+	    if $(call hold_paths,$(HOLD_DB),$(HOLD_BAD)/$$case.spef,$(HOLD_BAD)/$$case.tsv,) > /dev/null; then \
+	        echo "hold-paths-bad: $$case.spef was taken"; exit 1; fi; \
+	    test ! -e $(HOLD_BAD)/$$case.tsv; \
+	done
+	grep -F 'hold_paths: read_spef refused $(HOLD_BAD)/cut_short.spef' $(HOLD_BAD)/cut_short.log
+	grep -E 'hold_paths: .*half_nets.spef leaves [0-9]+ drivers with loads without parasitics' $(HOLD_BAD)/half_nets.log
+	grep -E 'hold_paths: .*other_names.spef leaves [0-9]+ drivers with loads without parasitics' $(HOLD_BAD)/other_names.log
+	@echo "hold-paths-bad: the three damaged SPEF files were refused"
+
+# ECO 1 on release 1.0
+# the frozen sources stay as they are: the patches of eco/ are applied to a copy, whose
+# resynthesized netlist is patched into release 1.0's routed database stage by stage
+.PHONY: eco eco-source eco-start-bad eco-cones-bad eco-layout eco-checks eco-signoff eco-function-signoff
+ECO := $(BUILD_DIR)/eco1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE := $(ECO)/source
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
+ECO_START_RECORD := eco/release_1.0.sha256
+ECO_SETTINGS := flow/eco_settings.tcl flow/eco_procs.tcl $(FLOW_COMMON)
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# patched copy of the RTL and bench, with its design description
+$(eval $(call stamp,$(ECO)/source_inputs.sha256,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES) scripts/eco_source.py,eco))
+$(ECO_SOURCE)/design.json: $(ECO)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_SOURCE)
+$(ECO_RTL_FILES) $(ECO_SOURCE)/tb/tmu_tb.sv: $(ECO_SOURCE)/design.json ;
+eco-source: $(ECO_SOURCE)/design.json
+
+# synthesis of the copy with the release's script and settings
+$(eval $(call stamp,$(ECO)/synth/inputs.sha256,$(ECO_RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION)))
+$(ECO_NETLIST): $(ECO)/synth/inputs.sha256
+	$(call synthesize,$(ECO)/synth,rtl,$(ECO_RTL_FILES))
+
+# the start must be release 1.0's layout, or the ECO stops here
+$(ECO)/start.txt: $(FINAL_DEF) $(FINAL_GDS) $(ECO_START_RECORD) scripts/layout_hash.py
+	@mkdir -p $(@D)
+	python3 scripts/layout_hash.py --def $(FINAL_DEF) --record $(ECO_START_RECORD) > $@.new \
+	    || { cat $@.new; echo "eco: the start is not the routed layout of release 1.0"; rm $@.new; exit 1; }
+	mv $@.new $@
+
+# the check must refuse a start with one register moved
+eco-start-bad: $(FINAL_DEF) $(ECO_START_RECORD) scripts/layout_hash.py tests/cases/move_match_register.py
+	@mkdir -p $(ECO)/start_bad
+	python3 tests/cases/move_match_register.py $(FINAL_DEF) $(ECO)/start_bad/$(DESIGN).def
+	if python3 scripts/layout_hash.py --def $(ECO)/start_bad/$(DESIGN).def --record $(ECO_START_RECORD) \
+	    > $(ECO)/start_bad/check.txt; then echo "the moved start passed"; exit 1; else test $$? -eq 1; fi
+	cat $(ECO)/start_bad/check.txt
+	grep -q '^FAIL def_sha256: ' $(ECO)/start_bad/check.txt
+
+# the sign-off's parasitics of the start, which the hold repair times against
+ECO_START_SPEF := $(ECO)/start_parasitics/parasitics/fast_1p32V_m40C.spef
+$(ECO_START_SPEF): $(ECO)/start.txt
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(ECO)/start_parasitics -j $(TOOL_THREADS)
+
+# registers whose next state differs between the release's netlist and the new one, with the
+# new netlist's cones of them
+$(ECO)/cones.tsv: $(NETLIST) $(ECO_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --before $(NETLIST) --after $(ECO_NETLIST) --liberty $(word 1,$(SLOW_LIBERTY)) \
+	    --macro-lef $(SRAM_LEF) --out $@ | tee $(ECO)/cones.txt
+
+# the script must refuse two netlists with no register changed
+eco-cones-bad: $(NETLIST) scripts/eco_cones.py
+	@mkdir -p $(ECO)/cones_bad
+	if python3 scripts/eco_cones.py --before $(NETLIST) --after $(NETLIST) --liberty $(word 1,$(SLOW_LIBERTY)) \
+	    --macro-lef $(SRAM_LEF) --out $(ECO)/cones_bad/cones.tsv 2> $(ECO)/cones_bad/check.txt; then \
+	    echo "the same netlist twice passed"; exit 1; else test $$? -eq 1; fi
+	grep -q "no register's next state differs" $(ECO)/cones_bad/check.txt
+
+# layout stages on the routed database: cones in and old gates swept, hold repair, routing
+# of the changed nets, fill
+$(eval $(call stamp,$(ECO)/patch/inputs.sha256,$(ECO)/start.txt $(BUILD_DIR)/finish/7_final.odb $(ECO)/cones.tsv flow/eco_patch.tcl $(ECO_SETTINGS),$(LAYOUT_VERSION)))
+$(ECO)/patch/1_patch.odb: $(ECO)/patch/inputs.sha256
+	$(call layout,flow/eco_patch.tcl,$(ECO)/patch/eco_patch.log)
+$(eval $(call stamp,$(ECO)/hold/inputs.sha256,$(ECO)/patch/1_patch.odb $(ECO_START_SPEF) flow/eco_hold.tcl $(ECO_SETTINGS),$(LAYOUT_VERSION)))
+$(ECO)/hold/2_hold.odb: $(ECO)/hold/inputs.sha256
+	$(call layout,flow/eco_hold.tcl,$(ECO)/hold/eco_hold.log)
+$(eval $(call stamp,$(ECO)/route/inputs.sha256,$(ECO)/hold/2_hold.odb flow/eco_route.tcl flow/timing_report.tcl $(ECO_SETTINGS),$(LAYOUT_VERSION)))
+$(ECO)/route/3_route.odb: $(ECO)/route/inputs.sha256
+	$(call layout,flow/eco_route.tcl,$(ECO)/route/eco_route.log)
+$(eval $(call stamp,$(ECO)/finish/inputs.sha256,$(ECO)/route/3_route.odb flow/eco_finish.tcl $(STAGE_REPORTS) $(ECO_SETTINGS),$(LAYOUT_VERSION)))
+$(ECO)/finish/7_final.odb: $(ECO)/finish/inputs.sha256
+	$(call layout,flow/eco_finish.tcl,$(ECO)/finish/eco_finish.log)
+$(ECO)/finish/$(DESIGN).def $(ECO)/finish/$(DESIGN).v: $(ECO)/finish/7_final.odb
+$(ECO)/finish/$(DESIGN).gds: $(ECO)/finish/$(DESIGN).def $(STREAM_TECH) $(KIT_GDS)
+	$(call stream_gds,$<,$@,$(ECO)/finish/stream.log)
+eco: $(ECO)/finish/$(DESIGN).gds
+
+# the ECO's layout in a folder laid out as a build folder, so that the own checks and the
+# hand-off run on it unchanged; the release's stages are copied and the finish replaced
+ECO_LAYOUT := $(ECO)/layout
+ECO_STAGES := synth floorplan scan grid place stitch cts route finish
+$(ECO_LAYOUT)/finish/$(DESIGN).gds: $(ECO)/finish/$(DESIGN).gds
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_LAYOUT)
+	cp -a $(addprefix $(BUILD_DIR)/,$(ECO_STAGES)) $(ECO_LAYOUT)/
+	cp $(ECO)/finish/7_final.odb $(ECO)/finish/$(DESIGN).def $(ECO)/finish/$(DESIGN).v $(ECO)/finish/$(DESIGN).gds \
+	    $(ECO)/finish/timing.txt $(ECO)/finish/finish.txt $(ECO_LAYOUT)/finish/
+eco-layout: $(ECO_LAYOUT)/finish/$(DESIGN).gds
+
+# the own checks on the ECO's layout, with its patched bench and RTL
+ECO_CHECKS := clock-tree scan-shift scan-shift-bad xcheck xcheck-bad power power-bad handoff-views handoff-bad
+eco-checks: eco-layout eco-start-bad eco-cones-bad
+	$(MAKE) BUILD_DIR=$(ECO_LAYOUT) SCAN_NETLIST=$(ECO_LAYOUT)/finish/$(DESIGN).v ROUTED_SPEF=$(ECO)/route/3_route.spef \
+	    XCHECK_RTL="$(ECO_RTL_FILES)" POWER_BENCH=$(ECO_SOURCE)/tb/tmu_tb.sv $(ECO_CHECKS)
+
+# the views of the latest release, ECO 1, in $(ECO_LAYOUT)/handoff
+handoff: eco-layout
+	$(MAKE) BUILD_DIR=$(ECO_LAYOUT) handoff-views
+
+# the ECO's sign-off, with its own checks beside it
+eco-signoff: eco-layout
+	status=0; $(MAKE) eco-checks || status=1; \
+	    signoff run signoff/$(DESIGN)_eco1.toml --record --out $(BUILD_DIR)/signoff/$(DESIGN)_eco1 -j $(TOOL_THREADS) \
+	    || status=1; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/$(DESIGN)_eco1/ir IRMAP=$(ECO)/irmap \
+	    IR_CONFIG=signoff/$(DESIGN)_eco1.toml || status=1; exit $$status
+
+# lock, design and bench of the patched copy, as CI runs them
+eco-function-signoff: eco-source
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/eco1_function -j $(TOOL_THREADS)

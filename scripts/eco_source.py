@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    print(f"eco_source: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="copy the frozen RTL and bench, apply the ECO patches, "
+                                     "and write the copy's design description")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--patch", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for folder in ("rtl", "tb"):
+        shutil.copytree(folder, out / folder)
+
+    # patches in the order given, each refused if any hunk fails or was applied already
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch",
+                                 "-r", "-", "-d", str(out), "-i", str(Path(patch).resolve())],
+                                capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="", file=sys.stderr)
+            fail(f"{patch} does not apply to the frozen sources")
+
+    # the copy's paths count from the project's root, as the design's do
+    design = json.loads(Path(args.design).read_text())
+    design["files"] = [str(out / name) for name in design["files"]]
+    design["bench"]["files"] = [str(out / name) for name in design["bench"]["files"]]
+    for name in design["files"] + design["bench"]["files"]:
+        if not Path(name).is_file():
+            fail(f"{name} is missing from the copy")
+    (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+
+    changed = []
+    for folder in ("rtl", "tb"):
+        for original in sorted(Path(folder).glob("*")):
+            if original.read_bytes() != (out / original).read_bytes():
+                changed.append(str(original))
+    if not changed:
+        fail("the patches changed no file")
+    (out / "changed.txt").write_text("".join(f"{name}\n" for name in changed))
+    print("changed: " + " ".join(changed))
+
+
+if __name__ == "__main__":
+    main()
