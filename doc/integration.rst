@@ -329,7 +329,7 @@ The instruction register is 4 bits long, and the block has no boundary-scan regi
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x1C7A5001, selected after TAP reset
+     - 32 bits, 0x2C7A5001 in release 1.1 (0x1C7A5001 in release 1.0), selected after TAP reset
    * - ``MBIST_START``
      - 1000
      - 1 bit, Update-DR with 1 requests a memory test

@@ -456,7 +456,7 @@ The block has no boundary-scan register.
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x1C7A5001; selected after TAP reset
+     - 32 bits, see below; selected after TAP reset
    * - ``MBIST_START``
      - 1000
      - 1 bit; Update-DR with 1 requests a memory test
@@ -466,6 +466,21 @@ The block has no boundary-scan register.
    * - ``BYPASS``
      - 1111 and every other code
      - 1 bit, captures 0
+
+.. list-table:: ``IDCODE`` of each release
+   :header-rows: 1
+
+   * - release
+     - ``IDCODE``
+     - version (bits 31 to 28)
+   * - 1.0
+     - 0x1C7A5001
+     - 1
+   * - 1.1 (ECO 1)
+     - 0x2C7A5001
+     - 2
+
+Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 
 .. list-table:: ``MBIST_STATUS``
    :header-rows: 1
