@@ -504,6 +504,33 @@ ir-maps-bad: scripts/ir_map.py
 	if python3 scripts/ir_map.py --ir $(IRMAP)/truncated/ir --config $(IR_CONFIG) --out $(IRMAP)/truncated; then \
 	    echo "the truncated file passed"; exit 1; else test $$? -eq 2; fi
 
+# density of each layer over the outline against the kit's density rules, on the final layout or on
+# another GDS given as DENSITY_GDS, read as it is (the layout is not rebuilt for it), with at most 4 threads
+.PHONY: density density-bad
+PYTHON_EXE ?= python3
+DENSITY := $(BUILD_DIR)/density
+DENSITY_GDS ?= $(FINAL_GDS)
+DENSITY_ARGS := --top $(DESIGN) --macro-cells RM_IHPSG13_2P_256x32_c2_bm_bist --macros 16 \
+    --threads $(shell echo $$(( $(TOOL_THREADS) < 4 ? $(TOOL_THREADS) : 4 )))
+density: scripts/metal_density.py
+	@mkdir -p $(DENSITY)
+	$(PYTHON_EXE) scripts/metal_density.py --gds $(DENSITY_GDS) $(DENSITY_ARGS) --label "$(notdir $(DENSITY_GDS))" \
+	    --out $(DENSITY) 2>&1 | tee $(DENSITY)/density.log
+	cat $(DENSITY)/density.rst
+
+# the script must refuse a copy of the layout without Metal3, and one whose SRAMs are empty cells
+density-bad: scripts/metal_density.py tests/cases/damage_gds.py
+	@mkdir -p $(DENSITY)/bad
+	$(PYTHON_EXE) tests/cases/damage_gds.py --drop-layer 30/0 $(DENSITY_GDS) $(DENSITY)/bad/no_metal3.gds
+	if $(PYTHON_EXE) scripts/metal_density.py --gds $(DENSITY)/bad/no_metal3.gds $(DENSITY_ARGS) --out $(DENSITY)/bad/no_metal3 \
+	    > $(DENSITY)/bad/no_metal3.log 2>&1; then echo "the layout without Metal3 passed"; exit 1; else test $$? -eq 1; fi
+	grep -F 'metal_density: FAIL Metal3 (30/0): no shape in $(DESIGN); the layer is missing from the GDS' $(DENSITY)/bad/no_metal3.log
+	$(PYTHON_EXE) tests/cases/damage_gds.py --empty-cells RM_IHPSG13_2P_256x32_c2_bm_bist $(DENSITY_GDS) $(DENSITY)/bad/no_sram.gds
+	if $(PYTHON_EXE) scripts/metal_density.py --gds $(DENSITY)/bad/no_sram.gds $(DENSITY_ARGS) --out $(DENSITY)/bad/no_sram \
+	    > $(DENSITY)/bad/no_sram.log 2>&1; then echo "the layout with empty SRAMs passed"; exit 1; else test $$? -eq 1; fi
+	grep -F 'metal_density: FAIL macro RM_IHPSG13_2P_256x32_c2_bm_bist has no Metal1 in the GDS' $(DENSITY)/bad/no_sram.log
+	rm -f $(DENSITY)/bad/*.gds
+
 # hand-off views of the routed block, each read back by the program that takes it
 .PHONY: handoff-views handoff-bad
 HANDOFF := $(BUILD_DIR)/handoff

@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Copy of a GDS with one layer taken out of every cell, or with the cells of a name emptied
+(a macro left as its abstract would be)."""
+import argparse
+import re
+import sys
+
+import klayout.db as kdb
+
+parser = argparse.ArgumentParser(description=__doc__)
+damage = parser.add_mutually_exclusive_group(required=True)
+damage.add_argument("--drop-layer", metavar="LAYER/DATATYPE")
+damage.add_argument("--empty-cells", metavar="REGEX", help="cells whose shapes and instances are removed")
+parser.add_argument("source")
+parser.add_argument("target")
+args = parser.parse_args()
+
+layout = kdb.Layout()
+layout.read(args.source)
+if args.drop_layer:
+    number, datatype = (int(part) for part in args.drop_layer.split("/"))
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        sys.exit(f"{args.source} has no layer {args.drop_layer}")
+    layout.delete_layer(index)
+else:
+    pattern = re.compile(args.empty_cells)
+    emptied = [cell for cell in layout.each_cell() if pattern.fullmatch(cell.name)]
+    if not emptied:
+        sys.exit(f"{args.source} has no cell matching {args.empty_cells}")
+    for cell in emptied:
+        cell.clear()
+layout.write(args.target)
