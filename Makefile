@@ -323,7 +323,7 @@ $(BUILD_DIR)/place/layout.png: $(PLACE_DEF)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACE_DEF) PICTURE=$@ openroad -no_init -threads $(TOOL_THREADS) -exit scripts/layout_picture.tcl
 .PHONY: routed-picture
 routed-picture: $(BUILD_DIR)/finish/layout.png
-$(BUILD_DIR)/finish/layout.png: $(FINAL_DEF)
+$(BUILD_DIR)/finish/layout.png: $(BUILD_DIR)/finish/$(DESIGN).def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=$@ openroad -no_init -threads $(TOOL_THREADS) -exit scripts/layout_picture.tcl
 
 # later stages

@@ -412,8 +412,9 @@ The ``tck`` domain and the SRAMs are not on the chains.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database and reads each one back in the program that would take it at the chip, and it fails on any mismatch.
-``build/handoff/views.txt`` lists each file with the program that read it, what was checked and the result.
+``make handoff`` builds the views of the latest release, 1.1, from the ECO's final database and reads each one back in the program that would take it at the chip, and it fails on any mismatch.
+The views are written to ``build/eco1/layout/handoff``, and ``views.txt`` there lists each file with the program that read it, what was checked and the result.
+``make handoff-views`` builds the views of release 1.0 in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +486,38 @@ The antenna diodes are left out before extraction, so the files name only cells 
 
 The constraint files are written by the timer with every value resolved.
 Their input and output delays count from a register clock pin inside the block (``-reference_pin``), so they serve to time the block alone with its netlist and parasitics, and the chip times the block through its views.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is ECO 1 on the layout of release 1.0, with the same outline, pins and placement.
+For the chip it changes the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``IDCODE``
+     - 0x1C7A5001
+     - 0x2C7A5001
+   * - worst hold slack inside the block, fast corner
+     - +0.024 ns
+     - +0.081 ns
+   * - port hold figures of the timing views, zero outside delay
+     - reference
+     - 12 to 13 ports moved by more than 1 ps at each corner; the largest change is 0.066 ns less hold needed at ``vec_data[479]`` (fast corner), and the worst port figure at each corner moved by at most 0.017 ns toward less hold needed
+   * - port setup figures of the timing views
+     - reference
+     - 14 ports moved; the largest loss is 0.070 ns at ``vec_data[560]`` (fast corner), with over 7 ns left there; the worst port figure is unchanged
+   * - abstract (LEF)
+     - reference
+     - the same text apart from the antenna figures of ``status_error[0]``, whose net was rerouted
+
+The figures come from the port comparisons of ``make handoff`` in runs release-1 and release-1.1.
+The timing views must be replaced with those of release 1.1, the abstract may stay, and the supply feed points, clock insertion (2.040 ns at the slow corner in the view) and IR share are unchanged.
 
 Density and fill
 ----------------

@@ -12,3 +12,23 @@ The layout of the release is the layout of run final-1 to the byte: both DEFs an
 A release of over 10,000 cells leaves those rules out, as the verdict notes, and they run apart.
 
 The commits after the release change documents and records only.
+
+Hashes
+------
+
+The layout of release 1.0, as ``make finish`` rebuilds it from the frozen files, has these hashes, which ``eco/release_1.0.sha256`` holds for the ECO and for ``make release-1.0-hashes``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``crumhorn_tmu.def``
+     - ``46b31148643037afb4d3d97a6b7c6fd0498e57d4217872312816d930de72e500``
+   * - ``crumhorn_tmu.gds``, dates of writing zeroed
+     - ``4fe6dd9863e2ad921a22bf7d9b4fb810f40b8ebf114825290b686b77514a731c``
+
+The GDS stream carries the time at which it was written in its library and structure records, so the GDS is compared with those dates zeroed (``scripts/layout_hash.py``).
+The release run's GDS, the project build's and a second clean clone's differ in their plain SHA-256 and agree in this one.
+In run release-1.1 the fresh clone rebuilt both to these hashes before the ECO started.
+

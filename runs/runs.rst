@@ -190,6 +190,50 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``release_1.rst``
 
+   * - eco1-trial-1
+     - ``36d6368`` before commit, project build
+     - make eco on release 1.0's database, then a full sign-off run: failed on fanout (two TAP state registers at 9) and a stale frozen exception
+     - +0.570
+     - 0
+     - +0.081
+     - 6 edges (start)
+     - 0
+     - die 4,295,106
+     - ``eco_1.rst``
+
+   * - eco1-trial-2
+     - ``36d6368``, project build
+     - make eco with fanout repair, then sign-off with --record: SIGNOFF PASS (30 passed)
+     - +0.570
+     - 0
+     - +0.081
+     - 6 edges (start)
+     - 0
+     - die 4,295,106
+     - ``eco_1.rst``
+
+   * - release-1.1
+     - ``5ad1a11``, fresh clone
+     - make release: release 1.0 rebuilt to its hashes, ECO 1, own checks on the ECO layout, SIGNOFF PASS under the release bars (31 passed)
+     - +0.570
+     - 0
+     - +0.081
+     - 6 edges (start)
+     - 0
+     - die 4,295,106
+     - ``eco_1.rst``
+
+   * - density-1
+     - ``91256ce``, project build
+     - make density on release 1.0's GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 4,295,106
+     - ``density.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.

@@ -7,30 +7,39 @@ The block is one flat level, `crumhorn_tmu`, in IHP SG13G2 with sixteen two-port
 
 ![routed block](runs/routed.png)
 
-The picture shows the routed block of run final-1: the two macro columns with their pin channels, the logic in the centre, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the three 30 um TopMetal1 trunks of the power grid at one, three and five sixths of the width.
+The picture shows the routed block of run final-1 (release 1.0; release 1.1 looks the same at this scale): the two macro columns with their pin channels, the logic in the centre, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the three 30 um TopMetal1 trunks of the power grid at one, three and five sixths of the width.
 
-**Run final-1, `make signoff` from a clean checkout of commit `b8fbe1c`, gave SIGNOFF PASS** (28 checks passed, `runs/signoff_final1.txt`) with every own check of the project passing, on the final power grid and with the virus run, every SRAM access at its full energy, as the IR case.
-**Release 1.0 is commit `a5565e8`**: `make release` in a fresh clone of it gave SIGNOFF PASS under the release bars (30 checks passed, the lock and the record included, nothing pending; `runs/release_1.rst`) with every own check passing, on the same layout to the byte. The commits after it change documents and records only.
+## Releases
+
+| release | commit | what it is | sign-off |
+|---|---|---|---|
+| 1.0 | `a5565e8` | the block as built from the frozen RTL, scripts and constraints | `make release` in a fresh clone of that commit (now `make release-1.0`): SIGNOFF PASS under the release bars, 30 passed, nothing pending (`runs/release_1.rst`) |
+| 1.1 | `5ad1a11` | ECO 1 on release 1.0's routed database: `IDCODE` 0x2C7A5001, hold slack of at least +0.050 ns at every endpoint of the fast corner, 91 cells added and none moved | `make release` in a fresh clone: release 1.0 rebuilt to its recorded hashes, then SIGNOFF PASS of the ECO under the release bars, 31 passed with lock and record, nothing pending, every own check passing (run release-1.1, `runs/eco_1.rst`) |
+
+The ECO keeps the frozen files as they are: its RTL and bench changes are the patches in `eco/`, applied to a copy in `build/eco1/source`, and its layout scripts are `flow/eco_*.tcl`.
+Its sign-off configuration is `signoff/crumhorn_tmu_eco1.toml`, with the same locked limits, a `[frozen]` table against release 1.0's layout and its own goals.
 
 ## Targets
 
+The targets table gives run release-1.1, the sign-off of release 1.1 from a clean checkout, with its own checks on the ECO layout.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.570 ns in func and mbist, +1.597 ns in shift | sign-off slack, final-1 |
-| hold, fast corner, 50 ps uncertainty, every mode | 0 ns | +0.024 ns (SRAM data inputs) | sign-off slack, final-1 |
-| clock insertion delay | at most 3.0 ns | 2.187 ns slow, 1.413 ns typical, 0.954 ns fast | `make clock-tree`, final-1 |
-| clock skew, every register and macro clock pin | at most 0.6 ns | 0.389 ns slow, 0.257 ns typical, 0.172 ns fast | `make clock-tree`, final-1 |
-| throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained`, final-1 |
-| latency of a due marker | at most 8 cycles | 6 | bench `+test=directed`, final-1 |
-| restart after a match event | at most 4 cycles | 4 | bench `+test=directed`, final-1 |
-| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.86% (10.29 mV) on VDD, 0.68% (8.13 mV) on VSS, final grid; the first grid gives 1.21% on the same netlist | sign-off ir and `make ir-first`, final-1 |
-| power, virus above sustained | virus higher | 129.2 mW against 118.4 mW at the typical corner over full traffic; 121.6 mW for the whole virus run in the sign-off | `make power` and sign-off power, final-1 |
-| cells | about 32,000 (ceiling 64,000) | 31,769 standard cells synthesized, 30,233 without buffers and ties; 43,677 placed on the routed block | sign-off size and placement, final-1 |
-| utilization at the start of placement | 53% | 53.01% (56.5% on the routed block) | `make check-floorplan` and sign-off placement, final-1 |
-| outline | 3:2 rectangle, die at most 4,295,200 um2 | die 2536.32 x 1693.44 um (4,295,106 um2), core 2516.16 x 1670.76 um | sign-off placement and goals, final-1 |
-| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean; 0 DRC violations with the kit's extra rules too (`runs/signoff_drc_extra.txt`) | sign-off, final-1, and `make drc-extra` |
-| coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage, final-1 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants, final-1 |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.570 ns in func and mbist, +1.597 ns in shift | sign-off slack |
+| hold, fast corner, 50 ps uncertainty, every mode | 0 ns, and the ECO's own +0.050 ns | +0.081 ns (+0.024 ns in release 1.0) | sign-off slack and goals |
+| clock insertion delay | at most 3.0 ns | 2.187 ns slow, 1.413 ns typical, 0.954 ns fast | `make clock-tree` on the ECO layout |
+| clock skew, every register and macro clock pin | at most 0.6 ns | 0.389 ns slow, 0.257 ns typical, 0.172 ns fast | `make clock-tree` on the ECO layout |
+| throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained` |
+| latency of a due marker | at most 8 cycles | 6 | bench `+test=directed` |
+| restart after a match event | at most 4 cycles | 4 | bench `+test=directed` |
+| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.86% (10.29 mV) on VDD, 0.68% (8.13 mV) on VSS, final grid; the first grid gives 1.21% on release 1.0's netlist | sign-off ir; `make ir-first` in run final-1 |
+| power, virus above sustained | virus higher | 129.2 mW against 118.4 mW at the typical corner over full traffic; 121.6 mW for the whole virus run in the sign-off | `make power` on the ECO layout and sign-off power |
+| cells | about 32,000 (ceiling 64,000) | 31,768 standard cells synthesized, 30,258 without buffers and ties; 43,764 placed on the routed block | sign-off size and placement |
+| utilization at the start of placement | 53% | 53.01% (56.5% on the routed block) | `make check-floorplan` in run final-1, sign-off placement |
+| outline | 3:2 rectangle, die at most 4,295,200 um2 | die 2536.32 x 1693.44 um (4,295,106 um2), core 2516.16 x 1670.76 um, pins and outline unchanged by the ECO | sign-off placement, goals and frozen |
+| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean; the kit's extra rules gave 0 on release 1.0 (`runs/signoff_drc_extra.txt`) and were not run on release 1.1 | sign-off; `make drc-extra` on release 1.0 |
+| coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 
 The cell counts are those of the sign-off: `synth_cells` counts every standard cell of the synthesized netlist and `logic_cells` the same without buffers and tie cells, both without the 16 macros.
 The synthesis script's own `counts.tsv` counts the macros too (31,785 and 30,249 for the same netlist).
@@ -48,7 +57,9 @@ It left the outline unchanged and the bench, coverage and mutants passing.
 
 Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the review table (`doc/design_review.rst`, R1 to R22), the reference model, the RTL, the self-checking bench with ten runs on the RTL and on both netlists, coverage and mutants, the constraints of the three modes, synthesis, the fixed outline, scan insertion and stitching, port registers beside their pins, the clock tree, the test-mode reset tree, the final power grid with the IR maps before and after it (`runs/grid.rst`), routing and GDS, the power of both workloads at three corners (`runs/power.rst`), the hand-off views with their read-back (`make handoff`), the integration notes (`doc/integration.rst`), and the own checks (clock tree, scan shift with the TAP in reset, four-state reset, power, IR maps, floorplan and port distances, constraint reader, hand-off views).
 
-Open: the hand-off views have not been used by a chip-level run. The hold slack at the SRAM data inputs is +0.024 ns at the fast corner, positive but thin. The density rules of the kit were not run, and the SRAMs are black boxes to DRC and LVS.
+Closed in release 1.1: ECO 1 with its own sign-off, the hold margin at the SRAM inputs (`runs/eco_1_hold.rst`), the layer density of the released GDS and where the chip may fill (`doc/integration.rst`, `runs/density.rst`), and the check of each target's needs.
+
+Open: the hand-off views have not been used by a chip-level run. The kit's density rules are not met by the block alone before the chip's fill, and one Activ window cannot reach its minimum with fill (`runs/density.rst`). The kit's extra DRC rules were not run on release 1.1. The SRAMs are black boxes to DRC and LVS.
 
 ## Building
 
@@ -70,10 +81,14 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 | `make equiv` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF, every mode and corner |
 | `make finish` | scan stitch, clock tree, routing, fill, DEF, netlist and GDS |
-| `make signoff` | everything to GDS, every own check, the first grid's IR map and the whole sign-off with `--record` |
-| `make release` | the same under the release bars |
+| `make signoff` | release 1.0 to GDS with every own check, the first grid's IR map and its whole sign-off with `--record`, then ECO 1 with its own checks and sign-off with `--record` |
+| `make release` | release 1.1: release 1.0 rebuilt and held to its recorded hashes, ECO 1, its own checks and its sign-off under the release bars |
+| `make signoff-1.0`, `make release-1.0`, `make release-1.0-hashes` | release 1.0 alone, and the check of its DEF and GDS against `eco/release_1.0.sha256` |
+| `make eco`, `make eco-checks`, `make eco-signoff` | ECO 1 to GDS in `build/eco1`, the own checks on its layout (with `eco-start-bad` and `eco-cones-bad`), its sign-off |
+| `make hold-paths`, `make hold-compare` | hold paths taken apart into clock, data and library components, at global route, after routing and at sign-off |
+| `make density`, `make density-bad` | each layer's density of the final GDS against the kit's density rules |
 | `make drc-extra` | the kit's extra DRC rules on the final layout |
-| `make handoff`, `make handoff-bad` | GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and both netlists, each read back |
+| `make handoff`, `make handoff-bad` | the views of release 1.1 (`make handoff-views` for release 1.0): GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and both netlists, each read back |
 | `make clock-tree`, `make scan-shift`, `make xcheck`, `make power`, `make ir-maps`, `make ir-first` | the own checks, each with a `-bad` target that shows it failing where it has one |
 | `make picture`, `make routed-picture` | pictures of the placed and the routed block |
 
