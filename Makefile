@@ -60,7 +60,8 @@ NEEDS.power-bad = $(NEEDS.power)
 NEEDS.ir-maps = program:python3 module:matplotlib module:numpy module:tomllib
 NEEDS.ir-maps-bad = $(NEEDS.ir-maps)
 NEEDS.ir-first = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad $(NEEDS.ir-maps)
-NEEDS.drc-extra = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT)
+NEEDS.drc-extra = $(NEEDS.eco2)
+NEEDS.drc-extra-1.0 = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT)
 NEEDS.function-signoff = program:python3 $(NEEDS_SIGNOFF_BENCH)
 NEEDS.signoff-1.0 = $(call needs_of,finish check-floorplan sdc-check clock-tree scan-shift xcheck power handoff-views ir-first ir-maps) \
     $(NEEDS_SIGNOFF_BENCH) $(NEEDS_SIGNOFF_LAYOUT)
@@ -69,16 +70,24 @@ NEEDS.release-1.0-hashes = $(NEEDS.finish)
 NEEDS.eco = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT) program:patch
 $(foreach goal,eco-layout eco-start-bad eco-cones-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco)))
 NEEDS.eco-source = program:python3 program:patch
-NEEDS.handoff = $(NEEDS.eco) $(NEEDS.handoff-views)
 NEEDS.eco-checks = $(NEEDS.eco) $(call needs_of,clock-tree scan-shift xcheck power handoff-views)
 NEEDS.eco-signoff = $(NEEDS.eco-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps)
 NEEDS.eco-function-signoff = $(NEEDS.eco-source) $(NEEDS_SIGNOFF_BENCH)
-NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff)
-NEEDS.release = $(NEEDS.eco-signoff)
+NEEDS.eco2 = $(NEEDS.eco) pyexe-module:klayout.db
+$(foreach goal,eco2-start-bad eco2-rules-bad eco2-front-fill-bad eco2-layout window-content window-content-bad fill-bound fill-bound-bad \
+    release-1.1-hashes,$(eval NEEDS.$(goal) = $$(NEEDS.eco2)))
+NEEDS.handoff-1.1 = $(NEEDS.eco) $(NEEDS.handoff-views)
+NEEDS.handoff = $(NEEDS.eco2) $(NEEDS.handoff-views)
+NEEDS.eco2-checks = $(NEEDS.eco2) $(call needs_of,clock-tree scan-shift xcheck power handoff-views)
+NEEDS.eco2-signoff = $(NEEDS.eco2-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps)
+NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff) $(NEEDS.eco2-signoff)
+NEEDS.release-1.1 = $(NEEDS.eco-signoff)
+NEEDS.release = $(NEEDS.eco2-signoff)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config ci-flow early model-tests)
+NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -253,7 +262,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff eco-function-signoff ci-flow early
+ci: needs-bad function-signoff eco-function-signoff eco2-config ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -382,14 +391,14 @@ release-1.0: finish $(OWN_CHECKS)
 release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --record $(ECO_START_RECORD)
 
-# every level: release 1.0's layout and ECO 1 on it, each with its sign-off and own checks
+# every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, each with its sign-off and own checks
 signoff:
-	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; exit $$status
+	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; $(MAKE) eco2-signoff || status=1; exit $$status
 
 # release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
 # frozen files rebuilding release 1.0 to its recorded hashes
-.PHONY: release
-release: eco-layout release-1.0-hashes
+.PHONY: release-1.1
+release-1.1: eco-layout release-1.0-hashes
 	status=0; $(MAKE) eco-checks || status=1; \
 	    signoff run signoff/$(DESIGN)_eco1.toml --release --out $(BUILD_DIR)/signoff/release_eco1 -j $(TOOL_THREADS) \
 	    || status=1; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/release_eco1/ir IRMAP=$(ECO)/irmap \
@@ -489,12 +498,16 @@ ir-first: $(FIRST_GRID)/$(DESIGN).toml scripts/ir_map.py
 	python3 scripts/ir_map.py --ir $(FIRST_GRID)/signoff/ir --config $(FIRST_GRID)/$(DESIGN).toml --out $(IRMAP)/first \
 	    --scale-mv $(IR_SCALE_MV) --label "first grid"
 
-# the kit's extra DRC rules, which routine runs and a release of this size leave out, once on the final layout
-.PHONY: drc-extra
-$(BUILD_DIR)/drc_extra/$(DESIGN).toml: signoff/$(DESIGN).toml scripts/signoff_variant.py
+# the kit's extra DRC rules, which routine runs and a release of this size leave out, once on a
+# release's layout: drc-extra on release 1.2's filled GDS, with the density rules, and
+# drc-extra-1.0 on release 1.0's
+.PHONY: drc-extra drc-extra-1.0
+$(BUILD_DIR)/drc_extra/%.toml: signoff/%.toml scripts/signoff_variant.py
 	python3 scripts/signoff_variant.py --config $< --extra-rules --out $@
-drc-extra: $(FINAL_GDS) $(BUILD_DIR)/drc_extra/$(DESIGN).toml
+drc-extra-1.0: $(FINAL_GDS) $(BUILD_DIR)/drc_extra/$(DESIGN).toml
 	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN).toml --only drc --out $(BUILD_DIR)/signoff/drc_extra -j $(TOOL_THREADS)
+drc-extra: eco2 $(BUILD_DIR)/drc_extra/$(DESIGN)_eco2.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_eco2.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_eco2 -j $(TOOL_THREADS)
 
 # the maps must refuse a voltage file cut short
 ir-maps-bad: scripts/ir_map.py
@@ -510,8 +523,8 @@ ir-maps-bad: scripts/ir_map.py
 PYTHON_EXE ?= python3
 DENSITY := $(BUILD_DIR)/density
 DENSITY_GDS ?= $(FINAL_GDS)
-DENSITY_ARGS := --top $(DESIGN) --macro-cells RM_IHPSG13_2P_256x32_c2_bm_bist --macros 16 \
-    --threads $(shell echo $$(( $(TOOL_THREADS) < 4 ? $(TOOL_THREADS) : 4 )))
+DENSITY_THREADS := $(shell echo $$(( $(TOOL_THREADS) < 4 ? $(TOOL_THREADS) : 4 )))
+DENSITY_ARGS := --top $(DESIGN) --macro-cells RM_IHPSG13_2P_256x32_c2_bm_bist --macros 16 --threads $(DENSITY_THREADS)
 density: scripts/metal_density.py
 	@mkdir -p $(DENSITY)
 	$(PYTHON_EXE) scripts/metal_density.py --gds $(DENSITY_GDS) $(DENSITY_ARGS) --label "$(notdir $(DENSITY_GDS))" \
@@ -543,7 +556,7 @@ HANDOFF_PHYSICAL := $(HANDOFF)/$(DESIGN)_physical.v
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-HANDOFF_SCRIPT := flow/handoff.tcl $(FLOW_COMMON)
+HANDOFF_SCRIPT := flow/handoff.tcl flow/eco2_settings.tcl $(FLOW_COMMON)
 FEED_POINTS := $(BUILD_DIR)/grid/feed_points.txt
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
@@ -764,8 +777,9 @@ eco-checks: eco-layout eco-start-bad eco-cones-bad
 	$(MAKE) BUILD_DIR=$(ECO_LAYOUT) SCAN_NETLIST=$(ECO_LAYOUT)/finish/$(DESIGN).v ROUTED_SPEF=$(ECO)/route/3_route.spef \
 	    XCHECK_RTL="$(ECO_RTL_FILES)" POWER_BENCH=$(ECO_SOURCE)/tb/tmu_tb.sv $(ECO_CHECKS)
 
-# the views of the latest release, ECO 1, in $(ECO_LAYOUT)/handoff
-handoff: eco-layout
+# the views of release 1.1, in $(ECO_LAYOUT)/handoff
+.PHONY: handoff-1.1
+handoff-1.1: eco-layout
 	$(MAKE) BUILD_DIR=$(ECO_LAYOUT) handoff-views
 
 # the ECO's sign-off, with its own checks beside it
@@ -775,6 +789,203 @@ eco-signoff: eco-layout
 	    || status=1; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/$(DESIGN)_eco1/ir IRMAP=$(ECO)/irmap \
 	    IR_CONFIG=signoff/$(DESIGN)_eco1.toml || status=1; exit $$status
 
+# ECO 2's configuration with its lock and design, and its fill rules refusing a platform file
+# without a layer, as CI runs them; the bench is ECO 1's, which CI runs above
+.PHONY: eco2-config
+eco2-config: eco-source eco2-rules-bad
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design --out $(BUILD_DIR)/signoff/eco2_config -j $(TOOL_THREADS)
+
 # lock, design and bench of the patched copy, as CI runs them
 eco-function-signoff: eco-source
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/eco1_function -j $(TOOL_THREADS)
+
+# ECO 2 on release 1.1: the block's own fill
+# wider fillers and metal fill go into release 1.1's routed database, Activ and GatPoly fill into
+# the streamed GDS, since the database has no Activ layer
+.PHONY: eco2 eco2-start-bad eco2-rules-bad eco2-front-fill-bad eco2-layout eco2-checks eco2-signoff release-1.1-hashes release handoff
+ECO2 := $(BUILD_DIR)/eco2
+ECO2_START_RECORD := eco/release_1.1.sha256
+ECO2_SETTINGS := flow/eco2_settings.tcl flow/eco_procs.tcl $(FLOW_COMMON)
+ECO2_START_DEF := $(ECO)/finish/$(DESIGN).def
+ECO2_START_GDS := $(ECO)/finish/$(DESIGN).gds
+KIT_RULE_VALUES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+KIT_RULE_OVERRIDE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+PLATFORM_FILL_RULES := $(PLATFORM_DIR)/fill.json
+FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+# the layout that make builds for release 1.1 must be the released one, DEF and GDS
+release-1.1-hashes: $(ECO2_START_DEF) $(ECO2_START_GDS) scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(ECO2_START_DEF) --gds $(ECO2_START_GDS) --record $(ECO2_START_RECORD)
+
+# the start must be release 1.1's layout, or ECO 2 stops here
+$(ECO2)/start.txt: $(ECO2_START_DEF) $(ECO2_START_GDS) $(ECO2_START_RECORD) scripts/layout_hash.py
+	@mkdir -p $(@D)
+	python3 scripts/layout_hash.py --def $(ECO2_START_DEF) --gds $(ECO2_START_GDS) --record $(ECO2_START_RECORD) > $@.new \
+	    || { cat $@.new; echo "eco2: the start is not the routed layout of release 1.1"; rm $@.new; exit 1; }
+	mv $@.new $@
+
+# the check must refuse a start with one register moved
+eco2-start-bad: $(ECO2_START_DEF) $(ECO2_START_GDS) $(ECO2_START_RECORD) scripts/layout_hash.py tests/cases/move_match_register.py
+	@mkdir -p $(ECO2)/start_bad
+	python3 tests/cases/move_match_register.py $(ECO2_START_DEF) $(ECO2)/start_bad/$(DESIGN).def
+	if python3 scripts/layout_hash.py --def $(ECO2)/start_bad/$(DESIGN).def --gds $(ECO2_START_GDS) --record $(ECO2_START_RECORD) \
+	    > $(ECO2)/start_bad/check.txt; then echo "the moved start passed"; exit 1; else test $$? -eq 1; fi
+	cat $(ECO2)/start_bad/check.txt
+	grep -q '^FAIL def_sha256: ' $(ECO2)/start_bad/check.txt
+
+# the sign-off's parasitics of the start, which the fill stage times against
+ECO2_START_SPEF := $(ECO2)/start_parasitics/parasitics/fast_1p32V_m40C.spef
+$(ECO2_START_SPEF): $(ECO2)/start.txt
+	signoff run signoff/$(DESIGN)_eco1.toml --only parasitics --out $(ECO2)/start_parasitics -j $(TOOL_THREADS)
+
+# metal fill rules, from the platform's fill rules and the kit's rule values as installed
+$(ECO2)/fill/fill_rules.json: scripts/fill_rules.py $(PLATFORM_FILL_RULES) $(KIT_RULE_VALUES) $(KIT_RULE_OVERRIDE)
+	@mkdir -p $(@D)
+	python3 scripts/fill_rules.py --platform-rules $(PLATFORM_FILL_RULES) --kit-rules $(KIT_RULE_VALUES) \
+	    --kit-override $(KIT_RULE_OVERRIDE) --layers $(FILL_LAYERS) --out $@ --spaces $(@D)/fill_spaces.txt | tee $(@D)/fill_rules.txt
+$(ECO2)/fill/fill_spaces.txt: $(ECO2)/fill/fill_rules.json ;
+
+# the rules must refuse a platform file without one of the layers
+eco2-rules-bad: scripts/fill_rules.py $(PLATFORM_FILL_RULES)
+	@mkdir -p $(ECO2)/fill/bad
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["Metal3"]; json.dump(rules, open(sys.argv[2], "w"))' \
+	    $(PLATFORM_FILL_RULES) $(ECO2)/fill/bad/no_metal3.json
+	if python3 scripts/fill_rules.py --platform-rules $(ECO2)/fill/bad/no_metal3.json --kit-rules $(KIT_RULE_VALUES) \
+	    --kit-override $(KIT_RULE_OVERRIDE) --layers $(FILL_LAYERS) --out $(ECO2)/fill/bad/rules.json --spaces $(ECO2)/fill/bad/spaces.txt \
+	    2> $(ECO2)/fill/bad/check.txt; then echo "the rules without Metal3 passed"; exit 1; fi
+	grep -F 'fill_rules: FAIL layer Metal3 has no entry' $(ECO2)/fill/bad/check.txt
+
+# wider fillers and metal fill on the routed database, with its checks and timing
+$(eval $(call stamp,$(ECO2)/finish/inputs.sha256,$(ECO2)/start.txt $(ECO)/finish/7_final.odb $(ECO2)/fill/fill_rules.json $(ECO2)/fill/fill_spaces.txt $(ECO2_START_SPEF) flow/eco2_fill.tcl $(STAGE_REPORTS) $(ECO2_SETTINGS),$(LAYOUT_VERSION)))
+$(ECO2)/finish/7_final.odb: $(ECO2)/finish/inputs.sha256
+	$(call layout,flow/eco2_fill.tcl,$(ECO2)/finish/eco2_fill.log)
+$(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).v: $(ECO2)/finish/7_final.odb
+
+# the stream with the database's metal fill, then Activ and GatPoly fill in its top cell
+$(ECO2)/finish/metal_fill.gds: $(ECO2)/finish/$(DESIGN).def $(STREAM_TECH) $(KIT_GDS)
+	$(call stream_gds,$<,$@,$(ECO2)/finish/stream.log)
+$(ECO2)/finish/$(DESIGN).gds: $(ECO2)/finish/metal_fill.gds scripts/front_fill.py $(KIT_RULE_VALUES) $(KIT_RULE_OVERRIDE)
+	$(PYTHON_EXE) scripts/front_fill.py --gds $< --top $(DESIGN) --threads $(DENSITY_THREADS) --out $@ | tee $(ECO2)/finish/front_fill.txt
+eco2: $(ECO2)/finish/$(DESIGN).gds
+
+# the front-end fill must refuse a layout without its outline, and rule values without AFil_space
+eco2-front-fill-bad: $(ECO2)/finish/metal_fill.gds scripts/front_fill.py tests/cases/damage_gds.py tests/cases/damage_rules.py
+	@mkdir -p $(ECO2)/front_fill_bad
+	$(PYTHON_EXE) tests/cases/damage_gds.py --drop-layer 189/4 $< $(ECO2)/front_fill_bad/no_outline.gds
+	if $(PYTHON_EXE) scripts/front_fill.py --gds $(ECO2)/front_fill_bad/no_outline.gds --top $(DESIGN) --threads $(DENSITY_THREADS) \
+	    --out $(ECO2)/front_fill_bad/filled.gds > $(ECO2)/front_fill_bad/no_outline.txt 2>&1; then \
+	    echo "the layout without an outline was filled"; exit 1; fi
+	grep -F 'front_fill: FAIL $(DESIGN) has no prBoundary' $(ECO2)/front_fill_bad/no_outline.txt
+	$(PYTHON_EXE) tests/cases/damage_rules.py --drop AFil_space $(KIT_RULE_VALUES) $(ECO2)/front_fill_bad/rules_default.json
+	$(PYTHON_EXE) tests/cases/damage_rules.py --drop AFil_space $(KIT_RULE_OVERRIDE) $(ECO2)/front_fill_bad/rules_mod.json
+	if $(PYTHON_EXE) scripts/front_fill.py --gds $< --top $(DESIGN) --threads $(DENSITY_THREADS) --out $(ECO2)/front_fill_bad/filled.gds \
+	    --rules $(ECO2)/front_fill_bad/rules_default.json --rules-override $(ECO2)/front_fill_bad/rules_mod.json \
+	    > $(ECO2)/front_fill_bad/no_space.txt 2>&1; then echo "the rules without AFil_space were taken"; exit 1; fi
+	grep -F 'front_fill: FAIL rule value AFil_space missing' $(ECO2)/front_fill_bad/no_space.txt
+	test ! -e $(ECO2)/front_fill_bad/filled.gds
+	rm -f $(ECO2)/front_fill_bad/*.gds
+
+# the ECO's layout in a folder laid out as a build folder, for the own checks and the hand-off
+ECO2_LAYOUT := $(ECO2)/layout
+$(ECO2_LAYOUT)/finish/$(DESIGN).gds: $(ECO2)/finish/$(DESIGN).gds
+	rm -rf $(ECO2_LAYOUT)
+	mkdir -p $(ECO2_LAYOUT)
+	cp -a $(addprefix $(BUILD_DIR)/,$(ECO_STAGES)) $(ECO2_LAYOUT)/
+	cp $(ECO2)/finish/7_final.odb $(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).v $(ECO2)/finish/$(DESIGN).gds \
+	    $(ECO2)/finish/timing.txt $(ECO2)/finish/finish.txt $(ECO2_LAYOUT)/finish/
+eco2-layout: $(ECO2_LAYOUT)/finish/$(DESIGN).gds
+
+# the own checks on the filled layout, with release 1.1's patched bench and RTL; the wires are
+# release 1.1's, so the clock tree is timed with its routed parasitics
+ECO2_CHECKS := $(ECO_CHECKS) density density-bad
+eco2-checks: eco2-layout eco2-start-bad eco2-rules-bad eco2-front-fill-bad window-content-bad
+	$(MAKE) BUILD_DIR=$(ECO2_LAYOUT) SCAN_NETLIST=$(ECO2_LAYOUT)/finish/$(DESIGN).v ROUTED_SPEF=$(ECO)/route/3_route.spef \
+	    XCHECK_RTL="$(ECO_RTL_FILES)" POWER_BENCH=$(ECO_SOURCE)/tb/tmu_tb.sv $(ECO2_CHECKS)
+
+# the views of the latest release, ECO 2, in $(ECO2_LAYOUT)/handoff
+handoff: eco2-layout
+	$(MAKE) BUILD_DIR=$(ECO2_LAYOUT) handoff-views
+
+# the ECO's sign-off, with its own checks beside it
+eco2-signoff: eco2-layout
+	status=0; $(MAKE) eco2-checks || status=1; \
+	    signoff run signoff/$(DESIGN)_eco2.toml --record --out $(BUILD_DIR)/signoff/$(DESIGN)_eco2 -j $(TOOL_THREADS) \
+	    || status=1; $(MAKE) fill-bound fill-bound-bad || status=1; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/$(DESIGN)_eco2/ir IRMAP=$(ECO2)/irmap \
+	    IR_CONFIG=signoff/$(DESIGN)_eco2.toml || status=1; exit $$status
+
+# the release bars allow nothing open, and the kit's density deck judges TopMetal2, which is the
+# chip's layer, on the block (signoff/pending), so release 1.2 runs without them
+RELEASE_BARS ?=
+# release 1.2: ECO 2 from a clean checkout, its own checks, and the frozen files and ECO 1
+# rebuilding releases 1.0 and 1.1 to their recorded hashes
+release: eco2-layout release-1.0-hashes release-1.1-hashes
+	status=0; $(MAKE) eco2-checks || status=1; \
+	    signoff run signoff/$(DESIGN)_eco2.toml $(RELEASE_BARS) --out $(BUILD_DIR)/signoff/release_eco2 -j $(TOOL_THREADS) \
+	    || status=1; $(MAKE) fill-bound fill-bound-bad FILL_BOUND_SIGNOFF=$(BUILD_DIR)/signoff/release_eco2 || status=1; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/release_eco2/ir IRMAP=$(ECO2)/irmap \
+	    IR_CONFIG=signoff/$(DESIGN)_eco2.toml || status=1; exit $$status
+
+# timing with the fill held at ground, the pessimistic case of floating fill, which the
+# sign-off's extraction does not see: every fill shape becomes a VSS box, and the block is
+# extracted and timed in every mode as the sign-off does (scripts/fill_bound.tcl); release 1.1's
+# layout is timed the same way, and each sign-off endpoint slack is moved by what the fill took
+# from that endpoint here, against the ECO's targets
+.PHONY: fill-bound fill-bound-bad
+FILL_BOUND_DIR ?= $(ECO2)/fill_bound
+FILL_BOUND_BASE ?= $(ECO2_START_DEF)
+FILL_BOUND_DEF ?= $(ECO2)/finish/$(DESIGN).def
+FILL_BOUND_SIGNOFF ?= $(BUILD_DIR)/signoff/$(DESIGN)_eco2
+fill_bound = FILL_DEF=$(1) FILL_OUT=$(2) FILL_REFERENCE=$(3) $(call layout,scripts/fill_bound.tcl,$(2).log)
+
+fill-bound: scripts/fill_bound.tcl scripts/fill_bound.py $(FLOW_COMMON)
+	@mkdir -p $(FILL_BOUND_DIR)
+	$(call fill_bound,$(FILL_BOUND_BASE),$(FILL_BOUND_DIR)/base,)
+	$(call fill_bound,$(FILL_BOUND_DEF),$(FILL_BOUND_DIR)/filled,$(FILL_BOUND_DIR)/base/slacks.tsv)
+	python3 scripts/fill_bound.py nets $(FILL_BOUND_DIR)/base/extracted.spef $(FILL_BOUND_DIR)/filled/extracted.spef \
+	    --out $(FILL_BOUND_DIR)/nets.txt
+	python3 scripts/fill_bound.py table --state signoff=$(FILL_BOUND_SIGNOFF) --state base=$(FILL_BOUND_DIR)/base/slacks.tsv \
+	    --state filled=$(FILL_BOUND_DIR)/filled/slacks.tsv --out $(FILL_BOUND_DIR)/table.md
+	python3 scripts/fill_bound.py endpoints $(FILL_BOUND_DIR)/filled/deltas.tsv $(FILL_BOUND_DIR)/base/extracted.spef \
+	    $(FILL_BOUND_DIR)/filled/extracted.spef --out $(FILL_BOUND_DIR)/endpoints.md
+	python3 scripts/fill_bound.py bound --signoff $(FILL_BOUND_SIGNOFF) --base $(FILL_BOUND_DIR)/base/slacks.tsv \
+	    --filled $(FILL_BOUND_DIR)/filled/slacks.tsv --setup-min 0.47 --setup-modes func mbist --hold-min 0.05 \
+	    --out $(FILL_BOUND_DIR)/bound.md
+
+# the script must stop on a layout that does not exist and on a mode without constraints, and
+# the bound must fail where a target is not kept
+FILL_BOUND_BAD := $(FILL_BOUND_DIR)/bad
+fill-bound-bad: scripts/fill_bound.tcl scripts/fill_bound.py $(FLOW_COMMON)
+	@mkdir -p $(FILL_BOUND_BAD)
+	if $(call fill_bound,$(FILL_BOUND_BAD)/no_such.def,$(FILL_BOUND_BAD)/missing,) > /dev/null; then \
+	    echo "fill-bound-bad: a missing layout was taken"; exit 1; fi
+	grep -F 'fill_bound: FAIL layout $(FILL_BOUND_BAD)/no_such.def cannot be read' $(FILL_BOUND_BAD)/missing.log
+	if FILL_MODES="func scan" $(call fill_bound,$(FILL_BOUND_BASE),$(FILL_BOUND_BAD)/mode,) > /dev/null; then \
+	    echo "fill-bound-bad: a mode without constraints was taken"; exit 1; fi
+	grep -F 'fill_bound: FAIL constraints file constraints/scan.sdc cannot be read' $(FILL_BOUND_BAD)/mode.log
+	test ! -e $(FILL_BOUND_BAD)/missing/slacks.tsv -a ! -e $(FILL_BOUND_BAD)/mode/slacks.tsv
+	if python3 scripts/fill_bound.py bound --signoff $(FILL_BOUND_SIGNOFF) --base $(FILL_BOUND_DIR)/base/slacks.tsv \
+	    --filled $(FILL_BOUND_DIR)/filled/slacks.tsv --setup-min 1.0 --setup-modes func mbist --hold-min 0.05 \
+	    > $(FILL_BOUND_BAD)/bound.txt; then echo "fill-bound-bad: a setup target of 1.0 ns was kept"; exit 1; fi
+	grep -q '^fill_bound: FAIL bounded setup func slow' $(FILL_BOUND_BAD)/bound.txt
+	@echo "fill-bound-bad: the missing layout, the mode without constraints and the missed target were refused"
+
+# what fills each density window of release 1.1's layout, term by term for Activ and metal, and a
+# picture of its lowest window, which ECO 2 was made for
+.PHONY: window-content window-content-bad
+WINDOW_CONTENT := $(ECO2)/window_content
+WINDOW_ARGS := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(addprefix --lef ,$(CELL_LEFS)) \
+    --cell-gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --threads $(DENSITY_THREADS)
+window-content: $(ECO2_START_DEF) $(ECO2_START_GDS) scripts/window_content.py scripts/window_picture.py
+	@mkdir -p $(WINDOW_CONTENT)
+	$(PYTHON_EXE) scripts/window_content.py --def $(ECO2_START_DEF) --gds $(ECO2_START_GDS) $(WINDOW_ARGS) --out $(WINDOW_CONTENT) \
+	    2>&1 | tee $(WINDOW_CONTENT)/run.log
+	klayout -zz -r scripts/window_picture.py -rd gds=$(ECO2_START_GDS) -rd window=800,0,1600,800 -rd out=$(WINDOW_CONTENT)/window.png
+
+# the script must refuse a cell library without one of the plain fillers
+window-content-bad: $(ECO2_START_DEF) $(ECO2_START_GDS) scripts/window_content.py
+	@mkdir -p $(WINDOW_CONTENT)/bad
+	$(PYTHON_EXE) tests/cases/damage_gds.py --delete-cell sg13g2_fill_8 $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(WINDOW_CONTENT)/bad/no_fill_8.gds
+	if $(PYTHON_EXE) scripts/window_content.py --def $(ECO2_START_DEF) --gds $(ECO2_START_GDS) $(WINDOW_ARGS) \
+	    --cell-gds $(WINDOW_CONTENT)/bad/no_fill_8.gds --out $(WINDOW_CONTENT)/bad > $(WINDOW_CONTENT)/bad/check.txt 2>&1; then \
+	    echo "the library without sg13g2_fill_8 passed"; exit 1; fi
+	grep -F 'window_content: FAIL master sg13g2_fill_8 has no layout' $(WINDOW_CONTENT)/bad/check.txt
+	rm -f $(WINDOW_CONTENT)/bad/no_fill_8.gds

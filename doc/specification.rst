@@ -800,6 +800,99 @@ The final grid meets its own target of 14.4 mV with 4.1 mV to spare, and the lim
 The figures of the final routed block are in ``runs/grid.rst``.
 The drop of the chip's grid above the feed points is not part of this budget and adds to it (see the integration notes).
 
+Fill
+----
+
+The block is delivered filled from release 1.2 on, so that it meets the kit's density rules in its own windows and its layout carries the fill that the chip will see.
+The kit's rules are those of the SG13G2 layout rules, sections 5.6, 5.9 and 5.16 to 5.25, as its density deck reads them.
+Activ and Metal1 to Metal5 must lie between 25% and 65% (Activ) or 75% (metal) in every 800 um window stepped by 400 um, and every layer has a global minimum of 35% (25% for TopMetal1, 15% for GatPoly).
+
+Fillers
+~~~~~~~
+
+The free sites of the rows hold plain filler cells, the widest that fit first: ``sg13g2_fill_8``, ``sg13g2_fill_4``, ``sg13g2_fill_2`` and ``sg13g2_fill_1``.
+Their Activ rises with their width, because the substrate and well ties of a filler run its full length and the gaps at its ends are fixed.
+
+.. list-table:: Activ of the fillers (the kit's cell layouts, merged per cell)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cell
+     - width (um)
+     - Activ (um²)
+     - Activ of the cell's area
+   * - ``sg13g2_fill_8``
+     - 3.84
+     - 5.33
+     - 36.7%
+   * - ``sg13g2_fill_4``
+     - 1.92
+     - 2.49
+     - 34.3%
+   * - ``sg13g2_fill_2``
+     - 0.96
+     - 1.07
+     - 29.5%
+   * - ``sg13g2_fill_1``
+     - 0.48
+     - 0.43
+     - 23.6%
+
+Releases 1.0 and 1.1 used only ``sg13g2_fill_1`` and ``sg13g2_fill_2``.
+The south-centre window (x 800 to 1600 um, y 0 to 800 um) lies between the macro columns, holds only 33 um of one SRAM, and is 95% rows, of which logic takes a tenth and ``sg13g2_fill_2`` the rest.
+Its Activ was therefore 23.6%, under the 25% minimum, and no fill outside the rows could lift it, since the rows leave almost no room (``runs/eco_2.rst``).
+The wider fillers raise it to about 30% without moving a cell.
+Decap cells carry more Activ, 44% to 49% of their area, but they are not used, because their Metal1 was never seen by the router, and on this kit they can break M1.b against routed wires.
+
+Metal fill
+~~~~~~~~~~
+
+Metal1 to TopMetal1 are filled in the layout database, so that the DEF, the router's checks and the sign-off see the fill.
+The shapes are rectangles that float, and their rules come from the platform's fill rules with two changes from the kit's rule values.
+
+.. list-table:: Metal fill
+   :header-rows: 1
+   :widths: 22 26 18 18 16
+
+   * - layers
+     - shapes (um)
+     - space between fill (um)
+     - space to other metal (um)
+     - source
+   * - Metal1 to Metal5
+     - 2 by 5 along the layer's direction, then 1 by 5 and 1 by 2
+     - 1.2
+     - 0.42 (MFil.c)
+     - platform, with the kit's MFil.c and its least filler width (MFil.a1, 1 um)
+   * - TopMetal1
+     - 10 by 5
+     - 3.0
+     - 4.9
+     - platform
+   * - TopMetal2
+     - none
+     - 
+     - 
+     - the chip's layer
+
+The platform's own space to other metal is 1.0 um, which left Metal2 to Metal4 under 25% in the centre windows, where the routing leaves gaps too narrow for a 2 um shape at 1 um from each side.
+The narrow shapes fill those gaps.
+
+Two keep-outs are wider than the rule.
+
+- Fill keeps 1.0 um from every wire of a clock net, the platform's own space, where other wires get 0.42 um. This keeps the coupling of the tree's wires to fill low, so the skew stays close to that of the tree as built.
+- Fill keeps out of the macro halo in front of each SRAM's pin edge, 5 um deep and 5 um beyond the first and last pin, on Metal1 to Metal4. The SRAMs' signal pins lie on Metal2, so their access stays open for later ECO routing and their input loads stay as in the SRAM's timing view.
+
+The SRAM footprints take no metal fill on Metal1 to Metal4, where the macros' obstructions cover them, and take fill on Metal5 and TopMetal1.
+
+Activ and GatPoly fill
+~~~~~~~~~~~~~~~~~~~~~~
+
+The database holds no Activ layer, so Activ and GatPoly fill are added to the top cell of the streamed GDS only, and the sign-off's DRC and LVS read them there.
+The pattern is the kit's filler: 3.4 um Activ squares with a 5.0 um by 1.4 um GatPoly bar across each, on the lattice and at the clearances of the kit's rule values (AFil and GFil).
+They never overlap a cell, a macro or a well, and keep 1.5 um from the outline.
+Only the ring outside the core, the macro halos and the gaps between the SRAM pairs have room, so this fill adds about 1.2% to Activ and 1.0% to GatPoly over the outline.
+
 Timing budgets
 --------------
 

@@ -8,7 +8,9 @@ set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set block_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set final_def $build_dir/finish/$design.def
 set feed_file $build_dir/grid/feed_points.txt
-set physical_cells [concat $filler_cells $antenna_diode]
+# fillers of every release, the wider ones of ECO 2 included
+source flow/eco2_settings.tcl
+set physical_cells [lsort -unique [concat $filler_cells $eco_filler_cells $antenna_diode]]
 
 # a view under test can be replaced by another file, which the damaged cases use
 proc view_file {variable default} {

@@ -31,3 +31,19 @@ crumhorn_tmu_eco1,setup_slack_ns,0.570187
 crumhorn_tmu_eco1,synth_cells,31768
 crumhorn_tmu_eco1,timed_endpoints,71786
 crumhorn_tmu_eco1,wire_length_um,3.29795e+06
+crumhorn_tmu_eco2,bench_due_latency_cycles,6
+crumhorn_tmu_eco2,bench_edges_per_cycle,4
+crumhorn_tmu_eco2,bench_restart_cycles,4
+crumhorn_tmu_eco2,cell_area_um2,834682
+crumhorn_tmu_eco2,core_area_um2,4.2039e+06
+crumhorn_tmu_eco2,die_area_um2,4.29511e+06
+crumhorn_tmu_eco2,excepted_endpoints,7577
+crumhorn_tmu_eco2,exceptions,8
+crumhorn_tmu_eco2,hold_slack_ns,0.080841
+crumhorn_tmu_eco2,max_delays_ns,7.142
+crumhorn_tmu_eco2,period_ns,7.142
+crumhorn_tmu_eco2,power_mw,121.591
+crumhorn_tmu_eco2,setup_slack_ns,0.570187
+crumhorn_tmu_eco2,synth_cells,31768
+crumhorn_tmu_eco2,timed_endpoints,71786
+crumhorn_tmu_eco2,wire_length_um,3.29795e+06

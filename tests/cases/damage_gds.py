@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a GDS with one layer taken out of every cell, or with the cells of a name emptied
-(a macro left as its abstract would be)."""
+"""Copy of a GDS with one layer taken out of every cell, with the cells of a name emptied
+(a macro left as its abstract would be), or with one cell deleted."""
 import argparse
 import re
 import sys
@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 damage = parser.add_mutually_exclusive_group(required=True)
 damage.add_argument("--drop-layer", metavar="LAYER/DATATYPE")
 damage.add_argument("--empty-cells", metavar="REGEX", help="cells whose shapes and instances are removed")
+damage.add_argument("--delete-cell", metavar="NAME", help="a cell removed from the library with its instances")
 parser.add_argument("source")
 parser.add_argument("target")
 args = parser.parse_args()
@@ -23,6 +24,11 @@ if args.drop_layer:
     if index is None:
         sys.exit(f"{args.source} has no layer {args.drop_layer}")
     layout.delete_layer(index)
+elif args.delete_cell:
+    cell = layout.cell(args.delete_cell)
+    if cell is None:
+        sys.exit(f"{args.source} has no cell {args.delete_cell}")
+    layout.delete_cell(cell.cell_index())
 else:
     pattern = re.compile(args.empty_cells)
     emptied = [cell for cell in layout.each_cell() if pattern.fullmatch(cell.name)]
