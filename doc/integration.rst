@@ -329,7 +329,7 @@ The instruction register is 4 bits long, and the block has no boundary-scan regi
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x2C7A5001 in release 1.1 (0x1C7A5001 in release 1.0), selected after TAP reset
+     - 32 bits, 0x2C7A5001 in releases 1.1 and 1.2 (0x1C7A5001 in release 1.0), selected after TAP reset
    * - ``MBIST_START``
      - 1000
      - 1 bit, Update-DR with 1 requests a memory test
@@ -517,17 +517,66 @@ For the chip it changes the following:
      - the same text apart from the antenna figures of ``status_error[0]``, whose net was rerouted
 
 The figures come from the port comparisons of ``make handoff`` in runs release-1 and release-1.1.
-The timing views must be replaced with those of release 1.1, the abstract may stay, and the supply feed points, clock insertion (2.040 ns at the slow corner in the view) and IR share are unchanged.
+The supply feed points, clock insertion (2.040 ns at the slow corner in the view) and IR share are unchanged.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is ECO 2 on the layout of release 1.1: the block is delivered filled.
+Its cells, wires, pins, outline and logic are those of release 1.1.
+The rows hold wider plain fillers, Metal1 to TopMetal1 carry floating metal fill, and the GDS carries Activ and GatPoly fill in its top cell (Specification, Fill).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - GDS
+     - no fill shape
+     - fill on Activ, GatPoly and Metal1 to TopMetal1 (datatype 22), fillers ``sg13g2_fill_1`` to ``fill_8``
+   * - physical netlist
+     - fillers ``fill_1`` and ``fill_2``
+     - 133,897 fillers of four widths
+   * - logical netlist, abstract (LEF)
+     - reference
+     - the same text
+   * - parasitics and timing views
+     - reference
+     - extracted with the fill in, as the view's extractor counts floating fill (about 5% more capacitance); clock insertion 2.072 ns at the slow corner in the view (2.040 ns before)
+   * - port setup figures of the timing views
+     - reference
+     - 882 ports moved at each corner; the largest loss is 0.238 ns at ``status_late[0]`` (slow corner), and the worst port figure went from 3.723 ns to 3.567 ns at the slow corner
+   * - port hold figures of the timing views, zero outside delay
+     - reference
+     - the largest change is 0.051 ns more hold needed at ``vec_valid[2]`` (slow corner), and the worst port figure moved by 0.041 ns (slow), 0.025 ns (typical) and 0.013 ns (fast) toward more hold needed
+   * - constraint files
+     - reference
+     - the same delays and clocks; the port delays name other register clock pins as their reference, picked by the new extraction's clock arrivals
+   * - worst slack inside the block, sign-off
+     - setup +0.570 ns, hold +0.081 ns
+     - the same, since the sign-off's extraction does not see fill; with the fill grounded, setup +0.513 ns and hold +0.081 ns (``runs/eco_2.rst``)
+
+The figures come from the port comparisons of ``make handoff`` in runs release-1.1 and eco2-run-1.
+
+.. list-table:: Views that each release needs at the chip
+   :header-rows: 1
+   :widths: 16 84
+
+   * - release
+     - views to take
+   * - 1.0
+     - every view
+   * - 1.1
+     - every view; the abstract too, although only the antenna figures of ``status_error[0]`` changed with its rerouted net, because the chip's antenna check reads them
+   * - 1.2
+     - the GDS, the physical netlist, the timing views, the parasitics and the constraint files; the logical netlist and the abstract are those of release 1.1
 
 Density and fill
 ----------------
 
-The block places no fill of its own.
-Its GDS has no shape on a filler (22), slit (24) or nofill (23) datatype, nor on NoMetFiller (160/0).
-The free sites of the rows hold the kit's filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``), which draw the Metal1 rails, Activ, GatPoly and the wells.
-The 16 SRAMs draw their own layout from Activ to Metal4, merged into the GDS.
-Over them the block draws only its Metal5 straps and TopMetal1 stripes.
-
+The block is delivered filled, and it meets the kit's density rules in its own windows.
 The kit bounds density in its KLayout density deck (``density.drc``) and in the SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25.
 It counts a layer's drawing and filler, less slits.
 Every layer has a global minimum over the chip, and all but GatPoly have a global maximum.
@@ -535,143 +584,93 @@ Activ and Metal1 to Metal5 also have limits in every 800 um by 800 um window, st
 ``make density`` measures these on the block's GDS with the SRAM layouts in, over the outline.
 It places 24 windows, starting from the lower left corner, with a last column and row flush with the east and north edges, as the deck does.
 
-.. list-table:: Density of release 1.0's GDS (run density-1, ``make density`` on ``build/finish/crumhorn_tmu.gds``)
+.. list-table:: Density of release 1.2's GDS (run eco2-run-1, ``make density`` on the filled GDS)
    :header-rows: 1
-   :widths: 12 11 11 11 16 12 27
+   :widths: 14 12 12 12 22 28
 
    * - layer
      - outline (%)
+     - of it fill (%)
      - over the macros (%)
-     - outside the macros (%)
      - windows, lowest to highest (%)
-     - windows under the minimum
      - kit's limits (%)
    * - Activ
-     - 31.35
+     - 35.18
+     - 1.20
      - 41.19
-     - 25.84
-     - 23.58 to 36.24
-     - 1 of 24
+     - 30.10 to 38.54
      - AFil.g 35 to AFil.g1 55, windows AFil.g2 25 to AFil.g3 65
    * - GatPoly
-     - 18.98
+     - 24.49
+     - 0.96
      - 19.43
-     - 18.72
      - no window rule
-     - 
      - GFil.g at least 15
    * - Metal1
-     - 26.25
+     - 42.66
+     - 16.41
      - 38.11
-     - 19.62
-     - 14.90 to 32.96
-     - 4 of 24
+     - 39.06 to 51.16
      - M1.j 35 to M1.k 60, windows M1Fil.h 25 to M1Fil.k 75
    * - Metal2
-     - 17.51
+     - 36.87
+     - 19.36
      - 40.25
-     - 4.79
-     - 2.76 to 26.52
-     - 21 of 24
+     - 25.86 to 43.86
      - M2.j 35 to M2.k 60, windows M2Fil.h 25 to M2Fil.k 75
    * - Metal3
-     - 20.42
+     - 38.68
+     - 18.26
      - 44.80
-     - 6.79
-     - 4.10 to 30.86
-     - 12 of 24
+     - 28.64 to 42.99
      - M3.j 35 to M3.k 60, windows M3Fil.h 25 to M3Fil.k 75
    * - Metal4
-     - 20.31
+     - 39.53
+     - 19.21
      - 45.71
-     - 6.11
-     - 5.63 to 29.71
-     - 12 of 24
+     - 27.95 to 42.97
      - M4.j 35 to M4.k 60, windows M4Fil.h 25 to M4Fil.k 75
    * - Metal5
-     - 11.19
-     - 21.04
-     - 5.68
-     - 3.23 to 17.75
-     - 24 of 24
+     - 44.84
+     - 33.65
+     - 56.90
+     - 36.22 to 49.00
      - M5.j 35 to M5.k 60, windows M5Fil.h 25 to M5Fil.k 75
    * - TopMetal1
-     - 17.74
-     - 25.44
-     - 13.43
+     - 35.06
+     - 17.34
+     - 33.85
      - no window rule
-     - 
      - TM1.c 25 to TM1.d 70
    * - TopMetal2
      - empty
      - 
      - 
      - no window rule
-     - 
      - TM2.c 25 to TM2.d 70
 
+Every window and global figure of Activ to TopMetal1 lies within the kit's limits, and the sign-off's run of the kit's density deck on the same GDS flags only TM2.c.
 The macros cover 35.86% of the outline.
-No window is over its maximum.
-On every windowed layer the lowest window is the south centre, x 800 to 1600 um and y 0 to 800 um, between the two macro columns.
-Before fill, every layer of the block but GatPoly is under its global minimum.
+The thinnest margins are Activ's global figure (0.18 points) and Metal2's north-centre window, x 800 to 1600 um and y 893 to 1693 um (0.86 points).
 
 Where the chip's fill may enter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's windows cannot be raised by fill outside the block, so the chip's fill must enter the outline.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - layers
-     - rule
-   * - Metal1 to Metal4
-     - Within the outline, except over the 16 macro footprints. Over the macros these layers are the SRAMs' own layout, already at 38% to 46%, so they need no fill. Fill between the SRAM's lines would load nets that the kit laid out without it.
-   * - Metal5, TopMetal1
-     - Within the whole outline, over the macros included. The macros draw nothing there, and their abstracts leave these layers to routing. The block's straps and stripes already cross them. Metal5 is under M5Fil.h in every window, and fill outside the macros alone barely reaches the limit in the estimate below.
-   * - Activ, GatPoly
-     - Within the outline, except over the macro footprints, at the kit's clearances. The rows leave little room.
-   * - TopMetal2
-     - The chip's layer. The block has no shape on it, so the chip's straps and their fill may cover the whole outline.
-
-Neither the block nor the SRAM layouts carry a fill exclusion, so the kit's filler, run on the chip, would also fill the macros.
-The chip must draw Metal1 to Metal4 nofill (8/23, 10/23, 30/23, 50/23) and Activ and GatPoly nofill (1/23, 5/23) over each macro's footprint.
-Each footprint is the SRAM's prBoundary, 702.83 um by 136.97 um, at its placement in the routed DEF.
-The footprints lie in two columns, x from 130.16 to 832.99 um and from 1703.60 to 2406.43 um, with y from 49.14 to 1646.46 um.
-A footprint's 96,300 um² is within GatPoly:nofill's largest area (GFil.i).
-NoMetFiller (160/0) is not suitable here, because it would also keep fill off Metal5 and TopMetal1.
-
-The fill keeps the kit's minimum from the block's wires.
-This is MFil.c, 0.42 um, on Metal1 to Metal5, and TM1Fil.c, 3 um, on TopMetal1.
-The block has no TRANS shape, so the 1 um from TRANS does not apply.
-
-An estimate placed square fill patterns like the kit's metal filler over the block, 0.42 um from its metal.
-In that estimate, every window passes MnFil.h only in these cases:
-
-- Metal1, Metal2 and Metal4: squares at the kit's smallest spacing, 0.42 um. The lowest windows come to 39.9%, 27.3% and 28.2%.
-- Metal3: squares at 1 um (25.2%).
-- Metal5: squares at 1 um over the macros as well (34.8%, and 25.2% without them).
-
-With the filler's default spacing of 1.5 um and 2 um, two or three windows stay under on each of Metal1 to Metal4, and thirteen on Metal5 outside the macros.
-A wider keep-out from the signal wires leaves less room than this.
-
-For Activ, the kit's clearances to the cells' Activ, GatPoly, Cont and well edges leave about 5% of the outline outside the macros.
-In a like estimate, fill there lifts the south-centre window only from 23.6% to about 24.2%, still under AFil.g2.
-So a chip window that lies in that part of the block stays under AFil.g2 whatever the chip fills.
-It needs a waiver, or enough Activ south of the edge if the window crosses it.
-The block could raise it only with Activ-rich fill or decap cells in the rows, and release 1.0 has none.
-The estimates and their method are in ``runs/density.rst``.
+None inside the outline on Activ to TopMetal1.
+The block's own fill is placed, checked and timed with the block, and fill added over it would change its density, its coupling and its timing views.
+The chip's filler must therefore take the block's outline (its prBoundary, 2536.32 um by 1693.44 um at the block's origin) as a keep-out on Activ, GatPoly and Metal1 to TopMetal1.
+The block carries no nofill marker of its own, because a marker over the whole outline would break the kit's largest nofill areas (GFil.i, for one).
+TopMetal2 is the chip's layer, and the chip's straps and fill may cover the whole outline on it.
+The block's GDS has no shape on TopMetal2, and its global density there is for the chip to meet.
 
 What the chip's density check needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - It must run on the merged chip GDS after fill, with this GDS in the block's place, SRAM layouts included. The abstract blocks every layer over the whole outline and says nothing of density.
-- The chip's windows fall on the chip's grid, not the block's. The figures above locate the weak parts, but they are not the chip's windows.
-- A window that lies wholly in the outline sees only the block and the chip's fill inside it, so the rules above decide whether it passes.
-- Windows that cross the block's edge mix the block with the chip. The block's outermost 10 um holds no rows. Only the pins' wires and the TopMetal1 stripes cross it. The south edge between x 800 and 1600 um borders the block's lowest windows on every layer, so the windows crossing it there are the ones to watch.
-- The global rules hold over the whole chip. The block is 4.30 mm² of it and is under every global minimum but GatPoly's before fill.
-- The block's parasitics and timing views hold no fill, so the coupling that fill adds to its wires must be covered by the chip's timing.
+- The chip's windows fall on the chip's grid, not the block's. A window that lies wholly in the outline sees only the block, and the block's own windows above show how far each layer lies from its limits.
+- Windows that cross the block's edge mix the block with the chip. The block's outermost 10 um holds its ring of Activ fill and metal fill, and only the pins' wires and the TopMetal1 stripes cross the edge.
+- The global rules hold over the whole chip. The block is 4.30 mm² of it and meets every global limit but TopMetal2's by itself.
+- The fill floats. The block's parasitics and timing views of release 1.2 count it as their extractor does, and the sign-off's bound with the fill grounded is in ``runs/eco_2.rst``.
 
 Limits and what was not checked
 -------------------------------
@@ -681,7 +680,7 @@ Limits and what was not checked
 - The power figures are given at three corners (Specification, Power grid and IR drop), and the IR case at the typical corner, as the sign-off takes it. The SRAM power rests on the kit's single access energy and is an estimate.
 - The IR drop is static and counts no glitch power. The current of each feed point is not given.
 - Parasitics of the slow and fast corners are scaled from one typical extraction, not extracted from corner models.
-- The hold slack at the SRAM data inputs is +0.024 ns at the fast corner (run final-1), the thinnest in the block.
-- The SRAMs are black boxes to DRC and LVS, as the kit delivers them. The kit's extra DRC rules ran apart, once on the final layout, with 0 violations (``make drc-extra``).
-- The density rules were measured on the block alone, before fill (see Density and fill). The chip's fill inside the outline was estimated, not run, and no density check has run on a chip with the block in it.
+- The hold slack at the SRAM data inputs was +0.024 ns at the fast corner in release 1.0 (run final-1). From release 1.1 on the worst hold slack in the block is +0.081 ns.
+- The SRAMs are black boxes to DRC and LVS, as the kit delivers them. The kit's extra DRC rules ran apart on the layouts of releases 1.0 and 1.2 (``make drc-extra-1.0``, ``make drc-extra``).
+- The density rules were checked on the block alone, filled (see Density and fill). No density check has run on a chip with the block in it.
 - ``tdo`` has no high-impedance state, and the block has no boundary-scan register.

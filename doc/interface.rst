@@ -479,6 +479,9 @@ The block has no boundary-scan register.
    * - 1.1 (ECO 1)
      - 0x2C7A5001
      - 2
+   * - 1.2 (ECO 2, fill only)
+     - 0x2C7A5001
+     - 2
 
 Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 

@@ -234,6 +234,28 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``density.rst``
 
+   * - eco2-trial-1
+     - ``4a63af7`` with ECO 2's first scripts, project build
+     - make eco2 with metal fill only (0.42 um, 2 um and 1 by 5 um shapes), then a full sign-off: failed drc on AFil.g, M2Fil.h and TM2.c
+     - +0.570
+     - 0
+     - +0.081
+     - 6 edges (start)
+     - 3 density markers
+     - die 4,295,106
+     - ``eco_2.rst``
+
+   * - eco2-run-1
+     - ``b8f70a1``, project build
+     - make eco2 with the final fill rules, Activ fill and keep-outs, own checks, sign-off with --record: SIGNOFF OPEN (29 passed, TM2.c pending), fill bound +0.513 ns setup, +0.081 ns hold
+     - +0.570
+     - 0
+     - +0.081
+     - 6 edges (start)
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``eco_2.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.

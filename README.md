@@ -7,37 +7,45 @@ The block is one flat level, `crumhorn_tmu`, in IHP SG13G2 with sixteen two-port
 
 ![routed block](runs/routed.png)
 
-The picture shows the routed block of run final-1 (release 1.0; release 1.1 looks the same at this scale): the two macro columns with their pin channels, the logic in the centre, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the three 30 um TopMetal1 trunks of the power grid at one, three and five sixths of the width.
+The picture shows the routed block of run final-1 (release 1.0; releases 1.1 and 1.2 look the same at this scale, without the fill): the two macro columns with their pin channels, the logic in the centre, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the three 30 um TopMetal1 trunks of the power grid at one, three and five sixths of the width.
 
 ## Releases
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
 | 1.0 | `a5565e8` | the block as built from the frozen RTL, scripts and constraints | `make release` in a fresh clone of that commit (now `make release-1.0`): SIGNOFF PASS under the release bars, 30 passed, nothing pending (`runs/release_1.rst`) |
-| 1.1 | `5ad1a11` | ECO 1 on release 1.0's routed database: `IDCODE` 0x2C7A5001, hold slack of at least +0.050 ns at every endpoint of the fast corner, 91 cells added and none moved | `make release` in a fresh clone: release 1.0 rebuilt to its recorded hashes, then SIGNOFF PASS of the ECO under the release bars, 31 passed with lock and record, nothing pending, every own check passing (run release-1.1, `runs/eco_1.rst`) |
+| 1.1 | `5ad1a11` | ECO 1 on release 1.0's routed database: `IDCODE` 0x2C7A5001, hold slack of at least +0.050 ns at every endpoint of the fast corner, 91 cells added and none moved | `make release` in a fresh clone (now `make release-1.1`): release 1.0 rebuilt to its recorded hashes, then SIGNOFF PASS of the ECO under the release bars, 31 passed with lock and record, nothing pending, every own check passing (run release-1.1, `runs/eco_1.rst`) |
+| 1.2 | RELEASE12 | ECO 2 on release 1.1's routed database: the block's own fill, wider plain fillers, metal fill on Metal1 to TopMetal1 and Activ and GatPoly fill, every density window and global figure within the kit's limits; no cell added or moved | `make release` in a fresh clone: releases 1.0 and 1.1 rebuilt to their recorded hashes, then SIGNOFF OPEN of the ECO with the density rules, RESULT12 (run release-1.2, `runs/eco_2.rst`) |
 
-The ECO keeps the frozen files as they are: its RTL and bench changes are the patches in `eco/`, applied to a copy in `build/eco1/source`, and its layout scripts are `flow/eco_*.tcl`.
-Its sign-off configuration is `signoff/crumhorn_tmu_eco1.toml`, with the same locked limits, a `[frozen]` table against release 1.0's layout and its own goals.
+Release 1.2 is not signed off in the sense of SIGNOFF PASS: the kit's density deck judges the global minimum of TopMetal2 (TM2.c) on the block, and TopMetal2 belongs to the chip, so the block draws nothing there.
+That one item stands in `signoff/pending`, and the release's sign-off therefore runs without `--release`, whose bars allow nothing open.
+
+The ECOs keep the frozen files as they are.
+ECO 1's RTL and bench changes are the patches in `eco/`, applied to a copy in `build/eco1/source`, and its layout scripts are `flow/eco_*.tcl`.
+ECO 2 changes no RTL and fills release 1.1's database with `flow/eco2_fill.tcl` and its stream with `scripts/front_fill.py`.
+Each has its sign-off configuration (`signoff/crumhorn_tmu_eco1.toml`, `signoff/crumhorn_tmu_eco2.toml`), with the same locked limits, a `[frozen]` table against the layout it starts from and its own goals.
 
 ## Targets
 
-The targets table gives run release-1.1, the sign-off of release 1.1 from a clean checkout, with its own checks on the ECO layout.
+The targets table gives run release-1.2, the sign-off of release 1.2 from a clean checkout, with its own checks on the filled layout.
+The sign-off's extraction does not see the fill, so the timing rows also give the bound with the fill held at ground (`make fill-bound`, `runs/eco_2.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns | setup WNS +0.570 ns in func and mbist, +1.597 ns in shift | sign-off slack |
-| hold, fast corner, 50 ps uncertainty, every mode | 0 ns, and the ECO's own +0.050 ns | +0.081 ns (+0.024 ns in release 1.0) | sign-off slack and goals |
-| clock insertion delay | at most 3.0 ns | 2.187 ns slow, 1.413 ns typical, 0.954 ns fast | `make clock-tree` on the ECO layout |
-| clock skew, every register and macro clock pin | at most 0.6 ns | 0.389 ns slow, 0.257 ns typical, 0.172 ns fast | `make clock-tree` on the ECO layout |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns, and ECO 2's own +0.470 ns in func and mbist | setup WNS +0.570 ns in func and mbist, +1.597 ns in shift; with the fill grounded +0.513 ns and +1.143 ns | sign-off slack and goals; `make fill-bound` |
+| hold, fast corner, 50 ps uncertainty, every mode | 0 ns, and the ECOs' own +0.050 ns | +0.081 ns, and +0.081 ns with the fill grounded (+0.024 ns in release 1.0) | sign-off slack and goals; `make fill-bound` |
+| clock insertion delay | at most 3.0 ns | 2.187 ns slow, 1.413 ns typical, 0.954 ns fast | `make clock-tree` on the filled layout, with release 1.1's routed parasitics |
+| clock skew, every register and macro clock pin | at most 0.6 ns | 0.389 ns slow, 0.257 ns typical, 0.172 ns fast | `make clock-tree` on the filled layout |
 | throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained` |
 | latency of a due marker | at most 8 cycles | 6 | bench `+test=directed` |
 | restart after a match event | at most 4 cycles | 4 | bench `+test=directed` |
-| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.86% (10.29 mV) on VDD, 0.68% (8.13 mV) on VSS, final grid; the first grid gives 1.21% on release 1.0's netlist | sign-off ir; `make ir-first` in run final-1 |
-| power, virus above sustained | virus higher | 129.2 mW against 118.4 mW at the typical corner over full traffic; 121.6 mW for the whole virus run in the sign-off | `make power` on the ECO layout and sign-off power |
-| cells | about 32,000 (ceiling 64,000) | 31,768 standard cells synthesized, 30,258 without buffers and ties; 43,764 placed on the routed block | sign-off size and placement |
+| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.86% (10.29 mV) on VDD, 0.68% (8.14 mV) on VSS, final grid; the first grid gives 1.21% on release 1.0's netlist | sign-off ir; `make ir-first` in run final-1 |
+| power, virus above sustained | virus higher | 129.2 mW against 118.4 mW at the typical corner over full traffic; 121.6 mW for the whole virus run in the sign-off | `make power` on the filled layout and sign-off power |
+| cells | about 32,000 (ceiling 64,000) | 31,768 standard cells synthesized, 30,258 without buffers and ties; 43,764 placed on the routed block, none added by ECO 2 | sign-off size, placement and frozen |
 | utilization at the start of placement | 53% | 53.01% (56.5% on the routed block) | `make check-floorplan` in run final-1, sign-off placement |
-| outline | 3:2 rectangle, die at most 4,295,200 um2 | die 2536.32 x 1693.44 um (4,295,106 um2), core 2516.16 x 1670.76 um, pins and outline unchanged by the ECO | sign-off placement, goals and frozen |
-| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean; the kit's extra rules gave 0 on release 1.0 (`runs/signoff_drc_extra.txt`) and were not run on release 1.1 | sign-off; `make drc-extra` on release 1.0 |
+| outline | 3:2 rectangle, die at most 4,295,200 um2 | die 2536.32 x 1693.44 um (4,295,106 um2), core 2516.16 x 1670.76 um, pins and outline unchanged by the ECOs | sign-off placement, goals and frozen |
+| layer density, the kit's rules in the block's own windows | every window and global figure within the kit's limits | within on Activ to TopMetal1: lowest windows Activ 30.10%, Metal1 to Metal5 39.06%, 25.86%, 28.64%, 27.95%, 36.22% (minimum 25%); global Activ 35.18% (minimum 35%); TopMetal2 is empty, as it is the chip's (TM2.c pending) | sign-off drc with the density deck; `make density` |
+| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean; the kit's extra rules: EXTRA12 | sign-off; `make drc-extra` |
 | coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 
@@ -59,7 +67,9 @@ Closed: the specification (`doc/interface.rst`, `doc/specification.rst`), the re
 
 Closed in release 1.1: ECO 1 with its own sign-off, the hold margin at the SRAM inputs (`runs/eco_1_hold.rst`), the layer density of the released GDS and where the chip may fill (`doc/integration.rst`, `runs/density.rst`), and the check of each target's needs.
 
-Open: the hand-off views have not been used by a chip-level run. The kit's density rules are not met by the block alone before the chip's fill, and one Activ window cannot reach its minimum with fill (`runs/density.rst`). The kit's extra DRC rules were not run on release 1.1. The SRAMs are black boxes to DRC and LVS.
+Closed in release 1.2: ECO 2, the block's own fill, with every density window and global figure of Activ to TopMetal1 within the kit's limits, the fill's timing bound and the kit's extra DRC rules on the filled layout (`runs/eco_2.rst`).
+
+Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`); release 1.2 is therefore SIGNOFF OPEN, not SIGNOFF PASS. The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
 
 ## Building
 
@@ -72,7 +82,7 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 
 | command | result |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
+| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, ECO 2's configuration and fill rules, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
 | `make bench` | every bench run on the RTL in the simulator |
 | `make synth`, `make synth-depths` | the netlist, and the trial at depths 1 to 3 |
 | `make place` | floorplan, scan swap, power grid and global placement with the port regions |
@@ -81,14 +91,18 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 | `make equiv` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF, every mode and corner |
 | `make finish` | scan stitch, clock tree, routing, fill, DEF, netlist and GDS |
-| `make signoff` | release 1.0 to GDS with every own check, the first grid's IR map and its whole sign-off with `--record`, then ECO 1 with its own checks and sign-off with `--record` |
-| `make release` | release 1.1: release 1.0 rebuilt and held to its recorded hashes, ECO 1, its own checks and its sign-off under the release bars |
+| `make signoff` | release 1.0 to GDS with every own check, the first grid's IR map and its whole sign-off with `--record`, then ECO 1 and ECO 2, each with its own checks and sign-off with `--record` |
+| `make release` | release 1.2: releases 1.0 and 1.1 rebuilt and held to their recorded hashes, ECO 2, its own checks, its sign-off with the density rules and the fill's timing bound |
+| `make release-1.1`, `make release-1.1-hashes` | release 1.1 as released, and the check of its DEF and GDS against `eco/release_1.1.sha256` |
 | `make signoff-1.0`, `make release-1.0`, `make release-1.0-hashes` | release 1.0 alone, and the check of its DEF and GDS against `eco/release_1.0.sha256` |
 | `make eco`, `make eco-checks`, `make eco-signoff` | ECO 1 to GDS in `build/eco1`, the own checks on its layout (with `eco-start-bad` and `eco-cones-bad`), its sign-off |
+| `make eco2`, `make eco2-checks`, `make eco2-signoff` | ECO 2 to the filled GDS in `build/eco2`, the own checks on its layout (with `eco2-start-bad`, `eco2-rules-bad`, `eco2-front-fill-bad` and `window-content-bad`), its sign-off and `make fill-bound` |
+| `make fill-bound`, `make fill-bound-bad` | setup and hold of every mode with the fill held at ground, against the ECO's targets |
+| `make window-content` | what fills each density window of release 1.1, and a picture of its lowest window |
 | `make hold-paths`, `make hold-compare` | hold paths taken apart into clock, data and library components, at global route, after routing and at sign-off |
 | `make density`, `make density-bad` | each layer's density of the final GDS against the kit's density rules |
-| `make drc-extra` | the kit's extra DRC rules on the final layout |
-| `make handoff`, `make handoff-bad` | the views of release 1.1 (`make handoff-views` for release 1.0): GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and both netlists, each read back |
+| `make drc-extra`, `make drc-extra-1.0` | the kit's extra DRC rules, with the density rules, on release 1.2's filled layout, and on release 1.0's |
+| `make handoff`, `make handoff-bad` | the views of release 1.2 (`make handoff-1.1` for release 1.1, `make handoff-views` for release 1.0): GDS with fill, LEF, Liberty and SPEF of each corner, SDC of each mode and both netlists, each read back |
 | `make clock-tree`, `make scan-shift`, `make xcheck`, `make power`, `make ir-maps`, `make ir-first` | the own checks, each with a `-bad` target that shows it failing where it has one |
 | `make picture`, `make routed-picture` | pictures of the placed and the routed block |
 
