@@ -154,7 +154,7 @@ The same extractor with the fill left floating adds 5.2% to the total capacitanc
 Before and after
 ----------------
 
-Release 1.1 is run release-1.1 and release 1.2 is run eco2-run-1, whose figures release-1.2 repeated.
+Release 1.1 is run release-1.1 and release 1.2 is run release-1.2, whose figures equal those of eco2-run-1.
 TNS is 0 in every mode and corner of both.
 
 .. list-table::
@@ -189,13 +189,13 @@ TNS is 0 in every mode and corner of both.
      - 0, with the density rules: only TM2.c, pending
    * - DRC, extra rules
      - not run
-     - see below
+     - 0 (862 rules with the main and density rules, only TM2.c, pending), 29 min at 4 threads
    * - LVS
      - clean
      - clean
    * - sign-off run time
      - 12 min
-     - 19 min at 10 threads, 18.9 min of it in DRC with the density rules
+     - 19 min at 10 threads, as long as its DRC with the density rules (18.9 min), beside which the other checks ran; 37.6 min for the whole of ``make release`` in a fresh clone
 
 The IR and power figures come from extractions that hold no fill, and the fill floats, so its only path to them is the capacitance of its coupling, which static IR does not see.
 The IR drop moved from 0.85717% to 0.85733% on ``VDD`` and from 0.67792% to 0.67800% on ``VSS`` (under 0.002 mV), at the same places, because the grid's solver sees the new fillers' supply pins on the rails.
@@ -254,7 +254,7 @@ The IR drop moved from 0.85717% to 0.85733% on ``VDD`` and from 0.67792% to 0.67
    * - TopMetal1
      - 
      - 
-     - 17.74
+     - 17.72
      - 35.06
      - global 25 to 70
    * - TopMetal2
@@ -264,7 +264,7 @@ The IR drop moved from 0.85717% to 0.85733% on ``VDD`` and from 0.67792% to 0.67
      - 0.00
      - the chip's layer
 
-The release 1.1 figures are ``make density`` on its GDS, and those of release 1.2 ``make density`` on the filled GDS (eco2-run-1).
+The release 1.1 figures are ``make density`` on its GDS (``build/eco1/finish/crumhorn_tmu.gds``), and those of release 1.2 ``make density`` on the filled GDS (eco2-run-1).
 The lowest window of release 1.2 is still the south centre on Activ, and the north centre (x 800 to 1600 um, y 893 to 1693 um) on Metal2 to Metal5, where dense routing leaves narrow gaps.
 No window of any layer is over its maximum.
 The sign-off's DRC with the kit's density deck agrees: its only marker is TM2.c.
@@ -275,7 +275,8 @@ Sign-off
 
 ``signoff run signoff/crumhorn_tmu_eco2.toml --record`` (eco2-run-1) gave::
 
-    FAIL  drc          ... fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: TopMetal2 belongs to the chip ...]
+    OPEN  drc          3 of 4 items passed, 1134 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: TopMetal2 belongs to the chip ...]
     PASS  goals        9 of 9 items passed
     SIGNOFF OPEN crumhorn_tmu_eco2 (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
 
@@ -283,6 +284,18 @@ TopMetal2 belongs to the chip (requirements, Layers), so the block draws nothing
 That one item stands in ``signoff/pending``.
 The release bars allow nothing open, so release 1.2's sign-off runs without ``--release`` and ends in SIGNOFF OPEN with that item.
 Every other check passed, the goals included: setup +0.570 ns in func and mbist, hold +0.081 ns, 0 cells moved and 0 added.
+
+Release 1.2
+-----------
+
+``make release`` ran in a fresh clone of ``df86575`` with an empty ``build/`` (run release-1.2, 37 min 38 s at 8 threads, 8.6 GB at most).
+It rebuilt release 1.0 and release 1.1 to their recorded DEF and GDS hashes, built ECO 2, ran every own check below and the fill bound, and ran the sign-off without ``--release``.
+The sign-off gave SIGNOFF OPEN crumhorn_tmu_eco2 with 30 checks passed, the lock and the record of eco2-run-1's figures included, and only TM2.c open (``signoff_release12.txt``).
+Its DEF and GDS equal those of eco2-run-1 byte for byte, the GDS with its dates of writing zeroed, and their hashes are kept in ``eco/release_1.2.sha256`` for the next ECO's start.
+The fill bound gave the same figures as in eco2-run-1.
+
+``make drc-extra`` ran the sign-off's DRC with the kit's extra rules as well as the main and density rules on the same filled GDS, in the project's build (run drc-extra-1.2, ``signoff_drc_extra_eco2.txt``).
+It ran 862 rules in 29 min 15 s with 4 threads, and its only marker was TM2.c.
 
 Own checks
 ----------

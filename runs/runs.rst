@@ -256,6 +256,28 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``eco_2.rst``
 
+   * - release-1.2
+     - ``df86575``, fresh clone
+     - make release: releases 1.0 and 1.1 rebuilt to their hashes, ECO 2, own checks on the filled layout, fill bound, SIGNOFF OPEN (30 passed, only TM2.c open, pending)
+     - +0.570
+     - 0
+     - +0.081
+     - 6 edges (start)
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``eco_2.rst``
+
+   * - drc-extra-1.2
+     - ``df86575``, project build
+     - make drc-extra on release 1.2's filled GDS: the kit's main, extra and density rules, 862 in all, only TM2.c (pending)
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``eco_2.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.

@@ -15,7 +15,7 @@ The picture shows the routed block of run final-1 (release 1.0; releases 1.1 and
 |---|---|---|---|
 | 1.0 | `a5565e8` | the block as built from the frozen RTL, scripts and constraints | `make release` in a fresh clone of that commit (now `make release-1.0`): SIGNOFF PASS under the release bars, 30 passed, nothing pending (`runs/release_1.rst`) |
 | 1.1 | `5ad1a11` | ECO 1 on release 1.0's routed database: `IDCODE` 0x2C7A5001, hold slack of at least +0.050 ns at every endpoint of the fast corner, 91 cells added and none moved | `make release` in a fresh clone (now `make release-1.1`): release 1.0 rebuilt to its recorded hashes, then SIGNOFF PASS of the ECO under the release bars, 31 passed with lock and record, nothing pending, every own check passing (run release-1.1, `runs/eco_1.rst`) |
-| 1.2 | RELEASE12 | ECO 2 on release 1.1's routed database: the block's own fill, wider plain fillers, metal fill on Metal1 to TopMetal1 and Activ and GatPoly fill, every density window and global figure within the kit's limits; no cell added or moved | `make release` in a fresh clone: releases 1.0 and 1.1 rebuilt to their recorded hashes, then SIGNOFF OPEN of the ECO with the density rules, RESULT12 (run release-1.2, `runs/eco_2.rst`) |
+| 1.2 | `df86575` | ECO 2 on release 1.1's routed database: the block's own fill, wider plain fillers, metal fill on Metal1 to TopMetal1 and Activ and GatPoly fill, every density window and global figure within the kit's limits; no cell added or moved | `make release` in a fresh clone: releases 1.0 and 1.1 rebuilt to their recorded hashes, then SIGNOFF OPEN of the ECO with the density rules, 30 passed with lock and record, only TM2.c open (pending), every own check passing (run release-1.2, `runs/eco_2.rst`) |
 
 Release 1.2 is not signed off in the sense of SIGNOFF PASS: the kit's density deck judges the global minimum of TopMetal2 (TM2.c) on the block, and TopMetal2 belongs to the chip, so the block draws nothing there.
 That one item stands in `signoff/pending`, and the release's sign-off therefore runs without `--release`, whose bars allow nothing open.
@@ -45,7 +45,7 @@ The sign-off's extraction does not see the fill, so the timing rows also give th
 | utilization at the start of placement | 53% | 53.01% (56.5% on the routed block) | `make check-floorplan` in run final-1, sign-off placement |
 | outline | 3:2 rectangle, die at most 4,295,200 um2 | die 2536.32 x 1693.44 um (4,295,106 um2), core 2516.16 x 1670.76 um, pins and outline unchanged by the ECOs | sign-off placement, goals and frozen |
 | layer density, the kit's rules in the block's own windows | every window and global figure within the kit's limits | within on Activ to TopMetal1: lowest windows Activ 30.10%, Metal1 to Metal5 39.06%, 25.86%, 28.64%, 27.95%, 36.22% (minimum 25%); global Activ 35.18% (minimum 35%); TopMetal2 is empty, as it is the chip's (TM2.c pending) | sign-off drc with the density deck; `make density` |
-| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean; the kit's extra rules: EXTRA12 | sign-off; `make drc-extra` |
+| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean; with the kit's extra and density rules on the filled GDS 0 violations but TM2.c, pending (`runs/signoff_drc_extra_eco2.txt`) | sign-off; `make drc-extra` |
 | coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 
