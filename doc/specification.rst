@@ -805,13 +805,13 @@ Fill
 
 The block is delivered filled from release 1.2 on, so that it meets the kit's density rules in its own windows and its layout carries the fill that the chip will see.
 The kit's rules are those of the SG13G2 layout rules, sections 5.6, 5.9 and 5.16 to 5.25, as its density deck reads them.
-Activ and Metal1 to Metal5 must lie between 25% and 65% (Activ) or 75% (metal) in every 800 um window stepped by 400 um, and every layer has a global minimum of 35% (25% for TopMetal1, 15% for GatPoly).
+Activ and Metal1 to Metal5 must lie between 25% and 65% (Activ) or 75% (metal) in every 800 um window stepped by 400 um, and every layer has a global minimum of 35% (25% for TopMetal1 and TopMetal2, 15% for GatPoly).
 
 Fillers
 ~~~~~~~
 
 The free sites of the rows hold plain filler cells, the widest that fit first: ``sg13g2_fill_8``, ``sg13g2_fill_4``, ``sg13g2_fill_2`` and ``sg13g2_fill_1``.
-Their Activ rises with their width, because the substrate and well ties of a filler run its full length and the gaps at its ends are fixed.
+The wider fillers carry the larger share of Activ, as the table shows.
 
 .. list-table:: Activ of the fillers (the kit's cell layouts, merged per cell)
    :header-rows: 1
@@ -888,7 +888,7 @@ The SRAM footprints take no metal fill on Metal1 to Metal4, where the macros' ob
 Activ and GatPoly fill
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The database holds no Activ layer, so Activ and GatPoly fill are added to the top cell of the streamed GDS only, and the sign-off's DRC and LVS read them there.
+The database holds no Activ layer, and GatPoly fill must keep its distance from Activ, so Activ and GatPoly fill are added to the top cell of the streamed GDS only, and the sign-off's DRC and LVS read them there.
 The pattern is the kit's filler: 3.4 um Activ squares with a 5.0 um by 1.4 um GatPoly bar across each, on the lattice and at the clearances of the kit's rule values (AFil and GFil).
 They never overlap a cell, a macro or a well, and keep 1.5 um from the outline.
 Only the ring outside the core, the macro halos and the gaps between the SRAM pairs have room, so this fill adds about 1.2% to Activ and 1.0% to GatPoly over the outline.
