@@ -8,8 +8,18 @@ HEAD_DEPTHS := 1 2 3
 export BUILD_DIR
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(SDC_FILES)
+# the frozen sources, which the ECOs and the grade patch in copies
+FROZEN_RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# speed grade: empty for the 140 MHz block, or a grade whose constraints and settings replace
+# the block's (flow/grade_GRADE.tcl, constraints/grade_GRADE/)
+GRADE ?=
+export GRADE
+SDC_DIR := $(if $(GRADE),constraints/grade_$(GRADE),constraints)
+SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(if $(GRADE),$(sort $(wildcard $(SDC_DIR)/*.sdc)))
+FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) $(SDC_FILES)
+# core clock of the bench runs
+BENCH_PERIOD_NS ?= 7.142
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
@@ -86,8 +96,21 @@ NEEDS.release = $(NEEDS.eco2-signoff)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff ci-flow early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
+NEEDS.chip-layers = pyexe-module:klayout.db
+NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
+NEEDS.grade-source = $(NEEDS.eco-source)
+NEEDS.grade-function-signoff = $(NEEDS.eco-function-signoff)
+$(foreach goal,grade-synth grade-place grade-route grade-finish,$(eval NEEDS.$(goal) = $$(NEEDS.finish) program:patch))
+NEEDS.grade-fill = $(NEEDS.eco2)
+NEEDS.grade-macro-places-bad = program:python3
+NEEDS.grade-checks = $(NEEDS.eco2-checks)
+NEEDS.grade-fill-bound = $(NEEDS.eco2)
+NEEDS.grade-signoff = $(NEEDS.eco2-signoff)
+NEEDS.release-1.2-hashes = $(NEEDS.eco2)
+NEEDS.release-2.0 = $(NEEDS.release) $(NEEDS.grade-signoff)
+NEEDS.handoff-2.0 = $(NEEDS.handoff)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -204,9 +227,12 @@ early: $(PLACE_DEF)
 # floorplan and scan targets
 CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+# MACROS_FROM names a layout whose macro places and orientations the block must keep
+MACROS_FROM ?=
 check-floorplan: $(STITCH_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS)) \
-	    --start $(BUILD_DIR)/grid/3_grid.def --placed $(STITCH_DEF) --scan $(BUILD_DIR)/scan/scan_swap.txt
+	    --start $(BUILD_DIR)/grid/3_grid.def --placed $(STITCH_DEF) --scan $(BUILD_DIR)/scan/scan_swap.txt \
+	    $(if $(MACROS_FROM),--macros-from $(MACROS_FROM))
 
 # the constraint reader in the router and in OpenROAD: the committed constraints pass, and a
 # copy with one port misnamed must fail in both
@@ -262,7 +288,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff eco-function-signoff eco2-config ci-flow early
+ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -444,7 +470,7 @@ xcheck-bad: $(XCHECK)/tied/reset_x.log scripts/reset_x.py
 .PHONY: power power-bad
 POWER := $(BUILD_DIR)/power
 # both runs carry full traffic from cycle 280 to cycle 2520, after the restart and before the streams drain
-POWER_WINDOW_PS := 2000000 18000000
+POWER_WINDOW_PS ?= 2000000 18000000
 POWER_BENCH ?= tb/tmu_tb.sv
 $(POWER)/files.f: $(FINAL_NETLIST) $(POWER_BENCH) tb/power_window_tb.sv
 	@mkdir -p $(@D)
@@ -544,6 +570,24 @@ density-bad: scripts/metal_density.py tests/cases/damage_gds.py
 	grep -F 'metal_density: FAIL macro RM_IHPSG13_2P_256x32_c2_bm_bist has no Metal1 in the GDS' $(DENSITY)/bad/no_sram.log
 	rm -f $(DENSITY)/bad/*.gds
 
+# TopMetal2 and its vias belong to the chip, so the block's GDS holds no shape on any of their
+# layers; this stands in for the kit's density rule TM2.c, which the sign-off judges on the block
+.PHONY: chip-layers chip-layers-bad
+CHIP_LAYERS_GDS ?= $(FINAL_GDS)
+CHIP_LAYERS_ARGS = --top $(DESIGN) --layer-properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --layers TopMetal2 TopVia2
+chip-layers: scripts/chip_layers.py
+	$(PYTHON_EXE) scripts/chip_layers.py --gds $(CHIP_LAYERS_GDS) $(CHIP_LAYERS_ARGS)
+
+# the check must fail on a copy of the layout with one TopMetal2 box in its top cell
+chip-layers-bad: scripts/chip_layers.py tests/cases/damage_gds.py
+	@mkdir -p $(BUILD_DIR)/chip_layers_bad
+	$(PYTHON_EXE) tests/cases/damage_gds.py --add-box $(DESIGN) 134/0 100 100 110 110 $(CHIP_LAYERS_GDS) $(BUILD_DIR)/chip_layers_bad/top_metal2.gds
+	if $(PYTHON_EXE) scripts/chip_layers.py --gds $(BUILD_DIR)/chip_layers_bad/top_metal2.gds $(CHIP_LAYERS_ARGS) \
+	    > $(BUILD_DIR)/chip_layers_bad/check.txt; then echo "the layout with a TopMetal2 box passed"; exit 1; else test $$? -eq 1; fi
+	cat $(BUILD_DIR)/chip_layers_bad/check.txt
+	grep -F 'chip_layers: FAIL $(DESIGN) holds 1 shapes on layers that belong to the chip' $(BUILD_DIR)/chip_layers_bad/check.txt
+	rm -f $(BUILD_DIR)/chip_layers_bad/top_metal2.gds
+
 # hand-off views of the routed block, each read back by the program that takes it
 .PHONY: handoff-views handoff-bad
 HANDOFF := $(BUILD_DIR)/handoff
@@ -566,7 +610,7 @@ $(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
 $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) $(HANDOFF_SPEFS) &: $(BUILD_DIR)/finish/7_final.odb $(FEED_POINTS) $(HANDOFF_SCRIPT)
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_STEP=block $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/block.log)
-$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) constraints/%.sdc
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) $(SDC_DIR)/%.sdc
 	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/constraints_$*.log)
 
 # each timing view has a run of its own with one corner loaded, because with several
@@ -687,14 +731,14 @@ hold-paths-bad: scripts/hold_paths.tcl $(FLOW_COMMON)
 ECO := $(BUILD_DIR)/eco1
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCE := $(ECO)/source
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
 ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
 ECO_START_RECORD := eco/release_1.0.sha256
 ECO_SETTINGS := flow/eco_settings.tcl flow/eco_procs.tcl $(FLOW_COMMON)
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 # patched copy of the RTL and bench, with its design description
-$(eval $(call stamp,$(ECO)/source_inputs.sha256,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES) scripts/eco_source.py,eco))
+$(eval $(call stamp,$(ECO)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES) scripts/eco_source.py,eco))
 $(ECO_SOURCE)/design.json: $(ECO)/source_inputs.sha256
 	python3 scripts/eco_source.py $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_SOURCE)
 $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/tmu_tb.sv: $(ECO_SOURCE)/design.json ;
@@ -804,10 +848,15 @@ eco-function-signoff: eco-source
 # the streamed GDS, since the database has no Activ layer
 .PHONY: eco2 eco2-start-bad eco2-rules-bad eco2-front-fill-bad eco2-layout eco2-checks eco2-signoff release-1.1-hashes release handoff
 ECO2 := $(BUILD_DIR)/eco2
-ECO2_START_RECORD := eco/release_1.1.sha256
 ECO2_SETTINGS := flow/eco2_settings.tcl flow/eco_procs.tcl $(FLOW_COMMON)
-ECO2_START_DEF := $(ECO)/finish/$(DESIGN).def
-ECO2_START_GDS := $(ECO)/finish/$(DESIGN).gds
+# the start, its record and the sign-off configuration that extracts it; a grade fills its own
+# routed layout, which has no record
+ECO2_START_DIR ?= $(ECO)/finish
+ECO2_START_RECORD ?= eco/release_1.1.sha256
+ECO2_START_CONFIG ?= signoff/$(DESIGN)_eco1.toml
+ECO2_START_CONFIG_ARGS ?=
+ECO2_START_DEF := $(ECO2_START_DIR)/$(DESIGN).def
+ECO2_START_GDS := $(ECO2_START_DIR)/$(DESIGN).gds
 KIT_RULE_VALUES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 KIT_RULE_OVERRIDE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 PLATFORM_FILL_RULES := $(PLATFORM_DIR)/fill.json
@@ -820,7 +869,7 @@ release-1.1-hashes: $(ECO2_START_DEF) $(ECO2_START_GDS) scripts/layout_hash.py
 # the start must be release 1.1's layout, or ECO 2 stops here
 $(ECO2)/start.txt: $(ECO2_START_DEF) $(ECO2_START_GDS) $(ECO2_START_RECORD) scripts/layout_hash.py
 	@mkdir -p $(@D)
-	python3 scripts/layout_hash.py --def $(ECO2_START_DEF) --gds $(ECO2_START_GDS) --record $(ECO2_START_RECORD) > $@.new \
+	python3 scripts/layout_hash.py --def $(ECO2_START_DEF) --gds $(ECO2_START_GDS) $(if $(ECO2_START_RECORD),--record $(ECO2_START_RECORD)) > $@.new \
 	    || { cat $@.new; echo "eco2: the start is not the routed layout of release 1.1"; rm $@.new; exit 1; }
 	mv $@.new $@
 
@@ -836,7 +885,7 @@ eco2-start-bad: $(ECO2_START_DEF) $(ECO2_START_GDS) $(ECO2_START_RECORD) scripts
 # the sign-off's parasitics of the start, which the fill stage times against
 ECO2_START_SPEF := $(ECO2)/start_parasitics/parasitics/fast_1p32V_m40C.spef
 $(ECO2_START_SPEF): $(ECO2)/start.txt
-	signoff run signoff/$(DESIGN)_eco1.toml --only parasitics --out $(ECO2)/start_parasitics -j $(TOOL_THREADS)
+	signoff run $(ECO2_START_CONFIG) $(ECO2_START_CONFIG_ARGS) --only parasitics --out $(ECO2)/start_parasitics -j $(TOOL_THREADS)
 
 # metal fill rules, from the platform's fill rules and the kit's rule values as installed
 $(ECO2)/fill/fill_rules.json: scripts/fill_rules.py $(PLATFORM_FILL_RULES) $(KIT_RULE_VALUES) $(KIT_RULE_OVERRIDE)
@@ -856,7 +905,7 @@ eco2-rules-bad: scripts/fill_rules.py $(PLATFORM_FILL_RULES)
 	grep -F 'fill_rules: FAIL layer Metal3 has no entry' $(ECO2)/fill/bad/check.txt
 
 # wider fillers and metal fill on the routed database, with its checks and timing
-$(eval $(call stamp,$(ECO2)/finish/inputs.sha256,$(ECO2)/start.txt $(ECO)/finish/7_final.odb $(ECO2)/fill/fill_rules.json $(ECO2)/fill/fill_spaces.txt $(ECO2_START_SPEF) flow/eco2_fill.tcl $(STAGE_REPORTS) $(ECO2_SETTINGS),$(LAYOUT_VERSION)))
+$(eval $(call stamp,$(ECO2)/finish/inputs.sha256,$(ECO2)/start.txt $(ECO2_START_DIR)/7_final.odb $(ECO2)/fill/fill_rules.json $(ECO2)/fill/fill_spaces.txt $(ECO2_START_SPEF) flow/eco2_fill.tcl $(STAGE_REPORTS) $(ECO2_SETTINGS),$(LAYOUT_VERSION)))
 $(ECO2)/finish/7_final.odb: $(ECO2)/finish/inputs.sha256
 	$(call layout,flow/eco2_fill.tcl,$(ECO2)/finish/eco2_fill.log)
 $(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).v: $(ECO2)/finish/7_final.odb
@@ -897,7 +946,7 @@ eco2-layout: $(ECO2_LAYOUT)/finish/$(DESIGN).gds
 
 # the own checks on the filled layout, with release 1.1's patched bench and RTL; the wires are
 # release 1.1's, so the clock tree is timed with its routed parasitics
-ECO2_CHECKS := $(ECO_CHECKS) density density-bad
+ECO2_CHECKS := $(ECO_CHECKS) density density-bad chip-layers chip-layers-bad
 eco2-checks: eco2-layout eco2-start-bad eco2-rules-bad eco2-front-fill-bad window-content-bad
 	$(MAKE) BUILD_DIR=$(ECO2_LAYOUT) SCAN_NETLIST=$(ECO2_LAYOUT)/finish/$(DESIGN).v ROUTED_SPEF=$(ECO)/route/3_route.spef \
 	    XCHECK_RTL="$(ECO_RTL_FILES)" POWER_BENCH=$(ECO_SOURCE)/tb/tmu_tb.sv $(ECO2_CHECKS)
@@ -934,7 +983,9 @@ FILL_BOUND_DIR ?= $(ECO2)/fill_bound
 FILL_BOUND_BASE ?= $(ECO2_START_DEF)
 FILL_BOUND_DEF ?= $(ECO2)/finish/$(DESIGN).def
 FILL_BOUND_SIGNOFF ?= $(BUILD_DIR)/signoff/$(DESIGN)_eco2
-fill_bound = FILL_DEF=$(1) FILL_OUT=$(2) FILL_REFERENCE=$(3) $(call layout,scripts/fill_bound.tcl,$(2).log)
+FILL_BOUND_SETUP_MIN ?= 0.47
+FILL_BOUND_SETUP_MODES ?= func mbist
+fill_bound = FILL_DEF=$(1) FILL_OUT=$(2) FILL_REFERENCE=$(3) FILL_SDC_DIR=$(SDC_DIR) $(call layout,scripts/fill_bound.tcl,$(2).log)
 
 fill-bound: scripts/fill_bound.tcl scripts/fill_bound.py $(FLOW_COMMON)
 	@mkdir -p $(FILL_BOUND_DIR)
@@ -947,8 +998,8 @@ fill-bound: scripts/fill_bound.tcl scripts/fill_bound.py $(FLOW_COMMON)
 	python3 scripts/fill_bound.py endpoints $(FILL_BOUND_DIR)/filled/deltas.tsv $(FILL_BOUND_DIR)/base/extracted.spef \
 	    $(FILL_BOUND_DIR)/filled/extracted.spef --out $(FILL_BOUND_DIR)/endpoints.md
 	python3 scripts/fill_bound.py bound --signoff $(FILL_BOUND_SIGNOFF) --base $(FILL_BOUND_DIR)/base/slacks.tsv \
-	    --filled $(FILL_BOUND_DIR)/filled/slacks.tsv --setup-min 0.47 --setup-modes func mbist --hold-min 0.05 \
-	    --out $(FILL_BOUND_DIR)/bound.md
+	    --filled $(FILL_BOUND_DIR)/filled/slacks.tsv --setup-min $(FILL_BOUND_SETUP_MIN) --setup-modes $(FILL_BOUND_SETUP_MODES) \
+	    --hold-min 0.05 --out $(FILL_BOUND_DIR)/bound.md
 
 # the script must stop on a layout that does not exist and on a mode without constraints, and
 # the bound must fail where a target is not kept
@@ -960,7 +1011,7 @@ fill-bound-bad: scripts/fill_bound.tcl scripts/fill_bound.py $(FLOW_COMMON)
 	grep -F 'fill_bound: FAIL layout $(FILL_BOUND_BAD)/no_such.def cannot be read' $(FILL_BOUND_BAD)/missing.log
 	if FILL_MODES="func scan" $(call fill_bound,$(FILL_BOUND_BASE),$(FILL_BOUND_BAD)/mode,) > /dev/null; then \
 	    echo "fill-bound-bad: a mode without constraints was taken"; exit 1; fi
-	grep -F 'fill_bound: FAIL constraints file constraints/scan.sdc cannot be read' $(FILL_BOUND_BAD)/mode.log
+	grep -F 'fill_bound: FAIL constraints file $(SDC_DIR)/scan.sdc cannot be read' $(FILL_BOUND_BAD)/mode.log
 	test ! -e $(FILL_BOUND_BAD)/missing/slacks.tsv -a ! -e $(FILL_BOUND_BAD)/mode/slacks.tsv
 	if python3 scripts/fill_bound.py bound --signoff $(FILL_BOUND_SIGNOFF) --base $(FILL_BOUND_DIR)/base/slacks.tsv \
 	    --filled $(FILL_BOUND_DIR)/filled/slacks.tsv --setup-min 1.0 --setup-modes func mbist --hold-min 0.05 \
@@ -989,3 +1040,96 @@ window-content-bad: $(ECO2_START_DEF) $(ECO2_START_GDS) scripts/window_content.p
 	    echo "the library without sg13g2_fill_8 passed"; exit 1; fi
 	grep -F 'window_content: FAIL master sg13g2_fill_8 has no layout' $(WINDOW_CONTENT)/bad/check.txt
 	rm -f $(WINDOW_CONTENT)/bad/no_fill_8.gds
+
+# the 160 MHz grade
+# release 1.2's sources with the grade's own patches (eco/grade_160/), built from synthesis to
+# the routed layout by the stages of release 1.0 in a build folder of its own, with the grade's
+# constraints and settings
+.PHONY: grade-source grade-synth grade-place grade-route grade-finish
+GRADE_NAME := 160
+GRADE_DIR := $(BUILD_DIR)/grade_$(GRADE_NAME)
+GRADE_SDC_DIR := constraints/grade_$(GRADE_NAME)
+GRADE_PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "core_period" {print $$3}' $(GRADE_SDC_DIR)/period.sdc)
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/grade_$(GRADE_NAME)/*.patch))
+GRADE_SOURCE := $(GRADE_DIR)/source
+GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+# the bench's window of full traffic, cycles 280 to 2520, at the grade's period
+GRADE_POWER_WINDOW_PS := $(shell awk -v period=$(GRADE_PERIOD_NS) 'BEGIN {print 280 * period * 1000, 2520 * period * 1000}')
+GRADE_VARS = GRADE=$(GRADE_NAME) RTL_FILES="$(GRADE_RTL_FILES)" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
+    POWER_WINDOW_PS="$(GRADE_POWER_WINDOW_PS)"
+GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) $(GRADE_VARS)
+
+# patched copy of the RTL and bench, with its design description at the grade's period
+$(eval $(call stamp,$(GRADE_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(GRADE_PATCHES) $(GRADE_SDC_DIR)/period.sdc scripts/eco_source.py,grade))
+$(GRADE_SOURCE)/design.json: $(GRADE_DIR)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(GRADE_PATCHES)) --clock clk=$(GRADE_PERIOD_NS) \
+	    --sdc $(GRADE_SDC_DIR)/func.sdc --out $(GRADE_SOURCE)
+grade-source: $(GRADE_SOURCE)/design.json
+
+grade-synth grade-place grade-route grade-finish: grade-%: grade-source
+	$(GRADE_MAKE) $*
+
+# lock, design and bench of the grade's patched copy, as CI runs them
+.PHONY: grade-function-signoff
+grade-function-signoff: grade-source
+	signoff run signoff/$(DESIGN)_$(GRADE_NAME).toml --only lock,design,bench --out $(BUILD_DIR)/signoff/grade_function -j $(TOOL_THREADS)
+
+# fill
+# ECO 2's fill stage on the grade's routed database, whose sign-off parasitics come from the
+# grade's configuration with the routed layout in place of the filled one
+.PHONY: grade-fill grade-checks grade-macro-places-bad grade-signoff grade-fill-bound release-1.2-hashes release-2.0 handoff-2.0
+GRADE_CONFIG := signoff/$(DESIGN)_$(GRADE_NAME).toml
+GRADE_FILL_VARS = ECO2_START_DIR=$(GRADE_DIR)/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(GRADE_CONFIG) \
+    ECO2_START_CONFIG_ARGS="-D layout=finish"
+GRADE_LAYOUT := $(GRADE_DIR)/eco2/layout
+grade-fill: grade-source
+	$(GRADE_MAKE) $(GRADE_FILL_VARS) eco2-layout
+
+# own checks on the filled layout of the grade: floorplan with release 1.2's macro places, the
+# checks of release 1.2, and the fill's own failing cases
+GRADE_CHECKS := check-floorplan $(ECO2_CHECKS)
+grade-checks: grade-fill $(ECO2)/finish/$(DESIGN).def
+	$(GRADE_MAKE) $(GRADE_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
+	$(MAKE) BUILD_DIR=$(GRADE_LAYOUT) $(GRADE_VARS) SCAN_NETLIST=$(GRADE_LAYOUT)/finish/$(DESIGN).v \
+	    ROUTED_SPEF=$(GRADE_DIR)/route/6_route.spef XCHECK_RTL="$(GRADE_RTL_FILES)" POWER_BENCH=$(GRADE_SOURCE)/tb/tmu_tb.sv \
+	    MACROS_FROM=$(ECO2)/finish/$(DESIGN).def $(GRADE_CHECKS)
+	$(MAKE) grade-macro-places-bad
+
+# the macro check must fail on a copy of the grade's layout with one SRAM flipped
+grade-macro-places-bad: scripts/check_floorplan.py
+	@mkdir -p $(GRADE_DIR)/macro_places_bad
+	sed -E '0,/^( *- g_domain\\\[0\\\]\.u_domain\.u_sram_low\.u_macro RM_IHPSG13_\S+ .*\) )N ;/s//\1FN ;/' \
+	    $(GRADE_LAYOUT)/stitch/4_stitch.def > $(GRADE_DIR)/macro_places_bad/flipped.def
+	if python3 scripts/check_floorplan.py $(addprefix --lef ,$(CELL_LEFS)) --placed $(GRADE_DIR)/macro_places_bad/flipped.def \
+	    --macros-from $(ECO2)/finish/$(DESIGN).def --only macro_places > $(GRADE_DIR)/macro_places_bad/check.txt; then \
+	    echo "the flipped macro passed"; exit 1; else test $$? -eq 1; fi
+	grep -E '^FAIL macro_places: g_domain\[0\]\.u_domain\.u_sram_low\.u_macro at .* FN, reference .* N$$' $(GRADE_DIR)/macro_places_bad/check.txt
+
+# timing with the fill held at ground, against the grade's sign-off: setup at least 0 in every mode
+GRADE_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_$(GRADE_NAME)
+grade-fill-bound: grade-fill
+	$(GRADE_MAKE) FILL_BOUND_BASE=$(GRADE_DIR)/finish/$(DESIGN).def FILL_BOUND_DEF=$(GRADE_DIR)/eco2/finish/$(DESIGN).def \
+	    FILL_BOUND_SIGNOFF=$(GRADE_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0 FILL_BOUND_SETUP_MODES="func shift mbist" fill-bound fill-bound-bad
+
+# the grade's sign-off, with its own checks beside it
+grade-signoff: grade-fill
+	status=0; $(MAKE) grade-checks || status=1; \
+	    signoff run $(GRADE_CONFIG) --record --out $(GRADE_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) grade-fill-bound || status=1; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(GRADE_SIGNOFF_DIR)/ir IRMAP=$(GRADE_DIR)/irmap \
+	    IR_CONFIG=$(GRADE_CONFIG) || status=1; exit $$status
+
+# the layout that make builds for release 1.2 must be the released one, DEF and GDS
+release-1.2-hashes: $(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).gds scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(ECO2)/finish/$(DESIGN).def --gds $(ECO2)/finish/$(DESIGN).gds --record eco/release_1.2.sha256
+
+# release 2.0: the 160 MHz grade from a clean checkout, its own checks and sign-off, with the
+# frozen files, ECO 1 and ECO 2 rebuilding releases 1.0 to 1.2 to their recorded hashes; the
+# release bars stay off for the same reason as release 1.2's
+release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
+	status=0; $(MAKE) grade-signoff GRADE_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_$(GRADE_NAME) || status=1; \
+	    python3 scripts/layout_hash.py --def $(GRADE_DIR)/eco2/finish/$(DESIGN).def --gds $(GRADE_DIR)/eco2/finish/$(DESIGN).gds \
+	    --write $(GRADE_DIR)/release_2.0.sha256 || status=1; exit $$status
+
+# the views of release 2.0, in $(GRADE_LAYOUT)/handoff
+handoff-2.0: grade-fill
+	$(MAKE) BUILD_DIR=$(GRADE_LAYOUT) $(GRADE_VARS) handoff-views

@@ -482,7 +482,12 @@ The block has no boundary-scan register.
    * - 1.2 (ECO 2, fill only)
      - 0x2C7A5001
      - 2
+   * - 2.0 (160 MHz grade)
+     - 0x3C7A5001
+     - 3
 
+Release 2.0 is the 160 MHz grade, synthesized and laid out anew from the sources of release 1.2, so its netlist differs from every earlier one and it takes the next version.
+Every port of both grades behaves the same, cycle by cycle, for the same inputs.
 Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 
 .. list-table:: ``MBIST_STATUS``

@@ -168,6 +168,56 @@ if {[llength [$clock_net getITerms]] != 1} {
     error "clk still drives [expr {[llength [$clock_net getITerms]] - 1}] sinks beside the trunk"
 }
 
+# macro clock branches
+# with a lead set, the clock pins of each pair's two macros leave their channel's leaf tree for
+# a buffer of their own on the tap net, which is later delayed to arrive that much before the
+# channel's registers: the read data leaves the macro late in the cycle, and its capture
+# registers see the launch clock through the whole leaf tree with its variation
+set macro_branches {}
+if {$macro_clock_lead > 0} {
+    set branch_master [$db findMaster $macro_clock_buffer]
+    dict for {slice macros} $pairs {
+        set pins {}
+        dict for {name macro} $macros {
+            foreach iterm [$macro getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in [lmap net $tap_nets {$net getName}]} {
+                    lappend pins $iterm
+                }
+            }
+        }
+        if {![llength $pins]} {
+            error "the macros of $slice have no clock pin on a tap net"
+        }
+        set tap_net [[lindex $pins 0] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $pins {
+            if {[$iterm getNet] ne $tap_net} {
+                error "the macros of $slice hang on two tap nets"
+            }
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        regexp {g_domain\\?\[([0-9]+)} $slice -> domain
+        set name clk_macro_branch$domain
+        set branch [odb::dbInst_create $block $branch_master $name]
+        set x [expr {round(double($sum_x) / [llength $pins] / $site_width) * $site_width}]
+        set y [expr {round(double($sum_y) / [llength $pins] / $row_height) * $row_height}]
+        $branch setLocation $x $y
+        $branch setPlacementStatus PLACED
+        [$branch findITerm A] connect $tap_net
+        set branch_net [odb::dbNet_create $block ${name}_net]
+        [$branch findITerm X] connect $branch_net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $branch_net
+        }
+        lappend macro_branches $name
+        puts "cts: $name drives [llength $pins] macro clock pins from [$tap_net getName]"
+    }
+}
+
 # legal rows for the trunk
 detailed_placement
 set_net_routing -layers $trunk_layers [lmap net [concat [list $clock_net] $trunk_nets] {get_nets [$net getName]}]
@@ -232,6 +282,10 @@ proc tap_arrivals {} {
     set arrivals [dict create]
     foreach pin [all_registers -clock clk -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
+        if {[llength $::macro_branches]} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match clk_macro_branch* [[$driver getInst] getName]]} continue
+        }
         set tap [tap_of [$iterm getNet]]
         set arrival [get_property $pin arrival_max_rise]
         if {![dict exists $arrivals $tap]} {
@@ -290,12 +344,54 @@ for {set round 0} {$round < 12} {incr round} {
     }
     if {!$changed} break
 }
+
+# each macro branch is delayed until it arrives the lead before the middle of its channel's
+# registers, with the same cells and steps as the taps
+proc delay_branch {branch master} {
+    global block delay_cells
+    set buffer [$block findInst $branch]
+    set input [[$buffer findITerm A] getNet]
+    set name ${branch}_delay[llength [lsearch -all $delay_cells ${branch}_delay*]]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [$buffer getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm X] connect $output
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $output
+    lappend delay_cells $name
+}
+for {set round 0} {$round < 12 && [llength $macro_branches]} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [tap_arrivals]
+    set changed 0
+    foreach branch $macro_branches {
+        set buffer [$block findInst $branch]
+        set tap [tap_of [[$buffer findITerm A] getNet]]
+        lassign [dict get $arrivals $tap] early late
+        set aim [expr {($early + $late) / 2 - $macro_clock_lead}]
+        set pins [get_pins -of_objects [get_nets [[[$buffer findITerm X] getNet] getName]] -filter "direction == input"]
+        set arrival [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+        puts [format "cts: round %d %-28s %.3f, aim %.3f" $round $branch $arrival $aim]
+        set short [expr {$aim - $arrival}]
+        foreach {least master} {0.75 sg13g2_dlygate4sd3_1 0.33 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2} {
+            if {$short > $least} {
+                delay_branch $branch $master
+                incr changed
+                break
+            }
+        }
+    }
+    if {!$changed} break
+}
 detailed_placement
 
 foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
-set_dont_touch [concat [lmap inst $trunk_cells {get_cells [$inst getName]}] [lmap name $delay_cells {get_cells $name}]]
+set_dont_touch [concat [lmap inst $trunk_cells {get_cells [$inst getName]}] [lmap name [concat $delay_cells $macro_branches] {get_cells $name}]]
 set_dont_touch [lmap net $trunk_nets {get_nets [$net getName]}]
 global_connect
 write_db $build_dir/cts/5_1_tree.odb

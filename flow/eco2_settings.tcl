@@ -1,5 +1,5 @@
-# ECO 2 starts from the routed database of release 1.1
-set eco_start_dir $build_dir/eco1/finish
+# ECO 2 starts from the routed database of release 1.1, and a grade's fill from the grade's own
+set eco_start_dir $build_dir/[expr {[info exists fill_start_stage] ? $fill_start_stage : "eco1/finish"}]
 set eco_dir $build_dir/eco2
 
 # sign-off parasitics of the start, one file for each corner's scenes

@@ -234,7 +234,7 @@ if {$step eq "constraints"} {
     read_spef -corner slow $slow_spef
     read_spef -corner fast $fast_spef
     set ::clock_tree_built 1
-    read_checked_sdc constraints/$mode.sdc
+    read_checked_sdc $sdc_dir/$mode.sdc
 
     # once the constraints have asked for an arrival, their port loads reach the timer only
     # through the parasitics read again
@@ -696,9 +696,15 @@ if {$step eq "check_timing_files"} {
     foreach mode $modes {
         set_mode $mode
         read_checked_sdc $handoff_dir/${design}_$mode.sdc
-        set channel [open constraints/$mode.sdc]
-        regexp {set clk_period ([0-9.]+)} [read $channel] -> committed_period
+        set channel [open $sdc_dir/$mode.sdc]
+        set text [read $channel]
         close $channel
+        # a grade's modes take the period from the grade's own file beside them
+        if {![regexp {set clk_period ([0-9.]+)} $text -> committed_period]} {
+            set channel [open $sdc_dir/period.sdc]
+            regexp {set core_period ([0-9.]+)} [read $channel] -> committed_period
+            close $channel
+        }
         set period [get_property [get_clocks clk] period]
         if {abs($period - $committed_period) > 1e-4 || [llength [get_clocks tck]] != 1} {
             lappend faults "sdc $mode: clk period $period against $committed_period, or no tck"

@@ -168,6 +168,46 @@ for {set index 0} {$index < 8} {incr index} {
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# read capture registers in front of their pins
+# the macro's clock to B_DOUT takes most of a short period, and the placer gathers these
+# registers towards their loads at the channel's centre end, up to 435 um from the outer pins
+if {$capture_placement eq "at_pins"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set captured 0
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] getType] ne "BLOCK"} continue
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            if {[$pin yMin] == [$box yMin]} {
+                set y [expr {[$box yMin] - round(($macro_halo + $capture_row_offset) * $dbu)}]
+            } else {
+                set y [expr {[$box yMax] + round(($macro_halo + $capture_row_offset) * $dbu)}]
+            }
+            set sinks 0
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} continue
+                set register [$sink getInst]
+                if {![[$register getMaster] isSequential]} {
+                    error "place: [$macro getName]/[[$iterm getMTerm] getName] drives [$register getName], which is no register"
+                }
+                $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+                $register setPlacementStatus PLACED
+                incr sinks
+            }
+            if {$sinks == 0} {
+                error "place: [$macro getName]/[[$iterm getMTerm] getName] drives no register"
+            }
+            incr captured $sinks
+        }
+    }
+    puts "place: $captured read capture registers placed in front of their pins"
+}
 estimate_parasitics -placement
 repair_design
 

@@ -10,6 +10,7 @@ set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_mas
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+set sdc_dir constraints
 set flow_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
 
@@ -80,6 +81,10 @@ set grid_variants {
 
 # placement
 set place_density 0.65
+# read capture registers where the placer puts them (free), or in front of their macro pins
+# (at_pins) this far beyond the halo
+set capture_placement free
+set capture_row_offset 2.0
 
 # port regions
 set port_region_density 0.5
@@ -98,6 +103,10 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the Liberty fanout limit of 8 holds on clock nets too
 set clock_fanout 8
 set clock_tree_skew 0.3
+# macro clock pins in the leaf trees (0), or on a branch of their own that arrives this many ns
+# before their channel's registers
+set macro_clock_lead 0.0
+set macro_clock_buffer sg13g2_buf_8
 
 # timing repair
 # the SRAM inputs need hold margin for the router's detours
@@ -114,3 +123,9 @@ set antenna_margin 30
 
 # finish
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# speed grade
+# a grade's own file names its constraints and the settings that its period moves
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/grade_$::env(GRADE).tcl
+}

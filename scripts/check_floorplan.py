@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "layers", "scan", "chains", "ports")
+GROUPS = ("outline", "utilization", "keepouts", "pins", "macros", "layers", "scan", "chains", "ports", "macro_places")
 TEST_PORTS = re.compile(r"^(tck|tms|tdi|tdo|trst_n|test_mode|scan_en|scan_in|scan_out)\b")
 CHAINS = 16
 # cells that a chain link may pass through: buffers and hold delay cells
@@ -222,6 +222,26 @@ def check_utilization(check, settings, design, sizes):
     target = float(settings["planned_utilization"])
     check.report("utilization", abs(area / core_area - target) <= 0.01,
                  f"{area / core_area:.4f} of the core at the start of placement, target {target}")
+
+
+def check_macro_places(check, placed, reference):
+    macros = placed.macros()
+    expected = reference.macros()
+    if not expected:
+        check.report("macro_places", False, "the reference layout holds no macro")
+        return
+    for name in sorted(set(macros) | set(expected)):
+        if name not in macros or name not in expected:
+            check.report("macro_places", False, f"{name} is in only one of the layout and the reference")
+            continue
+        master, box, orientation = macros[name]
+        reference_master, reference_box, reference_orientation = expected[name]
+        same = (master == reference_master and box is not None and reference_box is not None
+                and orientation == reference_orientation
+                and all(abs(a - b) < 0.0005 for a, b in zip(box, reference_box)))
+        where = "unplaced" if box is None else f"({box[0]:.3f} {box[1]:.3f}) {orientation}"
+        check.report("macro_places", same, f"{name} at {where}, reference "
+                     f"({reference_box[0]:.3f} {reference_box[1]:.3f}) {reference_orientation}" if reference_box else f"{name} at {where}")
 
 
 def macro_name(domain, which):
@@ -500,10 +520,13 @@ def main():
     parser.add_argument("--start", help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--scan", help="report of the scan swap")
-    parser.add_argument("--only", default=",".join(GROUPS))
+    parser.add_argument("--macros-from", help="layout whose macro places and orientations the placed one keeps")
+    parser.add_argument("--only", default=",".join(group for group in GROUPS if group != "macro_places"))
     arguments = parser.parse_args()
 
     groups = arguments.only.split(",")
+    if arguments.macros_from and "macro_places" not in groups:
+        groups.append("macro_places")
     unknown = [group for group in groups if group not in GROUPS]
     if unknown:
         parser.error(f"unknown groups {unknown}")
@@ -533,6 +556,10 @@ def main():
         check_chains(check, settings, placed, read_outputs(arguments.lef))
     if "ports" in groups:
         check_ports(check, settings, placed, read_pin_centres(arguments.lef), read_outputs(arguments.lef))
+    if "macro_places" in groups:
+        if not arguments.macros_from:
+            parser.error("the macro_places group needs --macros-from")
+        check_macro_places(check, placed, Design(arguments.macros_from, sizes))
 
     if check.failed:
         print(f"{check.failed} floorplan or scan targets missed")

@@ -18,6 +18,9 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--patch", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD",
+                        help="period and target of a clock of the copy, in ns")
+    parser.add_argument("--sdc", action="append", default=[], help="the copy's flow constraints, in place of the design's")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -44,6 +47,20 @@ def main():
     for name in design["files"] + design["bench"]["files"]:
         if not Path(name).is_file():
             fail(f"{name} is missing from the copy")
+    for clock in args.clock:
+        port, _, period = clock.partition("=")
+        entries = [entry for entry in design["clocks"] if entry["port"] == port]
+        if len(entries) != 1:
+            fail(f"the design has no clock {port}")
+        try:
+            entries[0]["period_ns"] = entries[0]["target_ns"] = float(period)
+        except ValueError:
+            fail(f"{clock} gives no period in ns")
+    if args.sdc:
+        for name in args.sdc:
+            if not Path(name).is_file():
+                fail(f"constraints file {name} is missing")
+        design["flow"]["sdc"] = args.sdc
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
     changed = []

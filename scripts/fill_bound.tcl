@@ -25,6 +25,7 @@ set out_dir [need_env FILL_OUT]
 set modes [expr {[info exists ::env(FILL_MODES)] && [string trim $::env(FILL_MODES)] ne "" ? $::env(FILL_MODES) : "func shift mbist"}]
 set reference [expr {[info exists ::env(FILL_REFERENCE)] ? [string trim $::env(FILL_REFERENCE)] : ""}]
 set delta_count [expr {[info exists ::env(FILL_DELTAS)] ? [string trim $::env(FILL_DELTAS)] : 10}]
+set sdc_dir [expr {[info exists ::env(FILL_SDC_DIR)] && [string trim $::env(FILL_SDC_DIR)] ne "" ? [string trim $::env(FILL_SDC_DIR)] : "constraints"}]
 
 # the extraction of the sign-off: the kit's rules, its cut resistances in ohms, and the
 # capacitance of one extraction scaled for the slow and fast corners
@@ -40,7 +41,7 @@ foreach file [concat $tech_lef $cell_lefs $slow_libs $fast_libs] {
     need_file $file "kit view"
 }
 foreach mode $modes {
-    need_file constraints/$mode.sdc "constraints file"
+    need_file $sdc_dir/$mode.sdc "constraints file"
 }
 if {$reference ne ""} {
     need_file $reference "reference slacks"
@@ -197,8 +198,8 @@ foreach mode $modes {
         define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner] -spef $corner
         lappend scenes [list ${mode}_$corner $mode $corner]
     }
-    if {[catch {read_checked_sdc constraints/$mode.sdc} message]} {
-        fail "constraints/$mode.sdc did not load: $message"
+    if {[catch {read_checked_sdc $sdc_dir/$mode.sdc} message]} {
+        fail "$sdc_dir/$mode.sdc did not load: $message"
     }
     foreach clock [all_clocks] {
         if {[llength [get_property $clock sources]]} {
