@@ -47,7 +47,7 @@ tool-versions:
 
 # one bench run in the simulator: $(call simulate,file list,run name,log)
 SIMULATION_THREADS := 4
-simulate = $(POPPY) sim -f $(1) --top tmu_tb -nospecify --threads $(SIMULATION_THREADS) +test=$(2) +period_ns=7.142 > $(3) 2>&1
+simulate = $(POPPY) sim -f $(1) --top tmu_tb -nospecify --threads $(SIMULATION_THREADS) +test=$(2) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1
 
 # scan shift run in the simulator: $(call simulate_scan,file list,log)
 simulate_scan = $(POPPY) sim -f $(1) --top scan_shift_tb -nospecify --threads $(SIMULATION_THREADS) > $(2) 2>&1
@@ -58,5 +58,5 @@ simulate_reset_x = $(POPPY) sim -f $(1) --top reset_x_tb -nospecify --threads $(
 # bench run with the net activity of the design from a start time to the end of the run, both in ps:
 # $(call simulate_activity,file list,run name,activity file,start,end,log)
 simulate_activity = $(POPPY) sim -f $(1) --top power_window_tb -nospecify --threads $(SIMULATION_THREADS) \
-    +test=$(2) +period_ns=7.142 +window_to_ps=$(5) --activity $(3) --activity-scope power_window_tb.bench.dut \
+    +test=$(2) +period_ns=$(BENCH_PERIOD_NS) +window_to_ps=$(5) --activity $(3) --activity-scope power_window_tb.bench.dut \
     --activity-from $(4) > $(6) 2>&1
