@@ -440,6 +440,8 @@ class TmuModel:
                 flag_set[FLAG_ERROR] = 1
                 self.order_errors += 1
                 releases += 1
+                # a marker that fails the check keeps its cycle in the write register
+                write_cycle += 1
                 continue
             domain.last = time
             domain.write_register.append((write_cycle, Marker(time, edge_type, domain.index)))

@@ -7,6 +7,8 @@ import generate_cases
 from generate_cases import RUNS, generate, run_segment
 
 committed = Path(__file__).resolve().parent / "cases"
+grade = committed / "grade_160"
+GRADE_PERIOD_NS = 6.25
 
 
 @pytest.fixture(scope="module")
@@ -16,18 +18,56 @@ def fresh(tmp_path_factory):
     return folder, report
 
 
+@pytest.fixture
+def period():
+    yield generate_cases.use_period
+    generate_cases.use_period(generate_cases.PERIOD_NS)
+
+
+def same_cases(made, kept):
+    names = sorted(path.name for path in made.glob("*.hex"))
+    assert names == sorted(path.name for path in kept.glob("*.hex"))
+    for name in names:
+        assert filecmp.cmp(made / name, kept / name, shallow=False), name
+
+
 def test_committed_cases_are_current(fresh):
     folder, _ = fresh
-    made = sorted(path.name for path in folder.glob("*.hex"))
-    kept = sorted(path.name for path in committed.glob("*.hex"))
-    assert made == kept
-    for name in made:
-        assert filecmp.cmp(folder / name, committed / name, shallow=False), name
+    same_cases(folder, committed)
+
+
+def test_grade_cases_are_current(tmp_path):
+    generate(tmp_path, GRADE_PERIOD_NS)
+    same_cases(tmp_path, grade)
+    # generate goes back to the default period
+    assert generate_cases.RELEASE == 22
 
 
 def test_case_budget():
     assert len(RUNS) <= 12
-    assert sum(path.stat().st_size for path in committed.glob("*.hex")) < 10 * 1024 * 1024
+    for folder in (committed, grade):
+        assert sum(path.stat().st_size for path in folder.glob("*.hex")) < 10 * 1024 * 1024
+
+
+def test_reset_release_follows_the_period(period):
+    assert (generate_cases.EXACT_RELEASE, generate_cases.RELEASE) == (21, 22)
+    assert generate_cases.new_plan(100, release=21).flags & generate_cases.HEADER_EXACT_RESET
+    # 150 ns is 24 cycles of 6.25 ns, so the testbench releases rst_n at its own edge
+    period(GRADE_PERIOD_NS)
+    assert (generate_cases.EXACT_RELEASE, generate_cases.RELEASE) == (24, 25)
+    assert not generate_cases.new_plan(100, release=24).flags & generate_cases.HEADER_EXACT_RESET
+    # at 7 ns the release falls 0.5 ns ahead of a rising edge
+    with pytest.raises(ValueError):
+        period(7.0)
+
+
+@pytest.mark.parametrize("period_ns, tck_cycles", [(7.142, 7), (GRADE_PERIOD_NS, 8)])
+def test_crossing_trials_cover_every_cycle_of_tck(period, period_ns, tck_cycles):
+    period(period_ns)
+    assert len(generate_cases.REQUEST_CYCLES) == tck_cycles + 3
+    assert generate_cases.COPY_COMPLETE_FROM == 8 * tck_cycles
+    assert {offset % tck_cycles for offset in generate_cases.COPY_OFFSETS} == set(range(tck_cycles))
+    assert max(generate_cases.COPY_OFFSETS) >= generate_cases.COPY_COMPLETE_FROM + 8
 
 
 def test_virus_toggles_more_than_sustained(fresh):

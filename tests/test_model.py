@@ -231,6 +231,25 @@ def test_order_check_drops_earlier_marker():
     assert [lane[2] for lane in edges] == [1, 1, 3]
 
 
+def test_marker_after_a_failed_order_check_is_written_in_a_plus_4():
+    # L at cycle 33, then edge 0 before L and edge 1 in cycle 38 or 39 of now, accepted with now at 30
+    for later, on_time in ((25, False), (26, True)):
+        segment = started()
+        segment.add_word(0, vector_word(0, 20 * 256, 0, 1, 0), earliest=FIRST + 4)
+        a = FIRST + 30
+        segment.add_word(0, vector_word(0, 19 * 256, later * 256, 2, 3), earliest=a)
+        trace = run_segment(segment)
+        assert trace.accepted[a] == 1
+        assert trace.outputs[a + 4].status_error == 1
+        if on_time:
+            assert edge_cycles(trace) == [FIRST + 33 + 6, a + 9 + 6]
+            assert trace.outputs[-1].status_late == 0
+        else:
+            assert edge_cycles(trace) == [FIRST + 33 + 6]
+            assert trace.outputs[a + 10].status_late == 0
+            assert trace.outputs[a + 11].status_late == 1
+
+
 def test_status_clear_and_set_in_one_cycle():
     segment = started()
     segment.add_word(1, reserved_word(3), earliest=FIRST + 4)

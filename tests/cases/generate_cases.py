@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Writes the generated bench cases of crumhorn_tmu (tests/cases/*.hex).
+"""Writes the generated bench cases of crumhorn_tmu (tests/cases/*.hex), and at
+--period-ns 6.25 those of the 160 MHz grade (tests/cases/grade_160/*.hex).
 
-usage: generate_cases.py [--head-depth N] [OUTPUT_FOLDER]
+usage: generate_cases.py [--head-depth N] [--period-ns NS] [OUTPUT_FOLDER]
 
 Every file this script writes is generated: edit the script, not the files.
 Each run of the testbench reads one file with $readmemh.  The reference
@@ -10,6 +11,7 @@ which an output group changes.
 """
 
 import argparse
+import math
 import random
 import sys
 from dataclasses import dataclass, field
@@ -24,9 +26,11 @@ from tmu_model import (DOMAINS, HEAD_DEPTH, MASK48, QUEUE_ENTRIES, Segment, conf
 
 CYCLE = 256
 PERIOD = 4 * CYCLE
-RELEASE = 22          # rst_n released at a clock edge: 22 cycles is the first count above 150 ns
-EXACT_RELEASE = 21    # rst_n released 150 ns after it fell, within cycle 21
 ALL = 0xFF
+
+PERIOD_NS = 7.142
+TCK_NS = 50.0
+RESET_NS = 150.0
 
 TAG_HEADER = 0x01
 TAG_WORD = 0x02
@@ -93,6 +97,42 @@ TAP_TEST_DELAY = 300      # a memory test request reaches the clk domain well be
 depth = HEAD_DEPTH
 
 
+def use_period(period_ns):
+    """Sets the cycle counts that follow from the clk period."""
+    global period_in_use, RELEASE, EXACT_RELEASE, exact_reset_timed
+    global TCK_CYCLES, REQUEST_CYCLES, COPY_COMPLETE_FROM, COPY_OFFSETS
+    period_in_use = period_ns
+    period_ps = round(period_ns * 1000)
+    reset_ps = round(RESET_NS * 1000)
+
+    # rst_n release
+    # the testbench counts cycles at the falling edge of clk, and a release timed 150 ns after
+    # the fall lies in the cycle of the last falling edge before it
+    EXACT_RELEASE, late_ps = divmod(reset_ps, period_ps)
+    if late_ps > period_ps // 2 - 1000:
+        raise ValueError(f"at {period_ns} ns, rst_n released {RESET_NS:g} ns after it fell "
+                         "rises within 1 ns of a rising edge of clk")
+    # where the period divides 150 ns the timed release meets a falling edge and races the
+    # testbench's cycle count, so the testbench releases rst_n at that edge, the same instant
+    exact_reset_timed = late_ps > 0
+    # release at a falling edge, the first count of cycles above 150 ns
+    RELEASE = EXACT_RELEASE + 1
+
+    # crossings to tck
+    TCK_CYCLES = round(TCK_NS / period_ns)
+    # one tck period to the request register, two synchronizer stages and the start in clk
+    REQUEST_CYCLES = range(0, TCK_CYCLES + 3)
+    COPY_COMPLETE_FROM = round(8 * TCK_NS / period_ns)
+    # a step with no factor in common with TCK_CYCLES puts the resets at every phase of tck
+    step = 4
+    while math.gcd(step, TCK_CYCLES) != 1:
+        step += 1
+    COPY_OFFSETS = range(-12, COPY_COMPLETE_FROM + 12, step)
+
+
+use_period(PERIOD_NS)
+
+
 @dataclass
 class Plan:
     segment: Segment
@@ -116,9 +156,11 @@ class Plan:
         self.segment.add_event(cycle, domains)
 
 
-def new_plan(length, release=RELEASE, **keywords):
+def new_plan(length, release=None, **keywords):
+    if release is None:
+        release = RELEASE
     plan = Plan(Segment(length=length + 1, release=release), **keywords)
-    if release == EXACT_RELEASE:
+    if release == EXACT_RELEASE and exact_reset_timed:
         plan.flags |= HEADER_EXACT_RESET
     return plan
 
@@ -426,7 +468,7 @@ def run_directed():
     plans.append(plan)
 
     # a match in every cycle of a vector's path and of a configuration packet's
-    plan = new_plan(length=24 + 11 * 160 + 100)
+    plan = new_plan(length=RELEASE + 2 + 11 * 160 + 100)
     e = plan.first
     plan.event(e, ALL)
     plan.word(0, config_word(ADDRESS_RESTART_LEAD, 12), earliest=e + 4)
@@ -720,7 +762,8 @@ def withdrawn_plan():
 
     The new request must report done with every pass bit set.
     """
-    plan = trial_plan(9000, 1000)
+    # the request follows the pause scans, which end near cycle 1000 at seven clk cycles a tck period
+    plan = trial_plan(9000, round(1000 * TCK_CYCLES / 7))
     plan.action(OP_PAUSE_SCANS, 30)
     plan.action(OP_TRST, 1000, anchor=ANCHOR_UPDATE, arg0=150)
     plan.action(OP_PROBE, 1040, anchor=ANCHOR_UPDATE)
@@ -731,7 +774,7 @@ def withdrawn_plan():
     return plan
 
 
-def trial_plan(length, start, policy=None, status_check=None, release=RELEASE):
+def trial_plan(length, start, policy=None, status_check=None, release=None):
     """A reset, a restart in r+2, some traffic and a memory test request."""
     plan = new_plan(length=length, release=release)
     e = plan.first
@@ -752,10 +795,7 @@ TRIAL_START = 600         # after the status read that opens a trial
 SHORT_TRIAL = 900
 LONG_TRIAL = 6000
 PROBE_AFTER_UPDATE = 50   # the request has reached the clk domain by then
-REQUEST_CYCLES = range(0, 10)
-COPY_OFFSETS = range(-12, 68, 4)
 COPY_CLEAN_BELOW = -2
-COPY_COMPLETE_FROM = 56   # eight tck periods after the test has ended
 
 
 def copy_policy(offset):
@@ -864,15 +904,20 @@ def toggles(plan, trace):
     return words, lanes
 
 
-def generate(folder):
+def generate(folder, period_ns=PERIOD_NS):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     report = {}
-    for name, build in RUNS.items():
-        plans = build()
-        watchdog = sum(plan.segment.length for plan in plans) + WATCHDOG_SLACK
-        traces = write_run(folder, name, plans, watchdog)
-        report[name] = (plans, traces)
+    previous = period_in_use
+    use_period(period_ns)
+    try:
+        for name, build in RUNS.items():
+            plans = build()
+            watchdog = sum(plan.segment.length for plan in plans) + WATCHDOG_SLACK
+            traces = write_run(folder, name, plans, watchdog)
+            report[name] = (plans, traces)
+    finally:
+        use_period(previous)
     sustained = toggles(report["sustained"][0][0], report["sustained"][1][0])
     virus = toggles(report["virus"][0][0], report["virus"][1][0])
     assert virus[0] > sustained[0] and virus[1] > sustained[1], (virus, sustained)
@@ -886,10 +931,11 @@ def main():
     global depth
     parser = argparse.ArgumentParser(description="Writes the generated bench cases.")
     parser.add_argument("--head-depth", type=int, default=HEAD_DEPTH)
+    parser.add_argument("--period-ns", type=float, default=PERIOD_NS, help="clk period of the bench runs")
     parser.add_argument("folder", nargs="?", default=here)
     arguments = parser.parse_args()
     depth = arguments.head_depth
-    report = generate(arguments.folder)
+    report = generate(arguments.folder, arguments.period_ns)
     sustained, virus = report.pop("toggles")
     print(f"bit changes of stream words and lanes: sustained {sustained[0]} and {sustained[1]}, "
           f"virus {virus[0]} and {virus[1]}")
