@@ -15,11 +15,15 @@ FROZEN_RTL_FILES := $(sort $(wildcard rtl/*.sv))
 # the block's (flow/grade_GRADE.tcl, constraints/grade_GRADE/)
 GRADE ?=
 export GRADE
+# a layout whose pins the block keeps, for a grade
+PINS_FROM ?=
+export PINS_FROM
 SDC_DIR := $(if $(GRADE),constraints/grade_$(GRADE),constraints)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(if $(GRADE),$(sort $(wildcard $(SDC_DIR)/*.sdc)))
 FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) $(SDC_FILES)
-# core clock of the bench runs
+# core clock of the bench runs, and the cases generated for it
 BENCH_PERIOD_NS ?= 7.142
+BENCH_CASES ?= $(wildcard tests/cases/*.hex)
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
@@ -92,7 +96,8 @@ NEEDS.eco2-checks = $(NEEDS.eco2) $(call needs_of,clock-tree scan-shift xcheck p
 NEEDS.eco2-signoff = $(NEEDS.eco2-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps)
 NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff) $(NEEDS.eco2-signoff)
 NEEDS.release-1.1 = $(NEEDS.eco-signoff)
-NEEDS.release = $(NEEDS.eco2-signoff)
+NEEDS.release-1.2 = $(NEEDS.eco2-signoff)
+NEEDS.release = $(NEEDS.release-2.0)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check)
@@ -109,7 +114,7 @@ NEEDS.grade-checks = $(NEEDS.eco2-checks)
 NEEDS.grade-fill-bound = $(NEEDS.eco2)
 NEEDS.grade-signoff = $(NEEDS.eco2-signoff)
 NEEDS.release-1.2-hashes = $(NEEDS.eco2)
-NEEDS.release-2.0 = $(NEEDS.release) $(NEEDS.grade-signoff)
+NEEDS.release-2.0 = $(NEEDS.release-1.2) $(NEEDS.grade-signoff)
 NEEDS.handoff-2.0 = $(NEEDS.handoff)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
@@ -184,7 +189,7 @@ $(SYNTH)/depths.tsv: $(foreach depth,$(HEAD_DEPTHS),$(SYNTH)/depth$(depth)/count
 synth-depths: $(SYNTH)/depths.tsv
 
 # floorplan, macros and pins
-$(eval $(call stamp,$(BUILD_DIR)/floorplan/inputs.sha256,$(NETLIST) flow/floorplan.tcl flow/macro_placement.tcl flow/pin_placement.tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(eval $(call stamp,$(BUILD_DIR)/floorplan/inputs.sha256,$(NETLIST) flow/floorplan.tcl flow/macro_placement.tcl flow/pin_placement.tcl $(PINS_FROM) $(FLOW_COMMON),$(LAYOUT_VERSION)))
 $(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call layout,flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log)
 floorplan: $(FLOORPLAN)
@@ -277,7 +282,7 @@ $(BENCH)/files.f: $(RTL_FILES) tb/tmu_tb.sv design.json
 	  printf '%s\n' $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
 	  printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $@
-$(BENCH)/%.log: $(BENCH)/files.f $(wildcard tests/cases/*.hex)
+$(BENCH)/%.log: $(BENCH)/files.f $(BENCH_CASES)
 	$(call simulate,$<,$*,$@)
 	tail -1 $@ | grep -qx 'BENCH PASS'
 bench: $(foreach run,$(BENCH_RUNS),$(BENCH)/$(run).log)
@@ -380,7 +385,10 @@ FINAL_DEF := $(BUILD_DIR)/finish/$(DESIGN).def
 FINAL_GDS := $(BUILD_DIR)/finish/$(DESIGN).gds
 STREAM_TECH := $(BUILD_DIR)/finish/$(DESIGN).lyt
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+# the stage writes these beside its database; without a recipe make would keep their old dates
+# within the run and leave the stages after them as they were
 $(FINAL_DEF): $(BUILD_DIR)/finish/7_final.odb
+	@touch -c $@
 $(STREAM_TECH): $(PLATFORM_DIR)/sg13g2.lyt
 	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    -e 's|<map-file>sg13g2.map|<map-file>$(PLATFORM_DIR)/sg13g2.map|' $< > $@
@@ -417,9 +425,11 @@ release-1.0: finish $(OWN_CHECKS)
 release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --record $(ECO_START_RECORD)
 
-# every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, each with its sign-off and own checks
+# every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, and the 160 MHz grade, each
+# with its sign-off and own checks
 signoff:
-	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; $(MAKE) eco2-signoff || status=1; exit $$status
+	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; $(MAKE) eco2-signoff || status=1; \
+	    $(MAKE) grade-signoff || status=1; exit $$status
 
 # release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
 # frozen files rebuilding release 1.0 to its recorded hashes
@@ -436,6 +446,7 @@ clean:
 # final netlist, written with the database, and the kit's models for simulating it
 FINAL_NETLIST := $(BUILD_DIR)/finish/$(DESIGN).v
 $(FINAL_NETLIST): $(BUILD_DIR)/finish/7_final.odb
+	@touch -c $@
 SRAM_MODELS := $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_MODELS := $(addprefix $(KIT_VERILOG)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
 
@@ -475,7 +486,7 @@ POWER_BENCH ?= tb/tmu_tb.sv
 $(POWER)/files.f: $(FINAL_NETLIST) $(POWER_BENCH) tb/power_window_tb.sv
 	@mkdir -p $(@D)
 	{ printf '%s\n' $(FINAL_NETLIST) $(POWER_BENCH) tb/power_window_tb.sv $(SRAM_MODELS); printf -- '-v %s\n' $(CELL_MODELS); } > $@
-$(POWER)/%.saif: $(POWER)/files.f $(wildcard tests/cases/*.hex)
+$(POWER)/%.saif: $(POWER)/files.f $(BENCH_CASES)
 	$(call simulate_activity,$<,$*,$@,$(word 1,$(POWER_WINDOW_PS)),$(word 2,$(POWER_WINDOW_PS)),$(POWER)/$*.log)
 	grep -Eq '^WINDOW end .* mismatches 0 ' $(POWER)/$*.log
 $(POWER)/power.tsv: $(POWER)/virus.saif $(POWER)/sustained.saif $(FINAL_DEF) scripts/power.py scripts/power.tcl
@@ -749,10 +760,12 @@ $(eval $(call stamp,$(ECO)/synth/inputs.sha256,$(ECO_RTL_FILES) tools/synth.tcl 
 $(ECO_NETLIST): $(ECO)/synth/inputs.sha256
 	$(call synthesize,$(ECO)/synth,rtl,$(ECO_RTL_FILES))
 
-# the start must be release 1.0's layout, or the ECO stops here
-$(ECO)/start.txt: $(FINAL_DEF) $(FINAL_GDS) $(ECO_START_RECORD) scripts/layout_hash.py
+# the start must be release 1.0's layout, or the ECO stops here; a grade's ECO of its last
+# violations starts from its own routed layout, which has no record
+ECO_START_CHECK ?= $(ECO_START_RECORD)
+$(ECO)/start.txt: $(FINAL_DEF) $(FINAL_GDS) $(ECO_START_CHECK) scripts/layout_hash.py
 	@mkdir -p $(@D)
-	python3 scripts/layout_hash.py --def $(FINAL_DEF) --record $(ECO_START_RECORD) > $@.new \
+	python3 scripts/layout_hash.py --def $(FINAL_DEF) $(if $(ECO_START_CHECK),--record $(ECO_START_CHECK)) > $@.new \
 	    || { cat $@.new; echo "eco: the start is not the routed layout of release 1.0"; rm $@.new; exit 1; }
 	mv $@.new $@
 
@@ -767,8 +780,10 @@ eco-start-bad: $(FINAL_DEF) $(ECO_START_RECORD) scripts/layout_hash.py tests/cas
 
 # the sign-off's parasitics of the start, which the hold repair times against
 ECO_START_SPEF := $(ECO)/start_parasitics/parasitics/fast_1p32V_m40C.spef
+ECO_START_CONFIG ?= signoff/$(DESIGN).toml
+ECO_START_CONFIG_ARGS ?=
 $(ECO_START_SPEF): $(ECO)/start.txt
-	signoff run signoff/$(DESIGN).toml --only parasitics --out $(ECO)/start_parasitics -j $(TOOL_THREADS)
+	signoff run $(ECO_START_CONFIG) $(ECO_START_CONFIG_ARGS) --only parasitics --out $(ECO)/start_parasitics -j $(TOOL_THREADS)
 
 # registers whose next state differs between the release's netlist and the new one, with the
 # new netlist's cones of them
@@ -789,7 +804,9 @@ eco-cones-bad: $(NETLIST) scripts/eco_cones.py
 $(eval $(call stamp,$(ECO)/patch/inputs.sha256,$(ECO)/start.txt $(BUILD_DIR)/finish/7_final.odb $(ECO)/cones.tsv flow/eco_patch.tcl $(ECO_SETTINGS),$(LAYOUT_VERSION)))
 $(ECO)/patch/1_patch.odb: $(ECO)/patch/inputs.sha256
 	$(call layout,flow/eco_patch.tcl,$(ECO)/patch/eco_patch.log)
-$(eval $(call stamp,$(ECO)/hold/inputs.sha256,$(ECO)/patch/1_patch.odb $(ECO_START_SPEF) flow/eco_hold.tcl $(ECO_SETTINGS),$(LAYOUT_VERSION)))
+# the hold repair starts from the patched database, or for a grade from its routed one
+ECO_HOLD_START ?= $(ECO)/patch/1_patch.odb
+$(eval $(call stamp,$(ECO)/hold/inputs.sha256,$(ECO_HOLD_START) $(ECO_START_SPEF) flow/eco_hold.tcl $(ECO_SETTINGS),$(LAYOUT_VERSION)))
 $(ECO)/hold/2_hold.odb: $(ECO)/hold/inputs.sha256
 	$(call layout,flow/eco_hold.tcl,$(ECO)/hold/eco_hold.log)
 $(eval $(call stamp,$(ECO)/route/inputs.sha256,$(ECO)/hold/2_hold.odb flow/eco_route.tcl flow/timing_report.tcl $(ECO_SETTINGS),$(LAYOUT_VERSION)))
@@ -799,6 +816,7 @@ $(eval $(call stamp,$(ECO)/finish/inputs.sha256,$(ECO)/route/3_route.odb flow/ec
 $(ECO)/finish/7_final.odb: $(ECO)/finish/inputs.sha256
 	$(call layout,flow/eco_finish.tcl,$(ECO)/finish/eco_finish.log)
 $(ECO)/finish/$(DESIGN).def $(ECO)/finish/$(DESIGN).v: $(ECO)/finish/7_final.odb
+	@touch -c $@
 $(ECO)/finish/$(DESIGN).gds: $(ECO)/finish/$(DESIGN).def $(STREAM_TECH) $(KIT_GDS)
 	$(call stream_gds,$<,$@,$(ECO)/finish/stream.log)
 eco: $(ECO)/finish/$(DESIGN).gds
@@ -846,7 +864,7 @@ eco-function-signoff: eco-source
 # ECO 2 on release 1.1: the block's own fill
 # wider fillers and metal fill go into release 1.1's routed database, Activ and GatPoly fill into
 # the streamed GDS, since the database has no Activ layer
-.PHONY: eco2 eco2-start-bad eco2-rules-bad eco2-front-fill-bad eco2-layout eco2-checks eco2-signoff release-1.1-hashes release handoff
+.PHONY: eco2 eco2-start-bad eco2-rules-bad eco2-front-fill-bad eco2-layout eco2-checks eco2-signoff release-1.1-hashes release release-1.2 handoff
 ECO2 := $(BUILD_DIR)/eco2
 ECO2_SETTINGS := flow/eco2_settings.tcl flow/eco_procs.tcl $(FLOW_COMMON)
 # the start, its record and the sign-off configuration that extracts it; a grade fills its own
@@ -909,6 +927,7 @@ $(eval $(call stamp,$(ECO2)/finish/inputs.sha256,$(ECO2)/start.txt $(ECO2_START_
 $(ECO2)/finish/7_final.odb: $(ECO2)/finish/inputs.sha256
 	$(call layout,flow/eco2_fill.tcl,$(ECO2)/finish/eco2_fill.log)
 $(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).v: $(ECO2)/finish/7_final.odb
+	@touch -c $@
 
 # the stream with the database's metal fill, then Activ and GatPoly fill in its top cell
 $(ECO2)/finish/metal_fill.gds: $(ECO2)/finish/$(DESIGN).def $(STREAM_TECH) $(KIT_GDS)
@@ -967,7 +986,7 @@ eco2-signoff: eco2-layout
 RELEASE_BARS ?=
 # release 1.2: ECO 2 from a clean checkout, its own checks, and the frozen files and ECO 1
 # rebuilding releases 1.0 and 1.1 to their recorded hashes
-release: eco2-layout release-1.0-hashes release-1.1-hashes
+release-1.2: eco2-layout release-1.0-hashes release-1.1-hashes
 	status=0; $(MAKE) eco2-checks || status=1; \
 	    signoff run signoff/$(DESIGN)_eco2.toml $(RELEASE_BARS) --out $(BUILD_DIR)/signoff/release_eco2 -j $(TOOL_THREADS) \
 	    || status=1; $(MAKE) fill-bound fill-bound-bad FILL_BOUND_SIGNOFF=$(BUILD_DIR)/signoff/release_eco2 || status=1; $(MAKE) ir-maps ir-maps-bad IR_DIR=$(BUILD_DIR)/signoff/release_eco2/ir IRMAP=$(ECO2)/irmap \
@@ -1056,17 +1075,19 @@ GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
 # the bench's window of full traffic, cycles 280 to 2520, at the grade's period
 GRADE_POWER_WINDOW_PS := $(shell awk -v period=$(GRADE_PERIOD_NS) 'BEGIN {print 280 * period * 1000, 2520 * period * 1000}')
 GRADE_VARS = GRADE=$(GRADE_NAME) RTL_FILES="$(GRADE_RTL_FILES)" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
-    POWER_WINDOW_PS="$(GRADE_POWER_WINDOW_PS)"
+    POWER_WINDOW_PS="$(GRADE_POWER_WINDOW_PS)" PINS_FROM=$(ECO2)/finish/$(DESIGN).def \
+    BENCH_CASES="$(wildcard tests/cases/grade_$(GRADE_NAME)/*.hex)"
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) $(GRADE_VARS)
 
 # patched copy of the RTL and bench, with its design description at the grade's period
 $(eval $(call stamp,$(GRADE_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(GRADE_PATCHES) $(GRADE_SDC_DIR)/period.sdc scripts/eco_source.py,grade))
 $(GRADE_SOURCE)/design.json: $(GRADE_DIR)/source_inputs.sha256
 	python3 scripts/eco_source.py $(addprefix --patch ,$(GRADE_PATCHES)) --clock clk=$(GRADE_PERIOD_NS) \
-	    --sdc $(GRADE_SDC_DIR)/func.sdc --out $(GRADE_SOURCE)
+	    --sdc $(GRADE_SDC_DIR)/func.sdc --data 'tests/cases/grade_$(GRADE_NAME)/*.hex' --out $(GRADE_SOURCE)
 grade-source: $(GRADE_SOURCE)/design.json
 
-grade-synth grade-place grade-route grade-finish: grade-%: grade-source
+# the grade keeps release 1.2's pins, so that release's layout comes first
+grade-synth grade-place grade-route grade-finish: grade-%: grade-source $(ECO2)/finish/$(DESIGN).def
 	$(GRADE_MAKE) $*
 
 # lock, design and bench of the grade's patched copy, as CI runs them
@@ -1079,8 +1100,10 @@ grade-function-signoff: grade-source
 # grade's configuration with the routed layout in place of the filled one
 .PHONY: grade-fill grade-checks grade-macro-places-bad grade-signoff grade-fill-bound release-1.2-hashes release-2.0 handoff-2.0
 GRADE_CONFIG := signoff/$(DESIGN)_$(GRADE_NAME).toml
-GRADE_FILL_VARS = ECO2_START_DIR=$(GRADE_DIR)/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(GRADE_CONFIG) \
-    ECO2_START_CONFIG_ARGS="-D layout=finish"
+GRADE_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(GRADE_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
+    ECO_HOLD_START=$(GRADE_DIR)/finish/7_final.odb
+GRADE_FILL_VARS = $(GRADE_ECO_VARS) ECO2_START_DIR=$(GRADE_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(GRADE_CONFIG) \
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish"
 GRADE_LAYOUT := $(GRADE_DIR)/eco2/layout
 grade-fill: grade-source
 	$(GRADE_MAKE) $(GRADE_FILL_VARS) eco2-layout
@@ -1091,7 +1114,7 @@ GRADE_CHECKS := check-floorplan $(ECO2_CHECKS)
 grade-checks: grade-fill $(ECO2)/finish/$(DESIGN).def
 	$(GRADE_MAKE) $(GRADE_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
 	$(MAKE) BUILD_DIR=$(GRADE_LAYOUT) $(GRADE_VARS) SCAN_NETLIST=$(GRADE_LAYOUT)/finish/$(DESIGN).v \
-	    ROUTED_SPEF=$(GRADE_DIR)/route/6_route.spef XCHECK_RTL="$(GRADE_RTL_FILES)" POWER_BENCH=$(GRADE_SOURCE)/tb/tmu_tb.sv \
+	    ROUTED_SPEF=$(GRADE_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(GRADE_RTL_FILES)" POWER_BENCH=$(GRADE_SOURCE)/tb/tmu_tb.sv \
 	    MACROS_FROM=$(ECO2)/finish/$(DESIGN).def $(GRADE_CHECKS)
 	$(MAKE) grade-macro-places-bad
 
@@ -1108,7 +1131,7 @@ grade-macro-places-bad: scripts/check_floorplan.py
 # timing with the fill held at ground, against the grade's sign-off: setup at least 0 in every mode
 GRADE_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_$(GRADE_NAME)
 grade-fill-bound: grade-fill
-	$(GRADE_MAKE) FILL_BOUND_BASE=$(GRADE_DIR)/finish/$(DESIGN).def FILL_BOUND_DEF=$(GRADE_DIR)/eco2/finish/$(DESIGN).def \
+	$(GRADE_MAKE) FILL_BOUND_BASE=$(GRADE_DIR)/eco1/finish/$(DESIGN).def FILL_BOUND_DEF=$(GRADE_DIR)/eco2/finish/$(DESIGN).def \
 	    FILL_BOUND_SIGNOFF=$(GRADE_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0 FILL_BOUND_SETUP_MODES="func shift mbist" fill-bound fill-bound-bad
 
 # the grade's sign-off, with its own checks beside it
@@ -1127,9 +1150,23 @@ release-1.2-hashes: $(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).gds sc
 # release bars stay off for the same reason as release 1.2's
 release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 	status=0; $(MAKE) grade-signoff GRADE_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_$(GRADE_NAME) || status=1; \
+	    $(MAKE) handoff-2.0 || status=1; \
 	    python3 scripts/layout_hash.py --def $(GRADE_DIR)/eco2/finish/$(DESIGN).def --gds $(GRADE_DIR)/eco2/finish/$(DESIGN).gds \
 	    --write $(GRADE_DIR)/release_2.0.sha256 || status=1; exit $$status
 
-# the views of release 2.0, in $(GRADE_LAYOUT)/handoff
-handoff-2.0: grade-fill
+# the latest release
+.PHONY: release-1.2
+release: release-2.0
+
+# the views of release 2.0, in $(GRADE_LAYOUT)/handoff, whose abstract must keep release 1.2's
+# outline, pins, pin order, taps and obstructions, so that the chip's floorplan takes either grade
+GRADE_LEF := $(GRADE_LAYOUT)/handoff/$(DESIGN).lef
+RELEASE_1_2_LEF := $(ECO2_LAYOUT)/handoff/$(DESIGN).lef
+handoff-2.0: grade-fill handoff
 	$(MAKE) BUILD_DIR=$(GRADE_LAYOUT) $(GRADE_VARS) handoff-views
+	python3 scripts/lef_compare.py --lef $(GRADE_LEF) --reference $(RELEASE_1_2_LEF) --macro $(DESIGN) | tee $(GRADE_LAYOUT)/handoff/lef_compare.txt
+	@mkdir -p $(GRADE_LAYOUT)/handoff/bad
+	python3 tests/cases/damage_view.py lef --pin 'vec_data[17]' $(GRADE_LEF) $(GRADE_LAYOUT)/handoff/bad/no_pin.lef
+	if python3 scripts/lef_compare.py --lef $(GRADE_LAYOUT)/handoff/bad/no_pin.lef --reference $(RELEASE_1_2_LEF) --macro $(DESIGN) \
+	    > $(GRADE_LAYOUT)/handoff/bad/lef_compare.txt; then echo "the abstract without vec_data[17] passed"; exit 1; fi
+	grep -F "lef_compare: FAIL pin order differs; missing ['vec_data[17]']" $(GRADE_LAYOUT)/handoff/bad/lef_compare.txt

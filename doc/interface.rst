@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 140 MHz
+     - core clock, 140 MHz, or 160 MHz in the grade of release 2.0
    * - ``rst_n``
      - in
      - 1
@@ -245,6 +245,7 @@ Pops of cycle ``t`` do not count in that decision.
 With the domain empty, the first marker of a vector accepted in cycle ``a`` is in the head buffer from cycle ``a+8`` and the second from cycle ``a+9``.
 The lead of a vector is therefore 9 cycles: both edges of a vector accepted in cycle ``a`` are released on time when the later edge falls in cycle ``a+9`` or later, and in a cycle after the earlier edge, and the later edge is dropped as late when it falls in cycle ``a+8``.
 With a head window of one marker, the second marker moves into the window in the cycle after the first is popped.
+When the earlier edge of a vector fails the order check and the later one passes, the later marker still takes the second slot, so it is written in cycle ``a+4`` and reaches the head buffer in cycle ``a+9``.
 
 The fill of the queue sets ``vec_ready``.
 Each domain counts reserved entries ``R``.
@@ -487,7 +488,8 @@ The block has no boundary-scan register.
      - 3
 
 Release 2.0 is the 160 MHz grade, synthesized and laid out anew from the sources of release 1.2, so its netlist differs from every earlier one and it takes the next version.
-Every port of both grades behaves the same, cycle by cycle, for the same inputs.
+For the same inputs in ``clk`` cycles, every port of both grades behaves the same, cycle by cycle.
+What is set in nanoseconds or paced by ``tck`` takes the number of ``clk`` cycles that its time gives at each period: the minimum length of ``rst_n``, the arrival of a memory-test request and the copy of its results to the TAP.
 Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 
 .. list-table:: ``MBIST_STATUS``

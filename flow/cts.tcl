@@ -174,6 +174,7 @@ if {[llength [$clock_net getITerms]] != 1} {
 # channel's registers: the read data leaves the macro late in the cycle, and its capture
 # registers see the launch clock through the whole leaf tree with its variation
 set macro_branches {}
+set branch_taps [dict create]
 if {$macro_clock_lead > 0} {
     set branch_master [$db findMaster $macro_clock_buffer]
     dict for {slice macros} $pairs {
@@ -189,6 +190,7 @@ if {$macro_clock_lead > 0} {
             error "the macros of $slice have no clock pin on a tap net"
         }
         set tap_net [[lindex $pins 0] getNet]
+        set tap [[$tap_net getFirstOutput] getInst]
         set sum_x 0
         set sum_y 0
         foreach iterm $pins {
@@ -206,7 +208,10 @@ if {$macro_clock_lead > 0} {
         set y [expr {round(double($sum_y) / [llength $pins] / $row_height) * $row_height}]
         $branch setLocation $x $y
         $branch setPlacementStatus PLACED
-        [$branch findITerm A] connect $tap_net
+        # the branch starts at the tap's input, ahead of the delay cells that balance the taps,
+        # so that it can arrive before the tap's own leaves
+        [$branch findITerm A] connect [[$tap findITerm A] getNet]
+        dict set branch_taps $name [$tap getName]
         set branch_net [odb::dbNet_create $block ${name}_net]
         [$branch findITerm X] connect $branch_net
         foreach iterm $pins {
@@ -214,7 +219,7 @@ if {$macro_clock_lead > 0} {
             $iterm connect $branch_net
         }
         lappend macro_branches $name
-        puts "cts: $name drives [llength $pins] macro clock pins from [$tap_net getName]"
+        puts "cts: $name drives [llength $pins] macro clock pins beside [$tap getName]"
     }
 }
 
@@ -369,8 +374,7 @@ for {set round 0} {$round < 12 && [llength $macro_branches]} {incr round} {
     set changed 0
     foreach branch $macro_branches {
         set buffer [$block findInst $branch]
-        set tap [tap_of [[$buffer findITerm A] getNet]]
-        lassign [dict get $arrivals $tap] early late
+        lassign [dict get $arrivals [dict get $branch_taps $branch]] early late
         set aim [expr {($early + $late) / 2 - $macro_clock_lead}]
         set pins [get_pins -of_objects [get_nets [[[$buffer findITerm X] getNet] getName]] -filter "direction == input"]
         set arrival [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
@@ -403,7 +407,7 @@ estimate_parasitics -placement
 
 # setup and hold at both corners, then legal rows
 set cells_before [llength [$block getInsts]]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -3,13 +3,16 @@ source flow/procs.tcl
 source flow/eco_settings.tcl
 source flow/eco_procs.tcl
 
-read_db $eco_dir/patch/1_patch.odb
+read_db $eco_hold_start
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_mode_constraints
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set hold_dir $eco_dir/hold
+
+# a routed start still holds its fillers, which leave no room for the repair's cells
+remove_fillers
 file mkdir $hold_dir
 
 # the start's sign-off parasitics over placement estimates, which then serve the nets that the

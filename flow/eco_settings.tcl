@@ -1,4 +1,6 @@
 set eco_dir $build_dir/eco1
+# the hold repair starts from the patched database, or for a grade from its routed one
+set eco_hold_start [expr {[info exists hold_eco_start_stage] ? "$build_dir/$hold_eco_start_stage/7_final.odb" : "$eco_dir/patch/1_patch.odb"}]
 set eco_prefix eco1_
 
 # sign-off parasitics of the start, one file for each corner's scenes

@@ -9,8 +9,14 @@ set capture_placement at_pins
 # clock tree
 # the macros' clock to B_DOUT takes 5.3 ns of the 6.25 ns period at the slow corner, and the
 # variation of the leaf trees between launch and capture took the rest
-set macro_clock_lead 0.25
+set macro_clock_lead 0.35
 
-# fill
-# the fill stage of ECO 2 runs on the grade's own routed database
-set fill_start_stage finish
+# timing repair
+# the sign-off found the accumulator's gate enables 0.09 ns below the flow's figure at 0.10 ns
+set setup_margin 0.3
+
+# last violations
+# ECO 1's hold repair, routing and finish stages run on the grade's routed database against its
+# sign-off parasitics, and ECO 2's fill stage on their result
+set hold_eco_start_stage finish
+set fill_start_stage eco1/finish

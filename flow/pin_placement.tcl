@@ -45,4 +45,43 @@ set_io_pin_constraint -pin_names [ports_named {^status_}] -region bottom:[expr {
 set_io_pin_constraint -pin_names [ports_named {^(tck|tms|tdi|tdo|trst_n|test_mode|scan_)}] \
     -region bottom:[expr {$middle + 10}]-[expr {$centre_right - 2}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# a derived block keeps the pins of the layout that pins_from names, so each signal pin is
+# drawn again at that layout's place, layer and size, in place of the placer's choice
+if {$pins_from eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+} else {
+    set channel [open $pins_from]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> pins_dbu] || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+        error "pin_placement: $pins_from has no units or no PINS section"
+    }
+    set copied 0
+    foreach statement [split $pins_text ";"] {
+        if {![regexp {^\s*- (\S+) } $statement -> name] || [string match "*+ SPECIAL*" $statement]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement -> layer x1 y1 x2 y2] ||
+            ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $statement -> x y]} {
+            error "pin_placement: pin $name of $pins_from is not one placed rectangle in orientation N"
+        }
+        set name [string map {\\ {}} $name]
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pin_placement: pin $name of $pins_from is no port of the block"
+        }
+        set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $pins_dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $pins_dbu}]]
+        set size [list [expr {double($x2 - $x1) / $pins_dbu}] [expr {double($y2 - $y1) / $pins_dbu}]]
+        if {$name ni {clk rst_n}} {
+            place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+        }
+        incr copied
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+        }
+    }
+    if {$copied != $signal_ports} {
+        error "pin_placement: $pins_from holds $copied signal pins, the block $signal_ports"
+    }
+    puts "pin_placement: $copied pins copied from $pins_from"
+}

@@ -25,7 +25,7 @@ file rename -force $timing_dir/timing.txt $timing_dir/global_route_timing.txt
 
 # repair on global routes
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -41,6 +41,8 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+# pins from the pin placer, or copied from the layout that PINS_FROM names
+set pins_from [expr {[info exists ::env(PINS_FROM)] ? $::env(PINS_FROM) : ""}]
 
 # scan
 set scan_twins {
@@ -111,6 +113,7 @@ set macro_clock_buffer sg13g2_buf_8
 # timing repair
 # the SRAM inputs need hold margin for the router's detours
 set hold_margin 0.1
+set setup_margin 0.0
 # slack kept in hand on the test-mode reset tree, for the routing and extraction to come
 set reset_tree_margin 1.0
 

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD",
                         help="period and target of a clock of the copy, in ns")
     parser.add_argument("--sdc", action="append", default=[], help="the copy's flow constraints, in place of the design's")
+    parser.add_argument("--data", action="append", default=[], help="bench data files of the copy, in place of the design's")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -56,6 +57,8 @@ def main():
             entries[0]["period_ns"] = entries[0]["target_ns"] = float(period)
         except ValueError:
             fail(f"{clock} gives no period in ns")
+    if args.data:
+        design["bench"]["data"] = args.data
     if args.sdc:
         for name in args.sdc:
             if not Path(name).is_file():
