@@ -116,6 +116,9 @@ NEEDS.grade-signoff = $(NEEDS.eco2-signoff)
 NEEDS.release-1.2-hashes = $(NEEDS.eco2)
 NEEDS.release-2.0 = $(NEEDS.release-1.2) $(NEEDS.grade-signoff)
 NEEDS.handoff-2.0 = $(NEEDS.handoff)
+NEEDS.grade-picture = $(NEEDS.picture)
+NEEDS.mutant-proof = program:python3 program:patch program:yosys program:sby program:yosys-abc
+NEEDS.mutant-proof-bad = $(NEEDS.mutant-proof)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -1150,13 +1153,18 @@ release-1.2-hashes: $(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).gds sc
 # release bars stay off for the same reason as release 1.2's
 release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 	status=0; $(MAKE) grade-signoff GRADE_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_$(GRADE_NAME) || status=1; \
-	    $(MAKE) handoff-2.0 || status=1; \
+	    $(MAKE) handoff-2.0 grade-picture || status=1; \
 	    python3 scripts/layout_hash.py --def $(GRADE_DIR)/eco2/finish/$(DESIGN).def --gds $(GRADE_DIR)/eco2/finish/$(DESIGN).gds \
 	    --write $(GRADE_DIR)/release_2.0.sha256 || status=1; exit $$status
 
 # the latest release
 .PHONY: release-1.2
 release: release-2.0
+
+# picture of the grade's routed block
+.PHONY: grade-picture
+grade-picture: grade-fill
+	$(MAKE) BUILD_DIR=$(GRADE_LAYOUT) $(GRADE_VARS) routed-picture
 
 # the views of release 2.0, in $(GRADE_LAYOUT)/handoff, whose abstract must keep release 1.2's
 # outline, pins, pin order, taps and obstructions, so that the chip's floorplan takes either grade
@@ -1170,3 +1178,27 @@ handoff-2.0: grade-fill handoff
 	if python3 scripts/lef_compare.py --lef $(GRADE_LAYOUT)/handoff/bad/no_pin.lef --reference $(RELEASE_1_2_LEF) --macro $(DESIGN) \
 	    > $(GRADE_LAYOUT)/handoff/bad/lef_compare.txt; then echo "the abstract without vec_data[17] passed"; exit 1; fi
 	grep -F "lef_compare: FAIL pin order differs; missing ['vec_data[17]']" $(GRADE_LAYOUT)/handoff/bad/lef_compare.txt
+
+# the mutant of tmu_mbist that the sign-off's mutation check left surviving in releases 1.0 to 1.2
+# (withdrawn cleared in every IDLE cycle), proved equal to the RTL at every output, and a real
+# fault of the same register that the same proof must refute
+.PHONY: mutant-proof mutant-proof-bad
+MUTANT_PROOF := $(BUILD_DIR)/mutant_proof
+MUTANT_PROOF_SECONDS ?= 900
+mutant_proof = python3 scripts/mutant_proof.py --patch tests/cases/$(1).patch --out $(MUTANT_PROOF)/$(1) \
+    --timeout $(MUTANT_PROOF_SECONDS)
+
+mutant-proof: scripts/mutant_proof.py tests/cases/mbist_withdrawn_idle.patch $(FROZEN_RTL_FILES) design.json
+	@mkdir -p $(MUTANT_PROOF)
+	$(call mutant_proof,mbist_withdrawn_idle) 2>&1 | tee $(MUTANT_PROOF)/mbist_withdrawn_idle.log
+	grep -F 'DONE (PASS, rc=0)' $(MUTANT_PROOF)/mbist_withdrawn_idle/proof/logfile.txt
+
+# the accept no longer clears withdrawn, so a test after a withdrawn one is never reported
+mutant-proof-bad: scripts/mutant_proof.py tests/cases/mbist_withdrawn_kept.patch $(FROZEN_RTL_FILES) design.json
+	@mkdir -p $(MUTANT_PROOF)
+	if $(call mutant_proof,mbist_withdrawn_kept) > $(MUTANT_PROOF)/mbist_withdrawn_kept.log 2>&1; then \
+	    echo "mutant-proof-bad: the fault was proved equal"; exit 1; \
+	else status=$$?; tail -n 1 $(MUTANT_PROOF)/mbist_withdrawn_kept.log; test $$status -eq 1; fi
+	grep -F 'DONE (FAIL, rc=2)' $(MUTANT_PROOF)/mbist_withdrawn_kept/proof/logfile.txt
+	grep -E '^mutant_proof: REFUTED .* failed (done|pass)_equal at step [0-9]+' $(MUTANT_PROOF)/mbist_withdrawn_kept.log
+

@@ -48,6 +48,38 @@ foreach net [$block getNets] {
 }
 set clock_keepouts $keepout_boxes
 
+# clock trunks, on the layers next to theirs
+# fill over or under a trunk couples to it across the whole width of its wire, so with the
+# footprint keep-out set, each trunk shape is repeated on the layers above and below its own
+set trunk_keepouts 0
+if {$trunk_fill_keepout} {
+    lassign [split $trunk_layers -] trunk_bottom trunk_top
+    set trunk_names [lmap layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [[$tech findLayer $trunk_bottom] getRoutingLevel]
+            || [$layer getRoutingLevel] > [[$tech findLayer $trunk_top] getRoutingLevel]} continue
+        $layer getName
+    }]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            if {[$layer getName] ni $trunk_names} continue
+            foreach neighbour [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+                if {$neighbour eq "NULL"} continue
+                set neighbour [expr {[$neighbour getType] eq "CUT" ? ([$neighbour getLowerLayer] eq $layer ? [$neighbour getUpperLayer] : [$neighbour getLowerLayer]) : $neighbour}]
+                if {$neighbour eq "NULL" || [$neighbour getName] ni $fill_layers} continue
+                set grow [expr {round(($clock_fill_space - [dict get $fill_spaces [$neighbour getName]]) * 1000)}]
+                odb::dbSBox_create $keepout_wire $neighbour [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                    [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] STRIPE
+                incr trunk_keepouts
+            }
+        }
+    }
+    incr keepout_boxes $trunk_keepouts
+}
+
 # SRAM pin edges
 set depth [expr {round($sram_pin_fill_depth * 1000)}]
 set sram_count 0
@@ -119,7 +151,10 @@ puts $summary "wiring_faults $wiring_faults"
 puts $summary "antenna_faults $antenna_faults"
 puts $summary "instances [llength [$block getInsts]]"
 puts $summary "keepout_boxes_clock $clock_keepouts"
-puts $summary "keepout_boxes_sram [expr {$keepout_boxes - $clock_keepouts}] ($sram_count macros)"
+puts $summary "keepout_boxes_sram [expr {$keepout_boxes - $clock_keepouts - $trunk_keepouts}] ($sram_count macros)"
+if {$trunk_fill_keepout} {
+    puts $summary "keepout_boxes_trunk $trunk_keepouts"
+}
 foreach name $fill_layers {
     if {![dict exists $fill_count $name]} {
         error "eco2_fill: no fill was drawn on $name"

@@ -21,5 +21,10 @@ set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 # fill keeps 1.0 um from clock wires where other wires get the kit's 0.42 um, and leaves the
 # halo in front of each SRAM's pin edge empty on the layers of its pins and below
 set clock_fill_space 1.0
+# fill kept off the footprint of the clock trunks on the layers above and below them (1), or
+# only beside them (0)
+if {![info exists trunk_fill_keepout]} {
+    set trunk_fill_keepout 0
+}
 set sram_pin_fill_layers {Metal1 Metal2 Metal3 Metal4}
 set sram_pin_fill_depth $macro_halo

@@ -20,3 +20,7 @@ set setup_margin 0.3
 # sign-off parasitics, and ECO 2's fill stage on their result
 set hold_eco_start_stage finish
 set fill_start_stage eco1/finish
+
+# the fill's bound found the clock trunks gaining most, up to 70 fF each, from the fill above and
+# below them, so the grade keeps its fill off their footprint on those layers
+set trunk_fill_keepout 1
