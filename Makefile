@@ -76,6 +76,7 @@ NEEDS.ir-maps-bad = $(NEEDS.ir-maps)
 NEEDS.ir-first = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad $(NEEDS.ir-maps)
 NEEDS.drc-extra = $(NEEDS.eco2)
 NEEDS.drc-extra-1.0 = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT)
+NEEDS.drc-extra-2.0 = $(NEEDS.grade-fill)
 NEEDS.function-signoff = program:python3 $(NEEDS_SIGNOFF_BENCH)
 NEEDS.signoff-1.0 = $(call needs_of,finish check-floorplan sdc-check clock-tree scan-shift xcheck power handoff-views ir-first ir-maps) \
     $(NEEDS_SIGNOFF_BENCH) $(NEEDS_SIGNOFF_LAYOUT)
@@ -539,8 +540,8 @@ ir-first: $(FIRST_GRID)/$(DESIGN).toml scripts/ir_map.py
 	    --scale-mv $(IR_SCALE_MV) --label "first grid"
 
 # the kit's extra DRC rules, which routine runs and a release of this size leave out, once on a
-# release's layout: drc-extra on release 1.2's filled GDS, with the density rules, and
-# drc-extra-1.0 on release 1.0's
+# release's layout: drc-extra on release 1.2's filled GDS, with the density rules,
+# drc-extra-1.0 on release 1.0's and drc-extra-2.0 on release 2.0's
 .PHONY: drc-extra drc-extra-1.0
 $(BUILD_DIR)/drc_extra/%.toml: signoff/%.toml scripts/signoff_variant.py
 	python3 scripts/signoff_variant.py --config $< --extra-rules --out $@
@@ -548,6 +549,11 @@ drc-extra-1.0: $(FINAL_GDS) $(BUILD_DIR)/drc_extra/$(DESIGN).toml
 	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN).toml --only drc --out $(BUILD_DIR)/signoff/drc_extra -j $(TOOL_THREADS)
 drc-extra: eco2 $(BUILD_DIR)/drc_extra/$(DESIGN)_eco2.toml
 	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_eco2.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_eco2 -j $(TOOL_THREADS)
+
+# the same on release 2.0's filled GDS
+.PHONY: drc-extra-2.0
+drc-extra-2.0: grade-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_160.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_160.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_160 -j $(TOOL_THREADS)
 
 # the maps must refuse a voltage file cut short
 ir-maps-bad: scripts/ir_map.py
