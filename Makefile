@@ -115,6 +115,7 @@ NEEDS.grade-checks = $(NEEDS.eco2-checks)
 NEEDS.grade-fill-bound = $(NEEDS.eco2)
 NEEDS.grade-signoff = $(NEEDS.eco2-signoff)
 NEEDS.release-1.2-hashes = $(NEEDS.eco2)
+NEEDS.release-2.0-hashes = $(NEEDS.grade-fill)
 NEEDS.release-2.0 = $(NEEDS.release-1.2) $(NEEDS.grade-signoff)
 NEEDS.handoff-2.0 = $(NEEDS.handoff)
 NEEDS.grade-picture = $(NEEDS.picture)
@@ -1153,6 +1154,12 @@ grade-signoff: grade-fill
 # the layout that make builds for release 1.2 must be the released one, DEF and GDS
 release-1.2-hashes: $(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).gds scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(ECO2)/finish/$(DESIGN).def --gds $(ECO2)/finish/$(DESIGN).gds --record eco/release_1.2.sha256
+
+# the layout that make builds for release 2.0 must be the released one, DEF and GDS
+.PHONY: release-2.0-hashes
+release-2.0-hashes: grade-fill scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(GRADE_DIR)/eco2/finish/$(DESIGN).def --gds $(GRADE_DIR)/eco2/finish/$(DESIGN).gds \
+	    --record eco/release_2.0.sha256
 
 # release 2.0: the 160 MHz grade from a clean checkout, its own checks and sign-off, with the
 # frozen files, ECO 1 and ECO 2 rebuilding releases 1.0 to 1.2 to their recorded hashes; the
