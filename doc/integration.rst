@@ -412,8 +412,9 @@ The ``tck`` domain and the SRAMs are not on the chains.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the latest release, 1.1, from the ECO's final database and reads each one back in the program that would take it at the chip, and it fails on any mismatch.
-The views are written to ``build/eco1/layout/handoff``, and ``views.txt`` there lists each file with the program that read it, what was checked and the result.
+``make handoff`` builds the views of release 1.2 from its final database and reads each one back in the program that would take it at the chip, and it fails on any mismatch.
+The views are written to ``build/eco2/layout/handoff``, and ``views.txt`` there lists each file with the program that read it, what was checked and the result.
+``make handoff-1.1`` builds those of release 1.1 in ``build/eco1/layout/handoff``, and ``make handoff-2.0`` those of the 160 MHz grade in ``build/grade_160/eco2/layout/handoff``.
 ``make handoff-views`` builds the views of release 1.0 in ``build/handoff``.
 
 .. list-table::
@@ -672,6 +673,83 @@ What the chip's density check needs
 - The global rules hold over the whole chip. The block is 4.30 mm² of it and meets every global limit but TopMetal2's by itself.
 - The fill floats. The block's parasitics and timing views of release 1.2 count it as their extractor does, and the sign-off's bound with the fill grounded is in ``runs/eco_2.rst``.
 
+The 160 MHz grade
+-----------------
+
+Release 2.0 is the block's 160 MHz grade, built anew from synthesis with a core clock of 6.25 ns (Specification, The 160 MHz grade).
+The chip can take it in place of release 1.2 without a floorplan change.
+
+.. list-table:: What the two grades share at the chip
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - both grades
+   * - outline, rows, layers
+     - 2536.32 um by 1693.44 um, Metal1 to TopMetal1, TopMetal2 left to the chip
+   * - pins
+     - the same shapes, layers, places and order; ``make handoff-2.0`` compares the abstracts
+   * - supply feed points
+     - the same twelve TopMetal1 squares, three on each of the north and south edges for each rail
+   * - abstract (LEF)
+     - the same outline, pins, pin order, supply taps and obstructions; only the antenna figures of the pins differ, since they follow each netlist's wires
+   * - fill
+     - the block is delivered filled with the same rules, and the chip's fill must not enter the outline on Activ to TopMetal1
+   * - ports
+     - the same behaviour cycle by cycle in ``clk`` cycles (Interface, Test access port)
+
+.. list-table:: What differs
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.2, 140 MHz
+     - release 2.0, 160 MHz
+   * - core clock in ``func`` and ``mbist``
+     - 7.142 ns
+     - 6.25 ns
+   * - ``IDCODE``
+     - 0x2C7A5001
+     - 0x3C7A5001
+   * - match port budget, 65% of the period
+     - 4.64 ns
+     - 4.06 ns
+   * - worst setup and hold inside the block, sign-off
+     - +0.570 ns, +0.081 ns
+     - +0.258 ns, +0.076 ns
+   * - clock insertion and skew, slow corner (``make clock-tree``)
+     - 2.187 ns, 0.389 ns
+     - 1.963 ns, 0.570 ns
+   * - power of the power virus and of the sustained workload, typical corner (``make power``)
+     - 129.2 mW, 118.4 mW
+     - 147.9 mW, 135.6 mW
+   * - static IR drop at the virus's own power, VDD and VSS
+     - 10.29 mV, 8.14 mV
+     - 11.46 mV, 9.95 mV
+   * - timing views, parasitics, constraints, netlists, GDS
+     - release 1.2's
+     - the grade's own, from ``make handoff-2.0``
+
+The macros of the grade are clocked 0.38 ns to 0.46 ns ahead of the registers of their channel at the clock tree's estimate, so the earliest clock pin of the block is a macro's, and the skew over all clock pins at the slow corner is 0.570 ns.
+The chip's balancing uses the insertion delay that the grade's timing views carry on ``clk``, as for release 1.2.
+The chip's power grid and its IR budget must take the grade's higher power, 18.7 mW more for the virus at the typical corner.
+
+.. list-table:: Views of each grade
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - grade
+     - make target
+     - folder in ``build/``
+   * - 140 MHz, release 1.2
+     - ``make handoff``
+     - ``eco2/layout/handoff``
+   * - 160 MHz, release 2.0
+     - ``make handoff-2.0``
+     - ``grade_160/eco2/layout/handoff``
+
+A chip that may take either grade needs one floorplan, one abstract and one set of fill keep-outs, and a timing, power and IR sign-off with the views of the grade it takes.
+
 Limits and what was not checked
 -------------------------------
 
@@ -680,6 +758,7 @@ Limits and what was not checked
 - The power figures are given at three corners (Specification, Power grid and IR drop), and the IR case at the typical corner, as the sign-off takes it. The SRAM power rests on the kit's single access energy and is an estimate.
 - The IR drop is static and counts no glitch power. The current of each feed point is not given.
 - Parasitics of the slow and fast corners are scaled from one typical extraction, not extracted from corner models.
+- The 160 MHz grade keeps setup with the fill grounded at +0.040 ns and skew at 0.570 ns against 0.6 ns (``runs/grade_160.rst``). Its parasitics and timing views count the fill as their extractor does, as release 1.2's do.
 - The hold slack at the SRAM data inputs was +0.024 ns at the fast corner in release 1.0 (run final-1). From release 1.1 on the worst hold slack in the block is +0.081 ns.
 - The SRAMs are black boxes to DRC and LVS, as the kit delivers them. The kit's extra DRC rules ran apart on the layouts of releases 1.0 and 1.2 (``make drc-extra-1.0``, ``make drc-extra``).
 - The density rules were checked on the block alone, filled (see Density and fill). No density check has run on a chip with the block in it.

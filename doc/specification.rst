@@ -882,6 +882,7 @@ Two keep-outs are wider than the rule.
 
 - Fill keeps 1.0 um from every wire of a clock net, the platform's own space, where other wires get 0.42 um. This keeps the coupling of the tree's wires to fill low, so the skew stays close to that of the tree as built.
 - Fill keeps out of the macro halo in front of each SRAM's pin edge, 5 um deep and 5 um beyond the first and last pin, on Metal1 to Metal4. The SRAMs' signal pins lie on Metal2, so their access stays open for later ECO routing and their input loads stay as in the SRAM's timing view.
+- In the 160 MHz grade, fill also keeps off the footprint of every clock wire on Metal5 and TopMetal1 on the layers above and below it, grown by the same 1.0 um. With the lateral keep-out alone, the fill's bound of the grade found the trunk nets gaining 25% to 36% of capacitance (50 fF to 70 fF each) from fill over and under their wide wires, and these led the losses of the worst endpoints. Release 1.2 keeps its fill as released.
 
 The SRAM footprints take no metal fill on Metal1 to Metal4, where the macros' obstructions cover them, and take fill on Metal5 and TopMetal1.
 
@@ -1100,3 +1101,74 @@ The vector inputs leave 4.2 ns inside, and the port register under the pins uses
 The match inputs leave 2.5 ns, or 2.29 ns after the uncertainty, so their first register stands in the west strip at the pins and the fan-out to the eight slices takes the next cycle.
 The match outputs are likewise driven from registers in the west strip.
 The other ports also have their registers next to them.
+
+The 160 MHz grade
+-----------------
+
+The grade of release 2.0 runs the RTL of release 1.2 at a core clock of 6.25 ns.
+It keeps release 1.2's outline, pins and pin order, macro places and orientations, power grid and feed points, and every other target.
+Its RTL differs only in ``IDCODE``, and its bench only in that value, a memory-test step and the cases generated for its period.
+``constraints/grade_160/period.sdc`` holds the period once, for ``func`` and ``mbist`` and for the bounds on the crossings and resets, and ``flow/grade_160.tcl`` holds the settings that the period moves.
+
+.. list-table:: Settings of the grade
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - setting
+     - value
+     - reason
+   * - pins
+     - copied from release 1.2
+     - the chip's floorplan takes either grade
+   * - read capture registers
+     - in front of their ``B_DOUT`` pins
+     - the SRAM read path below
+   * - macro clock lead
+     - 0.35 ns
+     - the SRAM read path below
+   * - setup margin of the repairs
+     - 0.30 ns
+     - the flow's estimates read the accumulator's gate enables about 0.1 ns better than the sign-off
+   * - last violations
+     - ECO 1's hold repair on the routed database
+     - hold at the SRAM data inputs, against the sign-off's parasitics
+   * - fill
+     - ECO 2's fill stage on the result
+     - the same density rules as release 1.2
+
+SRAM read path at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 140 MHz the read path keeps 0.84 ns (SRAM read path above), so at 6.25 ns the same budget falls short by 0.05 ns.
+The routed block showed a second loss that the budget left out.
+The read capture registers at the outer end of each macro fall into the strip's region of the tree, and their clock shares only the trunk with the macro's, so the 5% variation applies to about 1.4 ns of unshared clock path on each side.
+
+The clock pins of each pair's two macros therefore hang on a buffer of their own, fed from the input of their channel's tap ahead of the delay cells that balance the taps.
+Delay cells are added ahead of that buffer until the macros arrive at least 0.35 ns before the middle of their channel's registers, and by the smallest step of 0.12 ns at most 0.47 ns before it.
+The lead moves the launch of the read data earlier and the capture of the write data at the macro earlier, so it helps the read path and hold at the macro inputs alike, and costs the write inputs 0.35 ns of setup, of which they have over 4 ns.
+It adds about 0.2 ns to the skew of the block, which is 0.570 ns at the slow corner against the limit of 0.6 ns.
+
+.. list-table:: SRAM read path of the grade, slow corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - clock period
+     - 6.250
+   * - setup uncertainty
+     - −0.210
+   * - clock to ``B_DOUT``, 0.35 ns clock slew, 10 fF
+     - −5.390
+   * - 5% late derate on it
+     - −0.270
+   * - wire from the pin to the capture flip-flop
+     - −0.020
+   * - setup of ``sg13g2_sdfrbpq_1``, data slew 0.07 ns
+     - −0.310
+   * - macro clock lead
+     - +0.350
+   * - 10% variation on the unshared clock paths, 1.4 ns
+     - −0.140
+   * - slack
+     - 0.260

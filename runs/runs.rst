@@ -278,6 +278,105 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``eco_2.rst``
 
+   * - grade-start
+     - ``d2051d9``, project build
+     - release 1.2's wiring timed at 6.25 ns with the sign-off's method of extraction (starting report)
+     - −0.413
+     - −96.67
+     - +0.073
+     - 
+     - 
+     - die 4,295,106
+     - ``grade_160.rst``
+
+   * - grade-1
+     - before ``9fbd93d``, project build
+     - the grade from synthesis at 6.25 ns to routing
+     - +0.025 (flow)
+     - 0
+     - +0.066 (flow)
+     - 
+     - 0
+     - die 4,295,106
+     - ``grade_160.rst``
+
+   * - grade-3
+     - before ``9fbd93d``, project build
+     - read capture registers at their pins and a macro clock lead of 0.25 ns; the pins were the placer's (frozen pins failed)
+     - +0.145
+     - 0
+     - +0.069
+     - 
+     - 0
+     - die 4,295,106
+     - ``grade_160.rst``
+
+   * - grade-4
+     - ``9fbd93d``, project build
+     - release 1.2's pins copied
+     - +0.010
+     - 0
+     - +0.011
+     - 
+     - 0
+     - die 4,295,106
+     - ``grade_160.rst``
+
+   * - grade-6
+     - ``b2c9bbd``, project build
+     - macro branch from the tap's input with a lead of 0.35 ns, setup margin 0.30 ns
+     - +0.258
+     - 0
+     - +0.047
+     - 
+     - 0
+     - die 4,295,106
+     - ``grade_160.rst``
+
+   * - grade-7
+     - ``b2c9bbd``, project build
+     - hold stage of last violations and fill, own checks, sign-off with --record: SIGNOFF OPEN (29 passed, only TM2.c open, pending), fill bound +0.029 ns
+     - +0.258
+     - 0
+     - +0.076
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``grade_160.rst``
+
+   * - grade-8
+     - ``60e8b2a``, project build
+     - fill kept off the clock trunks' footprint: fill bound +0.040 ns, density within the limits
+     - +0.258
+     - 0
+     - +0.076
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``grade_160.rst``
+
+   * - release-2.0
+     - ``60e8b2a``, fresh clone
+     - make release: releases 1.0 to 1.2 rebuilt to their hashes, the grade to the filled GDS, own checks, fill bound, views, SIGNOFF OPEN (29 passed, only TM2.c open, pending)
+     - +0.258
+     - 0
+     - +0.076
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``grade_160.rst``
+
+   * - drc-extra-2.0
+     - ``60e8b2a``, project build
+     - the kit's main, extra and density rules on release 2.0's filled GDS, only TM2.c (pending)
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``grade_160.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.

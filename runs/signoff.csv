@@ -15,6 +15,22 @@ crumhorn_tmu,setup_slack_ns,0.570188
 crumhorn_tmu,synth_cells,31769
 crumhorn_tmu,timed_endpoints,71786
 crumhorn_tmu,wire_length_um,3.29668e+06
+crumhorn_tmu_160,bench_due_latency_cycles,6
+crumhorn_tmu_160,bench_edges_per_cycle,4
+crumhorn_tmu_160,bench_restart_cycles,4
+crumhorn_tmu_160,cell_area_um2,840323
+crumhorn_tmu_160,core_area_um2,4.2039e+06
+crumhorn_tmu_160,die_area_um2,4.29511e+06
+crumhorn_tmu_160,excepted_endpoints,7577
+crumhorn_tmu_160,exceptions,8
+crumhorn_tmu_160,hold_slack_ns,0.0761
+crumhorn_tmu_160,max_delays_ns,6.25
+crumhorn_tmu_160,period_ns,6.25
+crumhorn_tmu_160,power_mw,139.048
+crumhorn_tmu_160,setup_slack_ns,0.258403
+crumhorn_tmu_160,synth_cells,32389
+crumhorn_tmu_160,timed_endpoints,71786
+crumhorn_tmu_160,wire_length_um,3.27224e+06
 crumhorn_tmu_eco1,bench_due_latency_cycles,6
 crumhorn_tmu_eco1,bench_edges_per_cycle,4
 crumhorn_tmu_eco1,bench_restart_cycles,4

@@ -3,11 +3,12 @@
 Crumhorn-TMU is the cross-domain period synchronizer of a tester timing ASIC.
 It takes period vectors for eight time domains from the pattern sequencer, turns each vector into timed edge markers, keeps them in one SRAM queue per domain and releases them on one common timeline.
 A merge-compare tree orders the edges due in each cycle by fraction, merges coincident edges by domain priority and drives up to four edges per cycle to the pin electronics, while a realignment unit restarts chosen domains on a common timestamp when the compare logic reports a match.
-The block is one flat level, `crumhorn_tmu`, in IHP SG13G2 with sixteen two-port 256x32 SRAMs, built for a 140 MHz core clock.
+The block is one flat level, `crumhorn_tmu`, in IHP SG13G2 with sixteen two-port 256x32 SRAMs, built for a 140 MHz core clock, with a 160 MHz grade on the same outline, pins and macros (release 2.0).
 
 ![routed block](runs/routed.png)
 
 The picture shows the routed block of run final-1 (release 1.0; releases 1.1 and 1.2 look the same at this scale, without the fill): the two macro columns with their pin channels, the logic in the centre, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the three 30 um TopMetal1 trunks of the power grid at one, three and five sixths of the width.
+The 160 MHz grade's routed block is in `runs/grade_160_routed.png`.
 
 ## Releases
 
@@ -15,15 +16,18 @@ The picture shows the routed block of run final-1 (release 1.0; releases 1.1 and
 |---|---|---|---|
 | 1.0 | `a5565e8` | the block as built from the frozen RTL, scripts and constraints | `make release` in a fresh clone of that commit (now `make release-1.0`): SIGNOFF PASS under the release bars, 30 passed, nothing pending (`runs/release_1.rst`) |
 | 1.1 | `5ad1a11` | ECO 1 on release 1.0's routed database: `IDCODE` 0x2C7A5001, hold slack of at least +0.050 ns at every endpoint of the fast corner, 91 cells added and none moved | `make release` in a fresh clone (now `make release-1.1`): release 1.0 rebuilt to its recorded hashes, then SIGNOFF PASS of the ECO under the release bars, 31 passed with lock and record, nothing pending, every own check passing (run release-1.1, `runs/eco_1.rst`) |
-| 1.2 | `df86575` | ECO 2 on release 1.1's routed database: the block's own fill, wider plain fillers, metal fill on Metal1 to TopMetal1 and Activ and GatPoly fill, every density window and global figure within the kit's limits; no cell added or moved | `make release` in a fresh clone: releases 1.0 and 1.1 rebuilt to their recorded hashes, then SIGNOFF OPEN of the ECO with the density rules, 30 passed with lock and record, only TM2.c open (pending), every own check passing (run release-1.2, `runs/eco_2.rst`) |
+| 1.2 | `df86575` | ECO 2 on release 1.1's routed database: the block's own fill, wider plain fillers, metal fill on Metal1 to TopMetal1 and Activ and GatPoly fill, every density window and global figure within the kit's limits; no cell added or moved | `make release` in a fresh clone (now `make release-1.2`): releases 1.0 and 1.1 rebuilt to their recorded hashes, then SIGNOFF OPEN of the ECO with the density rules, 30 passed with lock and record, only TM2.c open (pending), every own check passing (run release-1.2, `runs/eco_2.rst`) |
+| 2.0 | `60e8b2a` | the 160 MHz grade: release 1.2's sources with `IDCODE` 0x3C7A5001, built from synthesis to the filled GDS at 6.25 ns with release 1.2's outline, pins, macro places and grid | `make release` in a fresh clone: releases 1.0, 1.1 and 1.2 rebuilt to their recorded hashes, then SIGNOFF OPEN of the grade, 29 passed, only TM2.c open (pending), every own check passing (run release-2.0, `runs/grade_160.rst`) |
 
-Release 1.2 is not signed off in the sense of SIGNOFF PASS: the kit's density deck judges the global minimum of TopMetal2 (TM2.c) on the block, and TopMetal2 belongs to the chip, so the block draws nothing there.
-That one item stands in `signoff/pending`, and the release's sign-off therefore runs without `--release`, whose bars allow nothing open.
+Releases 1.2 and 2.0 are not signed off in the sense of SIGNOFF PASS: the kit's density deck judges the global minimum of TopMetal2 (TM2.c) on the block, and TopMetal2 belongs to the chip, so the block draws nothing there.
+The sign-off has no setting that leaves a layer to the chip, so that one item stands in `signoff/pending` as a fault of the command, and `make chip-layers` stands in for it: it finds no shape on any TopMetal2 or TopVia2 layer of the block's GDS, and `make chip-layers-bad` shows it failing on a copy with one TopMetal2 box.
+The releases' sign-off therefore runs without `--release`, whose bars allow nothing open.
 
 The ECOs keep the frozen files as they are.
 ECO 1's RTL and bench changes are the patches in `eco/`, applied to a copy in `build/eco1/source`, and its layout scripts are `flow/eco_*.tcl`.
 ECO 2 changes no RTL and fills release 1.1's database with `flow/eco2_fill.tcl` and its stream with `scripts/front_fill.py`.
 Each has its sign-off configuration (`signoff/crumhorn_tmu_eco1.toml`, `signoff/crumhorn_tmu_eco2.toml`), with the same locked limits, a `[frozen]` table against the layout it starts from and its own goals.
+The 160 MHz grade keeps the frozen files too: its RTL and bench changes are the patches in `eco/grade_160/`, applied after ECO 1's to a copy in `build/grade_160/source`, its constraints are in `constraints/grade_160/`, its settings in `flow/grade_160.tcl`, its bench cases in `tests/cases/grade_160/`, and its sign-off configuration `signoff/crumhorn_tmu_160.toml` includes the grade's own locked limits and holds the ports, pins, pin order and outline of release 1.2.
 
 ## Targets
 
@@ -55,6 +59,27 @@ The depth trial's 31,731 cells at `HEAD_DEPTH` 1 (`runs/head_depth.rst`) are tha
 `HEAD_DEPTH` is 1, the depth whose cell count lies nearest the planned 32,000.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
+## Targets of the 160 MHz grade
+
+The table gives run release-2.0, the sign-off of release 2.0 from a clean checkout, with its own checks on the filled layout (`runs/grade_160.rst`).
+Every target of the block holds for the grade, at a core clock of 6.25 ns, and the grade adds its own: setup at least +0.10 ns in func and mbist at the sign-off and at least 0 with the fill's bound, hold at least +0.050 ns.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 6.25 ns, +0.10 ns in func and mbist | setup WNS +0.258 ns in func and mbist, +1.255 ns in shift, TNS 0 | sign-off slack and goals |
+| setup with the fill grounded | at least 0 in every mode | +0.040 ns in func and mbist, +1.118 ns in shift | `make grade-fill-bound` |
+| hold, fast corner, every mode | +0.050 ns | +0.076 ns, and +0.084 ns with the fill grounded | sign-off slack and goals; `make grade-fill-bound` |
+| clock insertion delay | at most 3.0 ns | 1.963 ns slow, 1.270 ns typical, 0.865 ns fast | `make clock-tree` on the filled layout |
+| clock skew, every register and macro clock pin | at most 0.6 ns | 0.570 ns slow, 0.379 ns typical, 0.264 ns fast | `make clock-tree` on the filled layout |
+| throughput, latency, restart | 4 edges per cycle, at most 8 cycles, at most 4 cycles | 4.00, 6, 4 | bench at 6.25 ns |
+| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.96% (11.46 mV) on VDD, 0.83% (9.95 mV) on VSS | sign-off ir; `make ir-maps` |
+| power, virus above sustained | virus higher | 147.9 mW against 135.6 mW at the typical corner over full traffic; 139.0 mW for the whole virus run in the sign-off | `make power` and sign-off power |
+| cells | about 32,000 (ceiling 64,000) | 32,389 synthesized, 31,043 without buffers and ties, 43,856 placed | sign-off size and placement |
+| outline, pins, macros | those of release 1.2 | die 2536.32 x 1693.44 um, every pin and the pin order of release 1.2, every SRAM at its release 1.2 place and orientation | sign-off frozen; `make check-floorplan` with release 1.2's macros; `make handoff-2.0` |
+| layer density | every window and global figure within the kit's limits | within on Activ to TopMetal1: lowest windows Activ 29.90%, Metal1 to Metal5 39.15%, 26.52%, 29.23%, 28.32%, 35.76%; global Activ 35.22% | sign-off drc with the density deck; `make density` |
+| DRC and LVS | no violation | 0 with the kit's main rules, 0 with its extra and density rules but TM2.c (pending), LVS clean | sign-off; `make drc-extra-2.0` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.65% and 99.13%; 30 of 30, 20 of 20 | sign-off coverage and mutants |
+
 ## RTL freeze
 
 The RTL was frozen at commit `038d2c1`, when the outline joined the limits.
@@ -69,7 +94,9 @@ Closed in release 1.1: ECO 1 with its own sign-off, the hold margin at the SRAM 
 
 Closed in release 1.2: ECO 2, the block's own fill, with every density window and global figure of Activ to TopMetal1 within the kit's limits, the fill's timing bound and the kit's extra DRC rules on the filled layout (`runs/eco_2.rst`).
 
-Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`); release 1.2 is therefore SIGNOFF OPEN, not SIGNOFF PASS. The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
+Closed in release 2.0: the 160 MHz grade at 6.25 ns with every target kept (`runs/grade_160.rst`), its views and integration notes, `IDCODE` 0x3C7A5001, and the control mutant of `tmu_mbist` that survived since release 1.0, now settled as equivalent by the sign-off and proved so by `make mutant-proof`.
+
+Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`, a fault of the command, with `make chip-layers` in its place); releases 1.2 and 2.0 are therefore SIGNOFF OPEN, not SIGNOFF PASS. The grade's margins are thin in two places: its skew is 0.570 ns against 0.6 ns, and its setup with the fill grounded is +0.040 ns. The grade's change to the clock structure, the macro branches with their lead, has not been through a design review. The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
 
 ## Building
 
@@ -82,7 +109,7 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 
 | command | result |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, ECO 2's configuration and fill rules, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
+| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, ECO 2's configuration and fill rules, the grade's lock, design and bench, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
 | `make bench` | every bench run on the RTL in the simulator |
 | `make synth`, `make synth-depths` | the netlist, and the trial at depths 1 to 3 |
 | `make place` | floorplan, scan swap, power grid and global placement with the port regions |
@@ -91,8 +118,13 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 | `make equiv` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF, every mode and corner |
 | `make finish` | scan stitch, clock tree, routing, fill, DEF, netlist and GDS |
-| `make signoff` | release 1.0 to GDS with every own check, the first grid's IR map and its whole sign-off with `--record`, then ECO 1 and ECO 2, each with its own checks and sign-off with `--record` |
-| `make release` | release 1.2: releases 1.0 and 1.1 rebuilt and held to their recorded hashes, ECO 2, its own checks, its sign-off with the density rules and the fill's timing bound |
+| `make signoff` | release 1.0 to GDS with every own check, the first grid's IR map and its whole sign-off with `--record`, then ECO 1, ECO 2 and the 160 MHz grade, each with its own checks and sign-off with `--record` |
+| `make release` | release 2.0: releases 1.0, 1.1 and 1.2 rebuilt and held to their recorded hashes, the 160 MHz grade from synthesis to the filled GDS, its own checks, its sign-off with the density rules, the fill's timing bound, its views and picture |
+| `make release-1.2`, `make release-1.2-hashes`, `make release-2.0-hashes` | release 1.2 as released, and the checks of releases 1.2 and 2.0 against `eco/release_1.2.sha256` and `eco/release_2.0.sha256` |
+| `make grade-fill`, `make grade-checks`, `make grade-signoff`, `make grade-fill-bound` | the grade to the filled GDS in `build/grade_160`, its own checks (with release 1.2's macro places and `grade-macro-places-bad`), its sign-off and its fill bound |
+| `make handoff-2.0` | the views of release 2.0, each read back, and its abstract compared with release 1.2's |
+| `make chip-layers`, `make chip-layers-bad` | no shape on TopMetal2 or TopVia2 in the block's GDS, in place of TM2.c |
+| `make mutant-proof`, `make mutant-proof-bad` | the surviving mutant of `tmu_mbist` proved equal to the RTL, and a real fault of the same register refuted |
 | `make release-1.1`, `make release-1.1-hashes` | release 1.1 as released, and the check of its DEF and GDS against `eco/release_1.1.sha256` |
 | `make signoff-1.0`, `make release-1.0`, `make release-1.0-hashes` | release 1.0 alone, and the check of its DEF and GDS against `eco/release_1.0.sha256` |
 | `make eco`, `make eco-checks`, `make eco-signoff` | ECO 1 to GDS in `build/eco1`, the own checks on its layout (with `eco-start-bad` and `eco-cones-bad`), its sign-off |
@@ -101,7 +133,7 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 | `make window-content` | what fills each density window of release 1.1, and a picture of its lowest window |
 | `make hold-paths`, `make hold-compare` | hold paths taken apart into clock, data and library components, at global route, after routing and at sign-off |
 | `make density`, `make density-bad` | each layer's density of the final GDS against the kit's density rules |
-| `make drc-extra`, `make drc-extra-1.0` | the kit's extra DRC rules, with the density rules, on release 1.2's filled layout, and on release 1.0's |
+| `make drc-extra`, `make drc-extra-1.0`, `make drc-extra-2.0` | the kit's extra DRC rules, with the density rules, on release 1.2's filled layout, on release 1.0's and on release 2.0's |
 | `make handoff`, `make handoff-bad` | the views of release 1.2 (`make handoff-1.1` for release 1.1, `make handoff-views` for release 1.0): GDS with fill, LEF, Liberty and SPEF of each corner, SDC of each mode and both netlists, each read back |
 | `make clock-tree`, `make scan-shift`, `make xcheck`, `make power`, `make ir-maps`, `make ir-first` | the own checks, each with a `-bad` target that shows it failing where it has one |
 | `make picture`, `make routed-picture` | pictures of the placed and the routed block |
@@ -116,7 +148,7 @@ A stage is rebuilt when the content of its inputs changes, and the layout repeat
 | `tb/` | the self-checking top-level testbench and the benches of the own checks |
 | `model/` | the cycle-accurate reference model |
 | `tests/` | model tests, and in `tests/cases/` the generated bench cases with their generator and the project's bad inputs |
-| `constraints/` | SDC of the modes `func`, `shift` and `mbist` |
+| `constraints/` | SDC of the modes `func`, `shift` and `mbist`, and in `grade_160/` those of the 160 MHz grade |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the own checks, the analysis scripts and the pictures |
 | `signoff/` | the sign-off configuration and the specification's limits |
