@@ -10,6 +10,8 @@ Rows R1 to R14 are the findings of that review.
 Rows R15 to R18 are cases found later by reading the plan against the requirements.
 They also failed under the plan, and the specification now settles them.
 Rows R19 to R22 were found by reading the first signed-off block (run full-2) against the plan, and R22 by the IR map that followed R19.
+Rows R23 and R24 come from a review of the 160 MHz grade (release 2.0) against the requirements, the plan and the grade's sign-off reports, by a reading that had no part in the grade's changes.
+It recomputed the skew, the port budgets and the slack at every SRAM pin in every mode from the sign-off's parasitics and reports, and found both cases within their limits but with less margin than the documents gave.
 
 Bench runs are named by their plusarg.
 The bench runs named here pass on the RTL and on both netlists, and the checks on the routed block pass, in run final-1 (``make signoff`` from a clean checkout), and ``runs/`` records each run with its result.
@@ -133,3 +135,14 @@ The bench runs named here pass on the RTL and on both netlists, and the checks o
      - serious
      - The final grid widens the feed stripes into 30 um trunks and the macro straps to 4 um, and takes every other regular stripe out of the centre, where the map leaves room.
      - the sign-off's IR check on the final grid, and the map of the first grid at the same power (``make ir-first``)
+   * - R23
+     - The grade's macro clock lead makes a macro the earliest clock pin. With the sign-off's slow parasitics the skew over every register and macro clock pin is 0.594 ns, from ``g_domain[2]``'s upper macro to ``g_domain[1]``'s ``last_time[42]``, 6 ps under the limit, where ``make clock-tree`` with the flow's extraction gives 0.570 ns. A branch may lead by up to 0.47 ns, which would pass the limit.
+     - minor
+     - No change to release 2.0, which meets the limit. The specification records both figures and bars a larger lead without measuring the skew again.
+     - ``make clock-tree`` on the grade's layout; the review's measurement on the sign-off's parasitics (``runs/grade_160.rst``)
+   * - R24
+     - The requirements give the match interface as 4.6 ns, 65% of the 140 MHz period, with the compare logic across the die as the reason. The grade's limits hold it to 65% of 6.25 ns, 4.06 ns. At a fixed 4.6 ns outside delay ``match_valid`` to ``u_realign.match_named[2]`` misses by 0.005 ns at the slow corner.
+     - minor
+     - The grade keeps 65%, as its locked limits give it, and the integration notes tell the chip that the compare logic must deliver the match inputs 0.54 ns sooner than for release 1.2.
+     - the sign-off's port budget check of the grade (+0.533 ns at 4.06 ns)
+

@@ -713,7 +713,7 @@ The chip can take it in place of release 1.2 without a floorplan change.
      - 0x3C7A5001
    * - match port budget, 65% of the period
      - 4.64 ns
-     - 4.06 ns
+     - 4.06 ns; the compare logic must deliver ``match_valid`` and ``match_domains`` 0.54 ns sooner than for release 1.2, since a 4.6 ns outside delay would miss by 0.005 ns
    * - worst setup and hold inside the block, sign-off
      - +0.570 ns, +0.081 ns
      - +0.258 ns, +0.076 ns
@@ -730,7 +730,7 @@ The chip can take it in place of release 1.2 without a floorplan change.
      - release 1.2's
      - the grade's own, from ``make handoff-2.0``
 
-The macros of the grade are clocked 0.38 ns to 0.46 ns ahead of the registers of their channel at the clock tree's estimate, so the earliest clock pin of the block is a macro's, and the skew over all clock pins at the slow corner is 0.570 ns.
+The macros of the grade are clocked 0.38 ns to 0.46 ns ahead of the registers of their channel at the clock tree's estimate, so the earliest clock pin of the block is a macro's, and the skew over all clock pins at the slow corner is 0.570 ns with the flow's extraction and 0.594 ns with the sign-off's.
 The chip's balancing uses the insertion delay that the grade's timing views carry on ``clk``, as for release 1.2.
 The chip's power grid and its IR budget must take the grade's higher power, 18.7 mW more for the virus at the typical corner.
 

@@ -1145,8 +1145,9 @@ The read capture registers at the outer end of each macro fall into the strip's 
 
 The clock pins of each pair's two macros therefore hang on a buffer of their own, fed from the input of their channel's tap ahead of the delay cells that balance the taps.
 Delay cells are added ahead of that buffer until the macros arrive at least 0.35 ns before the middle of their channel's registers, and by the smallest step of 0.12 ns at most 0.47 ns before it.
-The lead moves the launch of the read data earlier and the capture of the write data at the macro earlier, so it helps the read path and hold at the macro inputs alike, and costs the write inputs 0.35 ns of setup, of which they have over 4 ns.
-It adds about 0.2 ns to the skew of the block, which is 0.570 ns at the slow corner against the limit of 0.6 ns.
+The lead moves the launch of the read data earlier and the capture of the write data at the macro earlier, so it helps the read path and hold at the macro inputs alike, and costs the write inputs 0.35 ns of setup, of which they keep over 3 ns (``A_BIST_DIN`` at +3.09 ns in release 2.0).
+It adds about 0.2 ns to the skew of the block, which is 0.570 ns at the slow corner against the limit of 0.6 ns with the flow's extraction (``make clock-tree``), and 0.594 ns with the sign-off's.
+A branch may lead by up to 0.47 ns, which at this tree would pass the limit, so the lead must not be raised without measuring the skew again.
 
 .. list-table:: SRAM read path of the grade, slow corner (estimate)
    :header-rows: 1

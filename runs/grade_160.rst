@@ -302,7 +302,7 @@ The grade's DEF and GDS equal those of the project build byte for byte, and thei
      - 1.963, 1.270, 0.865 ns
    * - clock skew, slow, typical, fast
      - 0.389, 0.257, 0.172 ns
-     - 0.570, 0.379, 0.264 ns
+     - 0.570, 0.379, 0.264 ns (0.594, 0.389, 0.275 ns with the sign-off's parasitics)
    * - power, virus and sustained, typical corner (``make power``)
      - 129.2 mW, 118.4 mW
      - 147.9 mW, 135.6 mW
@@ -352,6 +352,6 @@ What was not checked
 
 - No chip-level run has used the grade's views, and no chip-level density check has run with its GDS.
 - The fill's bound rests on the layout tool's extraction with the fill grounded, not on a field solver, and its margin in func and mbist is 0.040 ns.
-- The skew at the slow corner is 0.570 ns against the limit of 0.6 ns, because the macros lead their channels by design.
+- The skew at the slow corner is 0.570 ns against the limit of 0.6 ns with the flow's extraction, which ``make clock-tree`` reads, and 0.594 ns with the sign-off's parasitics (design review, R23), because the macros lead their channels by design.
+- The match inputs are held to 65% of the period, 4.06 ns, as the grade's limits give them. At a fixed 4.6 ns, as at 140 MHz, ``match_valid`` would miss by 0.005 ns (design review, R24).
 - The grade's cases run the crossings to ``tck`` at one phase, since ``tck`` is exactly eight core periods of 6.25 ns.
-- The grade's clock change (the macro branches and their lead) has not been through the design review that the requirements ask of later work that changes the architecture.
