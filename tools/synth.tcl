@@ -35,6 +35,9 @@ link_design
 # an always-enabled gate would otherwise be removed
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# revision cells: the unused tie cell of each bit has no load, and metal may connect it later
+set_dont_touch [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*"]
+
 read_sdc -read_dir /opt/signoff $flow_sdc
 
 # the inner stages guide the equivalence check and leave the netlist as it is
