@@ -41,9 +41,11 @@ def main():
             print(result.stderr, end="", file=sys.stderr)
             fail(f"{patch} does not apply to the frozen sources")
 
-    # the copy's paths count from the project's root, as the design's do
+    # the copy's paths count from the project's root, as the design's do; a file that a patch adds
+    # is a new module, read ahead of the frozen ones
     design = json.loads(Path(args.design).read_text())
-    design["files"] = [str(out / name) for name in design["files"]]
+    added = [str(path.relative_to(out)) for path in sorted((out / "rtl").glob("*.sv")) if not (Path("rtl") / path.name).exists()]
+    design["files"] = [str(out / name) for name in added + design["files"]]
     design["bench"]["files"] = [str(out / name) for name in design["bench"]["files"]]
     for name in design["files"] + design["bench"]["files"]:
         if not Path(name).is_file():
@@ -71,6 +73,7 @@ def main():
         for original in sorted(Path(folder).glob("*")):
             if original.read_bytes() != (out / original).read_bytes():
                 changed.append(str(original))
+    changed += added
     if not changed:
         fail("the patches changed no file")
     (out / "changed.txt").write_text("".join(f"{name}\n" for name in changed))
