@@ -70,7 +70,7 @@ Every target of the block holds for the grade, at a core clock of 6.25 ns, and t
 | setup with the fill grounded | at least 0 in every mode | +0.040 ns in func and mbist, +1.118 ns in shift | `make grade-fill-bound` |
 | hold, fast corner, every mode | +0.050 ns | +0.076 ns, and +0.084 ns with the fill grounded | sign-off slack and goals; `make grade-fill-bound` |
 | clock insertion delay | at most 3.0 ns | 1.963 ns slow, 1.270 ns typical, 0.865 ns fast | `make clock-tree` on the filled layout |
-| clock skew, every register and macro clock pin | at most 0.6 ns | 0.570 ns slow, 0.379 ns typical, 0.264 ns fast; 0.594 ns slow with the sign-off's parasitics | `make clock-tree` on the filled layout; design review R23 |
+| clock skew, every register and macro clock pin | at most 0.6 ns | 0.594 ns slow with the sign-off's parasitics (0.570 ns with the flow's extraction), 0.379 ns typical, 0.264 ns fast | `make clock-tree` on the filled layout, and with the sign-off's parasitics; design review R23 |
 | throughput, latency, restart | 4 edges per cycle, at most 8 cycles, at most 4 cycles | 4.00, 6, 4 | bench at 6.25 ns |
 | static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.96% (11.46 mV) on VDD, 0.83% (9.95 mV) on VSS | sign-off ir; `make ir-maps` |
 | power, virus above sustained | virus higher | 147.9 mW against 135.6 mW at the typical corner over full traffic; 139.0 mW for the whole virus run in the sign-off | `make power` and sign-off power |
@@ -96,7 +96,7 @@ Closed in release 1.2: ECO 2, the block's own fill, with every density window an
 
 Closed in release 2.0: the 160 MHz grade at 6.25 ns with every target kept (`runs/grade_160.rst`), its views and integration notes, `IDCODE` 0x3C7A5001, and the control mutant of `tmu_mbist` that survived since release 1.0, now settled as equivalent by the sign-off and proved so by `make mutant-proof`.
 
-Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`, a fault of the command, with `make chip-layers` in its place); releases 1.2 and 2.0 are therefore SIGNOFF OPEN, not SIGNOFF PASS. The grade's margins are thin in two places: its skew is 0.570 ns against 0.6 ns (0.594 ns with the sign-off's parasitics, `doc/design_review.rst` R23), and its setup with the fill grounded is +0.040 ns. Its match inputs keep 65% of the shorter period, as its limits give them (R24). The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
+Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`, a fault of the command, with `make chip-layers` in its place); releases 1.2 and 2.0 are therefore SIGNOFF OPEN, not SIGNOFF PASS. The grade's margins are thin in two places: its skew is 0.594 ns against 0.6 ns with the sign-off's parasitics (0.570 ns with the flow's extraction, `doc/design_review.rst` R23), and its setup with the fill grounded is +0.040 ns. Its match inputs keep 65% of the shorter period, as its limits give them (R24). The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
 
 ## Building
 
