@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import json
 import shutil
 import subprocess
@@ -22,6 +23,8 @@ def main():
                         help="period and target of a clock of the copy, in ns")
     parser.add_argument("--sdc", action="append", default=[], help="the copy's flow constraints, in place of the design's")
     parser.add_argument("--data", action="append", default=[], help="bench data files of the copy, in place of the design's")
+    parser.add_argument("--run", action="append", default=[], metavar="NAME",
+                        help="a bench run of the copy, after the design's, with its case NAME.hex among the data files")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -61,6 +64,14 @@ def main():
             fail(f"{clock} gives no period in ns")
     if args.data:
         design["bench"]["data"] = args.data
+    cases = {Path(name).name for pattern in design["bench"]["data"] for name in glob.glob(pattern)}
+    for name in args.run:
+        plusarg = f"+test={name}"
+        if plusarg in design["bench"]["plusargs"]:
+            fail(f"the bench already has the run {name}")
+        if f"{name}.hex" not in cases:
+            fail(f"the bench data holds no case {name}.hex")
+        design["bench"]["plusargs"].append(plusarg)
     if args.sdc:
         for name in args.sdc:
             if not Path(name).is_file():

@@ -44,7 +44,7 @@ def test_grade_cases_are_current(tmp_path):
 
 
 def test_case_budget():
-    assert len(RUNS) <= 12
+    assert len(RUNS | generate_cases.BLOCK_RUNS) <= 12
     for folder in (committed, grade):
         assert sum(path.stat().st_size for path in folder.glob("*.hex")) < 10 * 1024 * 1024
 
@@ -123,3 +123,20 @@ def test_order_check_writes_at_the_last_marker_and_drops_before_it():
     behind_vectors = 2 * 3 * len(generate_cases.ORDER_FRACTIONS)
     assert trace.model.order_errors == 8 * (2 * trials + behind_vectors)
     assert trace.model.overflow_drops == 0
+
+
+def test_resets_fall_in_each_restart_cycle():
+    plans = generate_cases.run_reset_restart()
+    cuts = [plan.segment.length - 1 - max(plan.segment.events) for plan in plans[:-1]]
+    assert cuts == list(generate_cases.RESTART_CYCLES)
+    assert all(plan.flags & generate_cases.HEADER_RESTART_CUT for plan in plans[1:])
+    for plan in plans[1:]:
+        assert plan.segment.release == generate_cases.EXACT_RELEASE
+        trace = run_segment(plan.segment)
+        # the events in reset are dropped, and the one in the first cycle after it restarts every domain
+        restarts = [t for t, out in enumerate(trace.outputs) if out.match_restart]
+        assert restarts[0] == plan.first + 4
+        assert trace.outputs[plan.first + 5].status_active == 0xFF
+        assert all(out.vec_ready == 0 for out in trace.outputs[1:plan.first])
+        assert trace.accepted[plan.first + 2] == 0xFF
+        assert trace.model.late_drops == 0 and trace.model.overflow_drops == 0

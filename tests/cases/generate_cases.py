@@ -49,6 +49,7 @@ HEADER_MEASURE = 1 << 1
 HEADER_TRST_TOGETHER = 1 << 2
 HEADER_ACCESS_AFTER_TRST = 1 << 3
 HEADER_TEST_MODE = 1 << 4
+HEADER_RESTART_CUT = 1 << 5
 
 ANCHOR_STATIC = 0
 ANCHOR_UPDATE = 1        # the clk cycle of Update-DR of the last memory test request
@@ -703,6 +704,42 @@ def run_resets():
     return plans
 
 
+# cycles 1 to 4 of a match event, from the port register to match_restart
+RESTART_CYCLES = range(1, 5)
+RESTART_CUT_DOMAINS = [ALL, 0b01011010, ALL, 0b10100101]
+
+
+def run_reset_restart():
+    """rst_n at its minimum length, falling in each cycle of a restart in turn.
+
+    A segment after a cut holds a vector at every port through the reset,
+    offers match events that the reset must ignore, and starts the domains
+    in the first cycle after reset.
+    """
+    plans = []
+    release = EXACT_RELEASE
+    first = release + 2
+    event = first + 160
+    for index in range(len(RESTART_CYCLES) + 1):
+        final = index == len(RESTART_CYCLES)
+        plan = new_plan(length=event + 400 if final else event + RESTART_CYCLES[index], release=release)
+        if index > 0:
+            plan.flags |= HEADER_RESTART_CUT
+            for d in range(DOMAINS):
+                plan.word(d, vector_word(PERIOD, 0, 0, 7, 8), earliest=1)
+            for cycle in (1, release, release + 1):
+                plan.event(cycle, ALL)
+        plan.event(first, ALL)
+        if final:
+            sustained_traffic(plan, first + 4, 110, ahead=40)
+            plan.event(event, 0b00111100)
+        else:
+            sustained_traffic(plan, first + 4, 60, ahead=40)
+            plan.event(event, RESTART_CUT_DOMAINS[index])
+        plans.append(plan)
+    return plans
+
+
 def mbist_segment(plan, start, restart, traffic_count, ahead):
     """Traffic, a memory test at cycle start, and a restart after it."""
     e = plan.first
@@ -889,6 +926,11 @@ RUNS = {
     "crossing_trst": run_crossing_trst,
 }
 
+# runs of release 1.3, whose bench the 160 MHz grade does not take
+BLOCK_RUNS = {
+    "reset_restart": run_reset_restart,
+}
+
 WATCHDOG_SLACK = 20000
 
 
@@ -911,7 +953,8 @@ def generate(folder, period_ns=PERIOD_NS):
     previous = period_in_use
     use_period(period_ns)
     try:
-        for name, build in RUNS.items():
+        runs = RUNS | BLOCK_RUNS if period_ns == PERIOD_NS else RUNS
+        for name, build in runs.items():
             plans = build()
             watchdog = sum(plan.segment.length for plan in plans) + WATCHDOG_SLACK
             traces = write_run(folder, name, plans, watchdog)
