@@ -18,9 +18,17 @@ export GRADE
 # a layout whose pins the block keeps, for a grade
 PINS_FROM ?=
 export PINS_FROM
+# a later release of the 140 MHz block: empty for release 1.0's stages, or a release whose own
+# settings (flow/release_RELEASE.tcl) add to them
+LAYOUT_RELEASE ?=
+export LAYOUT_RELEASE
 SDC_DIR := $(if $(GRADE),constraints/grade_$(GRADE),constraints)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(if $(GRADE),$(sort $(wildcard $(SDC_DIR)/*.sdc)))
-FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) \
+    $(if $(LAYOUT_RELEASE),flow/release_$(LAYOUT_RELEASE).tcl) $(SDC_FILES)
+# what the spare and decap steps of a later release read
+SPARE_INPUTS := $(if $(LAYOUT_RELEASE),flow/spares.tcl flow/revision_cells.tcl scripts/spare_clusters.py)
+DECAP_INPUTS := $(if $(LAYOUT_RELEASE),flow/decap.tcl flow/virus_regions.tsv runs/decap_capacitance.tsv)
 # core clock of the bench runs, and the cases generated for it
 BENCH_PERIOD_NS ?= 7.142
 BENCH_CASES ?= $(wildcard tests/cases/*.hex)
@@ -98,7 +106,7 @@ NEEDS.eco2-signoff = $(NEEDS.eco2-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps
 NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff) $(NEEDS.eco2-signoff)
 NEEDS.release-1.1 = $(NEEDS.eco-signoff)
 NEEDS.release-1.2 = $(NEEDS.eco2-signoff)
-NEEDS.release = $(NEEDS.release-2.0)
+NEEDS.release = $(NEEDS.release-1.3)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check)
@@ -121,6 +129,26 @@ NEEDS.handoff-2.0 = $(NEEDS.handoff)
 NEEDS.grade-picture = $(NEEDS.picture)
 NEEDS.mutant-proof = program:python3 program:patch program:yosys program:sby program:yosys-abc
 NEEDS.mutant-proof-bad = $(NEEDS.mutant-proof)
+NEEDS.spare-check = program:python3 module:numpy env:FLOW_HOME env:PDK_ROOT
+NEEDS.spare-check-bad = $(NEEDS.spare-check)
+NEEDS.decap-capacitance = program:python3 program:ngspice env:PDK_ROOT env:FLOW_HOME
+NEEDS.decap-capacitance-bad = $(NEEDS.decap-capacitance)
+NEEDS.decap-report = program:python3 env:FLOW_HOME
+NEEDS.decap-report-bad = $(NEEDS.decap-report)
+NEEDS.virus-regions = program:python3 env:FLOW_HOME
+NEEDS.r13-source = $(NEEDS.eco-source)
+NEEDS.r13-function-signoff = $(NEEDS.eco-function-signoff)
+$(foreach goal,r13-synth r13-place r13-route r13-finish,$(eval NEEDS.$(goal) = $$(NEEDS.finish) program:patch))
+NEEDS.r13-fill = $(NEEDS.eco2)
+NEEDS.r13-macro-places-bad = program:python3
+NEEDS.r13-checks = $(NEEDS.eco2-checks) $(NEEDS.spare-check)
+NEEDS.r13-fill-bound = $(NEEDS.eco2)
+NEEDS.r13-decap-report = $(NEEDS.eco2) $(NEEDS.decap-report)
+NEEDS.r13-signoff = $(NEEDS.eco2-signoff) $(NEEDS.r13-checks) $(NEEDS.decap-report)
+NEEDS.release-1.3-hashes = $(NEEDS.eco2)
+NEEDS.release-1.3 = $(NEEDS.release-2.0) $(NEEDS.r13-signoff)
+NEEDS.handoff-1.3 = $(NEEDS.handoff)
+NEEDS.r13-picture = $(NEEDS.picture)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -214,7 +242,7 @@ $(GRID) $(BUILD_DIR)/grid/3_grid.def &: $(BUILD_DIR)/grid/inputs.sha256
 grid: $(GRID)
 
 # global placement, electrical repair and legal rows
-$(eval $(call stamp,$(BUILD_DIR)/place/inputs.sha256,$(GRID) flow/place.tcl flow/timing_report.tcl flow/checks.tcl $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(eval $(call stamp,$(BUILD_DIR)/place/inputs.sha256,$(GRID) flow/place.tcl flow/timing_report.tcl flow/checks.tcl $(SPARE_INPUTS) $(FLOW_COMMON),$(LAYOUT_VERSION)))
 $(PLACE) $(PLACE_DEF) &: $(BUILD_DIR)/place/inputs.sha256
 	$(call layout,flow/place.tcl,$(BUILD_DIR)/place/place.log)
 place: $(PLACE)
@@ -381,7 +409,7 @@ $(1): $(2)
 endef
 STAGE_REPORTS := flow/timing_report.tcl flow/clock_report.tcl flow/checks.tcl
 $(eval $(call later_stage,cts,$(BUILD_DIR)/cts/5_cts.odb,$(STITCH) $(STAGE_REPORTS)))
-$(eval $(call later_stage,route,$(BUILD_DIR)/route/6_route.odb,$(BUILD_DIR)/cts/5_cts.odb $(STAGE_REPORTS)))
+$(eval $(call later_stage,route,$(BUILD_DIR)/route/6_route.odb,$(BUILD_DIR)/cts/5_cts.odb $(STAGE_REPORTS) $(DECAP_INPUTS)))
 $(eval $(call later_stage,finish,$(BUILD_DIR)/finish/7_final.odb,$(BUILD_DIR)/route/6_route.odb $(STAGE_REPORTS)))
 
 # layout stream, the kit's cell and SRAM layouts merged in by KLayout
@@ -1172,7 +1200,7 @@ release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 
 # the latest release
 .PHONY: release-1.2
-release: release-2.0
+release: release-1.3
 
 # picture of the grade's routed block
 .PHONY: grade-picture
@@ -1191,6 +1219,177 @@ handoff-2.0: grade-fill handoff
 	if python3 scripts/lef_compare.py --lef $(GRADE_LAYOUT)/handoff/bad/no_pin.lef --reference $(RELEASE_1_2_LEF) --macro $(DESIGN) \
 	    > $(GRADE_LAYOUT)/handoff/bad/lef_compare.txt; then echo "the abstract without vec_data[17] passed"; exit 1; fi
 	grep -F "lef_compare: FAIL pin order differs; missing ['vec_data[17]']" $(GRADE_LAYOUT)/handoff/bad/lef_compare.txt
+
+# capacitance and leakage of the kit's decap cells, simulated from the kit's CDL and models and
+# held to the committed table
+.PHONY: decap-capacitance decap-capacitance-bad decap-report decap-report-bad
+DECAP := $(BUILD_DIR)/decap
+decap-capacitance: scripts/decap_capacitance.py runs/decap_capacitance.tsv
+	@mkdir -p $(DECAP)
+	python3 scripts/decap_capacitance.py --out $(DECAP)/decap_capacitance.tsv --work $(DECAP)/spice
+	diff <(tail -n +2 runs/decap_capacitance.tsv) <(tail -n +2 $(DECAP)/decap_capacitance.tsv)
+
+decap-capacitance-bad: scripts/decap_capacitance.py
+	@mkdir -p $(DECAP)/bad
+	if python3 scripts/decap_capacitance.py --cells sg13g2_decap_4 sg13g2_decap_6 --out $(DECAP)/bad/decap_capacitance.tsv \
+	    --work $(DECAP)/bad/spice > $(DECAP)/bad/decap_capacitance.txt; then echo "a cell missing from the CDL passed"; exit 1; \
+	else test $$? -eq 1; fi
+	cat $(DECAP)/bad/decap_capacitance.txt
+	grep -q '^decap_capacitance: FAIL sg13g2_decap_6 is not in the CDL' $(DECAP)/bad/decap_capacitance.txt
+
+# explicit decap against the virus's switched capacitance, region by region, on the routed block
+# with the sign-off's per-instance power of the virus run; DECAP_START_DEF is a layout without decap
+DECAP_START_DEF ?= $(ECO2)/finish/$(DESIGN).def
+DECAP_DEF ?= $(FINAL_DEF)
+DECAP_POWER ?= $(BUILD_DIR)/signoff/$(DESIGN)/power/instances.tsv
+
+decap-report: $(DECAP_DEF) $(DECAP_POWER) runs/decap_capacitance.tsv scripts/decap_report.py
+	@mkdir -p $(DECAP)
+	python3 scripts/decap_report.py report --def $(DECAP_DEF) --power $(DECAP_POWER) --capacitance runs/decap_capacitance.tsv \
+	    --out $(DECAP)/decap_report.rst | tee $(DECAP)/decap_report.txt
+
+# a power file with every second row left out, a table without sg13g2_decap_8, and a layout without decap
+decap_report_bad = if python3 scripts/decap_report.py report $(2) --out $(DECAP)/bad/$(1).rst > $(DECAP)/bad/$(1).txt; then \
+    echo "decap-report-bad: $(1) passed"; exit 1; else test $$? -eq 1; fi; tail -n 1 $(DECAP)/bad/$(1).txt
+decap-report-bad: $(DECAP_DEF) $(DECAP_START_DEF) $(DECAP_POWER) runs/decap_capacitance.tsv scripts/decap_report.py tests/cases/decap_cases.py
+	@mkdir -p $(DECAP)/bad
+	python3 tests/cases/decap_cases.py cut-power $(DECAP_POWER) $(DECAP)/bad/instances.tsv
+	cp $(dir $(DECAP_POWER))power.tcl $(DECAP)/bad/power.tcl
+	$(call decap_report_bad,half_power,--def $(DECAP_DEF) --power $(DECAP)/bad/instances.tsv)
+	grep -q '^decap_report: FAIL .* does not cover' $(DECAP)/bad/half_power.txt
+	python3 tests/cases/decap_cases.py drop-cell runs/decap_capacitance.tsv sg13g2_decap_8 $(DECAP)/bad/capacitance.tsv
+	$(call decap_report_bad,unmeasured,--def $(DECAP_DEF) --power $(DECAP_POWER) --capacitance $(DECAP)/bad/capacitance.tsv)
+	grep -q '^decap_report: FAIL sg13g2_decap_8 is placed in .* but has no measured capacitance' $(DECAP)/bad/unmeasured.txt
+	$(call decap_report_bad,no_decap,--def $(DECAP_START_DEF) --power $(DECAP_POWER))
+	grep -q '^decap_report: FAIL .* holds no decap cell' $(DECAP)/bad/no_decap.txt
+
+# spare cells on the routed block, or on the layout that SPARE_DEF names
+.PHONY: spare-check spare-check-bad
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_CHECK := $(BUILD_DIR)/spare_check
+spare-check: scripts/spare_cells.py
+	@mkdir -p $(SPARE_CHECK)
+	python3 scripts/spare_cells.py --def $(SPARE_DEF) $(addprefix --lef ,$(CELL_LEFS)) --out $(SPARE_CHECK)/spare_cells.rst
+
+# the check must fail on a copy of the layout without the spare cluster nearest the die centre
+spare-check-bad: scripts/spare_cells.py tests/cases/remove_spare_cluster.py
+	@mkdir -p $(SPARE_CHECK)/bad
+	python3 tests/cases/remove_spare_cluster.py $(SPARE_DEF) $(SPARE_CHECK)/bad/without_cluster.def
+	if python3 scripts/spare_cells.py --def $(SPARE_CHECK)/bad/without_cluster.def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --out $(SPARE_CHECK)/bad/spare_cells.txt > $(SPARE_CHECK)/bad/check.txt; then echo "the layout without a spare cluster passed"; exit 1; else test $$? -eq 1; fi
+	cat $(SPARE_CHECK)/bad/check.txt
+	grep -E '^spare_cells: FAIL [0-9]+ registers? over 150\.0 um from a spare flop, the worst: [^ ]+ [0-9.]+ um at \(' $(SPARE_CHECK)/bad/check.txt
+	rm -f $(SPARE_CHECK)/bad/without_cluster.def
+
+# the virus's power map per region, which places release 1.3's decap, from release 1.2's sign-off
+.PHONY: virus-regions
+virus-regions: scripts/decap_report.py
+	python3 scripts/decap_report.py regions --def $(ECO2)/finish/$(DESIGN).def \
+	    --power $(BUILD_DIR)/signoff/$(DESIGN)_eco2/power/instances.tsv --out flow/virus_regions.tsv
+
+# release 1.3
+# release 1.2's sources with the revision patch (eco/release_1.3/), built from synthesis to the
+# routed layout by the stages of release 1.0 with release 1.2's pins, spare cells after global
+# placement and decap before detailed routing, in a build folder of its own
+.PHONY: r13-source r13-synth r13-place r13-route r13-finish r13-fill r13-checks r13-function-signoff r13-signoff \
+    r13-fill-bound r13-picture r13-macro-places-bad release-1.3 release-1.3-hashes handoff-1.3
+R13_DIR := $(BUILD_DIR)/release_1.3
+R13_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/release_1.3/*.patch))
+R13_SOURCE := $(R13_DIR)/source
+R13_RTL_FILES := $(R13_SOURCE)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(R13_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+R13_CONFIG := signoff/$(DESIGN)_r13.toml
+R13_VARS = LAYOUT_RELEASE=1.3 RTL_FILES="$(R13_RTL_FILES)" PINS_FROM=$(ECO2)/finish/$(DESIGN).def
+R13_MAKE = $(MAKE) BUILD_DIR=$(R13_DIR) $(R13_VARS)
+
+# patched copy of the RTL and bench, with its design description
+$(eval $(call stamp,$(R13_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R13_PATCHES) tests/cases/reset_restart.hex scripts/eco_source.py,release_1.3))
+$(R13_SOURCE)/design.json: $(R13_DIR)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R13_PATCHES)) --run reset_restart --out $(R13_SOURCE)
+r13-source: $(R13_SOURCE)/design.json
+
+# release 1.3 keeps release 1.2's pins, so that release's layout comes first
+r13-synth r13-place r13-route r13-finish: r13-%: r13-source $(ECO2)/finish/$(DESIGN).def
+	$(R13_MAKE) $*
+
+# lock, design and bench of the patched copy, as CI runs them
+r13-function-signoff: r13-source
+	signoff run $(R13_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/r13_function -j $(TOOL_THREADS)
+
+# ECO 1's hold stage on the routed database, timed with the sign-off's parasitics of the routed
+# layout, then ECO 2's fill
+R13_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R13_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
+    ECO_HOLD_START=$(R13_DIR)/finish/7_final.odb
+R13_FILL_VARS = $(R13_ECO_VARS) ECO2_START_DIR=$(R13_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R13_CONFIG) \
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish"
+R13_LAYOUT := $(R13_DIR)/eco2/layout
+r13-fill: r13-source $(ECO2)/finish/$(DESIGN).def
+	$(R13_MAKE) $(R13_FILL_VARS) eco2-layout
+
+# own checks on the filled layout of release 1.3: floorplan with release 1.2's macro places, the
+# spares' spread, the checks of release 1.2, and the fill's own failing cases
+R13_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad
+r13-checks: r13-fill $(ECO2)/finish/$(DESIGN).def
+	$(R13_MAKE) $(R13_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
+	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) SCAN_NETLIST=$(R13_LAYOUT)/finish/$(DESIGN).v \
+	    ROUTED_SPEF=$(R13_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R13_RTL_FILES)" POWER_BENCH=$(R13_SOURCE)/tb/tmu_tb.sv \
+	    MACROS_FROM=$(ECO2)/finish/$(DESIGN).def $(R13_CHECKS)
+	$(MAKE) r13-macro-places-bad
+
+# the macro check must fail on a copy of the layout with one SRAM flipped
+r13-macro-places-bad: scripts/check_floorplan.py
+	@mkdir -p $(R13_DIR)/macro_places_bad
+	sed -E '0,/^( *- g_domain\\\[0\\\]\.u_domain\.u_sram_low\.u_macro RM_IHPSG13_\S+ .*\) )N ;/s//\1FN ;/' \
+	    $(R13_LAYOUT)/stitch/4_stitch.def > $(R13_DIR)/macro_places_bad/flipped.def
+	if python3 scripts/check_floorplan.py $(addprefix --lef ,$(CELL_LEFS)) --placed $(R13_DIR)/macro_places_bad/flipped.def \
+	    --macros-from $(ECO2)/finish/$(DESIGN).def --only macro_places > $(R13_DIR)/macro_places_bad/check.txt; then \
+	    echo "the flipped macro passed"; exit 1; else test $$? -eq 1; fi
+	grep -E '^FAIL macro_places: g_domain\[0\]\.u_domain\.u_sram_low\.u_macro at .* FN, reference .* N$$' $(R13_DIR)/macro_places_bad/check.txt
+
+# timing with the fill held at ground, against release 1.3's sign-off: setup at least +0.40 ns
+# in func and mbist
+R13_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_r13
+r13-fill-bound: r13-fill
+	$(R13_MAKE) FILL_BOUND_BASE=$(R13_DIR)/eco1/finish/$(DESIGN).def FILL_BOUND_DEF=$(R13_DIR)/eco2/finish/$(DESIGN).def \
+	    FILL_BOUND_SIGNOFF=$(R13_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0.40 fill-bound fill-bound-bad
+
+# the decap of each region against the virus's switched capacitance, from the sign-off's power
+r13-decap-report: r13-fill
+	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) DECAP_POWER=$(R13_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
+
+# release 1.3's sign-off, with its own checks beside it
+r13-signoff: r13-fill
+	status=0; $(MAKE) r13-checks || status=1; \
+	    signoff run $(R13_CONFIG) --record --out $(R13_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) r13-fill-bound r13-decap-report || status=1; \
+	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R13_SIGNOFF_DIR)/ir IRMAP=$(R13_DIR)/irmap IR_CONFIG=$(R13_CONFIG) || status=1; \
+	    exit $$status
+
+# the layout that make builds for release 1.3 must be the released one, DEF and GDS
+release-1.3-hashes: r13-fill scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(R13_DIR)/eco2/finish/$(DESIGN).def --gds $(R13_DIR)/eco2/finish/$(DESIGN).gds \
+	    --record eco/release_1.3.sha256
+
+# picture of release 1.3's routed block, with the spare clusters and the decap marked
+r13-picture: r13-fill
+	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) routed-picture
+
+# the views of release 1.3, in $(R13_LAYOUT)/handoff, whose abstract must keep release 1.2's
+# outline, pins, pin order, taps and obstructions
+R13_LEF := $(R13_LAYOUT)/handoff/$(DESIGN).lef
+handoff-1.3: r13-fill handoff
+	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) handoff-views
+	python3 scripts/lef_compare.py --lef $(R13_LEF) --reference $(RELEASE_1_2_LEF) --macro $(DESIGN) | tee $(R13_LAYOUT)/handoff/lef_compare.txt
+	grep -q '^ *sg13g2_dfrbp_1 spare_c000_flop ' $(R13_LAYOUT)/handoff/$(DESIGN).v
+	grep -q '^ *- spare_c000_flop sg13g2_dfrbp_1 ' $(R13_LAYOUT)/finish/$(DESIGN).def
+
+# release 1.3: from a clean checkout, releases 1.0 to 2.0 held to their recorded hashes, release
+# 1.3 from synthesis to the filled GDS, its own checks, its sign-off, the fill's timing bound, the
+# decap report and its views; the release bars stay off for the same reason as release 1.2's
+release-1.3: release-1.0-hashes release-1.1-hashes release-1.2-hashes release-2.0-hashes r13-fill
+	status=0; $(MAKE) r13-signoff R13_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r13 || status=1; \
+	    $(MAKE) handoff-1.3 r13-picture || status=1; \
+	    python3 scripts/layout_hash.py --def $(R13_DIR)/eco2/finish/$(DESIGN).def --gds $(R13_DIR)/eco2/finish/$(DESIGN).gds \
+	    --write $(R13_DIR)/release_1.3.sha256 || status=1; exit $$status
 
 # the mutant of tmu_mbist that the sign-off's mutation check left surviving in releases 1.0 to 1.2
 # (withdrawn cleared in every IDLE cycle), proved equal to the RTL at every output, and a real

@@ -1,7 +1,32 @@
 set faults {}
 
 # every endpoint constrained, every input delayed
+# the spare flops' clock pins are tied until a metal change uses them, so a list of unclocked
+# pins that holds nothing else is dropped
 with_output_to_variable setup_findings {check_setup -verbose}
+set kept {}
+set unclocked {}
+foreach line [concat [split $setup_findings \n] {{}}] {
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+        set unclocked [list $line]
+        continue
+    }
+    if {[llength $unclocked] && [regexp {^\s+\S+$} $line]} {
+        lappend unclocked $line
+        continue
+    }
+    if {[llength $unclocked]} {
+        set pins [lmap pin [lrange $unclocked 1 end] {string trim $pin}]
+        if {[llength $pins] && ![llength [lsearch -all -inline -regexp -not $pins {^spare_c\d+_flop/CLK$}]]} {
+            puts "checks: [llength $pins] spare flops with their clock tied"
+        } else {
+            lappend kept {*}$unclocked
+        }
+        set unclocked {}
+    }
+    lappend kept $line
+}
+set setup_findings [join $kept \n]
 if {[string trim $setup_findings] ne ""} {
     lappend faults "the timing setup is not clean:\n$setup_findings"
 }
@@ -64,10 +89,12 @@ foreach rail {VDD VSS} {
     }
 }
 
-# every standard cell with an output drives a load
+# every standard cell with an output drives a load, but for the spares and the revision cells,
+# which wait for a metal change
 set unloaded {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
+    if {[regexp {^spare_c\d+_|\.g_revision\\?\[\d+\\?\]\.u_revision\.u_(high|low)$} [$inst getName]]} continue
     set outputs 0
     set loads 0
     foreach iterm [$inst getITerms] {

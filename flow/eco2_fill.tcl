@@ -13,7 +13,7 @@ set finish_dir $eco_dir/finish
 file mkdir $finish_dir
 
 # wider fillers
-remove_fillers
+remove_plain_fillers
 filler_placement $eco_filler_cells
 global_connect
 

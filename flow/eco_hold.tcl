@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set hold_dir $eco_dir/hold
 
 # a routed start still holds its fillers, which leave no room for the repair's cells
-remove_fillers
+remove_plain_fillers
 file mkdir $hold_dir
 
 # the start's sign-off parasitics over placement estimates, which then serve the nets that the

@@ -57,3 +57,28 @@ proc read_start_parasitics {} {
         read_spef -corner $scene $eco_parasitics/$file.spef
     }
 }
+
+# fillers out and decap kept: remove_fillers takes every spacer, and the library makes the decap
+# cells spacers too
+proc remove_plain_fillers {} {
+    set block [ord::get_db_block]
+    set decap {}
+    set fillers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isFiller]} continue
+        if {[string match sg13g2_decap_* [$master getName]]} {
+            lappend decap $inst
+        } else {
+            lappend fillers $inst
+        }
+    }
+    if {![llength $decap]} {
+        remove_fillers
+        return
+    }
+    foreach inst $fillers {
+        odb::dbInst_destroy $inst
+    }
+    puts "remove_plain_fillers: [llength $fillers] fillers removed, [llength $decap] decap cells kept"
+}

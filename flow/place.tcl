@@ -208,11 +208,24 @@ if {$capture_placement eq "at_pins"} {
     }
     puts "place: $captured read capture registers placed in front of their pins"
 }
+# revision cells, kept from the repairs
+if {$revision_cells} {
+    source flow/revision_cells.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 
 # legal rows, so that the rails reach every cell
 detailed_placement
+
+# spare cells
+# the clusters are drawn over the registers' legal places, since the port registers move up to
+# 40 um from their global places into their regions
+if {$spare_cells} {
+    source flow/spares.tcl
+    detailed_placement
+}
 global_connect
 
 set timing_dir $build_dir/place

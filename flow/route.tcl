@@ -35,6 +35,12 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 global_connect
 check_placement
+
+# decoupling capacitance, ahead of the router so that it sees the cells' Metal1
+if {$decap_insertion} {
+    source flow/decap.tcl
+    check_placement
+}
 write_db $timing_dir/6_1_global_route.odb
 
 # detailed route

@@ -87,6 +87,10 @@ set place_density 0.65
 # (at_pins) this far beyond the halo
 set capture_placement free
 set capture_row_offset 2.0
+# spare cells on the legal placement (1), or none (0)
+set spare_cells 0
+# tie cells of the IDCODE version bits, kept and placed in pairs (1), or none in the netlist (0)
+set revision_cells 0
 
 # port regions
 set port_region_density 0.5
@@ -123,9 +127,17 @@ set metal3_adjustment 0.5
 set upper_adjustment 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
+# decap cells before detailed routing (1), or none (0)
+set decap_insertion 0
 
 # finish
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# later release
+# a release's own file adds what its layout carries beyond release 1.0's
+if {[info exists ::env(LAYOUT_RELEASE)] && $::env(LAYOUT_RELEASE) ne ""} {
+    source flow/release_$::env(LAYOUT_RELEASE).tcl
+}
 
 # speed grade
 # a grade's own file names its constraints and the settings that its period moves
