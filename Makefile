@@ -1369,9 +1369,11 @@ release-1.3-hashes: r13-fill scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(R13_DIR)/eco2/finish/$(DESIGN).def --gds $(R13_DIR)/eco2/finish/$(DESIGN).gds \
 	    --record eco/release_1.3.sha256
 
-# picture of release 1.3's routed block, with the spare clusters and the decap marked
-r13-picture: r13-fill
+# picture of release 1.3's routed block, beside a map of its spare clusters and decap
+r13-picture: r13-fill scripts/spare_decap_map.py
 	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) routed-picture
+	python3 scripts/spare_decap_map.py --def $(R13_LAYOUT)/finish/$(DESIGN).def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --picture $(R13_LAYOUT)/finish/layout.png --title "release 1.3" --out $(R13_LAYOUT)/finish/spares_decap.png
 
 # the views of release 1.3, in $(R13_LAYOUT)/handoff, whose abstract must keep release 1.2's
 # outline, pins, pin order, taps and obstructions

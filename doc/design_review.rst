@@ -13,6 +13,10 @@ Rows R19 to R22 were found by reading the first signed-off block (run full-2) ag
 Rows R23 and R24 come from a review of the 160 MHz grade (release 2.0) against the requirements, the plan and the grade's sign-off reports, by a reading that had no part in the grade's changes.
 It recomputed the skew, the port budgets and the slack at every SRAM pin in every mode from the sign-off's parasitics and reports, and found both cases within their limits but with less margin than the documents gave.
 
+Rows R25 to R29 come from a review of release 1.3's additions (spare cells, revision cells and decap) against the requirements and the plan, by a reading that had no part in them, on the first layout of release 1.3 (run r13-1).
+It recomputed the spare distances, the decap targets and the delays of a metal fix from the layout, the Liberty and the platform's wire values, and evaluated the capture logic of the version bits.
+The second layout (run r13-2) and the specification carry the fixes.
+
 Bench runs are named by their plusarg.
 The bench runs named here pass on the RTL and on both netlists, and the checks on the routed block pass, in run final-1 (``make signoff`` from a clean checkout), and ``runs/`` records each run with its result.
 
@@ -145,4 +149,28 @@ The bench runs named here pass on the RTL and on both netlists, and the checks o
      - minor
      - The grade keeps 65%, as its locked limits give it, and the integration notes tell the chip that the compare logic must deliver the match inputs 0.54 ns sooner than for release 1.2.
      - the sign-off's port budget check of the grade (+0.533 ns at 4.06 ns)
-
+   * - R25
+     - The decap goal of nine times the switched capacitance cannot be met where the virus draws hardest. The hottest region switches 5.51 pF, so the goal is 49.6 pF, about 1,400 ``sg13g2_decap_8`` cells and more than the region's area. Run r13-1 placed 6.7 pF there (ratio 1.22), 0.81 nF in all, and 199 of 222 regions stayed below the goal.
+     - serious
+     - The specification keeps nine times as the goal, drops its claim of a 10% droop, states that half of the free sites bounds each region, and points to the reached ratio of each region in the decap report.
+     - ``make r13-decap-report`` (the regions below the goal and the reached ratio of each)
+   * - R26
+     - With one of the five further kinds in each cluster, every XOR2, MUX2, AOI21, OAI21 and buffer stood in 20 or 21 of 104 clusters. The nearest XOR2 was up to 633 um from a register and 289 um from the worst head-select path, where the two legs of a fix would lose about 0.79 ns against about 0.24 ns of slack above the target.
+     - serious
+     - Each cluster holds two of the further kinds in turn, so each kind stands in two clusters of five, and the spare check gives the reach of every kind. A fix on the worst paths still needs the nearest cluster, as the specification states.
+     - ``make spare-check`` (reach of each kind) on run r13-2
+   * - R27
+     - The plan connected a used spare flop to the nearest leaf buffer of the tree, a net of at most eight sinks. 54 of the 104 nearest leaf nets already drive eight sinks, and 49 stand behind a clock gate, so that flop would break the fanout limit or clock only with an unrelated bank.
+     - minor
+     - The specification names the nearest leaf that is not behind a clock gate and drives fewer than eight sinks, or a spare buffer on a leaf net.
+     - no check of the project lists that leaf for each cluster; the fix is a rule for the metal ECO
+   * - R28
+     - The plan costed a spare flop at 150 um as 0.12 ns, the ``Q`` wire only, and set it against the 0.47 ns target. The ``D`` wire adds 0.12 ns to 0.29 ns more, and the budget is the slack above the target.
+     - minor
+     - The specification gives 0.24 ns to 0.41 ns for both wires and sets it against the slack of the paths that a fix touches.
+     - none; a trial metal ECO was not run
+   * - R29
+     - A gap of free sites was counted in the region that holds its middle, so long gaps carried decap into neighbouring regions: 18.9 pF stood in 18 regions with no switched capacitance.
+     - minor
+     - Gaps are split at the region edges, and each region fills only its own sites.
+     - ``make r13-decap-report`` on run r13-2

@@ -429,6 +429,7 @@ A match event in cycle ``r+2`` is taken.
 This count holds when ``rst_n`` rises at least 1 ns away from a rising edge of ``clk``; closer to the edge it may be one cycle more.
 ``rst_n`` must stay low for at least 150 ns, three ``tck`` periods, so that the test access port sees it.
 A reset of the ``clk`` domain clears every domain, the flags, ``now``, the configuration registers and a running memory test, and parks every domain.
+This holds also when ``rst_n`` falls inside a restart, in any of the four cycles after a match event: the restart is cancelled, no ``match_restart`` follows, and a match event is taken again from the first cycle after reset.
 The test access port sees it at once: its ``core_in_reset`` bit reads 1, a memory test start is refused, and a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
 
 ``trst_n`` resets the ``tck`` domain and the TAP controller, also asynchronously, and must stay low for at least 150 ns.
@@ -486,10 +487,20 @@ The block has no boundary-scan register.
    * - 2.0 (160 MHz grade)
      - 0x3C7A5001
      - 3
+   * - 1.3 (spare cells, revision cells, decap)
+     - 0x4C7A5001
+     - 4
 
 Release 2.0 is the 160 MHz grade, synthesized and laid out anew from the sources of release 1.2, so its netlist differs from every earlier one and it takes the next version.
 For the same inputs in ``clk`` cycles, every port of both grades behaves the same, cycle by cycle.
 What is set in nanoseconds or paced by ``tck`` takes the number of ``clk`` cycles that its time gives at each period: the minimum length of ``rst_n``, the arrival of a memory-test request and the copy of its results to the TAP.
+Release 1.3 is built anew from synthesis with spare cells and decap, so its netlist differs from every earlier one and it takes the next free version, 4, although its number follows 1.2.
+
+From release 1.3 on, the four version bits are not constants of the logic.
+Each bit comes from a pair of tie cells beside the TAP, one tie-high and one tie-low, with the bit's net on one of them (``u_tap.g_revision[N].u_revision.u_high`` and ``u_low``, bit N of the version).
+A revision made by metal and vias alone steps the version by moving each changed bit's net from one cell of its pair to the other, so that the chip's test program can tell the revisions apart.
+Release 1.3 holds 4 (0100): bit 2 on its tie-high cell, bits 0, 1 and 3 on their tie-low cells.
+
 Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 
 .. list-table:: ``MBIST_STATUS``

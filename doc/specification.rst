@@ -800,6 +800,93 @@ The final grid meets its own target of 14.4 mV with 4.1 mV to spare, and the lim
 The figures of the final routed block are in ``runs/grid.rst``.
 The drop of the chip's grid above the feed points is not part of this budget and adds to it (see the integration notes).
 
+Spare cells
+-----------
+
+From release 1.3 on the block carries spare cells, so that a fault found after tapeout can be fixed by a revision of the metal and via masks alone.
+The spares stand in clusters, and each cluster holds one cell of each common kind and one further kind in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in each cluster
+     - use
+   * - ``flop``
+     - ``sg13g2_dfrbp_1``
+     - 1
+     - a register with reset, for a missed pipeline stage or state bit
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 1
+     - polarity and small buffering
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - enables, qualifiers and any function in two levels
+   * - ``xor2``, ``mux2``, ``a21oi``, ``o21ai``, ``buf``
+     - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_2``
+     - 1, in turn by cluster number
+     - comparator bits of the windows and the merge tree, a select in the accumulator or queue, AND-OR and OR-AND terms of the status and realignment logic, a buffer for a longer wire
+
+The mix follows the block's synthesized cells, whose most common logic after its 7,385 flip-flops is inverters (3,660), OAI21 (3,311), NAND2 (2,939), AOI22 and AOI21 (4,362), NOR2 (1,680) and XOR2 or XNOR2 (1,190), and the fixes that its units would take: a compare bit in a head window or the merge tree, a select in the accumulator or the queue, a term of the status or realignment logic, a missed register.
+Synthesis builds its selects from AOI22 and OAI21 terms, but one multiplexer cell is the smallest fix for a select, so the mix holds it.
+Every input of a spare, the flip-flop's ``D``, ``CLK`` and ``RESET_B`` included, is tied low by ``sg13g2_tielo`` cells of its own cluster, at most eight inputs on each, the library's fanout limit.
+The outputs are left open, and the spares are kept from every repair (dont-touch).
+
+Clusters are drawn after placement.
+A greedy cover of the registers' legal places picks cluster centres until every register lies within 130 um (Manhattan) of one, and the cells of each cluster are then placed beside the centre and legalized.
+A cluster inside a port region joins the region's group.
+The target is 150 um from every register to the nearest spare flop, measured Manhattan from cell centre to cell centre because the wires that a fix adds run in x and y.
+The cover keeps 20 um in hand for the moves of the legalizer, the timing repairs and the hold ECO.
+At the slow corner a Metal3 wire of 150 um adds about 230 ohm and 27 fF (the platform's per-unit values), and ``sg13g2_dfrbp_1`` drives 27 fF more in about 0.11 ns (its Liberty table), while the wire's own RC delay is near 3 ps.
+A spare flop at the limit has such a wire on its ``Q`` and another on its ``D``, whose driver loses 0.12 ns (``sg13g2_nand2_1``) to 0.29 ns (``sg13g2_o21ai_1``), so a fix costs 0.24 ns to 0.41 ns of the paths that it touches.
+That fits the setup slack of most paths, which lies well above the worst, but not the worst paths themselves, whose slack over the 0.47 ns target is a few tenths of a nanosecond, so a fix on those must take the nearest cluster and may need a second, faster gate.
+The other kinds stand in two clusters of five, so their reach is longer, and ``make spare-check`` gives the largest and the median distance from a register to the nearest spare of each kind.
+
+The spare flip-flops have their clock tied low.
+They take no clock power and add no sink to the tree, so insertion delay and skew are those of the logic alone.
+A fix that uses one connects its ``CLK`` to the output net of the nearest leaf buffer that is not behind a clock gate and drives fewer than eight sinks, the library's fanout limit, which adds one load of about 2 fF.
+About half of the leaf nets already drive eight sinks and about half of the leaves stand behind clock gates, so that leaf can lie some tens of micrometres further than the nearest one, or a spare buffer on a leaf net can take the load.
+The spares are kept out of the scan chains, because a flip-flop with a tied clock shifts nothing and the chains stay balanced as stitched.
+A spare flip-flop that a fix puts to use stays outside the chains, so that revision loses the scan test of one register for each spare used.
+
+Each spare is named ``spare_cNNN_KIND`` (``spare_c017_nand2``), with its tie cells ``spare_cNNN_tieM``, in the netlist and the DEF.
+``make spare-check`` measures every register's distance to its nearest spare flop and counts the spares by kind and cluster.
+It fails on a copy of the layout with the cluster nearest the die centre removed (``make spare-check-bad``).
+
+Revision cells
+--------------
+
+The four version bits of ``IDCODE`` come from ``tmu_revision_bit``, a wrapper of one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` cell with the bit on one of them.
+Synthesis and layout keep both cells (dont-touch), and the layout places the unused cell of each pair beside the used one, at the TAP.
+A metal-only revision steps the version by moving the net of each changed bit to the other cell of its pair, as ``doc/interface.rst`` states.
+
+Decoupling capacitance
+----------------------
+
+From release 1.3 on the block carries explicit decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``).
+It is placed after the global route and its repairs, before detailed routing, so that the router sees the cells' Metal1.
+The decap of each 100 um region is sized by the virus's switched capacitance in that region.
+If one cycle's switched charge were drawn from a region's decap alone, the supply of that region would drop by ``C_switched / (C_switched + C_decap)`` of the supply.
+Nine times the switched capacitance would hold that share to 10%, and this is the goal of each region, but the hottest regions hold far less room than that needs.
+The hottest region switches 5.5 pF, and nine times that would take about 1,400 ``sg13g2_decap_8`` cells, more than the region's whole area.
+The decap of a region therefore stops at the goal or at half of its free sites, and where the room runs out first, the reached ratio is what ``make r13-decap-report`` gives for that region.
+The intrinsic capacitance of the cells that do not switch and of the grid comes on top and is not counted.
+
+The switched capacitance is the virus's dynamic power of the standard cells in each region over ``V^2 f``, at the typical corner where the sign-off's power analysis runs (1.2 V, 140 MHz).
+It is taken from release 1.2's sign-off analysis of the virus (``flow/virus_regions.tsv``, written by ``make virus-regions``), whose logic and placement regions release 1.3 shares.
+Regions are filled in order of their switched capacitance.
+Within a region the decap goes into the free gaps of the rows, the longest first, and a gap that crosses a region's edge is split there, so that each region fills only its own sites.
+Every gap keeps one site free at each end for the pin access of its neighbours, and the other half of the free sites stays for the hold ECO's delay cells, antenna diodes and any later fix.
+No decap is placed in the macro halos, which also keeps it out of the 5 um in front of each SRAM's pin edge.
+The global route of release 1.3 shows no overflow with the spares in place, so no region is held back for congestion.
+
+The decap's capacitance is measured once on the kit's transistor netlist with the kit's models (``make decap-capacitance``, ``runs/decap_capacitance.tsv``): 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` at 1.2 V and 25 C, by AC analysis at 100 MHz.
+``make r13-decap-report`` sets the placed decap of every region against the switched capacitance from release 1.3's own sign-off power, and gives the totals and the decap's leakage.
+No dynamic IR analysis is run, so these figures compare stored charge with the charge that a cycle draws, and say nothing of the droop of any transient.
+
 Fill
 ----
 
@@ -882,7 +969,7 @@ Two keep-outs are wider than the rule.
 
 - Fill keeps 1.0 um from every wire of a clock net, the platform's own space, where other wires get 0.42 um. This keeps the coupling of the tree's wires to fill low, so the skew stays close to that of the tree as built.
 - Fill keeps out of the macro halo in front of each SRAM's pin edge, 5 um deep and 5 um beyond the first and last pin, on Metal1 to Metal4. The SRAMs' signal pins lie on Metal2, so their access stays open for later ECO routing and their input loads stay as in the SRAM's timing view.
-- In the 160 MHz grade, fill also keeps off the footprint of every clock wire on Metal5 and TopMetal1 on the layers above and below it, grown by the same 1.0 um. With the lateral keep-out alone, the fill's bound of the grade found the trunk nets gaining 25% to 36% of capacitance (50 fF to 70 fF each) from fill over and under their wide wires, and these led the losses of the worst endpoints. Release 1.2 keeps its fill as released.
+- In the 160 MHz grade and from release 1.3 on, fill also keeps off the footprint of every clock wire on Metal5 and TopMetal1 on the layers above and below it, grown by the same 1.0 um. With the lateral keep-out alone, the fill's bound of the grade found the trunk nets gaining 25% to 36% of capacitance (50 fF to 70 fF each) from fill over and under their wide wires, and these led the losses of the worst endpoints. Release 1.2 keeps its fill as released.
 
 The SRAM footprints take no metal fill on Metal1 to Metal4, where the macros' obstructions cover them, and take fill on Metal5 and TopMetal1.
 

@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
 }
 
 # gaps of each region
-# a gap belongs to the region of its middle
+# a gap that crosses a region's edge is split there, so that each region fills its own sites
+set region_dbu [expr {round($region_size * $dbu)}]
 set gaps [dict create]
 set free_sites [dict create]
 foreach y [lsort -integer [dict keys $row_by_y]] {
@@ -87,11 +88,14 @@ foreach y [lsort -integer [dict keys $row_by_y]] {
         set cursor [$row_box xMin]
         foreach span $spans {
             lassign $span low high
-            set sites [expr {($low - $cursor) / $site_width}]
-            if {$sites > 0} {
-                set key [list [expr {int(($cursor + $low) / 2 / ($region_size * $dbu))}] [expr {int(($y + $row_height / 2) / ($region_size * $dbu))}]]
-                dict lappend gaps $key [list $sites $cursor $y [$row getOrient]]
+            set start $cursor
+            while {($low - $start) / $site_width > 0} {
+                set edge [expr {($start / $region_dbu + 1) * $region_dbu}]
+                set sites [expr {min(($low - $start) / $site_width, ($edge - $start + $site_width - 1) / $site_width)}]
+                set key [list [expr {$start / $region_dbu}] [expr {($y + $row_height / 2) / $region_dbu}]]
+                dict lappend gaps $key [list $sites $start $y [$row getOrient]]
                 dict incr free_sites $key $sites
+                set start [expr {$start + $sites * $site_width}]
             }
             set cursor [expr {max($cursor, $high)}]
         }

@@ -7,8 +7,9 @@ set revision_cells 1
 set spare_cells 1
 set spare_cover_radius 130.0
 set spare_kinds {flop sg13g2_dfrbp_1 inv sg13g2_inv_2 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1}
-# one of these in each cluster, in turn
+# two of these in each cluster, in turn, so that each kind stands in two clusters of five
 set spare_extra_kinds {xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 buf sg13g2_buf_2}
+set spare_extras 2
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 

@@ -14,7 +14,7 @@ puts [exec python3 scripts/spare_clusters.py --registers $spare_dir/registers.ts
     --out $spare_dir/spare_clusters.tsv]
 
 # clusters
-# every cluster holds the common kinds and one of the others in turn; each cell stands in a
+# every cluster holds the common kinds and some of the others in turn; each cell stands in a
 # row of its own above or below the centre, and the legalizer moves it to the nearest free site
 set channel [open $spare_dir/spare_clusters.tsv]
 set clusters [split [string trim [read $channel]] \n]
@@ -25,8 +25,12 @@ set spare_nets {}
 foreach line $clusters {
     lassign [split $line \t] number x y
     scan $number %d index
-    set extra [expr {($index % ([llength $spare_extra_kinds] / 2)) * 2}]
-    set kinds [concat $spare_kinds [lrange $spare_extra_kinds $extra [expr {$extra + 1}]]]
+    set kinds $spare_kinds
+    set choices [expr {[llength $spare_extra_kinds] / 2}]
+    for {set turn 0} {$turn < $spare_extras} {incr turn} {
+        set extra [expr {(($index * $spare_extras + $turn) % $choices) * 2}]
+        lappend kinds {*}[lrange $spare_extra_kinds $extra [expr {$extra + 1}]]
+    }
     # a cluster inside a port region joins its group, or the legalizer would move it out
     set group NULL
     foreach region [$block getRegions] {

@@ -378,11 +378,15 @@ def check_scan(check, settings, design, scan_report):
             swapped += int(words[1])
     scan = [name for name, (master, _, _) in design.components.items() if master.startswith("sg13g2_sdf")]
     plain = [name for name, (master, _, _) in design.components.items() if master.startswith("sg13g2_dfrbp")]
+    # spare flip-flops have their clock tied and stay out of the chains
+    spares = [name for name in plain if re.fullmatch(r"spare_c\d+_flop", name)]
+    plain = [name for name in plain if name not in spares]
     excluded = settings["scan_excluded"].rstrip("*")
     stray = [name for name in plain if not name.startswith(excluded)]
     check.report("scan", swapped > 0 and len(scan) == swapped,
                  f"{len(scan)} scan flip-flops placed, {swapped} swapped")
-    check.report("scan", not stray, f"{len(plain)} plain flip-flops, {len(stray)} outside {excluded}* {stray[:3]}")
+    check.report("scan", not stray, f"{len(plain)} plain flip-flops, {len(stray)} outside {excluded}* {stray[:3]}"
+                 + (f", and {len(spares)} spare flip-flops" if spares else ""))
 
 
 def check_chains(check, settings, design, outputs):

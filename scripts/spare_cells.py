@@ -403,6 +403,25 @@ def main():
         rows = [[placed_registers[index], f"{register_points[index][0]:.1f}", f"{register_points[index][1]:.1f}",
                  f"{distances[index]:.1f}", f"{flops[nearest[index]][0]:03d}"] for index in order[:WORST_SHOWN]]
         text.append(table(["register", "x um", "y um", "distance um", "cluster"], rows))
+
+        # reach of every kind, for the fixes that need more than a flop
+        text.append("The reach of each kind is the largest and the median distance from a register to the nearest spare "
+                    "of that kind. Only the flop is bound by the radius.\n")
+        rows = []
+        for kind in KINDS:
+            places = [centre(design, masters, members[kind]) for members in clusters.values()
+                      if kind in members and components[members[kind]][1] in ("PLACED", "FIXED")]
+            if not places:
+                rows.append([kind, 0, "", ""])
+                continue
+            points = numpy.array(places)
+            reach = numpy.empty(len(placed_registers))
+            for start in range(0, len(placed_registers), 2048):
+                block = register_points[start:start + 2048]
+                reach[start:start + 2048] = (numpy.abs(block[:, None, 0] - points[None, :, 0])
+                                             + numpy.abs(block[:, None, 1] - points[None, :, 1])).min(axis=1)
+            rows.append([kind, len(places), f"{reach.max():.1f}", f"{numpy.median(reach):.1f}"])
+        text.append(table(["kind", "cells", "largest um", "median um"], rows))
     else:
         text.append("No distance was measured.\n")
 
