@@ -110,7 +110,7 @@ NEEDS.release = $(NEEDS.release-1.3)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff ci-flow early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
 NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
@@ -326,7 +326,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff ci-flow early
+ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -458,11 +458,11 @@ release-1.0: finish $(OWN_CHECKS)
 release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --record $(ECO_START_RECORD)
 
-# every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, and the 160 MHz grade, each
-# with its sign-off and own checks
+# every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, the 160 MHz grade and release
+# 1.3, each with its sign-off and own checks
 signoff:
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; $(MAKE) eco2-signoff || status=1; \
-	    $(MAKE) grade-signoff || status=1; exit $$status
+	    $(MAKE) grade-signoff || status=1; $(MAKE) r13-signoff || status=1; exit $$status
 
 # release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
 # frozen files rebuilding release 1.0 to its recorded hashes
@@ -1354,7 +1354,8 @@ r13-fill-bound: r13-fill
 
 # the decap of each region against the virus's switched capacitance, from the sign-off's power
 r13-decap-report: r13-fill
-	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) DECAP_POWER=$(R13_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
+	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) DECAP_POWER=$(R13_SIGNOFF_DIR)/power/instances.tsv \
+	    DECAP_START_DEF=$(ECO2)/finish/$(DESIGN).def decap-report decap-report-bad
 
 # release 1.3's sign-off, with its own checks beside it
 r13-signoff: r13-fill
