@@ -70,6 +70,7 @@ NEEDS.early = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad
 NEEDS.picture = $(NEEDS.place) program:openroad
 NEEDS.routed-picture = $(NEEDS.picture)
 NEEDS.clock-tree = $(NEEDS.picture)
+NEEDS.clock-tree-signoff = $(NEEDS.picture)
 NEEDS.finish = $(NEEDS.place) $(NEEDS_STREAM)
 NEEDS.handoff-views = $(NEEDS.finish) module:klayout.db
 NEEDS.bench = program:python3 env:PDK_ROOT $(call needs_tools,simulation) $(NEEDS_MODELS)
@@ -188,7 +189,7 @@ PLACE := $(BUILD_DIR)/place/4_place.odb
 PLACE_DEF := $(BUILD_DIR)/place/4_place.def
 
 .PHONY: all synth synth-depths floorplan scan grid place early-def early ci-flow ci function-signoff model-tests check-floorplan picture cts route finish clean FORCE
-.PHONY: placed-netlist equiv equiv-mutant bench clock-tree signoff
+.PHONY: placed-netlist equiv equiv-mutant bench clock-tree clock-tree-signoff signoff
 all: place
 
 # stage stamps
@@ -437,6 +438,13 @@ finish: $(FINAL_GDS)
 ROUTED_SPEF ?= $(BUILD_DIR)/route/6_route.spef
 clock-tree: $(BUILD_DIR)/finish/7_final.odb
 	python3 scripts/clock_tree.py --def $(FINAL_DEF) --spef $(ROUTED_SPEF) --out $(BUILD_DIR)/finish/clock_tree.txt
+
+# the same with the sign-off's parasitics of each corner, from the folder of a sign-off run
+SIGNOFF_PARASITICS ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics
+clock-tree-signoff: $(BUILD_DIR)/finish/7_final.odb
+	python3 scripts/clock_tree.py --def $(FINAL_DEF) $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+	    --corner-spef $(firstword $(subst _, ,$(corner)))=$(SIGNOFF_PARASITICS)/$(corner).spef) \
+	    --out $(BUILD_DIR)/finish/clock_tree_signoff.txt
 
 # the whole sign-off of release 1.0's routed block, with the project's own checks beside it
 # the IR maps read the sign-off run's voltage files, so they follow it even when it fails
@@ -1238,8 +1246,7 @@ decap-capacitance-bad: scripts/decap_capacitance.py
 	grep -q '^decap_capacitance: FAIL sg13g2_decap_6 is not in the CDL' $(DECAP)/bad/decap_capacitance.txt
 
 # explicit decap against the virus's switched capacitance, region by region, on the routed block
-# with the sign-off's per-instance power of the virus run; DECAP_START_DEF is a layout without decap
-DECAP_START_DEF ?= $(ECO2)/finish/$(DESIGN).def
+# with the sign-off's per-instance power of the virus run
 DECAP_DEF ?= $(FINAL_DEF)
 DECAP_POWER ?= $(BUILD_DIR)/signoff/$(DESIGN)/power/instances.tsv
 
@@ -1251,7 +1258,7 @@ decap-report: $(DECAP_DEF) $(DECAP_POWER) runs/decap_capacitance.tsv scripts/dec
 # a power file with every second row left out, a table without sg13g2_decap_8, and a layout without decap
 decap_report_bad = if python3 scripts/decap_report.py report $(2) --out $(DECAP)/bad/$(1).rst > $(DECAP)/bad/$(1).txt; then \
     echo "decap-report-bad: $(1) passed"; exit 1; else test $$? -eq 1; fi; tail -n 1 $(DECAP)/bad/$(1).txt
-decap-report-bad: $(DECAP_DEF) $(DECAP_START_DEF) $(DECAP_POWER) runs/decap_capacitance.tsv scripts/decap_report.py tests/cases/decap_cases.py
+decap-report-bad: $(DECAP_DEF) $(DECAP_POWER) runs/decap_capacitance.tsv scripts/decap_report.py tests/cases/decap_cases.py
 	@mkdir -p $(DECAP)/bad
 	python3 tests/cases/decap_cases.py cut-power $(DECAP_POWER) $(DECAP)/bad/instances.tsv
 	cp $(dir $(DECAP_POWER))power.tcl $(DECAP)/bad/power.tcl
@@ -1260,7 +1267,8 @@ decap-report-bad: $(DECAP_DEF) $(DECAP_START_DEF) $(DECAP_POWER) runs/decap_capa
 	python3 tests/cases/decap_cases.py drop-cell runs/decap_capacitance.tsv sg13g2_decap_8 $(DECAP)/bad/capacitance.tsv
 	$(call decap_report_bad,unmeasured,--def $(DECAP_DEF) --power $(DECAP_POWER) --capacitance $(DECAP)/bad/capacitance.tsv)
 	grep -q '^decap_report: FAIL sg13g2_decap_8 is placed in .* but has no measured capacitance' $(DECAP)/bad/unmeasured.txt
-	$(call decap_report_bad,no_decap,--def $(DECAP_START_DEF) --power $(DECAP_POWER))
+	python3 tests/cases/decap_cases.py strip-decap $(DECAP_DEF) $(DECAP_POWER) $(DECAP)/bad/no_decap.def $(DECAP)/bad/no_decap.tsv
+	$(call decap_report_bad,no_decap,--def $(DECAP)/bad/no_decap.def --power $(DECAP)/bad/no_decap.tsv)
 	grep -q '^decap_report: FAIL .* holds no decap cell' $(DECAP)/bad/no_decap.txt
 
 # spare cells on the routed block, or on the layout that SPARE_DEF names
@@ -1354,14 +1362,14 @@ r13-fill-bound: r13-fill
 
 # the decap of each region against the virus's switched capacitance, from the sign-off's power
 r13-decap-report: r13-fill
-	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) DECAP_POWER=$(R13_SIGNOFF_DIR)/power/instances.tsv \
-	    DECAP_START_DEF=$(ECO2)/finish/$(DESIGN).def decap-report decap-report-bad
+	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) DECAP_POWER=$(R13_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
 
 # release 1.3's sign-off, with its own checks beside it
 r13-signoff: r13-fill
 	status=0; $(MAKE) r13-checks || status=1; \
 	    signoff run $(R13_CONFIG) --record --out $(R13_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
 	    $(MAKE) r13-fill-bound r13-decap-report || status=1; \
+	    $(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) SIGNOFF_PARASITICS=$(R13_SIGNOFF_DIR)/parasitics clock-tree-signoff || status=1; \
 	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R13_SIGNOFF_DIR)/ir IRMAP=$(R13_DIR)/irmap IR_CONFIG=$(R13_CONFIG) || status=1; \
 	    exit $$status
 

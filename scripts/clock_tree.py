@@ -10,13 +10,21 @@ parser.add_argument("--spef", default="build/route/6_route.spef")
 parser.add_argument("--insertion-limit", type=float, default=3.0, help="ns")
 parser.add_argument("--skew-limit", type=float, default=0.6, help="ns")
 parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+parser.add_argument("--corner-spef", action="append", default=[], metavar="CORNER=SPEF",
+                    help="parasitics of one corner in place of --spef, such as the sign-off's")
 parser.add_argument("--out", help="table of the figures")
 args = parser.parse_args()
 
+corner_spefs = {}
+for item in args.corner_spef:
+    corner, _, spef = item.partition("=")
+    if corner not in args.corners or not os.path.isfile(spef):
+        sys.exit(f"--corner-spef {item}: no such corner or file")
+    corner_spefs[corner] = spef
 rows = []
 failures = []
 for corner in args.corners:
-    environment = dict(os.environ, CORNER=corner, LAYOUT_DEF=args.layout_def, LAYOUT_SPEF=args.spef)
+    environment = dict(os.environ, CORNER=corner, LAYOUT_DEF=args.layout_def, LAYOUT_SPEF=corner_spefs.get(corner, args.spef))
     run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/clock_arrivals.tcl"],
                          env=environment, capture_output=True, text=True)
     if run.returncode != 0:

@@ -171,6 +171,8 @@ proc check_annotation {scene} {
         } else {
             set iterm [$::block findITerm $name]
             set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            # an open output, as a spare cell has, drives no wire
+            if {$iterm ne "NULL" && $net eq "NULL" && [$iterm isOutputSignal]} continue
         }
         if {$net eq "NULL"} {
             fail "unannotated driver $name of scene $scene is not in the layout"

@@ -67,6 +67,7 @@ foreach {run saif} $::env(POWER_RUNS) {
     with_output_to_variable annotation {report_activity_annotation -report_unannotated}
     set annotated 0
     set unannotated 0
+    set open_outputs 0
     foreach line [split $annotation \n] {
         if {[regexp {^\s*(vcd|saif|user|input|constant|unannotated)\s+(\d+)\s*$} $line -> kind count]} {
             puts $line
@@ -76,9 +77,20 @@ foreach {run saif} $::env(POWER_RUNS) {
                 incr annotated $count
             }
         } elseif {[regexp {^\s*(\S+)\s*$} $line -> pin] && ![regexp {^(Unannotated|-+)} $pin]} {
+            # an output without a net, as the spares have, switches nothing and has no activity to take
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+                if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                    incr open_outputs
+                    continue
+                }
+            }
             puts "UNANNOTATED $run $pin"
         }
     }
+    puts "OPEN_OUTPUTS $run $open_outputs"
+    set unannotated [expr {$unannotated - $open_outputs}]
     puts "ANNOTATION $run $annotated $unannotated"
 
     # the report runs in a scope of its own, so the corner is a global

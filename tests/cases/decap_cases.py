@@ -62,9 +62,32 @@ def drop_cell(arguments):
     print(f"{len(lines) - len(keep)} rows of {arguments.cell} dropped")
 
 
+def strip_decap(arguments):
+    with open(arguments.layout_def) as source:
+        text = source.read()
+    start = re.search(r"^COMPONENTS (\d+) ;$", text, re.M)
+    end = text.find("\nEND COMPONENTS", start.end() if start else 0)
+    if not start or end < 0:
+        sys.exit(f"{arguments.layout_def} has no COMPONENTS section")
+    lines = text[start.end():end].split("\n")
+    decap = re.compile(r"^\s*- (\S+) sg13g2_decap_\d+ ")
+    names = {found.group(1) for found in map(decap.match, lines) if found}
+    if not names:
+        sys.exit(f"{arguments.layout_def} holds no decap cell")
+    kept = [line for line in lines if not decap.match(line)]
+    count = int(start.group(1)) - len(names)
+    with open(arguments.output_def, "w") as target:
+        target.write(text[:start.start()] + f"COMPONENTS {count} ;" + "\n".join(kept) + text[end:])
+    with open(arguments.power) as source:
+        rows = source.readlines()
+    with open(arguments.output_power, "w") as target:
+        target.writelines(row for row in rows if row.split("\t")[0].replace("\\", "") not in names)
+    print(f"{len(names)} decap cells taken out of the layout and the power file")
+
+
 parser = argparse.ArgumentParser(description="Inputs of the decap report: a routed DEF with decap cells in place of "
                                              "fillers, a power file with every second row left out, a capacitance "
-                                             "table without a cell.")
+                                             "table without a cell, and a layout and power file without their decap.")
 commands = parser.add_subparsers(dest="case", required=True)
 command = commands.add_parser("place")
 command.add_argument("layout_def")
@@ -80,5 +103,11 @@ command.add_argument("table")
 command.add_argument("cell")
 command.add_argument("output")
 command.set_defaults(run=drop_cell)
+command = commands.add_parser("strip-decap")
+command.add_argument("layout_def")
+command.add_argument("power")
+command.add_argument("output_def")
+command.add_argument("output_power")
+command.set_defaults(run=strip_decap)
 arguments = parser.parse_args()
 arguments.run(arguments)
