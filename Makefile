@@ -86,6 +86,7 @@ NEEDS.ir-first = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad $(NEEDS.ir-map
 NEEDS.drc-extra = $(NEEDS.eco2)
 NEEDS.drc-extra-1.0 = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT)
 NEEDS.drc-extra-2.0 = $(NEEDS.grade-fill)
+NEEDS.drc-extra-1.3 = $(NEEDS.r13-fill)
 NEEDS.function-signoff = program:python3 $(NEEDS_SIGNOFF_BENCH)
 NEEDS.signoff-1.0 = $(call needs_of,finish check-floorplan sdc-check clock-tree scan-shift xcheck power handoff-views ir-first ir-maps) \
     $(NEEDS_SIGNOFF_BENCH) $(NEEDS_SIGNOFF_LAYOUT)
@@ -591,6 +592,11 @@ drc-extra: eco2 $(BUILD_DIR)/drc_extra/$(DESIGN)_eco2.toml
 .PHONY: drc-extra-2.0
 drc-extra-2.0: grade-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_160.toml
 	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_160.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_160 -j $(TOOL_THREADS)
+
+# the same on release 1.3's filled GDS
+.PHONY: drc-extra-1.3
+drc-extra-1.3: r13-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r13.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r13.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r13 -j $(TOOL_THREADS)
 
 # the maps must refuse a voltage file cut short
 ir-maps-bad: scripts/ir_map.py
@@ -1360,9 +1366,16 @@ r13-fill-bound: r13-fill
 	$(R13_MAKE) FILL_BOUND_BASE=$(R13_DIR)/eco1/finish/$(DESIGN).def FILL_BOUND_DEF=$(R13_DIR)/eco2/finish/$(DESIGN).def \
 	    FILL_BOUND_SIGNOFF=$(R13_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0.40 fill-bound fill-bound-bad
 
-# the decap of each region against the virus's switched capacitance, from the sign-off's power
-r13-decap-report: r13-fill
+# the decap of each region against the virus's switched capacitance, from the sign-off's power,
+# and the leakage that the spares and the decap add at each corner, which must refuse release
+# 1.2's layout, without either
+LEAKAGE_LIBERTY := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,--liberty $(corner)=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib)
+r13-decap-report: r13-fill scripts/added_leakage.py
 	$(MAKE) BUILD_DIR=$(R13_LAYOUT) $(R13_VARS) DECAP_POWER=$(R13_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
+	python3 scripts/added_leakage.py --def $(R13_LAYOUT)/finish/$(DESIGN).def $(LEAKAGE_LIBERTY) --out $(R13_LAYOUT)/decap/added_leakage.tsv
+	if python3 scripts/added_leakage.py --def $(ECO2)/finish/$(DESIGN).def $(LEAKAGE_LIBERTY) --out $(R13_LAYOUT)/decap/bad/added_leakage.tsv \
+	    2> $(R13_LAYOUT)/decap/bad/added_leakage.txt; then echo "release 1.2's layout passed"; exit 1; fi
+	grep -F 'added_leakage: FAIL $(ECO2)/finish/$(DESIGN).def lacks spare cells or decap' $(R13_LAYOUT)/decap/bad/added_leakage.txt
 
 # release 1.3's sign-off, with its own checks beside it
 r13-signoff: r13-fill
