@@ -329,7 +329,7 @@ The instruction register is 4 bits long, and the block has no boundary-scan regi
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x2C7A5001 in releases 1.1 and 1.2 (0x1C7A5001 in release 1.0), selected after TAP reset
+     - 32 bits, 0x2C7A5001 in releases 1.1 and 1.2, 0x1C7A5001 in release 1.0, 0x3C7A5001 in release 2.0 and 0x4C7A5001 in release 1.3, selected after TAP reset
    * - ``MBIST_START``
      - 1000
      - 1 bit, Update-DR with 1 requests a memory test
@@ -414,7 +414,7 @@ Hand-off views
 
 ``make handoff`` builds the views of release 1.2 from its final database and reads each one back in the program that would take it at the chip, and it fails on any mismatch.
 The views are written to ``build/eco2/layout/handoff``, and ``views.txt`` there lists each file with the program that read it, what was checked and the result.
-``make handoff-1.1`` builds those of release 1.1 in ``build/eco1/layout/handoff``, and ``make handoff-2.0`` those of the 160 MHz grade in ``build/grade_160/eco2/layout/handoff``.
+``make handoff-1.1`` builds those of release 1.1 in ``build/eco1/layout/handoff``, ``make handoff-2.0`` those of the 160 MHz grade in ``build/grade_160/eco2/layout/handoff``, and ``make handoff-1.3`` those of release 1.3 in ``build/release_1.3/eco2/layout/handoff``.
 ``make handoff-views`` builds the views of release 1.0 in ``build/handoff``.
 
 .. list-table::
@@ -749,6 +749,69 @@ The chip's power grid and its IR budget must take the grade's higher power, 18.7
      - ``grade_160/eco2/layout/handoff``
 
 A chip that may take either grade needs one floorplan, one abstract and one set of fill keep-outs, and a timing, power and IR sign-off with the views of the grade it takes.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 140 MHz block built anew from synthesis with spare cells, revision cells and decap (Specification, Spare cells, Revision cells and Decoupling capacitance).
+It takes release 1.2's place in the chip without a floorplan change: the outline, pins, pin order, supply taps, obstructions, SRAM places and orientations and the power grid are those of release 1.2, and ``make handoff-1.3`` compares its abstract with release 1.2's.
+Its ports behave as release 1.2's cycle by cycle, and ``IDCODE`` reads 0x4C7A5001.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 104 spare clusters, ``spare_c000`` to ``spare_c103``, numbered in rows from the south-west corner.
+Each cluster holds a flip-flop with reset (``spare_cNNN_flop``, ``sg13g2_dfrbp_1``), an inverter, a NAND2 and a NOR2, and two of XOR2, MUX2, AOI21, OAI21 and a buffer in turn, 624 spares in all, with two ``sg13g2_tielo`` cells (``spare_cNNN_tie0`` and ``tie1``) that hold every spare input low.
+Every register of the block lies within 150 um (Manhattan) of a spare flip-flop.
+The netlist and the DEF carry the spares by these names, and ``build/release_1.3/eco2/layout/spare_check/spare_cells.rst`` lists each cluster with its place and kinds.
+
+A metal-only fix uses a spare by cutting its inputs from their tie net and wiring them, and its output, on Metal1 to TopMetal1 and the vias between them.
+The fix re-routes only the nets that it touches, and the front-end masks stay as they are.
+A spare flip-flop's clock is tied low, so a fix connects its ``CLK`` to a leaf net of the tree that is not behind a clock gate and has fewer than eight sinks, and its ``RESET_B`` to the reset net of its neighbours.
+A used spare flip-flop is not on a scan chain.
+After a fix, the chip's timing must be taken from the block's new views, since the new wires change the paths that they join.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The version field of ``IDCODE`` (bits 31 to 28) comes from four pairs of tie cells beside the TAP, ``u_tap.g_revision[N].u_revision.u_high`` and ``u_low`` for bit N.
+A metal-only revision of the block steps the version by moving the net of each changed bit to the other cell of its pair, and the chip's test program tells the revisions apart by ``IDCODE``.
+
+Decap
+~~~~~
+
+The block holds 26,626 decap cells (25,030 ``sg13g2_decap_8`` and 1,596 ``sg13g2_decap_4``), 0.917 nF between ``VDD`` and ``VSS``, placed where the power virus draws most.
+They add 20.4 uW of leakage at the typical corner, and the spares add 0.14 uW.
+The chip may count this capacitance in its own decap budget near the block, but no dynamic IR analysis was run on the block, so it gives no figure of droop.
+The decap cells are physical cells without signal pins; they stand in the logical netlist as instances without connections and in the physical netlist with their supply pins.
+
+Views of each release
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - release
+     - make target
+     - folder in ``build/``
+   * - 1.0
+     - ``make handoff-views``
+     - ``handoff``
+   * - 1.1
+     - ``make handoff-1.1``
+     - ``eco1/layout/handoff``
+   * - 1.2
+     - ``make handoff``
+     - ``eco2/layout/handoff``
+   * - 2.0, 160 MHz
+     - ``make handoff-2.0``
+     - ``grade_160/eco2/layout/handoff``
+   * - 1.3
+     - ``make handoff-1.3``
+     - ``release_1.3/eco2/layout/handoff``
+
+The views of one release must never be mixed with the GDS or netlist of another, since each release's netlist, wires and timing differ.
 
 Limits and what was not checked
 -------------------------------
