@@ -80,6 +80,32 @@ if {$trunk_fill_keepout} {
     incr keepout_boxes $trunk_keepouts
 }
 
+# nets of the clock trunk, on every layer
+# the trunk nets still gained most with the keep-outs above, also from their wires below Metal5,
+# so they keep a wider space on their own layers and their footprint on the layers next to them
+if {[info exists trunk_net_fill_space]} {
+    foreach net [$block getNets] {
+        if {![string match $trunk_net_pattern [$net getName]] || [$net getWire] eq "NULL"} continue
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            foreach target [list $layer [$layer getLowerLayer] [$layer getUpperLayer]] {
+                if {$target eq "NULL"} continue
+                if {[$target getType] eq "CUT"} {
+                    set target [expr {[$target getLowerLayer] eq $layer ? [$target getUpperLayer] : [$target getLowerLayer]}]
+                }
+                if {$target eq "NULL" || [$target getName] ni $fill_layers} continue
+                set grow [expr {round(($trunk_net_fill_space - [dict get $fill_spaces [$target getName]]) * 1000)}]
+                odb::dbSBox_create $keepout_wire $target [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                    [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] STRIPE
+                incr trunk_keepouts
+                incr keepout_boxes
+            }
+        }
+    }
+}
+
 # SRAM pin edges
 set depth [expr {round($sram_pin_fill_depth * 1000)}]
 set sram_count 0

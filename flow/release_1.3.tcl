@@ -31,3 +31,8 @@ set decap_corner typ_1p20V_25C
 set hold_eco_start_stage finish
 set fill_start_stage eco1/finish
 set trunk_fill_keepout 1
+# the fill's bound found the trunk nets still gaining up to 71 fF (28%), partly
+# from fill beside and over their wires below Metal5, so every wire of these nets keeps 3 um from
+# fill on its own layer and on the layers next to it
+set trunk_net_pattern clk_trunk_*
+set trunk_net_fill_space 3.0
