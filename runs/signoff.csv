@@ -63,3 +63,19 @@ crumhorn_tmu_eco2,setup_slack_ns,0.570187
 crumhorn_tmu_eco2,synth_cells,31768
 crumhorn_tmu_eco2,timed_endpoints,71786
 crumhorn_tmu_eco2,wire_length_um,3.29795e+06
+crumhorn_tmu_r13,bench_due_latency_cycles,6
+crumhorn_tmu_r13,bench_edges_per_cycle,4
+crumhorn_tmu_r13,bench_restart_cycles,4
+crumhorn_tmu_r13,cell_area_um2,844543
+crumhorn_tmu_r13,core_area_um2,4.2039e+06
+crumhorn_tmu_r13,die_area_um2,4.29511e+06
+crumhorn_tmu_r13,excepted_endpoints,7577
+crumhorn_tmu_r13,exceptions,8
+crumhorn_tmu_r13,hold_slack_ns,0.081059
+crumhorn_tmu_r13,max_delays_ns,7.142
+crumhorn_tmu_r13,period_ns,7.142
+crumhorn_tmu_r13,power_mw,121.253
+crumhorn_tmu_r13,setup_slack_ns,0.658304
+crumhorn_tmu_r13,synth_cells,31822
+crumhorn_tmu_r13,timed_endpoints,71786
+crumhorn_tmu_r13,wire_length_um,3.22733e+06
