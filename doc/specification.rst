@@ -881,7 +881,7 @@ Regions are filled in order of their switched capacitance.
 Within a region the decap goes into the free gaps of the rows, the longest first, and a gap that crosses a region's edge is split there, so that each region fills only its own sites.
 Every gap keeps one site free at each end for the pin access of its neighbours, and the other half of the free sites stays for the hold ECO's delay cells, antenna diodes and any later fix.
 No decap is placed in the macro halos, which also keeps it out of the 5 um in front of each SRAM's pin edge.
-The global route of release 1.3 shows no overflow with the spares in place, so no region is held back for congestion.
+The first global route of release 1.3 ends with 6 gcell edges over their adjusted capacity, on TopMetal1 as in release 1.2, and all of them have free tracks, so no region is held back for congestion.
 
 The decap's capacitance is measured once on the kit's transistor netlist with the kit's models (``make decap-capacitance``, ``runs/decap_capacitance.tsv``): 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` at 1.2 V and 25 C, by AC analysis at 100 MHz.
 ``make r13-decap-report`` sets the placed decap of every region against the switched capacitance from release 1.3's own sign-off power, and gives the totals and the decap's leakage.

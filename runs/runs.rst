@@ -377,6 +377,61 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``grade_160.rst``
 
+   * - r13-1
+     - between ``bb50ac7`` and ``212643d``, project build
+     - release 1.3's first layout: 520 spares in 104 clusters, 0.807 nF of decap, SIGNOFF FAIL on TM2.c alone, not yet pending
+     - +0.707
+     - 0
+     - +0.082
+     - 6
+     - 0, and TM2.c
+     - die 4,295,106
+     - ``release_1_3.rst``
+
+   * - r13-2
+     - ``212643d``, project build
+     - two further spare kinds in each cluster (624 spares), decap gaps split at region edges (0.917 nF): SIGNOFF OPEN (only TM2.c), fill bound +0.615 ns
+     - +0.658
+     - 0
+     - +0.081
+     - 6
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_1_3.rst``
+
+   * - fill-x
+     - ``c41fd68`` with the trunk nets' fill space, project build
+     - r13-2 filled again with 3 um between fill and the trunk nets: the trunk centre net gains 13 fF in place of 71 fF, fill bound +0.615 ns, density within the limits
+     - +0.658
+     - 0
+     - +0.081
+     - 6
+     - not run
+     - die 4,295,106
+     - ``release_1_3.rst``
+
+   * - release-1.3
+     - ``c7a0637``, fresh clone
+     - make release: releases 1.0 to 2.0 rebuilt to their hashes, release 1.3 to the filled GDS, own checks, fill bound, decap report, views, SIGNOFF OPEN (29 passed, only TM2.c open, pending), 60 min
+     - +0.658
+     - 0
+     - +0.081
+     - 6
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_1_3.rst``
+
+   * - drc-extra-1.3
+     - ``c7a0637``, fresh clone
+     - the kit's main, extra and density rules on release 1.3's filled GDS, only TM2.c (pending)
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_1_3.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.
