@@ -4,11 +4,12 @@ Crumhorn-TMU is the cross-domain period synchronizer of a tester timing ASIC.
 It takes period vectors for eight time domains from the pattern sequencer, turns each vector into timed edge markers, keeps them in one SRAM queue per domain and releases them on one common timeline.
 A merge-compare tree orders the edges due in each cycle by fraction, merges coincident edges by domain priority and drives up to four edges per cycle to the pin electronics, while a realignment unit restarts chosen domains on a common timestamp when the compare logic reports a match.
 The block is one flat level, `crumhorn_tmu`, in IHP SG13G2 with sixteen two-port 256x32 SRAMs, built for a 140 MHz core clock, with a 160 MHz grade on the same outline, pins and macros (release 2.0).
+Its latest 140 MHz release, 1.3, carries spare cells for metal-only fixes, an `IDCODE` version that metal can step, and decoupling capacitance.
 
 ![routed block](runs/routed.png)
 
 The picture shows the routed block of run final-1 (release 1.0; releases 1.1 and 1.2 look the same at this scale, without the fill): the two macro columns with their pin channels, the logic in the centre, the vector pins on the north edge, the match pins on the west, the edge pins on the east, and the three 30 um TopMetal1 trunks of the power grid at one, three and five sixths of the width.
-The 160 MHz grade's routed block is in `runs/grade_160_routed.png`.
+The 160 MHz grade's routed block is in `runs/grade_160_routed.png`, and release 1.3's, beside a map of its spare clusters and decap, in `runs/release_1_3_routed.png`.
 
 ## Releases
 
@@ -18,8 +19,9 @@ The 160 MHz grade's routed block is in `runs/grade_160_routed.png`.
 | 1.1 | `5ad1a11` | ECO 1 on release 1.0's routed database: `IDCODE` 0x2C7A5001, hold slack of at least +0.050 ns at every endpoint of the fast corner, 91 cells added and none moved | `make release` in a fresh clone (now `make release-1.1`): release 1.0 rebuilt to its recorded hashes, then SIGNOFF PASS of the ECO under the release bars, 31 passed with lock and record, nothing pending, every own check passing (run release-1.1, `runs/eco_1.rst`) |
 | 1.2 | `df86575` | ECO 2 on release 1.1's routed database: the block's own fill, wider plain fillers, metal fill on Metal1 to TopMetal1 and Activ and GatPoly fill, every density window and global figure within the kit's limits; no cell added or moved | `make release` in a fresh clone (now `make release-1.2`): releases 1.0 and 1.1 rebuilt to their recorded hashes, then SIGNOFF OPEN of the ECO with the density rules, 30 passed with lock and record, only TM2.c open (pending), every own check passing (run release-1.2, `runs/eco_2.rst`) |
 | 2.0 | `60e8b2a` | the 160 MHz grade: release 1.2's sources with `IDCODE` 0x3C7A5001, built from synthesis to the filled GDS at 6.25 ns with release 1.2's outline, pins, macro places and grid | `make release` in a fresh clone: releases 1.0, 1.1 and 1.2 rebuilt to their recorded hashes, then SIGNOFF OPEN of the grade, 29 passed, only TM2.c open (pending), every own check passing (run release-2.0, `runs/grade_160.rst`) |
+| 1.3 | `c7a0637` | release 1.2's sources with `IDCODE` 0x4C7A5001 from revision cells that metal can step, built from synthesis to the filled GDS with release 1.2's outline, pins, macro places and grid, 624 spare cells in 104 clusters and 0.917 nF of decap | `make release` in a fresh clone: releases 1.0, 1.1, 1.2 and 2.0 rebuilt to their recorded hashes, then SIGNOFF OPEN of release 1.3, 29 passed, only TM2.c open (pending), every own check passing (run release-1.3, `runs/release_1_3.rst`) |
 
-Releases 1.2 and 2.0 are not signed off in the sense of SIGNOFF PASS: the kit's density deck judges the global minimum of TopMetal2 (TM2.c) on the block, and TopMetal2 belongs to the chip, so the block draws nothing there.
+Releases 1.2, 2.0 and 1.3 are not signed off in the sense of SIGNOFF PASS: the kit's density deck judges the global minimum of TopMetal2 (TM2.c) on the block, and TopMetal2 belongs to the chip, so the block draws nothing there.
 The sign-off has no setting that leaves a layer to the chip, so that one item stands in `signoff/pending` as a fault of the command, and `make chip-layers` stands in for it: it finds no shape on any TopMetal2 or TopVia2 layer of the block's GDS, and `make chip-layers-bad` shows it failing on a copy with one TopMetal2 box.
 The releases' sign-off therefore runs without `--release`, whose bars allow nothing open.
 
@@ -28,33 +30,39 @@ ECO 1's RTL and bench changes are the patches in `eco/`, applied to a copy in `b
 ECO 2 changes no RTL and fills release 1.1's database with `flow/eco2_fill.tcl` and its stream with `scripts/front_fill.py`.
 Each has its sign-off configuration (`signoff/crumhorn_tmu_eco1.toml`, `signoff/crumhorn_tmu_eco2.toml`), with the same locked limits, a `[frozen]` table against the layout it starts from and its own goals.
 The 160 MHz grade keeps the frozen files too: its RTL and bench changes are the patches in `eco/grade_160/`, applied after ECO 1's to a copy in `build/grade_160/source`, its constraints are in `constraints/grade_160/`, its settings in `flow/grade_160.tcl`, its bench cases in `tests/cases/grade_160/`, and its sign-off configuration `signoff/crumhorn_tmu_160.toml` includes the grade's own locked limits and holds the ports, pins, pin order and outline of release 1.2.
+Release 1.3 keeps them too: its RTL and bench changes are the patches in `eco/release_1.3/`, applied after ECO 1's to a copy in `build/release_1.3/source`, its settings are `flow/release_1.3.tcl`, and its sign-off configuration `signoff/crumhorn_tmu_r13.toml` includes the block's locked limits, sets the density rules and holds release 1.2's ports, pins, pin order and outline.
+Release 2.0 has no spares, revision cells or decap yet.
 
 ## Targets
 
-The targets table gives run release-1.2, the sign-off of release 1.2 from a clean checkout, with its own checks on the filled layout.
-The sign-off's extraction does not see the fill, so the timing rows also give the bound with the fill held at ground (`make fill-bound`, `runs/eco_2.rst`).
+The targets table gives run release-1.3, the sign-off of release 1.3 from a clean checkout, with its own checks on the filled layout (`runs/release_1_3.rst`, which sets every figure against release 1.2's).
+The sign-off's extraction does not see the fill, so the timing rows also give the bound with the fill held at ground (`make r13-fill-bound`).
+Release 1.3 adds its own targets: setup at least +0.47 ns in func and mbist at the sign-off and +0.40 ns with the fill's bound, hold at least +0.050 ns, every register within 150 um of a spare flip-flop, and the worse of the two extractions for insertion and skew.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns, and ECO 2's own +0.470 ns in func and mbist | setup WNS +0.570 ns in func and mbist, +1.597 ns in shift; with the fill grounded +0.513 ns and +1.143 ns | sign-off slack and goals; `make fill-bound` |
-| hold, fast corner, 50 ps uncertainty, every mode | 0 ns, and the ECOs' own +0.050 ns | +0.081 ns, and +0.081 ns with the fill grounded (+0.024 ns in release 1.0) | sign-off slack and goals; `make fill-bound` |
-| clock insertion delay | at most 3.0 ns | 2.187 ns slow, 1.413 ns typical, 0.954 ns fast | `make clock-tree` on the filled layout, with release 1.1's routed parasitics |
-| clock skew, every register and macro clock pin | at most 0.6 ns | 0.389 ns slow, 0.257 ns typical, 0.172 ns fast | `make clock-tree` on the filled layout |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty, every mode | 7.142 ns, and +0.47 ns in func and mbist | setup WNS +0.658 ns in func and mbist, +1.645 ns in shift, TNS 0; with the fill grounded +0.615 ns and +1.503 ns (release 1.2: +0.570 ns, +0.513 ns) | sign-off slack and goals; `make r13-fill-bound` |
+| hold, fast corner, 50 ps uncertainty, every mode | +0.050 ns | +0.081 ns, and +0.087 ns with the fill grounded | sign-off slack and goals; `make r13-fill-bound` |
+| clock insertion delay | at most 3.0 ns | 2.150 ns slow, 1.383 ns typical, 0.951 ns fast with the sign-off's parasitics (2.051, 1.323 and 0.902 ns with the flow's extraction) | `make clock-tree-signoff` and `make clock-tree` on the filled layout |
+| clock skew, every register and macro clock pin | at most 0.6 ns | 0.419 ns slow, 0.282 ns typical, 0.199 ns fast with the sign-off's parasitics (0.401, 0.264 and 0.184 ns with the flow's extraction) | `make clock-tree-signoff` and `make clock-tree` |
 | throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | bench `+test=sustained` |
 | latency of a due marker | at most 8 cycles | 6 | bench `+test=directed` |
-| restart after a match event | at most 4 cycles | 4 | bench `+test=directed` |
-| static IR drop at the virus's own power | 1.6% (19.2 mV) | 0.86% (10.29 mV) on VDD, 0.68% (8.14 mV) on VSS, final grid; the first grid gives 1.21% on release 1.0's netlist | sign-off ir; `make ir-first` in run final-1 |
-| power, virus above sustained | virus higher | 129.2 mW against 118.4 mW at the typical corner over full traffic; 121.6 mW for the whole virus run in the sign-off | `make power` on the filled layout and sign-off power |
-| cells | about 32,000 (ceiling 64,000) | 31,768 standard cells synthesized, 30,258 without buffers and ties; 43,764 placed on the routed block, none added by ECO 2 | sign-off size, placement and frozen |
-| utilization at the start of placement | 53% | 53.01% (56.5% on the routed block) | `make check-floorplan` in run final-1, sign-off placement |
-| outline | 3:2 rectangle, die at most 4,295,200 um2 | die 2536.32 x 1693.44 um (4,295,106 um2), core 2516.16 x 1670.76 um, pins and outline unchanged by the ECOs | sign-off placement, goals and frozen |
-| layer density, the kit's rules in the block's own windows | every window and global figure within the kit's limits | within on Activ to TopMetal1: lowest windows Activ 30.10%, Metal1 to Metal5 39.06%, 25.86%, 28.64%, 27.95%, 36.22% (minimum 25%); global Activ 35.18% (minimum 35%); TopMetal2 is empty, as it is the chip's (TM2.c pending) | sign-off drc with the density deck; `make density` |
-| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean; with the kit's extra and density rules on the filled GDS 0 violations but TM2.c, pending (`runs/signoff_drc_extra_eco2.txt`) | sign-off; `make drc-extra` |
+| restart after a match event | at most 4 cycles | 4; reset inside the restart cancels it (`+test=reset_restart`) | bench `+test=directed` and `+test=reset_restart` |
+| static IR drop at the virus's own power, spares' and decap's leakage included | 1.6% (19.2 mV) | 1.03% (12.33 mV) on VDD, 0.61% (7.36 mV) on VSS | sign-off ir; `make ir-maps` |
+| power, virus above sustained | virus higher | 128.9 mW against 118.2 mW at the typical corner over full traffic (107.8 against 98.3 slow, 161.3 against 148.1 fast); 121.3 mW for the whole virus run in the sign-off; the spares and decap add 20.6 uW of leakage at the typical corner | `make power`, sign-off power, `make r13-decap-report` |
+| cells | about 32,000 (ceiling 64,000) | 31,822 standard cells synthesized, 30,332 without buffers and ties; 624 spares and 208 of their tie cells; 26,626 decap cells; 44,399 placed without fill and decap | sign-off size and placement; `make spare-check` |
+| spare cells | every register within 150 um of a spare flip-flop | 140.2 um at most, median 64.2 um, 104 clusters | `make spare-check`, `make spare-check-bad` |
+| `IDCODE` | 0x4C7A5001 from revision cells | 0x4C7A5001, checked by the bench on the RTL and both netlists | sign-off bench |
+| utilization at the start of placement | 53% | 53.01% (56.7% on the routed block) | `make check-floorplan`, sign-off placement |
+| outline, pins, macros | those of release 1.2 | die 2536.32 x 1693.44 um, every pin and the pin order of release 1.2, every SRAM at its release 1.2 place and orientation | sign-off frozen; `make check-floorplan` with release 1.2's macros; `make handoff-1.3` |
+| layer density, the kit's rules in the block's own windows | every window and global figure within the kit's limits | within on Activ to TopMetal1: lowest windows Activ 31.14%, Metal1 to Metal5 38.54%, 25.90%, 28.72%, 27.60%, 35.21%; global Activ 36.21%, GatPoly 24.70%, TopMetal1 30.97%; TopMetal2 is empty, as it is the chip's (TM2.c pending) | sign-off drc with the density deck; `make density` |
+| routing, DRC and LVS | no violation | 0 router violations, 0 antenna faults, 0 DRC violations with the kit's main rules, LVS clean with the spares and decap; with the kit's extra and density rules 0 but TM2.c, pending (`runs/signoff_drc_extra_r13.txt`) | sign-off; `make drc-extra-1.3` |
+| equivalence | the netlists equal to the RTL | proved with the spares present | sign-off equiv |
 | coverage | 90% of lines and branches | 99.65% and 99.13% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor is proved equivalent (`make mutant-proof`) | sign-off mutants |
 
 The cell counts are those of the sign-off: `synth_cells` counts every standard cell of the synthesized netlist and `logic_cells` the same without buffers and tie cells, both without the 16 macros.
-The synthesis script's own `counts.tsv` counts the macros too (31,785 and 30,249 for the same netlist).
+The synthesis script's own `counts.tsv` counts the macros too (31,838 and 30,348 for release 1.3's netlist, 31,785 and 30,249 for release 1.2's).
 The depth trial's 31,731 cells at `HEAD_DEPTH` 1 (`runs/head_depth.rst`) are that script's count on the RTL of its time, before the later RTL changes, and the figures of run full-2 (31,788 and 30,324) belong to the RTL before the SRAM wrapper change.
 `HEAD_DEPTH` is 1, the depth whose cell count lies nearest the planned 32,000.
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -94,9 +102,11 @@ Closed in release 1.1: ECO 1 with its own sign-off, the hold margin at the SRAM 
 
 Closed in release 1.2: ECO 2, the block's own fill, with every density window and global figure of Activ to TopMetal1 within the kit's limits, the fill's timing bound and the kit's extra DRC rules on the filled layout (`runs/eco_2.rst`).
 
+Closed in release 1.3: spare cells in 104 clusters over every register, the revision cells of `IDCODE` (0x4C7A5001), decap by the virus's power per region with its report, the trunk nets' wider fill keep-out, a bench case with reset inside the restart, and a review of these additions (`doc/design_review.rst`, R25 to R29), with the record `runs/release_1_3.rst`.
+
 Closed in release 2.0: the 160 MHz grade at 6.25 ns with every target kept (`runs/grade_160.rst`), its views and integration notes, `IDCODE` 0x3C7A5001, and the control mutant of `tmu_mbist` that survived since release 1.0, now settled as equivalent by the sign-off and proved so by `make mutant-proof`.
 
-Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`, a fault of the command, with `make chip-layers` in its place); releases 1.2 and 2.0 are therefore SIGNOFF OPEN, not SIGNOFF PASS. The grade's margins are thin in two places: its skew is 0.594 ns against 0.6 ns with the sign-off's parasitics (0.570 ns with the flow's extraction, `doc/design_review.rst` R23), and its setup with the fill grounded is +0.040 ns. Its match inputs keep 65% of the shorter period, as its limits give them (R24). The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
+Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`, a fault of the command, tried again with release 1.3, with `make chip-layers` in its place); releases 1.2, 2.0 and 1.3 are therefore SIGNOFF OPEN, not SIGNOFF PASS. Release 2.0 has no spares, revision cells or decap yet. In release 1.3, 189 of the 338 regions stay below the decap goal of nine times the virus's switched capacitance (3.3 times over the whole logic region), because the hottest regions have little free room; no dynamic IR analysis was run, and no metal fix with the spares was tried. The grade's margins are thin in two places: its skew is 0.594 ns against 0.6 ns with the sign-off's parasitics (0.570 ns with the flow's extraction, `doc/design_review.rst` R23), and its setup with the fill grounded is +0.040 ns. Its match inputs keep 65% of the shorter period, as its limits give them (R24). The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
 
 ## Building
 
@@ -109,7 +119,7 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 
 | command | result |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, ECO 2's configuration and fill rules, the grade's lock, design and bench, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
+| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, ECO 2's configuration and fill rules, the lock, design and bench of the grade and of release 1.3, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
 | `make bench` | every bench run on the RTL in the simulator |
 | `make synth`, `make synth-depths` | the netlist, and the trial at depths 1 to 3 |
 | `make place` | floorplan, scan swap, power grid and global placement with the port regions |
@@ -118,8 +128,12 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 | `make equiv` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF, every mode and corner |
 | `make finish` | scan stitch, clock tree, routing, fill, DEF, netlist and GDS |
-| `make signoff` | release 1.0 to GDS with every own check, the first grid's IR map and its whole sign-off with `--record`, then ECO 1, ECO 2 and the 160 MHz grade, each with its own checks and sign-off with `--record` |
-| `make release` | release 2.0: releases 1.0, 1.1 and 1.2 rebuilt and held to their recorded hashes, the 160 MHz grade from synthesis to the filled GDS, its own checks, its sign-off with the density rules, the fill's timing bound, its views and picture |
+| `make signoff` | release 1.0 to GDS with every own check, the first grid's IR map and its whole sign-off with `--record`, then ECO 1, ECO 2, the 160 MHz grade and release 1.3, each with its own checks and sign-off with `--record` |
+| `make release` | release 1.3: releases 1.0, 1.1, 1.2 and 2.0 rebuilt and held to their recorded hashes, release 1.3 from synthesis to the filled GDS, its own checks, its sign-off with the density rules, the fill's timing bound, the decap report, the clock tree with the sign-off's parasitics, its views and picture |
+| `make release-2.0`, `make release-1.3-hashes` | release 2.0 as released, and the check of release 1.3 against `eco/release_1.3.sha256` |
+| `make r13-fill`, `make r13-checks`, `make r13-signoff`, `make r13-fill-bound`, `make r13-decap-report` | release 1.3 to the filled GDS in `build/release_1.3`, its own checks (with the spare check, release 1.2's macro places and `r13-macro-places-bad`), its sign-off, its fill bound and its decap report |
+| `make handoff-1.3`, `make r13-picture` | the views of release 1.3, each read back, with its abstract compared with release 1.2's, and its picture beside the map of spares and decap |
+| `make spare-check`, `make spare-check-bad`, `make decap-capacitance`, `make virus-regions` | the spares' spread and the check failing without a cluster, the decap capacitance measured on the kit's netlist, the virus's power by region from release 1.2's sign-off |
 | `make release-1.2`, `make release-1.2-hashes`, `make release-2.0-hashes` | release 1.2 as released, and the checks of releases 1.2 and 2.0 against `eco/release_1.2.sha256` and `eco/release_2.0.sha256` |
 | `make grade-fill`, `make grade-checks`, `make grade-signoff`, `make grade-fill-bound` | the grade to the filled GDS in `build/grade_160`, its own checks (with release 1.2's macro places and `grade-macro-places-bad`), its sign-off and its fill bound |
 | `make handoff-2.0` | the views of release 2.0, each read back, and its abstract compared with release 1.2's |
@@ -133,7 +147,7 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 | `make window-content` | what fills each density window of release 1.1, and a picture of its lowest window |
 | `make hold-paths`, `make hold-compare` | hold paths taken apart into clock, data and library components, at global route, after routing and at sign-off |
 | `make density`, `make density-bad` | each layer's density of the final GDS against the kit's density rules |
-| `make drc-extra`, `make drc-extra-1.0`, `make drc-extra-2.0` | the kit's extra DRC rules, with the density rules, on release 1.2's filled layout, on release 1.0's and on release 2.0's |
+| `make drc-extra`, `make drc-extra-1.0`, `make drc-extra-2.0`, `make drc-extra-1.3` | the kit's extra DRC rules, with the density rules, on release 1.2's filled layout, on release 1.0's, on release 2.0's and on release 1.3's |
 | `make handoff`, `make handoff-bad` | the views of release 1.2 (`make handoff-1.1` for release 1.1, `make handoff-views` for release 1.0): GDS with fill, LEF, Liberty and SPEF of each corner, SDC of each mode and both netlists, each read back |
 | `make clock-tree`, `make scan-shift`, `make xcheck`, `make power`, `make ir-maps`, `make ir-first` | the own checks, each with a `-bad` target that shows it failing where it has one |
 | `make picture`, `make routed-picture` | pictures of the placed and the routed block |
