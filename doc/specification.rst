@@ -886,6 +886,8 @@ The first global route of release 1.3 ends with 6 gcell edges over their adjuste
 The decap's capacitance is measured once on the kit's transistor netlist with the kit's models (``make decap-capacitance``, ``runs/decap_capacitance.tsv``): 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4`` at 1.2 V and 25 C, by AC analysis at 100 MHz.
 ``make r13-decap-report`` sets the placed decap of every region against the switched capacitance from release 1.3's own sign-off power, and gives the totals and the decap's leakage.
 No dynamic IR analysis is run, so these figures compare stored charge with the charge that a cycle draws, and say nothing of the droop of any transient.
+In release 1.3 the rule places 26,626 cells, 0.917 nF, against 0.279 nF switched per cycle in the logic region, 3.3 times over the whole region; 189 of the 338 regions stay below the goal and 42 below one time their switched capacitance, all of them among the most densely placed.
+The decap adds 20.4 uW of leakage at the typical corner (5.1 uW slow, 75.9 uW fast), the spares and their tie cells 0.14 uW, and neither switches.
 
 Fill
 ----
@@ -969,7 +971,11 @@ Two keep-outs are wider than the rule.
 
 - Fill keeps 1.0 um from every wire of a clock net, the platform's own space, where other wires get 0.42 um. This keeps the coupling of the tree's wires to fill low, so the skew stays close to that of the tree as built.
 - Fill keeps out of the macro halo in front of each SRAM's pin edge, 5 um deep and 5 um beyond the first and last pin, on Metal1 to Metal4. The SRAMs' signal pins lie on Metal2, so their access stays open for later ECO routing and their input loads stay as in the SRAM's timing view.
+- From release 1.3 on, fill keeps 3 um from every wire of the clock trunk nets (``clk_trunk_*``), on the wire's own layer and on the layers next to it. With the footprint keep-out below alone, the fill's bound of release 1.3 found ``clk_trunk_centre_net`` still gaining 71 fF (28%), much of it beside and over its wires below Metal5, and 13 fF with this keep-out, with every density window still within the limits.
 - In the 160 MHz grade and from release 1.3 on, fill also keeps off the footprint of every clock wire on Metal5 and TopMetal1 on the layers above and below it, grown by the same 1.0 um. With the lateral keep-out alone, the fill's bound of the grade found the trunk nets gaining 25% to 36% of capacitance (50 fF to 70 fF each) from fill over and under their wide wires, and these led the losses of the worst endpoints. Release 1.2 keeps its fill as released.
+
+The decap of release 1.3 raises the global Activ from 35.18% to 36.21% and GatPoly from 24.49% to 24.70%.
+The Activ and GatPoly fill goes only outside the rows, where no decap stands, so it is the same as release 1.2's, and no window comes near a maximum (highest Activ window 39.41% against 65%), so it did not need to thin out.
 
 The SRAM footprints take no metal fill on Metal1 to Metal4, where the macros' obstructions cover them, and take fill on Metal5 and TopMetal1.
 
