@@ -1438,3 +1438,27 @@ mutant-proof-bad: scripts/mutant_proof.py tests/cases/mbist_withdrawn_kept.patch
 	grep -F 'DONE (FAIL, rc=2)' $(MUTANT_PROOF)/mbist_withdrawn_kept/proof/logfile.txt
 	grep -E '^mutant_proof: REFUTED .* failed (done|pass)_equal at step [0-9]+' $(MUTANT_PROOF)/mbist_withdrawn_kept.log
 
+
+# release 1.4
+# release 1.3's sources with the patches of eco/release_1.4/, resynthesized with release 1.3's
+# settings, and put into release 1.3's routed, filled layout by metal alone with its spare cells
+.PHONY: r14-source r14-synth r14-function-signoff
+R14_DIR := $(BUILD_DIR)/release_1.4
+R14_PATCHES := $(R13_PATCHES) $(sort $(wildcard eco/release_1.4/*.patch))
+R14_SOURCE := $(R14_DIR)/source
+R14_RTL_FILES := $(R14_SOURCE)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(R14_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+R14_CONFIG := signoff/$(DESIGN)_r14.toml
+R14_VARS = LAYOUT_RELEASE=1.3 RTL_FILES="$(R14_RTL_FILES)"
+R14_MAKE = $(MAKE) BUILD_DIR=$(R14_DIR) $(R14_VARS)
+
+# patched copy of the RTL and bench, with its design description
+$(eval $(call stamp,$(R14_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R14_PATCHES) tests/cases/reset_restart.hex scripts/eco_source.py,release_1.4))
+$(R14_SOURCE)/design.json: $(R14_DIR)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R14_PATCHES)) --run reset_restart --out $(R14_SOURCE)
+r14-source: $(R14_SOURCE)/design.json
+
+# synthesis of the copy with release 1.3's script and settings; the ECO takes the difference
+# from this netlist, and the equivalence check compares the patched layout with it
+R14_NETLIST := $(R14_DIR)/synth/$(DESIGN).v
+r14-synth: r14-source
+	$(R14_MAKE) synth
