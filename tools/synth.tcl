@@ -38,7 +38,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 # revision cells: the unused tie cell of each bit has no load, and metal may connect it later
 set_dont_touch [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*"]
 
-read_sdc -read_dir /opt/signoff $flow_sdc
+# a grade's modes source the budgets from constraints/, above their own folder, so that folder
+# is named here. A release rebuilt as released reads only what it read then.
+if {[info exists ::env(SYNTH_AS_RELEASED)] && $::env(SYNTH_AS_RELEASED) ne ""} {
+    puts "synthesis: $::env(SYNTH_AS_RELEASED)"
+    read_sdc -read_dir /opt/signoff $flow_sdc
+} else {
+    read_sdc -read_dir /opt/signoff -read_dir constraints $flow_sdc
+}
 
 # the inner stages guide the equivalence check and leave the netlist as it is
 if {$head_depth eq "rtl"} {

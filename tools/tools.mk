@@ -11,7 +11,20 @@ EQUIVALENCE_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
 # synthesis at a HEAD_DEPTH, or at the RTL's own for rtl, of the project's RTL or of the files
 # given: $(call synthesize,folder,depth[,files])
-synthesize = TOOL_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(if $(3),$(3),$(RTL_FILES)) 2>&1 | tee $(1)/synth.log
+synthesize = TOOL_THREADS=$(TOOL_THREADS) SYNTH_AS_RELEASED="$(SYNTH_AS_RELEASED)" \
+    $(GATESYN) tools/synth.tcl $(1) $(2) $(if $(3),$(3),$(RTL_FILES)) 2>&1 | tee $(1)/synth.log; \
+    $(if $(SYNTH_AS_RELEASED),,$(call refuse_unread_sdc,$(1)))
+
+# a reason in SYNTH_AS_RELEASED rebuilds a release as released, with the reason in its log and
+# the files that its synthesis could not read left unread
+SYNTH_AS_RELEASED ?=
+
+# gatesyn only warns (SDC-002) when an SDC file sources or opens a file that it cannot read, and
+# goes on without those constraints. Such a run fails here and leaves no netlist.
+refuse_unread_sdc = if grep -E '^Warning: \[SDC-002\] \S+: couldn.t read "' $(1)/synth.log > $(1)/unread_sdc.txt; then \
+    rm -f $(1)/$(DESIGN).v $(1)/counts.tsv; \
+    sed -E 's/^Warning: \[SDC-002\] (\S+): couldn.t read "([^"]*)".*/synthesis: FAIL \1 could not read \2, so $(subst /,\/,$(1)) keeps no netlist/' \
+    $(1)/unread_sdc.txt; exit 1; fi
 
 # one layout stage: $(call layout,script,log)
 layout = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -exit $(1) 2>&1 | tee $(2)
