@@ -64,6 +64,7 @@ NEEDS.place = $(NEEDS.synth) $(call needs_tools,layout) $(NEEDS_LEF)
 $(foreach goal,all floorplan scan grid early-def stitch placed-netlist check-floorplan check-floorplan-bad cts route \
     handoff-bad,$(eval NEEDS.$(goal) = $$(NEEDS.place)))
 NEEDS.sdc-check = $(NEEDS.place) program:openroad
+NEEDS.sdc-read-bad = $(NEEDS.sdc-check)
 NEEDS.equiv = $(NEEDS.place) $(call needs_tools,equivalence)
 NEEDS.equiv-mutant = $(NEEDS.equiv)
 NEEDS.early = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad
@@ -111,7 +112,7 @@ NEEDS.release-1.2 = $(NEEDS.eco2-signoff)
 NEEDS.release = $(NEEDS.release-1.3)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
-NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check)
+NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad)
 NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff ci-flow early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
@@ -206,14 +207,14 @@ endef
 
 # synthesis
 # the netlist keeps the RTL's own HEAD_DEPTH
-$(eval $(call stamp,$(SYNTH)/inputs.sha256,$(RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION)))
+$(eval $(call stamp,$(SYNTH)/inputs.sha256,$(RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION)$(if $(SYNTH_AS_RELEASED), as released)))
 $(NETLIST): $(SYNTH)/inputs.sha256
 	$(call synthesize,$(SYNTH),rtl)
 synth: $(NETLIST)
 
 # trial synthesis at every depth
 define depth_rule
-$(eval $(call stamp,$(SYNTH)/depth$(1)/inputs.sha256,$(RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION) head_depth $(1)))
+$(eval $(call stamp,$(SYNTH)/depth$(1)/inputs.sha256,$(RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION) head_depth $(1)$(if $(SYNTH_AS_RELEASED), as released)))
 $(SYNTH)/depth$(1)/counts.tsv: $(SYNTH)/depth$(1)/inputs.sha256
 	$$(call synthesize,$(SYNTH)/depth$(1),$(1))
 endef
@@ -291,6 +292,40 @@ sdc-check: $(NETLIST) scripts/read_sdc.tcl flow/procs.tcl tests/cases/misname_sd
 	grep -q "names objects that do not exist" $(SDC_CHECK)/openroad_misnamed.log
 	@echo "sdc-check: both programs read the constraints and refused the misnamed port"
 
+# every reader of the constraints must stop on a file that an SDC sources and cannot read. A copy
+# of constraints/ without budgets.sdc goes to synthesis and to the floorplan stage, which run in a
+# folder that links the flow's scripts beside the copy, and to scripts/read_sdc.tcl in the router
+# and in OpenROAD.
+.PHONY: sdc-read-bad
+SDC_READ_BAD := $(BUILD_DIR)/sdc_read_bad
+SDC_READ_WORK := $(SDC_READ_BAD)/work
+sdc-read-bad: $(NETLIST) tools/synth.tcl flow/floorplan.tcl scripts/read_sdc.tcl $(FLOW_COMMON)
+	rm -rf $(SDC_READ_BAD)
+	mkdir -p $(SDC_READ_WORK) $(SDC_READ_BAD)/synth $(SDC_READ_BAD)/layout/synth
+	cp -r constraints $(SDC_READ_WORK)/constraints
+	rm $(SDC_READ_WORK)/constraints/budgets.sdc
+	ln -s $(CURDIR)/flow $(CURDIR)/tools $(CURDIR)/scripts $(SDC_READ_WORK)/
+	ln -s $(abspath $(NETLIST)) $(SDC_READ_BAD)/layout/synth/$(DESIGN).v
+
+	if (cd $(SDC_READ_WORK) && $(call synthesize,$(abspath $(SDC_READ_BAD))/synth,rtl,$(abspath $(RTL_FILES)))) \
+	    > $(SDC_READ_BAD)/synthesis.txt 2>&1; then echo "synthesis read the damaged constraints"; exit 1; fi
+	grep -E '^synthesis: FAIL constraints/(func|mbist)\.sdc:[0-9]+ could not read constraints/budgets\.sdc,' $(SDC_READ_BAD)/synthesis.txt
+	test ! -e $(SDC_READ_BAD)/synth/$(DESIGN).v
+
+	if (cd $(SDC_READ_WORK) && BUILD_DIR=$(abspath $(SDC_READ_BAD))/layout \
+	    $(call layout,flow/floorplan.tcl,$(abspath $(SDC_READ_BAD))/floorplan.txt)) > /dev/null; then \
+	    echo "the floorplan stage read the damaged constraints"; exit 1; fi
+	grep -E 'read_checked_sdc: constraints/func\.sdc was not read: .*constraints/budgets\.sdc' $(SDC_READ_BAD)/floorplan.txt
+	test ! -e $(SDC_READ_BAD)/layout/floorplan/1_floorplan.odb
+
+	if SDC_DIR=$(SDC_READ_WORK)/constraints $(call layout,scripts/read_sdc.tcl,$(SDC_READ_BAD)/read_sdc_router.txt) > /dev/null; then \
+	    echo "scripts/read_sdc.tcl read the damaged constraints in the router"; exit 1; fi
+	if SDC_DIR=$(SDC_READ_WORK)/constraints openroad -no_init -threads $(TOOL_THREADS) -exit scripts/read_sdc.tcl \
+	    > $(SDC_READ_BAD)/read_sdc_openroad.txt 2>&1; then echo "scripts/read_sdc.tcl read the damaged constraints in OpenROAD"; exit 1; fi
+	grep -E 'read_checked_sdc: \S+/constraints/func\.sdc was not read: .*budgets\.sdc' $(SDC_READ_BAD)/read_sdc_router.txt
+	grep -E 'read_checked_sdc: \S+/constraints/func\.sdc was not read: .*budgets\.sdc' $(SDC_READ_BAD)/read_sdc_openroad.txt
+	@echo "sdc-read-bad: synthesis, the floorplan stage and scripts/read_sdc.tcl stopped on the missing budgets"
+
 # the port group must fail on a copy of the placed DEF with a match register in the middle of the die
 .PHONY: check-floorplan-bad
 MOVED_REGISTER := $(BUILD_DIR)/stitch/moved_match_register
@@ -301,7 +336,7 @@ check-floorplan-bad: $(STITCH_DEF) tests/cases/move_match_register.py
 	cat $(MOVED_REGISTER).txt
 	grep -q '^FAIL ports: match: .* largest distance .* u_realign\.match_named\[0\]' $(MOVED_REGISTER).txt
 
-ci-flow: place stitch check-floorplan check-floorplan-bad equiv sdc-check
+ci-flow: place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad
 
 # sign-off of the sources: lock, design.json, the bench on the RTL, its coverage and its mutants
 function-signoff:
@@ -808,7 +843,7 @@ $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/tmu_tb.sv: $(ECO_SOURCE)/design.json ;
 eco-source: $(ECO_SOURCE)/design.json
 
 # synthesis of the copy with the release's script and settings
-$(eval $(call stamp,$(ECO)/synth/inputs.sha256,$(ECO_RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION)))
+$(eval $(call stamp,$(ECO)/synth/inputs.sha256,$(ECO_RTL_FILES) tools/synth.tcl $(FLOW_COMMON),$(SYNTHESIS_VERSION)$(if $(SYNTH_AS_RELEASED), as released)))
 $(ECO_NETLIST): $(ECO)/synth/inputs.sha256
 	$(call synthesize,$(ECO)/synth,rtl,$(ECO_RTL_FILES))
 
@@ -1126,9 +1161,13 @@ GRADE_SOURCE := $(GRADE_DIR)/source
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
 # the bench's window of full traffic, cycles 280 to 2520, at the grade's period
 GRADE_POWER_WINDOW_PS := $(shell awk -v period=$(GRADE_PERIOD_NS) 'BEGIN {print 280 * period * 1000, 2520 * period * 1000}')
+# release 2.0 was synthesized without the port budgets, because they lie outside the grade's
+# folder and its synthesis could not read them. These targets rebuild that release and keep its
+# netlist. GRADE_AS_RELEASED= synthesizes the grade with the budgets, as its next release will be.
+GRADE_AS_RELEASED ?= release 2.0's netlist is rebuilt as released, without the port budgets that its synthesis could not read
 GRADE_VARS = GRADE=$(GRADE_NAME) RTL_FILES="$(GRADE_RTL_FILES)" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
     POWER_WINDOW_PS="$(GRADE_POWER_WINDOW_PS)" PINS_FROM=$(ECO2)/finish/$(DESIGN).def \
-    BENCH_CASES="$(wildcard tests/cases/grade_$(GRADE_NAME)/*.hex)"
+    BENCH_CASES="$(wildcard tests/cases/grade_$(GRADE_NAME)/*.hex)" SYNTH_AS_RELEASED="$(GRADE_AS_RELEASED)"
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) $(GRADE_VARS)
 
 # patched copy of the RTL and bench, with its design description at the grade's period

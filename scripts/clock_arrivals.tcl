@@ -10,7 +10,9 @@ foreach lib [set ${::env(CORNER)}_libs] {
 }
 read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+if {[catch {read_sdc $flow_sdc} failure]} {
+    error "clock_arrivals: $flow_sdc was not read: $failure"
+}
 read_spef $::env(LAYOUT_SPEF)
 
 # late and early arrival of the active edge at every register and macro clock pin

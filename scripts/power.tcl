@@ -24,7 +24,9 @@ read_def $::env(POWER_DEF)
 set ::clock_tree_built 1
 # openroad runs the body of with_output_to_variable in its own scope, so read_checked_sdc would
 # read nothing here
-read_sdc $flow_sdc
+if {[catch {read_sdc $flow_sdc} failure]} {
+    error "power: $flow_sdc was not read: $failure"
+}
 if {[llength [all_clocks]] == 0} {
     error "$flow_sdc defines no clock"
 }

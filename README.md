@@ -106,7 +106,7 @@ Closed in release 1.3: spare cells in 104 clusters over every register, the revi
 
 Closed in release 2.0: the 160 MHz grade at 6.25 ns with every target kept (`runs/grade_160.rst`), its views and integration notes, `IDCODE` 0x3C7A5001, and the control mutant of `tmu_mbist` that survived since release 1.0, now settled as equivalent by the sign-off and proved so by `make mutant-proof`.
 
-Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`, a fault of the command, tried again with release 1.3, with `make chip-layers` in its place); releases 1.2, 2.0 and 1.3 are therefore SIGNOFF OPEN, not SIGNOFF PASS. Release 2.0 has no spares, revision cells or decap yet. In release 1.3, 189 of the 338 regions stay below the decap goal of nine times the virus's switched capacitance (3.3 times over the whole logic region), because the hottest regions have little free room; no dynamic IR analysis was run, and no metal fix with the spares was tried. The grade's margins are thin in two places: its skew is 0.594 ns against 0.6 ns with the sign-off's parasitics (0.570 ns with the flow's extraction, `doc/design_review.rst` R23), and its setup with the fill grounded is +0.040 ns. Its match inputs keep 65% of the shorter period, as its limits give them (R24). The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
+Open: the global density of TopMetal2 (TM2.c) on the block, which is the chip's layer (`signoff/pending`, a fault of the command, tried again with release 1.3, with `make chip-layers` in its place); releases 1.2, 2.0 and 1.3 are therefore SIGNOFF OPEN, not SIGNOFF PASS. Release 2.0 has no spares, revision cells or decap yet. Its synthesis could not read the port budgets, which lie outside the grade's folder, so the logic of its 847 vector, edge, status and match port bits was built for area, although its layout and sign-off met the budgets. Synthesis now reads them and stops on any constraint file that it cannot read, and the grade's next release takes the fix (190 cells more at synthesis). In release 1.3, 189 of the 338 regions stay below the decap goal of nine times the virus's switched capacitance (3.3 times over the whole logic region), because the hottest regions have little free room; no dynamic IR analysis was run, and no metal fix with the spares was tried. The grade's margins are thin in two places: its skew is 0.594 ns against 0.6 ns with the sign-off's parasitics (0.570 ns with the flow's extraction, `doc/design_review.rst` R23), and its setup with the fill grounded is +0.040 ns. Its match inputs keep 65% of the shorter period, as its limits give them (R24). The hand-off views have not been used by a chip-level run, and no density check has run on a chip with the block in it. The fill's timing bound rests on the layout tool's own extraction of grounded fill. The SRAMs are black boxes to DRC and LVS.
 
 ## Building
 
@@ -119,12 +119,13 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 
 | command | result |
 |---|---|
-| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, ECO 2's configuration and fill rules, the lock, design and bench of the grade and of release 1.3, the flow through global placement and scan stitch with its checks, the constraint reader check, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
+| `make ci` | the test command of continuous integration: sign-off of lock, design, bench, coverage and mutants, ECO 2's configuration and fill rules, the lock, design and bench of the grade and of release 1.3, the flow through global placement and scan stitch with its checks, the constraint reader checks, the equivalence proof, the early sign-off run, the model tests and `make needs-bad`, the check of needs failing on a missing program and module |
 | `make bench` | every bench run on the RTL in the simulator |
 | `make synth`, `make synth-depths` | the netlist, and the trial at depths 1 to 3 |
 | `make place` | floorplan, scan swap, power grid and global placement with the port regions |
 | `make check-floorplan`, `make check-floorplan-bad` | the placed design against the floorplan, port and scan targets, and a moved register that must fail |
 | `make sdc-check` | the constraint reader in the router and in OpenROAD, with a misnamed port that must fail |
+| `make sdc-read-bad` | a copy of the constraints without `budgets.sdc`, which synthesis, the floorplan stage and `scripts/read_sdc.tcl` must each refuse |
 | `make equiv` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run --early` on the placed DEF, every mode and corner |
 | `make finish` | scan stitch, clock tree, routing, fill, DEF, netlist and GDS |
@@ -135,7 +136,7 @@ Before its first stage, each target checks what it needs (`scripts/check_needs.p
 | `make handoff-1.3`, `make r13-picture` | the views of release 1.3, each read back, with its abstract compared with release 1.2's, and its picture beside the map of spares and decap |
 | `make spare-check`, `make spare-check-bad`, `make decap-capacitance`, `make virus-regions` | the spares' spread and the check failing without a cluster, the decap capacitance measured on the kit's netlist, the virus's power by region from release 1.2's sign-off |
 | `make release-1.2`, `make release-1.2-hashes`, `make release-2.0-hashes` | release 1.2 as released, and the checks of releases 1.2 and 2.0 against `eco/release_1.2.sha256` and `eco/release_2.0.sha256` |
-| `make grade-fill`, `make grade-checks`, `make grade-signoff`, `make grade-fill-bound` | the grade to the filled GDS in `build/grade_160`, its own checks (with release 1.2's macro places and `grade-macro-places-bad`), its sign-off and its fill bound |
+| `make grade-fill`, `make grade-checks`, `make grade-signoff`, `make grade-fill-bound` | the grade to the filled GDS in `build/grade_160`, its own checks (with release 1.2's macro places and `grade-macro-places-bad`), its sign-off and its fill bound, all on release 2.0's netlist, which was synthesized without the port budgets. `GRADE_AS_RELEASED=` synthesizes the grade with them |
 | `make handoff-2.0` | the views of release 2.0, each read back, and its abstract compared with release 1.2's |
 | `make chip-layers`, `make chip-layers-bad` | no shape on TopMetal2 or TopVia2 in the block's GDS, in place of TM2.c |
 | `make mutant-proof`, `make mutant-proof-bad` | the surviving mutant of `tmu_mbist` proved equal to the RTL, and a real fault of the same register refuted |
