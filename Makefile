@@ -84,6 +84,8 @@ NEEDS.power-bad = $(NEEDS.power)
 NEEDS.ir-maps = program:python3 module:matplotlib module:numpy module:tomllib
 NEEDS.ir-maps-bad = $(NEEDS.ir-maps)
 NEEDS.ir-first = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad $(NEEDS.ir-maps)
+NEEDS.ir-compare = program:python3 module:numpy env:FLOW_HOME env:PDK_ROOT
+NEEDS.ir-compare-bad = $(NEEDS.ir-compare)
 NEEDS.drc-extra = $(NEEDS.eco2)
 NEEDS.drc-extra-1.0 = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT)
 NEEDS.drc-extra-2.0 = $(NEEDS.grade-fill)
@@ -640,6 +642,30 @@ ir-maps-bad: scripts/ir_map.py
 	cp $(IR_DIR)/VSS.voltage.csv $(IRMAP)/truncated/ir/
 	if python3 scripts/ir_map.py --ir $(IRMAP)/truncated/ir --config $(IR_CONFIG) --out $(IRMAP)/truncated; then \
 	    echo "the truncated file passed"; exit 1; else test $$? -eq 2; fi
+
+# release 1.3's drop and current around its worst VDD point against release 1.2's, from both
+# sign-offs' power and IR maps and both routed layouts
+.PHONY: ir-compare ir-compare-bad
+IR_COMPARE := $(BUILD_DIR)/ir_compare
+IR_COMPARE_OLD_SIGNOFF ?= $(BUILD_DIR)/signoff/$(DESIGN)_eco2
+IR_COMPARE_OLD_DEF ?= $(BUILD_DIR)/eco2/finish/$(DESIGN).def
+IR_COMPARE_NEW_SIGNOFF ?= $(BUILD_DIR)/signoff/release_r13
+IR_COMPARE_NEW_DEF ?= $(BUILD_DIR)/release_1.3/eco2/finish/$(DESIGN).def
+IR_COMPARE_ARGS = $(addprefix --lef ,$(CELL_LEFS)) --net VDD --nominal 1.2
+ir-compare: scripts/ir_compare.py
+	python3 scripts/ir_compare.py --old "release 1.2" $(IR_COMPARE_OLD_SIGNOFF) $(IR_COMPARE_OLD_DEF) \
+	    --new "release 1.3" $(IR_COMPARE_NEW_SIGNOFF) $(IR_COMPARE_NEW_DEF) $(IR_COMPARE_ARGS) --out $(IR_COMPARE)/ir_compare.txt
+
+# the comparison must refuse a power file that lost its rows after the first 100,000
+ir-compare-bad: scripts/ir_compare.py
+	@mkdir -p $(IR_COMPARE)/bad/signoff/power
+	head -n 100000 $(IR_COMPARE_NEW_SIGNOFF)/power/instances.tsv > $(IR_COMPARE)/bad/signoff/power/instances.tsv
+	ln -sfn $(abspath $(IR_COMPARE_NEW_SIGNOFF))/ir $(IR_COMPARE)/bad/signoff/ir
+	if python3 scripts/ir_compare.py --old "release 1.2" $(IR_COMPARE_OLD_SIGNOFF) $(IR_COMPARE_OLD_DEF) \
+	    --new "release 1.3" $(IR_COMPARE)/bad/signoff $(IR_COMPARE_NEW_DEF) $(IR_COMPARE_ARGS) --out $(IR_COMPARE)/bad/ir_compare.txt \
+	    > $(IR_COMPARE)/bad/check.txt; then echo "the cut power file passed"; exit 1; else test $$? -eq 1; fi
+	cat $(IR_COMPARE)/bad/check.txt
+	grep -q '^ir_compare: FAIL release 1.3: [0-9]* instances of .* lack power rows' $(IR_COMPARE)/bad/check.txt
 
 # density of each layer over the outline against the kit's density rules, on the final layout or on
 # another GDS given as DENSITY_GDS, read as it is (the layout is not rebuilt for it), with at most 4 threads
