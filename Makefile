@@ -154,6 +154,15 @@ NEEDS.release-1.3-hashes = $(NEEDS.eco2)
 NEEDS.release-1.3 = $(NEEDS.release-2.0) $(NEEDS.r13-signoff)
 NEEDS.handoff-1.3 = $(NEEDS.handoff)
 NEEDS.r13-picture = $(NEEDS.picture)
+NEEDS.r14-source = $(NEEDS.eco-source)
+NEEDS.r14-function-signoff = $(NEEDS.eco-function-signoff)
+NEEDS.r14-synth = $(NEEDS.synth) program:patch
+$(foreach goal,r14-patch r14-layout r14-start-bad r14-spares-bad r14-paths r14-paths-bad r14-fill-bound release-1.4-hashes,\
+    $(eval NEEDS.$(goal) = $$(NEEDS.eco2) program:patch))
+NEEDS.r14-checks = $(NEEDS.r13-checks) program:patch
+NEEDS.r14-signoff = $(NEEDS.r13-signoff) program:patch
+NEEDS.release-1.4 = $(NEEDS.release-1.3)
+NEEDS.handoff-1.4 = $(NEEDS.handoff)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -1346,16 +1355,19 @@ decap-report-bad: $(DECAP_DEF) $(DECAP_POWER) runs/decap_capacitance.tsv scripts
 .PHONY: spare-check spare-check-bad
 SPARE_DEF ?= $(FINAL_DEF)
 SPARE_CHECK := $(BUILD_DIR)/spare_check
+# the edit file of a metal revision, which names the spares that it put to use
+SPARE_USED ?=
 spare-check: scripts/spare_cells.py
 	@mkdir -p $(SPARE_CHECK)
-	python3 scripts/spare_cells.py --def $(SPARE_DEF) $(addprefix --lef ,$(CELL_LEFS)) --out $(SPARE_CHECK)/spare_cells.rst
+	python3 scripts/spare_cells.py --def $(SPARE_DEF) $(addprefix --lef ,$(CELL_LEFS)) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	    --out $(SPARE_CHECK)/spare_cells.rst
 
 # the check must fail on a copy of the layout without the spare cluster nearest the die centre
 spare-check-bad: scripts/spare_cells.py tests/cases/remove_spare_cluster.py
 	@mkdir -p $(SPARE_CHECK)/bad
 	python3 tests/cases/remove_spare_cluster.py $(SPARE_DEF) $(SPARE_CHECK)/bad/without_cluster.def
 	if python3 scripts/spare_cells.py --def $(SPARE_CHECK)/bad/without_cluster.def $(addprefix --lef ,$(CELL_LEFS)) \
-	    --out $(SPARE_CHECK)/bad/spare_cells.txt > $(SPARE_CHECK)/bad/check.txt; then echo "the layout without a spare cluster passed"; exit 1; else test $$? -eq 1; fi
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(SPARE_CHECK)/bad/spare_cells.txt > $(SPARE_CHECK)/bad/check.txt; then echo "the layout without a spare cluster passed"; exit 1; else test $$? -eq 1; fi
 	cat $(SPARE_CHECK)/bad/check.txt
 	grep -E '^spare_cells: FAIL [0-9]+ registers? over 150\.0 um from a spare flop, the worst: [^ ]+ [0-9.]+ um at \(' $(SPARE_CHECK)/bad/check.txt
 	rm -f $(SPARE_CHECK)/bad/without_cluster.def
@@ -1506,8 +1518,12 @@ mutant-proof-bad: scripts/mutant_proof.py tests/cases/mbist_withdrawn_kept.patch
 
 # release 1.4
 # release 1.3's sources with the patches of eco/release_1.4/, resynthesized with release 1.3's
-# settings, and put into release 1.3's routed, filled layout by metal alone with its spare cells
-.PHONY: r14-source r14-synth r14-function-signoff
+# settings, and put into release 1.3's routed, filled layout by metal alone with its spare cells:
+# the netlist patch is checked against the new netlist and mapped onto the nearest spares, the
+# pins are moved in the database, the touched nets are routed on Metal1 to Metal3 in a scratch
+# session that holds every other wire, and their wiring is spliced into the patched layout
+.PHONY: r14-source r14-synth r14-function-signoff r14-patch r14-layout r14-checks r14-signoff r14-fill-bound r14-paths r14-paths-bad \
+    r14-picture r14-start-bad r14-spares-bad release-1.4 release-1.4-hashes handoff-1.4
 R14_DIR := $(BUILD_DIR)/release_1.4
 R14_PATCHES := $(R13_PATCHES) $(sort $(wildcard eco/release_1.4/*.patch))
 R14_SOURCE := $(R14_DIR)/source
@@ -1515,6 +1531,8 @@ R14_RTL_FILES := $(R14_SOURCE)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(R14_SO
 R14_CONFIG := signoff/$(DESIGN)_r14.toml
 R14_VARS = LAYOUT_RELEASE=1.3 RTL_FILES="$(R14_RTL_FILES)"
 R14_MAKE = $(MAKE) BUILD_DIR=$(R14_DIR) $(R14_VARS)
+R14_START := $(R13_DIR)/eco2/finish
+R14_SETTINGS := flow/r14_settings.tcl flow/eco_procs.tcl flow/eco2_settings.tcl $(FLOW_COMMON)
 
 # patched copy of the RTL and bench, with its design description
 $(eval $(call stamp,$(R14_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R14_PATCHES) tests/cases/reset_restart.hex scripts/eco_source.py,release_1.4))
@@ -1527,3 +1545,157 @@ r14-source: $(R14_SOURCE)/design.json
 R14_NETLIST := $(R14_DIR)/synth/$(DESIGN).v
 r14-synth: r14-source
 	$(R14_MAKE) synth
+
+# lock, design and bench of the patched copy, as CI runs them
+r14-function-signoff: r14-source
+	signoff run $(R14_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/r14_function -j $(TOOL_THREADS)
+
+# the start must be release 1.3's layout as released, or the revision stops here
+$(R14_DIR)/start.txt: $(R14_START)/$(DESIGN).def $(R14_START)/$(DESIGN).gds eco/release_1.3.sha256 scripts/layout_hash.py
+	@mkdir -p $(@D)
+	python3 scripts/layout_hash.py --def $(R14_START)/$(DESIGN).def --gds $(R14_START)/$(DESIGN).gds \
+	    --record eco/release_1.3.sha256 > $@.new || { cat $@.new; echo "r14: the start is not release 1.3's layout"; rm $@.new; exit 1; }
+	mv $@.new $@
+
+# the check must refuse a start with one register moved
+r14-start-bad: $(R14_START)/$(DESIGN).def $(R14_START)/$(DESIGN).gds scripts/layout_hash.py tests/cases/move_match_register.py
+	@mkdir -p $(R14_DIR)/start_bad
+	python3 tests/cases/move_match_register.py $(R14_START)/$(DESIGN).def $(R14_DIR)/start_bad/$(DESIGN).def
+	if python3 scripts/layout_hash.py --def $(R14_DIR)/start_bad/$(DESIGN).def --gds $(R14_START)/$(DESIGN).gds \
+	    --record eco/release_1.3.sha256 > $(R14_DIR)/start_bad/check.txt; then echo "the moved start passed"; exit 1; else test $$? -eq 1; fi
+	grep -q '^FAIL def_sha256: ' $(R14_DIR)/start_bad/check.txt
+
+# cone comparison of release 1.3's netlist and the new one, the netlist patch checked against
+# the new netlist at every endpoint, and its gates mapped onto spares of release 1.3's layout
+R14_SPARES_ARGS = --before $(R13_DIR)/synth/$(DESIGN).v --after $(R14_NETLIST) --liberty $(word 1,$(SLOW_LIBERTY)) \
+    --macro-lef $(SRAM_LEF) --def $(R14_START)/$(DESIGN).def --layers Metal1 Via1 Metal2 Via2 Metal3
+$(R14_DIR)/patch/edits.tsv: $(R14_DIR)/start.txt $(R14_NETLIST) eco/release_1.4/netlist_patch.tsv scripts/eco_spares.py scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_spares.py $(R14_SPARES_ARGS) --patch eco/release_1.4/netlist_patch.tsv --edits $@.new \
+	    --report $(R14_DIR)/patch/patch.rst | tee $(R14_DIR)/patch/eco_spares.txt
+	mv $@.new $@
+$(R14_NETLIST): r14-synth ;
+
+# the patch check must refuse a patch that leaves out one gate's input, and a mapping must refuse
+# a net whose wires reach the held layers
+r14-spares-bad: $(R14_NETLIST) scripts/eco_spares.py
+	@mkdir -p $(R14_DIR)/spares_bad
+	sed 's/\tB=q:u_realign.stage2_named\[7\]\$$_DFF_PP0_//' eco/release_1.4/netlist_patch.tsv > $(R14_DIR)/spares_bad/open_input.tsv
+	if python3 scripts/eco_spares.py $(R14_SPARES_ARGS) --patch $(R14_DIR)/spares_bad/open_input.tsv \
+	    --edits $(R14_DIR)/spares_bad/edits.tsv --report $(R14_DIR)/spares_bad/patch.rst 2> $(R14_DIR)/spares_bad/open_input.txt; then \
+	    echo "the patch without stage2_named[7] passed"; exit 1; fi
+	grep -E '^eco_spares: FAIL the patched netlist differs from the new one at [0-9]+ endpoints' $(R14_DIR)/spares_bad/open_input.txt
+	sed 's/^rewire\tu_realign.stage3_valid\$$_DFF_PP0_\/D/rewire\tu_realign.stage3_valid$$_DFF_PP0_\/D/; s/A=q:u_realign.stage2_named\[0\]\$$_DFF_PP0_/A=old:u_realign._0747_\/A/' \
+	    eco/release_1.4/netlist_patch.tsv > $(R14_DIR)/spares_bad/held_net.tsv
+	if python3 scripts/eco_spares.py $(R14_SPARES_ARGS) --patch $(R14_DIR)/spares_bad/held_net.tsv \
+	    --edits $(R14_DIR)/spares_bad/edits.tsv --report $(R14_DIR)/spares_bad/patch.rst 2> $(R14_DIR)/spares_bad/held_net.txt; then \
+	    echo "the patch on stage3_valid passed"; exit 1; fi
+	grep -E '^eco_spares: FAIL ' $(R14_DIR)/spares_bad/held_net.txt
+
+# layout stages: pins moved, touched nets routed in the scratch session and spliced, fill cleared
+# from the new wires, checks and timing
+$(eval $(call stamp,$(R14_DIR)/patch/inputs.sha256,$(R14_DIR)/start.txt $(R14_START)/7_final.odb $(R14_DIR)/patch/edits.tsv flow/r14_patch.tcl $(R14_SETTINGS),$(LAYOUT_VERSION)))
+$(R14_DIR)/patch/1_patch.odb: $(R14_DIR)/patch/inputs.sha256
+	R14_START_DIR=$(R14_START) R14_DIR=$(R14_DIR) $(call layout,flow/r14_patch.tcl,$(R14_DIR)/patch/r14_patch.log)
+$(R14_DIR)/patch/$(DESIGN).def $(R14_DIR)/patch/touched_nets.txt: $(R14_DIR)/patch/1_patch.odb
+	@touch -c $@
+$(eval $(call stamp,$(R14_DIR)/route/inputs.sha256,$(R14_DIR)/patch/$(DESIGN).def $(R14_DIR)/patch/touched_nets.txt flow/r14_route.tcl scripts/def_splice.py $(R14_SETTINGS),$(LAYOUT_VERSION)))
+$(R14_DIR)/route/$(DESIGN).def: $(R14_DIR)/route/inputs.sha256
+	R14_DIR=$(R14_DIR) $(call layout,flow/r14_route.tcl,$(R14_DIR)/route/r14_route.log)
+	python3 scripts/def_splice.py --base $(R14_DIR)/patch/$(DESIGN).def --routed $(R14_DIR)/route/scratch.def \
+	    --nets $(R14_DIR)/route/routed_nets.txt --out $@
+$(eval $(call stamp,$(R14_DIR)/finish/inputs.sha256,$(R14_DIR)/route/$(DESIGN).def $(R13_DIR)/eco2/fill/fill_spaces.txt flow/r14_finish.tcl $(STAGE_REPORTS) $(R14_SETTINGS),$(LAYOUT_VERSION)))
+$(R14_DIR)/finish/7_final.odb: $(R14_DIR)/finish/inputs.sha256
+	R14_DIR=$(R14_DIR) R14_FILL_SPACES=$(R13_DIR)/eco2/fill/fill_spaces.txt $(call layout,flow/r14_finish.tcl,$(R14_DIR)/finish/r14_finish.log)
+$(R14_DIR)/finish/$(DESIGN).def $(R14_DIR)/finish/$(DESIGN).v $(R14_DIR)/finish/$(DESIGN).spef: $(R14_DIR)/finish/7_final.odb
+	@touch -c $@
+$(R14_DIR)/finish/metal_fill.gds: $(R14_DIR)/finish/$(DESIGN).def $(STREAM_TECH) $(KIT_GDS)
+	$(call stream_gds,$<,$@,$(R14_DIR)/finish/stream.log)
+$(R14_DIR)/finish/$(DESIGN).gds: $(R14_DIR)/finish/metal_fill.gds scripts/front_fill.py $(KIT_RULE_VALUES) $(KIT_RULE_OVERRIDE)
+	$(PYTHON_EXE) scripts/front_fill.py --gds $< --top $(DESIGN) --threads $(DENSITY_THREADS) --out $@ | tee $(R14_DIR)/finish/front_fill.txt
+r14-patch: $(R14_DIR)/finish/$(DESIGN).gds
+
+# the revision's layout in a folder laid out as a build folder, for the own checks and the
+# hand-off; release 1.3's stages are copied and the finish replaced
+R14_LAYOUT := $(R14_DIR)/layout
+$(R14_LAYOUT)/finish/$(DESIGN).gds: $(R14_DIR)/finish/$(DESIGN).gds
+	rm -rf $(R14_LAYOUT)
+	mkdir -p $(R14_LAYOUT)
+	cp -a $(addprefix $(R13_LAYOUT)/,$(ECO_STAGES)) $(R14_LAYOUT)/
+	cp $(R14_DIR)/finish/7_final.odb $(R14_DIR)/finish/$(DESIGN).def $(R14_DIR)/finish/$(DESIGN).v $(R14_DIR)/finish/$(DESIGN).gds \
+	    $(R14_DIR)/finish/timing.txt $(R14_DIR)/finish/finish.txt $(R14_LAYOUT)/finish/
+r14-layout: $(R14_LAYOUT)/finish/$(DESIGN).gds
+
+# every path through the patch's cells at both corners, with the sign-off's parasitics, and the
+# routed length of each net that the revision wired
+R14_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_r14
+R14_PATHS := $(R14_DIR)/paths
+patch_paths = PATCH_DB=$(R14_DIR)/finish/7_final.odb PATCH_SPEF=$(R14_SIGNOFF_DIR)/parasitics/$(2).spef PATCH_CORNER=$(1) \
+    PATCH_EDITS=$(R14_DIR)/patch/edits.tsv PATCH_OUT=$(R14_PATHS)/patch_$(1).txt $(call layout,scripts/patch_paths.tcl,$(R14_PATHS)/patch_$(1).log)
+r14-paths: r14-layout scripts/patch_paths.tcl
+	@mkdir -p $(R14_PATHS)
+	$(call patch_paths,slow,slow_1p08V_125C)
+	$(call patch_paths,fast,fast_1p32V_m40C)
+
+# the path report must stop on parasitics that do not exist
+r14-paths-bad: r14-layout scripts/patch_paths.tcl
+	@mkdir -p $(R14_PATHS)/bad
+	if PATCH_DB=$(R14_DIR)/finish/7_final.odb PATCH_SPEF=$(R14_PATHS)/bad/missing.spef PATCH_CORNER=slow \
+	    PATCH_EDITS=$(R14_DIR)/patch/edits.tsv PATCH_OUT=$(R14_PATHS)/bad/patch_slow.txt \
+	    $(call layout,scripts/patch_paths.tcl,$(R14_PATHS)/bad/patch_slow.log) > /dev/null; then echo "the missing parasitics passed"; exit 1; fi
+	grep -F 'patch_paths: FAIL $(R14_PATHS)/bad/missing.spef cannot be read' $(R14_PATHS)/bad/patch_slow.log
+	test ! -e $(R14_PATHS)/bad/patch_slow.txt
+
+# own checks on the revised layout: floorplan with release 1.2's macro places, the spares left,
+# the checks of release 1.3 with release 1.4's netlist, bench and RTL, the start and patch checks
+# with their failing cases; the layout folder keeps release 1.3's stages, so its sub-make takes
+# release 1.3's variables and the revision's files by name
+R14_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad
+r14-checks: r14-layout r14-start-bad r14-spares-bad
+	$(MAKE) BUILD_DIR=$(R14_LAYOUT) $(R13_VARS) SCAN_NETLIST=$(R14_LAYOUT)/finish/$(DESIGN).v \
+	    ROUTED_SPEF=$(R14_DIR)/finish/$(DESIGN).spef XCHECK_RTL="$(R14_RTL_FILES)" POWER_BENCH=$(R14_SOURCE)/tb/tmu_tb.sv \
+	    MACROS_FROM=$(ECO2)/finish/$(DESIGN).def SPARE_USED=$(R14_DIR)/patch/edits.tsv $(R14_CHECKS)
+	$(MAKE) r13-macro-places-bad
+
+# timing with the fill held at ground, against release 1.4's sign-off: the start is the revised
+# layout with its fill left out
+R14_UNFILLED := $(R14_DIR)/fill_bound_base/$(DESIGN).def
+$(R14_UNFILLED): $(R14_DIR)/finish/$(DESIGN).def
+	@mkdir -p $(@D)
+	awk '/^FILLS /{skip = 1} !skip {print} /^END FILLS/{skip = 0}' $< > $@
+	grep -q '^END DESIGN' $@
+r14-fill-bound: r14-layout $(R14_UNFILLED)
+	$(R14_MAKE) FILL_BOUND_DIR=$(R14_DIR)/fill_bound FILL_BOUND_BASE=$(R14_UNFILLED) FILL_BOUND_DEF=$(R14_DIR)/finish/$(DESIGN).def \
+	    FILL_BOUND_SIGNOFF=$(R14_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0.40 fill-bound fill-bound-bad
+
+# release 1.4's sign-off, with its own checks beside it
+r14-signoff: r14-layout
+	status=0; $(MAKE) r14-checks || status=1; \
+	    signoff run $(R14_CONFIG) --record --out $(R14_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) r14-fill-bound r14-paths r14-paths-bad || status=1; \
+	    $(MAKE) BUILD_DIR=$(R14_LAYOUT) $(R13_VARS) SIGNOFF_PARASITICS=$(R14_SIGNOFF_DIR)/parasitics clock-tree-signoff || status=1; \
+	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R14_SIGNOFF_DIR)/ir IRMAP=$(R14_DIR)/irmap IR_CONFIG=$(R14_CONFIG) || status=1; \
+	    exit $$status
+
+# the layout that make builds for release 1.4 must be the released one, DEF and GDS
+release-1.4-hashes: r14-layout scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(R14_DIR)/finish/$(DESIGN).def --gds $(R14_DIR)/finish/$(DESIGN).gds \
+	    --record eco/release_1.4.sha256
+
+# the views of release 1.4, in $(R14_LAYOUT)/handoff, whose abstract must equal release 1.3's in
+# pins, pin order, taps and obstructions
+R14_LEF := $(R14_LAYOUT)/handoff/$(DESIGN).lef
+handoff-1.4: r14-layout handoff-1.3
+	$(MAKE) BUILD_DIR=$(R14_LAYOUT) $(R13_VARS) handoff-views
+	python3 scripts/lef_compare.py --lef $(R14_LEF) --reference $(R13_LEF) --macro $(DESIGN) | tee $(R14_LAYOUT)/handoff/lef_compare.txt
+	grep -q '^ *sg13g2_mux2_1 spare_c045_mux2 ' $(R14_LAYOUT)/handoff/$(DESIGN).v
+
+# release 1.4: from a clean checkout, releases 1.0 to 1.3 and 2.0 held to their recorded hashes,
+# the revision on release 1.3's layout, its own checks, its sign-off, the fill's timing bound, the
+# paths through the patch, the mask report and its views; the release bars stay off for the same
+# reason as release 1.2's
+release-1.4: release-1.0-hashes release-1.1-hashes release-1.2-hashes release-2.0-hashes release-1.3-hashes r14-layout
+	status=0; $(MAKE) r14-signoff R14_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r14 || status=1; \
+	    $(MAKE) handoff-1.4 || status=1; \
+	    python3 scripts/layout_hash.py --def $(R14_DIR)/finish/$(DESIGN).def --gds $(R14_DIR)/finish/$(DESIGN).gds \
+	    --write $(R14_DIR)/release_1.4.sha256 || status=1; exit $$status

@@ -863,6 +863,56 @@ The four version bits of ``IDCODE`` come from ``tmu_revision_bit``, a wrapper of
 Synthesis and layout keep both cells (dont-touch), and the layout places the unused cell of each pair beside the used one, at the TAP.
 A metal-only revision steps the version by moving the net of each changed bit to the other cell of its pair, as ``doc/interface.rst`` states.
 
+Metal-only revision
+-------------------
+
+Release 1.4 changes one function of release 1.3 by metal alone: an accepted event that names no domain no longer pulses ``match_restart`` and leaves ``match_timestamp`` as it was (``doc/interface.rst``, Realignment).
+Every cell keeps its place, and the base layers with their Activ and GatPoly fill stay as they are.
+The new wires run on Metal1 to Metal3, so the revision takes five new masks (Metal1, Via1, Metal2, Via2 and Metal3) and holds Via3 to TopMetal1.
+
+The RTL patch gates ``stage3_valid`` rather than the output registers.
+Its next state becomes ``stage2_valid`` and the OR of ``event_stage2``, which is the old next state and the OR of ``stage2_named``, because the old term already holds the memory test's cancel.
+``stage3_named`` loads ``event_stage2`` in every cycle, so ``match_restart`` and the enable of ``match_timestamp`` see exactly the RTL's ``stage3_valid && |event_stage3`` of the function's definition, cycle for cycle, reset included.
+The gate sits at ``stage3_valid`` because the net on its ``D`` pin is routed on Metal1 and Metal2 only, while the enable of the 48 timestamp registers reaches Metal5, and a net that a fix touches is routed again whole.
+
+The netlist patch (``eco/release_1.4/netlist_patch.tsv``) builds the OR of the eight ``stage2_named`` registers from spares and puts it in front of the old ``D`` net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - kind
+     - function
+   * - ``none_0_1``, ``none_2_3``, ``none_4_7``, ``none_5_6``
+     - NOR2
+     - two registers each, paired by distance
+   * - ``any_0_3``, ``any_4_7``
+     - NAND2
+     - any of four domains named
+   * - ``none_named``
+     - NOR2
+     - no domain named
+   * - ``any_named``, ``none_named_west``
+     - inverter
+     - repeaters on the way from the centre to the west strip
+   * - ``valid_named``
+     - MUX2
+     - the old ``D`` net where a domain is named, else the tied ``A1`` input
+
+``make r14-patch`` checks the patch before any layout stage.
+The patched copy of release 1.3's netlist must give the resynthesized netlist's next state at every register, macro and output pin over 65,536 random patterns on the leaves, and the registers that change must be exactly those that the cone comparison of the two netlists finds.
+Each gate then takes a free spare of its kind, chosen to minimize the sum of the squared half perimeters of the nets that it joins, so that the repeaters share the long way evenly.
+A register whose output net reaches above Metal3 is tapped behind a buffer or delay cell whose output stays on Metal1 to Metal3 (``stage2_named[0]`` through its scan hold cell).
+The mapping fails on a net that a moved pin would force off Metal1 to Metal3.
+
+The layout stages work on release 1.3's routed, filled database, which must first equal its recorded hashes.
+The patch stage moves the pins as mapped, takes the spares and the revision cells off their dont-touch, and removes the wires of every net whose pins changed, after checking that they lie on Metal1 to Metal3.
+The route stage is a scratch session from the patched DEF, in which every other net is made special with its wires as special wires, so that the router keeps them.
+The spares' pins were never reached, and a neighbour's wire within 0.6 um of a moved pin is routed again with the touched nets where its own wires lie on Metal1 to Metal3.
+The metal fill of Metal1 to Metal3 is left out of the scratch session, and the touched nets are routed on Metal2 and Metal3 with their pins reached from Metal1.
+Their wiring is spliced into the patched DEF, and the finish stage removes each fill shape on Metal1 to Metal3 that lies closer to a new wire than the fill's own space (0.42 um) and a margin of 0.1 um, adds no fill, checks the router's rules, the wiring and antennas, and times the block with the flow's extraction.
+The Activ and GatPoly fill is drawn again from the new metal by the same script as release 1.3's, and the mask report compares it with release 1.3's.
+
 Decoupling capacitance
 ----------------------
 

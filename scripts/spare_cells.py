@@ -231,6 +231,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeatable")
     parser.add_argument("--radius", type=float, default=150.0, help="largest Manhattan distance in um from a register to a spare flop")
     parser.add_argument("--out", required=True, help="report, .rst or .txt")
+    parser.add_argument("--used", help="edit file of a metal revision, whose spare lines name the spares it put to use")
     args = parser.parse_args()
     if not args.out.endswith((".rst", ".txt")):
         parser.error("--out must end in .rst or .txt")
@@ -277,13 +278,32 @@ def main():
     if unplaced:
         failures.append(f"{counted(len(unplaced), 'spare')} not placed: {' '.join(unplaced[:5])}")
 
+    # spares that a metal revision put to use, which must drive a load while every other spare
+    # stays tied off and unloaded
+    used_spares = set()
+    if args.used:
+        try:
+            lines = open(args.used).read().splitlines()
+        except OSError as error:
+            stop(f"edit file {args.used} cannot be read: {error}")
+        for line in lines:
+            fields = line.split("\t")
+            if fields[0] == "spare":
+                if len(fields) != 4 or fields[2] not in spares:
+                    stop(f"{args.used} names a spare that the layout does not hold: {line}")
+                used_spares.add(fields[2])
+        if not used_spares:
+            stop(f"{args.used} names no used spare")
+
     # tie nets and outputs
     loose = []
     loaded = []
+    idle = []
     for name, number in sorted(spares.items()):
         master = components[name][0]
         if TIE_KIND.match(name.rsplit("_", 1)[1]):
             continue
+        functional_inputs = 0
         for pin in sorted(masters[master]["inputs"]):
             net = net_of.get((name, pin))
             if net is None:
@@ -293,14 +313,22 @@ def main():
                        if instance == "PIN" or other in masters[components[instance][0]]["outputs"]]
             held = (len(drivers) == 1 and drivers[0][0] in spares and spares[drivers[0][0]] == number
                     and TIE_KIND.match(drivers[0][0].rsplit("_", 1)[1]))
-            if not held:
+            if not held and name in used_spares and len(drivers) == 1:
+                functional_inputs += 1
+            elif not held:
                 driven = " ".join(f"{instance}/{other}" for instance, other in drivers) or "nothing"
                 loose.append(f"{name}/{pin} on net {net} driven by {driven}")
+        load_count = 0
         for pin in sorted(masters[master]["outputs"]):
             net = net_of.get((name, pin))
             loads = [f"{instance}/{other}" for instance, other in nets.get(net, []) if (instance, other) != (name, pin)]
-            if loads:
+            load_count += len(loads)
+            if loads and name not in used_spares:
                 loaded.append(f"{name}/{pin} drives {' '.join(loads[:3])} on net {net}")
+        if name in used_spares and (not load_count or not functional_inputs):
+            idle.append(f"{name} ({load_count} loads, {functional_inputs} driven inputs)")
+    if idle:
+        failures.append(f"{counted(len(idle), 'used spare')} without a load or a driven input: {'; '.join(idle[:5])}")
     if loose:
         failures.append(f"{counted(len(loose), 'spare input')} not held by a tie cell of the spare's cluster: {'; '.join(loose[:5])}")
     if loaded:
@@ -322,11 +350,11 @@ def main():
 
     # distance to the nearest spare flop
     flops = [(number, members["flop"]) for number, members in sorted(clusters.items())
-             if "flop" in members and components[members["flop"]][1] in ("PLACED", "FIXED")]
+             if "flop" in members and components[members["flop"]][1] in ("PLACED", "FIXED") and members["flop"] not in used_spares]
     placed_registers = [name for name in registers if components[name][1] in ("PLACED", "FIXED")]
     distances = None
     if not flops:
-        failures.append("no placed spare flop")
+        failures.append("no placed spare flop left unused")
     elif placed_registers:
         register_points = numpy.array([centre(design, masters, name) for name in placed_registers])
         flop_points = numpy.array([centre(design, masters, name) for _, name in flops])
@@ -365,7 +393,8 @@ def main():
                 f"{len(spares) - spare_logic} tie cells, and {len(registers)} registers.\n")
     text.append(heading("Result", 1, rst))
     text += [f"FAIL {failure}\n" for failure in failures] or [f"PASS every register lies within {args.radius:.1f} um "
-                                                               f"of a spare flop and every spare is tied off and unloaded.\n"]
+                                                               f"of an unused spare flop, every unused spare is tied off and "
+                                                               f"unloaded, and every used spare drives a load.\n"]
 
     text.append(heading("Spares by kind", 1, rst))
     kinds = list(KINDS) + ["tie"]
@@ -373,7 +402,14 @@ def main():
     for members in clusters.values():
         for kind in members:
             counts["tie" if TIE_KIND.match(kind) else kind] += 1
-    text.append(table(["kind", "master", "cells"], [[kind, KINDS.get(kind, TIE_MASTER), counts[kind]] for kind in kinds]))
+    used_counts = {kind: 0 for kind in kinds}
+    for name in used_spares:
+        used_counts[SPARE.match(name).group(2)] += 1
+    text.append(table(["kind", "master", "cells", "used", "left"], [[kind, KINDS.get(kind, TIE_MASTER), counts[kind],
+                       used_counts[kind], counts[kind] - used_counts[kind]] for kind in kinds]))
+    if used_spares:
+        text.append("Used spares: " + ", ".join(f"``{name}``" if rst else name for name in sorted(used_spares)) + ". "
+                    "The distances below count only the spare flops left unused.\n")
 
     text.append(heading("Share of the logic", 1, rst))
     text.append("Logic cells are the standard cells other than spares, fillers, decaps, taps, antenna diodes and tie cells. "
