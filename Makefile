@@ -111,11 +111,11 @@ NEEDS.eco2-signoff = $(NEEDS.eco2-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps
 NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff) $(NEEDS.eco2-signoff)
 NEEDS.release-1.1 = $(NEEDS.eco-signoff)
 NEEDS.release-1.2 = $(NEEDS.eco2-signoff)
-NEEDS.release = $(NEEDS.release-1.3)
+NEEDS.release = $(NEEDS.release-1.4)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff ci-flow early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
 NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
@@ -163,6 +163,8 @@ NEEDS.r14-checks = $(NEEDS.r13-checks) program:patch
 NEEDS.r14-signoff = $(NEEDS.r13-signoff) program:patch
 NEEDS.release-1.4 = $(NEEDS.release-1.3)
 NEEDS.handoff-1.4 = $(NEEDS.handoff)
+$(foreach goal,r14-bench r14-bench-bad r14-empty-events-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
+NEEDS.drc-extra-1.4 = $(NEEDS.drc-extra) program:patch
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -374,7 +376,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff ci-flow early
+ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -517,7 +519,7 @@ release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
 # 1.3, each with its sign-off and own checks
 signoff:
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; $(MAKE) eco2-signoff || status=1; \
-	    $(MAKE) grade-signoff || status=1; $(MAKE) r13-signoff || status=1; exit $$status
+	    $(MAKE) grade-signoff || status=1; $(MAKE) r13-signoff || status=1; $(MAKE) r14-signoff || status=1; exit $$status
 
 # release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
 # frozen files rebuilding release 1.0 to its recorded hashes
@@ -643,6 +645,9 @@ drc-extra-2.0: grade-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_160.toml
 .PHONY: drc-extra-1.3
 drc-extra-1.3: r13-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r13.toml
 	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r13.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r13 -j $(TOOL_THREADS)
+.PHONY: drc-extra-1.4
+drc-extra-1.4: r14-layout $(BUILD_DIR)/drc_extra/$(DESIGN)_r14.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r14.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r14 -j $(TOOL_THREADS)
 
 # the maps must refuse a voltage file cut short
 ir-maps-bad: scripts/ir_map.py
@@ -1288,7 +1293,7 @@ release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 
 # the latest release
 .PHONY: release-1.2
-release: release-1.3
+release: release-1.4
 
 # picture of the grade's routed block
 .PHONY: grade-picture
@@ -1515,7 +1520,6 @@ mutant-proof-bad: scripts/mutant_proof.py tests/cases/mbist_withdrawn_kept.patch
 	grep -F 'DONE (FAIL, rc=2)' $(MUTANT_PROOF)/mbist_withdrawn_kept/proof/logfile.txt
 	grep -E '^mutant_proof: REFUTED .* failed (done|pass)_equal at step [0-9]+' $(MUTANT_PROOF)/mbist_withdrawn_kept.log
 
-
 # release 1.4
 # release 1.3's sources with the patches of eco/release_1.4/, resynthesized with release 1.3's
 # settings, and put into release 1.3's routed, filled layout by metal alone with its spare cells:
@@ -1523,7 +1527,7 @@ mutant-proof-bad: scripts/mutant_proof.py tests/cases/mbist_withdrawn_kept.patch
 # pins are moved in the database, the touched nets are routed on Metal1 to Metal3 in a scratch
 # session that holds every other wire, and their wiring is spliced into the patched layout
 .PHONY: r14-source r14-synth r14-function-signoff r14-patch r14-layout r14-checks r14-signoff r14-fill-bound r14-paths r14-paths-bad \
-    r14-picture r14-start-bad r14-spares-bad release-1.4 release-1.4-hashes handoff-1.4
+    r14-start-bad r14-spares-bad release-1.4 release-1.4-hashes handoff-1.4
 R14_DIR := $(BUILD_DIR)/release_1.4
 R14_PATCHES := $(R13_PATCHES) $(sort $(wildcard eco/release_1.4/*.patch))
 R14_SOURCE := $(R14_DIR)/source
@@ -1534,11 +1538,54 @@ R14_MAKE = $(MAKE) BUILD_DIR=$(R14_DIR) $(R14_VARS)
 R14_START := $(R13_DIR)/eco2/finish
 R14_SETTINGS := flow/r14_settings.tcl flow/eco_procs.tcl flow/eco2_settings.tcl $(FLOW_COMMON)
 
-# patched copy of the RTL and bench, with its design description
-$(eval $(call stamp,$(R14_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R14_PATCHES) tests/cases/reset_restart.hex scripts/eco_source.py,release_1.4))
+# patched copy of the RTL and bench, with its design description; the bench reads a case from
+# tests/cases/release_1.4 where release 1.4 changes or adds one, and from tests/cases otherwise
+R14_CASE_FOLDERS := tests/cases tests/cases/release_1.4
+R14_CASES := $(foreach folder,$(R14_CASE_FOLDERS),$(wildcard $(folder)/*.hex))
+R14_RUNS := reset_restart empty_events
+$(eval $(call stamp,$(R14_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R14_PATCHES) $(R14_CASES) scripts/eco_source.py,release_1.4))
 $(R14_SOURCE)/design.json: $(R14_DIR)/source_inputs.sha256
-	python3 scripts/eco_source.py $(addprefix --patch ,$(R14_PATCHES)) --run reset_restart --out $(R14_SOURCE)
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R14_PATCHES)) $(addprefix --run ,$(R14_RUNS)) \
+	    $(foreach folder,$(R14_CASE_FOLDERS),--data '$(folder)/*.hex') --out $(R14_SOURCE)
 r14-source: $(R14_SOURCE)/design.json
+
+# bench runs of the copy in the simulator, for every case that release 1.4 changes or adds, on the
+# copy's RTL or, with R14_BENCH_RTL, on another
+R14_BENCH_RTL ?= $(R14_RTL_FILES)
+R14_BENCH ?= $(R14_DIR)/bench
+R14_BENCH_RUNS ?= $(basename $(notdir $(wildcard tests/cases/release_1.4/*.hex)))
+$(R14_BENCH)/files.f: $(R14_SOURCE)/design.json
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(R14_BENCH_RTL) $(R14_SOURCE)/tb/tmu_tb.sv; \
+	  printf '%s\n' $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $@
+$(R14_BENCH)/%.log: $(R14_BENCH)/files.f $(R14_CASES)
+	$(call simulate,$<,$*,$@)
+	tail -1 $@ | grep -qx 'BENCH PASS'
+.PHONY: r14-bench r14-bench-bad
+r14-bench: $(foreach run,$(R14_BENCH_RUNS),$(R14_BENCH)/$(run).log)
+	@echo "r14-bench: $(words $(R14_BENCH_RUNS)) runs passed"
+
+# the empty-event check must fail on release 1.3's RTL, which restarts on an event without a domain
+r14-bench-bad: r13-source r14-source
+	$(MAKE) R14_BENCH=$(R14_DIR)/bench_r13_rtl R14_BENCH_RTL="$(R13_RTL_FILES)" $(R14_DIR)/bench_r13_rtl/files.f
+	if $(call simulate,$(R14_DIR)/bench_r13_rtl/files.f,empty_events,$(R14_DIR)/bench_r13_rtl/empty_events.log); then \
+	    echo "r14-bench-bad: release 1.3's RTL passed the empty-event check"; exit 1; fi
+	tail -1 $(R14_DIR)/bench_r13_rtl/empty_events.log | grep -qx 'BENCH FAIL'
+	grep -E '^MISMATCH .*: match_restart 1 in cycle 4 of the event of cycle [0-9]+, which names no domain$$' \
+	    $(R14_DIR)/bench_r13_rtl/empty_events.log | head -3
+
+# and a case made to hold empty events must fail when none reaches the check
+R14_EMPTY_BAD := $(R14_DIR)/empty_events_bad
+.PHONY: r14-empty-events-bad
+r14-empty-events-bad: $(R14_BENCH)/files.f tests/cases/drop_empty_events.py
+	@mkdir -p $(R14_EMPTY_BAD)
+	python3 tests/cases/drop_empty_events.py tests/cases/release_1.4/empty_events.hex $(R14_EMPTY_BAD)/empty_events.hex
+	if $(call simulate,$<,empty_events +release_cases=$(R14_EMPTY_BAD),$(R14_EMPTY_BAD)/empty_events.log); then \
+	    echo "r14-empty-events-bad: the case without empty events passed"; exit 1; fi
+	tail -1 $(R14_EMPTY_BAD)/empty_events.log | grep -qx 'BENCH FAIL'
+	grep -E '^MISMATCH .*: segment [0-9]+ holds events without a domain, but none was checked$$' $(R14_EMPTY_BAD)/empty_events.log
 
 # synthesis of the copy with release 1.3's script and settings; the ECO takes the difference
 # from this netlist, and the equivalence check compares the patched layout with it
@@ -1651,7 +1698,7 @@ r14-paths-bad: r14-layout scripts/patch_paths.tcl
 # with their failing cases; the layout folder keeps release 1.3's stages, so its sub-make takes
 # release 1.3's variables and the revision's files by name
 R14_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad
-r14-checks: r14-layout r14-start-bad r14-spares-bad
+r14-checks: r14-layout r14-start-bad r14-spares-bad r14-bench r14-bench-bad r14-empty-events-bad
 	$(MAKE) BUILD_DIR=$(R14_LAYOUT) $(R13_VARS) SCAN_NETLIST=$(R14_LAYOUT)/finish/$(DESIGN).v \
 	    ROUTED_SPEF=$(R14_DIR)/finish/$(DESIGN).spef XCHECK_RTL="$(R14_RTL_FILES)" POWER_BENCH=$(R14_SOURCE)/tb/tmu_tb.sv \
 	    MACROS_FROM=$(ECO2)/finish/$(DESIGN).def SPARE_USED=$(R14_DIR)/patch/edits.tsv $(R14_CHECKS)

@@ -198,8 +198,10 @@ class TmuModel:
     with the inputs sampled at the edge that ends it.
     """
 
-    def __init__(self, depth=HEAD_DEPTH):
+    def __init__(self, depth=HEAD_DEPTH, empty_event_restart=True):
         self.depth = depth
+        # releases 1.0 to 1.3 pulse match_restart for an event that names no domain, 1.4 does not
+        self.empty_event_restart = empty_event_restart
         self.domains = [Domain(d, depth) for d in range(DOMAINS)]
         self.cycle = 0
         self.reset_state()
@@ -410,7 +412,7 @@ class TmuModel:
         # realignment outputs in cycle 4 of each event
         self.restart_shown = 0
         for event in self.events:
-            if t - event.cycle == 3:
+            if t - event.cycle == 3 and (event.domains or self.empty_event_restart):
                 self.restart_shown = 1
                 self.timestamp_shown = event.timestamp
         self.events = [event for event in self.events if t - event.cycle < 3]
@@ -537,8 +539,8 @@ class Trace:
     model: TmuModel
 
 
-def run_segment(segment, depth=HEAD_DEPTH):
-    model = TmuModel(depth)
+def run_segment(segment, depth=HEAD_DEPTH, empty_event_restart=True):
+    model = TmuModel(depth, empty_event_restart)
     sequencers = [Sequencer(segment.words[d]) for d in range(DOMAINS)]
     outputs = []
     offers_trace = []

@@ -8,6 +8,7 @@ from generate_cases import RUNS, generate, run_segment
 
 committed = Path(__file__).resolve().parent / "cases"
 grade = committed / "grade_160"
+release_1_4 = committed / "release_1.4"
 GRADE_PERIOD_NS = 6.25
 
 
@@ -44,8 +45,8 @@ def test_grade_cases_are_current(tmp_path):
 
 
 def test_case_budget():
-    assert len(RUNS | generate_cases.BLOCK_RUNS) <= 12
-    for folder in (committed, grade):
+    assert len(RUNS | generate_cases.BLOCK_RUNS | generate_cases.RELEASE_1_4_RUNS) <= 12
+    for folder in (committed, grade, release_1_4):
         assert sum(path.stat().st_size for path in folder.glob("*.hex")) < 10 * 1024 * 1024
 
 
@@ -140,3 +141,41 @@ def test_resets_fall_in_each_restart_cycle():
         assert all(out.vec_ready == 0 for out in trace.outputs[1:plan.first])
         assert trace.accepted[plan.first + 2] == 0xFF
         assert trace.model.late_drops == 0 and trace.model.overflow_drops == 0
+
+
+def test_release_1_4_cases_are_current(tmp_path):
+    report = generate_cases.generate_release_1_4(tmp_path)
+    same_cases(tmp_path, release_1_4)
+    # only runs with an event that names no domain change, and the generator goes back to the old model
+    for name in set(report) - set(generate_cases.RELEASE_1_4_RUNS):
+        assert generate_cases.empty_events(report[name][0]), name
+    assert generate_cases.empty_event_restart
+
+
+def test_empty_events_keep_every_other_output():
+    plans = generate_cases.run_empty_events()
+    assert all(plan.flags & generate_cases.HEADER_EMPTY_EVENTS for plan in plans)
+    for index, plan in enumerate(plans):
+        empty = [cycle for segment, cycle in generate_cases.empty_events(plans) if segment == index]
+        assert empty
+        before = run_segment(plan.segment)
+        after = run_segment(plan.segment, empty_event_restart=False)
+        for cycle in empty:
+            assert after.outputs[cycle + 4].match() == (0, after.outputs[cycle + 3].match_timestamp)
+        restarts_before = {t for t, out in enumerate(before.outputs) if out.match_restart}
+        restarts_after = {t for t, out in enumerate(after.outputs) if out.match_restart}
+        assert restarts_after == restarts_before - {cycle + 4 for cycle in empty}
+        assert restarts_after < restarts_before
+        for old, new in zip(before.outputs, after.outputs):
+            assert old.vec_ready == new.vec_ready
+            assert old.status() == new.status()
+            assert generate_cases.edge_payload(old) == generate_cases.edge_payload(new)
+
+
+def test_empty_events_cover_each_restart_cycle():
+    plan = generate_cases.run_empty_events()[1]
+    events = plan.segment.events
+    named = sorted(cycle for cycle, domains in events.items() if domains not in (0, generate_cases.ALL))
+    offsets = {cycle - near for cycle, domains in events.items() if domains == 0 for near in named
+               if abs(cycle - near) <= 4}
+    assert offsets == {-1, 1, 2, 3, 4}

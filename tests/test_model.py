@@ -61,6 +61,46 @@ def test_event_without_domains_pulses():
     assert trace.outputs[FIRST + 6].vec_ready == 0
 
 
+def test_empty_event_keeps_restart_low_and_timestamp_in_release_1_4():
+    segment = started(length=300)
+    segment.add_event(FIRST + 40, 0)
+    trace = run_segment(segment, empty_event_restart=False)
+    assert trace.outputs[FIRST + 4].match() == (1, 13)
+    assert all(out.match() == (0, 13) for out in trace.outputs[FIRST + 5:])
+    # releases 1.0 to 1.3 restart on T = now(cycle 1) + 12
+    assert run_segment(segment).outputs[FIRST + 44].match() == (1, 41 + 12)
+
+
+def test_empty_first_event_leaves_timestamp_at_zero_in_release_1_4():
+    segment = started(domains=0)
+    trace = run_segment(segment, empty_event_restart=False)
+    assert all(out.match() == (0, 0) for out in trace.outputs)
+    assert trace.outputs[FIRST + 6].status_active == 0
+    assert trace.outputs[FIRST + 6].vec_ready == 0
+
+
+def test_named_event_after_an_empty_one_restarts_in_release_1_4():
+    segment = started(length=300, domains=0x0F)
+    segment.add_event(FIRST + 40, 0)
+    segment.add_event(FIRST + 41, 0xF0)
+    segment.add_word(4, vector_word(PERIOD, 0, 256, 3, 4), earliest=FIRST + 45)
+    trace = run_segment(segment, empty_event_restart=False)
+    restarts = [t for t, out in enumerate(trace.outputs) if out.match_restart]
+    assert restarts == [FIRST + 4, FIRST + 45]
+    assert trace.outputs[FIRST + 44].match_timestamp == 13
+    assert trace.outputs[FIRST + 45].match_timestamp == 42 + 12
+    assert trace.outputs[FIRST + 45].vec_ready == 0xFF
+    assert trace.outputs[FIRST + 46].status_active == 0xFF
+    assert trace.accepted[FIRST + 45] == 1 << 4
+    # every other output keeps its cycle
+    default = run_segment(segment)
+    for t, (patched, before) in enumerate(zip(trace.outputs, default.outputs)):
+        if t != FIRST + 44:
+            assert patched == before, t
+    assert default.outputs[FIRST + 44].match() == (1, 41 + 12)
+    assert edge_cycles(trace) == edge_cycles(default) != []
+
+
 # lead, latency and the head window
 
 def test_lead_of_nine_cycles_is_on_time():

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Writes the generated bench cases of crumhorn_tmu (tests/cases/*.hex), and at
---period-ns 6.25 those of the 160 MHz grade (tests/cases/grade_160/*.hex).
+"""Writes the generated bench cases of crumhorn_tmu (tests/cases/*.hex), at
+--period-ns 6.25 those of the 160 MHz grade (tests/cases/grade_160/*.hex), and
+with --release 1.4 those of release 1.4 (tests/cases/release_1.4/*.hex).
 
-usage: generate_cases.py [--head-depth N] [--period-ns NS] [OUTPUT_FOLDER]
+usage: generate_cases.py [--head-depth N] [--period-ns NS] [--release 1.4] [OUTPUT_FOLDER]
 
 Every file this script writes is generated: edit the script, not the files.
 Each run of the testbench reads one file with $readmemh.  The reference
@@ -50,6 +51,7 @@ HEADER_TRST_TOGETHER = 1 << 2
 HEADER_ACCESS_AFTER_TRST = 1 << 3
 HEADER_TEST_MODE = 1 << 4
 HEADER_RESTART_CUT = 1 << 5
+HEADER_EMPTY_EVENTS = 1 << 6
 
 ANCHOR_STATIC = 0
 ANCHOR_UPDATE = 1        # the clk cycle of Update-DR of the last memory test request
@@ -96,6 +98,7 @@ STATUS_ALL = 0xFFFFF
 TAP_TEST_DELAY = 300      # a memory test request reaches the clk domain well before this
 
 depth = HEAD_DEPTH
+empty_event_restart = True
 
 
 def use_period(period_ns):
@@ -187,7 +190,7 @@ def status_payload(out):
 
 def encode_plan(index, plan):
     segment = plan.segment
-    trace = run_segment(segment, depth)
+    trace = run_segment(segment, depth, empty_event_restart)
     length = segment.length - 1
     body = []
 
@@ -232,7 +235,7 @@ def encode_plan(index, plan):
     return [header] + body, trace
 
 
-def write_run(folder, name, plans, watchdog):
+def run_text(plans, watchdog):
     records = []
     summary = []
     for index, plan in enumerate(plans):
@@ -240,7 +243,11 @@ def write_run(folder, name, plans, watchdog):
         records.extend(encoded)
         summary.append(trace)
     records.append(record(TAG_END, watchdog, 0))
-    text = "".join(f"{value:048x}\n" for value in records)
+    return "".join(f"{value:048x}\n" for value in records), summary
+
+
+def write_run(folder, name, plans, watchdog):
+    text, summary = run_text(plans, watchdog)
     (folder / f"{name}.hex").write_text(text)
     return summary
 
@@ -913,6 +920,72 @@ def run_crossing_trst():
     return plans
 
 
+# cycles of an empty event against a named one: one before it, and cycles 1 to 4 of its restart
+EMPTY_OFFSETS = [-1, 1, 2, 3, 4]
+EMPTY_NAMED = [0b00001111, 0b11110000]
+
+
+def run_empty_events():
+    """Events that name no domain, which give no restart from release 1.4 on."""
+    plans = []
+
+    # an empty event first after reset, then alone while every domain runs traffic
+    plan = new_plan(length=700, release=EXACT_RELEASE)
+    plan.flags |= HEADER_TRST_TOGETHER | HEADER_EMPTY_EVENTS
+    e = plan.first
+    plan.action(OP_IDCODE, 30)
+    plan.event(e, 0)
+    e2 = e + 20
+    plan.event(e2, ALL)
+    sustained_traffic(plan, e2 + 4, 150, ahead=20)
+    plan.event(e2 + 300, 0)
+    plan.event(e2 + 437, 0)
+    plans.append(plan)
+
+    # an empty event next to a named one, half of the domains restarted and the other half running
+    spacing = 150
+    plan = new_plan(length=spacing * (len(EMPTY_OFFSETS) + 2) + 100)
+    plan.flags |= HEADER_EMPTY_EVENTS
+    e = plan.first
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, spacing * (len(EMPTY_OFFSETS) + 2) // 4, ahead=20)
+    for index, offset in enumerate(EMPTY_OFFSETS + [None]):
+        named = e + spacing * (index + 1)
+        plan.event(named, EMPTY_NAMED[index % 2])
+        if offset is None:
+            # empty on both sides of one event
+            plan.event(named - 1, 0)
+            plan.event(named + 1, 0)
+        else:
+            plan.event(named + offset, 0)
+    plans.append(plan)
+
+    # empty events during a memory test, after it with the domains parked, and after a restart
+    plan = new_plan(length=3900)
+    plan.flags |= HEADER_EMPTY_EVENTS
+    e = plan.first
+    plan.event(e, ALL)
+    sustained_traffic(plan, e + 4, 15, ahead=20)
+    start = 100
+    park = start + TAP_TEST_DELAY
+    plan.action(OP_MBIST_START, start, arg0=START_MASK, arg1=park)
+    plan.action(OP_POLL_DONE, start + 1, arg0=3200, arg1=STATUS_PASS, arg2=POLL_UNMASK | POLL_FIRST_BUSY)
+    plan.action(OP_STATUS, start + 2, arg0=STATUS_DONE | STATUS_PASS, arg1=STATUS_ALL)
+    plan.segment.memory_test_park = park
+    # the test runs about 2580 cycles from Update-DR, so the model ignores events well inside it
+    plan.segment.memory_test_end = park + 2100
+    for cycle in (park + 50, park + 1000, park + 2000):
+        plan.event(cycle, 0)
+    restart = 3400
+    plan.event(restart - 10, 0)
+    plan.event(restart, ALL)
+    plan.event(restart + 2, 0)
+    sustained_traffic(plan, restart + 4, 100)
+    plan.event(restart + 200, 0)
+    plans.append(plan)
+    return plans
+
+
 RUNS = {
     "sustained": run_sustained,
     "virus": run_virus,
@@ -929,6 +1002,11 @@ RUNS = {
 # runs of release 1.3, whose bench the 160 MHz grade does not take
 BLOCK_RUNS = {
     "reset_restart": run_reset_restart,
+}
+
+# new runs of release 1.4, beside the runs whose expected outputs change
+RELEASE_1_4_RUNS = {
+    "empty_events": run_empty_events,
 }
 
 WATCHDOG_SLACK = 20000
@@ -970,15 +1048,59 @@ def generate(folder, period_ns=PERIOD_NS):
     return report
 
 
+def empty_events(plans):
+    """(segment, cycle) of every event that names no domain."""
+    return [(index, cycle) for index, plan in enumerate(plans)
+            for cycle, domains in sorted(plan.segment.events.items()) if domains == 0]
+
+
+def generate_release_1_4(folder):
+    """Release 1.4's new runs, and every run whose expected outputs change under its model."""
+    global empty_event_restart
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    report = {}
+    try:
+        for name, build in (RUNS | BLOCK_RUNS | RELEASE_1_4_RUNS).items():
+            plans = build()
+            watchdog = sum(plan.segment.length for plan in plans) + WATCHDOG_SLACK
+            empty_event_restart = True
+            before, _ = run_text(plans, watchdog)
+            empty_event_restart = False
+            after, traces = run_text(plans, watchdog)
+            if name in RELEASE_1_4_RUNS or after != before:
+                (folder / f"{name}.hex").write_text(after)
+                report[name] = (plans, traces)
+    finally:
+        empty_event_restart = True
+    # a run that no longer changes falls back to the block's case
+    for stale in folder.glob("*.hex"):
+        if stale.stem not in report:
+            stale.unlink()
+    return report
+
+
 def main():
     global depth
     parser = argparse.ArgumentParser(description="Writes the generated bench cases.")
     parser.add_argument("--head-depth", type=int, default=HEAD_DEPTH)
     parser.add_argument("--period-ns", type=float, default=PERIOD_NS, help="clk period of the bench runs")
-    parser.add_argument("folder", nargs="?", default=here)
+    parser.add_argument("--release", choices=["1.4"],
+                        help="the cases of a later release, which change or add to the block's")
+    parser.add_argument("folder", nargs="?")
     arguments = parser.parse_args()
     depth = arguments.head_depth
-    report = generate(arguments.folder, arguments.period_ns)
+    if arguments.release:
+        if arguments.period_ns != PERIOD_NS:
+            parser.error("release 1.4 is a release of the 140 MHz block")
+        folder = arguments.folder or here / f"release_{arguments.release}"
+        report = generate_release_1_4(folder)
+        for name, (plans, traces) in report.items():
+            events = " ".join(f"{index}:{cycle}" for index, cycle in empty_events(plans))
+            kind = "new" if name in RELEASE_1_4_RUNS else "changed"
+            print(f"{name:16s} {kind:7s} empty events (segment:cycle) {events}")
+        return
+    report = generate(arguments.folder or here, arguments.period_ns)
     sustained, virus = report.pop("toggles")
     print(f"bit changes of stream words and lanes: sustained {sustained[0]} and {sustained[1]}, "
           f"virus {virus[0]} and {virus[1]}")
