@@ -136,6 +136,8 @@ NEEDS.mutant-proof = program:python3 program:patch program:yosys program:sby pro
 NEEDS.mutant-proof-bad = $(NEEDS.mutant-proof)
 NEEDS.spare-check = program:python3 module:numpy env:FLOW_HOME env:PDK_ROOT
 NEEDS.spare-check-bad = $(NEEDS.spare-check)
+NEEDS.spare-leaves = $(call needs_tools,layout) env:FLOW_HOME env:PDK_ROOT $(NEEDS_LIBERTY)
+NEEDS.spare-leaves-bad = $(NEEDS.spare-leaves)
 NEEDS.decap-capacitance = program:python3 program:ngspice env:PDK_ROOT env:FLOW_HOME
 NEEDS.decap-capacitance-bad = $(NEEDS.decap-capacitance)
 NEEDS.decap-report = program:python3 env:FLOW_HOME
@@ -1377,6 +1379,35 @@ spare-check-bad: scripts/spare_cells.py tests/cases/remove_spare_cluster.py
 	grep -E '^spare_cells: FAIL [0-9]+ registers? over 150\.0 um from a spare flop, the worst: [^ ]+ [0-9.]+ um at \(' $(SPARE_CHECK)/bad/check.txt
 	rm -f $(SPARE_CHECK)/bad/without_cluster.def
 
+# the leaf net of the clk tree that each spare flop would take, with the arrivals at the slow
+# corner before and after, from release 1.3's routed database and its sign-off parasitics
+.PHONY: spare-leaves spare-leaves-bad
+SPARE_LEAVES_DB ?= $(BUILD_DIR)/release_1.3/eco2/finish/7_final.odb
+SPARE_LEAVES_PARASITICS ?= $(BUILD_DIR)/signoff/release_r13/parasitics
+SPARE_LEAVES := $(BUILD_DIR)/spare_leaves
+spare_leaves = SPARE_LEAVES_DB=$(1) SPARE_LEAVES_PARASITICS=$(2) SPARE_LEAVES_OUT=$(3) \
+    $(call layout,flow/spare_leaves.tcl,$(3)/spare_leaves.log)
+spare-leaves: flow/spare_leaves.tcl $(FLOW_COMMON)
+	@mkdir -p $(SPARE_LEAVES)
+	$(call spare_leaves,$(SPARE_LEAVES_DB),$(SPARE_LEAVES_PARASITICS),$(SPARE_LEAVES))
+	grep -E '^spare_leaves: [0-9]+ clusters, ' $(SPARE_LEAVES)/spare_leaves.log
+
+# the script must fail on a copy of the database without one spare flop, and on a folder
+# without the slow corner's parasitics
+SPARE_LEAVES_BAD := $(SPARE_LEAVES)/bad
+spare-leaves-bad: flow/spare_leaves.tcl tests/cases/remove_spare_flop.tcl
+	@mkdir -p $(SPARE_LEAVES_BAD)/no_parasitics
+	DAMAGE_DB=$(SPARE_LEAVES_DB) DAMAGE_OUT=$(SPARE_LEAVES_BAD)/without_flop.odb DAMAGE_CLUSTER=spare_c052 \
+	    $(call layout,tests/cases/remove_spare_flop.tcl,$(SPARE_LEAVES_BAD)/remove_spare_flop.log)
+	if $(call spare_leaves,$(SPARE_LEAVES_BAD)/without_flop.odb,$(SPARE_LEAVES_PARASITICS),$(SPARE_LEAVES_BAD)); then \
+	    echo "the database without a spare flop passed"; exit 1; fi
+	grep -F 'spare_leaves: cluster spare_c052 has no flip-flop spare_c052_flop' $(SPARE_LEAVES_BAD)/spare_leaves.log
+	rm -f $(SPARE_LEAVES_BAD)/without_flop.odb
+	if $(call spare_leaves,$(SPARE_LEAVES_DB),$(SPARE_LEAVES_BAD)/no_parasitics,$(SPARE_LEAVES_BAD)/no_parasitics); then \
+	    echo "the run without parasitics passed"; exit 1; fi
+	grep -F 'spare_leaves: parasitics file $(SPARE_LEAVES_BAD)/no_parasitics/slow_1p08V_125C.spef cannot be read' \
+	    $(SPARE_LEAVES_BAD)/no_parasitics/spare_leaves.log
+
 # the virus's power map per region, which places release 1.3's decap, from release 1.2's sign-off
 .PHONY: virus-regions
 virus-regions: scripts/decap_report.py
@@ -1721,6 +1752,8 @@ r14-signoff: r14-layout
 	    signoff run $(R14_CONFIG) --record --out $(R14_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
 	    $(MAKE) r14-fill-bound r14-paths r14-paths-bad || status=1; \
 	    $(MAKE) BUILD_DIR=$(R14_LAYOUT) $(R13_VARS) SIGNOFF_PARASITICS=$(R14_SIGNOFF_DIR)/parasitics clock-tree-signoff || status=1; \
+	    $(MAKE) BUILD_DIR=$(R14_LAYOUT) $(R13_VARS) SPARE_LEAVES_DB=$(R14_DIR)/finish/7_final.odb \
+	    SPARE_LEAVES_PARASITICS=$(R14_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad || status=1; \
 	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R14_SIGNOFF_DIR)/ir IRMAP=$(R14_DIR)/irmap IR_CONFIG=$(R14_CONFIG) || status=1; \
 	    exit $$status
 
