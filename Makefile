@@ -167,6 +167,11 @@ NEEDS.release-1.4 = $(NEEDS.release-1.3)
 NEEDS.handoff-1.4 = $(NEEDS.handoff)
 $(foreach goal,r14-bench r14-bench-bad r14-empty-events-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
 NEEDS.drc-extra-1.4 = $(NEEDS.drc-extra) program:patch
+NEEDS.mask-report = pyexe-module:klayout.db env:PDK_ROOT
+NEEDS.mask-report-bad = $(NEEDS.mask-report)
+NEEDS.changed-wires-picture = module:klayout.db module:matplotlib env:PDK_ROOT
+NEEDS.r14-mask-report = $(NEEDS.r14-layout) $(NEEDS.mask-report)
+NEEDS.r14-picture = $(NEEDS.r14-layout) $(NEEDS.changed-wires-picture)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -1729,7 +1734,7 @@ r14-paths-bad: r14-layout scripts/patch_paths.tcl
 # with their failing cases; the layout folder keeps release 1.3's stages, so its sub-make takes
 # release 1.3's variables and the revision's files by name
 R14_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad
-r14-checks: r14-layout r14-start-bad r14-spares-bad r14-bench r14-bench-bad r14-empty-events-bad
+r14-checks: r14-layout r14-start-bad r14-spares-bad r14-bench r14-bench-bad r14-empty-events-bad r14-mask-report
 	$(MAKE) BUILD_DIR=$(R14_LAYOUT) $(R13_VARS) SCAN_NETLIST=$(R14_LAYOUT)/finish/$(DESIGN).v \
 	    ROUTED_SPEF=$(R14_DIR)/finish/$(DESIGN).spef XCHECK_RTL="$(R14_RTL_FILES)" POWER_BENCH=$(R14_SOURCE)/tb/tmu_tb.sv \
 	    MACROS_FROM=$(ECO2)/finish/$(DESIGN).def SPARE_USED=$(R14_DIR)/patch/edits.tsv $(R14_CHECKS)
@@ -1776,6 +1781,58 @@ handoff-1.4: r14-layout handoff-1.3
 # reason as release 1.2's
 release-1.4: release-1.0-hashes release-1.1-hashes release-1.2-hashes release-2.0-hashes release-1.3-hashes r14-layout
 	status=0; $(MAKE) r14-signoff R14_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r14 || status=1; \
-	    $(MAKE) handoff-1.4 || status=1; \
+	    $(MAKE) handoff-1.4 r14-picture || status=1; \
 	    python3 scripts/layout_hash.py --def $(R14_DIR)/finish/$(DESIGN).def --gds $(R14_DIR)/finish/$(DESIGN).gds \
 	    --write $(R14_DIR)/release_1.4.sha256 || status=1; exit $$status
+
+# masks of a revision against release 1.3
+# the revised layout is compared with release 1.3's GDS mask by mask; only MASK_ALLOWED may change
+.PHONY: mask-report mask-report-bad changed-wires-picture
+MASK_REPORT := $(BUILD_DIR)/mask_report
+MASK_OLD_GDS ?= $(R13_DIR)/eco2/finish/$(DESIGN).gds
+MASK_NEW_GDS ?= $(R14_DIR)/finish/$(DESIGN).gds
+MASK_ALLOWED ?= Metal1 Via1 Metal2 Via2 Metal3
+MASK_THREADS := $(shell echo $$(( $(TOOL_THREADS) < 4 ? $(TOOL_THREADS) : 4 )))
+MASK_ARGS = --top $(DESIGN) --threads $(MASK_THREADS) --allowed $(MASK_ALLOWED)
+
+mask-report: scripts/mask_report.py
+	@mkdir -p $(MASK_REPORT)
+	status=0; $(PYTHON_EXE) scripts/mask_report.py $(MASK_OLD_GDS) $(MASK_NEW_GDS) $(MASK_ARGS) \
+	    --out $(MASK_REPORT)/masks.rst > $(MASK_REPORT)/masks.log 2>&1 || status=$$?; \
+	    cat $(MASK_REPORT)/masks.log; exit $$status
+
+# a copy of release 1.3 with one Metal4 box and one Via3 box, both placed where release 1.3 has
+# nothing on that layer, so the report must fail on exactly those two masks with the boxes' areas;
+# a copy with a box on a layer that the kit does not define must fail too
+MASK_BAD := $(MASK_REPORT)/bad
+mask-report-bad: scripts/mask_report.py tests/cases/damage_gds.py
+	@mkdir -p $(MASK_BAD)
+	$(PYTHON_EXE) tests/cases/damage_gds.py --add-box $(DESIGN) 50/0 1248.7 846 1250.7 848 \
+	    --add-box $(DESIGN) 49/0 1252 852 1252.19 852.19 $(MASK_OLD_GDS) $(MASK_BAD)/metal4_via3.gds
+	if $(PYTHON_EXE) scripts/mask_report.py $(MASK_OLD_GDS) $(MASK_BAD)/metal4_via3.gds $(MASK_ARGS) \
+	    --out $(MASK_BAD)/masks.rst > $(MASK_BAD)/masks.log 2>&1; then \
+	    echo "mask-report-bad: the copy with Metal4 and Via3 boxes passed"; exit 1; else test $$? -eq 1; fi
+	grep -x -F 'mask_report: FAIL masks changed outside $(MASK_ALLOWED): Metal4 (4.000 um2 in 1 regions), Via3 (0.036 um2 in 1 regions)' \
+	    $(MASK_BAD)/masks.log
+	rm -f $(MASK_BAD)/metal4_via3.gds
+	$(PYTHON_EXE) tests/cases/damage_gds.py --add-box $(DESIGN) 255/0 100 100 110 110 $(MASK_OLD_GDS) $(MASK_BAD)/unknown_layer.gds
+	if $(PYTHON_EXE) scripts/mask_report.py $(MASK_OLD_GDS) $(MASK_BAD)/unknown_layer.gds $(MASK_ARGS) \
+	    --out $(MASK_BAD)/unknown_layer.rst > $(MASK_BAD)/unknown_layer.log 2>&1; then \
+	    echo "mask-report-bad: the copy with a box on 255/0 passed"; exit 1; else test $$? -eq 1; fi
+	grep -x -F 'mask_report: FAIL GDS $(MASK_BAD)/unknown_layer.gds holds layer 255/0, which is in no layer of the kit' \
+	    $(MASK_BAD)/unknown_layer.log
+	rm -f $(MASK_BAD)/unknown_layer.gds
+
+# changed shapes of Metal1 to Metal3 and their vias over release 1.3, whole block and zoom
+changed-wires-picture: scripts/changed_wires_picture.py scripts/mask_report.py
+	@mkdir -p $(MASK_REPORT)
+	python3 scripts/changed_wires_picture.py $(MASK_OLD_GDS) $(MASK_NEW_GDS) --top $(DESIGN) \
+	    --threads $(MASK_THREADS) --title "changed wires of $(notdir $(MASK_NEW_GDS)) over release 1.3" \
+	    --out $(MASK_REPORT)/changed_wires.png
+
+# release 1.4's masks against release 1.3's, with the failing case, and its changed wires
+.PHONY: r14-mask-report r14-picture
+r14-mask-report: r14-layout
+	$(MAKE) MASK_REPORT=$(R14_DIR)/mask_report mask-report mask-report-bad
+r14-picture: r14-layout
+	$(MAKE) MASK_REPORT=$(R14_DIR)/mask_report changed-wires-picture

@@ -17,6 +17,10 @@ Rows R25 to R29 come from a review of release 1.3's additions (spare cells, revi
 It recomputed the spare distances, the decap targets and the delays of a metal fix from the layout, the Liberty and the platform's wire values, and evaluated the capture logic of the version bits.
 The second layout (run r13-2) and the specification carry the fixes.
 
+Rows R30 to R32 come from a review of release 1.4's metal-only revision, its plan in the specification and its ECO stages, by a reading that had no part in them, on the trial layout of run r14-1.
+It worked the cycles around an event that names no domain, the memory test and reset through the RTL and proved the new ``tmu_realign`` against the function's definition and against release 1.3 in every reachable state (k-induction, smtbmc with z3), compared the GDS of both releases layer by layer, and read the paths, loads and slews of the new nets in the trial sign-off.
+It found no fault in the cycles, the modes, the reset, the timing or the held layers.
+
 Bench runs are named by their plusarg.
 The bench runs named here pass on the RTL and on both netlists, and the checks on the routed block pass, in run final-1 (``make signoff`` from a clean checkout), and ``runs/`` records each run with its result.
 
@@ -163,14 +167,29 @@ The bench runs named here pass on the RTL and on both netlists, and the checks o
      - The plan connected a used spare flop to the nearest leaf buffer of the tree, a net of at most eight sinks. 54 of the 104 nearest leaf nets already drive eight sinks, and 49 stand behind a clock gate, so that flop would break the fanout limit or clock only with an unrelated bank.
      - minor
      - The specification names the nearest leaf that is not behind a clock gate and drives fewer than eight sinks, or a spare buffer on a leaf net.
-     - no check of the project lists that leaf for each cluster; the fix is a rule for the metal ECO
+     - ``make spare-leaves`` lists the leaf of each cluster with its fanout and the arrivals at the slow corner before and after, on release 1.4 (``runs/release_1_4.rst``)
    * - R28
      - The plan costed a spare flop at 150 um as 0.12 ns, the ``Q`` wire only, and set it against the 0.47 ns target. The ``D`` wire adds 0.12 ns to 0.29 ns more, and the budget is the slack above the target.
      - minor
      - The specification gives 0.24 ns to 0.41 ns for both wires and sets it against the slack of the paths that a fix touches.
-     - none; a trial metal ECO was not run
+     - the paths through release 1.4's patch at both corners (``make r14-paths``); the patch uses no spare flop
    * - R29
      - A gap of free sites was counted in the region that holds its middle, so long gaps carried decap into neighbouring regions: 18.9 pF stood in 18 regions with no switched capacitance.
      - minor
      - Gaps are split at the region edges, and each region fills only its own sites.
      - ``make r13-decap-report`` on run r13-2
+   * - R30
+     - The bench, the model and the cases still described release 1.3 when the revision's layout was first built: the ``directed`` run on release 1.4's RTL expected the pulse of its empty event in cycle 629 and ``match_timestamp`` 0x267 from then on, 273 mismatches, and the bench's memory-test probe waited for a pulse that an empty event no longer gives.
+     - serious
+     - The model takes release 1.4's behaviour as an option, release 1.4's changed cases stand in their own folder, the bench patches check every empty event without the model's values and probe the memory test with a named event, and release 1.4's sign-off runs them on the RTL and both netlists.
+     - bench ``+test=empty_events``, ``+test=directed`` and ``+test=random_light`` on the RTL and both netlists; ``make r14-bench-bad``
+   * - R31
+     - The plan names a mask report of the revision against release 1.3, but no target compared the two GDS files, and the sign-off's frozen check reads the DEF, which holds no Activ or GatPoly fill, so nothing guarded the front-end fill or the GDS of Via3 to TopMetal1.
+     - minor
+     - ``make r14-mask-report`` compares the GDS files mask by mask, fails on a change outside Metal1 to Metal3 and Via1 and Via2, and ``make mask-report-bad`` shows it failing on a copy with a Metal4 and a Via3 box.
+     - ``make r14-mask-report`` in release 1.4's checks
+   * - R32
+     - The finish cleared fill around every box of every new via, also the Metal1 enclosure of a Via1 that lands on a cell pin. The drawn Metal1 did not change, yet one Metal1 fill shape of 10 um2 was removed, so the revision needed a Metal1 mask for nothing.
+     - minor
+     - A Via1 enclosure on Metal1 clears no fill, because it lands on metal of its own net that the fill already keeps its space from. The mask report shows that the drawn Metal1 stays unchanged.
+     - ``make r14-mask-report`` on release 1.4

@@ -810,8 +810,41 @@ Views of each release
    * - 1.3
      - ``make handoff-1.3``
      - ``release_1.3/eco2/layout/handoff``
+   * - 1.4
+     - ``make handoff-1.4``
+     - ``release_1.4/layout/handoff``
 
 The views of one release must never be mixed with the GDS or netlist of another, since each release's netlist, wires and timing differ.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only revision of release 1.3 (Specification, Metal-only revision).
+Its cells, their places and the base layers are release 1.3's, so a wafer that has passed its base layers takes it.
+Its abstract equals release 1.3's in outline, pins, pin order, supply taps and obstructions, and ``make handoff-1.4`` compares them.
+
+Change at the interface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted match event whose ``match_domains`` is 0 no longer pulses ``match_restart`` and leaves ``match_timestamp`` as it was (``doc/interface.rst``, Realignment).
+The event still takes its place in the pipeline, so the events around it keep their cycles, and every other behaviour of the ports is release 1.3's cycle by cycle.
+A chip that sends an empty event to learn that the block is alive must now watch another output, since no pulse follows.
+``IDCODE`` reads 0x5C7A5001 (version 5), against 0x4C7A5001 for release 1.3, so the test program tells the two apart.
+
+Masks
+~~~~~
+
+The revision draws new Via1, Metal2, Via2 and Metal3, four masks.
+Every other mask, Metal1, Via3 to TopMetal1 and all front-end layers with the Activ and GatPoly fill, is release 1.3's, as ``make r14-mask-report`` shows mask by mask in ``build/release_1.4/mask_report/masks.rst``.
+A mask there is the drawing and fill datatypes of its layer, as the kit's density rules join them, and pin and label datatypes are compared apart.
+TopMetal2 stays empty, as in every release.
+
+Spares
+~~~~~~
+
+The revision uses ten spares: five NOR2, two NAND2, two inverters and one MUX2, of clusters 045, 046, 060, 072, 073, 074, 075 and 082.
+No spare flip-flop is used, so all 104 remain, with 614 spares in all, and every register still lies within 150 um of an unused spare flip-flop.
+``build/release_1.4/layout/spare_check/spare_cells.rst`` counts the spares left by kind, and the release record lists the clock leaf that each cluster's flip-flop would take.
 
 Limits and what was not checked
 -------------------------------

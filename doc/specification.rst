@@ -868,7 +868,8 @@ Metal-only revision
 
 Release 1.4 changes one function of release 1.3 by metal alone: an accepted event that names no domain no longer pulses ``match_restart`` and leaves ``match_timestamp`` as it was (``doc/interface.rst``, Realignment).
 Every cell keeps its place, and the base layers with their Activ and GatPoly fill stay as they are.
-The new wires run on Metal1 to Metal3, so the revision takes five new masks (Metal1, Via1, Metal2, Via2 and Metal3) and holds Via3 to TopMetal1.
+The new wires run on Metal2 and Metal3 and reach the cell pins through Via1, so the revision takes four new masks (Via1, Metal2, Via2 and Metal3) and holds Metal1 and Via3 to TopMetal1.
+Its stages allow Metal1 to Metal3 and Via1 and Via2, the five masks of the plan, and the mask report shows which of them changed.
 
 The RTL patch gates ``stage3_valid`` rather than the output registers.
 Its next state becomes ``stage2_valid`` and the OR of ``event_stage2``, which is the old next state and the OR of ``stage2_named``, because the old term already holds the memory test's cancel.
@@ -911,7 +912,9 @@ The route stage is a scratch session from the patched DEF, in which every other 
 The spares' pins were never reached, and a neighbour's wire within 0.6 um of a moved pin is routed again with the touched nets where its own wires lie on Metal1 to Metal3.
 The metal fill of Metal1 to Metal3 is left out of the scratch session, and the touched nets are routed on Metal2 and Metal3 with their pins reached from Metal1.
 Their wiring is spliced into the patched DEF, and the finish stage removes each fill shape on Metal1 to Metal3 that lies closer to a new wire than the fill's own space (0.42 um) and a margin of 0.1 um, adds no fill, checks the router's rules, the wiring and antennas, and times the block with the flow's extraction.
-The Activ and GatPoly fill is drawn again from the new metal by the same script as release 1.3's, and the mask report compares it with release 1.3's.
+A Via1 enclosure on Metal1 clears no fill, because it lands on a cell pin or a Metal1 wire of its own net, which the fill already keeps its space from.
+The Activ and GatPoly fill is drawn again from the new metal by the same script as release 1.3's.
+``make r14-mask-report`` compares the GDS with release 1.3's mask by mask (a mask is the drawing and fill datatypes of its layer), fails on a change outside the five masks of the plan, and fails on a copy with a Metal4 and a Via3 box (``make mask-report-bad``).
 
 Decoupling capacitance
 ----------------------

@@ -34,6 +34,9 @@ foreach fill [$block getFills] {
 
 # fill out of the new wires' way: every fill shape closer to a routed wire than the fill's own
 # space is removed, on the wire's layer, and the space left stays open
+# a Via1 enclosure on Metal1 lands on a cell pin or on a Metal1 wire of its own net, which the
+# fill already keeps its space from, so it clears nothing there; the mask report shows whether
+# the drawn Metal1 changed
 set channel [open $eco2_fill_spaces]
 set fill_spaces [dict create {*}[read $channel]]
 close $channel
@@ -76,11 +79,13 @@ foreach name $routed {
         if {[$shape isVia]} {
             set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
             lassign [$shape getViaXY] via_x via_y
+            set landing [[$via getBottomLayer] getName]
             foreach box [$via getBoxes] {
                 set layer [[$box getTechLayer] getName]
                 if {$layer ni $r14_route_layers} {
                     error "r14_finish: net $name has a via on $layer"
                 }
+                if {$layer eq $landing && $landing eq [lindex $r14_route_layers 0]} continue
                 clear_fill $layer [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
                     [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]
             }
