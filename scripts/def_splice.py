@@ -75,7 +75,22 @@ def main():
             fail(f"net {name} has {connections} pins and no wiring in the scratch layout")
         spliced[name] = routed_blocks[name]
     body = "".join(spliced[name] for name in base_blocks)
-    Path(args.out).write_text(base[:start.end()] + body + base[end.start():])
+    text = base[:start.end()] + body + base[end.start():]
+
+    # the layout's DEF lists its pins by name, the supply pins first, while the start's database
+    # added the supply pins after the signal pins when the grid was built; the supply pins go last
+    # again, so that the database read from this file, and the views written from it, keep the
+    # start's pin order
+    pins_start, pins_end = section(text, "PINS", args.out)
+    pin_blocks = re.findall(r"^ *- .*?;\n", text[pins_start.end():pins_end.start()], flags=re.M | re.S)
+    if "".join(pin_blocks) != text[pins_start.end():pins_end.start()]:
+        fail(f"the PINS section of {args.base} cannot be read pin by pin")
+    supply = [block for block in pin_blocks if "+ SPECIAL" in block.split(";")[0].split("\n")[0]]
+    if not supply:
+        fail(f"{args.base} has no supply pin")
+    ordered = [block for block in pin_blocks if block not in supply] + supply
+    text = text[:pins_start.end()] + "".join(ordered) + text[pins_end.start():]
+    Path(args.out).write_text(text)
     print(f"def_splice: PASS {len(names)} nets spliced into {args.out}")
 
 
