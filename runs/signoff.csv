@@ -79,3 +79,19 @@ crumhorn_tmu_r13,setup_slack_ns,0.658304
 crumhorn_tmu_r13,synth_cells,31822
 crumhorn_tmu_r13,timed_endpoints,71786
 crumhorn_tmu_r13,wire_length_um,3.22733e+06
+crumhorn_tmu_r14,bench_due_latency_cycles,6
+crumhorn_tmu_r14,bench_edges_per_cycle,4
+crumhorn_tmu_r14,bench_restart_cycles,4
+crumhorn_tmu_r14,cell_area_um2,844543
+crumhorn_tmu_r14,core_area_um2,4.2039e+06
+crumhorn_tmu_r14,die_area_um2,4.29511e+06
+crumhorn_tmu_r14,excepted_endpoints,7577
+crumhorn_tmu_r14,exceptions,8
+crumhorn_tmu_r14,hold_slack_ns,0.081059
+crumhorn_tmu_r14,max_delays_ns,7.142
+crumhorn_tmu_r14,period_ns,7.142
+crumhorn_tmu_r14,power_mw,121.255
+crumhorn_tmu_r14,setup_slack_ns,0.658298
+crumhorn_tmu_r14,synth_cells,31788
+crumhorn_tmu_r14,timed_endpoints,71786
+crumhorn_tmu_r14,wire_length_um,3.23008e+06
