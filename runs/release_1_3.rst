@@ -362,15 +362,15 @@ TNS is 0 in every mode and corner of both.
 
 The IR drop on ``VDD`` rose by 2.0 mV, to 1.03%, within the 1.6% limit.
 Its worst point moved from the east strip to the east edge of the centre (1697 um, 711 um), where the rows of the hot region meet the halo of the east macro column, and the release's placement puts more of the virus's current there than release 1.2's did.
-The decap adds 20 uW at the typical corner and cannot explain it, and its cause was not traced further.
+The decap adds 20 uW at the typical corner and cannot explain it, and its cause was not traced further here; release 1.4's record traces it to the IR analysis of the decap cells' supply pins on a rail fed from one end (``runs/release_1_4.rst``, IR drop on VDD).
 Run r13-1, with the same stages and another spare mix, gave 14.30 mV, so the figure moves with the placement by about 2 mV.
 The skew with the sign-off's parasitics is the worse of the two at every corner, 0.419 ns at the slow corner, and the insertion delay stays under 2.2 ns.
 
 Not checked
 -----------
 
-- No metal ECO was tried with the spares, so the cost of a fix is estimated from the Liberty and the platform's wire values only (design review R28).
-- The clock leaf that a used spare flip-flop would take is not listed for each cluster (design review R27).
+- No metal ECO was tried with the spares in this release, so the cost of a fix is estimated from the Liberty and the platform's wire values only (design review R28); release 1.4 is the first.
+- The clock leaf that a used spare flip-flop would take is not listed for each cluster here (design review R27); release 1.4's record lists it.
 - No dynamic IR analysis was run, so the decap's effect on a transient is not shown.
 - The region map that places the decap comes from release 1.2's sign-off power. Release 1.3's own map (``make virus-regions`` on its sign-off) was not used to place it again.
 - The 160 MHz grade (release 2.0) has no spares, revision cells or decap. It would take the same settings on its own build, a new ``IDCODE`` version and its own sign-off, and its setup margin of +0.258 ns leaves less room for the decap's and the fill's cost.

@@ -432,6 +432,50 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``release_1_3.rst``
 
+   * - r14-1
+     - ``6ca0861``, project build
+     - release 1.4's metal-only revision on release 1.3's layout: 10 spares, 53 nets routed on Metal2 and Metal3 with every other net held, 0 router violations; sign-off of logic, timing and layout all passed (frozen with placement, base layers and Via3 to TopMetal1), decks only TM2.c; one Metal1 fill shape removed for nothing (R32)
+     - +0.658
+     - 0
+     - +0.081
+     - 0 (scratch route)
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_1_4.rst``
+
+   * - release-1.4a
+     - ``2d20509``, fresh clone
+     - make release: releases 1.0 to 1.3 and 2.0 rebuilt to their hashes, release 1.4 with its own checks, SIGNOFF OPEN (29 passed, only TM2.c open, pending), fill bound, paths, clock leaves; failed in handoff-1.4 on the order of VDD and VSS in the abstract, 66 min
+     - +0.658
+     - 0
+     - +0.081
+     - 0 (scratch route)
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_1_4.rst``
+
+   * - drc-extra-1.4
+     - ``2d20509``, project build
+     - the kit's main, extra and density rules on release 1.4's filled GDS (the same DEF and GDS as release-1.4a), only TM2.c (pending), 29 min at 4 threads
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_1_4.rst``
+
+   * - release-1.4
+     - ``bfcee43``, fresh clone
+     - make release after the splice's pin-order fix: releases 1.0 to 1.3 and 2.0 rebuilt to their hashes, release 1.4 with its own checks, fill bound, paths, clock leaves, views and picture, SIGNOFF OPEN (29 passed, only TM2.c open, pending), the same DEF and GDS as release-1.4a, 70 min
+     - +0.658
+     - 0
+     - +0.081
+     - 0 (scratch route)
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_1_4.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.
