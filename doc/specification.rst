@@ -848,7 +848,7 @@ The other kinds stand in two clusters of five, so their reach is longer, and ``m
 The spare flip-flops have their clock tied low.
 They take no clock power and add no sink to the tree, so insertion delay and skew are those of the logic alone.
 A fix that uses one connects its ``CLK`` to the output net of the nearest leaf buffer that is not behind a clock gate and drives fewer than eight sinks, the library's fanout limit, which adds one load of about 2 fF.
-About half of the leaf nets already drive eight sinks and about half of the leaves stand behind clock gates, so that leaf can lie some tens of micrometres further than the nearest one, or a spare buffer on a leaf net can take the load.
+About half of the leaves stand behind clock gates and many already drive eight sinks, so that leaf lies 25 um from a cluster's flip-flop at the median but up to 289 um for seven clusters (``make spare-leaves``), where a spare buffer on a leaf net can take the load instead.
 The spares are kept out of the scan chains, because a flip-flop with a tied clock shifts nothing and the chains stay balanced as stitched.
 A spare flip-flop that a fix puts to use stays outside the chains, so that revision loses the scan test of one register for each spare used.
 
