@@ -172,6 +172,8 @@ NEEDS.mask-report-bad = $(NEEDS.mask-report)
 NEEDS.changed-wires-picture = module:klayout.db module:matplotlib env:PDK_ROOT
 NEEDS.r14-mask-report = $(NEEDS.r14-layout) $(NEEDS.mask-report)
 NEEDS.r14-picture = $(NEEDS.r14-layout) $(NEEDS.changed-wires-picture)
+NEEDS.r14-rerouted = program:python3
+NEEDS.r14-rerouted-bad = $(NEEDS.r14-rerouted)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -1836,3 +1838,36 @@ r14-mask-report: r14-layout
 	$(MAKE) MASK_REPORT=$(R14_DIR)/mask_report mask-report mask-report-bad
 r14-picture: r14-layout
 	$(MAKE) MASK_REPORT=$(R14_DIR)/mask_report changed-wires-picture
+
+# nets whose wiring or pins differ between release 1.3's filled layout and release 1.4's, set
+# against the nets that the route stage took; a net changed outside that list fails
+.PHONY: r14-rerouted r14-rerouted-bad
+R14_REROUTED := $(R14_DIR)/rerouted
+R14_REROUTED_OLD ?= $(R14_START)/$(DESIGN).def
+R14_REROUTED_NEW ?= $(R14_DIR)/finish/$(DESIGN).def
+R14_REROUTED_NETS ?= $(R14_DIR)/route/routed_nets.txt
+r14-rerouted: scripts/def_wire_diff.py
+	@mkdir -p $(R14_REROUTED)
+	python3 scripts/def_wire_diff.py $(R14_REROUTED_OLD) $(R14_REROUTED_NEW) --routed $(R14_REROUTED_NETS) \
+	    --out $(R14_REROUTED)/rerouted.txt
+
+# the comparison must refuse a missing layout, a wire end that lost its coordinate, and a route
+# list without one of the new nets
+r14-rerouted-bad: scripts/def_wire_diff.py
+	@mkdir -p $(R14_REROUTED)/bad
+	if python3 scripts/def_wire_diff.py $(R14_REROUTED_OLD) $(R14_REROUTED)/bad/missing.def --routed $(R14_REROUTED_NETS) \
+	    --out $(R14_REROUTED)/bad/missing.txt 2> $(R14_REROUTED)/bad/missing_check.txt; then \
+	    echo "r14-rerouted-bad: a missing layout passed"; exit 1; fi
+	grep '^def_wire_diff: FAIL .*/missing.def does not exist$$' $(R14_REROUTED)/bad/missing_check.txt
+	awk '/^    - eco14_valid_named /{net = 1} net && !cut && sub(/\( \* -?[0-9]+ \)/, "( * )") {cut = 1} {print}' \
+	    $(R14_REROUTED_NEW) > $(R14_REROUTED)/bad/cut_wire.def
+	if python3 scripts/def_wire_diff.py $(R14_REROUTED_OLD) $(R14_REROUTED)/bad/cut_wire.def --routed $(R14_REROUTED_NETS) \
+	    --out $(R14_REROUTED)/bad/cut_wire.txt 2> $(R14_REROUTED)/bad/cut_wire_check.txt; then \
+	    echo "r14-rerouted-bad: a wire end without its coordinate passed"; exit 1; fi
+	grep "^def_wire_diff: FAIL .*/cut_wire.def:[0-9]*: cannot read the net statement, unexpected ')'$$" $(R14_REROUTED)/bad/cut_wire_check.txt
+	grep -vx 'eco14_valid_named' $(R14_REROUTED_NETS) > $(R14_REROUTED)/bad/routed_nets.txt
+	if python3 scripts/def_wire_diff.py $(R14_REROUTED_OLD) $(R14_REROUTED_NEW) --routed $(R14_REROUTED)/bad/routed_nets.txt \
+	    --out $(R14_REROUTED)/bad/short_list.txt > /dev/null 2> $(R14_REROUTED)/bad/short_list_check.txt; then \
+	    echo "r14-rerouted-bad: a net changed outside the route list passed"; exit 1; fi
+	grep "^def_wire_diff: FAIL nets changed outside the route stage's list: 1, first eco14_valid_named$$" \
+	    $(R14_REROUTED)/bad/short_list_check.txt

@@ -87,7 +87,15 @@ Both runs wrote the same DEF and GDS (``eco/release_1.4.sha256``, also those of 
    frozen    12 of 12 items passed; cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 51
 
 The sign-off's frozen check holds the ports, pins, pin order, outline, placement and base layers to release 1.3's filled DEF, and the wires, vias and fill of Via3 to TopMetal1.
-It counts 51 nets rerouted; the route stage took 53, of which two released neighbours came back with their old wiring and the unused revision tie cell's net has none, and the difference of one against that count was not traced.
+It counts 51 nets rerouted, and the route stage took 53.
+``make r14-rerouted`` compares the pins and the wiring of every net, supply nets included, between release 1.3's filled DEF and release 1.4's (``scripts/def_wire_diff.py``), and fails if a net outside the route stage's list has changed.
+Only the 53 nets differ, and 50 of them have new wiring: the 10 new nets, 18 nets whose pins changed too, and 22 released neighbours.
+Two released neighbours, ``g_domain[2].u_domain.u_accumulator.u_payload_gate._01_`` and ``g_domain[7].u_domain._0279_``, came back with their old wiring and pins.
+The remaining net is ``u_tap.g_revision[0].u_revision._1_``, which has no wire in either layout.
+Its pins changed, because the patch moved bit 28's net ``u_tap._222_`` from the ``L_LO`` output of ``u_low`` to the ``L_HI`` output of ``u_high``, and the unused output's net went the other way.
+It has a single pin, so the router's global route reports 52 nets.
+The sign-off's report gives only the count, and 51 is exactly the number of nets whose wiring or pins changed, so the tie net is the one that it counts beyond the rewired nets, and the two unchanged neighbours are the ones that it leaves out.
+``make r14-rerouted-bad`` sees the comparison fail on a missing DEF, on a wire end without its second coordinate, and on a route list without ``eco14_valid_named``.
 The equivalence check proves the revised netlist equal to the resynthesized one, and the RTL check equal to the patched RTL.
 
 Cone comparison and spares
@@ -404,10 +412,42 @@ Release 1.3's VDD drop rose 2.0 mV over release 1.2's, to 12.33 mV at (1697 um, 
 ``make ir-compare`` sets release 1.3's current, drop and cells around that point against release 1.2's, from both sign-offs.
 The current did not grow there: 0.577 mA in the 100 um square against 0.619 mA, 47.6 mA between the trunks against 48.6 mA, and the VDD grid is the same in both layouts.
 The point is the open east end of one Metal1 VDD rail (y = 710.64 um), fed only from its via stack at x = 1573.48 um, about 125 um away, because the next stripe lies over domain 6's SRAM.
-That rail carries 16 decap cells, and along it the drop climbs 4.50 mV, 3.19 mV of it over the decap, against 0.65 mV on release 1.2's rail.
-With the 26,626 decap cells taken out of release 1.3's layout and the same power (121.23 mW), the sign-off's IR check gave 9.32 mV at that point and 9.42 mV worst on the block, below release 1.2's 10.29 mV.
-The decap draws 0.007 mA between the trunks, so the added drop is the way the IR analysis treats the decap cells' supply pins on a rail fed from one end, not a drop that their current causes; VSS fell from 7.61 mV to 7.36 mV with the decap present.
-The rest, about 1.2 mV on that rail, is the placement: release 1.3 put 90 uA on it against 61 uA, further out.
+That rail carries 16 decap cells, and along it the drop climbs 4.50 mV, against 0.65 mV on release 1.2's rail.
+With the 26,626 decap cells taken out of release 1.3's layout and the same power (121.23 mW), the sign-off's IR check gave 9.32 mV at that point and 9.42 mV worst on the block, below release 1.2's 10.29 mV, and VSS rose from 7.36 mV to 7.61 mV.
+
+The IR step of the sign-off reads the routed database, the power of each instance from the power step, the sheet resistance of each layer (Metal1 0.135 ohm per square) and the six supply taps, and writes the voltage at every instance's supply pin and the current in every resistor of its network.
+It gives the decap cells no current.
+They are spacer cells in the LEF, and the step's power list leaves out all 26,626 of them, although the power step gives each ``sg13g2_decap_8`` 0.79 nW of leakage (20.4 uW in all, the difference between the 121.25 mW of the power step and the 121.23 mW that the IR step sums).
+The rail is 0.44 um wide, which gives 0.307 ohm/um and 38.3 ohm from the via stack to the open end.
+The 53 logic cells on it from the via stack to the end draw 90.34 uA, and a plain rail with those currents at their pins rises 2.15 mV from the first pin to the end.
+The decap's leakage would add less than 1 uV to that.
+
+The analysis puts 2.61 mV of its 4.50 mV in one step at x = 1616.8 um, between ``decap_232`` and ``decap_233``, where a plain rail rises 0.07 mV.
+There the last VDD finger of the flip-flop ``u_merge_tree.ranked_fraction[30]`` in the row above (x = 1616.57 um to 1616.83 um) and the first finger of ``decap_233`` in the row below (x = 1616.825 um to 1617.085 um) overlap by 5 nm on the rail.
+The analysis's network has no rail resistor across that spot.
+It carries the 67.35 uA that feeds every cell further east through one resistor from the centre of the flip-flop's finger to the centre of the decap's finger, and 2.61 mV at 67.35 uA is 38.7 ohm.
+A strip of Metal1 5 nm wide and 1.42 um long, the distance between the two centres, has 38.3 ohm.
+The rise therefore comes from the way the analysis models the cells' Metal1 pin shapes on the rail, which breaks the rail under the pins and joins its pieces through the overlaps of the pins, and not from any current of the decap.
+The same model lowers the drop elsewhere, since spans under wide pins do not rise at all (from 1602 um to 1616 um, under the flip-flop and three decap cells), and other steps of 0.1 mV to 0.35 mV lie where the pins of neighbouring cells meet.
+Release 1.4's sign-off gives the same figures to within 1 uV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail at y = 710.64 um, via stack to open end
+     - IR analysis
+     - by hand, plain rail
+   * - current of the cells east of the via (uA)
+     - 90.34, none on the decap
+     - 90.34, with the decap's leakage 90.35
+   * - rise from the first pin to the end (mV)
+     - 4.50
+     - 2.15
+   * - step between ``decap_232`` and ``decap_233`` (mV)
+     - 2.61
+     - 0.07
+
+The placement adds the remainder, because release 1.3 put 90 uA on that rail against release 1.2's 61 uA, further out.
 The decap is in the base layers, so a metal-only revision cannot take it out.
 Metal2 straps with Via1 near x = 1690 um could tie the one-ended rails to the rail at y = 695.52 um, which is fed at both ends, and lower the reported figure, but every Metal2 track there already carries wires between y = 695 um and 726 um, and this was not tried; the drop is within its limit either way.
 
@@ -532,6 +572,7 @@ Not checked
 - The patch was drawn by hand from the cone comparison; the random patterns, the sign-off's equivalence proof and the bench stand behind it, but no tool searched for a smaller patch.
 - Antennas on the new wires rest on the router's check (0 faults) and the sign-off's antenna check; the kit's stricter antenna deck was not run on the revision.
 - No dynamic IR analysis was run, and the Metal2 straps that could lower the reported VDD drop were not tried.
+- The IR analysis writes no resistor values, so the 38.7 ohm of the 5 nm joint is derived from its pin voltages and currents. The network of the run without decap was not kept, so how much of its 3.01 mV lower drop that joint accounts for was not measured.
 - The clock leaves are timed one cluster at a time at the slow corner in ``func`` mode with an estimated wire; hold at the fast corner and the other modes were not timed with a spare flip-flop connected.
 - The grade's netlist with the port budgets has been synthesized but not laid out or timed.
 - The SRAMs are black boxes to DRC and LVS.
