@@ -24,11 +24,14 @@ LAYOUT_RELEASE ?=
 export LAYOUT_RELEASE
 SDC_DIR := $(if $(GRADE),constraints/grade_$(GRADE),constraints)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(if $(GRADE),$(sort $(wildcard $(SDC_DIR)/*.sdc)))
+# a release's settings file, with the files that it sources
+RELEASE_SETTINGS ?= $(if $(LAYOUT_RELEASE),flow/release_$(LAYOUT_RELEASE).tcl)
 FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) \
-    $(if $(LAYOUT_RELEASE),flow/release_$(LAYOUT_RELEASE).tcl) $(SDC_FILES)
+    $(RELEASE_SETTINGS) $(SDC_FILES)
 # what the spare and decap steps of a later release read
 SPARE_INPUTS := $(if $(LAYOUT_RELEASE),flow/spares.tcl flow/revision_cells.tcl scripts/spare_clusters.py)
-DECAP_INPUTS := $(if $(LAYOUT_RELEASE),flow/decap.tcl flow/virus_regions.tsv runs/decap_capacitance.tsv)
+DECAP_REGIONS ?= flow/virus_regions.tsv
+DECAP_INPUTS := $(if $(LAYOUT_RELEASE),flow/decap.tcl $(DECAP_REGIONS) runs/decap_capacitance.tsv)
 # core clock of the bench runs, and the cases generated for it
 BENCH_PERIOD_NS ?= 7.142
 BENCH_CASES ?= $(wildcard tests/cases/*.hex)
@@ -111,11 +114,11 @@ NEEDS.eco2-signoff = $(NEEDS.eco2-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps
 NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff) $(NEEDS.eco2-signoff)
 NEEDS.release-1.1 = $(NEEDS.eco-signoff)
 NEEDS.release-1.2 = $(NEEDS.eco2-signoff)
-NEEDS.release = $(NEEDS.release-1.4)
+NEEDS.release = $(NEEDS.release-2.1)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff ci-flow early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
 NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
@@ -174,6 +177,24 @@ NEEDS.r14-mask-report = $(NEEDS.r14-layout) $(NEEDS.mask-report)
 NEEDS.r14-picture = $(NEEDS.r14-layout) $(NEEDS.changed-wires-picture)
 NEEDS.r14-rerouted = program:python3
 NEEDS.r14-rerouted-bad = $(NEEDS.r14-rerouted)
+NEEDS.spare-clocked-bad = $(NEEDS.spare-check)
+NEEDS.spare-clock-bad = $(NEEDS.spare-leaves)
+NEEDS.r21-source = $(NEEDS.eco-source)
+$(foreach goal,r21-bench r21-bench-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
+NEEDS.r21-function-signoff = $(NEEDS.eco-function-signoff)
+$(foreach goal,r21-synth r21-place r21-route r21-finish,$(eval NEEDS.$(goal) = $$(NEEDS.finish) program:patch))
+$(foreach goal,r21-fill r21-fill-bound release-2.1-hashes r21-match-margin r21-match-margin-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) program:patch))
+NEEDS.r21-macro-places-bad = program:python3
+NEEDS.r21-checks = $(NEEDS.r13-checks) $(NEEDS.grade-fill) program:patch
+NEEDS.r21-decap-report = $(NEEDS.r13-decap-report) program:patch
+NEEDS.r21-signoff = $(NEEDS.r13-signoff) $(NEEDS.spare-leaves) program:patch
+NEEDS.virus-regions-160 = $(NEEDS.virus-regions)
+NEEDS.release-2.1 = $(NEEDS.release-1.4) $(NEEDS.r21-signoff)
+NEEDS.release-1.3-1.4-hashes = $(NEEDS.eco2) program:patch
+NEEDS.handoff-2.1 = $(NEEDS.handoff)
+NEEDS.r21-picture = $(NEEDS.picture) program:patch
+NEEDS.r21-spare-clock-power = $(NEEDS.eco2) program:patch
+NEEDS.drc-extra-2.1 = $(NEEDS.drc-extra) program:patch
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -385,7 +406,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff ci-flow early
+ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -494,15 +515,16 @@ finish: $(FINAL_GDS)
 
 # clock insertion and skew on the routed block, every register and macro clock pin, each corner
 ROUTED_SPEF ?= $(BUILD_DIR)/route/6_route.spef
+CLOCK_SKEW_LIMIT ?= 0.6
 clock-tree: $(BUILD_DIR)/finish/7_final.odb
-	python3 scripts/clock_tree.py --def $(FINAL_DEF) --spef $(ROUTED_SPEF) --out $(BUILD_DIR)/finish/clock_tree.txt
+	python3 scripts/clock_tree.py --def $(FINAL_DEF) --spef $(ROUTED_SPEF) --skew-limit $(CLOCK_SKEW_LIMIT) --out $(BUILD_DIR)/finish/clock_tree.txt
 
 # the same with the sign-off's parasitics of each corner, from the folder of a sign-off run
 SIGNOFF_PARASITICS ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics
 clock-tree-signoff: $(BUILD_DIR)/finish/7_final.odb
 	python3 scripts/clock_tree.py --def $(FINAL_DEF) $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
 	    --corner-spef $(firstword $(subst _, ,$(corner)))=$(SIGNOFF_PARASITICS)/$(corner).spef) \
-	    --out $(BUILD_DIR)/finish/clock_tree_signoff.txt
+	    --skew-limit $(CLOCK_SKEW_LIMIT) --out $(BUILD_DIR)/finish/clock_tree_signoff.txt
 
 # the whole sign-off of release 1.0's routed block, with the project's own checks beside it
 # the IR maps read the sign-off run's voltage files, so they follow it even when it fails
@@ -524,11 +546,12 @@ release-1.0: finish $(OWN_CHECKS)
 release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --record $(ECO_START_RECORD)
 
-# every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, the 160 MHz grade and release
-# 1.3, each with its sign-off and own checks
+# every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, the 160 MHz grade, releases
+# 1.3 and 1.4, and release 2.1, each with its sign-off and own checks
 signoff:
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; $(MAKE) eco2-signoff || status=1; \
-	    $(MAKE) grade-signoff || status=1; $(MAKE) r13-signoff || status=1; $(MAKE) r14-signoff || status=1; exit $$status
+	    $(MAKE) grade-signoff || status=1; $(MAKE) r13-signoff || status=1; $(MAKE) r14-signoff || status=1; \
+	    $(MAKE) r21-signoff || status=1; exit $$status
 
 # release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
 # frozen files rebuilding release 1.0 to its recorded hashes
@@ -657,6 +680,11 @@ drc-extra-1.3: r13-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r13.toml
 .PHONY: drc-extra-1.4
 drc-extra-1.4: r14-layout $(BUILD_DIR)/drc_extra/$(DESIGN)_r14.toml
 	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r14.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r14 -j $(TOOL_THREADS)
+
+# the same on release 2.1's filled GDS
+.PHONY: drc-extra-2.1
+drc-extra-2.1: r21-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r21.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r21.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r21 -j $(TOOL_THREADS)
 
 # the maps must refuse a voltage file cut short
 ir-maps-bad: scripts/ir_map.py
@@ -1302,7 +1330,7 @@ release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 
 # the latest release
 .PHONY: release-1.2
-release: release-1.4
+release: release-2.1
 
 # picture of the grade's routed block
 .PHONY: grade-picture
@@ -1347,7 +1375,7 @@ DECAP_POWER ?= $(BUILD_DIR)/signoff/$(DESIGN)/power/instances.tsv
 decap-report: $(DECAP_DEF) $(DECAP_POWER) runs/decap_capacitance.tsv scripts/decap_report.py
 	@mkdir -p $(DECAP)
 	python3 scripts/decap_report.py report --def $(DECAP_DEF) --power $(DECAP_POWER) --capacitance runs/decap_capacitance.tsv \
-	    --out $(DECAP)/decap_report.rst | tee $(DECAP)/decap_report.txt
+	    --period-ns $(BENCH_PERIOD_NS) --out $(DECAP)/decap_report.rst | tee $(DECAP)/decap_report.txt
 
 # a power file with every second row left out, a table without sg13g2_decap_8, and a layout without decap
 decap_report_bad = if python3 scripts/decap_report.py report $(2) --out $(DECAP)/bad/$(1).rst > $(DECAP)/bad/$(1).txt; then \
@@ -1371,20 +1399,36 @@ SPARE_DEF ?= $(FINAL_DEF)
 SPARE_CHECK := $(BUILD_DIR)/spare_check
 # the edit file of a metal revision, which names the spares that it put to use
 SPARE_USED ?=
+# --clocked-flops where the spare flops are sinks of the tree
+SPARE_CHECK_ARGS ?=
 spare-check: scripts/spare_cells.py
 	@mkdir -p $(SPARE_CHECK)
 	python3 scripts/spare_cells.py --def $(SPARE_DEF) $(addprefix --lef ,$(CELL_LEFS)) $(if $(SPARE_USED),--used $(SPARE_USED)) \
-	    --out $(SPARE_CHECK)/spare_cells.rst
+	    $(SPARE_CHECK_ARGS) --out $(SPARE_CHECK)/spare_cells.rst
 
 # the check must fail on a copy of the layout without the spare cluster nearest the die centre
 spare-check-bad: scripts/spare_cells.py tests/cases/remove_spare_cluster.py
 	@mkdir -p $(SPARE_CHECK)/bad
 	python3 tests/cases/remove_spare_cluster.py $(SPARE_DEF) $(SPARE_CHECK)/bad/without_cluster.def
 	if python3 scripts/spare_cells.py --def $(SPARE_CHECK)/bad/without_cluster.def $(addprefix --lef ,$(CELL_LEFS)) \
-	    $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(SPARE_CHECK)/bad/spare_cells.txt > $(SPARE_CHECK)/bad/check.txt; then echo "the layout without a spare cluster passed"; exit 1; else test $$? -eq 1; fi
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_CHECK_ARGS) --out $(SPARE_CHECK)/bad/spare_cells.txt > $(SPARE_CHECK)/bad/check.txt; then echo "the layout without a spare cluster passed"; exit 1; else test $$? -eq 1; fi
 	cat $(SPARE_CHECK)/bad/check.txt
 	grep -E '^spare_cells: FAIL [0-9]+ registers? over 150\.0 um from a spare flop, the worst: [^ ]+ [0-9.]+ um at \(' $(SPARE_CHECK)/bad/check.txt
 	rm -f $(SPARE_CHECK)/bad/without_cluster.def
+
+# with the spare flops on the tree, a copy of the layout with one flop's clock moved onto its
+# cluster's tie net must fail
+.PHONY: spare-clocked-bad
+spare-clocked-bad: scripts/spare_cells.py
+	@mkdir -p $(SPARE_CHECK)/bad
+	sed -e 's/ ( spare_c052_flop CLK )//' -e 's/^\(    - spare_c052_tie0_net ( spare_c052_tie0 L_LO )\)/\1 ( spare_c052_flop CLK )/' \
+	    $(SPARE_DEF) > $(SPARE_CHECK)/bad/tied_clock.def
+	if python3 scripts/spare_cells.py --def $(SPARE_CHECK)/bad/tied_clock.def $(addprefix --lef ,$(CELL_LEFS)) --clocked-flops \
+	    --out $(SPARE_CHECK)/bad/tied_clock.txt > $(SPARE_CHECK)/bad/tied_clock_check.txt; then \
+	    echo "the layout with spare_c052_flop's clock tied passed"; exit 1; else test $$? -eq 1; fi
+	grep -F 'spare_cells: FAIL 1 spare flop not clocked from clk through the tree alone: spare_c052_flop/CLK reaches spare_c052_tie0 (sg13g2_tielo)' \
+	    $(SPARE_CHECK)/bad/tied_clock_check.txt
+	rm -f $(SPARE_CHECK)/bad/tied_clock.def
 
 # the leaf net of the clk tree that each spare flop would take, with the arrivals at the slow
 # corner before and after, from release 1.3's routed database and its sign-off parasitics
@@ -1392,7 +1436,9 @@ spare-check-bad: scripts/spare_cells.py tests/cases/remove_spare_cluster.py
 SPARE_LEAVES_DB ?= $(BUILD_DIR)/release_1.3/eco2/finish/7_final.odb
 SPARE_LEAVES_PARASITICS ?= $(BUILD_DIR)/signoff/release_r13/parasitics
 SPARE_LEAVES := $(BUILD_DIR)/spare_leaves
-spare_leaves = SPARE_LEAVES_DB=$(1) SPARE_LEAVES_PARASITICS=$(2) SPARE_LEAVES_OUT=$(3) \
+# SPARE_LEAVES_CLOCKED=1 requires every spare flop to be a sink of the tree already
+SPARE_LEAVES_CLOCKED ?= 0
+spare_leaves = SPARE_LEAVES_DB=$(1) SPARE_LEAVES_PARASITICS=$(2) SPARE_LEAVES_OUT=$(3) SPARE_LEAVES_CLOCKED=$(SPARE_LEAVES_CLOCKED) \
     $(call layout,flow/spare_leaves.tcl,$(3)/spare_leaves.log)
 spare-leaves: flow/spare_leaves.tcl $(FLOW_COMMON)
 	@mkdir -p $(SPARE_LEAVES)
@@ -1414,6 +1460,18 @@ spare-leaves-bad: flow/spare_leaves.tcl tests/cases/remove_spare_flop.tcl
 	    echo "the run without parasitics passed"; exit 1; fi
 	grep -F 'spare_leaves: parasitics file $(SPARE_LEAVES_BAD)/no_parasitics/slow_1p08V_125C.spef cannot be read' \
 	    $(SPARE_LEAVES_BAD)/no_parasitics/spare_leaves.log
+
+# with every spare flop required on the tree, a copy of the database with one flop's clock tied
+# back must fail
+.PHONY: spare-clock-bad
+spare-clock-bad: flow/spare_leaves.tcl tests/cases/unclock_spare_flop.tcl
+	@mkdir -p $(SPARE_LEAVES_BAD)/unclocked
+	DAMAGE_DB=$(SPARE_LEAVES_DB) DAMAGE_OUT=$(SPARE_LEAVES_BAD)/unclocked.odb DAMAGE_CLUSTER=spare_c052 \
+	    $(call layout,tests/cases/unclock_spare_flop.tcl,$(SPARE_LEAVES_BAD)/unclock_spare_flop.log)
+	if SPARE_LEAVES_CLOCKED=1 $(call spare_leaves,$(SPARE_LEAVES_BAD)/unclocked.odb,$(SPARE_LEAVES_PARASITICS),$(SPARE_LEAVES_BAD)/unclocked); then \
+	    echo "the database with spare_c052_flop unclocked passed"; exit 1; fi
+	grep -F 'spare_leaves: spare_c052_flop is not clocked by the tree' $(SPARE_LEAVES_BAD)/unclocked/spare_leaves.log
+	rm -f $(SPARE_LEAVES_BAD)/unclocked.odb
 
 # the virus's power map per region, which places release 1.3's decap, from release 1.2's sign-off
 .PHONY: virus-regions
@@ -1871,3 +1929,232 @@ r14-rerouted-bad: scripts/def_wire_diff.py
 	    echo "r14-rerouted-bad: a net changed outside the route list passed"; exit 1; fi
 	grep "^def_wire_diff: FAIL nets changed outside the route stage's list: 1, first eco14_valid_named$$" \
 	    $(R14_REROUTED)/bad/short_list_check.txt
+
+# release 2.1
+# the 160 MHz grade on release 1.4's function: release 1.4's sources with the patches of
+# eco/release_2.1/, synthesized with the port budgets and built from synthesis to the filled
+# layout by the stages of release 1.0 with the grade's constraints, release 2.0's pins and macro
+# places, and release 1.3's spares, revision cells, decap and fill keep-outs
+.PHONY: r21-source r21-bench r21-bench-bad r21-synth r21-place r21-route r21-finish r21-fill r21-checks r21-function-signoff r21-signoff \
+    r21-fill-bound r21-picture r21-macro-places-bad r21-decap-report r21-match-margin r21-match-margin-bad \
+    release-2.1 release-2.1-hashes handoff-2.1 virus-regions-160
+R21_DIR := $(BUILD_DIR)/release_2.1
+R21_PATCHES := $(R14_PATCHES) $(sort $(wildcard eco/release_2.1/*.patch))
+R21_SOURCE := $(R21_DIR)/source
+R21_RTL_FILES := $(R21_SOURCE)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(R21_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+R21_CONFIG := signoff/$(DESIGN)_r21.toml
+R21_CASE_FOLDER := tests/cases/release_2.1
+R21_CASES := $(wildcard $(R21_CASE_FOLDER)/*.hex)
+R21_RUNS := reset_restart empty_events
+R21_VARS = GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.1 RELEASE_SETTINGS="flow/release_1.3.tcl flow/release_2.1.tcl" \
+    DECAP_REGIONS=flow/virus_regions_160.tsv RTL_FILES="$(R21_RTL_FILES)" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
+    POWER_WINDOW_PS="$(GRADE_POWER_WINDOW_PS)" PINS_FROM=$(ECO2)/finish/$(DESIGN).def BENCH_CASES="$(R21_CASES)" \
+    CLOCK_SKEW_LIMIT=0.55 SYNTH_AS_RELEASED=
+R21_MAKE = $(MAKE) BUILD_DIR=$(R21_DIR) $(R21_VARS)
+R21_GRADE_DEF := $(GRADE_DIR)/eco2/finish/$(DESIGN).def
+
+# patched copy of the RTL and bench at the grade's period, with its design description; every
+# case comes from tests/cases/release_2.1, generated at 6.25 ns under release 1.4's function
+$(eval $(call stamp,$(R21_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R21_PATCHES) $(R21_CASES) $(GRADE_SDC_DIR)/period.sdc scripts/eco_source.py,release_2.1))
+$(R21_SOURCE)/design.json: $(R21_DIR)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R21_PATCHES)) --clock clk=$(GRADE_PERIOD_NS) \
+	    --sdc $(GRADE_SDC_DIR)/func.sdc --data 'tests/cases/release_2.1/*.hex' $(addprefix --run ,$(R21_RUNS)) --out $(R21_SOURCE)
+r21-source: $(R21_SOURCE)/design.json
+
+# bench runs of the copy in the simulator at the grade's period, every case of the release, on the
+# copy's RTL or, with R21_BENCH_RTL, on another; a failing run leaves its log as NAME.log.new
+R21_BENCH_RTL ?= $(R21_RTL_FILES)
+R21_BENCH ?= $(R21_DIR)/bench
+R21_BENCH_RUNS ?= $(basename $(notdir $(R21_CASES)))
+$(R21_BENCH)/files.f: $(R21_SOURCE)/design.json
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(R21_BENCH_RTL) $(R21_SOURCE)/tb/tmu_tb.sv; \
+	  printf '%s\n' $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $@
+$(R21_DIR)/%: BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
+$(R21_BENCH)/%.log: $(R21_BENCH)/files.f $(R21_CASE_FOLDER)/%.hex
+	$(call simulate,$<,$*,$@.new) || { grep -m 5 -E '^(MISMATCH|BENCH)' $@.new; exit 1; }
+	tail -1 $@.new | grep -qx 'BENCH PASS'
+	mv $@.new $@
+r21-bench: $(foreach run,$(R21_BENCH_RUNS),$(R21_BENCH)/$(run).log)
+	@echo "r21-bench: $(words $(R21_BENCH_RUNS)) runs passed at $(GRADE_PERIOD_NS) ns"
+
+# the bench must fail on release 1.4's RTL by its IDCODE (0x5C7A5001) alone, on release 2.0's RTL,
+# whose events without a domain restart, on a case folder without the case, and in the step that
+# withdraws a memory test on the fault of mutant-proof-bad
+R21_BAD := $(R21_DIR)/bench_bad
+R21_KEPT_RTL_FILES := $(patsubst $(R21_SOURCE)/%,$(R21_BAD)/kept/%,$(R21_RTL_FILES))
+r21-bench-bad: BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
+r21-bench-bad: r14-source grade-source $(R21_DIR)/bench/files.f tests/cases/mbist_withdrawn_kept.patch
+	$(MAKE) R21_BENCH=$(R21_BAD)/r14_rtl R21_BENCH_RTL="$(R14_RTL_FILES)" $(R21_BAD)/r14_rtl/files.f
+	if $(call simulate,$(R21_BAD)/r14_rtl/files.f,empty_events,$(R21_BAD)/r14_rtl/empty_events.log); then \
+	    echo "r21-bench-bad: release 1.4's RTL passed"; exit 1; fi
+	tail -1 $(R21_BAD)/r14_rtl/empty_events.log | grep -qx 'BENCH FAIL'
+	grep -E '^MISMATCH ' $(R21_BAD)/r14_rtl/empty_events.log > $(R21_BAD)/r14_rtl/mismatches.txt
+	grep -E '^MISMATCH .*: test access port: IDCODE .* read 0x5c7a5001$$' $(R21_BAD)/r14_rtl/mismatches.txt
+	if grep -v -E ': test access port: IDCODE .* read 0x5c7a5001$$' $(R21_BAD)/r14_rtl/mismatches.txt; then \
+	    echo "r21-bench-bad: release 1.4's RTL differs in more than IDCODE"; exit 1; fi
+	$(MAKE) R21_BENCH=$(R21_BAD)/r20_rtl R21_BENCH_RTL="$(GRADE_RTL_FILES)" $(R21_BAD)/r20_rtl/files.f
+	if $(call simulate,$(R21_BAD)/r20_rtl/files.f,empty_events,$(R21_BAD)/r20_rtl/empty_events.log); then \
+	    echo "r21-bench-bad: release 2.0's RTL passed the empty-event check"; exit 1; fi
+	tail -1 $(R21_BAD)/r20_rtl/empty_events.log | grep -qx 'BENCH FAIL'
+	grep -m 3 -E '^MISMATCH .*: match_restart 1 in cycle 4 of the event of cycle [0-9]+, which names no domain$$' \
+	    $(R21_BAD)/r20_rtl/empty_events.log
+	grep -E '^MISMATCH .*: test access port: IDCODE .* read 0x3c7a5001$$' $(R21_BAD)/r20_rtl/empty_events.log
+	@mkdir -p $(R21_BAD)/no_cases
+	if $(call simulate,$(R21_DIR)/bench/files.f,empty_events +cases=$(R21_BAD)/no_cases,$(R21_BAD)/no_cases/empty_events.log); then \
+	    echo "r21-bench-bad: the run without its case passed"; exit 1; fi
+	tail -1 $(R21_BAD)/no_cases/empty_events.log | grep -qx 'BENCH FAIL'
+	grep -x -F 'MISMATCH no case file for test empty_events in $(R21_BAD)/no_cases' $(R21_BAD)/no_cases/empty_events.log
+	rm -rf $(R21_BAD)/kept && mkdir -p $(R21_BAD)/kept
+	cp -r $(R21_SOURCE)/rtl $(R21_BAD)/kept/rtl
+	patch -p1 --forward --batch -d $(R21_BAD)/kept -i $(CURDIR)/tests/cases/mbist_withdrawn_kept.patch
+	$(MAKE) R21_BENCH=$(R21_BAD)/kept R21_BENCH_RTL="$(R21_KEPT_RTL_FILES)" $(R21_BAD)/kept/files.f
+	if $(call simulate,$(R21_BAD)/kept/files.f,mbist,$(R21_BAD)/kept/mbist.log); then \
+	    echo "r21-bench-bad: the RTL that keeps the withdrawn flag passed"; exit 1; fi
+	tail -1 $(R21_BAD)/kept/mbist.log | grep -qx 'BENCH FAIL'
+	grep -E '^MISMATCH .*: test access port: memory test after the withdrawn one not done in [0-9]+ cycles, status 0x20000$$' \
+	    $(R21_BAD)/kept/mbist.log
+
+# release 2.1 keeps release 2.0's pins, which are release 1.2's
+r21-synth r21-place r21-route r21-finish: r21-%: r21-source $(ECO2)/finish/$(DESIGN).def
+	$(R21_MAKE) $*
+
+# lock, design and bench of the patched copy, as CI runs them
+r21-function-signoff: r21-source
+	signoff run $(R21_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/r21_function -j $(TOOL_THREADS)
+
+# the virus's power map per region of release 2.0, which places release 2.1's decap, from a
+# sign-off run of release 2.0
+GRADE_POWER_SIGNOFF ?= $(BUILD_DIR)/signoff/$(DESIGN)_$(GRADE_NAME)
+virus-regions-160: scripts/decap_report.py
+	python3 scripts/decap_report.py regions --def $(R21_GRADE_DEF) --period-ns $(GRADE_PERIOD_NS) \
+	    --power $(GRADE_POWER_SIGNOFF)/power/instances.tsv --out flow/virus_regions_160.tsv
+
+# ECO 1's hold stage on the routed database, timed with the sign-off's parasitics of the routed
+# layout, then ECO 2's fill
+R21_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R21_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
+    ECO_HOLD_START=$(R21_DIR)/finish/7_final.odb
+R21_FILL_VARS = $(R21_ECO_VARS) ECO2_START_DIR=$(R21_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R21_CONFIG) \
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish"
+R21_LAYOUT := $(R21_DIR)/eco2/layout
+r21-fill: r21-source $(ECO2)/finish/$(DESIGN).def
+	$(R21_MAKE) $(R21_FILL_VARS) eco2-layout
+
+# own checks on the filled layout of release 2.1: floorplan with release 2.0's macro places, the
+# spares' spread, the checks of release 2.0, and the fill's own failing cases
+R21_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad spare-clocked-bad
+r21-checks: r21-fill grade-fill r21-bench r21-bench-bad
+	$(R21_MAKE) $(R21_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
+	$(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) SCAN_NETLIST=$(R21_LAYOUT)/finish/$(DESIGN).v \
+	    ROUTED_SPEF=$(R21_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R21_RTL_FILES)" POWER_BENCH=$(R21_SOURCE)/tb/tmu_tb.sv \
+	    MACROS_FROM=$(R21_GRADE_DEF) SPARE_CHECK_ARGS=--clocked-flops $(R21_CHECKS)
+	$(MAKE) r21-macro-places-bad
+
+# the macro check must fail on a copy of the layout with one SRAM flipped
+r21-macro-places-bad: scripts/check_floorplan.py
+	@mkdir -p $(R21_DIR)/macro_places_bad
+	sed -E '0,/^( *- g_domain\\\[0\\\]\.u_domain\.u_sram_low\.u_macro RM_IHPSG13_\S+ .*\) )N ;/s//\1FN ;/' \
+	    $(R21_LAYOUT)/stitch/4_stitch.def > $(R21_DIR)/macro_places_bad/flipped.def
+	if python3 scripts/check_floorplan.py $(addprefix --lef ,$(CELL_LEFS)) --placed $(R21_DIR)/macro_places_bad/flipped.def \
+	    --macros-from $(R21_GRADE_DEF) --only macro_places > $(R21_DIR)/macro_places_bad/check.txt; then \
+	    echo "the flipped macro passed"; exit 1; else test $$? -eq 1; fi
+	grep -E '^FAIL macro_places: g_domain\[0\]\.u_domain\.u_sram_low\.u_macro at .* FN, reference .* N$$' $(R21_DIR)/macro_places_bad/check.txt
+
+# timing with the fill held at ground, against release 2.1's sign-off: setup at least +0.05 ns
+# in every mode, hold at least +0.050 ns
+R21_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_r21
+r21-fill-bound: r21-fill
+	$(R21_MAKE) FILL_BOUND_BASE=$(R21_DIR)/eco1/finish/$(DESIGN).def FILL_BOUND_DEF=$(R21_DIR)/eco2/finish/$(DESIGN).def \
+	    FILL_BOUND_SIGNOFF=$(R21_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0.05 FILL_BOUND_SETUP_MODES="func shift mbist" fill-bound fill-bound-bad
+
+# the decap of each region against the virus's switched capacitance, and the leakage that the
+# spares and the decap add, which must refuse release 2.0's layout, without either
+r21-decap-report: r21-fill scripts/added_leakage.py
+	$(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) DECAP_POWER=$(R21_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
+	python3 scripts/added_leakage.py --def $(R21_LAYOUT)/finish/$(DESIGN).def $(LEAKAGE_LIBERTY) --out $(R21_LAYOUT)/decap/added_leakage.tsv
+	if python3 scripts/added_leakage.py --def $(R21_GRADE_DEF) $(LEAKAGE_LIBERTY) --out $(R21_LAYOUT)/decap/bad/added_leakage.tsv \
+	    2> $(R21_LAYOUT)/decap/bad/added_leakage.txt; then echo "release 2.0's layout passed"; exit 1; fi
+	grep -F 'added_leakage: FAIL $(R21_GRADE_DEF) lacks spare cells or decap' $(R21_LAYOUT)/decap/bad/added_leakage.txt
+
+# the match interface's worst slack at the slow corner with the sign-off's parasitics, at the
+# grade's budget of 65% of the period and at the fixed 4.6 ns of the 140 MHz block
+R21_MATCH := $(R21_DIR)/match_margin
+match_margin = MATCH_DB=$(R21_DIR)/eco2/finish/7_final.odb MATCH_SPEF=$(1) MATCH_FIXED_NS=4.6 MATCH_OUT=$(2).tsv \
+    $(call layout,scripts/match_margin.tcl,$(2).log)
+r21-match-margin: r21-fill scripts/match_margin.tcl
+	@mkdir -p $(R21_MATCH)
+	$(R21_MAKE) R21_MATCH=$(R21_MATCH) r21-match-margin-run
+.PHONY: r21-match-margin-run
+r21-match-margin-run:
+	$(call match_margin,$(R21_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef,$(R21_MATCH)/match_margin)
+
+# the script must stop on parasitics that do not exist
+r21-match-margin-bad: r21-fill scripts/match_margin.tcl
+	@mkdir -p $(R21_MATCH)/bad
+	if $(R21_MAKE) R21_MATCH=$(R21_MATCH) r21-match-margin-missing > /dev/null; then echo "the missing parasitics passed"; exit 1; fi
+	grep -F 'match_margin: FAIL parasitics file $(R21_MATCH)/bad/missing.spef cannot be read' $(R21_MATCH)/bad/match_margin.log
+	test ! -e $(R21_MATCH)/bad/match_margin.tsv
+.PHONY: r21-match-margin-missing
+r21-match-margin-missing:
+	$(call match_margin,$(R21_MATCH)/bad/missing.spef,$(R21_MATCH)/bad/match_margin)
+
+# the clock power of the spare flip-flops on the tree in the sign-off's virus analysis: their own
+# and their share of the leaf buffers; release 2.0's layout, with no spare, must fail
+.PHONY: r21-spare-clock-power
+r21-spare-clock-power: r21-fill scripts/spare_clock_power.py
+	@mkdir -p $(R21_DIR)/spare_clock/bad
+	python3 scripts/spare_clock_power.py --def $(R21_DIR)/eco2/finish/$(DESIGN).def --power $(R21_SIGNOFF_DIR)/power/instances.tsv \
+	    --out $(R21_DIR)/spare_clock/spare_clock_power.txt
+	if python3 scripts/spare_clock_power.py --def $(R21_GRADE_DEF) --power $(R21_SIGNOFF_DIR)/power/instances.tsv \
+	    --out $(R21_DIR)/spare_clock/bad/spare_clock_power.txt > $(R21_DIR)/spare_clock/bad/check.txt; then \
+	    echo "release 2.0's layout passed"; exit 1; fi
+	grep -F 'spare_clock_power: FAIL $(R21_GRADE_DEF) has no spare flip-flop with a clock net' $(R21_DIR)/spare_clock/bad/check.txt
+
+# release 2.1's sign-off, with its own checks beside it
+r21-signoff: r21-fill
+	status=0; $(MAKE) r21-checks || status=1; \
+	    signoff run $(R21_CONFIG) --record --out $(R21_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) r21-fill-bound r21-decap-report r21-match-margin r21-match-margin-bad r21-spare-clock-power || status=1; \
+	    $(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) SIGNOFF_PARASITICS=$(R21_SIGNOFF_DIR)/parasitics clock-tree-signoff || status=1; \
+	    $(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) SPARE_LEAVES_DB=$(R21_DIR)/eco2/finish/7_final.odb SPARE_LEAVES_CLOCKED=1 \
+	    SPARE_LEAVES_PARASITICS=$(R21_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad spare-clock-bad || status=1; \
+	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R21_SIGNOFF_DIR)/ir IRMAP=$(R21_DIR)/irmap IR_CONFIG=$(R21_CONFIG) || status=1; \
+	    exit $$status
+
+# the layout that make builds for release 2.1 must be the released one, DEF and GDS
+release-2.1-hashes: r21-fill scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(R21_DIR)/eco2/finish/$(DESIGN).def --gds $(R21_DIR)/eco2/finish/$(DESIGN).gds \
+	    --record eco/release_2.1.sha256
+
+# picture of release 2.1's routed block, beside a map of its spare clusters and decap
+r21-picture: r21-fill scripts/spare_decap_map.py
+	$(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) routed-picture
+	python3 scripts/spare_decap_map.py --def $(R21_LAYOUT)/finish/$(DESIGN).def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --picture $(R21_LAYOUT)/finish/layout.png --title "release 2.1" --out $(R21_LAYOUT)/finish/spares_decap.png
+
+# the views of release 2.1, in $(R21_LAYOUT)/handoff, whose abstract must equal release 2.0's in
+# outline, pins, pin order, taps and obstructions
+R21_LEF := $(R21_LAYOUT)/handoff/$(DESIGN).lef
+handoff-2.1: r21-fill handoff-2.0
+	$(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) handoff-views
+	python3 scripts/lef_compare.py --lef $(R21_LEF) --reference $(GRADE_LEF) --macro $(DESIGN) | tee $(R21_LAYOUT)/handoff/lef_compare.txt
+	grep -q '^ *sg13g2_dfrbp_1 spare_c000_flop ' $(R21_LAYOUT)/handoff/$(DESIGN).v
+
+# release 2.1: from a clean checkout, releases 1.0 to 1.4 and 2.0 held to their recorded hashes,
+# release 2.1 from synthesis to the filled GDS, its own checks, its sign-off, the fill's timing
+# bound, the decap report, the spares' clock, its views and picture; the release bars stay off for
+# the same reason as release 1.2's
+# release 2.0, releases 1.3 and 1.4, and release 2.1 each need only release 1.2's layout, so they
+# are built side by side, each in its own folder at the pinned thread count
+.PHONY: release-1.3-1.4-hashes
+release-1.3-1.4-hashes:
+	$(MAKE) release-1.3-hashes
+	$(MAKE) release-1.4-hashes
+release-2.1: release-1.0-hashes release-1.1-hashes release-1.2-hashes
+	$(MAKE) -j 3 release-2.0-hashes release-1.3-1.4-hashes r21-fill
+	status=0; $(MAKE) r21-signoff R21_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r21 || status=1; \
+	    $(MAKE) handoff-2.1 r21-picture || status=1; \
+	    python3 scripts/layout_hash.py --def $(R21_DIR)/eco2/finish/$(DESIGN).def --gds $(R21_DIR)/eco2/finish/$(DESIGN).gds \
+	    --write $(R21_DIR)/release_2.1.sha256 || status=1; exit $$status

@@ -1,8 +1,8 @@
 set faults {}
 
 # every endpoint constrained, every input delayed
-# the spare flops' clock pins are tied until a metal change uses them, so a list of unclocked
-# pins that holds nothing else is dropped
+# the spare flops' clock pins are tied until a metal change uses them, or until the tree takes
+# them where it clocks them, so a list of unclocked pins that holds nothing else is dropped
 with_output_to_variable setup_findings {check_setup -verbose}
 set kept {}
 set unclocked {}
@@ -17,7 +17,8 @@ foreach line [concat [split $setup_findings \n] {{}}] {
     }
     if {[llength $unclocked]} {
         set pins [lmap pin [lrange $unclocked 1 end] {string trim $pin}]
-        if {[llength $pins] && ![llength [lsearch -all -inline -regexp -not $pins {^spare_c\d+_flop/CLK$}]]} {
+        set spares_tied [expr {$spare_flop_clock eq "tied" || !([info exists ::clock_tree_built] && $::clock_tree_built)}]
+        if {$spares_tied && [llength $pins] && ![llength [lsearch -all -inline -regexp -not $pins {^spare_c\d+_flop/CLK$}]]} {
             puts "checks: [llength $pins] spare flops with their clock tied"
         } else {
             lappend kept {*}$unclocked

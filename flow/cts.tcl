@@ -83,10 +83,36 @@ proc tap_region {x y} {
 
 # sinks of clk by region
 set clock_net [$block findNet clk]
+set clocked_spares {}
+if {$spare_flop_clock eq "tree"} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_c\d+_flop$} [$inst getName]]} continue
+        # the spares are kept from the repairs, so their protection is lifted until the tree stands
+        set pin [$inst findITerm CLK]
+        set tie_net [$pin getNet]
+        $inst setDoNotTouch 0
+        $tie_net setDoNotTouch 0
+        $pin disconnect
+        $pin connect $clock_net
+        $tie_net setDoNotTouch 1
+        lappend clocked_spares $inst
+    }
+    if {![llength $clocked_spares]} {
+        error "cts: no spare flip-flop to clock"
+    }
+    puts "cts: [llength $clocked_spares] spare flip-flops join the tree"
+}
 set regions [dict create]
 foreach iterm [$clock_net getITerms] {
     lassign [$iterm getAvgXY] found x y
-    dict lappend regions [tap_region $x $y] [list $iterm $x $y]
+    set region [tap_region $x $y]
+    # a read capture register at the outer end of its macros stands in the strip's region, whose
+    # clock shares only the trunk with the macros'
+    if {$capture_tap eq "channel" &&
+        [regexp {^g_domain\\?\[([0-9]+)\\?\]\.u_domain\.u_queue\.capture\\?\[} [[$iterm getInst] getName] -> domain]} {
+        set region channel$domain
+    }
+    dict lappend regions $region [list $iterm $x $y]
 }
 dict for {region sinks} $regions {
     puts "cts: $region has [llength $sinks] sinks"
@@ -368,19 +394,43 @@ proc delay_branch {branch master} {
     [$buffer findITerm A] connect $output
     lappend delay_cells $name
 }
+# earliest read capture register of each pair, by domain
+proc capture_arrivals {} {
+    set earliest [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {![regexp {^g_domain\\?\[([0-9]+)\\?\]\.u_domain\.u_queue\.capture\\?\[} $name -> domain]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $earliest $domain] || $arrival < [dict get $earliest $domain]} {
+            dict set earliest $domain $arrival
+        }
+    }
+    return $earliest
+}
+
 for {set round 0} {$round < 12 && [llength $macro_branches]} {incr round} {
     estimate_parasitics -placement
     set arrivals [tap_arrivals]
+    if {$macro_clock_reference eq "capture"} {
+        set captures [capture_arrivals]
+    }
     set changed 0
     foreach branch $macro_branches {
         set buffer [$block findInst $branch]
         lassign [dict get $arrivals [dict get $branch_taps $branch]] early late
         set aim [expr {($early + $late) / 2 - $macro_clock_lead}]
+        if {$macro_clock_reference eq "capture"} {
+            regexp {[0-9]+$} $branch domain
+            if {![dict exists $captures $domain]} {
+                error "cts: domain $domain has no read capture register"
+            }
+            set aim [expr {[dict get $captures $domain] - $macro_clock_lead}]
+        }
         set pins [get_pins -of_objects [get_nets [[[$buffer findITerm X] getNet] getName]] -filter "direction == input"]
         set arrival [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
         puts [format "cts: round %d %-28s %.3f, aim %.3f" $round $branch $arrival $aim]
         set short [expr {$aim - $arrival}]
-        foreach {least master} {0.75 sg13g2_dlygate4sd3_1 0.33 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2} {
+        foreach {least master} $macro_branch_steps {
             if {$short > $least} {
                 delay_branch $branch $master
                 incr changed
@@ -392,6 +442,9 @@ for {set round 0} {$round < 12 && [llength $macro_branches]} {incr round} {
 }
 detailed_placement
 
+foreach inst $clocked_spares {
+    $inst setDoNotTouch 1
+}
 foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }

@@ -94,6 +94,24 @@ foreach {net x} $stock_positions {
     incr regular
 }
 puts [format "grid: %d regular TopMetal1 stripes, centre %.2f to %.2f um" $regular $centre_start $centre_end]
+
+# straps at the centre's edges
+# the centre's rails end at the macro columns, up to a stripe pitch beyond their last via stack,
+# so an upright strap of each net just inside each edge ties them to the rails that run on
+# through the channels and gaps, which the stripes over the columns feed
+if {[llength $centre_edge_straps]} {
+    dict with centre_edge_straps {
+        foreach {edge inward} [list $centre_start 1 $centre_end -1] {
+            foreach net {VDD VSS} step {0 1} {
+                set x [expr {$edge + $inward * ($macro_halo + $inset + $step * ($width + $spacing) + $width / 2)}]
+                add_pdn_stripe -grid core -layer $layer -nets $net -width $width -offset [expr {$x - $core_left}] \
+                    -pitch $die_width -number_of_straps 1
+            }
+        }
+        add_pdn_connect -grid core -layers [list Metal1 $layer]
+    }
+    puts "grid: $layer straps at the centre's edges"
+}
 # under a wide trunk a via stack as wide as the trunk would block Metal2 to Metal4 at every row,
 # so the stacks from the rails keep the width of a regular stripe's
 if {$rail_stack_columns} {

@@ -61,6 +61,8 @@ set stock_stripe_offset 13.6
 set feed_stripe_spacing 5.0
 set sram_strap_offset 10.0
 set sram_strap_pitch 40.0
+# upright straps of each net just inside the centre's edges, or none
+set centre_edge_straps {}
 # the first grid is the reference of the IR map before the grid work, the final grid is
 # derived in the specification from that map and the congestion map
 # trunk widths are given for the feed columns at one, three and five sixths of the width
@@ -113,6 +115,16 @@ set clock_tree_skew 0.3
 # before their channel's registers
 set macro_clock_lead 0.0
 set macro_clock_buffer sg13g2_buf_8
+# read capture registers on the tap of the region where they stand (region), or of their
+# macros' channel (channel)
+set capture_tap region
+# the lead counts from the middle of the channel's registers (channel), or from the earliest read
+# capture register of the pair (capture)
+set macro_clock_reference channel
+# the branch delay, as the shortfall above which each cell goes in
+set macro_branch_steps {0.75 sg13g2_dlygate4sd3_1 0.33 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2}
+# spare flip-flops with their clock pin tied (tied), or sinks of the tree (tree)
+set spare_flop_clock tied
 
 # timing repair
 # the SRAM inputs need hold margin for the router's detours
@@ -133,14 +145,14 @@ set decap_insertion 0
 # finish
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 
-# later release
-# a release's own file adds what its layout carries beyond release 1.0's
-if {[info exists ::env(LAYOUT_RELEASE)] && $::env(LAYOUT_RELEASE) ne ""} {
-    source flow/release_$::env(LAYOUT_RELEASE).tcl
-}
-
 # speed grade
 # a grade's own file names its constraints and the settings that its period moves
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     source flow/grade_$::env(GRADE).tcl
+}
+
+# later release
+# a release's own file adds what its layout carries beyond release 1.0's, or beyond its grade's
+if {[info exists ::env(LAYOUT_RELEASE)] && $::env(LAYOUT_RELEASE) ne ""} {
+    source flow/release_$::env(LAYOUT_RELEASE).tcl
 }

@@ -16,6 +16,8 @@ set db_file [need_env SPARE_LEAVES_DB]
 set parasitics_dir [need_env SPARE_LEAVES_PARASITICS]
 set out_dir [need_env SPARE_LEAVES_OUT]
 set spef_file $parasitics_dir/slow_1p08V_125C.spef
+# with SPARE_LEAVES_CLOCKED set, every spare flop must already be a sink of the tree
+set need_clocked [expr {[info exists ::env(SPARE_LEAVES_CLOCKED)] && $::env(SPARE_LEAVES_CLOCKED) eq "1"}]
 set table_file $out_dir/spare_leaves.tsv
 set record_file $out_dir/spare_leaves.rst
 file delete -force $table_file $record_file
@@ -280,8 +282,9 @@ if {![dict size $clusters]} {
 set clusters [lsort [dict keys $clusters]]
 
 set table [open $table_file.part w]
-puts $table [join {cluster flop leaf_net driver driver_cell tap_pin distance_um driver_distance_um sinks_before fanout_after arrival_before_ns arrival_after_ns largest_change_ps new_sink_arrival_ns deviation_before_ps deviation_after_ps skew_change_ps sinks} \t]
+puts $table [join {cluster flop leaf_net driver driver_cell tap_pin distance_um driver_distance_um sinks_before fanout_after arrival_before_ns arrival_after_ns largest_change_ps new_sink_arrival_ns deviation_before_ps deviation_after_ps skew_change_ps sinks state} \t]
 set rows {}
+set clocked 0
 set scratch $out_dir/leaf_net.spef
 
 foreach cluster $clusters {
@@ -291,6 +294,39 @@ foreach cluster $clusters {
     }
     set clock_pin [$flop findITerm CLK]
     lassign [pin_point $clock_pin] flop_x flop_y
+
+    # a flop that the tree already clocks needs no new wire
+    set own_net [$clock_pin getNet]
+    if {$own_net ne "NULL" && [info exists gated_net($own_net)]} {
+        if {$gated_net($own_net)} {
+            fail "${cluster}_flop is clocked behind a clock gate"
+        }
+        set driver [driver_of $own_net]
+        lassign [pin_point $driver] driver_x driver_y
+        set driver_distance [expr {abs($driver_x - $flop_x) + abs($driver_y - $flop_y)}]
+        set loads {}
+        foreach iterm [$own_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set sink_names [lmap iterm $loads {pin_name $iterm}]
+        set arrivals [lmap name $sink_names {arrival $name}]
+        set deviation_now [format %.2f [expr {[deviation $sink_names $tree_mean_before] * 1000}]]
+        set fanout [expr {[llength $loads] + [llength [$own_net getBTerms]]}]
+        set row [list $cluster ${cluster}_flop [$own_net getName] [pin_name $driver] [[[$driver getInst] getMaster] getName] \
+            [pin_name $clock_pin] 0.0 [format %.1f [expr {double($driver_distance) / $dbu}]] [llength $loads] $fanout \
+            [format %.4f [tcl::mathfunc::max {*}$arrivals]] [format %.4f [tcl::mathfunc::max {*}$arrivals]] 0.00 \
+            [format %.4f [arrival ${cluster}_flop/CLK]] $deviation_now $deviation_now 0.00 [join $sink_names ,] clocked]
+        puts $table [join $row \t]
+        lappend rows $row
+        incr clocked
+        puts "$cluster clocked by [$own_net getName], [lrange $row 7 13]"
+        continue
+    }
+    if {$need_clocked} {
+        fail "${cluster}_flop is not clocked by the tree"
+    }
 
     # nearest eligible leaf
     # the distance is taken to the nearest pin of the net, driver or sink, because a metal fix
@@ -404,7 +440,7 @@ foreach cluster $clusters {
         [format %.1f $length] [format %.1f [expr {double($driver_distance) / $dbu}]] [llength $loads] $fanout_after \
         [format %.4f [tcl::mathfunc::max {*}$before]] [format %.4f [tcl::mathfunc::max {*}$after]] [format %.2f $largest_change] \
         [format %.4f $spare_arrival] [format %.2f [expr {$deviation_before * 1000}]] [format %.2f [expr {$deviation_after * 1000}]] \
-        [format %.2f [expr {($deviation_after - $deviation_before) * 1000}]] [join $sink_names ,]]
+        [format %.2f [expr {($deviation_after - $deviation_before) * 1000}]] [join $sink_names ,] unclocked]
     puts $table [join $row \t]
     lappend rows $row
     puts "$cluster [lrange $row 2 2] [lrange $row 6 16]"
@@ -433,10 +469,10 @@ if {$largest_fanout > 8} {
 }
 
 # record table
-set record_rows [list {cluster {leaf net} sinks {distance (um)} {arrival (ns)} {change (ps)} {new sink (ns)} {skew change (ps)}}]
+set record_rows [list {cluster {leaf net} state sinks {distance (um)} {arrival (ns)} {change (ps)} {new sink (ns)} {skew change (ps)}}]
 foreach row $rows {
-    lassign $row cluster flop net driver cell tap length driver_length sinks fanout before after change spare deviation_before deviation_after skew
-    lappend record_rows [list $cluster ``$net`` $sinks $length $before $change $spare $skew]
+    lassign $row cluster flop net driver cell tap length driver_length sinks fanout before after change spare deviation_before deviation_after skew names state
+    lappend record_rows [list $cluster ``$net`` $state $sinks $length $before $change $spare $skew]
 }
 set widths {}
 foreach heading [lindex $record_rows 0] {
@@ -453,5 +489,5 @@ close $record
 file rename -force $table_file.part $table_file
 file rename -force $record_file.part $record_file
 
-puts [format "spare_leaves: %d clusters, %d within 150 um of their leaf, farthest %.1f um, largest change on an existing sink %.2f ps, largest fanout after %d" \
-    [llength $rows] $near $farthest $largest_change $largest_fanout]
+puts [format "spare_leaves: %d clusters, %d clocked by the tree, %d within 150 um of their leaf, farthest %.1f um, largest change on an existing sink %.2f ps, largest fanout after %d" \
+    [llength $rows] $clocked $near $farthest $largest_change $largest_fanout]

@@ -378,7 +378,7 @@ def check_scan(check, settings, design, scan_report):
             swapped += int(words[1])
     scan = [name for name, (master, _, _) in design.components.items() if master.startswith("sg13g2_sdf")]
     plain = [name for name, (master, _, _) in design.components.items() if master.startswith("sg13g2_dfrbp")]
-    # spare flip-flops have their clock tied and stay out of the chains
+    # spare flip-flops stay out of the chains, tied off or held in reset
     spares = [name for name in plain if re.fullmatch(r"spare_c\d+_flop", name)]
     plain = [name for name in plain if name not in spares]
     excluded = settings["scan_excluded"].rstrip("*")

@@ -232,6 +232,8 @@ def main():
     parser.add_argument("--radius", type=float, default=150.0, help="largest Manhattan distance in um from a register to a spare flop")
     parser.add_argument("--out", required=True, help="report, .rst or .txt")
     parser.add_argument("--used", help="edit file of a metal revision, whose spare lines name the spares it put to use")
+    parser.add_argument("--clocked-flops", action="store_true",
+                        help="the spare flops are sinks of the clk tree, held in reset, rather than tied off")
     args = parser.parse_args()
     if not args.out.endswith((".rst", ".txt")):
         parser.error("--out must end in .rst or .txt")
@@ -295,10 +297,31 @@ def main():
         if not used_spares:
             stop(f"{args.used} names no used spare")
 
+    # the clock of a spare flop, traced up through the tree's buffers to the clk port
+    def clock_source(net):
+        for _ in range(64):
+            drivers = [(instance, other) for instance, other in nets[net]
+                       if instance == "PIN" or other in masters[components[instance][0]]["outputs"]]
+            if len(drivers) != 1:
+                return f"net {net} with {len(drivers)} drivers"
+            instance, other = drivers[0]
+            if instance == "PIN":
+                return "clk" if other == "clk" else f"port {other}"
+            master = components[instance][0]
+            if CLOCK_GATE.match(master):
+                return f"clock gate {instance}"
+            if not BUFFER.match(master) or len(masters[master]["inputs"]) != 1:
+                return f"{instance} ({master})"
+            net = net_of.get((instance, next(iter(masters[master]["inputs"]))))
+            if net is None:
+                return f"{instance} with an open input"
+        return f"a chain of 64 buffers above {net}"
+
     # tie nets and outputs
     loose = []
     loaded = []
     idle = []
+    unclocked = []
     for name, number in sorted(spares.items()):
         master = components[name][0]
         if TIE_KIND.match(name.rsplit("_", 1)[1]):
@@ -306,6 +329,11 @@ def main():
         functional_inputs = 0
         for pin in sorted(masters[master]["inputs"]):
             net = net_of.get((name, pin))
+            if args.clocked_flops and name.endswith("_flop") and pin == "CLK" and name not in used_spares:
+                source = clock_source(net) if net is not None else "nothing"
+                if source != "clk":
+                    unclocked.append(f"{name}/CLK reaches {source}")
+                continue
             if net is None:
                 loose.append(f"{name}/{pin} unconnected")
                 continue
@@ -331,6 +359,8 @@ def main():
         failures.append(f"{counted(len(idle), 'used spare')} without a load or a driven input: {'; '.join(idle[:5])}")
     if loose:
         failures.append(f"{counted(len(loose), 'spare input')} not held by a tie cell of the spare's cluster: {'; '.join(loose[:5])}")
+    if unclocked:
+        failures.append(f"{counted(len(unclocked), 'spare flop')} not clocked from clk through the tree alone: {'; '.join(unclocked[:5])}")
     if loaded:
         failures.append(f"{counted(len(loaded), 'spare output')} with a load: {'; '.join(loaded[:5])}")
 

@@ -9,6 +9,7 @@ from generate_cases import RUNS, generate, run_segment
 committed = Path(__file__).resolve().parent / "cases"
 grade = committed / "grade_160"
 release_1_4 = committed / "release_1.4"
+release_2_1 = committed / "release_2.1"
 GRADE_PERIOD_NS = 6.25
 
 
@@ -46,7 +47,7 @@ def test_grade_cases_are_current(tmp_path):
 
 def test_case_budget():
     assert len(RUNS | generate_cases.BLOCK_RUNS | generate_cases.RELEASE_1_4_RUNS) <= 12
-    for folder in (committed, grade, release_1_4):
+    for folder in (committed, grade, release_1_4, release_2_1):
         assert sum(path.stat().st_size for path in folder.glob("*.hex")) < 10 * 1024 * 1024
 
 
@@ -126,7 +127,9 @@ def test_order_check_writes_at_the_last_marker_and_drops_before_it():
     assert trace.model.overflow_drops == 0
 
 
-def test_resets_fall_in_each_restart_cycle():
+@pytest.mark.parametrize("period_ns", [generate_cases.PERIOD_NS, GRADE_PERIOD_NS])
+def test_resets_fall_in_each_restart_cycle(period, period_ns):
+    period(period_ns)
     plans = generate_cases.run_reset_restart()
     cuts = [plan.segment.length - 1 - max(plan.segment.events) for plan in plans[:-1]]
     assert cuts == list(generate_cases.RESTART_CYCLES)
@@ -150,6 +153,18 @@ def test_release_1_4_cases_are_current(tmp_path):
     for name in set(report) - set(generate_cases.RELEASE_1_4_RUNS):
         assert generate_cases.empty_events(report[name][0]), name
     assert generate_cases.empty_event_restart
+
+
+def test_release_2_1_cases_are_current(tmp_path):
+    report = generate_cases.generate_release_2_1(tmp_path)
+    same_cases(tmp_path, release_2_1)
+    assert set(report) - {"toggles"} == set(RUNS | generate_cases.BLOCK_RUNS | generate_cases.RELEASE_1_4_RUNS)
+    # a run of the grade without an event that names no domain keeps the grade's case
+    for name in RUNS:
+        changed = bool(generate_cases.empty_events(report[name][0]))
+        assert filecmp.cmp(tmp_path / f"{name}.hex", grade / f"{name}.hex", shallow=False) != changed, name
+    assert generate_cases.empty_event_restart
+    assert generate_cases.RELEASE == 22
 
 
 def test_empty_events_keep_every_other_output():

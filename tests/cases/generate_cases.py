@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Writes the generated bench cases of crumhorn_tmu (tests/cases/*.hex), at
---period-ns 6.25 those of the 160 MHz grade (tests/cases/grade_160/*.hex), and
-with --release 1.4 those of release 1.4 (tests/cases/release_1.4/*.hex).
+--period-ns 6.25 those of the 160 MHz grade (tests/cases/grade_160/*.hex),
+with --release 1.4 those of release 1.4 (tests/cases/release_1.4/*.hex), and
+with --release 2.1 every run of release 1.4 at the grade's period
+(tests/cases/release_2.1/*.hex).
 
-usage: generate_cases.py [--head-depth N] [--period-ns NS] [--release 1.4] [OUTPUT_FOLDER]
+usage: generate_cases.py [--head-depth N] [--period-ns NS] [--release 1.4|2.1] [OUTPUT_FOLDER]
 
 Every file this script writes is generated: edit the script, not the files.
 Each run of the testbench reads one file with $readmemh.  The reference
@@ -30,6 +32,7 @@ PERIOD = 4 * CYCLE
 ALL = 0xFF
 
 PERIOD_NS = 7.142
+GRADE_PERIOD_NS = 6.25
 TCK_NS = 50.0
 RESET_NS = 150.0
 
@@ -1024,14 +1027,15 @@ def toggles(plan, trace):
     return words, lanes
 
 
-def generate(folder, period_ns=PERIOD_NS):
+def generate(folder, period_ns=PERIOD_NS, runs=None):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     report = {}
     previous = period_in_use
     use_period(period_ns)
-    try:
+    if runs is None:
         runs = RUNS | BLOCK_RUNS if period_ns == PERIOD_NS else RUNS
+    try:
         for name, build in runs.items():
             plans = build()
             watchdog = sum(plan.segment.length for plan in plans) + WATCHDOG_SLACK
@@ -1080,27 +1084,54 @@ def generate_release_1_4(folder):
     return report
 
 
+def generate_release_2_1(folder):
+    """Every run of release 1.4 at the grade's period, under release 1.4's model."""
+    global empty_event_restart
+    folder = Path(folder)
+    empty_event_restart = False
+    try:
+        report = generate(folder, GRADE_PERIOD_NS, RUNS | BLOCK_RUNS | RELEASE_1_4_RUNS)
+    finally:
+        empty_event_restart = True
+    for stale in folder.glob("*.hex"):
+        if stale.stem not in report:
+            stale.unlink()
+    return report
+
+
+# clk period of each later release
+RELEASE_PERIODS = {
+    "1.4": PERIOD_NS,
+    "2.1": GRADE_PERIOD_NS,
+}
+
+
 def main():
     global depth
     parser = argparse.ArgumentParser(description="Writes the generated bench cases.")
     parser.add_argument("--head-depth", type=int, default=HEAD_DEPTH)
-    parser.add_argument("--period-ns", type=float, default=PERIOD_NS, help="clk period of the bench runs")
-    parser.add_argument("--release", choices=["1.4"],
+    parser.add_argument("--period-ns", type=float, help=f"clk period of the bench runs (default {PERIOD_NS})")
+    parser.add_argument("--release", choices=sorted(RELEASE_PERIODS),
                         help="the cases of a later release, which change or add to the block's")
     parser.add_argument("folder", nargs="?")
     arguments = parser.parse_args()
     depth = arguments.head_depth
     if arguments.release:
-        if arguments.period_ns != PERIOD_NS:
-            parser.error("release 1.4 is a release of the 140 MHz block")
+        period_ns = RELEASE_PERIODS[arguments.release]
+        if arguments.period_ns not in (None, period_ns):
+            parser.error(f"release {arguments.release} runs at {period_ns} ns")
         folder = arguments.folder or here / f"release_{arguments.release}"
+    if arguments.release == "1.4":
         report = generate_release_1_4(folder)
         for name, (plans, traces) in report.items():
             events = " ".join(f"{index}:{cycle}" for index, cycle in empty_events(plans))
             kind = "new" if name in RELEASE_1_4_RUNS else "changed"
             print(f"{name:16s} {kind:7s} empty events (segment:cycle) {events}")
         return
-    report = generate(arguments.folder or here, arguments.period_ns)
+    if arguments.release == "2.1":
+        report = generate_release_2_1(folder)
+    else:
+        report = generate(arguments.folder or here, arguments.period_ns or PERIOD_NS)
     sustained, virus = report.pop("toggles")
     print(f"bit changes of stream words and lanes: sustained {sustained[0]} and {sustained[1]}, "
           f"virus {virus[0]} and {virus[1]}")
