@@ -503,6 +503,7 @@ KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.re
 $(FINAL_DEF): $(BUILD_DIR)/finish/7_final.odb
 	@touch -c $@
 $(STREAM_TECH): $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(@D)
 	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CELL_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    -e 's|<map-file>sg13g2.map|<map-file>$(PLATFORM_DIR)/sg13g2.map|' $< > $@
 # the SRAM layout holds bit-cell kit cells that are empty by design: $(call stream_gds,def,gds,log)
