@@ -2082,24 +2082,19 @@ r21-decap-report: r21-fill scripts/added_leakage.py
 # the match interface's worst slack at the slow corner with the sign-off's parasitics, at the
 # grade's budget of 65% of the period and at the fixed 4.6 ns of the 140 MHz block
 R21_MATCH := $(R21_DIR)/match_margin
-match_margin = MATCH_DB=$(R21_DIR)/eco2/finish/7_final.odb MATCH_SPEF=$(1) MATCH_FIXED_NS=4.6 MATCH_OUT=$(2).tsv \
-    $(call layout,scripts/match_margin.tcl,$(2).log)
+match_margin = GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.1 MATCH_DB=$(R21_DIR)/eco2/finish/7_final.odb MATCH_SPEF=$(1) MATCH_FIXED_NS=4.6 \
+    MATCH_OUT=$(2).tsv $(call layout,scripts/match_margin.tcl,$(2).log)
 r21-match-margin: r21-fill scripts/match_margin.tcl
 	@mkdir -p $(R21_MATCH)
-	$(R21_MAKE) R21_MATCH=$(R21_MATCH) r21-match-margin-run
-.PHONY: r21-match-margin-run
-r21-match-margin-run:
 	$(call match_margin,$(R21_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef,$(R21_MATCH)/match_margin)
 
 # the script must stop on parasitics that do not exist
 r21-match-margin-bad: r21-fill scripts/match_margin.tcl
 	@mkdir -p $(R21_MATCH)/bad
-	if $(R21_MAKE) R21_MATCH=$(R21_MATCH) r21-match-margin-missing > /dev/null; then echo "the missing parasitics passed"; exit 1; fi
+	if $(call match_margin,$(R21_MATCH)/bad/missing.spef,$(R21_MATCH)/bad/match_margin) > /dev/null; then \
+	    echo "the missing parasitics passed"; exit 1; fi
 	grep -F 'match_margin: FAIL parasitics file $(R21_MATCH)/bad/missing.spef cannot be read' $(R21_MATCH)/bad/match_margin.log
 	test ! -e $(R21_MATCH)/bad/match_margin.tsv
-.PHONY: r21-match-margin-missing
-r21-match-margin-missing:
-	$(call match_margin,$(R21_MATCH)/bad/missing.spef,$(R21_MATCH)/bad/match_margin)
 
 # the clock power of the spare flip-flops on the tree in the sign-off's virus analysis: their own
 # and their share of the leaf buffers; release 2.0's layout, with no spare, must fail

@@ -55,7 +55,7 @@ proc worst {direction ports} {
 # the budget of the constraints, then the same outside delay fixed at the 140 MHz figure
 set rows {}
 set period [get_property [get_clocks clk] period]
-foreach {label budget} [list "65% of $period ns" [expr {0.65 * $period}] "fixed" $fixed_budget] {
+foreach {label budget} [list "65% of [format %.2f $period] ns" [expr {0.65 * $period}] "fixed" $fixed_budget] {
     set_input_delay {*}$clk_arrival -max $budget $inputs
     set_output_delay {*}$clk_arrival -max $budget $outputs
     foreach direction {in out} ports [list $inputs $outputs] {
