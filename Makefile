@@ -195,6 +195,8 @@ NEEDS.handoff-2.1 = $(NEEDS.handoff)
 NEEDS.r21-picture = $(NEEDS.picture) program:patch
 NEEDS.r21-spare-clock-power = $(NEEDS.eco2) program:patch
 NEEDS.drc-extra-2.1 = $(NEEDS.drc-extra) program:patch
+NEEDS.r21-ir-straps = $(NEEDS.eco2) $(NEEDS.ir-maps) program:patch
+NEEDS.r21-ir-straps-bad = program:python3
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -2096,6 +2098,25 @@ r21-match-margin-bad: r21-fill scripts/match_margin.tcl
 	grep -F 'match_margin: FAIL parasitics file $(R21_MATCH)/bad/missing.spef cannot be read' $(R21_MATCH)/bad/match_margin.log
 	test ! -e $(R21_MATCH)/bad/match_margin.tsv
 
+# the drop of each rail on release 2.1's filled layout with the Metal4 straps at the centre's edges
+# taken out, the same cells, wires and power otherwise: the drop before and after the straps
+R21_STRAPLESS := $(R21_DIR)/strapless
+.PHONY: r21-ir-straps r21-ir-straps-bad
+r21-ir-straps: r21-fill scripts/strip_straps.py scripts/ir_map.py
+	@mkdir -p $(R21_STRAPLESS)
+	python3 scripts/strip_straps.py --def $(R21_DIR)/eco2/finish/$(DESIGN).def --layer Metal4 --out $(R21_STRAPLESS)/$(DESIGN).def
+	ln -sf $(abspath $(R21_DIR)/eco2/finish/$(DESIGN).gds) $(R21_STRAPLESS)/$(DESIGN).gds
+	signoff run $(R21_CONFIG) -D layout=strapless --only power,ir --out $(R21_STRAPLESS)/signoff -j $(TOOL_THREADS)
+	python3 scripts/ir_map.py --ir $(R21_STRAPLESS)/signoff/ir --config $(R21_CONFIG) --out $(R21_STRAPLESS)/irmap \
+	    --scale-mv $(IR_SCALE_MV) --label "without the centre's edge straps"
+
+# release 2.0's layout has no such strap, so the copy must fail
+r21-ir-straps-bad: scripts/strip_straps.py
+	@mkdir -p $(R21_STRAPLESS)/bad
+	if python3 scripts/strip_straps.py --def $(R21_GRADE_DEF) --layer Metal4 --out $(R21_STRAPLESS)/bad/$(DESIGN).def \
+	    > $(R21_STRAPLESS)/bad/check.txt; then echo "release 2.0's layout gave a strapless copy"; exit 1; fi
+	grep -F 'strip_straps: FAIL $(R21_GRADE_DEF) has no upright Metal4 strap of 1000 um or more' $(R21_STRAPLESS)/bad/check.txt
+
 # the clock power of the spare flip-flops on the tree in the sign-off's virus analysis: their own
 # and their share of the leaf buffers; release 2.0's layout, with no spare, must fail
 .PHONY: r21-spare-clock-power
@@ -2117,6 +2138,7 @@ r21-signoff: r21-fill
 	    $(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) SPARE_LEAVES_DB=$(R21_DIR)/eco2/finish/7_final.odb SPARE_LEAVES_CLOCKED=1 \
 	    SPARE_LEAVES_PARASITICS=$(R21_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad spare-clock-bad || status=1; \
 	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R21_SIGNOFF_DIR)/ir IRMAP=$(R21_DIR)/irmap IR_CONFIG=$(R21_CONFIG) || status=1; \
+	    $(MAKE) r21-ir-straps r21-ir-straps-bad || status=1; \
 	    exit $$status
 
 # the layout that make builds for release 2.1 must be the released one, DEF and GDS
