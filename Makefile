@@ -194,6 +194,8 @@ NEEDS.release-1.3-1.4-hashes = $(NEEDS.eco2) program:patch
 NEEDS.handoff-2.1 = $(NEEDS.handoff)
 NEEDS.r21-picture = $(NEEDS.picture) program:patch
 NEEDS.r21-spare-clock-power = $(NEEDS.eco2) program:patch
+NEEDS.r21-unit-cells = program:python3 env:FLOW_HOME env:PDK_ROOT $(NEEDS_LIBERTY)
+NEEDS.r21-unit-cells-bad = $(NEEDS.r21-unit-cells) program:sed
 NEEDS.drc-extra-2.1 = $(NEEDS.drc-extra) program:patch
 NEEDS.r21-ir-straps = $(NEEDS.eco2) $(NEEDS.ir-maps) program:patch
 NEEDS.r21-ir-straps-bad = program:python3
@@ -2053,7 +2055,7 @@ r21-checks: r21-fill grade-fill r21-bench r21-bench-bad
 	$(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) SCAN_NETLIST=$(R21_LAYOUT)/finish/$(DESIGN).v \
 	    ROUTED_SPEF=$(R21_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R21_RTL_FILES)" POWER_BENCH=$(R21_SOURCE)/tb/tmu_tb.sv \
 	    MACROS_FROM=$(R21_GRADE_DEF) SPARE_CHECK_ARGS=--clocked-flops $(R21_CHECKS)
-	$(MAKE) r21-macro-places-bad
+	$(MAKE) r21-macro-places-bad r21-unit-cells r21-unit-cells-bad
 
 # the macro check must fail on a copy of the layout with one SRAM flipped
 r21-macro-places-bad: scripts/check_floorplan.py
@@ -2176,3 +2178,20 @@ release-2.1: release-1.0-hashes release-1.1-hashes release-1.2-hashes
 	    $(MAKE) handoff-2.1 r21-picture || status=1; \
 	    python3 scripts/layout_hash.py --def $(R21_DIR)/eco2/finish/$(DESIGN).def --gds $(R21_DIR)/eco2/finish/$(DESIGN).gds \
 	    --write $(R21_DIR)/release_2.1.sha256 || status=1; exit $$status
+
+# cells per unit and port logic of release 2.0's and release 2.1's synthesized netlists, side by side
+.PHONY: r21-unit-cells r21-unit-cells-bad
+UNIT_CELLS := $(R21_DIR)/unit_cells
+r21-unit-cells: scripts/unit_cells.py
+	@mkdir -p $(UNIT_CELLS)
+	python3 scripts/unit_cells.py --netlist 2.0=$(GRADE_DIR)/synth/$(DESIGN).v --netlist 2.1=$(R21_DIR)/synth/$(DESIGN).v \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) --rst $(UNIT_CELLS)/unit_cells.rst --tsv $(UNIT_CELLS)/unit_cells.tsv
+
+# a copy of release 2.1's netlist with the first nand2b instance line cut after its master must fail
+r21-unit-cells-bad: scripts/unit_cells.py
+	@mkdir -p $(UNIT_CELLS)/bad
+	sed '0,/^  sg13g2_nand2b_1 /s/^\(  sg13g2_nand2b_1\) .*/\1/' $(R21_DIR)/synth/$(DESIGN).v > $(UNIT_CELLS)/bad/$(DESIGN).v
+	if python3 scripts/unit_cells.py --netlist 2.1=$(UNIT_CELLS)/bad/$(DESIGN).v $(addprefix --liberty ,$(SLOW_LIBERTY)) \
+	    --rst $(UNIT_CELLS)/bad/unit_cells.rst --tsv $(UNIT_CELLS)/bad/unit_cells.tsv > $(UNIT_CELLS)/bad/check.txt; then \
+	    echo "the cut netlist passed"; exit 1; else test $$? -eq 1; fi
+	grep -E '^unit_cells: FAIL $(UNIT_CELLS)/bad/$(DESIGN)\.v:[0-9]+: cannot parse the instance sg13g2_nand2b_1 ' $(UNIT_CELLS)/bad/check.txt
