@@ -245,11 +245,12 @@ all: place
 # a stage reruns when the content of its inputs or the tool's version changes, so each stamp
 # holds their hashes and is rewritten only when these differ; paths count from the build
 # folder, so that a copy of the folder keeps its stages
+# each make writes its own temporary file, since make release checks one stamp from two makes
 define stamp
 $(1): FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's| $(BUILD_DIR)/| |'; echo "$(3)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2) | sed 's| $(BUILD_DIR)/| |'; echo "$(3)"; } > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # synthesis
