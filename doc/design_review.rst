@@ -21,6 +21,11 @@ Rows R30 to R32 come from a review of release 1.4's metal-only revision, its pla
 It worked the cycles around an event that names no domain, the memory test and reset through the RTL and proved the new ``tmu_realign`` against the function's definition and against release 1.3 in every reachable state (k-induction, smtbmc with z3), compared the GDS of both releases layer by layer, and read the paths, loads and slews of the new nets in the trial sign-off.
 It found no fault in the cycles, the modes, the reset, the timing or the held layers.
 
+Rows R33 to R38 come from a review of release 2.1's plan (the specification's section Release 2.1, its settings, the changed clock-tree and spare scripts, its make targets and sign-off configuration) by a reading that had no part in them, on the trial layout of run r21-1.
+It recomputed the skew with both extractions, traced every spare flip-flop's clock, reset and data nets, read the SRAM read paths and the port budgets in the trial sign-off's reports, and worked the release's targets through its make targets.
+It found the clock plan, the timing and the budgets within their targets on the trial, and the faults below in the scripts and documents that carry the plan.
+Row R39 was found while the release was built.
+
 Bench runs are named by their plusarg.
 The bench runs named here pass on the RTL and on both netlists, and the checks on the routed block pass, in run final-1 (``make signoff`` from a clean checkout), and ``runs/`` records each run with its result.
 
@@ -193,3 +198,38 @@ The bench runs named here pass on the RTL and on both netlists, and the checks o
      - minor
      - A Via1 enclosure on Metal1 clears no fill, because it lands on metal of its own net that the fill already keeps its space from. The mask report shows that the drawn Metal1 stays unchanged.
      - ``make r14-mask-report`` on release 1.4
+   * - R33
+     - The spare check still required every spare input to be held by a tie cell of its cluster, ``CLK`` included. On run r21-1 it failed on all 107 spare flip-flops, whose clocks the tree now drives, and its failing case then failed for that reason as well as for the removed cluster.
+     - serious
+     - ``scripts/spare_cells.py --clocked-flops`` traces each unused spare flip-flop's ``CLK`` up through buffers to the ``clk`` port, fails behind a clock gate or on any other driver, and still holds ``D`` and ``RESET_B`` to the cluster's tie cell. Release 2.1's checks run it so.
+     - ``make spare-check`` in release 2.1's checks; ``make spare-clocked-bad`` (a copy with one flop's clock moved to its tie net)
+   * - R34
+     - Release 2.1's copy of the sources could not be built. No case folder of release 2.1 existed, the generator refused release 1.4's cases at 6.25 ns, and without a bench patch the bench read the 7.142 ns cases of ``tests/cases`` and ``tests/cases/release_1.4`` whatever its design description named, with neither ``reset_restart`` nor ``empty_events`` among its runs. The grade's memory-test withdraw step was also left out.
+     - serious
+     - ``generate_cases.py --release 2.1`` writes all twelve cases at 6.25 ns under release 1.4's function into ``tests/cases/release_2.1``. Release 2.1's bench patches read only that folder and carry the grade's withdraw step.
+     - ``make r21-source r21-bench``, and the sign-off's bench and gatesim on release 2.1
+   * - R35
+     - The bench kept release 1.4's ``IDCODE`` of 0x5C7A5001 against release 2.1's RTL, which reads 0x6C7A5001, so every run that reads ``IDCODE`` would fail.
+     - serious
+     - ``eco/release_2.1/idcode_bench.patch`` sets 0x6C7A5001.
+     - ``make r21-bench``; ``make r21-bench-bad``, which must see release 1.4's RTL fail on ``IDCODE`` alone
+   * - R36
+     - The target that was to report the match interface's margin at 65% of 6.25 ns and at a fixed 4.6 ns had no recipe, so it passed without measuring anything. On the trial the sign-off gives ``match_valid`` +0.678 ns at 4.06 ns, so about +0.141 ns at 4.6 ns, and the outputs +1.263 ns.
+     - minor
+     - ``scripts/match_margin.tcl`` times both budgets on the filled layout with the sign-off's slow parasitics and fails on parasitics that do not exist.
+     - ``make r21-match-margin r21-match-margin-bad`` in release 2.1's sign-off
+   * - R37
+     - The macro branches took their last delay cell only when more than 0.12 ns short of their aim, but ``sg13g2_buf_2`` adds about 0.07 ns there, so three branches stopped 0.11 ns to 0.12 ns short and the leads reached 0.38 ns at the tree's estimate, not the 0.25 ns to 0.31 ns that the plan gave.
+     - minor
+     - Release 2.1 adds a ``buf_2`` above a shortfall of 0.07 ns (``macro_branch_steps``), so each branch ends within 0.07 ns of its aim. Release 2.0 keeps its steps, so that it rebuilds to its hashes.
+     - the branch rounds of the clock-tree stage's log; ``make clock-tree`` and ``make clock-tree-signoff``
+   * - R38
+     - The specification and two scripts still said that the spare flip-flops' clock is tied. The clock-tree checks of ``flow/checks.tcl`` also dropped a list of unclocked pins that held only spare flip-flops, which after the tree would hide a spare that the tree failed to clock.
+     - minor
+     - The specification states that from release 2.1 on the spare flip-flops are sinks held in reset. The check drops that list only before the tree is built or where the spares' clock is tied.
+     - the clock-tree, route and finish stages' checks on release 2.1
+   * - R39
+     - The decap of each region is sized from its switched capacitance, the virus's power over ``V^2 f``, and the script that writes the regions and the decap report both took f at 140 MHz. At 160 MHz the switched capacitance was 14% too high.
+     - minor
+     - ``make virus-regions-160`` and release 2.1's decap report pass the grade's period.
+     - the header of ``flow/virus_regions_160.tsv`` (6.25 ns); ``make r21-decap-report``

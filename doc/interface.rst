@@ -407,9 +407,9 @@ A configuration packet accepted in cycle 0 or earlier takes effect as usual.
 A word that the sequencer holds at the port during the event is taken in cycle 2 and discarded, so a stream whose queue was full starts again with the others.
 The sequencer learns of the restart from the match event, which it receives as the block does, and offers the first vector of its new pattern in cycle 4 or later.
 ``match_timestamp`` holds ``T`` until the next restart and is 0 after reset.
-In releases 1.0 to 1.3, ``match_restart`` is 1 for one cycle for each event, also for an event that names no domain, and ``match_timestamp`` then shows that event's ``T``.
+In releases 1.0 to 1.3 and 2.0, ``match_restart`` is 1 for one cycle for each event, also for an event that names no domain, and ``match_timestamp`` then shows that event's ``T``.
 
-From release 1.4 on, an event that names no domain (``match_domains`` at 0) gives no ``match_restart``, and ``match_timestamp`` keeps the value that it had before, in the event's cycle 4 and after it.
+From release 1.4 on, and in release 2.1, an event that names no domain (``match_domains`` at 0) gives no ``match_restart``, and ``match_timestamp`` keeps the value that it had before, in the event's cycle 4 and after it.
 Such an event is still taken and passes cycles 1 to 4 as any other does, so the events before and after it keep their cycles.
 A named event one cycle before or after it, or during its cycles 1 to 4, restarts its domains in its own cycle 4 with its own ``T``.
 Every other behaviour of the realignment is that of release 1.3.
@@ -498,6 +498,9 @@ The block has no boundary-scan register.
    * - 1.4 (metal revision of 1.3, no restart for an event without a domain)
      - 0x5C7A5001
      - 5
+   * - 2.1 (160 MHz grade on release 1.4's function)
+     - 0x6C7A5001
+     - 6
 
 Release 2.0 is the 160 MHz grade, synthesized and laid out anew from the sources of release 1.2, so its netlist differs from every earlier one and it takes the next version.
 For the same inputs in ``clk`` cycles, every port of both grades behaves the same, cycle by cycle.
@@ -509,6 +512,7 @@ Each bit comes from a pair of tie cells beside the TAP, one tie-high and one tie
 A revision made by metal and vias alone steps the version by moving each changed bit's net from one cell of its pair to the other, so that the chip's test program can tell the revisions apart.
 Release 1.3 holds 4 (0100): bit 2 on its tie-high cell, bits 0, 1 and 3 on their tie-low cells.
 Release 1.4 is a revision of release 1.3 in metal and vias alone and holds 5 (0101), with bit 0 moved to its tie-high cell.
+Release 2.1 is the 160 MHz grade built anew from release 1.4's sources, so it takes the next version, 6 (0110), with bits 1 and 2 on their tie-high cells.
 
 Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 
@@ -568,7 +572,7 @@ Outcomes where requests meet
    * - two match events on one domain
      - both flush it, the later ``T`` stands
    * - a match event that names no domain and a named one within four cycles
-     - the named event restarts in its own cycle 4, and the event without a domain gives ``match_restart`` in its cycle 4 up to release 1.3 and none from release 1.4 on
+     - the named event restarts in its own cycle 4, and the event without a domain gives ``match_restart`` in its cycle 4 up to release 1.3 and in release 2.0, and none in releases 1.4 and 2.1
    * - a match event and a memory test
      - the test cancels events in progress and ignores new ones
    * - a flush and reads in flight

@@ -845,11 +845,12 @@ A spare flop at the limit has such a wire on its ``Q`` and another on its ``D``,
 That fits the setup slack of most paths, which lies well above the worst, but not the worst paths themselves, whose slack over the 0.47 ns target is a few tenths of a nanosecond, so a fix on those must take the nearest cluster and may need a second, faster gate.
 The other kinds stand in two clusters of five, so their reach is longer, and ``make spare-check`` gives the largest and the median distance from a register to the nearest spare of each kind.
 
-The spare flip-flops have their clock tied low.
+In releases 1.3 and 1.4 the spare flip-flops have their clock tied low.
 They take no clock power and add no sink to the tree, so insertion delay and skew are those of the logic alone.
 A fix that uses one connects its ``CLK`` to the output net of the nearest leaf buffer that is not behind a clock gate and drives fewer than eight sinks, the library's fanout limit, which adds one load of about 2 fF.
 About half of the leaves stand behind clock gates and many already drive eight sinks, so that leaf lies 25 um from a cluster's flip-flop at the median but up to 289 um for seven clusters (``make spare-leaves``), where a spare buffer on a leaf net can take the load instead.
-The spares are kept out of the scan chains, because a flip-flop with a tied clock shifts nothing and the chains stay balanced as stitched.
+From release 2.1 on every spare flip-flop is a sink of the tree, held in reset with ``D`` and ``RESET_B`` tied low (Release 2.1, Clock plan), so a fix reconnects only its data, reset and output pins.
+The spares are kept out of the scan chains, because a flip-flop held in reset or with a tied clock shifts nothing and the chains stay balanced as stitched.
 A spare flip-flop that a fix puts to use stays outside the chains, so that revision loses the scan test of one register for each spare used.
 
 Each spare is named ``spare_cNNN_KIND`` (``spare_c017_nand2``), with its tie cells ``spare_cNNN_tieM``, in the netlist and the DEF.
@@ -1319,3 +1320,76 @@ A branch may lead by up to 0.47 ns, which at this tree would pass the limit, so 
      - −0.140
    * - slack
      - 0.260
+
+Release 2.1
+-----------
+
+Release 2.1 is the 160 MHz grade rebuilt from synthesis on release 1.4's function.
+Its RTL is release 1.4's with the ``IDCODE`` version 6 (0x6C7A5001) from the revision cells, and its bench runs every case of release 1.4 at 6.25 ns, generated for that period.
+It keeps release 2.0's outline, pins and pin order, macro places and orientations, power taps and trunks, and adds release 1.3's spare cells, revision cells, decap and fill keep-outs.
+Synthesis reads the port budgets (``constraints/budgets.sdc``) through the grade's modes, so every port bit has an input or output delay and its logic is built for the period.
+``flow/release_2.1.tcl`` holds the settings that differ from the grade's.
+
+.. list-table:: Settings of release 2.1 over the grade's
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - setting
+     - value
+     - reason
+   * - macro clock lead
+     - 0.18 ns before the earliest read capture register of the pair
+     - the read path and the skew limit of the release (Clock plan below)
+   * - read capture registers
+     - on their channel's tap
+     - the clock path that they share with their macros
+   * - spare flip-flops
+     - sinks of the tree, held in reset
+     - a metal fix needs no new clock wire
+   * - spare clusters, revision cells
+     - release 1.3's
+     - every register within 150 um of a spare flip-flop
+   * - decap
+     - release 1.3's rule on the grade's virus power
+     - ``flow/virus_regions_160.tsv`` from release 2.0's sign-off at 6.25 ns
+   * - fill
+     - release 1.3's keep-outs beside the trunk wires
+     - the fill's bound of release 2.0 (+0.040 ns) lost most on the trunks
+
+Clock plan
+~~~~~~~~~~
+
+The release holds the skew over every register and macro clock pin to 0.55 ns at every corner by the worse of the flow's and the sign-off's extraction, 0.05 ns inside the limit.
+Release 2.0's macros led the middle of their channel's registers by 0.38 ns to 0.46 ns, which gave 0.594 ns with the sign-off's parasitics.
+The lead helps only the read path, whose capture registers are not the channel's middle.
+In release 2.0 the capture registers at the outer end of each pair stood in the strip's region of the tree, and with the lead counted from the channel's middle the second layout of release 2.1 (run r21-2, a lead of 0.25 ns) left 0.12 ns between a macro's ``B_CLK`` and the clock of its earliest capture register after routing, and the read path +0.142 ns.
+
+Release 2.1 therefore changes two things in the tree.
+Every read capture register hangs on the tap of its macros' channel, wherever it stands, so its clock shares the trunk and the channel's branch up to the tap's input with the macros' clock.
+Each macro branch is then delayed until it arrives the lead before the earliest capture register of its pair at the tree's estimate, rather than before the middle of the channel.
+The branch delay is added in steps of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``, and the last goes in above a shortfall of 0.07 ns, about its own delay, so a branch ends within one step of its aim.
+With a lead of 0.18 ns the branches arrive 0.18 ns to 0.25 ns ahead of their earliest capture register at the estimate.
+
+Every spare flip-flop joins the tree before the taps are placed, with ``RESET_B`` and ``D`` tied low, so it holds zero and switches only its clock pin.
+Each is balanced as a register of its region and lands on a leaf that is not behind a clock gate.
+A fix that uses one reconnects its ``D``, ``Q`` and ``RESET_B`` and leaves its clock as it is.
+The cost is one clock pin for each cluster, about 1.4% more sinks, with their share of the leaf buffers.
+In run r21-1 the 107 spare flip-flops took 0.92 mW in the sign-off's virus analysis and their share of the leaf buffers 0.32 mW, 0.88% of the block's 140.8 mW (``make r21-spare-clock-power``), and they arrived between 1.946 ns and 2.071 ns, inside the registers' spread, so the skew did not change.
+Placing the clusters within 150 um of an eligible leaf instead costs no clock power, but leaves the distance to the tree builder's choice of leaves, which reached 289 um in release 1.3, and a fix then adds a sink to a balanced leaf, which moved its other sinks by up to 75 ps there.
+The tree therefore takes the spares, for about 1.2 mW.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 2.0's, with one addition.
+The centre's Metal1 rails end at the macro columns, and the TopMetal1 stripes of the centre stand every other pitch, so the last via stack of a rail can lie up to 125 um from its open end.
+In run r21-1 the worst VDD drop, 15.35 mV, lay at such an end on the east edge of the centre (1697.3 um, 725.8 um), as in release 1.3.
+An upright Metal4 strap of each rail, 2 um wide, runs just inside each edge of the centre and is joined by a via stack to every rail that it crosses, so each rail that ends there is tied to the rails that run on through the channels and gaps, which the stripes over the columns feed (``centre_edge_straps``).
+The taps, the trunks and the TopMetal1 stripes stay as they are, and the abstract keeps release 2.0's obstructions.
+``make r21-ir-straps`` takes the straps out of a copy of the final layout and runs the sign-off's IR analysis on it, so the drop with and without them comes from the same cells, wires and power.
+
+Decap
+~~~~~
+
+The rule of release 1.3 places the decap by the virus's switched capacitance of each 100 um region, taken from release 2.0's sign-off at 6.25 ns (``make virus-regions-160``, ``flow/virus_regions_160.tsv``).
+The switched capacitance is the power over ``V^2 f`` at 160 MHz, and the hottest region, at (1600 um, 600 um), draws 1.236 mW and switches 5.37 pF.
