@@ -575,4 +575,5 @@ Not checked
 - The IR analysis writes no resistor values, so the 38.7 ohm of the 5 nm joint is derived from its pin voltages and currents. The network of the run without decap was not kept, so how much of its 3.01 mV lower drop that joint accounts for was not measured.
 - The clock leaves are timed one cluster at a time at the slow corner in ``func`` mode with an estimated wire; hold at the fast corner and the other modes were not timed with a spare flip-flop connected.
 - The grade's netlist with the port budgets has been synthesized but not laid out or timed.
+- The survivor of the mutation check, control mutant 104 of ``tmu_mbist``, is taken above for the variant that ``make mutant-proof`` proves equal; release 2.1's record shows that this was not established.
 - The SRAMs are black boxes to DRC and LVS.

@@ -476,6 +476,72 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``release_1_4.rst``
 
+   * - r21-1
+     - before ``e98078e``, project build
+     - release 2.1's first layout: release 2.0's settings with release 1.3's spares, revision cells, decap and keep-outs, spare flip-flops on the tree, lead 0.25 ns from the channel's middle; sign-off FAIL only on TM2.c (not yet pending) and the missing record row
+     - +0.257
+     - 0
+     - +0.082
+     - 
+     - 0, and TM2.c
+     - die 4,295,106
+     - ``release_2_1.rst``
+
+   * - r21-2
+     - before ``e98078e``, project build
+     - the last branch step at 0.07 ns and Metal4 straps at the centre's edges; read path +0.138 ns, VDD drop 11.20 mV
+     - +0.138
+     - 0
+     - +0.078
+     - 
+     - 0, and TM2.c
+     - die 4,295,106
+     - ``release_2_1.rst``
+
+   * - r21-5
+     - before ``e98078e``, project build
+     - read capture registers on their channel's tap and the lead counted from the earliest of them, 0.18 ns; timing, fill bound and the IR without straps only
+     - +0.199
+     - 0
+     - +0.078
+     - 
+     - 
+     - die 4,295,106
+     - ``release_2_1.rst``
+
+   * - release-2.1a, release-2.1b
+     - ``e98078e``, ``d42a5ba``, fresh clones
+     - make release with releases 2.0, 1.3 with 1.4, and 2.1 side by side: stopped on the stream technology file's folder, then on a stamp that two makes checked at once; releases 1.0 to 1.2 had rebuilt to their hashes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_2_1.rst``
+
+   * - release-2.1
+     - ``6d9ef1e``, fresh clone
+     - make release: releases 1.0 to 1.4 and 2.0 rebuilt to their hashes, release 2.1 from synthesis with its own checks, fill bound, decap report, match margin, spares' clock, IR with and without the edge straps, views and picture, SIGNOFF OPEN (29 passed, only TM2.c open, pending), 52 min
+     - +0.199
+     - 0
+     - +0.078
+     - 12 (first global route)
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_2_1.rst``
+
+   * - drc-extra-2.1
+     - ``6d9ef1e``, the release clone
+     - the kit's main, extra and density rules on release 2.1's filled GDS after run release-2.1, only TM2.c (pending), 33.5 min at 4 threads
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_2_1.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.

@@ -95,3 +95,19 @@ crumhorn_tmu_r14,setup_slack_ns,0.658298
 crumhorn_tmu_r14,synth_cells,31788
 crumhorn_tmu_r14,timed_endpoints,71786
 crumhorn_tmu_r14,wire_length_um,3.23008e+06
+crumhorn_tmu_r21,bench_due_latency_cycles,6
+crumhorn_tmu_r21,bench_edges_per_cycle,4
+crumhorn_tmu_r21,bench_restart_cycles,4
+crumhorn_tmu_r21,cell_area_um2,858130
+crumhorn_tmu_r21,core_area_um2,4.2039e+06
+crumhorn_tmu_r21,die_area_um2,4.29511e+06
+crumhorn_tmu_r21,excepted_endpoints,7577
+crumhorn_tmu_r21,exceptions,8
+crumhorn_tmu_r21,hold_slack_ns,0.078373
+crumhorn_tmu_r21,max_delays_ns,6.25
+crumhorn_tmu_r21,period_ns,6.25
+crumhorn_tmu_r21,power_mw,140.426
+crumhorn_tmu_r21,setup_slack_ns,0.198694
+crumhorn_tmu_r21,synth_cells,32382
+crumhorn_tmu_r21,timed_endpoints,71786
+crumhorn_tmu_r21,wire_length_um,3.17311e+06
