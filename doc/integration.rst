@@ -813,6 +813,9 @@ Views of each release
    * - 1.4
      - ``make handoff-1.4``
      - ``release_1.4/layout/handoff``
+   * - 2.1, 160 MHz
+     - ``make handoff-2.1``
+     - ``release_2.1/eco2/layout/handoff``
 
 The views of one release must never be mixed with the GDS or netlist of another, since each release's netlist, wires and timing differ.
 
@@ -846,6 +849,60 @@ The revision uses ten spares: five NOR2, two NAND2, two inverters and one MUX2, 
 No spare flip-flop is used, so all 104 remain, with 614 spares in all, and every register still lies within 150 um of an unused spare flip-flop.
 ``build/release_1.4/layout/spare_check/spare_cells.rst`` counts the spares left by kind, and the release record lists the clock leaf that each cluster's flip-flop would take.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 160 MHz grade built anew from synthesis on release 1.4's function (Specification, Release 2.1).
+It takes release 2.0's place in the chip without a floorplan change: the outline, pins, pin order, supply taps, obstructions, SRAM places and orientations and the feed trunks are release 2.0's, and ``make handoff-2.1`` compares its abstract with release 2.0's.
+A chip at 160 MHz should take release 2.1, and a chip at 140 MHz release 1.4.
+Release 2.0 stays buildable as released, but its skew at the slow corner is 0.624 ns with the parasitics of the sign-off (version 1.6d), over the limit of 0.6 ns (``signoff/pending``), and it has neither spares nor release 1.4's function.
+
+Change at the interface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 2.0, an accepted match event whose ``match_domains`` is 0 no longer pulses ``match_restart`` and leaves ``match_timestamp`` as it was, as in release 1.4 (``doc/interface.rst``, Realignment).
+``IDCODE`` reads 0x6C7A5001 (version 6), against 0x3C7A5001 for release 2.0 and 0x5C7A5001 for release 1.4.
+Every other behaviour of the ports is release 2.0's cycle by cycle, and the port budgets are the grade's, with the match interface at 65% of 6.25 ns (4.06 ns).
+
+.. list-table:: Release 2.0 and release 2.1 at the chip
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - ``IDCODE``
+     - 0x3C7A5001
+     - 0x6C7A5001
+   * - an event that names no domain
+     - restarts nothing but pulses ``match_restart``
+     - no pulse, ``match_timestamp`` kept
+   * - spares, revision cells, decap
+     - none
+     - 636 spares in 106 clusters, 8 revision tie cells, 26,463 decap cells (0.913 nF)
+   * - clock skew, slow corner, sign-off's parasitics
+     - 0.624 ns
+     - 0.387 ns
+   * - worst setup and hold inside the block, sign-off
+     - +0.258 ns, +0.076 ns
+     - +0.199 ns, +0.078 ns
+   * - power of the virus in the sign-off's analysis
+     - 139.0 mW
+     - 140.4 mW
+
+Spares and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters, kinds and names are those of release 1.3 (Release 1.3, Spare cells), 106 clusters, ``spare_c000`` to ``spare_c105``, with 636 spares and 212 tie cells.
+Every spare flip-flop is clocked by the tree and held in reset with ``D`` and ``RESET_B`` on its cluster's tie cell, so a metal fix that uses one reconnects its data, reset and output pins and leaves its clock as it is.
+The revision cells stand beside the TAP as in release 1.3 and give version 6 (0110).
+
+Views
+~~~~~
+
+The views of release 2.1 come from ``make handoff-2.1`` in ``build/release_2.1/eco2/layout/handoff``.
+The chip's balancing takes the insertion delay that its timing views carry on ``clk``, and its power grid and IR budget take the grade's power.
+
 Limits and what was not checked
 -------------------------------
 
@@ -854,7 +911,7 @@ Limits and what was not checked
 - The power figures are given at three corners (Specification, Power grid and IR drop), and the IR case at the typical corner, as the sign-off takes it. The SRAM power rests on the kit's single access energy and is an estimate.
 - The IR drop is static and counts no glitch power. The current of each feed point is not given.
 - Parasitics of the slow and fast corners are scaled from one typical extraction, not extracted from corner models.
-- The 160 MHz grade keeps setup with the fill grounded at +0.040 ns and skew at 0.570 ns against 0.6 ns (``runs/grade_160.rst``). Its parasitics and timing views count the fill as their extractor does, as release 1.2's do.
+- Release 2.0 keeps setup with the fill grounded at +0.040 ns and skew at 0.570 ns against 0.6 ns with the flow's extraction and 0.624 ns with the sign-off's parasitics of version 1.6d (``runs/grade_160.rst``, ``runs/release_2_1.rst``). Its parasitics and timing views count the fill as their extractor does, as release 1.2's do.
 - The hold slack at the SRAM data inputs was +0.024 ns at the fast corner in release 1.0 (run final-1). From release 1.1 on the worst hold slack in the block is +0.081 ns.
 - The SRAMs are black boxes to DRC and LVS, as the kit delivers them. The kit's extra DRC rules ran apart on the layouts of releases 1.0 and 1.2 (``make drc-extra-1.0``, ``make drc-extra``).
 - The density rules were checked on the block alone, filled (see Density and fill). No density check has run on a chip with the block in it.

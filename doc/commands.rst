@@ -1,0 +1,293 @@
+Make commands
+=============
+
+The Makefile builds the block, its later releases and its own checks in ``build/``.
+Every target checks the programs, modules and files that it needs before its first stage (``scripts/check_needs.py``), and ``NEEDS_CHECK=0`` skips that check.
+A target named ``NAME-bad`` feeds its check a damaged input under ``build/`` and passes only when the check fails with the expected message.
+The release notes give the targets of each release with its figures.
+
+Integration and releases
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make ci``
+     - the checks of continuous integration: ``needs-bad``, the lock, design and bench sign-off of every release, ECO 2's configuration, ``ci-flow``, ``early`` and the model tests
+   * - ``make ci-flow``
+     - global placement, scan stitch, the floorplan check and its failing case, the equivalence proof and the constraint reader checks
+   * - ``make function-signoff``
+     - sign-off of the sources: lock, design, the bench on the RTL, coverage and mutants
+   * - ``make model-tests``
+     - tests of the reference model and of the generated cases
+   * - ``make needs-bad``
+     - the check of needs failing on a missing program and module
+   * - ``make signoff``
+     - every release from a clean checkout to GDS, each with its own checks and its sign-off with ``--record``
+   * - ``make release``
+     - the latest release, 2.1 (``release-2.1``)
+   * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``, ``make release-1.3``, ``make release-1.4``, ``make release-2.1``
+     - each release as released, with every earlier release held to its recorded hashes
+   * - ``make release-1.0-hashes``, ``make release-1.1-hashes``, ``make release-1.2-hashes``, ``make release-2.0-hashes``, ``make release-1.3-hashes``, ``make release-1.4-hashes``, ``make release-2.1-hashes``
+     - the DEF and GDS that make builds for each release against ``eco/release_*.sha256``
+   * - ``make signoff-1.0``
+     - release 1.0's layout with every own check and its sign-off
+   * - ``make tool-versions``
+     - the versions of the installed synthesis, layout, simulation and equivalence tools
+   * - ``make clean``
+     - removes everything in ``build/``
+
+Flow of the block
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make synth``
+     - the netlist at the RTL's own ``HEAD_DEPTH``
+   * - ``make synth-depths``
+     - trial synthesis at ``HEAD_DEPTH`` 1, 2 and 3
+   * - ``make floorplan``
+     - outline, macros, keep-outs, rows and pins
+   * - ``make scan``
+     - scan flip-flops swapped in
+   * - ``make grid``
+     - the power grid, the final one unless ``GRID_VARIANT`` names the first
+   * - ``make place``, ``make all``
+     - global placement with the port regions
+   * - ``make early-def``
+     - the placed DEF
+   * - ``make stitch``
+     - scan chains stitched by location
+   * - ``make early``
+     - ``signoff run --early`` on the placed DEF, every mode and corner
+   * - ``make placed-netlist``
+     - the netlist of the placed design
+   * - ``make equiv``
+     - the placed netlist proved equal to the RTL
+   * - ``make equiv-mutant``
+     - the same proof refuting a netlist with one gate of the merge tree changed
+   * - ``make cts``, ``make route``
+     - clock tree, and routing
+   * - ``make finish``
+     - fill, DEF, netlist and GDS
+   * - ``make picture``, ``make routed-picture``
+     - pictures of the placed and of the routed block
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make bench``
+     - every bench run on the RTL in the simulator
+   * - ``make check-floorplan``, ``make check-floorplan-bad``
+     - the placed design against the floorplan, port and scan targets, and a moved match register that must fail
+   * - ``make sdc-check``
+     - the constraint reader in the router and in OpenROAD, with a misnamed port that must fail
+   * - ``make sdc-read-bad``
+     - a copy of the constraints without ``budgets.sdc``, which synthesis, the floorplan stage and ``scripts/read_sdc.tcl`` must each refuse
+   * - ``make clock-tree``, ``make clock-tree-signoff``
+     - insertion delay and skew at every register and macro clock pin and every corner, with the flow's extraction or the sign-off's parasitics
+   * - ``make scan-shift``, ``make scan-shift-bad``
+     - a shift through every scan chain on the netlist, and chains with two links swapped or ``test_mode`` low that must fail
+   * - ``make xcheck``, ``make xcheck-bad``
+     - four-state reset on the RTL and the netlist, and a register never reset that must fail
+   * - ``make power``, ``make power-bad``
+     - power of the virus and the sustained workload at three corners, and swapped activity files that must fail
+   * - ``make ir-maps``, ``make ir-maps-bad``
+     - maps of the static IR drop of each rail, and a voltage file cut short that must be refused
+   * - ``make ir-first``
+     - the sign-off's power and IR check on the first grid, with its maps
+   * - ``make ir-compare``, ``make ir-compare-bad``
+     - release 1.3's drop and current around its worst VDD point against release 1.2's, and a power file cut short that must be refused
+   * - ``make density``, ``make density-bad``
+     - each layer's density against the kit's density rules, and layouts without Metal3 or with empty SRAMs that must be refused
+   * - ``make chip-layers``, ``make chip-layers-bad``
+     - no shape on TopMetal2 or TopVia2 in the block's GDS, in place of TM2.c, and a copy with a TopMetal2 box that must fail
+   * - ``make drc-extra``, ``make drc-extra-1.0``, ``make drc-extra-2.0``, ``make drc-extra-1.3``, ``make drc-extra-1.4``, ``make drc-extra-2.1``
+     - the kit's extra DRC rules with its density rules, on release 1.2's filled layout and on those of releases 1.0, 2.0, 1.3, 1.4 and 2.1
+   * - ``make fill-bound``, ``make fill-bound-bad``
+     - setup and hold of every mode with the fill held at ground, and a missing layout, a mode without constraints and a missed target that must fail
+   * - ``make hold-paths``, ``make hold-paths-bad``
+     - hold paths taken apart into clock, data and library components, and parasitics that do not cover the design, which must be refused
+   * - ``make hold-compare``
+     - the same hold endpoints at global route, after routing and at sign-off
+   * - ``make window-content``, ``make window-content-bad``
+     - what fills each density window of release 1.1 with a picture of its lowest window, and a library without a plain filler that must be refused
+   * - ``make mutant-proof``, ``make mutant-proof-bad``
+     - the surviving mutant of ``tmu_mbist`` proved equal to the RTL, and a real fault of the same register refuted
+   * - ``make spare-check``, ``make spare-check-bad``
+     - the spares' spread over every register, and a layout without the cluster nearest the die centre that must fail
+   * - ``make spare-leaves``, ``make spare-leaves-bad``
+     - the clock leaf that each spare flip-flop would take with its arrivals before and after, and a database without a spare flop or a folder without parasitics that must fail
+   * - ``make decap-capacitance``, ``make decap-capacitance-bad``
+     - capacitance and leakage of the kit's decap cells held to ``runs/decap_capacitance.tsv``, and a cell missing from the kit's netlist that must fail
+   * - ``make decap-report``, ``make decap-report-bad``
+     - the decap of each region against the virus's switched capacitance, and damaged inputs that must be refused
+   * - ``make virus-regions``
+     - the virus's power per region from release 1.2's sign-off, which places release 1.3's decap
+   * - ``make mask-report``, ``make mask-report-bad``
+     - the masks of a revision against release 1.3's, and copies with a Metal4 and a Via3 box or an unknown layer that must fail
+   * - ``make changed-wires-picture``
+     - the changed shapes of Metal1 to Metal3 and their vias over release 1.3, whole block and zoom
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make handoff-views``
+     - GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and both netlists of the build, each read back
+   * - ``make handoff-bad``
+     - an abstract without one signal pin and a timing view without one setup arc, which must be refused
+   * - ``make handoff``, ``make handoff-1.1``, ``make handoff-2.0``, ``make handoff-1.3``, ``make handoff-1.4``, ``make handoff-2.1``
+     - the views of releases 1.2, 1.1, 2.0, 1.3, 1.4 and 2.1, each later abstract compared with the one it must keep
+
+ECO 1 and ECO 2
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make eco-source``
+     - release 1.1's patched copy of the sources in ``build/eco1/source``
+   * - ``make eco``, ``make eco-layout``
+     - ECO 1 to GDS in ``build/eco1``, and its layout in a folder laid out as a build folder
+   * - ``make eco-checks``, ``make eco-start-bad``, ``make eco-cones-bad``
+     - the own checks on ECO 1's layout, with a moved start and unchanged cones that must be refused
+   * - ``make eco-signoff``, ``make eco-function-signoff``
+     - ECO 1's sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make eco2``, ``make eco2-layout``
+     - ECO 2 to the filled GDS in ``build/eco2``, and its layout as a build folder
+   * - ``make eco2-checks``, ``make eco2-start-bad``, ``make eco2-rules-bad``, ``make eco2-front-fill-bad``
+     - the own checks on the filled layout, with a moved start, a platform file without a layer and damaged fill inputs that must be refused
+   * - ``make eco2-signoff``, ``make eco2-config``
+     - ECO 2's sign-off with its own checks, and its configuration and fill rules as CI runs them
+
+160 MHz grade
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make grade-source``
+     - the grade's patched copy of the sources in ``build/grade_160/source``
+   * - ``make grade-synth``, ``make grade-place``, ``make grade-route``, ``make grade-finish``
+     - the grade's stages on release 1.2's pins
+   * - ``make grade-fill``
+     - the grade to the filled GDS in ``build/grade_160``
+   * - ``make grade-checks``, ``make grade-macro-places-bad``
+     - the own checks on the grade's layout, and a flipped SRAM that must fail
+   * - ``make grade-fill-bound``
+     - the grade's timing with the fill held at ground
+   * - ``make grade-signoff``, ``make grade-function-signoff``
+     - the grade's sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make grade-picture``
+     - the picture of the grade's routed block
+
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make r13-source``
+     - release 1.3's patched copy of the sources in ``build/release_1.3/source``
+   * - ``make r13-synth``, ``make r13-place``, ``make r13-route``, ``make r13-finish``
+     - release 1.3's stages on release 1.2's pins
+   * - ``make r13-fill``
+     - release 1.3 to the filled GDS in ``build/release_1.3``
+   * - ``make r13-checks``, ``make r13-macro-places-bad``
+     - the own checks on release 1.3's layout, and a flipped SRAM that must fail
+   * - ``make r13-fill-bound``, ``make r13-decap-report``
+     - its timing with the fill held at ground, and its decap report with the leakage that the spares and decap add
+   * - ``make r13-signoff``, ``make r13-function-signoff``
+     - its sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make r13-picture``
+     - the picture of its routed block beside a map of its spare clusters and decap
+
+Release 1.4
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make r14-source``, ``make r14-synth``
+     - release 1.4's patched copy of the sources in ``build/release_1.4/source``, and its netlist
+   * - ``make r14-bench``, ``make r14-bench-bad``, ``make r14-empty-events-bad``
+     - release 1.4's bench cases, release 1.3's RTL failing the empty-event check, and a case without empty events that must fail
+   * - ``make r14-start-bad``, ``make r14-spares-bad``
+     - a moved start, a patch without one gate input and a net on the held layers, which must be refused
+   * - ``make r14-patch``, ``make r14-layout``
+     - the revision on release 1.3's layout, and its layout as a build folder
+   * - ``make r14-checks``
+     - the own checks on the revised layout with their failing cases
+   * - ``make r14-paths``, ``make r14-paths-bad``
+     - every path through the patch at both corners, and missing parasitics that must stop the report
+   * - ``make r14-fill-bound``
+     - its timing with the fill held at ground
+   * - ``make r14-signoff``, ``make r14-function-signoff``
+     - its sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make r14-mask-report``, ``make r14-picture``
+     - its masks against release 1.3's, and the picture of its changed wires
+   * - ``make r14-rerouted``, ``make r14-rerouted-bad``
+     - the nets whose pins or wiring differ from release 1.3's, against the route stage's list, and the failing cases
+
+Release 2.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make r21-source``, ``make r21-synth``
+     - release 2.1's patched copy of the sources at 6.25 ns in ``build/release_2.1/source``, and its netlist with the port budgets
+   * - ``make r21-bench``, ``make r21-bench-bad``
+     - every case of ``tests/cases/release_2.1`` on the copy's RTL, and the runs that must fail on release 1.4's and release 2.0's RTL, without a case and on a withdrawn memory test
+   * - ``make r21-place``, ``make r21-route``, ``make r21-finish``, ``make r21-fill``
+     - its layout stages, the hold repair on the routed database and the fill
+   * - ``make r21-checks``
+     - the own checks on the filled layout with their failing cases, the clocked spares included
+   * - ``make r21-fill-bound``, ``make r21-decap-report``
+     - its timing with the fill held at ground, and its decap report with the leakage that the spares and decap add
+   * - ``make r21-match-margin``, ``make r21-match-margin-bad``
+     - the match interface's slack at 65% of 6.25 ns and at 4.6 ns, and missing parasitics that must stop it
+   * - ``make r21-spare-clock-power``
+     - the clock power of the spare flip-flops on the tree, and release 2.0's layout, which must fail
+   * - ``make r21-signoff``, ``make r21-function-signoff``
+     - its sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make r21-picture``
+     - the picture of its routed block beside a map of its spare clusters and decap
+   * - ``make virus-regions-160``
+     - the virus's power by region of release 2.0 at 6.25 ns, which sizes release 2.1's decap
+   * - ``make spare-clocked-bad``, ``make spare-clock-bad``
+     - a spare flip-flop whose clock is tied again, which the spare check and the spares' clock leaves must refuse
