@@ -1369,6 +1369,32 @@ Every read capture register hangs on the tap of its macros' channel, wherever it
 Each macro branch is then delayed until it arrives the lead before the earliest capture register of its pair at the tree's estimate, rather than before the middle of the channel.
 The branch delay is added in steps of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``, and the last goes in above a shortfall of 0.07 ns, about its own delay, so a branch ends within one step of its aim.
 With a lead of 0.18 ns the branches arrive 0.18 ns to 0.25 ns ahead of their earliest capture register at the estimate.
+The lead is the smallest that keeps the read path above the release's setup target of +0.10 ns in the budget below, with room for the tree's estimate, and the skew then stays near 0.4 ns.
+
+.. list-table:: SRAM read path of release 2.1, slow corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - clock period
+     - 6.250
+   * - setup uncertainty
+     - −0.210
+   * - clock to ``B_DOUT``, 0.08 ns clock slew from the branch's ``sg13g2_buf_8``, 5 fF
+     - −5.300
+   * - 5% late derate on it
+     - −0.265
+   * - setup of ``sg13g2_sdfrbpq_1`` in front of its pin
+     - −0.325
+   * - macro clock lead to the earliest capture register, at least
+     - +0.180
+   * - 5% variation on the clock paths below the tap's input, about 1.05 ns on each side
+     - −0.105
+   * - slack
+     - 0.225
+
+The routed block kept +0.199 ns at the sign-off (``runs/release_2_1.rst``).
 
 Every spare flip-flop joins the tree before the taps are placed, with ``RESET_B`` and ``D`` tied low, so it holds zero and switches only its clock pin.
 Each is balanced as a register of its region and lands on a leaf that is not behind a clock gate.

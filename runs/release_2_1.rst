@@ -246,7 +246,10 @@ Its DEF and GDS hashes are in ``eco/release_2.1.sha256``, and ``make release-2.1
      - the same paths; release 2.0 missed the input by 0.005 ns here (design review, R24)
 
 The fill's bound (``make r21-fill-bound``) leaves +0.206 ns in func and mbist, +1.095 ns in shift and +0.081 ns of hold.
+The fill keeps release 1.3's 3 um from every wire of the trunk nets on their own and the adjacent layers, which release 2.0 lacked, and the trunks now gain little: ``clk_trunk_centre_net`` 202.4 fF to 207.7 fF and ``clk_trunk_level3_net`` 186.8 fF to 194.4 fF, where release 2.0's gained 48.5 fF and 64.8 fF with the footprint keep-out alone.
 In the flow's own extraction the worst setup slack falls from +0.203 ns to +0.147 ns with the fill grounded, but the sign-off's worst endpoint gains 0.008 ns, and the largest loss at any endpoint, 0.83 ns, falls where the sign-off leaves more than 1.03 ns, so no endpoint's bound is below +0.206 ns.
+
+``runs/release_2_1_routed.png`` shows the routed block of run release-2.1 beside a map of its spare clusters and decap (``make r21-picture``).
 
 Release 2.0 against release 2.1
 -------------------------------
