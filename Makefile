@@ -1988,7 +1988,7 @@ r21-bench: $(foreach run,$(R21_BENCH_RUNS),$(R21_BENCH)/$(run).log)
 
 # the bench must fail on release 1.4's RTL by its IDCODE (0x5C7A5001) alone, on release 2.0's RTL,
 # whose events without a domain restart, on a case folder without the case, and in the step that
-# withdraws a memory test on the fault of mutant-proof-bad
+# withdraws a memory test, at the end of mbist and of crossing_trst, on the fault of mutant-proof-bad
 R21_BAD := $(R21_DIR)/bench_bad
 R21_KEPT_RTL_FILES := $(patsubst $(R21_SOURCE)/%,$(R21_BAD)/kept/%,$(R21_RTL_FILES))
 r21-bench-bad: BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
@@ -2022,6 +2022,10 @@ r21-bench-bad: r14-source grade-source $(R21_DIR)/bench/files.f tests/cases/mbis
 	tail -1 $(R21_BAD)/kept/mbist.log | grep -qx 'BENCH FAIL'
 	grep -E '^MISMATCH .*: test access port: memory test after the withdrawn one not done in [0-9]+ cycles, status 0x20000$$' \
 	    $(R21_BAD)/kept/mbist.log
+	if $(call simulate,$(R21_BAD)/kept/files.f,crossing_trst,$(R21_BAD)/kept/crossing_trst.log); then \
+	    echo "r21-bench-bad: the RTL that keeps the withdrawn flag passed crossing_trst"; exit 1; fi
+	grep -E '^MISMATCH .*: test access port: memory test after the withdrawn one not done in [0-9]+ cycles, status 0x20000$$' \
+	    $(R21_BAD)/kept/crossing_trst.log
 
 # release 2.1 keeps release 2.0's pins, which are release 1.2's
 r21-synth r21-place r21-route r21-finish: r21-%: r21-source $(ECO2)/finish/$(DESIGN).def

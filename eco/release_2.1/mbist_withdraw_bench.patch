@@ -39,7 +39,7 @@
          if (cycle > watchdog_cycles) begin
            $display("MISMATCH watchdog: %0d cycles", cycle);
            mismatches++;
-@@ -1222,4 +1227,144 @@
+@@ -1222,4 +1227,145 @@
      end
    end
  
@@ -51,8 +51,9 @@
 +
 +  longint park_cycle = -1;
 +
++  // the crossing_trst run ends on the same step, so that it also sees a test after a withdrawn one
 +  task automatic end_of_cases();
-+    if (test_name == "mbist") begin
++    if (test_name == "mbist" || test_name == "crossing_trst") begin
 +      withdraw_step = 1'b1;
 +      fork
 +        withdrawn_test_step();
