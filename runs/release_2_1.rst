@@ -330,7 +330,7 @@ Release 2.0's figures are those of run release-2.0 where its record gives them; 
 Release 2.1's survivor is control mutant 104 of ``tmu_mbist``, in the logic of ``withdrawn`` at the accept of a memory test, as in releases 1.3 and 1.4.
 The sign-off's mutation check ran it against ``crossing_trst`` alone, and the bench's memory-test withdraw step ran only at the end of ``mbist``.
 After run release-2.1 the withdraw step also ends ``crossing_trst`` (``eco/release_2.1/mbist_withdraw_bench.patch``), and ``make r21-bench-bad`` shows that run failing on the fault that never clears ``withdrawn`` on an accept (``tests/cases/mbist_withdrawn_kept.patch``).
-With that bench the sign-off's lock, design, bench, coverage and mutation checks ran again on release 2.1's sources: the mutant ran against the longer ``crossing_trst`` and survived again, so it is not that fault, and the other figures stayed as above.
+With that bench the sign-off's lock, design, bench, coverage and mutation checks ran again on release 2.1's sources: the mutant ran against the longer ``crossing_trst`` and survived again, so it is not that fault, and the other figures stayed as above; the sign-off's netlist simulation of every case passed too (24 of 24, on both netlists of run release-2.1).
 It behaves as the variant that ``make mutant-proof`` proves equal to the RTL (``withdrawn`` cleared in every IDLE cycle), but the sign-off's mutation was not shown to be that variant, so it stays listed as a survivor.
 
 What was tried and failed
