@@ -89,6 +89,10 @@ NEEDS.ir-maps-bad = $(NEEDS.ir-maps)
 NEEDS.ir-first = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad $(NEEDS.ir-maps)
 NEEDS.ir-compare = program:python3 module:numpy env:FLOW_HOME env:PDK_ROOT
 NEEDS.ir-compare-bad = $(NEEDS.ir-compare)
+NEEDS.current-density = program:python3 env:PDK_ROOT env:FLOW_HOME $(NEEDS_LEF)
+NEEDS.r14-current-density = $(NEEDS.current-density)
+NEEDS.r21-current-density = $(NEEDS.current-density)
+NEEDS.current-density-bad = $(NEEDS.current-density) $(NEEDS_SIGNOFF_BENCH) program:openroad program:sed
 NEEDS.drc-extra = $(NEEDS.eco2)
 NEEDS.drc-extra-1.0 = $(NEEDS.finish) $(NEEDS_SIGNOFF_LAYOUT)
 NEEDS.drc-extra-2.0 = $(NEEDS.grade-fill)
@@ -723,6 +727,55 @@ ir-compare-bad: scripts/ir_compare.py
 	    > $(IR_COMPARE)/bad/check.txt; then echo "the cut power file passed"; exit 1; else test $$? -eq 1; fi
 	cat $(IR_COMPARE)/bad/check.txt
 	grep -q '^ir_compare: FAIL release 1.3: [0-9]* instances of .* lack power rows' $(IR_COMPARE)/bad/check.txt
+
+# static current of every wire and via array of the supply grid, from the currents of a sign-off's
+# IR analysis, against the kit's DC limits; the analysis runs at the virus's own power, and the IR
+# case is 1.25 times that, so every current is scaled by 1.25
+.PHONY: current-density current-density-bad r14-current-density r21-current-density
+KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CURRENT_DENSITY_SCALE := 1.25
+CURRENT_DENSITY_DEF ?= $(FINAL_DEF)
+CURRENT_DENSITY_IR ?= $(IR_DIR)
+CURRENT_DENSITY_OUT ?= $(BUILD_DIR)/current_density
+current_density = python3 scripts/current_density.py --def $(1) --current $(2)/VDD.current.csv --current $(2)/VSS.current.csv \
+    --tech-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) --scale $(CURRENT_DENSITY_SCALE) --via-unit cut --out $(3)
+current-density: scripts/current_density.py
+	$(call current_density,$(CURRENT_DENSITY_DEF),$(CURRENT_DENSITY_IR),$(CURRENT_DENSITY_OUT))
+
+# release 1.4's final layout with the sign-off of make release-1.4, and release 2.1's filled
+# layout with its own sign-off
+R14_CURRENT_DEF ?= $(R14_DIR)/finish/$(DESIGN).def
+R14_CURRENT_IR ?= $(BUILD_DIR)/signoff/release_r14/ir
+r14-current-density: scripts/current_density.py
+	$(MAKE) current-density CURRENT_DENSITY_DEF=$(R14_CURRENT_DEF) CURRENT_DENSITY_IR=$(R14_CURRENT_IR) \
+	    CURRENT_DENSITY_OUT=$(R14_DIR)/current_density
+R21_CURRENT_DEF ?= $(R21_DIR)/eco2/finish/$(DESIGN).def
+r21-current-density: scripts/current_density.py
+	$(MAKE) current-density CURRENT_DENSITY_DEF=$(R21_CURRENT_DEF) CURRENT_DENSITY_IR=$(R21_SIGNOFF_DIR)/ir \
+	    CURRENT_DENSITY_OUT=$(R21_DIR)/current_density
+
+# release 2.1's VDD strap at y = 1619.49 um over the east macros, narrowed from 4 um to 0.3 um and
+# analysed again by the sign-off's power and IR groups, must fail on Metal5, and a current file
+# with one row cut short must be refused
+CURRENT_DENSITY_BAD = $(R21_DIR)/current_density_bad
+CURRENT_DENSITY_STRAP := Metal5 4000 + SHAPE STRIPE ( 1709745 1619490 ) ( 2406180 1619490 )
+CURRENT_DENSITY_THREADS := $(shell echo $$(( $(TOOL_THREADS) < 4 ? $(TOOL_THREADS) : 4 )))
+current-density-bad: scripts/current_density.py
+	@mkdir -p $(CURRENT_DENSITY_BAD)/cut
+	sed 's/^\( *NEW\) $(CURRENT_DENSITY_STRAP)$$/\1 $(subst 4000,300,$(CURRENT_DENSITY_STRAP))/' $(R21_CURRENT_DEF) \
+	    > $(CURRENT_DENSITY_BAD)/$(DESIGN).def
+	test $$(grep -c '^ *NEW $(subst 4000,300,$(CURRENT_DENSITY_STRAP))$$' $(CURRENT_DENSITY_BAD)/$(DESIGN).def) -eq 1
+	ln -sf $(abspath $(dir $(R21_CURRENT_DEF))$(DESIGN).gds) $(CURRENT_DENSITY_BAD)/$(DESIGN).gds
+	signoff run $(R21_CONFIG) -D layout=current_density_bad --only power,ir --out $(CURRENT_DENSITY_BAD)/signoff \
+	    -j $(CURRENT_DENSITY_THREADS)
+	if $(call current_density,$(CURRENT_DENSITY_BAD)/$(DESIGN).def,$(CURRENT_DENSITY_BAD)/signoff/ir,$(CURRENT_DENSITY_BAD)/narrow) \
+	    > $(CURRENT_DENSITY_BAD)/narrow.txt; then echo "the narrowed strap passed"; exit 1; else test $$? -eq 1; fi
+	grep '^current_density: FAIL VDD Metal5: ' $(CURRENT_DENSITY_BAD)/narrow.txt
+	sed '1000s/,[^,]*,[^,]*$$//' $(R21_SIGNOFF_DIR)/ir/VDD.current.csv > $(CURRENT_DENSITY_BAD)/cut/VDD.current.csv
+	cp $(R21_SIGNOFF_DIR)/ir/VSS.current.csv $(CURRENT_DENSITY_BAD)/cut/
+	if $(call current_density,$(R21_CURRENT_DEF),$(CURRENT_DENSITY_BAD)/cut,$(CURRENT_DENSITY_BAD)/cut) \
+	    > $(CURRENT_DENSITY_BAD)/cut.txt; then echo "the cut current file passed"; exit 1; else test $$? -eq 1; fi
+	grep -F 'current_density: FAIL $(CURRENT_DENSITY_BAD)/cut/VDD.current.csv:1000: unparsed line' $(CURRENT_DENSITY_BAD)/cut.txt
 
 # density of each layer over the outline against the kit's density rules, on the final layout or on
 # another GDS given as DENSITY_GDS, read as it is (the layout is not rebuilt for it), with at most 4 threads
@@ -1826,6 +1879,7 @@ r14-signoff: r14-layout
 	    $(MAKE) BUILD_DIR=$(R14_LAYOUT) $(R13_VARS) SPARE_LEAVES_DB=$(R14_DIR)/finish/7_final.odb \
 	    SPARE_LEAVES_PARASITICS=$(R14_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad || status=1; \
 	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R14_SIGNOFF_DIR)/ir IRMAP=$(R14_DIR)/irmap IR_CONFIG=$(R14_CONFIG) || status=1; \
+	    $(MAKE) r14-current-density R14_CURRENT_IR=$(R14_SIGNOFF_DIR)/ir || status=1; \
 	    exit $$status
 
 # the layout that make builds for release 1.4 must be the released one, DEF and GDS
@@ -2146,6 +2200,7 @@ r21-signoff: r21-fill
 	    SPARE_LEAVES_PARASITICS=$(R21_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad spare-clock-bad || status=1; \
 	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R21_SIGNOFF_DIR)/ir IRMAP=$(R21_DIR)/irmap IR_CONFIG=$(R21_CONFIG) || status=1; \
 	    $(MAKE) r21-ir-straps r21-ir-straps-bad || status=1; \
+	    $(MAKE) r21-current-density current-density-bad || status=1; \
 	    exit $$status
 
 # the layout that make builds for release 2.1 must be the released one, DEF and GDS

@@ -111,6 +111,10 @@ Own checks
      - the sign-off's power and IR check on the first grid, with its maps
    * - ``make ir-compare``, ``make ir-compare-bad``
      - release 1.3's drop and current around its worst VDD point against release 1.2's, and a power file cut short that must be refused
+   * - ``make current-density``
+     - the static current of every supply wire and via array of a sign-off's IR analysis against the kit's DC limits, on the layout and IR folder given by ``CURRENT_DENSITY_DEF`` and ``CURRENT_DENSITY_IR``
+   * - ``make current-density-bad``
+     - a copy of release 2.1 with one ``VDD`` Metal5 strap narrowed to 0.3 um, analysed again, which must fail on Metal5, and a current file with a row cut short that must be refused
    * - ``make density``, ``make density-bad``
      - each layer's density against the kit's density rules, and layouts without Metal3 or with empty SRAMs that must be refused
    * - ``make chip-layers``, ``make chip-layers-bad``
@@ -253,6 +257,8 @@ Release 1.4
      - every path through the patch at both corners, and missing parasitics that must stop the report
    * - ``make r14-fill-bound``
      - its timing with the fill held at ground
+   * - ``make r14-current-density``
+     - the current density of its supply grid in the sign-off of ``make release-1.4`` (``R14_CURRENT_IR``)
    * - ``make r14-signoff``, ``make r14-function-signoff``
      - its sign-off with its own checks, and its lock, design and bench as CI runs them
    * - ``make r14-mask-report``, ``make r14-picture``
@@ -279,6 +285,8 @@ Release 2.1
      - the own checks on the filled layout with their failing cases, the clocked spares included
    * - ``make r21-fill-bound``, ``make r21-decap-report``
      - its timing with the fill held at ground, and its decap report with the leakage that the spares and decap add
+   * - ``make r21-current-density``
+     - the current density of its supply grid in its sign-off
    * - ``make r21-match-margin``, ``make r21-match-margin-bad``
      - the match interface's slack at 65% of 6.25 ns and at 4.6 ns, and missing parasitics that must stop it
    * - ``make r21-spare-clock-power``

@@ -67,6 +67,9 @@ Its own targets are setup of at least +0.10 ns in func and mbist at the sign-off
    * - static IR drop at the virus's power
      - 1.6% (19.2 mV) per rail
      - VDD 0.93% (11.20 mV), VSS 0.73% (8.75 mV)
+   * - current density of the supply grid at 1.25 times the virus's power
+     - the kit's DC limits, vias per cut
+     - at most 0.67 of the limit (VDD Metal1 in a cell pin), vias at most 0.13 (``make r21-current-density``)
    * - power, virus and sustained, typical corner
      - virus above sustained
      - 149.3 mW (124.8 mW slow, 186.7 mW fast) and 136.9 mW (113.8 mW slow, 171.5 mW fast), 140.4 mW for the whole virus run in the sign-off
@@ -169,6 +172,10 @@ Release 1.4 keeps release 1.3's own targets and adds those of a metal-only revis
      - 1.6% (19.2 mV)
      - 1.03% (12.33 mV) on VDD, 0.61% (7.36 mV) on VSS
      - sign-off ir, ``make ir-maps``
+   * - current density of the supply grid at 1.25 times the virus's power
+     - the kit's DC limits, vias per cut
+     - at most 0.56 of the limit (VDD Metal1 in a cell pin), vias at most 0.12
+     - ``make r14-current-density``
    * - power
      - virus above sustained
      - 128.9 mW against 118.2 mW at the typical corner over full traffic (107.8 against 98.3 slow, 161.3 against 148.1 fast), 121.3 mW for the whole virus run in the sign-off, and 20.6 uW of leakage from the spares and decap at the typical corner (release 1.3's decap report)

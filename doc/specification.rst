@@ -800,6 +800,106 @@ The final grid meets its own target of 14.4 mV with 4.1 mV to spare, and the lim
 The figures of the final routed block are in ``runs/grid.rst``.
 The drop of the chip's grid above the feed points is not part of this budget and adds to it (see the integration notes).
 
+Current density
+~~~~~~~~~~~~~~~
+
+The sign-off does not judge current density, and ``scripts/current_density.py`` checks the static current of the supply grid against the kit's DC limits in its place.
+It reads the current in every resistor of the sign-off's IR analysis (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the run), the routed DEF, the cell and SRAM LEFs and the kit's technology LEF.
+
+A resistor between two nodes of one layer is a piece of wire.
+It is placed on the widest shape of its net and layer that holds both of its ends: a special wire, a follow-pin, a via pad, a block pin (the analysis turns the pins into wires), a Metal1 supply pin of a cell or a Metal4 supply pin of an SRAM.
+The smaller side of that shape is the width, and the limit is the layer's limit times the width.
+A resistor between two layers belongs to the via array whose pads touch the shapes under both of its ends, the nearest one where several do.
+The analysis splits a large array into several resistors and joins a via to a node of each shape that it touches, which can lie a few microns outside the via.
+An array therefore carries the sum of the currents of its resistors, shared evenly by its cuts.
+A resistor that no wire, pin or via of the layout explains fails the check, as does a missing file, an unparsed row or an empty current file.
+On releases 1.4 and 2.1 every resistor lies inside one shape, and every via resistor has an end on its own array.
+
+The analysis runs at the virus's own power (121 mW for release 1.4 and 140 mW for release 2.1 at the typical corner).
+The IR case is 1.25 times that power, and static currents scale with it at a fixed supply, which is why every current is multiplied by 1.25 before it is compared.
+
+Each layer's limit is its ``DCCURRENTDENSITY AVERAGE`` in the kit's technology LEF, read at run time.
+The LEF standard reads that value on a cut layer as current per square micron of cut, but the kit's values read as current per cut.
+The SG13G2 Process Specification (Rev. 1.2), section 2.15 Maximum Current Densities, gives the same values for Via1 to Via4, TopVia1 and TopVia2 in mA per via, for 11 years at 105 C (measurement note A.v), which settles the unit.
+The check therefore takes the cut-layer limits per cut, times the cut count of the array, and reports the other reading beside it.
+
+.. list-table:: Limits of the grid's layers
+   :header-rows: 1
+   :widths: 40 60
+
+   * - layer
+     - limit
+   * - Metal1
+     - 1 mA per um of width
+   * - Metal2 to Metal5
+     - 2 mA per um of width
+   * - TopMetal1
+     - 15 mA per um of width
+   * - Via1 to Via4 (0.19 um cuts)
+     - 0.4 mA per cut
+   * - TopVia1 (0.42 um cuts)
+     - 1.4 mA per cut
+
+The process specification gives narrow lines a fixed current instead (0.36 mA on Metal1 from 0.16 um to 0.36 um, 0.6 mA on Metal2 to Metal5 from 0.2 um to 0.3 um), and the per-width value that the check applies is below it at those widths.
+The kit gives no derating from 105 C to the slow corner's 125 C, and none is applied.
+Signal and clock nets are not checked, because the kit gives no AC (RMS or peak) limit in its technology LEF.
+
+``make r14-current-density`` and ``make r21-current-density`` run the check on each release's final layout and sign-off, and ``make current-density`` takes any layout and IR folder (``CURRENT_DENSITY_DEF``, ``CURRENT_DENSITY_IR``, ``CURRENT_DENSITY_OUT``).
+The table gives the worst wire of each layer and the worst via array of each cut layer as a share of its limit, with the current at 1.25 times the virus's power and the limit in mA, from the sign-off IR analyses of clean builds of both releases (the same drop as runs release-1.4 and release-2.1).
+
+.. list-table:: Worst current against the limit, releases 1.4 and 2.1
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - layer
+     - 1.4 ``VDD``
+     - 1.4 ``VSS``
+     - 2.1 ``VDD``
+     - 2.1 ``VSS``
+   * - Metal1
+     - 0.56 (0.152 of 0.270)
+     - 0.53 (0.138 of 0.260)
+     - 0.67 (0.174 of 0.260)
+     - 0.61 (0.159 of 0.260)
+   * - Metal4
+     - 0.25 (2.24 of 8.84)
+     - 0.23 (1.32 of 5.62)
+     - 0.30 (2.61 of 8.84)
+     - 0.27 (1.53 of 5.62)
+   * - Metal5
+     - 0.31 (2.45 of 8.00)
+     - 0.22 (1.78 of 8.00)
+     - 0.36 (2.85 of 8.00)
+     - 0.26 (2.06 of 8.00)
+   * - TopMetal1
+     - 0.06 (26.3 of 450)
+     - 0.06 (26.6 of 450)
+     - 0.07 (30.5 of 450)
+     - 0.07 (30.6 of 450)
+   * - Via1 to Via4, per cut
+     - 0.12 (0.233 of 2.0)
+     - 0.11 (0.225 of 2.0)
+     - 0.13 (0.265 of 2.0)
+     - 0.13 (0.263 of 2.0)
+   * - TopVia1, per cut
+     - 0.07 (0.765 of 11.2)
+     - 0.05 (0.526 of 11.2)
+     - 0.09 (0.242 of 2.8)
+     - 0.06 (0.622 of 11.2)
+   * - Via1 to Via4, per um² of cut
+     - 3.22
+     - 3.12
+     - 3.67
+     - 3.64
+
+The worst Metal1 resistor lies in the 0.26 um supply finger of a cell pin, the worst Metal4 in an SRAM supply pin under an east trunk, and the worst Metal5 where a strap leaves an east trunk near the north feed points.
+The worst via arrays of Via1 to Via4 are the 5-cut stacks under the middle trunks, and the worst TopVia1 arrays lie under the 2.2 um TopMetal1 stripes, where a stripe meets a strap or a via stack.
+Under the per-area reading the stacks would be more than three times over the limit, which is why the unit matters.
+
+``make current-density-bad`` narrows release 2.1's ``VDD`` strap at y = 1619.49 um over the east macros from 4 um to 0.3 um in a copy of the layout and runs the sign-off's power and IR analysis on it again.
+Its resistor where the strap leaves the east trunk then carries 1.183 mA against 0.600 mA (1.97 times the limit), and the check must fail on ``VDD`` Metal5.
+The same target cuts one row of a current file short, which the check must refuse as unparsed.
+
 Spare cells
 -----------
 
