@@ -118,11 +118,11 @@ NEEDS.eco2-signoff = $(NEEDS.eco2-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps
 NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff) $(NEEDS.eco2-signoff)
 NEEDS.release-1.1 = $(NEEDS.eco-signoff)
 NEEDS.release-1.2 = $(NEEDS.eco2-signoff)
-NEEDS.release = $(NEEDS.release-2.1)
+NEEDS.release = $(NEEDS.release-2.2)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff r22-function-signoff ci-flow early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
 NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
@@ -203,6 +203,26 @@ NEEDS.r21-unit-cells-bad = $(NEEDS.r21-unit-cells) program:sed
 NEEDS.drc-extra-2.1 = $(NEEDS.drc-extra) program:patch
 NEEDS.r21-ir-straps = $(NEEDS.eco2) $(NEEDS.ir-maps) program:patch
 NEEDS.r21-ir-straps-bad = program:python3
+NEEDS.r22-source = $(NEEDS.eco-source)
+$(foreach goal,r22-bench r22-bench-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
+NEEDS.r22-function-signoff = $(NEEDS.eco-function-signoff)
+$(foreach goal,r22-synth r22-place r22-route r22-finish,$(eval NEEDS.$(goal) = $$(NEEDS.finish) program:patch))
+$(foreach goal,r22-fill r22-fill-bound release-2.2-hashes r22-match-margin r22-gate-check r22-gate-check-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) program:patch))
+NEEDS.r22-macro-places-bad = program:python3
+NEEDS.r22-checks = $(NEEDS.r21-checks)
+NEEDS.r22-decap-report = $(NEEDS.r21-decap-report)
+NEEDS.r22-power = $(NEEDS.eco2) $(NEEDS.power) program:patch
+NEEDS.r21-power = $(NEEDS.r22-power)
+NEEDS.r22-power-target-bad = program:python3
+$(foreach goal,r21-power-breakdown r22-power-breakdown power-breakdown-bad,$(eval NEEDS.$(goal) = $$(NEEDS.r22-power)))
+NEEDS.r22-signoff = $(NEEDS.r21-signoff) $(NEEDS.r22-power)
+NEEDS.r22-spare-clock-power = $(NEEDS.eco2) program:patch
+NEEDS.r22-picture = $(NEEDS.picture) program:patch
+NEEDS.r22-unit-cells = $(NEEDS.r21-unit-cells)
+NEEDS.handoff-2.2 = $(NEEDS.handoff)
+$(foreach goal,r14-ir-currents r21-ir-currents,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) $$(NEEDS_SIGNOFF_BENCH) program:patch))
+NEEDS.r22-current-density = $(NEEDS.current-density)
+NEEDS.release-2.2 = $(NEEDS.release-2.1) $(NEEDS.r22-signoff) $(NEEDS.current-density-bad)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -415,7 +435,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff ci-flow early
+ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff r22-function-signoff ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -1389,7 +1409,7 @@ release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 
 # the latest release
 .PHONY: release-1.2
-release: release-2.1
+release: release-2.2
 
 # picture of the grade's routed block
 .PHONY: grade-picture
@@ -2255,3 +2275,237 @@ r21-unit-cells-bad: scripts/unit_cells.py
 	    --rst $(UNIT_CELLS)/bad/unit_cells.rst --tsv $(UNIT_CELLS)/bad/unit_cells.tsv > $(UNIT_CELLS)/bad/check.txt; then \
 	    echo "the cut netlist passed"; exit 1; else test $$? -eq 1; fi
 	grep -E '^unit_cells: FAIL $(UNIT_CELLS)/bad/$(DESIGN)\.v:[0-9]+: cannot parse the instance sg13g2_nand2b_1 ' $(UNIT_CELLS)/bad/check.txt
+
+# release 2.2
+# the 160 MHz grade with its clock power recovered: release 2.1's sources with the patches of
+# eco/release_2.2/, built from synthesis like release 2.1 on release 2.0's pins and macro places,
+# with release 2.1's spares, revision cells, decap and fill keep-outs; the bench and cases are
+# release 2.1's but for the IDCODE
+.PHONY: r22-source r22-bench r22-bench-bad r22-synth r22-place r22-route r22-finish r22-fill r22-checks r22-function-signoff \
+    r22-signoff r22-fill-bound r22-picture r22-macro-places-bad r22-decap-report r22-match-margin r22-match-margin-bad \
+    r22-spare-clock-power r22-power r22-power-breakdown release-2.2 release-2.2-hashes handoff-2.2 r22-unit-cells
+R22_DIR := $(BUILD_DIR)/release_2.2
+R22_PATCHES := $(R21_PATCHES) $(sort $(wildcard eco/release_2.2/*.patch))
+R22_SOURCE := $(R22_DIR)/source
+R22_RTL_FILES := $(R22_SOURCE)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(R22_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+R22_CONFIG := signoff/$(DESIGN)_r22.toml
+R22_VARS = GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.2 RELEASE_SETTINGS="flow/release_1.3.tcl flow/release_2.1.tcl flow/release_2.2.tcl" \
+    DECAP_REGIONS=flow/virus_regions_160.tsv RTL_FILES="$(R22_RTL_FILES)" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
+    POWER_WINDOW_PS="$(GRADE_POWER_WINDOW_PS)" PINS_FROM=$(ECO2)/finish/$(DESIGN).def BENCH_CASES="$(R21_CASES)" \
+    CLOCK_SKEW_LIMIT=0.55 SYNTH_AS_RELEASED=
+R22_MAKE = $(MAKE) BUILD_DIR=$(R22_DIR) $(R22_VARS)
+R22_R21_DEF := $(R21_DIR)/eco2/finish/$(DESIGN).def
+
+$(eval $(call stamp,$(R22_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R22_PATCHES) $(R21_CASES) $(GRADE_SDC_DIR)/period.sdc scripts/eco_source.py,release_2.2))
+$(R22_SOURCE)/design.json: $(R22_DIR)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R22_PATCHES)) --clock clk=$(GRADE_PERIOD_NS) \
+	    --sdc $(GRADE_SDC_DIR)/func.sdc --data 'tests/cases/release_2.1/*.hex' $(addprefix --run ,$(R21_RUNS)) --out $(R22_SOURCE)
+r22-source: $(R22_SOURCE)/design.json
+
+# every case of release 2.1 on the copy's RTL at the grade's period
+R22_BENCH_RTL ?= $(R22_RTL_FILES)
+R22_BENCH ?= $(R22_DIR)/bench
+$(R22_BENCH)/files.f: $(R22_SOURCE)/design.json
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(R22_BENCH_RTL) $(R22_SOURCE)/tb/tmu_tb.sv; \
+	  printf '%s\n' $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $@
+$(R22_DIR)/%: BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
+$(R22_BENCH)/%.log: $(R22_BENCH)/files.f $(R21_CASE_FOLDER)/%.hex
+	$(call simulate,$<,$*,$@.new) || { grep -m 5 -E '^(MISMATCH|BENCH)' $@.new; exit 1; }
+	tail -1 $@.new | grep -qx 'BENCH PASS'
+	mv $@.new $@
+r22-bench: $(foreach run,$(R21_BENCH_RUNS),$(R22_BENCH)/$(run).log)
+	@echo "r22-bench: $(words $(R21_BENCH_RUNS)) runs passed at $(GRADE_PERIOD_NS) ns"
+
+# the bench must fail on release 2.1's RTL by its IDCODE (0x6C7A5001) alone
+R22_BAD := $(R22_DIR)/bench_bad
+r22-bench-bad: BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
+r22-bench-bad: r21-source $(R22_DIR)/bench/files.f
+	$(MAKE) R22_BENCH=$(R22_BAD)/r21_rtl R22_BENCH_RTL="$(R21_RTL_FILES)" $(R22_BAD)/r21_rtl/files.f
+	if $(call simulate,$(R22_BAD)/r21_rtl/files.f,empty_events,$(R22_BAD)/r21_rtl/empty_events.log); then \
+	    echo "r22-bench-bad: release 2.1's RTL passed"; exit 1; fi
+	tail -1 $(R22_BAD)/r21_rtl/empty_events.log | grep -qx 'BENCH FAIL'
+	grep -E '^MISMATCH ' $(R22_BAD)/r21_rtl/empty_events.log > $(R22_BAD)/r21_rtl/mismatches.txt
+	grep -E '^MISMATCH .*: test access port: IDCODE .* read 0x6c7a5001$$' $(R22_BAD)/r21_rtl/mismatches.txt
+	if grep -v -E ': test access port: IDCODE .* read 0x6c7a5001$$' $(R22_BAD)/r21_rtl/mismatches.txt; then \
+	    echo "r22-bench-bad: release 2.1's RTL differs in more than IDCODE"; exit 1; fi
+
+r22-synth r22-place r22-route r22-finish: r22-%: r22-source $(ECO2)/finish/$(DESIGN).def
+	$(R22_MAKE) $*
+
+r22-function-signoff: r22-source
+	signoff run $(R22_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/r22_function -j $(TOOL_THREADS)
+
+R22_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R22_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
+    ECO_HOLD_START=$(R22_DIR)/finish/7_final.odb
+R22_FILL_VARS = $(R22_ECO_VARS) ECO2_START_DIR=$(R22_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R22_CONFIG) \
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish"
+R22_LAYOUT := $(R22_DIR)/eco2/layout
+r22-fill: r22-source $(ECO2)/finish/$(DESIGN).def
+	$(R22_MAKE) $(R22_FILL_VARS) eco2-layout
+
+# power of both workloads on release 2.2's filled layout, as make power gives it for release 2.1,
+# with the sustained run at the typical corner held to 130.0 mW
+R22_POWER_MAX_MW := 130.0
+r22-power: r22-fill scripts/power_target.py
+	$(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) SCAN_NETLIST=$(R22_LAYOUT)/finish/$(DESIGN).v POWER_BENCH=$(R22_SOURCE)/tb/tmu_tb.sv \
+	    power power-bad
+	python3 scripts/power_target.py --power $(R22_LAYOUT)/power/power.tsv --max-mw $(R22_POWER_MAX_MW) | tee $(R22_LAYOUT)/power/target.txt
+
+# release 2.1's power, 136.9 mW, must fail the target
+.PHONY: r22-power-target-bad
+r22-power-target-bad: scripts/power_target.py
+	@mkdir -p $(R22_DIR)/power_target_bad
+	if python3 scripts/power_target.py --power $(R21_LAYOUT)/power/power.tsv --max-mw $(R22_POWER_MAX_MW) \
+	    > $(R22_DIR)/power_target_bad/check.txt; then echo "release 2.1's power passed"; exit 1; fi
+	grep -E '^power_target: FAIL sustained at typ_1p20V_25C draws 136\.[0-9]+ mW, over 130\.00 mW$$' $(R22_DIR)/power_target_bad/check.txt
+
+# where the power of a filled layout goes, by group, unit, clock level and register bank, from the
+# activity of make power; the breakdown must stop on a layout without the activity's nets
+SRAM_TYP_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+power_breakdown = GRADE=$(GRADE_NAME) LAYOUT_RELEASE=$(2) BUILD_DIR=$(1) python3 scripts/power_breakdown.py \
+    --def $(1)/eco2/finish/$(DESIGN).def --synth $(1)/synth/$(DESIGN).v --spef $(1)/eco2/layout/power/typ_1p20V_25C.spef \
+    --activity sustained=$(1)/eco2/layout/power/sustained.saif:$(1)/eco2/layout/power/sustained.pins.saif \
+    --activity virus=$(1)/eco2/layout/power/virus.saif:$(1)/eco2/layout/power/virus.pins.saif \
+    --sram-liberty $(SRAM_TYP_LIBERTY) --threads $(TOOL_THREADS) --out $(3)
+.PHONY: r21-power r21-power-breakdown r22-power-breakdown power-breakdown-bad
+r21-power: r21-fill
+	$(MAKE) BUILD_DIR=$(R21_LAYOUT) $(R21_VARS) SCAN_NETLIST=$(R21_LAYOUT)/finish/$(DESIGN).v POWER_BENCH=$(R21_SOURCE)/tb/tmu_tb.sv power
+r21-power-breakdown: r21-power scripts/power_breakdown.py scripts/power_breakdown.tcl
+	$(call power_breakdown,$(R21_DIR),2.1,$(R21_DIR)/power_breakdown)
+r22-power-breakdown: r22-power scripts/power_breakdown.py scripts/power_breakdown.tcl
+	$(call power_breakdown,$(R22_DIR),2.2,$(R22_DIR)/power_breakdown)
+power-breakdown-bad: r22-power scripts/power_breakdown.py scripts/power_breakdown.tcl
+	@mkdir -p $(R22_DIR)/power_breakdown_bad
+	if GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.2 BUILD_DIR=$(R22_DIR) python3 scripts/power_breakdown.py \
+	    --def $(R22_DIR)/eco2/finish/$(DESIGN).def --synth $(R22_DIR)/synth/$(DESIGN).v --spef $(R22_DIR)/eco2/layout/power/typ_1p20V_25C.spef \
+	    --activity sustained=$(R21_DIR)/eco2/layout/power/sustained.saif:$(R22_DIR)/eco2/layout/power/sustained.pins.saif \
+	    --sram-liberty $(SRAM_TYP_LIBERTY) --threads $(TOOL_THREADS) --out $(R22_DIR)/power_breakdown_bad \
+	    2> $(R22_DIR)/power_breakdown_bad/check.txt; then echo "release 2.1's activity passed on release 2.2's layout"; exit 1; fi
+	grep -E '^power_breakdown: FAIL (net \S+ of \S+ has no activity|.* has no net in the layout)' $(R22_DIR)/power_breakdown_bad/check.txt
+
+# own checks on the filled layout of release 2.2: those of release 2.1, the new clock gates' test
+# enables, and the fill's own failing cases
+R22_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad spare-clocked-bad
+r22-checks: r22-fill r21-fill r22-bench r22-bench-bad
+	$(R22_MAKE) $(R22_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
+	$(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) SCAN_NETLIST=$(R22_LAYOUT)/finish/$(DESIGN).v \
+	    ROUTED_SPEF=$(R22_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R22_RTL_FILES)" POWER_BENCH=$(R22_SOURCE)/tb/tmu_tb.sv \
+	    MACROS_FROM=$(R21_GRADE_DEF) SPARE_CHECK_ARGS=--clocked-flops $(R22_CHECKS)
+	$(MAKE) r22-macro-places-bad r22-unit-cells r22-gate-check r22-gate-check-bad power-breakdown-bad r21-power r22-power-target-bad
+
+# the macro check must fail on a copy of the layout with one SRAM flipped
+r22-macro-places-bad: scripts/check_floorplan.py
+	@mkdir -p $(R22_DIR)/macro_places_bad
+	sed -E '0,/^( *- g_domain\\\[0\\\]\.u_domain\.u_sram_low\.u_macro RM_IHPSG13_\S+ .*\) )N ;/s//\1FN ;/' \
+	    $(R22_LAYOUT)/stitch/4_stitch.def > $(R22_DIR)/macro_places_bad/flipped.def
+	if python3 scripts/check_floorplan.py $(addprefix --lef ,$(CELL_LEFS)) --placed $(R22_DIR)/macro_places_bad/flipped.def \
+	    --macros-from $(R21_GRADE_DEF) --only macro_places > $(R22_DIR)/macro_places_bad/check.txt; then \
+	    echo "the flipped macro passed"; exit 1; else test $$? -eq 1; fi
+	grep -E '^FAIL macro_places: g_domain\[0\]\.u_domain\.u_sram_low\.u_macro at .* FN, reference .* N$$' $(R22_DIR)/macro_places_bad/check.txt
+
+# every clock gate of the filled layout takes its test enable from scan_en, so that it is open in
+# shift and follows its enable in capture, with scan registers behind it
+.PHONY: r22-gate-check r22-gate-check-bad
+r22-gate-check: r22-fill scripts/gate_check.py
+	python3 scripts/gate_check.py --def $(R22_DIR)/eco2/finish/$(DESIGN).def --out $(R22_DIR)/gate_check/gates.tsv
+
+# a copy with one new gate's test enable moved to test_mode must fail
+r22-gate-check-bad: r22-fill scripts/gate_check.py
+	@mkdir -p $(R22_DIR)/gate_check/bad
+	python3 scripts/gate_check.py --def $(R22_DIR)/eco2/finish/$(DESIGN).def --out $(R22_DIR)/gate_check/bad/before.tsv > /dev/null
+	awk -F'\t' '$$1 ~ /u_realign\.u_restart_gate/ {print $$1}' $(R22_DIR)/gate_check/bad/before.tsv | grep -q .
+	python3 scripts/def_rewire.py --def $(R22_DIR)/eco2/finish/$(DESIGN).def --pin 'u_realign.u_restart_gate.u_cell/SCE' \
+	    --net test_mode --out $(R22_DIR)/gate_check/bad/$(DESIGN).def
+	if python3 scripts/gate_check.py --def $(R22_DIR)/gate_check/bad/$(DESIGN).def --out $(R22_DIR)/gate_check/bad/gates.tsv \
+	    > $(R22_DIR)/gate_check/bad/check.txt; then echo "the gate on test_mode passed"; exit 1; fi
+	grep -F 'gate_check: FAIL u_realign.u_restart_gate.u_cell: test enable from' $(R22_DIR)/gate_check/bad/check.txt
+
+# timing with the fill held at ground, against release 2.2's sign-off
+R22_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_r22
+r22-fill-bound: r22-fill
+	$(R22_MAKE) FILL_BOUND_BASE=$(R22_DIR)/eco1/finish/$(DESIGN).def FILL_BOUND_DEF=$(R22_DIR)/eco2/finish/$(DESIGN).def \
+	    FILL_BOUND_SIGNOFF=$(R22_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0.05 FILL_BOUND_SETUP_MODES="func shift mbist" fill-bound fill-bound-bad
+
+r22-decap-report: r22-fill scripts/added_leakage.py
+	$(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) DECAP_POWER=$(R22_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
+	python3 scripts/added_leakage.py --def $(R22_LAYOUT)/finish/$(DESIGN).def $(LEAKAGE_LIBERTY) --out $(R22_LAYOUT)/decap/added_leakage.tsv
+
+R22_MATCH := $(R22_DIR)/match_margin
+match_margin_22 = GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.2 MATCH_DB=$(R22_DIR)/eco2/finish/7_final.odb MATCH_SPEF=$(1) MATCH_FIXED_NS=4.6 \
+    MATCH_OUT=$(2).tsv $(call layout,scripts/match_margin.tcl,$(2).log)
+r22-match-margin: r22-fill scripts/match_margin.tcl
+	@mkdir -p $(R22_MATCH)
+	$(call match_margin_22,$(R22_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef,$(R22_MATCH)/match_margin)
+
+r22-spare-clock-power: r22-fill scripts/spare_clock_power.py
+	@mkdir -p $(R22_DIR)/spare_clock
+	python3 scripts/spare_clock_power.py --def $(R22_DIR)/eco2/finish/$(DESIGN).def --power $(R22_SIGNOFF_DIR)/power/instances.tsv \
+	    --out $(R22_DIR)/spare_clock/spare_clock_power.txt
+
+# release 2.2's sign-off, with its own checks beside it
+r22-signoff: r22-fill
+	status=0; $(MAKE) r22-checks || status=1; \
+	    signoff run $(R22_CONFIG) --record --out $(R22_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) r22-fill-bound r22-decap-report r22-match-margin r21-match-margin-bad r22-spare-clock-power || status=1; \
+	    $(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) SIGNOFF_PARASITICS=$(R22_SIGNOFF_DIR)/parasitics clock-tree-signoff || status=1; \
+	    $(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) SPARE_LEAVES_DB=$(R22_DIR)/eco2/finish/7_final.odb SPARE_LEAVES_CLOCKED=1 \
+	    SPARE_LEAVES_PARASITICS=$(R22_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad spare-clock-bad || status=1; \
+	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R22_SIGNOFF_DIR)/ir IRMAP=$(R22_DIR)/irmap IR_CONFIG=$(R22_CONFIG) || status=1; \
+	    $(MAKE) r22-power-breakdown || status=1; \
+	    exit $$status
+
+# the layout that make builds for release 2.2 must be the released one, DEF and GDS
+release-2.2-hashes: r22-fill scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(R22_DIR)/eco2/finish/$(DESIGN).def --gds $(R22_DIR)/eco2/finish/$(DESIGN).gds \
+	    --record eco/release_2.2.sha256
+
+r22-picture: r22-fill scripts/spare_decap_map.py
+	$(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) routed-picture
+	python3 scripts/spare_decap_map.py --def $(R22_LAYOUT)/finish/$(DESIGN).def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --picture $(R22_LAYOUT)/finish/layout.png --title "release 2.2" --out $(R22_LAYOUT)/finish/spares_decap.png
+
+# the views of release 2.2, whose abstract must equal release 2.1's in pins, pin order, taps and obstructions
+R22_LEF := $(R22_LAYOUT)/handoff/$(DESIGN).lef
+handoff-2.2: r22-fill handoff-2.1
+	$(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) handoff-views
+	python3 scripts/lef_compare.py --lef $(R22_LEF) --reference $(R21_LEF) --macro $(DESIGN) | tee $(R22_LAYOUT)/handoff/lef_compare.txt
+	grep -q '^ *sg13g2_dfrbp_1 spare_c000_flop ' $(R22_LAYOUT)/handoff/$(DESIGN).v
+
+# cells per unit and port logic of release 2.1's and release 2.2's synthesized netlists
+r22-unit-cells: scripts/unit_cells.py
+	@mkdir -p $(R22_DIR)/unit_cells
+	python3 scripts/unit_cells.py --netlist 2.1=$(R21_DIR)/synth/$(DESIGN).v --netlist 2.2=$(R22_DIR)/synth/$(DESIGN).v \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) --rst $(R22_DIR)/unit_cells/unit_cells.rst --tsv $(R22_DIR)/unit_cells/unit_cells.tsv
+
+# the sign-off's power and IR analysis of releases 1.4 and 2.1 as released, for their current density
+.PHONY: r14-ir-currents r21-ir-currents r22-current-density
+R14_IR_CURRENTS := $(BUILD_DIR)/signoff/r14_ir
+R21_IR_CURRENTS := $(BUILD_DIR)/signoff/r21_ir
+r14-ir-currents: r14-layout
+	signoff run $(R14_CONFIG) --only power,ir --out $(R14_IR_CURRENTS) -j $(TOOL_THREADS)
+r21-ir-currents: r21-fill
+	signoff run $(R21_CONFIG) --only power,ir --out $(R21_IR_CURRENTS) -j $(TOOL_THREADS)
+
+# release 2.2's filled layout with its own sign-off
+r22-current-density: scripts/current_density.py
+	$(MAKE) current-density CURRENT_DENSITY_DEF=$(R22_DIR)/eco2/finish/$(DESIGN).def CURRENT_DENSITY_IR=$(R22_SIGNOFF_DIR)/ir \
+	    CURRENT_DENSITY_OUT=$(R22_DIR)/current_density
+
+# release 2.2: from a clean checkout, releases 1.0 to 1.4, 2.0 and 2.1 held to their recorded
+# hashes, release 2.2 from synthesis to the filled GDS with its own checks and sign-off, the
+# current density of releases 1.4, 2.1 and 2.2, the power breakdown of releases 2.1 and 2.2, its
+# views and picture; the release bars stay off for the same reason as release 1.2's
+release-2.2: release-1.0-hashes release-1.1-hashes release-1.2-hashes
+	$(MAKE) -j 4 release-2.0-hashes release-1.3-1.4-hashes release-2.1-hashes r22-fill
+	status=0; $(MAKE) r22-signoff R22_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r22 || status=1; \
+	    $(MAKE) r22-current-density R22_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r22 || status=1; \
+	    $(MAKE) r14-ir-currents r21-ir-currents || status=1; \
+	    $(MAKE) r14-current-density R14_CURRENT_IR=$(R14_IR_CURRENTS) || status=1; \
+	    $(MAKE) r21-current-density current-density-bad R21_SIGNOFF_DIR=$(R21_IR_CURRENTS) || status=1; \
+	    $(MAKE) r21-power-breakdown || status=1; \
+	    $(MAKE) handoff-2.2 r22-picture || status=1; \
+	    python3 scripts/layout_hash.py --def $(R22_DIR)/eco2/finish/$(DESIGN).def --gds $(R22_DIR)/eco2/finish/$(DESIGN).gds \
+	    --write $(R22_DIR)/release_2.2.sha256 || status=1; exit $$status

@@ -103,16 +103,27 @@ if {$spare_flop_clock eq "tree"} {
     puts "cts: [llength $clocked_spares] spare flip-flops join the tree"
 }
 set regions [dict create]
+set capture_sinks [dict create]
 foreach iterm [$clock_net getITerms] {
     lassign [$iterm getAvgXY] found x y
     set region [tap_region $x $y]
     # a read capture register at the outer end of its macros stands in the strip's region, whose
-    # clock shares only the trunk with the macros'
+    # clock shares only the trunk with the macros'; a clock gate of capture registers can stand in
+    # the centre's, so both hang on their channel's tap
     if {$capture_tap eq "channel" &&
-        [regexp {^g_domain\\?\[([0-9]+)\\?\]\.u_domain\.u_queue\.capture\\?\[} [[$iterm getInst] getName] -> domain]} {
+        [regexp {^g_domain\\?\[([0-9]+)\\?\]\.u_domain\.u_queue\.(capture\\?\[|g_capture\\?\[[0-9]+\\?\]\.u_capture_gate\.)} \
+            [[$iterm getInst] getName] -> domain]} {
         set region channel$domain
+        dict incr capture_sinks $domain
     }
     dict lappend regions $region [list $iterm $x $y]
+}
+if {$capture_tap eq "channel"} {
+    for {set domain 0} {$domain < 8} {incr domain} {
+        if {![dict exists $capture_sinks $domain]} {
+            error "cts: domain $domain has no read capture register or capture gate on clk"
+        }
+    }
 }
 dict for {region sinks} $regions {
     puts "cts: $region has [llength $sinks] sinks"

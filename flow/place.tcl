@@ -167,7 +167,25 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+set read_nets {}
+if {$read_nets_kept} {
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] getType] ne "BLOCK"} continue
+        foreach iterm [$macro getITerms] {
+            if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend read_nets [$iterm getNet]
+            }
+        }
+    }
+    foreach net $read_nets {
+        $net setDoNotTouch 1
+    }
+}
+set routability_options {}
+if {$place_routability_target ne ""} {
+    set routability_options [list -routability_target_rc_metric $place_routability_target]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$routability_options
 
 # read capture registers in front of their pins
 # the macro's clock to B_DOUT takes most of a short period, and the placer gathers these
@@ -207,6 +225,9 @@ if {$capture_placement eq "at_pins"} {
         }
     }
     puts "place: $captured read capture registers placed in front of their pins"
+}
+foreach net $read_nets {
+    $net setDoNotTouch 0
 }
 # revision cells, kept from the repairs
 if {$revision_cells} {

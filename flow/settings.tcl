@@ -85,10 +85,16 @@ set grid_variants {
 
 # placement
 set place_density 0.65
+# ratio of routing demand to capacity that the placer's swelling of cells aims at; empty leaves
+# the placer's own
+set place_routability_target ""
 # read capture registers where the placer puts them (free), or in front of their macro pins
 # (at_pins) this far beyond the halo
 set capture_placement free
 set capture_row_offset 2.0
+# read data nets kept from the timing-driven placement's buffers (1), which would stand between
+# the pin and its register, or left to it (0)
+set read_nets_kept 0
 # spare cells on the legal placement (1), or none (0)
 set spare_cells 0
 # tie cells of the IDCODE version bits, kept and placed in pairs (1), or none in the netlist (0)
