@@ -2377,7 +2377,7 @@ r21-power-breakdown: r21-power scripts/power_breakdown.py scripts/power_breakdow
 	$(call power_breakdown,$(R21_DIR),2.1,$(R21_DIR)/power_breakdown)
 r22-power-breakdown: r22-power scripts/power_breakdown.py scripts/power_breakdown.tcl
 	$(call power_breakdown,$(R22_DIR),2.2,$(R22_DIR)/power_breakdown)
-power-breakdown-bad: r22-power scripts/power_breakdown.py scripts/power_breakdown.tcl
+power-breakdown-bad: r22-power r21-power scripts/power_breakdown.py scripts/power_breakdown.tcl
 	@mkdir -p $(R22_DIR)/power_breakdown_bad
 	if GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.2 BUILD_DIR=$(R22_DIR) python3 scripts/power_breakdown.py \
 	    --def $(R22_DIR)/eco2/finish/$(DESIGN).def --synth $(R22_DIR)/synth/$(DESIGN).v --spef $(R22_DIR)/eco2/layout/power/typ_1p20V_25C.spef \
@@ -2394,7 +2394,7 @@ r22-checks: r22-fill r21-fill r22-bench r22-bench-bad
 	$(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) SCAN_NETLIST=$(R22_LAYOUT)/finish/$(DESIGN).v \
 	    ROUTED_SPEF=$(R22_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R22_RTL_FILES)" POWER_BENCH=$(R22_SOURCE)/tb/tmu_tb.sv \
 	    MACROS_FROM=$(R21_GRADE_DEF) SPARE_CHECK_ARGS=--clocked-flops $(R22_CHECKS)
-	$(MAKE) r22-macro-places-bad r22-unit-cells r22-gate-check r22-gate-check-bad power-breakdown-bad r21-power r22-power-target-bad
+	$(MAKE) r22-macro-places-bad r22-unit-cells r22-gate-check r22-gate-check-bad r21-power power-breakdown-bad r22-power-target-bad
 
 # the macro check must fail on a copy of the layout with one SRAM flipped
 r22-macro-places-bad: scripts/check_floorplan.py
