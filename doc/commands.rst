@@ -28,10 +28,10 @@ Integration and releases
    * - ``make signoff``
      - every release from a clean checkout to GDS, each with its own checks and its sign-off with ``--record``
    * - ``make release``
-     - the latest release, 2.1 (``release-2.1``)
-   * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``, ``make release-1.3``, ``make release-1.4``, ``make release-2.1``
+     - the latest release, 2.2 (``release-2.2``)
+   * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``, ``make release-1.3``, ``make release-1.4``, ``make release-2.1``, ``make release-2.2``
      - each release as released, with every earlier release held to its recorded hashes
-   * - ``make release-1.0-hashes``, ``make release-1.1-hashes``, ``make release-1.2-hashes``, ``make release-2.0-hashes``, ``make release-1.3-hashes``, ``make release-1.4-hashes``, ``make release-2.1-hashes``
+   * - ``make release-1.0-hashes``, ``make release-1.1-hashes``, ``make release-1.2-hashes``, ``make release-2.0-hashes``, ``make release-1.3-hashes``, ``make release-1.4-hashes``, ``make release-2.1-hashes``, ``make release-2.2-hashes``
      - the DEF and GDS that make builds for each release against ``eco/release_*.sha256``
    * - ``make signoff-1.0``
      - release 1.0's layout with every own check and its sign-off
@@ -299,3 +299,37 @@ Release 2.1
      - the virus's power by region of release 2.0 at 6.25 ns, which sizes release 2.1's decap
    * - ``make spare-clocked-bad``, ``make spare-clock-bad``
      - a spare flip-flop whose clock is tied again, which the spare check and the spares' clock leaves must refuse
+
+Release 2.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make r22-source``, ``make r22-synth``
+     - release 2.2's patched copy of the sources at 6.25 ns in ``build/release_2.2/source``, and its netlist
+   * - ``make r22-bench``, ``make r22-bench-bad``
+     - every case of ``tests/cases/release_2.1`` on the copy's RTL, and release 2.1's RTL, which must fail on ``IDCODE`` alone
+   * - ``make r22-place``, ``make r22-route``, ``make r22-finish``, ``make r22-fill``
+     - its layout stages, the hold repair on the routed database and the fill
+   * - ``make r22-power``, ``make r21-power``
+     - the power of both workloads on the filled layout at three corners, as ``make power`` gives it, with its failing cases
+   * - ``make r22-power-breakdown``, ``make r21-power-breakdown``, ``make power-breakdown-bad``
+     - where the power goes at the typical corner, by group, unit, clock level, SRAM part, clock gate and free-running register bank, and release 2.1's activity on release 2.2's layout, which must be refused
+   * - ``make r22-checks``
+     - the own checks on the filled layout with their failing cases, as for release 2.1, and the clock gates' test enables
+   * - ``make r22-gate-check``, ``make r22-gate-check-bad``
+     - every clock gate's test enable on ``scan_en``, its enable from the logic and scan registers behind it, and a copy with one gate's test enable on ``test_mode``, which must fail
+   * - ``make r22-fill-bound``, ``make r22-decap-report``, ``make r22-match-margin``, ``make r22-spare-clock-power``
+     - its timing with the fill held at ground, its decap report, the match interface's slack at 65% of 6.25 ns and at 4.6 ns, and the spares' clock power
+   * - ``make r22-current-density``, ``make r14-ir-currents``, ``make r21-ir-currents``
+     - the current density of its supply grid in its sign-off, and the sign-off's power and IR analysis of releases 1.4 and 2.1 for theirs
+   * - ``make r22-signoff``, ``make r22-function-signoff``
+     - its sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make r22-unit-cells``
+     - cells per unit of release 2.1's and release 2.2's synthesized netlists
+   * - ``make r22-picture``, ``make handoff-2.2``
+     - the picture of its routed block, and its views, whose abstract must equal release 2.1's

@@ -26,6 +26,10 @@ It recomputed the skew with both extractions, traced every spare flip-flop's clo
 It found the clock plan, the timing and the budgets within their targets on the trial, and the faults below in the scripts and documents that carry the plan.
 Row R39 was found while the release was built.
 
+Rows R40 to R43 come from a review of release 2.2's power analysis and its list of changes (the record's analysis, the patches of ``eco/release_2.2/`` and the SRAM's Liberty and model), by a reading that had no part in them, before the release's layout.
+It worked each gated bank through the cycles of a flush, a write of ``now``, a memory test's start and end and each reset against release 2.1's RTL, priced one macro's clock pins in the power analysis at the workloads' duties, and ran bounded equivalence checks of the timeline with a head window and of the merge tree against release 2.1 (smtbmc with z3, 5 to 8 cycles).
+It found no change of behaviour at the ports, in a reset, a mode change or scan, and every estimate made on the sustained run, and the faults below in the SRAM change, the clock-tree stage and the record.
+
 Bench runs are named by their plusarg.
 The bench runs named here pass on the RTL and on both netlists, and the checks on the routed block pass, in run final-1 (``make signoff`` from a clean checkout), and ``runs/`` records each run with its result.
 
@@ -233,3 +237,23 @@ The bench runs named here pass on the RTL and on both netlists, and the checks o
      - minor
      - ``make virus-regions-160`` and release 2.1's decap report pass the grade's period.
      - the header of ``flow/virus_regions_160.tsv`` (6.25 ns); ``make r21-decap-report``
+   * - R40
+     - The SRAMs' functional ``A_WEN`` and ``B_REN`` were to follow ``A_MEN`` and ``B_MEN``. The power analysis evaluates a ``when`` condition as the product of each pin's own duty, so with both enables high half the time an access is priced at a quarter of the cycles instead of a half: about 38.8 mW for the 16 macros against a physical 76.1 mW, in both workloads and in the IR case. The target would have been met by that error.
+     - serious
+     - The functional ``A_WEN`` and ``B_REN`` stay tied high. Only the test path's ``A_BIST_WEN`` and ``B_BIST_REN`` follow the test enable, which is low through both workloads, so the product is exact there, and the idle test clock edges (2.06 mW) are recovered.
+     - ``make r22-power``, whose check of each access at the Liberty's full energy failed on run r22-1 with the functional enables driven and passes on release 2.2
+   * - R41
+     - The clock-tree stage hangs a read capture register on its channel's tap by its name. Behind their new gates the capture registers are no sinks of ``clk``, and the gates matched no rule, so each joined the tap of the region where it was placed. In run r22-1 the gates of domains 2 and 6 stood inside the centre's region, which is release 2.1's case of a capture clock that shares only the trunk with its macros' clock.
+     - serious
+     - The stage hangs each capture gate on its channel's tap, as the registers were, and stops when a domain has neither on ``clk``. The read-path budget counts the gate's delay under the 5% clock variation.
+     - the clock-tree stage's log of release 2.2; the read paths at the sign-off (worst paths of the record)
+   * - R42
+     - The estimated gains of the candidate list left out the cost of the 77 new gates, about 0.46 mW.
+     - minor
+     - The list gives every gain net of its gates.
+     - the record of release 2.2, Candidate recoveries
+   * - R43
+     - The list named a tree with smaller leaf buffers as tried but the record held no such trial.
+     - minor
+     - The trial (run r22-2s) is recorded with its power and skew.
+     - the record of release 2.2, Tried and not kept

@@ -854,7 +854,7 @@ Release 2.1
 
 Release 2.1 is the 160 MHz grade built anew from synthesis on release 1.4's function (Specification, Release 2.1).
 It takes release 2.0's place in the chip without a floorplan change: the outline, pins, pin order, supply taps, obstructions, SRAM places and orientations and the feed trunks are release 2.0's, and ``make handoff-2.1`` compares its abstract with release 2.0's.
-A chip at 160 MHz should take release 2.1, and a chip at 140 MHz release 1.4.
+Release 2.2 replaces it for a chip at 160 MHz (below).
 Release 2.0 stays buildable as released, but its skew at the slow corner is 0.624 ns with the parasitics of the sign-off (version 1.6d), over the limit of 0.6 ns (``signoff/pending``), and it has neither spares nor release 1.4's function.
 
 Change at the interface
@@ -902,6 +902,32 @@ Views
 
 The views of release 2.1 come from ``make handoff-2.1`` in ``build/release_2.1/eco2/layout/handoff``.
 The chip's balancing takes the insertion delay that its timing views carry on ``clk``, and its power grid and IR budget take the grade's power.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with its clock power recovered, built anew from synthesis (Specification, Release 2.2).
+It takes release 2.1's place in the chip without a floorplan change: the outline, pins, pin order, supply taps, obstructions, SRAM places and orientations and the feed trunks are release 2.1's, and ``make handoff-2.2`` compares its abstract with release 2.1's.
+A chip at 160 MHz should take release 2.2, and a chip at 140 MHz release 1.4.
+
+Change at the interface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port behaves as in release 2.1, cycle by cycle, in every mode, and the port budgets are the grade's.
+``IDCODE`` reads 0x7C7A5001 (version 7), against 0x6C7A5001 for release 2.1.
+The block draws less power in both workloads, so the chip's power grid and IR budget may keep release 2.1's figures.
+
+Spares and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares follow release 2.1's rule, clusters of the kinds of release 1.3 with every spare flip-flop clocked by the tree and held in reset.
+Their number and places come from release 2.2's own placement.
+The revision cells give version 7 (0111).
+
+Views
+~~~~~
+
+The views of release 2.2 come from ``make handoff-2.2`` in ``build/release_2.2/eco2/layout/handoff``.
 
 Limits and what was not checked
 -------------------------------

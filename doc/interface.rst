@@ -409,7 +409,7 @@ The sequencer learns of the restart from the match event, which it receives as t
 ``match_timestamp`` holds ``T`` until the next restart and is 0 after reset.
 In releases 1.0 to 1.3 and 2.0, ``match_restart`` is 1 for one cycle for each event, also for an event that names no domain, and ``match_timestamp`` then shows that event's ``T``.
 
-From release 1.4 on, and in release 2.1, an event that names no domain (``match_domains`` at 0) gives no ``match_restart``, and ``match_timestamp`` keeps the value that it had before, in the event's cycle 4 and after it.
+From release 1.4 on, and in releases 2.1 and 2.2, an event that names no domain (``match_domains`` at 0) gives no ``match_restart``, and ``match_timestamp`` keeps the value that it had before, in the event's cycle 4 and after it.
 Such an event is still taken and passes cycles 1 to 4 as any other does, so the events before and after it keep their cycles.
 A named event one cycle before or after it, or during its cycles 1 to 4, restarts its domains in its own cycle 4 with its own ``T``.
 Every other behaviour of the realignment is that of release 1.3.
@@ -501,6 +501,9 @@ The block has no boundary-scan register.
    * - 2.1 (160 MHz grade on release 1.4's function)
      - 0x6C7A5001
      - 6
+   * - 2.2 (160 MHz grade with clock gates on idle register banks)
+     - 0x7C7A5001
+     - 7
 
 Release 2.0 is the 160 MHz grade, synthesized and laid out anew from the sources of release 1.2, so its netlist differs from every earlier one and it takes the next version.
 For the same inputs in ``clk`` cycles, every port of both grades behaves the same, cycle by cycle.

@@ -1519,3 +1519,81 @@ Decap
 
 The rule of release 1.3 places the decap by the virus's switched capacitance of each 100 um region, taken from release 2.0's sign-off at 6.25 ns (``make virus-regions-160``, ``flow/virus_regions_160.tsv``).
 The switched capacitance is the power over ``V^2 f`` at 160 MHz, and the hottest region, at (1600 um, 600 um), draws 1.236 mW and switches 5.37 pF.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the clock power of idle registers and idle SRAM clock edges recovered, built anew from synthesis.
+Its RTL is release 2.1's with clock gates on eight kinds of register bank, the SRAM test path's write and read enables tied to the test enable, and the ``IDCODE`` version 7 (0x7C7A5001).
+Every port behaves as in release 2.1, cycle by cycle, and the bench and cases are release 2.1's.
+It keeps release 2.1's outline, pins and pin order, macro places, taps and trunks, spares, revision cells, decap and fill keep-outs, and leaves out release 2.1's Metal4 straps at the centre's edges (Power grid below).
+The power target is the sustained workload at the typical corner, at most 130.0 mW by ``make power``.
+
+Clock gates
+~~~~~~~~~~~
+
+Each new gate is a ``tmu_clock_gate`` with ``scan_en`` as its test enable, so it is open during shift and follows its enable in capture.
+A gated register loads exactly when the register of release 2.1 would have taken a new value, or when it takes a value that no port or register can observe until the next load, as the table says.
+Every enable comes from registers through a few gates, or is the enable of a gate of release 2.1 (the queue's write), and none comes from the head-select loop.
+
+.. list-table:: Clock gates of release 2.2
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - registers
+     - gates
+     - enable
+     - why the registers hold otherwise
+   * - ``now[47:8]`` in ``u_timeline`` and ``now_copy[47:8]`` in each head window
+     - 9
+     - ``now_upper_load``: a write of ``now`` or ``now[7:0]`` at 255
+     - without either the upper bits of ``now_next`` equal those of ``now``, and every copy equals ``now`` in every cycle
+   * - read capture registers, one gate for the 32 of each macro
+     - 16
+     - a functional read or a memory-test read returns at this edge (``read_data_valid`` or the collar's ``read_returning``)
+     - the head window and the collar use ``capture`` only in the cycle after such an edge
+   * - input, key and rank registers of each merge tree candidate
+     - 24
+     - the candidate's valid bit of the stage before
+     - every use of a candidate's fraction, type, key, rank and leader flag is qualified by its valid bit in the same stage
+   * - ``stage2_timestamp``, ``stage3_timestamp``, ``match_timestamp``
+     - 3
+     - ``match_taken``, ``stage2_valid``, ``stage3_valid`` without a memory-test flush
+     - the enables of release 2.1's load conditions
+   * - memory-test addresses and pattern bit of each collar
+     - 8
+     - ``bist_enable`` or the collar's ``sram_bist_enable``
+     - the sequencer changes them only while its test enable is high, and the gate stays open for the cycle after it falls
+   * - write and read address of each queue
+     - 16
+     - the address steps or the queue is flushed
+     - the enables of release 2.1's load conditions
+   * - ``global_data`` of stream 0
+     - 1
+     - a configuration packet for ``RESTART_LEAD`` or the load value of ``now``
+     - the enable of release 2.1's load condition
+
+SRAM test path
+~~~~~~~~~~~~~~
+
+The macros' Liberty charges a clock edge on which the port's memory enable is low 0.50 pJ with ``WEN`` high and 0.30 pJ with ``REN`` high, and nothing with all three low.
+Release 2.1 tied the test path's ``A_BIST_WEN`` and ``B_BIST_REN`` high, and the test clocks are ``clk``, so all 32 test ports paid that charge at every edge.
+Release 2.2 drives both from the collar's ``sram_bist_enable``, the register on ``A_BIST_EN`` and ``B_BIST_EN``: during a memory test they are high as before, and otherwise the macro ignores its test pins.
+The functional ``A_WEN`` and ``B_REN`` stay tied high.
+Driving them from the memory enables as well would save the idle charge of the functional ports too, but the power analysis takes a cell's input pins as independent, so it would price each access at the product of two enables' duties, half its energy, and ``make power`` refuses that (run r22-1 in the record).
+
+Clock plan and placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's clock plan holds.
+The gates of the read capture registers hang on their channel's tap wherever they stand, as the capture registers did, and the clock-tree stage stops if a domain has neither on ``clk``.
+The macro lead still counts from the earliest capture register, whose clock now passes its gate, so the lead at the read path is unchanged.
+The gate and its leaf buffers lengthen the capture registers' clock path below the tap by about 0.2 ns, which the 5% variation of the read-path budget above charges about 0.01 ns.
+The timing-driven placement of release 2.2's netlist put inverters on read data nets, between a macro's pin and its capture register, so those nets are kept from it until the capture registers stand at their pins (``read_nets_kept``).
+
+Power grid
+~~~~~~~~~~
+
+Release 2.2 leaves out the Metal4 straps at the centre's edges.
+Their via stacks and wires took Metal2 and Metal4 tracks beside the east edge of the centre, where release 2.1's first global route found its tightest area and most of its 12 overflowing edges.
+Without them the drop at the open end of a centre rail returns (12.05 mV on release 2.1's layout without the straps, against 11.19 mV with them), which the lower power of release 2.2 reduces and the limit of 19.2 mV covers.
