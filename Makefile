@@ -1488,7 +1488,8 @@ spare-check: scripts/spare_cells.py
 # the check must fail on a copy of the layout without the spare cluster nearest the die centre
 spare-check-bad: scripts/spare_cells.py tests/cases/remove_spare_cluster.py
 	@mkdir -p $(SPARE_CHECK)/bad
-	python3 tests/cases/remove_spare_cluster.py $(SPARE_DEF) $(SPARE_CHECK)/bad/without_cluster.def
+	python3 tests/cases/remove_spare_cluster.py $(SPARE_DEF) $(SPARE_CHECK)/bad/without_cluster.def \
+	    $(if $(SPARE_BAD_CLUSTER),--cluster $(SPARE_BAD_CLUSTER))
 	if python3 scripts/spare_cells.py --def $(SPARE_CHECK)/bad/without_cluster.def $(addprefix --lef ,$(CELL_LEFS)) \
 	    $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_CHECK_ARGS) --out $(SPARE_CHECK)/bad/spare_cells.txt > $(SPARE_CHECK)/bad/check.txt; then echo "the layout without a spare cluster passed"; exit 1; else test $$? -eq 1; fi
 	cat $(SPARE_CHECK)/bad/check.txt
@@ -2389,11 +2390,15 @@ power-breakdown-bad: r22-power r21-power scripts/power_breakdown.py scripts/powe
 # own checks on the filled layout of release 2.2: those of release 2.1, the new clock gates' test
 # enables, and the fill's own failing cases
 R22_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad spare-clocked-bad
+# release 2.2's spares stand closer together, and removing the cluster nearest the die centre leaves
+# every register within 150 um, so its failing case removes cluster 0, whose registers have no
+# other spare flip-flop within 150 um
+R22_SPARE_BAD_CLUSTER := 0
 r22-checks: r22-fill r21-fill r22-bench r22-bench-bad
 	$(R22_MAKE) $(R22_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
 	$(MAKE) BUILD_DIR=$(R22_LAYOUT) $(R22_VARS) SCAN_NETLIST=$(R22_LAYOUT)/finish/$(DESIGN).v \
 	    ROUTED_SPEF=$(R22_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R22_RTL_FILES)" POWER_BENCH=$(R22_SOURCE)/tb/tmu_tb.sv \
-	    MACROS_FROM=$(R21_GRADE_DEF) SPARE_CHECK_ARGS=--clocked-flops $(R22_CHECKS)
+	    MACROS_FROM=$(R21_GRADE_DEF) SPARE_CHECK_ARGS=--clocked-flops SPARE_BAD_CLUSTER=$(R22_SPARE_BAD_CLUSTER) $(R22_CHECKS)
 	$(MAKE) r22-macro-places-bad r22-unit-cells r22-gate-check r22-gate-check-bad r21-power power-breakdown-bad r22-power-target-bad
 
 # the macro check must fail on a copy of the layout with one SRAM flipped
@@ -2503,7 +2508,7 @@ release-2.2: release-1.0-hashes release-1.1-hashes release-1.2-hashes
 	status=0; $(MAKE) r22-signoff R22_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r22 || status=1; \
 	    $(MAKE) r22-current-density R22_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r22 || status=1; \
 	    $(MAKE) r14-ir-currents r21-ir-currents || status=1; \
-	    $(MAKE) r14-current-density R14_CURRENT_IR=$(R14_IR_CURRENTS) || status=1; \
+	    $(MAKE) r14-current-density R14_CURRENT_IR=$(R14_IR_CURRENTS)/ir || status=1; \
 	    $(MAKE) r21-current-density current-density-bad R21_SIGNOFF_DIR=$(R21_IR_CURRENTS) || status=1; \
 	    $(MAKE) r21-power-breakdown || status=1; \
 	    $(MAKE) handoff-2.2 r22-picture || status=1; \

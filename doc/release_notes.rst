@@ -2,7 +2,7 @@ Release notes
 =============
 
 Crumhorn-TMU is released as a hard block in two speed grades that share one outline, one set of pins and the places of the sixteen SRAMs.
-The 140 MHz block runs at a core clock of 7.142 ns (releases 1.0 to 1.4), and the 160 MHz grade at 6.25 ns (releases 2.0 and 2.1).
+The 140 MHz block runs at a core clock of 7.142 ns (releases 1.0 to 1.4), and the 160 MHz grade at 6.25 ns (releases 2.0, 2.1 and 2.2).
 A release is a commit whose ``make release`` rebuilds every earlier release to the DEF and GDS hashes recorded in ``eco/``, then builds, checks and signs off its own layout.
 Later releases never change the frozen RTL, scripts and constraints.
 Their RTL and bench changes are patches in ``eco/``, applied to a copy under ``build/``, and each has its own sign-off configuration in ``signoff/`` with the block's locked limits and a ``[frozen]`` table against the layout that it starts from.
@@ -22,6 +22,93 @@ The sign-off has no setting that leaves a layer to the chip, so TM2.c stands in 
 ``make chip-layers`` stands in for it by finding no shape on any TopMetal2 or TopVia2 layer of the block's GDS, and ``make chip-layers-bad`` shows it failing on a copy with one TopMetal2 box.
 The release bars allow nothing open, so these releases run their sign-off without ``--release``.
 Until TM2.c can be closed the block is not signed off in the sense of SIGNOFF PASS.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 rebuilt from synthesis with its clock power recovered.
+Clock gates with ``scan_en`` as their test enable hold seven kinds of register bank in the cycles in which they would take no new value, the SRAMs' test-path write and read enables follow the test enable, and ``IDCODE`` reads 0x7C7A5001.
+Every port behaves as in release 2.1, cycle by cycle, and the bench and cases are release 2.1's.
+The layout leaves out release 2.1's Metal4 straps at the centre's edges and aims the placement at 90% of the routing capacity.
+
+The release is commit ``e82763d``.
+Run release-2.2 (``make release`` in a fresh clone of ``743a43d``, pulled to ``e82763d`` before release 2.2's checks, which changed only the order of one failing case) rebuilt releases 1.0 to 1.4, 2.0 and 2.1 to their hashes and ended SIGNOFF OPEN with 29 checks passed and only TM2.c open.
+TNS is 0 in every mode and corner.
+Its own targets are release 2.1's and the sustained run at the typical corner at most 130.0 mW by ``make power``, current density within the kit's limits on both rails, and the first global route no worse than release 2.1's 12 overflowing edges.
+``runs/release_2_2.rst`` records the analysis of release 2.1's power, each change with its gain, the trials and every figure against release 2.1.
+
+.. list-table:: Targets of release 2.2, run release-2.2
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - target
+     - limit
+     - result
+   * - setup WNS, func and mbist
+     - +0.10 ns at the sign-off, +0.05 ns with the fill's bound
+     - +0.180 ns, +0.076 ns with the fill grounded (``make r22-fill-bound``)
+   * - setup WNS, shift
+     - +0.05 ns with the fill's bound
+     - +1.163 ns, +1.027 ns with the fill grounded
+   * - hold WNS, every mode
+     - +0.050 ns with and without the bound
+     - +0.082 ns, +0.085 ns with the fill grounded
+   * - clock insertion, slow / typical / fast
+     - at most 3.0 ns
+     - 2.210 / 1.427 / 0.975 ns with the sign-off's parasitics, 2.109 / 1.360 / 0.921 ns with the flow's extraction
+   * - clock skew, slow / typical / fast
+     - at most 0.55 ns
+     - 0.368 / 0.255 / 0.171 ns with the sign-off's parasitics, 0.325 / 0.217 / 0.139 ns with the flow's extraction
+   * - throughput, latency of a due marker, restart
+     - 4 edges per cycle, at most 8 and 4 cycles
+     - 4.00, 6 and 4
+   * - power, sustained and virus, typical corner
+     - sustained at most 130.0 mW, virus above sustained at every corner
+     - 126.7 mW (105.2 mW slow, 158.9 mW fast) and 139.5 mW (116.6 mW slow, 174.6 mW fast), 130.1 mW for the whole virus run in the sign-off (``make r22-power``)
+   * - static IR drop at the virus's power
+     - 1.6% (19.2 mV) per rail
+     - VDD 0.94% (11.27 mV), VSS 0.74% (8.88 mV)
+   * - current density of the supply grid at 1.25 times the virus's power
+     - the kit's DC limits, vias per cut
+     - at most 0.72 of the limit (VSS Metal1 in a cell pin), vias at most 0.13 (``make r22-current-density``)
+   * - cells
+     - reported against release 2.1's
+     - 32,097 synthesized by the sign-off's count against 32,382, 30,754 without buffers and ties against 31,125, 45,041 placed against 45,011
+   * - spares and decap
+     - every register within 150 um of a spare flip-flop, every spare flip-flop clocked by the tree
+     - 666 in 111 clusters, none used, 139.1 um at most, 26,776 decap cells (0.923 nF)
+   * - ``IDCODE``
+     - 0x7C7A5001
+     - 0x7C7A5001 on the RTL and both netlists
+   * - layer density, DRC, LVS
+     - the kit's limits, no violation
+     - every window within, lowest Activ window 31.52%; 0 but TM2.c (pending); LVS clean
+   * - first global route
+     - no worse than release 2.1's 12 overflowing edges
+     - 6 (2 Metal3, 4 TopMetal1)
+   * - coverage and mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20
+     - 99.67% and 99.20%, 30 of 30, 19 of 20 (survivor 104, as in releases 1.3 to 2.1)
+   * - port budgets
+     - the grade's, the match interface at 65% of 6.25 ns
+     - met in every mode; match +0.817 ns in and +1.094 ns out at 4.06 ns, +0.279 ns and +0.557 ns at a fixed 4.6 ns (``make r22-match-margin``)
+
+.. list-table:: Make targets of release 2.2
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``make release``, ``make release-2.2``
+     - releases 1.0, 1.1 and 1.2 rebuilt and held to their recorded hashes, then releases 2.0, 1.3 with 1.4, 2.1 and 2.2 side by side, release 2.2's own checks, its sign-off with ``--record``, the fill's timing bound, the decap report, the match margin, the spares' clock, the IR maps, the power breakdown of releases 2.1 and 2.2, the current density of releases 1.4, 2.1 and 2.2 with its failing cases, its views and picture, and the hashes of its DEF and GDS in ``build/release_2.2/release_2.2.sha256``
+   * - ``make release-2.2-hashes``
+     - release 2.2 against ``eco/release_2.2.sha256``
+   * - ``make r22-fill``, ``make r22-power``
+     - release 2.2 in ``build/release_2.2``, from synthesis to the filled GDS, and its power held to 130.0 mW
+   * - ``make r22-checks``, ``make r22-signoff``
+     - its own checks, the clock gates' test enables among them, and its sign-off
+   * - ``make handoff-2.2``, ``make r22-picture``
+     - its views, with the abstract compared with release 2.1's, and the picture of its routed block
 
 Release 2.1
 -----------
@@ -75,7 +162,7 @@ Its own targets are setup of at least +0.10 ns in func and mbist at the sign-off
      - 149.3 mW (124.8 mW slow, 186.7 mW fast) and 136.9 mW (113.8 mW slow, 171.5 mW fast), 140.4 mW for the whole virus run in the sign-off
    * - cells
      - about 32,000 (ceiling 64,000)
-     - 32,398 synthesized, 31,125 without buffers and ties, 45,011 placed
+     - 32,382 synthesized by the sign-off's count (32,398 with the 16 macros in synthesis's own), 31,125 without buffers and ties, 45,011 placed
    * - spares and decap
      - every register within 150 um of an unused spare flip-flop
      - 636 in 106 clusters, none used, every spare flip-flop clocked by the tree spares, 146.6 um at most, 26,463 cells (0.913 nF) decap
