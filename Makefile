@@ -201,6 +201,7 @@ NEEDS.r21-spare-clock-power = $(NEEDS.eco2) program:patch
 NEEDS.r21-unit-cells = program:python3 env:FLOW_HOME env:PDK_ROOT $(NEEDS_LIBERTY)
 NEEDS.r21-unit-cells-bad = $(NEEDS.r21-unit-cells) program:sed
 NEEDS.drc-extra-2.1 = $(NEEDS.drc-extra) program:patch
+NEEDS.drc-extra-2.2 = $(NEEDS.drc-extra) program:patch
 NEEDS.r21-ir-straps = $(NEEDS.eco2) $(NEEDS.ir-maps) program:patch
 NEEDS.r21-ir-straps-bad = program:python3
 NEEDS.r22-source = $(NEEDS.eco-source)
@@ -715,6 +716,11 @@ drc-extra-1.4: r14-layout $(BUILD_DIR)/drc_extra/$(DESIGN)_r14.toml
 .PHONY: drc-extra-2.1
 drc-extra-2.1: r21-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r21.toml
 	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r21.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r21 -j $(TOOL_THREADS)
+
+# the same on release 2.2's filled GDS
+.PHONY: drc-extra-2.2
+drc-extra-2.2: r22-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r22.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r22.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r22 -j $(TOOL_THREADS)
 
 # the maps must refuse a voltage file cut short
 ir-maps-bad: scripts/ir_map.py

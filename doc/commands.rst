@@ -333,3 +333,5 @@ Release 2.2
      - cells per unit of release 2.1's and release 2.2's synthesized netlists
    * - ``make r22-picture``, ``make handoff-2.2``
      - the picture of its routed block, and its views, whose abstract must equal release 2.1's
+   * - ``make drc-extra-2.2``
+     - the kit's extra DRC rules on its filled GDS
