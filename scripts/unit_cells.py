@@ -279,8 +279,9 @@ def unit_of(name, master, library):
         if domain >= DOMAINS:
             return None
         return (domain, unit)
+    # a clock gate outside the slices counts with the unit whose registers it holds
     first = name.split("$", 1)[0].split(".", 1)[0]
-    if first in TOP_UNITS and "lgcp" not in master:
+    if first in TOP_UNITS:
         return (None, first)
     return None
 
