@@ -31,8 +31,13 @@ Clock gates with ``scan_en`` as their test enable hold seven kinds of register b
 Every port behaves as in release 2.1, cycle by cycle, and the bench and cases are release 2.1's.
 The layout leaves out release 2.1's Metal4 straps at the centre's edges and aims the placement at 90% of the routing capacity.
 
-The release is commit ``e82763d``.
-Run release-2.2 (``make release`` in a fresh clone of ``743a43d``, pulled to ``e82763d`` before release 2.2's checks, which changed only the order of one failing case) rebuilt releases 1.0 to 1.4, 2.0 and 2.1 to their hashes and ended SIGNOFF OPEN with 29 checks passed and only TM2.c open.
+The release is commit ``3eb9505``.
+Run release-2.2 (``make release`` in a fresh clone of ``743a43d``, 65.5 min) rebuilt releases 1.0 to 1.4, 2.0 and 2.1 to their hashes and ended SIGNOFF OPEN with 29 checks passed and only TM2.c open.
+The clone was pulled to ``e82763d`` before release 2.2's checks, which put one failing case after the run that it reads.
+Two own checks of the run failed: the spare check's failing case passed on release 2.2's denser spares, and release 1.4's current density looked for its currents one folder too high.
+With both fixed in ``e4a7bfd`` the clone was pulled to ``dfec5dc``, and release 1.4's current density and ``make drc-extra-2.2`` ran again on the same build.
+The checks then stopped on the cells per unit, which gave no unit to the new gates outside the slices, and with that fixed in ``3eb9505`` ``make r22-checks`` ran again in full.
+None of these changes touches the layout.
 TNS is 0 in every mode and corner.
 Its own targets are release 2.1's and the sustained run at the typical corner at most 130.0 mW by ``make power``, current density within the kit's limits on both rails, and the first global route no worse than release 2.1's 12 overflowing edges.
 ``runs/release_2_2.rst`` records the analysis of release 2.1's power, each change with its gain, the trials and every figure against release 2.1.

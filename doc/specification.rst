@@ -1524,7 +1524,7 @@ Release 2.2
 -----------
 
 Release 2.2 is release 2.1 with the clock power of idle registers and idle SRAM clock edges recovered, built anew from synthesis.
-Its RTL is release 2.1's with clock gates on eight kinds of register bank, the SRAM test path's write and read enables tied to the test enable, and the ``IDCODE`` version 7 (0x7C7A5001).
+Its RTL is release 2.1's with clock gates on seven kinds of register bank, the SRAM test path's write and read enables tied to the test enable, and the ``IDCODE`` version 7 (0x7C7A5001).
 Every port behaves as in release 2.1, cycle by cycle, and the bench and cases are release 2.1's.
 It keeps release 2.1's outline, pins and pin order, macro places, taps and trunks, spares, revision cells, decap and fill keep-outs, and leaves out release 2.1's Metal4 straps at the centre's edges (Power grid below).
 The power target is the sustained workload at the typical corner, at most 130.0 mW by ``make power``.

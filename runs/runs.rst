@@ -542,6 +542,61 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``release_2_1.rst``
 
+   * - r22-1
+     - ``743a43d``'s sources before review, trial
+     - release 2.2's gates with the SRAMs' functional enables on the memory enables and the edge straps; ``make power`` refused its accesses at half energy
+     - +0.203 (flow)
+     - 0
+     - +0.073 (flow)
+     - 12
+     - 0
+     - die 4,295,106
+     - ``release_2_2.rst``
+
+   * - r22-2
+     - trial
+     - only the test path's enables on the test enable, no straps, read data nets kept; 127.04 mW sustained
+     - +0.163 (flow)
+     - 0
+     - +0.066 (flow)
+     - 25
+     - 0
+     - die 4,295,106
+     - ``release_2_2.rst``
+
+   * - r22-3
+     - trial
+     - the capture gates on their channel's tap; 127.01 mW sustained
+     - +0.161 (flow)
+     - 0
+     - +0.075 (flow)
+     - 16
+     - 0
+     - die 4,295,106
+     - ``release_2_2.rst``
+
+   * - r22-4
+     - ``743a43d``
+     - placement aimed at 90% of the routing capacity; 126.73 mW sustained, the release's layout
+     - +0.180
+     - 0
+     - +0.082
+     - 6
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_2_2.rst``
+
+   * - release-2.2
+     - ``743a43d``, fresh clone, pulled to the release commit
+     - make release: releases 1.0 to 1.4, 2.0 and 2.1 rebuilt to their hashes, release 2.2 from synthesis with its own checks, sign-off, fill bound, power target, power breakdown of 2.1 and 2.2, current density of 1.4, 2.1 and 2.2, views and picture, SIGNOFF OPEN (29 passed, only TM2.c)
+     - +0.180
+     - 0
+     - +0.082
+     - 6 (first global route)
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_2_2.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.

@@ -111,3 +111,19 @@ crumhorn_tmu_r21,setup_slack_ns,0.198694
 crumhorn_tmu_r21,synth_cells,32382
 crumhorn_tmu_r21,timed_endpoints,71786
 crumhorn_tmu_r21,wire_length_um,3.17311e+06
+crumhorn_tmu_r22,bench_due_latency_cycles,6
+crumhorn_tmu_r22,bench_edges_per_cycle,4
+crumhorn_tmu_r22,bench_restart_cycles,4
+crumhorn_tmu_r22,cell_area_um2,869675
+crumhorn_tmu_r22,core_area_um2,4.2039e+06
+crumhorn_tmu_r22,die_area_um2,4.29511e+06
+crumhorn_tmu_r22,excepted_endpoints,7577
+crumhorn_tmu_r22,exceptions,8
+crumhorn_tmu_r22,hold_slack_ns,0.081622
+crumhorn_tmu_r22,max_delays_ns,6.25
+crumhorn_tmu_r22,period_ns,6.25
+crumhorn_tmu_r22,power_mw,130.128
+crumhorn_tmu_r22,setup_slack_ns,0.179891
+crumhorn_tmu_r22,synth_cells,32097
+crumhorn_tmu_r22,timed_endpoints,72113
+crumhorn_tmu_r22,wire_length_um,3.22268e+06

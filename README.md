@@ -16,29 +16,30 @@ The vector pins are on the north edge, the match pins on the west and the edge p
 ## Targets
 
 The table sets the latest release of each grade side by side.
-Every figure of release 1.4 comes from run release-1.4 (`make release` in a fresh clone), and every figure of release 2.1 from run release-2.1.
+Every figure of release 1.4 comes from run release-1.4 (`make release` in a fresh clone), and every figure of release 2.2 from run release-2.2.
 Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty, and hold at the fast corner with 50 ps.
 TNS is 0 in every mode and corner of both releases.
 The sign-off's extraction does not see the metal fill, so the timing rows also give the bound with the fill held at ground.
 Each release's full table, with the figures of earlier releases, is in the [release notes](doc/release_notes.rst).
 
-| target | limit | release 1.4, 140 MHz | release 2.1, 160 MHz | measured by |
+| target | limit | release 1.4, 140 MHz | release 2.2, 160 MHz | measured by |
 |---|---|---|---|---|
-| setup WNS, func and mbist | 7.142 ns or 6.25 ns period, and the grade's own goal | +0.658 ns (goal +0.47 ns), +0.613 ns with the fill grounded (goal +0.40 ns) | +0.199 ns (goal +0.10 ns), +0.206 ns with the fill grounded (goal +0.05 ns) | sign-off slack; fill bound (`make r14-fill-bound` for 1.4) |
-| setup WNS, shift | met | +1.645 ns, +1.503 ns with the fill grounded | +1.258 ns, +1.095 ns with the fill grounded | sign-off slack; fill bound |
-| hold WNS, every mode | +0.050 ns | +0.081 ns, +0.087 ns with the fill grounded | +0.078 ns, +0.081 ns with the fill grounded | sign-off slack; fill bound |
-| clock insertion, slow / typical / fast | at most 3.0 ns | 2.150 / 1.383 / 0.951 ns with the sign-off's parasitics, 2.054 / 1.325 / 0.904 ns with the flow's extraction | 2.147 / 1.378 / 0.942 ns with the sign-off's parasitics, 2.043 / 1.321 / 0.899 ns with the flow's extraction | `make clock-tree-signoff`, `make clock-tree` |
-| clock skew, slow / typical / fast | 0.6 ns (1.4), 0.55 ns (2.1) | 0.419 / 0.282 / 0.199 ns with the sign-off's parasitics, 0.398 / 0.262 / 0.183 ns with the flow's extraction | 0.387 / 0.256 / 0.176 ns with the sign-off's parasitics, 0.346 / 0.232 / 0.155 ns with the flow's extraction | as above |
+| setup WNS, func and mbist | 7.142 ns or 6.25 ns period, and the grade's own goal | +0.658 ns (goal +0.47 ns), +0.613 ns with the fill grounded (goal +0.40 ns) | +0.180 ns (goal +0.10 ns), +0.076 ns with the fill grounded (goal +0.05 ns) | sign-off slack; fill bound (`make r14-fill-bound`, `make r22-fill-bound`) |
+| setup WNS, shift | met | +1.645 ns, +1.503 ns with the fill grounded | +1.163 ns, +1.027 ns with the fill grounded | sign-off slack; fill bound |
+| hold WNS, every mode | +0.050 ns | +0.081 ns, +0.087 ns with the fill grounded | +0.082 ns, +0.085 ns with the fill grounded | sign-off slack; fill bound |
+| clock insertion, slow / typical / fast | at most 3.0 ns | 2.150 / 1.383 / 0.951 ns with the sign-off's parasitics, 2.054 / 1.325 / 0.904 ns with the flow's extraction | 2.210 / 1.427 / 0.975 ns with the sign-off's parasitics, 2.109 / 1.360 / 0.921 ns with the flow's extraction | `make clock-tree-signoff`, `make clock-tree` |
+| clock skew, slow / typical / fast | 0.6 ns (1.4), 0.55 ns (2.2) | 0.419 / 0.282 / 0.199 ns with the sign-off's parasitics, 0.398 / 0.262 / 0.183 ns with the flow's extraction | 0.368 / 0.255 / 0.171 ns with the sign-off's parasitics, 0.325 / 0.217 / 0.139 ns with the flow's extraction | as above |
 | throughput, eight domains at the minimum period | 4 edges per cycle | 4.00 | 4.00 | bench `+test=sustained` |
 | latency of a due marker, restart after a match | at most 8 and 4 cycles | 6 and 4 | 6 and 4 | bench `+test=directed` |
-| static IR drop at the virus's power | 1.6% (19.2 mV) per rail | VDD 1.03% (12.33 mV), VSS 0.61% (7.36 mV) | VDD 0.93% (11.20 mV), VSS 0.73% (8.75 mV) | sign-off ir; `make ir-maps` |
-| power, virus and sustained, typical corner | virus above sustained | 128.9 mW and 118.2 mW; 121.3 mW for the whole virus run in the sign-off | 149.3 mW (124.8 mW slow, 186.7 mW fast) and 136.9 mW (113.8 mW slow, 171.5 mW fast); 140.4 mW in the sign-off | `make power`; sign-off power |
-| cells | about 32,000 (ceiling 64,000) | 31,788 synthesized, 30,226 without buffers and ties, 44,399 placed | 32,398 synthesized, 31,125 without buffers and ties, 45,011 placed | sign-off size and placement |
-| spares and decap | every register within 150 um of an unused spare flip-flop | 624 spares in 104 clusters (10 used), 140.2 um at most; 26,626 decap cells (0.917 nF) | 636 spares in 106 clusters, none used, every spare flip-flop clocked by the tree, 146.6 um at most; 26,463 decap cells (0.913 nF) | `make spare-check` |
-| `IDCODE` | 0x5C7A5001 (1.4), 0x6C7A5001 (2.1) | 0x5C7A5001 on the RTL and both netlists | 0x6C7A5001 on the RTL and both netlists | sign-off bench and gatesim |
-| density, DRC, LVS | the kit's limits, no violation | every window within, lowest Activ 31.14%; 0 DRC but TM2.c (pending); LVS clean | every window within, lowest Activ 31.17%; 0 DRC but TM2.c (pending), also with the extra rules; LVS clean | sign-off drc and lvs |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.65% and 99.13%; 30 of 30, 19 of 20 (survivor 104 of `tmu_mbist`) | 99.65% and 99.13%; 30 of 30, 19 of 20 (the same survivor) | sign-off coverage and mutants |
-| port budgets | vectors 2.9 ns in, edges 3.2 ns out, status 3.6 ns out, match 65% of the period in and out | met in every mode | met in every mode; match +0.676 ns in and +1.128 ns out at 4.06 ns, +0.139 ns and +0.591 ns at a fixed 4.6 ns | sign-off constrained and slack |
+| power, sustained and virus, typical corner | sustained at most 130.0 mW (2.2), virus above sustained | 118.2 mW and 128.9 mW; 121.3 mW for the whole virus run in the sign-off | 126.7 mW (105.2 mW slow, 158.9 mW fast) and 139.5 mW (116.6 mW slow, 174.6 mW fast); 130.1 mW in the sign-off; release 2.1 drew 136.9 mW | `make power`, `make r22-power`; sign-off power |
+| static IR drop at the virus's power | 1.6% (19.2 mV) per rail | VDD 1.03% (12.33 mV), VSS 0.61% (7.36 mV) | VDD 0.94% (11.27 mV), VSS 0.74% (8.88 mV) | sign-off ir; `make ir-maps` |
+| current density of the supply grid at 1.25 times the virus's power | the kit's DC limits, vias per cut | at most 0.56 of the limit (Metal1 in a cell pin), vias at most 0.12 | at most 0.72 of the limit (Metal1 in a cell pin), vias at most 0.13 | `make r14-current-density`, `make r22-current-density` |
+| cells | about 32,000 (ceiling 64,000) | 31,788 synthesized, 30,226 without buffers and ties, 44,399 placed | 32,097 synthesized, 30,754 without buffers and ties, 45,041 placed | sign-off size and placement |
+| spares and decap | every register within 150 um of an unused spare flip-flop | 624 spares in 104 clusters (10 used), 140.2 um at most; 26,626 decap cells (0.917 nF) | 666 spares in 111 clusters, none used, every spare flip-flop clocked by the tree, 139.1 um at most; 26,776 decap cells (0.923 nF) | `make spare-check` |
+| `IDCODE` | 0x5C7A5001 (1.4), 0x7C7A5001 (2.2) | 0x5C7A5001 on the RTL and both netlists | 0x7C7A5001 on the RTL and both netlists | sign-off bench and gatesim |
+| density, DRC, LVS, routing | the kit's limits, no violation; first global route no worse than release 2.1's 12 overflowing edges (2.2) | every window within, lowest Activ 31.14%; 0 DRC but TM2.c (pending); LVS clean | every window within, lowest Activ 31.52%; 0 DRC but TM2.c (pending); LVS clean; 6 overflowing edges | sign-off drc and lvs; route stage |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.65% and 99.13%; 30 of 30, 19 of 20 (survivor 104 of `tmu_mbist`) | 99.67% and 99.20%; 30 of 30, 19 of 20 (the same survivor) | sign-off coverage and mutants |
+| port budgets | vectors 2.9 ns in, edges 3.2 ns out, status 3.6 ns out, match 65% of the period in and out | met in every mode | met in every mode; match +0.817 ns in and +1.094 ns out at 4.06 ns, +0.279 ns and +0.557 ns at a fixed 4.6 ns | sign-off constrained and slack; `make r22-match-margin` |
 
 ## Releases
 
@@ -51,6 +52,7 @@ Each release's full table, with the figures of earlier releases, is in the [rele
 | 1.3 | `c7a0637` | a rebuild from synthesis with spare cells, revision cells and decap, `IDCODE` 0x4C7A5001 | SIGNOFF OPEN, 29 passed, only TM2.c open (run release-1.3) |
 | 1.4 | `bfcee43` | metal-only revision of release 1.3: an event that names no domain restarts nothing, `IDCODE` 0x5C7A5001 | SIGNOFF OPEN, 29 passed, only TM2.c open (run release-1.4) |
 | 2.1 | `6d9ef1e` | the 160 MHz grade rebuilt from synthesis on release 1.4's function with the port budgets read by synthesis, spares, revision cells and decap, `IDCODE` 0x6C7A5001 | SIGNOFF OPEN, 29 passed, only TM2.c open (run release-2.1) |
+| 2.2 | `3eb9505` | release 2.1 from synthesis with clock gates on idle register banks and the SRAMs' test-path enables on the test enable, 7.5% less power in the sustained run, `IDCODE` 0x7C7A5001 | SIGNOFF OPEN, 29 passed, only TM2.c open (run release-2.2) |
 
 Every release from 1.2 on is SIGNOFF OPEN, so it is not signed off in the sense of SIGNOFF PASS.
 The kit's density deck judges the global TopMetal2 density (TM2.c) on the block, but TopMetal2 belongs to the chip and the block draws nothing there.
@@ -60,8 +62,9 @@ For the same reason these releases run their sign-off without the release bars.
 ## What stays open
 
 - TM2.c on every release from 1.2 on, as above.
-- Release 2.0's skew is 0.624 ns at the slow corner with the parasitics of the sign-off's version 1.6d, over the limit of 0.6 ns (0.570 ns with the flow's extraction), and stands in `signoff/pending`; release 2.0 stays as released, and release 2.1 replaces it.
+- Release 2.0's skew is 0.624 ns at the slow corner with the parasitics of the sign-off's version 1.6d, over the limit of 0.6 ns (0.570 ns with the flow's extraction), and stands in `signoff/pending`; release 2.0 stays as released, and releases 2.1 and 2.2 replace it.
 - Release 1.3's decap stays below its goal in 189 of 338 regions, and no dynamic IR analysis was run on any release.
+- Release 2.2's setup with the fill held at ground keeps +0.076 ns against its goal of +0.05 ns, less than release 2.1's +0.206 ns, and control mutant 104 of `tmu_mbist` survives in releases 1.3 to 2.2.
 - In releases 1.3 and 1.4 seven clusters' spare flip-flops lie 166 um to 289 um from their nearest eligible clock leaf, and eight nets of release 1.4's patch run longer than 150 um; release 2.1 clocks every spare flip-flop from the tree.
 - The hand-off views have not been used by a chip-level run, the fill's timing bound rests on the router's own extraction, and the SRAMs are black boxes to DRC and LVS.
 
@@ -86,7 +89,7 @@ Every result goes to `build/`, which is never committed.
 | command | result |
 |---|---|
 | `make ci` | the checks of continuous integration: sign-off of lock, design and bench of every release, the flow through global placement with its checks, the equivalence proof and the early sign-off |
-| `make release` | the latest release, 2.1, with every earlier release rebuilt to its recorded hashes, its checks, sign-off, views and picture |
+| `make release` | the latest release, 2.2, with every earlier release rebuilt to its recorded hashes, its checks, sign-off, current density, views and picture |
 | `make signoff` | every release from a clean checkout to GDS, each with its own checks and its sign-off |
 | `make bench`, `make synth`, `make place` | the bench on the RTL, the netlist, and the layout through global placement |
 
