@@ -87,7 +87,7 @@ Its own targets are release 2.1's and the sustained run at the typical corner at
      - 0x7C7A5001 on the RTL and both netlists
    * - layer density, DRC, LVS
      - the kit's limits, no violation
-     - every window within, lowest Activ window 31.52%; 0 but TM2.c (pending); LVS clean
+     - every window within, lowest Activ window 31.52%; 0 but TM2.c (pending), also with the extra rules (``runs/signoff_drc_extra_r22.txt``); LVS clean
    * - first global route
      - no worse than release 2.1's 12 overflowing edges
      - 6 (2 Metal3, 4 TopMetal1)

@@ -1596,4 +1596,4 @@ Power grid
 
 Release 2.2 leaves out the Metal4 straps at the centre's edges.
 Their via stacks and wires took Metal2 and Metal4 tracks beside the east edge of the centre, where release 2.1's first global route found its tightest area and most of its 12 overflowing edges.
-Without them the drop at the open end of a centre rail returns (12.05 mV on release 2.1's layout without the straps, against 11.19 mV with them), which the lower power of release 2.2 reduces and the limit of 19.2 mV covers.
+Without them the worst VDD drop lies again at the open end of a centre rail, (1697.3 um, 741.0 um) in run release-2.2, at 11.27 mV against the limit of 19.2 mV, where release 2.1's layout without the straps gave 12.05 mV at its higher power.

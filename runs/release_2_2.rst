@@ -487,9 +487,9 @@ Release 2.1 against release 2.2
    * - global density, Activ, GatPoly, Metal1 to TopMetal1 (%)
      - 36.28, 24.67, 41.95, 36.88, 38.68, 38.57, 44.60, 30.59
      - 36.35, 24.64, 41.89, 36.94, 38.68, 37.98, 44.05, 30.23
-   * - DRC, the kit's main and density rules
-     - 0 and TM2.c
-     - 0 and TM2.c
+   * - DRC, the kit's main and density rules; extra rules
+     - 0 and TM2.c; 0 and TM2.c
+     - 0 and TM2.c; 0 and TM2.c (``make drc-extra-2.2``, ``runs/signoff_drc_extra_r22.txt``)
    * - LVS
      - clean
      - clean
@@ -516,5 +516,5 @@ Not checked
 - No sequential equivalence proof of release 2.2's RTL against release 2.1's: the bench's twelve cases pass on both netlists, and the review's bounded checks of the timeline with a head window and of the merge tree against release 2.1 ran 5 to 8 cycles only.
 - The scan capture of the new gates is shown by structure (``make r22-gate-check``: test enable on ``scan_en``, enable from the logic, scan registers behind), not by an ATPG run.
 - The SRAMs' test path is priced at the power analysis's independent duties; no memory-test workload was analysed for power.
-- No dynamic IR analysis, no strict antenna deck and no chip-level run with release 2.2's views; the kit's extra DRC rules were not run on release 2.2.
+- No dynamic IR analysis, no strict antenna deck and no chip-level run with release 2.2's views.
 - The SRAMs are black boxes to DRC and LVS.

@@ -597,6 +597,17 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``release_2_2.rst``
 
+   * - drc-extra-2.2
+     - ``dfec5dc``, the release clone
+     - the kit's main, extra and density rules on release 2.2's filled GDS after run release-2.2, only TM2.c (pending), 26.8 min at 4 threads
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_2_2.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.

@@ -37,7 +37,7 @@ Each release's full table, with the figures of earlier releases, is in the [rele
 | cells | about 32,000 (ceiling 64,000) | 31,788 synthesized, 30,226 without buffers and ties, 44,399 placed | 32,097 synthesized, 30,754 without buffers and ties, 45,041 placed | sign-off size and placement |
 | spares and decap | every register within 150 um of an unused spare flip-flop | 624 spares in 104 clusters (10 used), 140.2 um at most; 26,626 decap cells (0.917 nF) | 666 spares in 111 clusters, none used, every spare flip-flop clocked by the tree, 139.1 um at most; 26,776 decap cells (0.923 nF) | `make spare-check` |
 | `IDCODE` | 0x5C7A5001 (1.4), 0x7C7A5001 (2.2) | 0x5C7A5001 on the RTL and both netlists | 0x7C7A5001 on the RTL and both netlists | sign-off bench and gatesim |
-| density, DRC, LVS, routing | the kit's limits, no violation; first global route no worse than release 2.1's 12 overflowing edges (2.2) | every window within, lowest Activ 31.14%; 0 DRC but TM2.c (pending); LVS clean | every window within, lowest Activ 31.52%; 0 DRC but TM2.c (pending); LVS clean; 6 overflowing edges | sign-off drc and lvs; route stage |
+| density, DRC, LVS, routing | the kit's limits, no violation; first global route no worse than release 2.1's 12 overflowing edges (2.2) | every window within, lowest Activ 31.14%; 0 DRC but TM2.c (pending); LVS clean | every window within, lowest Activ 31.52%; 0 DRC but TM2.c (pending), also with the extra rules; LVS clean; 6 overflowing edges | sign-off drc and lvs; route stage |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.65% and 99.13%; 30 of 30, 19 of 20 (survivor 104 of `tmu_mbist`) | 99.67% and 99.20%; 30 of 30, 19 of 20 (the same survivor) | sign-off coverage and mutants |
 | port budgets | vectors 2.9 ns in, edges 3.2 ns out, status 3.6 ns out, match 65% of the period in and out | met in every mode | met in every mode; match +0.817 ns in and +1.094 ns out at 4.06 ns, +0.279 ns and +0.557 ns at a fixed 4.6 ns | sign-off constrained and slack; `make r22-match-margin` |
 
