@@ -823,6 +823,14 @@ The LEF standard reads that value on a cut layer as current per square micron of
 The SG13G2 Process Specification (Rev. 1.2), section 2.15 Maximum Current Densities, gives the same values for Via1 to Via4, TopVia1 and TopVia2 in mA per via, for 11 years at 105 C (measurement note A.v), which settles the unit.
 The check therefore takes the cut-layer limits per cut, times the cut count of the array, and reports the other reading beside it.
 
+Every limit holds for less than 0.01% of failures in 11 years at 105 C (SG13G2 Process Specification, measurement conditions, note A.v).
+The requirements give no operating temperature for the lifetime, and the slow corner lies at 125 C, but the kit gives no limit at 125 C, so the check can only judge the grid at the kit's 105 C basis.
+A chip that runs the block at 125 C for its lifetime needs a derating that the kit does not state.
+
+For Metal1 lines from 0.16 um to 0.36 um wide the same specification gives a fixed 0.36 mA.
+The check keeps the technology LEF's 1 mA per um of width on every Metal1 shape, which gives 0.26 mA on a 0.26 um cell supply pin.
+That is the stricter of the two readings on every Metal1 shape under 0.36 um, and the one that the router's own analysis reads, so a pass of the check also passes the specification's fixed limit.
+
 .. list-table:: Limits of the grid's layers
    :header-rows: 1
    :widths: 40 60

@@ -2,7 +2,7 @@ Release 2.2
 ===========
 
 Release 2.2 is the 160 MHz grade with its clock power recovered, built from synthesis in ``build/release_2.2`` (``make r22-fill``).
-Its sources are release 2.1's with the patches of ``eco/release_2.2/``: clock gates on register banks that hold for most cycles, SRAM write and read enables that follow the memory enables, ``IDCODE`` version 7, and the bench's value.
+Its sources are release 2.1's with the patches of ``eco/release_2.2/``: clock gates on register banks that hold for most cycles, the SRAM test path's write and read enables (``A_BIST_WEN``, ``B_BIST_REN``) on the test enable while the functional ones stay tied, ``IDCODE`` version 7, and the bench's value.
 The bench and the cases are release 2.1's.
 Its settings are release 2.1's with ``flow/release_2.2.tcl`` after them, and ``signoff/crumhorn_tmu_r22.toml`` includes the grade's locked limits and holds release 2.1's ports, pins, pin order and outline.
 

@@ -33,7 +33,7 @@ Each release's full table, with the figures of earlier releases, is in the [rele
 | latency of a due marker, restart after a match | at most 8 and 4 cycles | 6 and 4 | 6 and 4 | bench `+test=directed` |
 | power, sustained and virus, typical corner | sustained at most 130.0 mW (2.2), virus above sustained | 118.2 mW and 128.9 mW; 121.3 mW for the whole virus run in the sign-off | 126.7 mW (105.2 mW slow, 158.9 mW fast) and 139.5 mW (116.6 mW slow, 174.6 mW fast); 130.1 mW in the sign-off; release 2.1 drew 136.9 mW | `make power`, `make r22-power`; sign-off power |
 | static IR drop at the virus's power | 1.6% (19.2 mV) per rail | VDD 1.03% (12.33 mV), VSS 0.61% (7.36 mV) | VDD 0.94% (11.27 mV), VSS 0.74% (8.88 mV) | sign-off ir; `make ir-maps` |
-| current density of the supply grid at 1.25 times the virus's power | the kit's DC limits, vias per cut | at most 0.56 of the limit (Metal1 in a cell pin), vias at most 0.12 | at most 0.72 of the limit (Metal1 in a cell pin), vias at most 0.13 | `make r14-current-density`, `make r22-current-density` |
+| current density of the supply grid at 1.25 times the virus's power | the kit's DC limits (11 years at 105 C; the kit gives none at 125 C), Metal1 at 1 mA per um of width, vias per cut | at most 0.56 of the limit (Metal1 in a cell pin), vias at most 0.12 | at most 0.72 of the limit (Metal1 in a cell pin), vias at most 0.13 | `make r14-current-density`, `make r22-current-density` |
 | cells | about 32,000 (ceiling 64,000) | 31,788 synthesized, 30,226 without buffers and ties, 44,399 placed | 32,097 synthesized, 30,754 without buffers and ties, 45,041 placed | sign-off size and placement |
 | spares and decap | every register within 150 um of an unused spare flip-flop | 624 spares in 104 clusters (10 used), 140.2 um at most; 26,626 decap cells (0.917 nF) | 666 spares in 111 clusters, none used, every spare flip-flop clocked by the tree, 139.1 um at most; 26,776 decap cells (0.923 nF) | `make spare-check` |
 | `IDCODE` | 0x5C7A5001 (1.4), 0x7C7A5001 (2.2) | 0x5C7A5001 on the RTL and both netlists | 0x7C7A5001 on the RTL and both netlists | sign-off bench and gatesim |
