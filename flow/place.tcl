@@ -98,6 +98,14 @@ proc port_region {name side low high cells} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set depth [expr {$area / $port_region_density / ($high - $low)}]
+    # a region on a long edge must still take its widest cell with room to spare in each row
+    if {$side in {west east}} {
+        set widest 0.0
+        dict for {inst_name inst} $cells {
+            set widest [expr {max($widest, [microns [[$inst getMaster] getWidth]])}]
+        }
+        set depth [expr {max($depth, 1.5 * $widest)}]
+    }
     set step [expr {$side in {north south} ? $row_height : $site_width}]
     set depth [expr {ceil($depth / $step) * $step}]
     switch $side {

@@ -79,9 +79,41 @@ foreach {net x width} $trunks {
 }
 close $feeds
 
+# strip stripes
+# a strip narrower than the stripe pitch can miss the stripes of one net, and its rails end at the
+# macro halos, so each strip gets a stripe of each net at its middle in place of the regular ones
+set strip_spans {}
+set strip_positions {}
+if {$strip_stripes} {
+    foreach {left right} [list $core_left [expr {$core_left + $strip_width}] [expr {$core_right - $strip_width}] $core_right] {
+        set middle [expr {($left + $right) / 2}]
+        set step [expr {($stock_stripe_width + $feed_stripe_spacing) / 2}]
+        foreach net {VSS VDD} x [list [expr {$middle - $step}] [expr {$middle + $step}]] {
+            add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $stock_stripe_width \
+                -offset [expr {$x - $core_left}] -pitch $die_width -number_of_straps 1 -extend_to_boundary
+            lappend strip_positions $x
+        }
+        lappend strip_spans [list $left $right]
+    }
+    puts "grid: a stripe of each net in each strip"
+}
+
 set regular 0
 foreach {net x} $stock_positions {
     if {$x + $stock_stripe_width / 2 > $core_right} continue
+    # a regular stripe over a macro column stays, since it feeds the column's Metal5 straps
+    set in_strip 0
+    foreach span $strip_spans {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+            set in_strip 1
+        }
+    }
+    foreach strip_x $strip_positions {
+        if {abs($x - $strip_x) < $stock_stripe_width + $feed_stripe_spacing} {
+            set in_strip 1
+        }
+    }
+    if {$in_strip} continue
     set clear 1
     foreach {trunk_net trunk_x width} $trunks {
         if {abs($x - $trunk_x) < ($width + $stock_stripe_width) / 2 + $feed_stripe_spacing} {

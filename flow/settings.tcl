@@ -43,6 +43,8 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 # pins from the pin placer, or copied from the layout that PINS_FROM names
 set pins_from [expr {[info exists ::env(PINS_FROM)] ? $::env(PINS_FROM) : ""}]
+# or the pins' edges and order from the layout that PINS_ORDER_FROM names, on a new outline
+set pins_order_from [expr {[info exists ::env(PINS_ORDER_FROM)] ? $::env(PINS_ORDER_FROM) : ""}]
 
 # scan
 set scan_twins {
@@ -61,6 +63,8 @@ set stock_stripe_offset 13.6
 set feed_stripe_spacing 5.0
 set sram_strap_offset 10.0
 set sram_strap_pitch 40.0
+# a TopMetal1 stripe of each net at the middle of each strip (1), or the regular stripes alone (0)
+set strip_stripes 0
 # upright straps of each net just inside the centre's edges, or none
 set centre_edge_straps {}
 # the first grid is the reference of the IR map before the grid work, the final grid is

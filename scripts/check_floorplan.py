@@ -20,12 +20,13 @@ INTERFACES = (
 )
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"^set (\w+) (\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^set (\w+) (\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -213,6 +214,8 @@ def check_outline(check, settings, design):
     target = (float(settings["die_width"]), float(settings["die_height"]))
     check.report("outline", abs(width - target[0]) < 0.005 and abs(height - target[1]) < 0.005,
                  f"die {width:.2f} x {height:.2f} um, ratio {width / height:.4f}, fixed outline {target[0]} x {target[1]} um")
+    check.report("outline", abs(width / height / 1.5 - 1) <= 0.005,
+                 f"ratio {width / height:.4f}, 3:2 to within 0.5%")
 
 
 def check_utilization(check, settings, design, sizes):
@@ -519,7 +522,7 @@ def check_ports(check, settings, design, centres, outputs):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed crumhorn_tmu to its floorplan and scan targets.")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="settings files, each over the ones before it")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--start", help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="DEF after placement")
@@ -534,7 +537,7 @@ def main():
     unknown = [group for group in groups if group not in GROUPS]
     if unknown:
         parser.error(f"unknown groups {unknown}")
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings or ["flow/settings.tcl"])
     sizes = read_sizes(arguments.lef)
     placed = Design(arguments.placed, sizes)
     start = Design(arguments.start, sizes) if arguments.start else placed

@@ -61,16 +61,62 @@ def read_abstract(path, macro):
     return abstract
 
 
+def new_outline(args, found, expected):
+    faults = []
+    size = tuple(float(value) for value in found["size"])
+    if any(abs(a - float(b)) > 0.001 for a, b in zip(size, args.outline)):
+        faults.append(f"outline {found['size']} against {tuple(args.outline)}")
+    if found["pins"] != expected["pins"]:
+        missing = [pin for pin in expected["pins"] if pin not in found["pins"]]
+        extra = [pin for pin in found["pins"] if pin not in expected["pins"]]
+        faults.append(f"pin order differs; missing {missing[:5]}, extra {extra[:5]}")
+    kinds = [pin for pin in expected["pins"] if pin in found["kinds"] and found["kinds"][pin] != expected["kinds"][pin]]
+    if kinds:
+        faults.append(f"{len(kinds)} pins differ in direction or use, first {kinds[:5]}")
+    taps = 0
+    if args.taps:
+        try:
+            points = [line.split() for line in open(args.taps) if line.strip()]
+        except OSError as error:
+            fail(f"{args.taps} cannot be read: {error}")
+        if not points:
+            fail(f"{args.taps} lists no feed point")
+        for words in points:
+            if len(words) != 4:
+                fail(f"unparsed feed point: {' '.join(words)}")
+            net, layer, x, y = words[0], words[1], float(words[2]), float(words[3])
+            covered = any(box[0] == layer and float(box[1]) <= x <= float(box[3]) and float(box[2]) <= y <= float(box[4])
+                          for box in found["shapes"].get(net, []))
+            if not covered:
+                faults.append(f"no {layer} shape of {net} covers the feed point ({x:.2f}, {y:.2f})")
+            taps += 1
+    print(f"outline {found['size'][0]} x {found['size'][1]} um, {len(found['pins'])} pins, "
+          f"{len(found['obstructions'])} obstruction boxes, {taps} feed points")
+    for fault in faults:
+        print(f"lef_compare: FAIL {fault}")
+    if faults:
+        sys.exit(1)
+    print(f"PASS {args.lef} has the outline {args.outline[0]} x {args.outline[1]} um, the ports of {args.reference} "
+          f"in their order with their direction and use, and a supply shape on each of {taps} feed points")
+
+
 def main():
     parser = argparse.ArgumentParser(description="an abstract against a reference: outline, pins in order, "
                                      "their shapes, the supply taps and the obstructions")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--outline", nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a new outline: the pins keep the reference's order, direction and use, and their shapes, "
+                             "the taps and the obstructions are not compared with it")
+    parser.add_argument("--taps", help="with --outline, the feed points (NET LAYER X Y) that the supply pins must cover")
     args = parser.parse_args()
 
     found = read_abstract(args.lef, args.macro)
     expected = read_abstract(args.reference, args.macro)
+    if args.outline:
+        new_outline(args, found, expected)
+        return
     faults = []
     if found["size"] != expected["size"]:
         faults.append(f"outline {found['size']} against {expected['size']}")
