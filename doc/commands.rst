@@ -130,7 +130,9 @@ Own checks
    * - ``make window-content``, ``make window-content-bad``
      - what fills each density window of release 1.1 with a picture of its lowest window, and a library without a plain filler that must be refused
    * - ``make mutant-proof``, ``make mutant-proof-bad``
-     - the surviving mutant of ``tmu_mbist`` proved equal to the RTL, and a real fault of the same register refuted
+     - ``tmu_mbist`` proved equal to a patched copy that clears ``withdrawn`` in every IDLE cycle (a reading of the surviving mutant, not the mutant itself), and a real fault of the same register refuted
+   * - ``make mutant-104-proof``, ``make mutant-104-proof-bad``
+     - the sign-off's mutated netlist with mutant 104 selected proved equal to the same netlist with none selected, from the run's mutants folder in ``MUTANTS_DIR``, and the same netlist with a fault of ``withdrawn`` under that select bit refuted (``doc/verification.rst``)
    * - ``make spare-check``, ``make spare-check-bad``
      - the spares' spread over every register, and a layout without the cluster nearest the die centre that must fail
    * - ``make spare-leaves``, ``make spare-leaves-bad``

@@ -93,7 +93,7 @@ Its own targets are release 2.1's and the sustained run at the typical corner at
      - 6 (2 Metal3, 4 TopMetal1)
    * - coverage and mutants
      - 90% of lines and branches, 26 of 30 and 14 of 20
-     - 99.67% and 99.20%, 30 of 30, 19 of 20 (survivor 104, as in releases 1.3 to 2.1)
+     - 99.67% and 99.20%, 30 of 30, 19 of 20 (survivor 104, as in releases 1.3 to 2.1, proved equivalent on the sign-off's netlist by ``make mutant-104-proof``)
    * - port budgets
      - the grade's, the match interface at 65% of 6.25 ns
      - met in every mode; match +0.817 ns in and +1.094 ns out at 4.06 ns, +0.279 ns and +0.557 ns at a fixed 4.6 ns (``make r22-match-margin``)
@@ -114,6 +114,8 @@ Its own targets are release 2.1's and the sustained run at the typical corner at
      - its own checks, the clock gates' test enables among them, and its sign-off
    * - ``make handoff-2.2``, ``make r22-picture``
      - its views, with the abstract compared with release 2.1's, and the picture of its routed block
+   * - ``make mutant-104-proof``, ``make mutant-104-proof-bad``
+     - its surviving mutant proved equal on the sign-off's mutated netlist, and a fault of the same register refuted (``doc/verification.rst``)
 
 Release 2.1
 -----------
@@ -520,7 +522,7 @@ Run release-2.0 is ``make release`` in a fresh clone, which rebuilt releases 1.0
      - met, +0.533 ns at the match interface
      - the sign-off's port budget check, design review R24
 
-Release 2.0 closed the grade at 6.25 ns with every target kept, its views and integration notes, and the control mutant of ``tmu_mbist`` that had survived since release 1.0, which the sign-off now settles as equivalent and ``make mutant-proof`` proves so.
+Release 2.0 closed the grade at 6.25 ns with every target kept, its views and integration notes, and the control mutant of ``tmu_mbist`` that had survived since release 1.0, which the sign-off now settles as equivalent. ``make mutant-proof`` proves an RTL variant written from the mutant's description equal, which is not a proof of the mutant itself (``doc/verification.rst``).
 
 Its synthesis could not read the port budgets, which lie outside the grade's folder, so the logic of its 847 vector, edge, status and match port bits was built for area, although its layout and sign-off met the budgets.
 Synthesis now reads them and stops on any constraint file that it cannot read, and the grade's next release takes the fix (190 cells more at synthesis).
@@ -547,7 +549,7 @@ The match inputs keep 65% of the shorter period, as the grade's limits give them
    * - ``make drc-extra-2.0``
      - the kit's extra DRC rules on it
    * - ``make mutant-proof``, ``make mutant-proof-bad``
-     - the surviving mutant of ``tmu_mbist`` proved equal to the RTL, and a real fault of the same register refuted
+     - ``tmu_mbist`` proved equal to a patched copy that clears ``withdrawn`` in every IDLE cycle, a reading of the surviving mutant, and a real fault of the same register refuted
 
 Release 1.2
 -----------

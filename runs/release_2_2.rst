@@ -504,6 +504,7 @@ Release 2.1 against release 2.2
      - +0.817, +1.094 ns; +0.279, +0.557 ns
 
 The survivor is control mutant 104 of ``tmu_mbist``, as in releases 1.3 to 2.1, in logic that release 2.2 does not touch.
+Its change, read from this run's ``mutants/mutated.v``, clears ``withdrawn`` in every IDLE cycle, and ``make mutant-104-proof`` with ``MUTANTS_DIR`` set to that folder proves the netlist with it selected equal to the netlist with none selected (abc pdr, 73 s, ``doc/verification.rst``).
 
 .. image:: release_2_2_routed.png
    :alt: routed block of release 2.2

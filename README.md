@@ -38,7 +38,7 @@ Each release's full table, with the figures of earlier releases, is in the [rele
 | spares and decap | every register within 150 um of an unused spare flip-flop | 624 spares in 104 clusters (10 used), 140.2 um at most; 26,626 decap cells (0.917 nF) | 666 spares in 111 clusters, none used, every spare flip-flop clocked by the tree, 139.1 um at most; 26,776 decap cells (0.923 nF) | `make spare-check` |
 | `IDCODE` | 0x5C7A5001 (1.4), 0x7C7A5001 (2.2) | 0x5C7A5001 on the RTL and both netlists | 0x7C7A5001 on the RTL and both netlists | sign-off bench and gatesim |
 | density, DRC, LVS, routing | the kit's limits, no violation; first global route no worse than release 2.1's 12 overflowing edges (2.2) | every window within, lowest Activ 31.14%; 0 DRC but TM2.c (pending); LVS clean | every window within, lowest Activ 31.52%; 0 DRC but TM2.c (pending), also with the extra rules; LVS clean; 6 overflowing edges | sign-off drc and lvs; route stage |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.65% and 99.13%; 30 of 30, 19 of 20 (survivor 104 of `tmu_mbist`) | 99.67% and 99.20%; 30 of 30, 19 of 20 (the same survivor) | sign-off coverage and mutants |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.65% and 99.13%; 30 of 30, 19 of 20 (survivor 104 of `tmu_mbist`) | 99.67% and 99.20%; 30 of 30, 19 of 20 (the same survivor, proved equivalent on the sign-off's netlist) | sign-off coverage and mutants; `make mutant-104-proof` |
 | port budgets | vectors 2.9 ns in, edges 3.2 ns out, status 3.6 ns out, match 65% of the period in and out | met in every mode | met in every mode; match +0.817 ns in and +1.094 ns out at 4.06 ns, +0.279 ns and +0.557 ns at a fixed 4.6 ns | sign-off constrained and slack; `make r22-match-margin` |
 
 ## Releases
@@ -64,7 +64,7 @@ For the same reason these releases run their sign-off without the release bars.
 - TM2.c on every release from 1.2 on, as above.
 - Release 2.0's skew is 0.624 ns at the slow corner with the parasitics of the sign-off's version 1.6d, over the limit of 0.6 ns (0.570 ns with the flow's extraction), and stands in `signoff/pending`; release 2.0 stays as released, and releases 2.1 and 2.2 replace it.
 - Release 1.3's decap stays below its goal in 189 of 338 regions, and no dynamic IR analysis was run on any release.
-- Release 2.2's setup with the fill held at ground keeps +0.076 ns against its goal of +0.05 ns, less than release 2.1's +0.206 ns, and control mutant 104 of `tmu_mbist` survives in releases 1.3 to 2.2.
+- Release 2.2's setup with the fill held at ground keeps +0.076 ns against its goal of +0.05 ns, less than release 2.1's +0.206 ns, and control mutant 104 of `tmu_mbist` survives in releases 1.3 to 2.2. On release 2.2's mutated netlist it is proved equivalent (`make mutant-104-proof`, [doc/verification.rst](doc/verification.rst)), but the sign-off still counts it as a survivor.
 - In releases 1.3 and 1.4 seven clusters' spare flip-flops lie 166 um to 289 um from their nearest eligible clock leaf, and eight nets of release 1.4's patch run longer than 150 um; release 2.1 clocks every spare flip-flop from the tree.
 - The hand-off views have not been used by a chip-level run, the fill's timing bound rests on the router's own extraction, and the SRAMs are black boxes to DRC and LVS.
 
@@ -106,4 +106,5 @@ A stage is rebuilt when the content of its inputs changes, and the layout repeat
 | [doc/design_review.rst](doc/design_review.rst) | the review table |
 | [doc/release_notes.rst](doc/release_notes.rst) | each release with its targets and make targets |
 | [doc/commands.rst](doc/commands.rst) | every make target |
+| [doc/verification.rst](doc/verification.rst) | the surviving mutant and its proofs |
 | [runs/runs.rst](runs/runs.rst) | the table of runs, beside the record of each deciding run |
