@@ -18,6 +18,9 @@ export GRADE
 # a layout whose pins the block keeps, for a grade
 PINS_FROM ?=
 export PINS_FROM
+# a layout whose pins' edges and order a block on a new outline keeps
+PINS_ORDER_FROM ?=
+export PINS_ORDER_FROM
 # a later release of the 140 MHz block: empty for release 1.0's stages, or a release whose own
 # settings (flow/release_RELEASE.tcl) add to them
 LAYOUT_RELEASE ?=
@@ -122,7 +125,7 @@ NEEDS.release = $(NEEDS.release-2.2)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff r22-function-signoff ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff r22-function-signoff r15-function-signoff ci-flow early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
 NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
@@ -141,6 +144,8 @@ NEEDS.handoff-2.0 = $(NEEDS.handoff)
 NEEDS.grade-picture = $(NEEDS.picture)
 NEEDS.mutant-proof = program:python3 program:patch program:yosys program:sby program:yosys-abc
 NEEDS.mutant-proof-bad = $(NEEDS.mutant-proof)
+NEEDS.mutant-104-proof = program:python3 program:yosys program:sby program:yosys-abc
+NEEDS.mutant-104-proof-bad = $(NEEDS.mutant-104-proof)
 NEEDS.spare-check = program:python3 module:numpy env:FLOW_HOME env:PDK_ROOT
 NEEDS.spare-check-bad = $(NEEDS.spare-check)
 NEEDS.spare-leaves = $(call needs_tools,layout) env:FLOW_HOME env:PDK_ROOT $(NEEDS_LIBERTY)
@@ -224,6 +229,24 @@ NEEDS.handoff-2.2 = $(NEEDS.handoff)
 $(foreach goal,r14-ir-currents r21-ir-currents,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) $$(NEEDS_SIGNOFF_BENCH) program:patch))
 NEEDS.r22-current-density = $(NEEDS.current-density)
 NEEDS.release-2.2 = $(NEEDS.release-2.1) $(NEEDS.r22-signoff) $(NEEDS.current-density-bad)
+NEEDS.r15-source = $(NEEDS.eco-source)
+$(foreach goal,r15-bench r15-bench-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
+NEEDS.r15-function-signoff = $(NEEDS.eco-function-signoff)
+$(foreach goal,r15-synth r15-floorplan r15-place r15-cts r15-route r15-finish,$(eval NEEDS.$(goal) = $$(NEEDS.finish) program:patch))
+$(foreach goal,r15-fill r15-fill-bound release-1.5-hashes r15-gate-check r15-gate-check-bad r15-spare-clock-power,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) program:patch))
+NEEDS.r15-virus-regions = $(NEEDS.eco2) $(NEEDS_SIGNOFF_BENCH) program:patch
+$(foreach goal,r15-floorplan-regions r15-floorplan-regions-bad r15-lef-bad r15-track-usage r15-track-usage-bad,$(eval NEEDS.$(goal) = program:python3 program:sed))
+NEEDS.r15-track-usage += module:numpy module:matplotlib
+NEEDS.r15-checks = $(NEEDS.r22-checks)
+NEEDS.r15-decap-report = $(NEEDS.r22-decap-report)
+NEEDS.r15-power = $(NEEDS.r22-power)
+NEEDS.r15-signoff = $(NEEDS.r22-signoff)
+NEEDS.r15-picture = $(NEEDS.r22-picture)
+NEEDS.r15-unit-cells = $(NEEDS.r22-unit-cells)
+NEEDS.handoff-1.5 = $(NEEDS.handoff)
+NEEDS.r15-current-density = $(NEEDS.current-density)
+NEEDS.r15-match-margin = $(NEEDS.eco2) program:patch
+NEEDS.release-1.5 = $(NEEDS.release-2.2)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -298,7 +321,7 @@ $(SYNTH)/depths.tsv: $(foreach depth,$(HEAD_DEPTHS),$(SYNTH)/depth$(depth)/count
 synth-depths: $(SYNTH)/depths.tsv
 
 # floorplan, macros and pins
-$(eval $(call stamp,$(BUILD_DIR)/floorplan/inputs.sha256,$(NETLIST) flow/floorplan.tcl flow/macro_placement.tcl flow/pin_placement.tcl $(PINS_FROM) $(FLOW_COMMON),$(LAYOUT_VERSION)))
+$(eval $(call stamp,$(BUILD_DIR)/floorplan/inputs.sha256,$(NETLIST) flow/floorplan.tcl flow/macro_placement.tcl flow/pin_placement.tcl $(PINS_FROM) $(PINS_ORDER_FROM) $(FLOW_COMMON),$(LAYOUT_VERSION)))
 $(FLOORPLAN): $(BUILD_DIR)/floorplan/inputs.sha256
 	$(call layout,flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log)
 floorplan: $(FLOORPLAN)
@@ -343,8 +366,10 @@ CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 # MACROS_FROM names a layout whose macro places and orientations the block must keep
 MACROS_FROM ?=
+# FLOORPLAN_SETTINGS adds the settings of a release whose outline differs from release 1.0's
+FLOORPLAN_SETTINGS ?=
 check-floorplan: $(STITCH_DEF)
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS)) \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) $(addprefix --lef ,$(CELL_LEFS)) \
 	    --start $(BUILD_DIR)/grid/3_grid.def --placed $(STITCH_DEF) --scan $(BUILD_DIR)/scan/scan_swap.txt \
 	    $(if $(MACROS_FROM),--macros-from $(MACROS_FROM))
 
@@ -404,7 +429,7 @@ sdc-read-bad: $(NETLIST) tools/synth.tcl flow/floorplan.tcl scripts/read_sdc.tcl
 MOVED_REGISTER := $(BUILD_DIR)/stitch/moved_match_register
 check-floorplan-bad: $(STITCH_DEF) tests/cases/move_match_register.py
 	python3 tests/cases/move_match_register.py $(STITCH_DEF) $(MOVED_REGISTER).def
-	if python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS)) --only ports \
+	if python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --settings ,$(FLOORPLAN_SETTINGS)) $(addprefix --lef ,$(CELL_LEFS)) --only ports \
 	    --placed $(MOVED_REGISTER).def > $(MOVED_REGISTER).txt; then echo "the moved register passed"; exit 1; else test $$? -eq 1; fi
 	cat $(MOVED_REGISTER).txt
 	grep -q '^FAIL ports: match: .* largest distance .* u_realign\.match_named\[0\]' $(MOVED_REGISTER).txt
@@ -436,7 +461,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff r22-function-signoff ci-flow early
+ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff r22-function-signoff r15-function-signoff ci-flow early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -1127,6 +1152,8 @@ ECO2_START_GDS := $(ECO2_START_DIR)/$(DESIGN).gds
 KIT_RULE_VALUES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 KIT_RULE_OVERRIDE := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 PLATFORM_FILL_RULES := $(PLATFORM_DIR)/fill.json
+# LAYER=UM for a layer whose fill shapes stand closer than the platform's 1.2 um
+FILL_SPACE_TO_FILL ?=
 FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 # the layout that make builds for release 1.1 must be the released one, DEF and GDS
@@ -1158,7 +1185,8 @@ $(ECO2_START_SPEF): $(ECO2)/start.txt
 $(ECO2)/fill/fill_rules.json: scripts/fill_rules.py $(PLATFORM_FILL_RULES) $(KIT_RULE_VALUES) $(KIT_RULE_OVERRIDE)
 	@mkdir -p $(@D)
 	python3 scripts/fill_rules.py --platform-rules $(PLATFORM_FILL_RULES) --kit-rules $(KIT_RULE_VALUES) \
-	    --kit-override $(KIT_RULE_OVERRIDE) --layers $(FILL_LAYERS) --out $@ --spaces $(@D)/fill_spaces.txt | tee $(@D)/fill_rules.txt
+	    --kit-override $(KIT_RULE_OVERRIDE) --layers $(FILL_LAYERS) $(addprefix --space-to-fill ,$(FILL_SPACE_TO_FILL)) \
+	    --out $@ --spaces $(@D)/fill_spaces.txt | tee $(@D)/fill_rules.txt
 $(ECO2)/fill/fill_spaces.txt: $(ECO2)/fill/fill_rules.json ;
 
 # the rules must refuse a platform file without one of the layers
@@ -1415,7 +1443,7 @@ release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 
 # the latest release
 .PHONY: release-1.2
-release: release-2.2
+release: release-1.5
 
 # picture of the grade's routed block
 .PHONY: grade-picture
@@ -1701,6 +1729,37 @@ mutant-proof-bad: scripts/mutant_proof.py tests/cases/mbist_withdrawn_kept.patch
 	else status=$$?; tail -n 1 $(MUTANT_PROOF)/mbist_withdrawn_kept.log; test $$status -eq 1; fi
 	grep -F 'DONE (FAIL, rc=2)' $(MUTANT_PROOF)/mbist_withdrawn_kept/proof/logfile.txt
 	grep -E '^mutant_proof: REFUTED .* failed (done|pass)_equal at step [0-9]+' $(MUTANT_PROOF)/mbist_withdrawn_kept.log
+
+# the sign-off's own mutated netlist with a mutant selected, proved equal to the same netlist with
+# none selected; the netlist is not kept in the repository, so the run's mutants folder is given
+# and its mutants.csv must still describe the mutant under that number
+.PHONY: mutant-104-proof mutant-104-proof-bad
+MUTANTS_DIR ?= $(BUILD_DIR)/signoff/release_r22/mutants
+MUTANT_NUMBER ?= 104
+MUTANT_CHANGE ?= the value after 'if (request_sync && !tap_in_reset) begin' stuck at 0 in 'if (request_sync && !tap_in_reset) begin', in the logic of u_mbist.withdrawn
+MUTANT_NETLIST_SECONDS ?= 1800
+MUTANT_NETLIST_PROOF := $(BUILD_DIR)/mutant_netlist_proof
+mutant_netlist_proof = python3 scripts/mutant_netlist_proof.py --mutants $(MUTANTS_DIR) --mutant $(MUTANT_NUMBER) \
+    --change "$(MUTANT_CHANGE)" --timeout $(MUTANT_NETLIST_SECONDS) --out $(MUTANT_NETLIST_PROOF)/$(1)
+
+mutant-104-proof: scripts/mutant_netlist_proof.py
+	@mkdir -p $(MUTANT_NETLIST_PROOF)
+	$(call mutant_netlist_proof,mutant_$(MUTANT_NUMBER)) 2>&1 | tee $(MUTANT_NETLIST_PROOF)/mutant_$(MUTANT_NUMBER).log
+	grep -F 'DONE (PASS, rc=0)' $(MUTANT_NETLIST_PROOF)/mutant_$(MUTANT_NUMBER)/proof/logfile.txt
+
+# under the same select bit withdrawn also stops taking a withdrawal outside IDLE, so a test whose
+# request falls during the drain is still reported
+mutant-104-proof-bad: scripts/mutant_netlist_proof.py tests/cases/drop_withdrawal.py
+	@mkdir -p $(MUTANT_NETLIST_PROOF)
+	python3 tests/cases/drop_withdrawal.py $(MUTANTS_DIR)/mutated.v $(MUTANT_NETLIST_PROOF)/dropped_withdrawal.v \
+	    --mutant $(MUTANT_NUMBER)
+	if $(call mutant_netlist_proof,dropped_withdrawal) --netlist $(MUTANT_NETLIST_PROOF)/dropped_withdrawal.v \
+	    > $(MUTANT_NETLIST_PROOF)/dropped_withdrawal.log 2>&1; then \
+	    echo "mutant-104-proof-bad: the fault was proved equal"; exit 1; \
+	else status=$$?; tail -n 1 $(MUTANT_NETLIST_PROOF)/dropped_withdrawal.log; test $$status -eq 1; fi
+	grep -F 'DONE (FAIL, rc=2)' $(MUTANT_NETLIST_PROOF)/dropped_withdrawal/proof/logfile.txt
+	grep -E '^mutant_netlist_proof: REFUTED .* pin:\S+\.D(, \S+)* differs at step [0-9]+' \
+	    $(MUTANT_NETLIST_PROOF)/dropped_withdrawal.log
 
 # release 1.4
 # release 1.3's sources with the patches of eco/release_1.4/, resynthesized with release 1.3's
@@ -2520,3 +2579,245 @@ release-2.2: release-1.0-hashes release-1.1-hashes release-1.2-hashes
 	    $(MAKE) handoff-2.2 r22-picture || status=1; \
 	    python3 scripts/layout_hash.py --def $(R22_DIR)/eco2/finish/$(DESIGN).def --gds $(R22_DIR)/eco2/finish/$(DESIGN).gds \
 	    --write $(R22_DIR)/release_2.2.sha256 || status=1; exit $$status
+
+# release 1.5
+# release 2.2's function at 140 MHz on a smaller outline: release 2.2's sources with the patches of
+# eco/release_1.5/, synthesized with the port budgets and built from synthesis to the filled layout
+# by the stages of release 1.0 on the outline, macro places and grid of flow/release_1.5.tcl, with
+# release 1.4's pin order and release 2.2's clock gates, spares, revision cells and fill keep-outs;
+# the bench and cases are release 2.2's but for the IDCODE
+.PHONY: r15-source r15-bench r15-bench-bad r15-synth r15-floorplan r15-place r15-cts r15-route r15-finish r15-fill \
+    r15-function-signoff
+R15_DIR := $(BUILD_DIR)/release_1.5
+R15_PATCHES := $(R22_PATCHES) $(sort $(wildcard eco/release_1.5/*.patch))
+R15_SOURCE := $(R15_DIR)/source
+R15_RTL_FILES := $(R15_SOURCE)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(R15_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+R15_CONFIG := signoff/$(DESIGN)_r15.toml
+R15_RELEASE_SETTINGS ?= flow/release_1.3.tcl flow/release_2.1.tcl flow/release_2.2.tcl flow/release_1.5.tcl
+R15_LAYOUT_RELEASE ?= 1.5
+R15_DECAP_REGIONS ?= flow/virus_regions_r15.tsv
+R15_VARS = LAYOUT_RELEASE=$(R15_LAYOUT_RELEASE) RELEASE_SETTINGS="$(R15_RELEASE_SETTINGS)" \
+    DECAP_REGIONS=$(R15_DECAP_REGIONS) RTL_FILES="$(R15_RTL_FILES)" BENCH_CASES="$(R21_CASES)" \
+    PINS_ORDER_FROM=$(R14_LAYOUT)/finish/$(DESIGN).def SYNTH_AS_RELEASED=
+R15_MAKE = $(MAKE) BUILD_DIR=$(R15_DIR) $(R15_VARS)
+
+$(eval $(call stamp,$(R15_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R15_PATCHES) $(R21_CASES) scripts/eco_source.py,release_1.5))
+$(R15_SOURCE)/design.json: $(R15_DIR)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R15_PATCHES)) \
+	    --data 'tests/cases/release_2.1/*.hex' $(addprefix --run ,$(R21_RUNS)) --out $(R15_SOURCE)
+r15-source: $(R15_SOURCE)/design.json
+
+# every case of release 2.2 on the copy's RTL at 7.142 ns
+R15_BENCH_RTL ?= $(R15_RTL_FILES)
+R15_BENCH ?= $(R15_DIR)/bench
+$(R15_BENCH)/files.f: $(R15_SOURCE)/design.json
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(R15_BENCH_RTL) $(R15_SOURCE)/tb/tmu_tb.sv; \
+	  printf '%s\n' $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $@
+$(R15_BENCH)/%.log: $(R15_BENCH)/files.f $(R21_CASE_FOLDER)/%.hex
+	$(call simulate,$<,$*,$@.new) || { grep -m 5 -E '^(MISMATCH|BENCH)' $@.new; exit 1; }
+	tail -1 $@.new | grep -qx 'BENCH PASS'
+	mv $@.new $@
+r15-bench: $(foreach run,$(R21_BENCH_RUNS),$(R15_BENCH)/$(run).log)
+	@echo "r15-bench: $(words $(R21_BENCH_RUNS)) runs passed at $(BENCH_PERIOD_NS) ns"
+
+# the bench must fail on release 2.2's RTL by its IDCODE (0x7C7A5001) alone
+R15_BAD := $(R15_DIR)/bench_bad
+r15-bench-bad: r22-source $(R15_DIR)/bench/files.f
+	$(MAKE) R15_BENCH=$(R15_BAD)/r22_rtl R15_BENCH_RTL="$(R22_RTL_FILES)" $(R15_BAD)/r22_rtl/files.f
+	if $(call simulate,$(R15_BAD)/r22_rtl/files.f,empty_events,$(R15_BAD)/r22_rtl/empty_events.log); then \
+	    echo "r15-bench-bad: release 2.2's RTL passed"; exit 1; fi
+	tail -1 $(R15_BAD)/r22_rtl/empty_events.log | grep -qx 'BENCH FAIL'
+	grep -E '^MISMATCH ' $(R15_BAD)/r22_rtl/empty_events.log > $(R15_BAD)/r22_rtl/mismatches.txt
+	grep -E '^MISMATCH .*: test access port: IDCODE .* read 0x7c7a5001$$' $(R15_BAD)/r22_rtl/mismatches.txt
+	if grep -v -E ': test access port: IDCODE .* read 0x7c7a5001$$' $(R15_BAD)/r22_rtl/mismatches.txt; then \
+	    echo "r15-bench-bad: release 2.2's RTL differs in more than IDCODE"; exit 1; fi
+
+# the pins keep release 1.4's edges and order, so that release's layout comes first
+r15-synth r15-floorplan r15-place r15-cts r15-route r15-finish: r15-%: r15-source r14-layout
+	$(R15_MAKE) $*
+
+r15-function-signoff: r15-source
+	signoff run $(R15_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/r15_function -j $(TOOL_THREADS)
+
+R15_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R15_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
+    ECO_HOLD_START=$(R15_DIR)/finish/7_final.odb
+# the macros take a larger share of the smaller outline and have no fill around them, so Metal2's
+# fill stands at the kit's least space between fill shapes (MFil.b) to keep the global density
+R15_FILL_VARS = $(R15_ECO_VARS) ECO2_START_DIR=$(R15_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R15_CONFIG) \
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish" FILL_SPACE_TO_FILL=Metal2=0.6
+R15_LAYOUT := $(R15_DIR)/eco2/layout
+r15-fill: r15-source r14-layout
+	$(R15_MAKE) $(R15_FILL_VARS) eco2-layout
+
+# the virus's power map per region of the new outline, which places release 1.5's decap: release
+# 1.5 laid out without decap in a folder of its own, with the sign-off's power of its virus run
+.PHONY: r15-virus-regions
+R15_REGIONS_DIR := $(BUILD_DIR)/release_1.5_regions
+r15-virus-regions: scripts/decap_report.py r15-source r14-layout
+	$(MAKE) BUILD_DIR=$(R15_REGIONS_DIR) $(R15_VARS) LAYOUT_RELEASE=1.5_regions \
+	    RELEASE_SETTINGS="$(R15_RELEASE_SETTINGS) flow/release_1.5_regions.tcl" DECAP_REGIONS= finish
+	@mkdir -p $(R15_DIR)
+	signoff run $(R15_CONFIG) -D layout=../release_1.5_regions/finish --only power --out $(BUILD_DIR)/signoff/r15_regions \
+	    -j $(TOOL_THREADS)
+	python3 scripts/decap_report.py regions --def $(R15_REGIONS_DIR)/finish/$(DESIGN).def \
+	    --power $(BUILD_DIR)/signoff/r15_regions/power/instances.tsv --out flow/virus_regions_r15.tsv
+
+# cells, decap and wires along each region of a routed layout: release 2.2's, from which release
+# 1.5's floorplan is derived, and release 1.5's own
+.PHONY: r15-floorplan-regions r15-floorplan-regions-bad
+floorplan_regions = python3 scripts/floorplan_regions.py --def $(1) $(addprefix --lef ,$(CELL_LEFS)) --out $(2)
+r15-floorplan-regions: scripts/floorplan_regions.py r22-fill r15-fill
+	@mkdir -p $(R15_DIR)/regions
+	$(call floorplan_regions,$(R22_DIR)/eco2/finish/$(DESIGN).def,$(R15_DIR)/regions/release_2.2.tsv)
+	$(call floorplan_regions,$(R15_DIR)/eco2/finish/$(DESIGN).def,$(R15_DIR)/regions/release_1.5.tsv)
+
+# a copy of the layout with one SRAM left out of its components, and one without its wires, must be refused
+r15-floorplan-regions-bad: scripts/floorplan_regions.py
+	@mkdir -p $(R15_DIR)/regions/bad
+	sed -E '0,/^ *- g_domain\\\[0\\\]\.u_domain\.u_sram_low\.u_macro RM_IHPSG13_\S+ .*;$$/s///' \
+	    $(R22_DIR)/eco2/finish/$(DESIGN).def > $(R15_DIR)/regions/bad/macro.def
+	if $(call floorplan_regions,$(R15_DIR)/regions/bad/macro.def,$(R15_DIR)/regions/bad/macro.tsv) 2> $(R15_DIR)/regions/bad/macro.txt; then \
+	    echo "the layout without an SRAM passed"; exit 1; fi
+	grep -E 'floorplan_regions: [0-9]+ placed components read, the DEF declares [0-9]+' $(R15_DIR)/regions/bad/macro.txt
+	sed -E '/^NETS [0-9]+ ;/,/^END NETS/{/^NETS|^END NETS/!d}' $(R22_DIR)/eco2/finish/$(DESIGN).def > $(R15_DIR)/regions/bad/unrouted.def
+	if $(call floorplan_regions,$(R15_DIR)/regions/bad/unrouted.def,$(R15_DIR)/regions/bad/unrouted.tsv) 2> $(R15_DIR)/regions/bad/unrouted.txt; then \
+	    echo "the layout without wires passed"; exit 1; fi
+	grep -E 'floorplan_regions: .* has no routed wires' $(R15_DIR)/regions/bad/unrouted.txt
+
+# power of both workloads on release 1.5's filled layout at every corner, as make power gives it
+# for release 1.4
+.PHONY: r15-power r15-checks r15-gate-check r15-gate-check-bad r15-unit-cells r15-fill-bound r15-decap-report \
+    r15-spare-clock-power r15-match-margin r15-signoff release-1.5-hashes r15-picture handoff-1.5 r15-lef-bad r15-current-density \
+    release-1.5
+r15-power: r15-fill
+	$(MAKE) BUILD_DIR=$(R15_LAYOUT) $(R15_VARS) SCAN_NETLIST=$(R15_LAYOUT)/finish/$(DESIGN).v POWER_BENCH=$(R15_SOURCE)/tb/tmu_tb.sv \
+	    power power-bad
+
+# own checks on the filled layout of release 1.5: those of release 2.2 with release 1.5's outline
+# and no reference for the macro places, the clock gates' test enables, and the fill's own failing cases
+R15_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad spare-clocked-bad
+R15_SPARE_BAD_CLUSTER ?= 0
+r15-checks: r15-fill r15-bench r15-bench-bad
+	$(R15_MAKE) $(R15_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
+	$(MAKE) BUILD_DIR=$(R15_LAYOUT) $(R15_VARS) SCAN_NETLIST=$(R15_LAYOUT)/finish/$(DESIGN).v \
+	    ROUTED_SPEF=$(R15_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R15_RTL_FILES)" POWER_BENCH=$(R15_SOURCE)/tb/tmu_tb.sv \
+	    FLOORPLAN_SETTINGS=flow/release_1.5.tcl SPARE_CHECK_ARGS=--clocked-flops \
+	    SPARE_BAD_CLUSTER=$(R15_SPARE_BAD_CLUSTER) $(R15_CHECKS)
+	$(MAKE) r15-unit-cells r15-gate-check r15-gate-check-bad r15-floorplan-regions r15-floorplan-regions-bad r15-track-usage r15-track-usage-bad
+
+# every clock gate of the filled layout takes its test enable from scan_en, and a copy with one
+# gate's test enable moved to test_mode must fail
+r15-gate-check: r15-fill scripts/gate_check.py
+	python3 scripts/gate_check.py --def $(R15_DIR)/eco2/finish/$(DESIGN).def --out $(R15_DIR)/gate_check/gates.tsv
+r15-gate-check-bad: r15-fill scripts/gate_check.py
+	@mkdir -p $(R15_DIR)/gate_check/bad
+	python3 scripts/def_rewire.py --def $(R15_DIR)/eco2/finish/$(DESIGN).def --pin 'u_realign.u_restart_gate.u_cell/SCE' \
+	    --net test_mode --out $(R15_DIR)/gate_check/bad/$(DESIGN).def
+	if python3 scripts/gate_check.py --def $(R15_DIR)/gate_check/bad/$(DESIGN).def --out $(R15_DIR)/gate_check/bad/gates.tsv \
+	    > $(R15_DIR)/gate_check/bad/check.txt; then echo "the gate on test_mode passed"; exit 1; fi
+	grep -F 'gate_check: FAIL u_realign.u_restart_gate.u_cell: test enable from' $(R15_DIR)/gate_check/bad/check.txt
+
+# cells per unit and port logic of release 1.4's, release 2.2's and release 1.5's synthesized netlists
+r15-unit-cells: scripts/unit_cells.py
+	@mkdir -p $(R15_DIR)/unit_cells
+	python3 scripts/unit_cells.py --netlist 1.4=$(R14_DIR)/synth/$(DESIGN).v --netlist 2.2=$(R22_DIR)/synth/$(DESIGN).v \
+	    --netlist 1.5=$(R15_DIR)/synth/$(DESIGN).v $(addprefix --liberty ,$(SLOW_LIBERTY)) \
+	    --rst $(R15_DIR)/unit_cells/unit_cells.rst --tsv $(R15_DIR)/unit_cells/unit_cells.tsv
+
+# timing with the fill held at ground, against release 1.5's sign-off: setup at least +0.40 ns in
+# func and mbist, hold at least +0.050 ns
+R15_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_r15
+r15-fill-bound: r15-fill
+	$(R15_MAKE) FILL_BOUND_BASE=$(R15_DIR)/eco1/finish/$(DESIGN).def FILL_BOUND_DEF=$(R15_DIR)/eco2/finish/$(DESIGN).def \
+	    FILL_BOUND_SIGNOFF=$(R15_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0.40 FILL_BOUND_SETUP_MODES="func mbist" fill-bound fill-bound-bad
+
+r15-decap-report: r15-fill scripts/added_leakage.py
+	$(MAKE) BUILD_DIR=$(R15_LAYOUT) $(R15_VARS) DECAP_POWER=$(R15_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
+	python3 scripts/added_leakage.py --def $(R15_LAYOUT)/finish/$(DESIGN).def $(LEAKAGE_LIBERTY) --out $(R15_LAYOUT)/decap/added_leakage.tsv
+
+r15-spare-clock-power: r15-fill scripts/spare_clock_power.py
+	@mkdir -p $(R15_DIR)/spare_clock
+	python3 scripts/spare_clock_power.py --def $(R15_DIR)/eco2/finish/$(DESIGN).def --power $(R15_SIGNOFF_DIR)/power/instances.tsv \
+	    --out $(R15_DIR)/spare_clock/spare_clock_power.txt
+
+# the match interface's worst slack at the slow corner with the sign-off's parasitics, at its
+# budget of 65% of the period
+R15_MATCH := $(R15_DIR)/match_margin
+r15-match-margin: r15-fill scripts/match_margin.tcl
+	@mkdir -p $(R15_MATCH)
+	LAYOUT_RELEASE=1.5 MATCH_DB=$(R15_DIR)/eco2/finish/7_final.odb MATCH_SPEF=$(R15_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	    MATCH_FIXED_NS=4.6 MATCH_OUT=$(R15_MATCH)/match_margin.tsv $(call layout,scripts/match_margin.tcl,$(R15_MATCH)/match_margin.log)
+
+# release 1.5's filled layout with its own sign-off
+r15-current-density: scripts/current_density.py
+	$(MAKE) current-density CURRENT_DENSITY_DEF=$(R15_DIR)/eco2/finish/$(DESIGN).def CURRENT_DENSITY_IR=$(R15_SIGNOFF_DIR)/ir \
+	    CURRENT_DENSITY_OUT=$(R15_DIR)/current_density
+
+# release 1.5's sign-off, with its own checks beside it
+r15-signoff: r15-fill
+	status=0; $(MAKE) r15-checks r15-power || status=1; \
+	    signoff run $(R15_CONFIG) --record --out $(R15_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) r15-fill-bound r15-decap-report r15-spare-clock-power r15-current-density || status=1; \
+	    $(MAKE) BUILD_DIR=$(R15_LAYOUT) $(R15_VARS) SIGNOFF_PARASITICS=$(R15_SIGNOFF_DIR)/parasitics clock-tree-signoff || status=1; \
+	    $(MAKE) BUILD_DIR=$(R15_LAYOUT) $(R15_VARS) SPARE_LEAVES_DB=$(R15_DIR)/eco2/finish/7_final.odb SPARE_LEAVES_CLOCKED=1 \
+	    SPARE_LEAVES_PARASITICS=$(R15_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad spare-clock-bad || status=1; \
+	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R15_SIGNOFF_DIR)/ir IRMAP=$(R15_DIR)/irmap IR_CONFIG=$(R15_CONFIG) || status=1; \
+	    $(MAKE) r15-match-margin mutant-104-proof mutant-104-proof-bad MUTANTS_DIR=$(R15_SIGNOFF_DIR)/mutants \
+	    MUTANT_NETLIST_PROOF=$(R15_DIR)/mutant_netlist_proof || status=1; \
+	    exit $$status
+
+# the layout that make builds for release 1.5 must be the released one, DEF and GDS
+release-1.5-hashes: r15-fill scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(R15_DIR)/eco2/finish/$(DESIGN).def --gds $(R15_DIR)/eco2/finish/$(DESIGN).gds \
+	    --record eco/release_1.5.sha256
+
+r15-picture: r15-fill scripts/spare_decap_map.py
+	$(MAKE) BUILD_DIR=$(R15_LAYOUT) $(R15_VARS) routed-picture
+	python3 scripts/spare_decap_map.py --def $(R15_LAYOUT)/finish/$(DESIGN).def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --picture $(R15_LAYOUT)/finish/layout.png --title "release 1.5" --out $(R15_LAYOUT)/finish/spares_decap.png
+
+# the views of release 1.5, whose abstract has the new outline, release 1.4's ports in their order,
+# and a supply shape on each new feed point
+R15_LEF := $(R15_LAYOUT)/handoff/$(DESIGN).lef
+R15_OUTLINE = $(shell awk '$$1 == "set" && $$2 ~ /^die_(width|height)$$/ {print $$3}' flow/release_1.5.tcl)
+handoff-1.5: r15-fill handoff-1.4
+	$(MAKE) BUILD_DIR=$(R15_LAYOUT) $(R15_VARS) handoff-views
+	python3 scripts/lef_compare.py --lef $(R15_LEF) --reference $(R14_LEF) --macro $(DESIGN) --outline $(R15_OUTLINE) \
+	    --taps $(R15_LAYOUT)/grid/feed_points.txt | tee $(R15_LAYOUT)/handoff/lef_compare.txt
+	grep -q '^ *sg13g2_dfrbp_1 spare_c000_flop ' $(R15_LAYOUT)/handoff/$(DESIGN).v
+
+# the comparison must fail on release 1.4's abstract read as release 1.5's
+r15-lef-bad: handoff-1.5
+	@mkdir -p $(R15_DIR)/lef_bad
+	if python3 scripts/lef_compare.py --lef $(R14_LEF) --reference $(R14_LEF) --macro $(DESIGN) --outline $(R15_OUTLINE) \
+	    --taps $(R15_LAYOUT)/grid/feed_points.txt > $(R15_DIR)/lef_bad/check.txt; then echo "release 1.4's abstract passed"; exit 1; fi
+	grep -E '^lef_compare: FAIL outline .* against' $(R15_DIR)/lef_bad/check.txt
+	grep -E '^lef_compare: FAIL no TopMetal1 shape of VDD covers the feed point' $(R15_DIR)/lef_bad/check.txt
+
+# release 1.5: from a clean checkout, releases 1.0 to 1.4 and 2.0 to 2.2 held to their recorded
+# hashes, release 1.5 from synthesis to the filled GDS with its own checks and sign-off, the current
+# density, its views and picture; the release bars stay off for the same reason as release 1.2's
+release-1.5: release-1.0-hashes release-1.1-hashes release-1.2-hashes
+	$(MAKE) -j 4 release-2.0-hashes release-1.3-1.4-hashes release-2.1-hashes
+	$(MAKE) -j 2 release-2.2-hashes r15-fill
+	status=0; $(MAKE) r15-signoff R15_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r15 || status=1; \
+	    $(MAKE) handoff-1.5 r15-lef-bad r15-picture || status=1; \
+	    python3 scripts/layout_hash.py --def $(R15_DIR)/eco2/finish/$(DESIGN).def --gds $(R15_DIR)/eco2/finish/$(DESIGN).gds \
+	    --write $(R15_DIR)/release_1.5.sha256 || status=1; exit $$status
+
+# share of each layer's tracks that the routed signal wires take, in 20 um tiles, over the centre
+# where the merge tree gathers the slices' buses; a layout without wires must be refused
+.PHONY: r15-track-usage r15-track-usage-bad
+R15_CENTRE_WINDOW = $(shell awk '$$1 == "set" && $$2 == "die_height" {print 700, 0, 1610, $$3}' flow/release_1.5.tcl)
+r15-track-usage: r15-fill scripts/track_usage.py
+	@mkdir -p $(R15_DIR)/track_usage
+	python3 scripts/track_usage.py --def $(R15_DIR)/eco2/finish/$(DESIGN).def --window $(R15_CENTRE_WINDOW) \
+	    --title "release 1.5, routed tracks over the centre" --out $(R15_DIR)/track_usage/centre.png \
+	    --table $(R15_DIR)/track_usage/fullest.tsv
+r15-track-usage-bad: scripts/track_usage.py r15-floorplan-regions-bad
+	if python3 scripts/track_usage.py --def $(R15_DIR)/regions/bad/unrouted.def --out $(R15_DIR)/track_usage/bad.png \
+	    --table $(R15_DIR)/track_usage/bad.tsv 2> $(R15_DIR)/track_usage/bad.txt; then echo "the layout without wires passed"; exit 1; fi
+	grep -F 'has no routed signal wires' $(R15_DIR)/track_usage/bad.txt

@@ -33,6 +33,11 @@ It found no change of behaviour at the ports, in a reset, a mode change or scan,
 Bench runs are named by their plusarg.
 The bench runs named here pass on the RTL and on both netlists, and the checks on the routed block pass, in run final-1 (``make signoff`` from a clean checkout), and ``runs/`` records each run with its result.
 
+Rows R44 to R52 come from a review of release 1.5's floorplan and grid derivation (the specification's section Release 1.5, its settings, the pin, placement and grid scripts and the sign-off configuration's feed points), by a reading that had no part in them, on the trial layouts of runs r15-1 and r15-3 and the first full layout of release 1.5 (run r15-4), before the layout that was signed off.
+It recomputed the stack against the rows, the channel rows and tracks, the outline's area and ratio, every pin's track, spacing and span, and the feed trunks against the feed points, and ran the floorplan check with release 1.5's settings.
+It found the pins, the stack, the outline and the feed points sound, and the faults below.
+Rows R53 and R54 were found by the sign-off of runs r15-1 and r15-4.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -257,3 +262,58 @@ The bench runs named here pass on the RTL and on both netlists, and the checks o
      - minor
      - The trial (run r22-2s) is recorded with its power and skew.
      - the record of release 2.2, Tried and not kept
+   * - R44
+     - The match pins spread over the middle third of the west edge put ``match_valid`` and the farthest bit of ``match_domains`` 492 um apart, and ``u_realign.match_named`` takes both, against the floorplan check's bound of 190 um for the match interface, which release 1.5 still kept.
+     - serious
+     - The bound is derived again for the spread pins, 550 um (the span of 505 um, the region's depth and its margin), and the match paths' slack at the sign-off is reported against their budget of 65% of the period.
+     - ``make check-floorplan`` with release 1.5's settings in ``make r15-checks``; ``make r15-match-margin``
+   * - R45
+     - A die of at most 3,650,000 um² leaves a core of at most about 3.57 mm², which the macros and the synthesized cells fill to at least 62.4%, so release 1.5 cannot keep the 53% starting utilization of the requirements' outline, and the floorplan check failed on it.
+     - serious
+     - Release 1.5's smaller outline is its aim, so its starting utilization is planned at 64.2%, stated in the specification, the README and the integration notes, and checked at that value.
+     - ``make check-floorplan`` in ``make r15-checks``
+   * - R46
+     - No target ran the floorplan check with release 1.5's settings, so R44 and R45 went unseen, and with release 1.0's settings alone the outline check fails.
+     - serious
+     - ``make r15-checks`` runs the check with ``flow/release_1.5.tcl`` over the block's settings (``FLOORPLAN_SETTINGS``).
+     - ``make r15-checks``
+   * - R47
+     - The grid removed every regular stripe that came within 5 um of a strip, which took the VDD stripe at x = 2253.88 um over the east column, so the column's Metal5 straps were fed from one end for their last 73 um and the east strip's VDD reached its stripe over 103 um of channel rails.
+     - minor
+     - Only a regular stripe whose centre lies in the strip, or which would touch a strip stripe, gives way (44 regular stripes against 43).
+     - the grid stage's log; the sign-off's IR of release 1.5
+   * - R48
+     - The grid text said the drop stays as before at the same power per area, but the power per area grows by about 21% and the centre's cells stand about 28% denser, and the grid of the chosen outline had not been analysed.
+     - minor
+     - The text gives the scaling and leaves the judgement to the IR maps of the final layout.
+     - the sign-off's IR and ``make ir-maps`` of release 1.5
+   * - R49
+     - A 94 um channel keeps 21 rows (79.38 um, 0.0558 mm²), not 84 um, so release 2.2's average channel content would fill 70% and the fullest 0.014 mm² too much, not 66% and 0.011 mm².
+     - minor
+     - The figures are corrected, and the routed release 1.5 is measured region by region.
+     - ``make r15-floorplan-regions``
+   * - R50
+     - Release 1.4's die is 4,295,106 um² and release 1.5's 3,550,520 um², not 4,295,060 um² and 3,550,545 um², and the margins and gaps after snapping to rows, the regions' depths and run r15-1's outline were stated wrongly.
+     - minor
+     - The figures are corrected.
+     - the sign-off's ``die_area_um2`` of release 1.5
+   * - R51
+     - The integration notes gave only release 1.4's feed points and taps.
+     - minor
+     - They give release 1.5's outline, pins and feed points beside release 1.4's.
+     - ``make handoff-1.5``, whose abstract compare checks a supply shape on each new feed point
+   * - R52
+     - The record called run r15-3's grid that of release 1.5, but it was laid out before the strip stripes.
+     - minor
+     - The record judges the outline by run r15-3 and the grid by the release's own layout.
+     - the record of release 1.5
+   * - R53
+     - A strip of 40 um lies between the regular stripes of one net or the other, and run r15-1 had no VDD stripe in either strip, so the east strip's rails dropped 15.87 mV, against 7.97 mV on VSS.
+     - serious
+     - Each strip carries one TopMetal1 stripe of each net at its middle (``strip_stripes``).
+     - the sign-off's IR of run r15-4 (11.18 mV) and of release 1.5
+   * - R54
+     - The macros take 43% of the smaller outline and no metal fill stands over them on Metal1 to Metal4, so Metal2's global density was 34.57% in run r15-4, under the kit's 35% (M2.j).
+     - serious
+     - Release 1.5 places Metal2's fill at the kit's least space between fill shapes, 0.6 um (MFil.b), in place of the platform's 1.2 um.
+     - the sign-off's density deck on release 1.5; ``make density``

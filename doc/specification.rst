@@ -1605,3 +1605,144 @@ Power grid
 Release 2.2 leaves out the Metal4 straps at the centre's edges.
 Their via stacks and wires took Metal2 and Metal4 tracks beside the east edge of the centre, where release 2.1's first global route found its tightest area and most of its 12 overflowing edges.
 Without them the worst VDD drop lies again at the open end of a centre rail, (1697.3 um, 741.0 um) in run release-2.2, at 11.27 mV against the limit of 19.2 mV, where release 2.1's layout without the straps gave 12.05 mV at its higher power.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 2.2's function at 140 MHz on an outline at least 15% smaller than release 1.4's, for a chip with less room for the block.
+Its RTL is release 2.2's with the ``IDCODE`` version 8 (0x8C7A5001), synthesized at 7.142 ns with the block's constraints and the port budgets, and its bench and cases are release 2.2's.
+It keeps every port, the edge of every pin and the order of the pins along each edge from release 1.4, and release 2.2's clock gates, clock plan, spares, revision cells and fill.
+Outline, stack, strips, centre, power grid and decap are derived again below, and ``flow/release_1.5.tcl`` holds the sizes.
+
+Release 1.4's outline was sized for 53% utilization, and its stack of macros takes 1595.76 um of its 1670.76 um core height, with 37.5 um above and below.
+A 3:2 die of at most 3,650,000 um² is at most 1559.9 um high, so the stack itself must shorten by more than its margins give, and the strips and the centre together must lose about 197 um of width.
+Such a die leaves a core of at most about 3.57 mm², which the macros and cells fill to at least 62%, so release 1.5 cannot keep the 53% starting utilization of release 1.0's outline.
+
+What each region of release 2.2's routed layout holds (same outline as release 1.4) is read by ``scripts/floorplan_regions.py`` (``make r15-floorplan-regions``): the cell and decap area by the region of each cell's centre, and the wires along each channel and gap that cross a cut at a quarter, a half and three quarters of the column, on each horizontal layer.
+
+.. list-table:: Release 2.2's regions
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - region
+     - size (um)
+     - cells (mm²)
+     - decap (mm²)
+     - wires along it, most on one layer
+   * - channel, each of eight
+     - 702.83 by 110.00
+     - 0.029 to 0.050, 0.039 on average
+     - 0.008 to 0.014
+     - 132 on Metal3, 147 on Metal5, of 261 tracks
+   * - gap between pairs, each of six
+     - 702.83 by 20.52
+     - 0
+     - 0
+     - 1 on Metal3, 6 on Metal5
+   * - margin above or below a column
+     - 702.83 by 35.6 to 37.8
+     - at most 0.002
+     - at most 0.001
+     - 2
+   * - west strip
+     - 120.08 by 1670.76
+     - 0.006
+     - 0.009
+     - 
+   * - east strip
+     - 119.81 by 1670.76
+     - 0.010
+     - 0.013
+     - 
+   * - centre
+     - 870.61 by 1670.76
+     - 0.529
+     - 0.217
+     - 
+
+Stack and height
+~~~~~~~~~~~~~~~~
+
+The gaps and the margins carry almost nothing, so each keeps only what the macro halos need.
+A gap is two halos, 10 um (10.06 um once the macros stand on rows), which still gives 23 Metal3 tracks to the few wires that cross it, and the margins are what the rows leave above and below the columns, 6.28 um and 7.56 um, more than one halo.
+
+The channel holds the SRAM interface and part of its slice's logic.
+In 94 um, the rows that the halos leave are 21, or 79.38 um and 0.0558 mm² along the macro, and release 2.2's average channel content of 0.039 mm² would fill 70% of them.
+That is above the placement density of 0.65, so about 0.003 mm² of an average channel's cells and up to 0.014 mm² of the fullest's move to the channel's centre end, which lies in the centre.
+The channel then has 223 tracks on each horizontal layer, and release 2.2's busiest channel needs 147 of them on Metal5 and 132 on Metal3, or 66% and 59%.
+
+The stack is 8 × 136.97 + 4 × 94 + 3 × 10 = 1501.76 um.
+With two margins and whole rows the core is 401 rows or 1515.78 um high, and the die, with the margins of 11.34 um, 1538.46 um.
+
+Strips, centre and width
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3:2 width is 1.5 × 1538.46 = 2307.69 um, which whole sites make 2307.84 um (ratio 1.5001), or a core of 2287.68 um.
+Each strip holds the port registers of its edge in an exclusive region (Port registers above).
+The match and edge pins are spread evenly over the middle third of their edge, 505 um, and the regions are 25.4 um and 27.4 um deep, one and a half times their widest cell (16.8 um and 18.24 um), which is more than their density of 0.5 needs over that span.
+A strip of 40 um holds that region, a halo, and about 7 um beside the region for the clock and repair buffers, which join no region.
+The centre is what remains, 2287.68 − 2 × 40 − 2 × 702.83 = 802.02 um.
+It takes release 2.2's 0.529 mm² of centre cells and 0.217 mm² of decap in 1.2157 mm², at 61% with the decap and 43.5% without.
+Its eight vector slots are 100.25 um wide, and the 82 pins of a slot need 78.7 um at two Metal2 tracks each, so the vector pins do not bind.
+
+.. list-table:: Release 1.5's outline
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - item
+     - size
+     - note
+   * - core
+     - 2287.68 um by 1515.78 um, 3.4676 mm²
+     - 4766 sites by 401 rows, 64.2% utilization at the start of placement (run r15-3)
+   * - die
+     - 2307.84 um by 1538.46 um, 3,550,520 um²
+     - 17.3% below release 1.4's 4,295,106 um², ratio 1.5001
+   * - strips
+     - 40 um
+     - 
+   * - centre
+     - 802.02 um
+     - 
+   * - channel, gap, margin
+     - 94 um, 10 um, 6.28 um and 7.56 um
+     - after snapping to rows
+
+The utilization counts the synthesized cells, scan flip-flops included, and the macros over the core, as above.
+It is higher than the 53% of release 1.0's outline because the smaller outline is the aim of release 1.5, and the trial outlines in the record judge what it leaves for routing.
+
+Pins
+~~~~
+
+Every pin keeps its layer, its size, its edge and its place in the order along that edge from release 1.4's layout.
+Within its group (the vector pins of one domain, the status pins, the test pins, the match pins and the edge pins), the pins are spread evenly over the group's span of the new edge, and ``clk`` and ``rst_n`` stand at the middle of the south edge as before.
+The spans are those of the Pins table above, on the new outline.
+
+Power grid
+~~~~~~~~~~
+
+The final grid is release 2.2's, laid out on the new outline by the same script.
+The feed trunks stand at one sixth, one half and five sixths of the new width, so the chip's straps land at x = 367.14 um and 402.14 um, 1136.42 um and 1171.42 um, and 1905.70 um and 1940.70 um (VSS and VDD) on both edges.
+The farthest cell is about 769 um from the nearest edge and 385 um from the nearest trunk, against 847 um and 423 um in release 1.4, and each path from a tap runs as before: down the 30 um TopMetal1 trunk, across on the Metal5 straps over the macros and the Metal1 rails of the channels and the centre, and up the via stacks under the regular stripes.
+The drop of such a grid grows with the power per area times the square of the path lengths, and the outline shrinks both lengths by about 9% while the power per area grows by about 21%, so the drop stays within a few percent of release 1.4's at the same power.
+The centre's cells stand about 28% denser than in release 2.2, so the centre's rails carry that much more current per length, and the IR maps of the final layout judge the grid.
+
+A strip of 40 um is narrower than the stripe pitch of 75.6 um, and the first layout with such strips (run r15-1, on a 2336.16 um by 1557.36 um outline) had no VDD stripe in either strip, so the rails of the east strip were fed only through the channels' rails and dropped 15.87 mV, against 7.97 mV on VSS.
+Each strip therefore carries one TopMetal1 stripe of each net at its middle, in place of any regular stripe whose centre lies in the strip (``strip_stripes``).
+The regular stripes over the macro columns stay, because they feed the columns' Metal5 straps.
+The strips have no Metal5 straps, so their rails reach the strip stripes on Metal1 alone, at most 20 um.
+
+Decap
+~~~~~
+
+The decap rule is release 1.3's, with the regions of the new outline.
+``make r15-virus-regions`` lays release 1.5 out without decap in a folder of its own, runs the sign-off's power of the virus on it, and writes the virus's power per 100 um region to ``flow/virus_regions_r15.tsv``, which the decap step of release 1.5 reads.
+
+Fill and timing repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros take 43% of the smaller outline, against 36% of release 1.4's, and no metal fill stands over them on Metal1 to Metal4, so Metal2's global density fell to 34.57% with release 1.4's fill rules, under the kit's 35% (M2.j, run r15-4).
+Release 1.5 therefore places Metal2's fill shapes at the kit's least space between fill shapes, 0.6 um (MFil.b), in place of the platform's 1.2 um (``FILL_SPACE_TO_FILL``), and keeps every other fill rule and keep-out.
+
+Release 1.5's own setup target is +0.47 ns at the sign-off and +0.40 ns with the fill's bound, against the limit of 0 ns.
+The repairs after the clock tree and after routing therefore aim at 0.3 ns of slack (``setup_margin``), as the 160 MHz grade's do.

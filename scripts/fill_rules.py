@@ -21,6 +21,8 @@ parser.add_argument("--kit-override", default=None, help="the kit's technology v
 parser.add_argument("--layers", required=True, nargs="+", help="layers that the block fills, lowest first")
 parser.add_argument("--out", required=True)
 parser.add_argument("--spaces", required=True, help="each layer's space to other metal, a line each, for the layout scripts")
+parser.add_argument("--space-to-fill", action="append", default=[], metavar="LAYER=UM",
+                    help="a metal layer's space between fill shapes in place of the platform's, at least the kit's MFil.b")
 args = parser.parse_args()
 
 
@@ -57,6 +59,18 @@ if not isinstance(platform_layers, dict) or "outline" not in platform:
 # wider one, and gain narrow shapes that fit between routed tracks, as long as the platform
 # shape's sides; TopMetal1 keeps the platform's rules as they are
 metal_space = kit_value("MFil_c")
+fill_spaces = {}
+for item in args.space_to_fill:
+    layer, _, value = item.partition("=")
+    try:
+        fill_spaces[layer] = float(value)
+    except ValueError:
+        fail(f"unparsed space to fill: {item}")
+    if layer not in args.layers or not layer.startswith("Metal"):
+        fail(f"space to fill on {layer}, which is not a metal layer that the block fills")
+    if fill_spaces[layer] < kit_value("MFil_b"):
+        fail(f"space to fill {fill_spaces[layer]} um on {layer} is under the kit's MFil.b, {kit_value('MFil_b')} um")
+
 layers = {}
 for name in args.layers:
     if name not in platform_layers:
@@ -69,6 +83,7 @@ for name in args.layers:
         if FILLER_LEAST_WIDTH > kit_value("MFil_a2"):
             fail("the narrow filler is wider than the kit's largest (MFil_a2)")
         shapes["space_to_non_fill"] = metal_space
+        shapes["space_to_fill"] = fill_spaces.get(name, shapes["space_to_fill"])
         lengths = sorted({max(shapes["width"][0], shapes["height"][0]), min(shapes["width"][0], shapes["height"][0])}, reverse=True)
         if lengths[-1] <= FILLER_LEAST_WIDTH:
             fail(f"layer {name}: the platform's shape is no wider than the narrow filler")
