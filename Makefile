@@ -207,6 +207,7 @@ NEEDS.r21-unit-cells = program:python3 env:FLOW_HOME env:PDK_ROOT $(NEEDS_LIBERT
 NEEDS.r21-unit-cells-bad = $(NEEDS.r21-unit-cells) program:sed
 NEEDS.drc-extra-2.1 = $(NEEDS.drc-extra) program:patch
 NEEDS.drc-extra-2.2 = $(NEEDS.drc-extra) program:patch
+NEEDS.drc-extra-1.5 = $(NEEDS.drc-extra) program:patch
 NEEDS.r21-ir-straps = $(NEEDS.eco2) $(NEEDS.ir-maps) program:patch
 NEEDS.r21-ir-straps-bad = program:python3
 NEEDS.r22-source = $(NEEDS.eco-source)
@@ -747,6 +748,11 @@ drc-extra-2.1: r21-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r21.toml
 drc-extra-2.2: r22-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r22.toml
 	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r22.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r22 -j $(TOOL_THREADS)
 
+# the same on release 1.5's filled GDS
+.PHONY: drc-extra-1.5
+drc-extra-1.5: r15-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r15.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r15.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r15 -j $(TOOL_THREADS)
+
 # the maps must refuse a voltage file cut short
 ir-maps-bad: scripts/ir_map.py
 	@mkdir -p $(IRMAP)/truncated/ir
@@ -908,8 +914,10 @@ $(HANDOFF_WORK)/netlist.rows: $(HANDOFF_NETLIST) $(FINAL_DEF)
 	HANDOFF_STEP=check_netlist $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_netlist.log)
 $(HANDOFF_WORK)/physical.rows: $(HANDOFF_PHYSICAL) $(FINAL_DEF)
 	HANDOFF_STEP=check_physical $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_physical.log)
-$(HANDOFF_WORK)/lef.rows: $(HANDOFF_LEF) $(FINAL_DEF) $(FEED_POINTS) signoff/$(DESIGN).toml
-	HANDOFF_STEP=check_lef $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_lef.log)
+# the sign-off configuration whose power sources the abstract's feed points must equal
+HANDOFF_CONFIG ?= signoff/$(DESIGN).toml
+$(HANDOFF_WORK)/lef.rows: $(HANDOFF_LEF) $(FINAL_DEF) $(FEED_POINTS) $(HANDOFF_CONFIG)
+	HANDOFF_STEP=check_lef HANDOFF_CONFIG=$(HANDOFF_CONFIG) $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_lef.log)
 $(HANDOFF_WORK)/timing_files.rows: $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 	HANDOFF_STEP=check_timing_files $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/check_timing_files.log)
 $(HANDOFF_WORK)/gds.rows: $(HANDOFF)/$(DESIGN).gds $(FINAL_GDS) $(FINAL_DEF) scripts/handoff_gds.py
@@ -2598,7 +2606,7 @@ R15_LAYOUT_RELEASE ?= 1.5
 R15_DECAP_REGIONS ?= flow/virus_regions_r15.tsv
 R15_VARS = LAYOUT_RELEASE=$(R15_LAYOUT_RELEASE) RELEASE_SETTINGS="$(R15_RELEASE_SETTINGS)" \
     DECAP_REGIONS=$(R15_DECAP_REGIONS) RTL_FILES="$(R15_RTL_FILES)" BENCH_CASES="$(R21_CASES)" \
-    PINS_ORDER_FROM=$(R14_LAYOUT)/finish/$(DESIGN).def SYNTH_AS_RELEASED=
+    PINS_ORDER_FROM=$(R14_LAYOUT)/finish/$(DESIGN).def SYNTH_AS_RELEASED= HANDOFF_CONFIG=$(R15_CONFIG)
 R15_MAKE = $(MAKE) BUILD_DIR=$(R15_DIR) $(R15_VARS)
 
 $(eval $(call stamp,$(R15_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R15_PATCHES) $(R21_CASES) scripts/eco_source.py,release_1.5))

@@ -605,7 +605,7 @@ if {$step eq "check_lef"} {
 
     # supply pins at the feed points of the chip
     set points [feed_points $feed_file]
-    set channel [open signoff/$design.toml]
+    set channel [open [view_file HANDOFF_CONFIG signoff/$design.toml]]
     set configuration [read $channel]
     close $channel
     foreach {net type} {VDD POWER VSS GROUND} {
