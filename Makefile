@@ -2731,9 +2731,10 @@ r15-gate-check-bad: r15-fill scripts/gate_check.py
 # cells per unit and port logic of release 1.4's, release 2.2's and release 1.5's synthesized netlists
 r15-unit-cells: scripts/unit_cells.py
 	@mkdir -p $(R15_DIR)/unit_cells
-	python3 scripts/unit_cells.py --netlist 1.4=$(R14_DIR)/synth/$(DESIGN).v --netlist 2.2=$(R22_DIR)/synth/$(DESIGN).v \
-	    --netlist 1.5=$(R15_DIR)/synth/$(DESIGN).v $(addprefix --liberty ,$(SLOW_LIBERTY)) \
-	    --rst $(R15_DIR)/unit_cells/unit_cells.rst --tsv $(R15_DIR)/unit_cells/unit_cells.tsv
+	python3 scripts/unit_cells.py --netlist 1.4=$(R14_DIR)/synth/$(DESIGN).v --netlist 1.5=$(R15_DIR)/synth/$(DESIGN).v \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) --rst $(R15_DIR)/unit_cells/against_1.4.rst --tsv $(R15_DIR)/unit_cells/against_1.4.tsv
+	python3 scripts/unit_cells.py --netlist 2.2=$(R22_DIR)/synth/$(DESIGN).v --netlist 1.5=$(R15_DIR)/synth/$(DESIGN).v \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) --rst $(R15_DIR)/unit_cells/against_2.2.rst --tsv $(R15_DIR)/unit_cells/against_2.2.tsv
 
 # timing with the fill held at ground, against release 1.5's sign-off: setup at least +0.40 ns in
 # func and mbist, hold at least +0.050 ns
