@@ -1208,7 +1208,10 @@ eco2-rules-bad: scripts/fill_rules.py $(PLATFORM_FILL_RULES)
 	grep -F 'fill_rules: FAIL layer Metal3 has no entry' $(ECO2)/fill/bad/check.txt
 
 # wider fillers and metal fill on the routed database, with its checks and timing
-$(eval $(call stamp,$(ECO2)/finish/inputs.sha256,$(ECO2)/start.txt $(ECO2_START_DIR)/7_final.odb $(ECO2)/fill/fill_rules.json $(ECO2)/fill/fill_spaces.txt $(ECO2_START_SPEF) flow/eco2_fill.tcl $(STAGE_REPORTS) $(ECO2_SETTINGS),$(LAYOUT_VERSION)))
+# CRITICAL_FILL_SLACK, in ns, keeps fill off the nets of the setup paths under it (flow/eco2_settings.tcl)
+CRITICAL_FILL_SLACK ?=
+export CRITICAL_FILL_SLACK
+$(eval $(call stamp,$(ECO2)/finish/inputs.sha256,$(ECO2)/start.txt $(ECO2_START_DIR)/7_final.odb $(ECO2)/fill/fill_rules.json $(ECO2)/fill/fill_spaces.txt $(ECO2_START_SPEF) flow/eco2_fill.tcl $(STAGE_REPORTS) $(ECO2_SETTINGS),$(LAYOUT_VERSION)$(if $(CRITICAL_FILL_SLACK), critical nets $(CRITICAL_FILL_SLACK))))
 $(ECO2)/finish/7_final.odb: $(ECO2)/finish/inputs.sha256
 	$(call layout,flow/eco2_fill.tcl,$(ECO2)/finish/eco2_fill.log)
 $(ECO2)/finish/$(DESIGN).def $(ECO2)/finish/$(DESIGN).v: $(ECO2)/finish/7_final.odb
@@ -2653,9 +2656,10 @@ r15-function-signoff: r15-source
 R15_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R15_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
     ECO_HOLD_START=$(R15_DIR)/finish/7_final.odb
 # the macros take a larger share of the smaller outline and have no fill around them, so Metal2's
-# fill stands at the kit's least space between fill shapes (MFil.b) to keep the global density
+# fill stands at the kit's least space between fill shapes (MFil.b) to keep the global density, and
+# the nets of the setup paths under 1.0 ns keep fill off, which took up to 0.33 ns from them
 R15_FILL_VARS = $(R15_ECO_VARS) ECO2_START_DIR=$(R15_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R15_CONFIG) \
-    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish" FILL_SPACE_TO_FILL=Metal2=0.6
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish" FILL_SPACE_TO_FILL=Metal2=0.6 CRITICAL_FILL_SLACK=1.0
 R15_LAYOUT := $(R15_DIR)/eco2/layout
 r15-fill: r15-source r14-layout
 	$(R15_MAKE) $(R15_FILL_VARS) eco2-layout

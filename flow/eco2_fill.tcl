@@ -106,6 +106,51 @@ if {[info exists trunk_net_fill_space]} {
     }
 }
 
+# nets of the slowest setup paths
+# grounded fill took up to 0.33 ns from the head-select loops of release 1.5, mostly through fill
+# beside and over their wires, so these nets keep fill off as the trunk nets do
+set critical_keepouts 0
+set critical_net_count 0
+if {$critical_fill_slack ne ""} {
+    read_start_parasitics
+    set critical_nets [dict create]
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $critical_fill_slack] {
+        foreach point [get_property $end points] {
+            set pin [sta::sta_to_db_pin [get_property $point pin]]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+            dict set critical_nets [[$pin getNet] getName] [$pin getNet]
+        }
+    }
+    if {![dict size $critical_nets]} {
+        error "eco2_fill: no setup path is under $critical_fill_slack ns, so no net keeps fill off"
+    }
+    dict for {name net} $critical_nets {
+        if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        incr critical_net_count
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            foreach target [list $layer [$layer getLowerLayer] [$layer getUpperLayer]] {
+                if {$target eq "NULL"} continue
+                if {[$target getType] eq "CUT"} {
+                    set target [expr {[$target getLowerLayer] eq $layer ? [$target getUpperLayer] : [$target getLowerLayer]}]
+                }
+                if {$target eq "NULL" || [$target getName] ni $fill_layers} continue
+                set grow [expr {round(($critical_fill_space - [dict get $fill_spaces [$target getName]]) * 1000)}]
+                if {$grow < 0} {
+                    set grow 0
+                }
+                odb::dbSBox_create $keepout_wire $target [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                    [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] STRIPE
+                incr critical_keepouts
+                incr keepout_boxes
+            }
+        }
+    }
+    puts "eco2_fill: $critical_net_count nets of setup paths under $critical_fill_slack ns keep fill off"
+}
+
 # SRAM pin edges
 set depth [expr {round($sram_pin_fill_depth * 1000)}]
 set sram_count 0
@@ -177,7 +222,10 @@ puts $summary "wiring_faults $wiring_faults"
 puts $summary "antenna_faults $antenna_faults"
 puts $summary "instances [llength [$block getInsts]]"
 puts $summary "keepout_boxes_clock $clock_keepouts"
-puts $summary "keepout_boxes_sram [expr {$keepout_boxes - $clock_keepouts - $trunk_keepouts}] ($sram_count macros)"
+puts $summary "keepout_boxes_sram [expr {$keepout_boxes - $clock_keepouts - $trunk_keepouts - $critical_keepouts}] ($sram_count macros)"
+if {$critical_fill_slack ne ""} {
+    puts $summary "keepout_boxes_critical $critical_keepouts ($critical_net_count nets under $critical_fill_slack ns)"
+}
 if {$trunk_fill_keepout} {
     puts $summary "keepout_boxes_trunk $trunk_keepouts"
 }

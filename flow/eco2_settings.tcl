@@ -28,3 +28,8 @@ if {![info exists trunk_fill_keepout]} {
 }
 set sram_pin_fill_layers {Metal1 Metal2 Metal3 Metal4}
 set sram_pin_fill_depth $macro_halo
+# every net of a setup path whose slack at the start is under CRITICAL_FILL_SLACK ns keeps
+# critical_fill_space from fill on its own layers and off its footprint on the layers next to them;
+# unset leaves those nets to the rule
+set critical_fill_slack [expr {[info exists ::env(CRITICAL_FILL_SLACK)] ? $::env(CRITICAL_FILL_SLACK) : ""}]
+set critical_fill_space 1.0
