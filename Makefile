@@ -604,11 +604,11 @@ release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --record $(ECO_START_RECORD)
 
 # every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, the 160 MHz grade, releases
-# 1.3 and 1.4, and release 2.1, each with its sign-off and own checks
+# 1.3 and 1.4, releases 2.1 and 2.2, and release 1.5, each with its sign-off and own checks
 signoff:
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; $(MAKE) eco2-signoff || status=1; \
 	    $(MAKE) grade-signoff || status=1; $(MAKE) r13-signoff || status=1; $(MAKE) r14-signoff || status=1; \
-	    $(MAKE) r21-signoff || status=1; exit $$status
+	    $(MAKE) r21-signoff || status=1; $(MAKE) r22-signoff || status=1; $(MAKE) r15-signoff || status=1; exit $$status
 
 # release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
 # frozen files rebuilding release 1.0 to its recorded hashes

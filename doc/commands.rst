@@ -28,10 +28,10 @@ Integration and releases
    * - ``make signoff``
      - every release from a clean checkout to GDS, each with its own checks and its sign-off with ``--record``
    * - ``make release``
-     - the latest release, 2.2 (``release-2.2``)
-   * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``, ``make release-1.3``, ``make release-1.4``, ``make release-2.1``, ``make release-2.2``
+     - the latest release, 1.5 (``release-1.5``)
+   * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``, ``make release-1.3``, ``make release-1.4``, ``make release-2.1``, ``make release-2.2``, ``make release-1.5``
      - each release as released, with every earlier release held to its recorded hashes
-   * - ``make release-1.0-hashes``, ``make release-1.1-hashes``, ``make release-1.2-hashes``, ``make release-2.0-hashes``, ``make release-1.3-hashes``, ``make release-1.4-hashes``, ``make release-2.1-hashes``, ``make release-2.2-hashes``
+   * - ``make release-1.0-hashes``, ``make release-1.1-hashes``, ``make release-1.2-hashes``, ``make release-2.0-hashes``, ``make release-1.3-hashes``, ``make release-1.4-hashes``, ``make release-2.1-hashes``, ``make release-2.2-hashes``, ``make release-1.5-hashes``
      - the DEF and GDS that make builds for each release against ``eco/release_*.sha256``
    * - ``make signoff-1.0``
      - release 1.0's layout with every own check and its sign-off
@@ -336,4 +336,42 @@ Release 2.2
    * - ``make r22-picture``, ``make handoff-2.2``
      - the picture of its routed block, and its views, whose abstract must equal release 2.1's
    * - ``make drc-extra-2.2``
+     - the kit's extra DRC rules on its filled GDS
+
+Release 1.5
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make r15-source``, ``make r15-synth``
+     - release 1.5's patched copy of the sources at 7.142 ns in ``build/release_1.5/source``, and its netlist
+   * - ``make r15-bench``, ``make r15-bench-bad``
+     - every case of ``tests/cases/release_2.1`` on the copy's RTL at 7.142 ns, and release 2.2's RTL, which must fail on ``IDCODE`` alone
+   * - ``make r15-floorplan``, ``make r15-place``, ``make r15-cts``, ``make r15-route``, ``make r15-finish``, ``make r15-fill``
+     - its layout stages on the outline of ``flow/release_1.5.tcl`` with release 1.4's pin order, the hold repair on the routed database and the fill
+   * - ``make r15-virus-regions``
+     - release 1.5 laid out without decap in ``build/release_1.5_regions``, with the virus's power per region for ``flow/virus_regions_r15.tsv``
+   * - ``make r15-power``
+     - the power of both workloads on the filled layout at three corners, with its failing cases
+   * - ``make r15-checks``
+     - the own checks on the filled layout with their failing cases, as for release 2.2, the floorplan check with release 1.5's settings, the regions, the track usage and the cells per unit
+   * - ``make r15-floorplan-regions``, ``make r15-floorplan-regions-bad``
+     - cells, decap and wires along each region of release 2.2's and release 1.5's routed layouts, and a layout short of a component or of its wires, which must be refused
+   * - ``make r15-track-usage``, ``make r15-track-usage-bad``
+     - the share of each layer's tracks that the routed wires take over the centre, in 20 um tiles, and a layout without wires, which must be refused
+   * - ``make r15-gate-check``, ``make r15-gate-check-bad``
+     - every clock gate's test enable on ``scan_en``, and a copy with one on ``test_mode``, which must fail
+   * - ``make r15-unit-cells``
+     - cells per unit of release 1.5's netlist against release 1.4's and against release 2.2's
+   * - ``make r15-fill-bound``, ``make r15-decap-report``, ``make r15-match-margin``, ``make r15-spare-clock-power``, ``make r15-current-density``
+     - its timing with the fill held at ground, its decap report, the match interface's slack at 65% of 7.142 ns, the spares' clock power and the current density of its grid
+   * - ``make r15-signoff``, ``make r15-function-signoff``
+     - its sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make r15-picture``, ``make handoff-1.5``, ``make r15-lef-bad``
+     - the picture of its routed block, its views, whose abstract must have the new outline, release 1.4's ports in their order and a supply shape on each new feed point, and release 1.4's abstract, which must fail that check
+   * - ``make drc-extra-1.5``
      - the kit's extra DRC rules on its filled GDS

@@ -908,7 +908,7 @@ Release 2.2
 
 Release 2.2 is release 2.1 with its clock power recovered, built anew from synthesis (Specification, Release 2.2).
 It takes release 2.1's place in the chip without a floorplan change: the outline, pins, pin order, supply taps, obstructions, SRAM places and orientations and the feed trunks are release 2.1's, and ``make handoff-2.2`` compares its abstract with release 2.1's.
-A chip at 160 MHz should take release 2.2, and a chip at 140 MHz release 1.4.
+A chip at 160 MHz should take release 2.2, and a chip at 140 MHz release 1.4 in release 1.4's slot or release 1.5 in the smaller one (below).
 
 Change at the interface
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -928,6 +928,69 @@ Views
 ~~~~~
 
 The views of release 2.2 come from ``make handoff-2.2`` in ``build/release_2.2/eco2/layout/handoff``.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 2.2's function at 140 MHz on an outline 17.3% smaller than release 1.4's, built anew from synthesis (Specification, Release 1.5).
+A chip at 140 MHz that keeps release 1.4's slot takes release 1.4, whose outline, pins and taps are those of every release before it.
+A chip at 140 MHz with the smaller slot takes release 1.5, and a chip at 160 MHz takes release 2.2.
+Release 1.5 keeps every port, the edge of every pin and the order of the pins along each edge, but the outline, the pin positions, the feed points, the ``IDCODE`` and the power change, so the chip's floorplan and grid must take them from release 1.5's abstract.
+
+.. list-table:: Release 1.4 and release 1.5 at the chip
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - die
+     - 2536.32 um by 1693.44 um (4,295,106 um²)
+     - 2307.84 um by 1538.46 um (3,550,520 um²)
+   * - vector pins, north
+     - 656 over the centre, eight slots of 108.8 um
+     - 656 over the centre, eight slots of 100.25 um, spread evenly in each slot
+   * - match pins, west
+     - 58 packed near the middle of the edge, y = 1044.1 um to 1129.0 um
+     - 58 spread evenly over the middle third, y = 517.4 um to 1021.0 um
+   * - edge pins, east
+     - 101 packed near the middle of the edge, y = 656.0 um to 877.0 um
+     - 101 spread evenly over the middle third, y = 515.3 um to 1023.1 um
+   * - status and test pins, south
+     - status from x = 835.2 um, test to x = 1701.1 um, ``clk`` and ``rst_n`` at the middle
+     - 32 status pins over x = 760.8 um to 1138.1 um, 39 test pins east of the middle up to x = 1548.0 um, ``clk`` and ``rst_n`` at the middle (1151.52 um and 1156.32 um)
+   * - feed points, TopMetal1, at y = 1.00 um and at the top edge less 1 um
+     - VSS x = 405.22, 1250.66, 2096.10 um; VDD x = 440.22, 1285.66, 2131.10 um
+     - VSS x = 367.14, 1136.42, 1905.70 um; VDD x = 402.14, 1171.42, 1940.70 um
+   * - ``IDCODE``
+     - 0x5C7A5001
+     - 0x8C7A5001
+   * - function
+     - release 1.4's
+     - release 2.2's, which is release 1.4's with clock gates, cycle by cycle the same at the ports
+   * - power, sustained and virus, typical corner (``make power``)
+     - 118.2 mW and 128.9 mW
+     - 110.5 mW and 121.6 mW (91.8 mW and 101.7 mW slow, 138.6 mW and 152.3 mW fast)
+   * - static IR drop at the virus's power
+     - VDD 12.33 mV, VSS 7.36 mV
+     - VDD 15.20 mV, VSS 7.48 mV
+
+The pins keep their layers and sizes, Metal2 on the north and south edges and Metal3 on the east and west edges, each on a routing track and at least two tracks from its neighbours.
+The supply trunks are 30 um wide, so the chip's TopMetal2 straps land on the same shapes of the abstract as before, at the new positions.
+The IR drop is larger than release 1.4's at a lower power, because the same grid feeds more power per area over the smaller outline and the worst point is the open end of a centre rail at the centre's east edge.
+The block's part of the chip's IR budget is therefore 15.20 mV at the virus's power, 1.27% of the supply.
+
+Spares and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares follow release 2.1's rule on release 1.5's own placement: 600 spares in 100 clusters, ``spare_c000`` to ``spare_c099``, every spare flip-flop clocked by the tree and held in reset.
+The revision cells give version 8 (1000).
+
+Views
+~~~~~
+
+The views of release 1.5 come from ``make handoff-1.5`` in ``build/release_1.5/eco2/layout/handoff``.
+Its abstract check holds the outline to release 1.5's, the ports, their order, direction and use to release 1.4's abstract, and requires a supply shape on each of the six feed points of each rail.
 
 Limits and what was not checked
 -------------------------------

@@ -1,8 +1,9 @@
 Release notes
 =============
 
-Crumhorn-TMU is released as a hard block in two speed grades that share one outline, one set of pins and the places of the sixteen SRAMs.
-The 140 MHz block runs at a core clock of 7.142 ns (releases 1.0 to 1.4), and the 160 MHz grade at 6.25 ns (releases 2.0, 2.1 and 2.2).
+Crumhorn-TMU is released as a hard block in two speed grades.
+The 140 MHz block runs at a core clock of 7.142 ns (releases 1.0 to 1.5), and the 160 MHz grade at 6.25 ns (releases 2.0, 2.1 and 2.2).
+Releases 1.0 to 1.4 and 2.0 to 2.2 share one outline, one set of pins and the places of the sixteen SRAMs, and release 1.5 takes a smaller outline with the same ports in the same order.
 A release is a commit whose ``make release`` rebuilds every earlier release to the DEF and GDS hashes recorded in ``eco/``, then builds, checks and signs off its own layout.
 Later releases never change the frozen RTL, scripts and constraints.
 Their RTL and bench changes are patches in ``eco/``, applied to a copy under ``build/``, and each has its own sign-off configuration in ``signoff/`` with the block's locked limits and a ``[frozen]`` table against the layout that it starts from.
@@ -22,6 +23,97 @@ The sign-off has no setting that leaves a layer to the chip, so TM2.c stands in 
 ``make chip-layers`` stands in for it by finding no shape on any TopMetal2 or TopVia2 layer of the block's GDS, and ``make chip-layers-bad`` shows it failing on a copy with one TopMetal2 box.
 The release bars allow nothing open, so these releases run their sign-off without ``--release``.
 Until TM2.c can be closed the block is not signed off in the sense of SIGNOFF PASS.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 2.2's function at 140 MHz on an outline 17.3% smaller than release 1.4's, built from synthesis.
+Its RTL is release 2.2's with ``IDCODE`` 0x8C7A5001, synthesized at 7.142 ns with the block's constraints and the port budgets, and its bench and cases are release 2.2's.
+It keeps release 1.4's ports and the edge and order of every pin, on a die of 2307.84 um by 1538.46 um with 94 um pin channels, 10 um gaps, 40 um strips and an 802 um centre, all derived in the specification (Release 1.5).
+The grid, the clock tree, the decap regions, the spares, the revision cells and the fill are laid out anew on that outline by the flow's scripts, with a TopMetal1 stripe of each net in each strip, Metal2's fill at the kit's least spacing, fill kept off the nets of the slowest paths, and the repairs aimed at 0.3 ns of slack.
+
+The release is commit ``d2128c2``.
+Run release-1.5a (``make release`` in a fresh clone of ``dedb514`` with an empty build, 59 min) rebuilt releases 1.0 to 1.4 and 2.0 to 2.2 to their hashes and built release 1.5, but its fill's bound missed the target (+0.251 ns) and the cells per unit stopped on three netlists.
+With both fixed in ``d2128c2`` and the pending rows added, the clone was pulled and ``make release`` ran again on its build (run release-1.5, 37 min): every earlier release again equalled its hashes (their fill stages ran again with the changed fill script and gave the same layouts), release 1.5 was filled again with the slowest nets kept clear, and its sign-off ended SIGNOFF OPEN with 29 checks passed and only TM2.c open.
+TNS is 0 in every mode and corner.
+``runs/release_1_5.rst`` records the derivation's inputs, the trial outlines, the full layouts, the worst paths, the IR maps, the current density and every figure against release 1.4.
+
+.. list-table:: Targets of release 1.5, run release-1.5
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - target
+     - limit
+     - result
+   * - outline
+     - a 3:2 rectangle to within 0.5%, at most 3,650,000 um²
+     - 2307.84 um by 1538.46 um, 3,550,520 um², ratio 1.5001; 64.2% starting utilization against the requirements' 53% (pending)
+   * - setup WNS, func and mbist
+     - +0.47 ns at the sign-off, +0.40 ns with the fill's bound
+     - +0.579 ns, +0.530 ns with the fill grounded (``make r15-fill-bound``)
+   * - setup WNS, shift
+     - met
+     - +1.702 ns, +1.681 ns with the fill grounded
+   * - hold WNS, every mode
+     - +0.050 ns with and without the bound
+     - +0.082 ns, +0.083 ns with the fill grounded
+   * - clock skew and insertion, every corner, the worse of both extractions
+     - 0.6 ns and 3.0 ns
+     - skew 0.362 / 0.241 / 0.169 ns, insertion 2.114 / 1.359 / 0.935 ns (slow, typical, fast, the sign-off's parasitics)
+   * - static IR drop at the virus's power
+     - 1.6% (19.2 mV) on each rail
+     - VDD 15.20 mV (1.27%), VSS 7.48 mV (0.62%)
+   * - current density at 1.25 times the virus's power
+     - the kit's DC limits on both rails
+     - at most 0.79 of the limit (VDD Metal1 in a cell pin), vias at most 0.12 (``make r15-current-density``)
+   * - spares
+     - every register within 150 um of a spare flip-flop clocked by the tree
+     - 600 spares in 100 clusters, 141.1 um at most, every spare flip-flop on the tree
+   * - density, DRC, LVS
+     - the kit's limits; extra rules at 0 besides TM2.c; clean
+     - every window within, lowest Activ window 34.76%, Metal2 38.09%; 0 DRC but TM2.c (pending), also with the extra rules (``make drc-extra-1.5``, 25.9 min at 4 threads); LVS clean
+   * - first global route
+     - at most 12 overflowing gcell edges; detailed routing clean
+     - 6 (TopMetal1); 0 violations
+   * - bench
+     - every case on the RTL and both netlists, ``IDCODE`` 0x8C7A5001, coverage and mutants at their bars
+     - 12 cases pass on the RTL (``make r15-bench``) and both netlists (sign-off bench and gatesim); ``IDCODE`` 0x8C7A5001; 99.67% and 99.20%; 30 of 30 and 19 of 20, the survivor 104 proved equivalent on release 1.5's mutated netlist
+   * - port budgets
+     - read by synthesis and met
+     - met in every mode; match +0.719 ns in and +1.447 ns out at 65% of 7.142 ns
+   * - power, every corner, against release 1.4
+     - virus above sustained at every corner
+     - sustained 110.5 / 91.8 / 138.6 mW and virus 121.6 / 101.7 / 152.3 mW (typical, slow, fast), against release 1.4's 118.2 mW and 128.9 mW at the typical corner
+   * - cells
+     - against releases 1.4 and 2.2
+     - 31,397 synthesized by the unit count, against 31,804 (1.4) and 32,113 (2.2); 42,930 placed
+
+.. list-table:: Make targets of release 1.5
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - what it does
+   * - ``make r15-fill``
+     - the filled layout in ``build/release_1.5``
+   * - ``make r15-checks``, ``make r15-signoff``
+     - its own checks (floorplan with its settings, regions, track usage and the checks of release 2.2) and its sign-off
+   * - ``make r15-fill-bound``, ``make r15-match-margin``, ``make r15-current-density``
+     - the fill's timing bound, the match interface's margin and the grid's current density
+   * - ``make r15-virus-regions``
+     - the virus's power per region of the new outline, which places the decap (``flow/virus_regions_r15.tsv``)
+   * - ``make handoff-1.5``, ``make r15-lef-bad``, ``make r15-picture``
+     - its views, with the abstract held to the new outline, release 1.4's ports and the new feed points, and the picture
+   * - ``make drc-extra-1.5``
+     - the kit's extra DRC rules on its filled GDS
+   * - ``make release-1.5-hashes``
+     - holds a later build to ``eco/release_1.5.sha256``
+
+The picture of the block, ``runs/release_1_5_routed.png``, was drawn from the final DEF of run release-1.5 by the script of ``make routed-picture`` and reduced to 64 colours with Pillow:
+
+.. code-block:: sh
+
+   python3 -c 'from PIL import Image; Image.open("build/release_1.5/eco2/layout/finish/layout.png").convert("RGB").quantize(64, dither=0).save("runs/release_1_5_routed.png", optimize=True)'
 
 Release 2.2
 -----------

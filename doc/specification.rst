@@ -1726,6 +1726,7 @@ The feed trunks stand at one sixth, one half and five sixths of the new width, s
 The farthest cell is about 769 um from the nearest edge and 385 um from the nearest trunk, against 847 um and 423 um in release 1.4, and each path from a tap runs as before: down the 30 um TopMetal1 trunk, across on the Metal5 straps over the macros and the Metal1 rails of the channels and the centre, and up the via stacks under the regular stripes.
 The drop of such a grid grows with the power per area times the square of the path lengths, and the outline shrinks both lengths by about 9% while the power per area grows by about 21%, so the drop stays within a few percent of release 1.4's at the same power.
 The centre's cells stand about 28% denser than in release 2.2, so the centre's rails carry that much more current per length, and the IR maps of the final layout judge the grid.
+They give 15.20 mV on VDD (run release-1.5) against release 1.4's 12.33 mV, at the open east end of a centre rail, where the centre's every second stripe leaves up to 130 um of rail beyond the last via stack beside the merge tree's densest cells, and 7.48 mV on VSS, both within the limit of 19.2 mV.
 
 A strip of 40 um is narrower than the stripe pitch of 75.6 um, and the first layout with such strips (run r15-1, on a 2336.16 um by 1557.36 um outline) had no VDD stripe in either strip, so the rails of the east strip were fed only through the channels' rails and dropped 15.87 mV, against 7.97 mV on VSS.
 Each strip therefore carries one TopMetal1 stripe of each net at its middle, in place of any regular stripe whose centre lies in the strip (``strip_stripes``).
@@ -1746,3 +1747,8 @@ Release 1.5 therefore places Metal2's fill shapes at the kit's least space betwe
 
 Release 1.5's own setup target is +0.47 ns at the sign-off and +0.40 ns with the fill's bound, against the limit of 0 ns.
 The repairs after the clock tree and after routing therefore aim at 0.3 ns of slack (``setup_margin``), as the 160 MHz grade's do.
+
+With release 1.4's fill rules and Metal2's denser fill, the fill held at ground took 0.328 ns from the head-select loop of domain 4 (``release_valid``), and up to 0.49 ns from paths with more slack, mostly through fill beside and over their long wires.
+The fill stage therefore times the routed block with the start's sign-off parasitics, and every net of a setup path under 1.0 ns keeps 1.0 um from fill on its own layer and keeps fill off its footprint, grown by the same 1.0 um, on the layers next to it, as the trunk nets do (``CRITICAL_FILL_SLACK``).
+That held 1,444 nets clear and cut the loss on ``release_valid`` to 0.049 ns, with the density windows still within the kit's limits.
+A path that starts above 1.0 ns can lose at most about 0.5 ns, so it ends above the bound's target of 0.40 ns.

@@ -608,6 +608,105 @@ A dash marks a figure that the stage does not give.
      - die 4,295,106
      - ``release_2_2.rst``
 
+   * - r15-1
+     - trial before ``dedb514``
+     - release 1.5's sources on a 2336.16 um by 1557.36 um outline, filled and analysed for power and IR; the east strip's VDD 15.87 mV
+     - +0.607 (flow)
+     - 0
+     - +0.054 (flow)
+     - 0
+     - 0
+     - die 3,638,222
+     - ``release_1_5.rst``
+
+   * - r15-2
+     - trial before ``dedb514``
+     - 2273.76 um by 1515.78 um, 88 um channels, to the route stage; refused
+     - +0.309 (flow)
+     - 0
+     - 
+     - 19
+     - 0
+     - die 3,446,520
+     - ``release_1_5.rst``
+
+   * - r15-3
+     - trial before ``dedb514``
+     - 2307.84 um by 1538.46 um, 94 um channels, to the route stage; the outline taken
+     - +0.802 (flow)
+     - 0
+     - 
+     - 3
+     - 0
+     - die 3,550,520
+     - ``release_1_5.rst``
+
+   * - r15-regions
+     - ``dedb514``'s settings without decap
+     - the chosen outline to the finish stage, with the sign-off's power of the virus for the decap regions (113.53 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 3,550,520
+     - ``release_1_5.rst``
+
+   * - r15-4
+     - before ``dedb514``
+     - the chosen outline with strip stripes and decap, filled, full sign-off: SIGNOFF FAIL on M2.j (Metal2 34.57%) and TM2.c
+     - +0.501
+     - 0
+     - +0.082
+     - 1
+     - M2.j, TM2.c
+     - die 3,550,520
+     - ``release_1_5.rst``
+
+   * - r15-5
+     - before ``dedb514``
+     - the regular stripes over the columns kept, Metal2 fill at 0.6 um; only TM2.c
+     - +0.486
+     - 0
+     - +0.081
+     - 1
+     - 0, and TM2.c
+     - die 3,550,520
+     - ``release_1_5.rst``
+
+   * - release-1.5a
+     - ``dedb514``, fresh clone, pulled to ``c97b175``
+     - make release: releases 1.0 to 1.4 and 2.0 to 2.2 rebuilt to their hashes, release 1.5 with repair aimed at 0.3 ns; its fill bound missed (+0.251 ns against +0.40 ns), and the cells per unit stopped on three netlists
+     - +0.579
+     - 0
+     - +0.082
+     - 6
+     - 0, and TM2.c (not yet pending)
+     - die 3,550,520
+     - ``release_1_5.rst``
+
+   * - release-1.5
+     - ``d2128c2``, the clone of release-1.5a pulled
+     - make release again on the same build: releases 1.0 to 1.4 and 2.0 to 2.2 equal to their hashes, release 1.5 filled with the slowest nets kept clear, its checks, SIGNOFF OPEN (29 passed, only TM2.c), fill bound +0.530, views and picture, 37 min
+     - +0.579
+     - 0
+     - +0.082
+     - 6
+     - 0, and TM2.c (pending)
+     - die 3,550,520
+     - ``release_1_5.rst``
+
+   * - drc-extra-1.5
+     - ``d2128c2``, the main build with the release's layout
+     - the kit's main, extra and density rules on release 1.5's filled GDS, only TM2.c (pending)
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 3,550,520
+     - ``release_1_5.rst``
+
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.
 The overflow of a routed run is the number of gcell edges over their adjusted capacity in the first global route.

@@ -95,6 +95,22 @@ crumhorn_tmu_r14,setup_slack_ns,0.658298
 crumhorn_tmu_r14,synth_cells,31788
 crumhorn_tmu_r14,timed_endpoints,71786
 crumhorn_tmu_r14,wire_length_um,3.23008e+06
+crumhorn_tmu_r15,bench_due_latency_cycles,6
+crumhorn_tmu_r15,bench_edges_per_cycle,4
+crumhorn_tmu_r15,bench_restart_cycles,4
+crumhorn_tmu_r15,cell_area_um2,854116
+crumhorn_tmu_r15,core_area_um2,3.46762e+06
+crumhorn_tmu_r15,die_area_um2,3.55052e+06
+crumhorn_tmu_r15,excepted_endpoints,7577
+crumhorn_tmu_r15,exceptions,8
+crumhorn_tmu_r15,hold_slack_ns,0.082217
+crumhorn_tmu_r15,max_delays_ns,7.142
+crumhorn_tmu_r15,period_ns,7.142
+crumhorn_tmu_r15,power_mw,113.464
+crumhorn_tmu_r15,setup_slack_ns,0.578772
+crumhorn_tmu_r15,synth_cells,31381
+crumhorn_tmu_r15,timed_endpoints,72113
+crumhorn_tmu_r15,wire_length_um,3.08737e+06
 crumhorn_tmu_r21,bench_due_latency_cycles,6
 crumhorn_tmu_r21,bench_edges_per_cycle,4
 crumhorn_tmu_r21,bench_restart_cycles,4
