@@ -51,6 +51,40 @@ equivalence_job = sed -e "s|@DESIGN@|$(DESIGN)|g" -e "s|@REFERENCE@|$(call in_bu
 # build folder with every input in a folder below: $(call prove_equivalence,job)
 prove_equivalence = cd "$$(realpath $(BUILD_DIR))" && $(EQCHECK) --config $(call in_build,$(1))
 
+# sequential proof of one release's RTL against another's
+# reference of a list of RTL files, without optimisation: $(call rtl_reference,file,files)
+rtl_reference = $(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBERTY)) --threads $(EQUIVALENCE_THREADS) \
+    --findings $(basename $(1)).findings -o $(1) $(2) 2>&1 | tee $(basename $(1)).log
+
+# job from reset with the golden in word cells and the candidate in gate cells, guided by a chain of
+# middle designs: $(call sequential_job,golden,candidate,job,chain)
+SEQUENTIAL_THREADS := 4
+SEQUENTIAL_WALL_SECONDS ?= 2400
+SEQUENTIAL_RESET_CYCLES := 4
+sequential_job = sed -e "s|@DESIGN@|$(DESIGN)|g" -e "s|@GOLDEN@|$(call in_build,$(1))|g" -e "s|@CANDIDATE@|$(call in_build,$(2))|" \
+    -e "s|@LIBERTY@|$(call quoted_list,$(SLOW_LIBERTY))|" -e "s|@THREADS@|$(SEQUENTIAL_THREADS)|" \
+    -e "s|@WALL_SECONDS@|$(SEQUENTIAL_WALL_SECONDS)|" -e "s|@RESET_CYCLES@|$(SEQUENTIAL_RESET_CYCLES)|" \
+    -e "s|@REPORT@|$(call in_build,$(basename $(3)).json)|" -e "s|@LOG@|$(call in_build,$(basename $(3)).log)|" \
+    -e "s|@HINTS@|$(call in_build,$(4))|" tools/equivalence_r22.yaml > $(3)
+
+# the chain of middle designs m0 to m4 that guides the search, in the folder of the middles:
+# $(call sequential_chain,file)
+sequential_chain = sed -e "s|@DESIGN@|$(DESIGN)|" tools/equivalence_r22.lec > $(1)
+
+# the proof's own output goes to a file beside the job, and only a line with exit 0 passes:
+# $(call prove_sequential,job)
+prove_sequential = status=0; ($(call prove_equivalence,$(1))) > $(basename $(1)).out 2>&1 || status=$$?; \
+    grep -E '\] Verdict: ' $(basename $(1)).out; \
+    grep -qE '\] Verdict: EQUIVALENT \(exit 0\)' $(basename $(1)).out || status=1; test $$status -eq 0
+
+# a proof that must end in a difference, with the first point that differs and a suspect at the
+# cell given: $(call refute_sequential,job,cell)
+refute_sequential = if ($(call prove_equivalence,$(1))) > $(basename $(1)).out 2>&1; then \
+    echo "the changed RTL passed"; exit 1; else test $$? -eq 1; fi; \
+    grep -E '\] (Verdict|Found difference for PO): ' $(basename $(1)).out; \
+    grep -qE '\] Verdict: NOT-EQUIVALENT \(exit 1\)' $(basename $(1)).out; \
+    grep -qF '] diagnosis: suspect: $(2) ' $(basename $(1)).out
+
 .PHONY: tool-versions
 tool-versions:
 	$(GATESYN) --version
