@@ -229,6 +229,8 @@ NEEDS.r22-unit-cells = $(NEEDS.r21-unit-cells)
 NEEDS.handoff-2.2 = $(NEEDS.handoff)
 $(foreach goal,r14-ir-currents r21-ir-currents,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) $$(NEEDS_SIGNOFF_BENCH) program:patch))
 NEEDS.r22-current-density = $(NEEDS.current-density)
+NEEDS.r22-equivalence = $(NEEDS.synth) $(call needs_tools,equivalence) program:patch program:yosys
+NEEDS.r22-equivalence-bad = $(NEEDS.r22-equivalence) program:sed
 NEEDS.release-2.2 = $(NEEDS.release-2.1) $(NEEDS.r22-signoff) $(NEEDS.current-density-bad)
 NEEDS.r15-source = $(NEEDS.eco-source)
 $(foreach goal,r15-bench r15-bench-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
@@ -2560,6 +2562,84 @@ r22-unit-cells: scripts/unit_cells.py
 	@mkdir -p $(R22_DIR)/unit_cells
 	python3 scripts/unit_cells.py --netlist 2.1=$(R21_DIR)/synth/$(DESIGN).v --netlist 2.2=$(R22_DIR)/synth/$(DESIGN).v \
 	    $(addprefix --liberty ,$(SLOW_LIBERTY)) --rst $(R22_DIR)/unit_cells/unit_cells.rst --tsv $(R22_DIR)/unit_cells/unit_cells.tsv
+
+# release 2.2's RTL proved sequentially equivalent at the ports to release 2.1's with release 2.2's
+# IDCODE, from a reset of both clock domains, with scan_en and test_mode held low; the reference's
+# sources are built here from the patches, like release 2.1's and 2.2's
+.PHONY: r22-equivalence r22-equivalence-bad
+R22_EQUIVALENCE := $(BUILD_DIR)/r22_equivalence
+R22_REFERENCE_SOURCE := $(R22_EQUIVALENCE)/reference_source
+R22_REFERENCE_PATCHES := $(R21_PATCHES) eco/release_2.2/revision_rtl.patch
+rtl_files_in = $(1)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(1)/rtl/%,$(FROZEN_RTL_FILES))
+SRAM_CELL := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+$(eval $(call stamp,$(R22_EQUIVALENCE)/reference_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R22_REFERENCE_PATCHES) scripts/eco_source.py,r22_equivalence))
+$(R22_REFERENCE_SOURCE)/design.json: $(R22_EQUIVALENCE)/reference_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R22_REFERENCE_PATCHES)) --out $(R22_REFERENCE_SOURCE)
+
+# the checker reads the candidate only as a gate netlist, so its reference is lowered to Yosys's
+# gate cells with every x bit (the default arms of parallel cases) read as 0; each SRAM's test-path
+# write and read enables then reach the macro through its test enable, which is how the kit's model
+# reads them: $(call r22_candidate,folder,files)
+r22_candidate = $(call rtl_reference,$(1)/word.v,$(2)); \
+    TMPDIR=/tmp yosys -q -l $(1)/gates.log -p "read_liberty -lib $(SLOW_LIBERTY); read_verilog -icells $(1)/word.v; \
+    hierarchy -top $(DESIGN); techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(1)/gates.v"; \
+    python3 scripts/sram_bist_pins.py $(1)/gates.v --cell $(SRAM_CELL) --count 16 \
+    --pin A_BIST_WEN=A_BIST_EN:1 --pin B_BIST_REN=B_BIST_EN:1 --out $(1)/$(DESIGN).v
+
+$(R22_EQUIVALENCE)/golden/$(DESIGN).v: $(R22_REFERENCE_SOURCE)/design.json
+	@mkdir -p $(@D)
+	$(call rtl_reference,$@,$(call rtl_files_in,$(R22_REFERENCE_SOURCE)))
+
+$(R22_EQUIVALENCE)/candidate/$(DESIGN).v: $(R22_SOURCE)/design.json scripts/sram_bist_pins.py
+	@mkdir -p $(@D)
+	$(call r22_candidate,$(@D),$(call rtl_files_in,$(R22_SOURCE)))
+
+# middle designs that guide the search and are not trusted: release 2.2's RTL with the units of
+# each group after the first few from release 2.1, each given the ports that it lacks; the merge
+# tree's gates come back one stage at a time from its last stage, and the collar's test gate comes
+# back after the queue, with the gates not yet back taken out
+R22_MIDDLE_0 := tmu_timeline tmu_head_window tmu_merge_tree tmu_queue tmu_mbist_collar tmu_realign tmu_vector_in
+R22_MIDDLE_1 := tmu_merge_tree tmu_queue tmu_mbist_collar tmu_realign tmu_vector_in
+R22_MIDDLE_2 := tmu_queue tmu_mbist_collar tmu_realign tmu_vector_in
+R22_MIDDLE_3 := $(R22_MIDDLE_2)
+R22_MIDDLE_4 := $(R22_MIDDLE_2)
+R22_MIDDLE_5 := tmu_realign tmu_vector_in
+R22_MIDDLE_6 := $(R22_MIDDLE_5)
+R22_UNGATED_2 := tmu_merge_tree:u_input_gate tmu_merge_tree:u_key_gate
+R22_UNGATED_3 := tmu_merge_tree:u_input_gate
+R22_UNGATED_5 := tmu_mbist_collar:u_test_gate
+R22_MIDDLE_STEPS := 0 1 2 3 4 5 6
+R22_MIDDLE := $(R22_EQUIVALENCE)/middle
+R22_CHAIN := $(R22_MIDDLE)/chain.lec
+$(R22_MIDDLE)/m%.v: $(R21_SOURCE)/design.json $(R22_SOURCE)/design.json scripts/mixed_source.py scripts/sram_bist_pins.py
+	@mkdir -p $(R22_MIDDLE)/m$*
+	python3 scripts/mixed_source.py --base $(R22_SOURCE)/rtl --other $(R21_SOURCE)/rtl $(addprefix --module ,$(R22_MIDDLE_$*)) \
+	    $(addprefix --ungate ,$(R22_UNGATED_$*)) --out $(R22_MIDDLE)/m$*/rtl
+	$(call r22_candidate,$(R22_MIDDLE)/m$*,$(call rtl_files_in,$(R22_MIDDLE)/m$*))
+	cp $(R22_MIDDLE)/m$*/$(DESIGN).v $@
+$(R22_CHAIN): $(foreach step,$(R22_MIDDLE_STEPS),$(R22_MIDDLE)/m$(step).v) tools/equivalence_r22.lec
+	$(call sequential_chain,$@)
+
+r22-equivalence: $(R22_EQUIVALENCE)/golden/$(DESIGN).v $(R22_EQUIVALENCE)/candidate/$(DESIGN).v $(R22_CHAIN) tools/equivalence_r22.yaml
+	$(call sequential_job,$(R22_EQUIVALENCE)/golden/$(DESIGN).v,$(R22_EQUIVALENCE)/candidate/$(DESIGN).v,$(R22_EQUIVALENCE)/proof.yaml,$(R22_CHAIN))
+	start=$$(date +%s); result=0; { $(call prove_sequential,$(R22_EQUIVALENCE)/proof.yaml); } || result=$$?; \
+	    echo "r22-equivalence: $$(test $$result -eq 0 && echo proved || echo FAIL, not proved) after $$(( $$(date +%s) - start )) s" \
+	    | tee $(R22_EQUIVALENCE)/proof.time; exit $$result
+
+# a copy of release 2.2's RTL whose upper timeline bits load on a carry alone and miss a write of
+# now must fail the same proof, with the timeline's gate as a suspect
+R22_EQUIVALENCE_BAD := $(R22_EQUIVALENCE)/bad
+r22-equivalence-bad: $(R22_EQUIVALENCE)/golden/$(DESIGN).v $(R22_CHAIN) $(R22_SOURCE)/design.json scripts/sram_bist_pins.py tools/equivalence_r22.yaml
+	rm -rf $(R22_EQUIVALENCE_BAD) && mkdir -p $(R22_EQUIVALENCE_BAD)/candidate
+	cp -r $(R22_SOURCE)/rtl $(R22_EQUIVALENCE_BAD)/rtl
+	sed -i 's/^  assign now_upper_load = now_write || &now\[7:0\];$$/  assign now_upper_load = \&now[7:0];/' \
+	    $(R22_EQUIVALENCE_BAD)/rtl/tmu_timeline.sv
+	grep -qx '  assign now_upper_load = &now\[7:0\];' $(R22_EQUIVALENCE_BAD)/rtl/tmu_timeline.sv
+	$(call r22_candidate,$(R22_EQUIVALENCE_BAD)/candidate,$(call rtl_files_in,$(R22_EQUIVALENCE_BAD)))
+	$(call sequential_job,$(R22_EQUIVALENCE)/golden/$(DESIGN).v,$(R22_EQUIVALENCE_BAD)/candidate/$(DESIGN).v,$(R22_EQUIVALENCE_BAD)/proof.yaml,$(R22_CHAIN))
+	start=$$(date +%s); $(call refute_sequential,$(R22_EQUIVALENCE_BAD)/proof.yaml,u_timeline.u_upper_gate.u_cell); \
+	    echo "r22-equivalence-bad: refuted in $$(( $$(date +%s) - start )) s" | tee $(R22_EQUIVALENCE_BAD)/proof.time
 
 # the sign-off's power and IR analysis of releases 1.4 and 2.1 as released, for their current density
 .PHONY: r14-ir-currents r21-ir-currents r22-current-density

@@ -134,6 +134,22 @@ TNS is 0 in every mode and corner.
 Its own targets are release 2.1's and the sustained run at the typical corner at most 130.0 mW by ``make power``, current density within the kit's limits on both rails, and the first global route no worse than release 2.1's 12 overflowing edges.
 ``runs/release_2_2.rst`` records the analysis of release 2.1's power, each change with its gain, the trials and every figure against release 2.1.
 
+``make r22-equivalence`` is the sequential proof that release 2.2's RTL drives every port and every pin of the 16 SRAMs as release 2.1's RTL with release 2.2's ``IDCODE`` does, in every cycle after a reset of both clock domains, with ``clk`` and ``tck`` running and ``scan_en`` and ``test_mode`` held low.
+The registers are not paired one to one, because a gated bank keeps a value that release 2.1 replaces in the cycles in which nothing reads it.
+Every clock gate is read as the load enable of its registers, so a gate whose enable misses one load condition shows as a difference at a port.
+The proof leaves out glitches on clocks and resets, the crossings between ``clk`` and ``tck``, the gates' latch timing, scan shift, test mode and any start without the reset.
+Release 2.2's 75 undefined bits (the default arms of 12 parallel cases) are read as 0.
+The SRAMs' test-path write and read enables, which release 2.1 ties high and release 2.2 drives with the test enable, are compared only while the test enable is high, because the kit's SRAM model reads every test-path input through a multiplexer on that enable.
+Tools, section Release 2.2 against release 2.1, lists the checker's settings and what each of them leaves unproved.
+
+The search is guided by seven middle designs, each of them checked against its neighbours as a whole block.
+The first is release 2.2's RTL with the timeline and head window, the merge tree, the queue and its collar, the realignment unit and the vector input taken from release 2.1.
+The later ones put back the timeline and head window, then the merge tree's gates one stage at a time from the ranked registers to the input registers, then the queue with the collar's test gate taken out, and then that gate.
+With 2400 s of search on 4 threads (2391 s of wall time), every link up to the whole merge tree is proved.
+The link that puts back the queue's capture and address gates stays open with no relation found, and the links of the collar's test registers and of the realignment unit and vector input are not reached, so the proof ends undecided and the target fails.
+No trace shows a difference at a port.
+``make r22-equivalence-bad`` runs the same proof on a copy of release 2.2 whose ``now_upper_load`` lacks the write of ``now``, and passes when it ends in a difference (at ``match_timestamp[10]`` after 30 cycles, in 10 s) with the timeline's gate among the suspects.
+
 .. list-table:: Targets of release 2.2, run release-2.2
    :header-rows: 1
    :widths: 28 30 42
@@ -208,6 +224,8 @@ Its own targets are release 2.1's and the sustained run at the typical corner at
      - its views, with the abstract compared with release 2.1's, and the picture of its routed block
    * - ``make mutant-104-proof``, ``make mutant-104-proof-bad``
      - its surviving mutant proved equal on the sign-off's mutated netlist, and a fault of the same register refuted (``doc/verification.rst``)
+   * - ``make r22-equivalence``, ``make r22-equivalence-bad``
+     - the sequential proof of its RTL against release 2.1's, and the same proof on a copy with the timeline's gate short of the write of ``now``, which must fail
 
 Release 2.1
 -----------
