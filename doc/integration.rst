@@ -996,7 +996,7 @@ Limits and what was not checked
 -------------------------------
 
 - The views have not been used by a chip-level run, and the chip's LVS has not been run with the physical netlist.
-- The clock gates of releases 2.2 and 1.5 hold each register bank only where release 2.1's RTL would hold it, as the bench cases show, but the sequential proof of release 2.2's RTL against release 2.1's (``make r22-equivalence``) proves only the timeline, the head windows and the merge tree and stays undecided at the queue's gates.
+- The clock gates of releases 2.2 and 1.5 are checked by the bench cases, which see the same ports as with release 2.1's RTL, and the sequential proof of release 2.2's RTL against release 2.1's (``make r22-equivalence``) proves only the timeline, the head windows and the merge tree and stays undecided at the queue's gates.
 - The views model functional use only. Shift and the memory test run at the same or a lower clock rate and are timed inside the block by sign-off.
 - The power figures are given at three corners (Specification, Power grid and IR drop), and the IR case at the typical corner, as the sign-off takes it. The SRAM power rests on the kit's single access energy and is an estimate.
 - The IR drop is static and counts no glitch power. The current of each feed point is not given.
