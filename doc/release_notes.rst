@@ -35,6 +35,7 @@ The grid, the clock tree, the decap regions, the spares, the revision cells and 
 The release is commit ``d2128c2``.
 Run release-1.5a (``make release`` in a fresh clone of ``dedb514`` with an empty build, 59 min) rebuilt releases 1.0 to 1.4 and 2.0 to 2.2 to their hashes and built release 1.5, but its fill's bound missed the target (+0.251 ns) and the cells per unit stopped on three netlists.
 With both fixed in ``d2128c2`` and the pending rows added, the clone was pulled and ``make release`` ran again on its build (run release-1.5, 37 min): every earlier release again equalled its hashes (their fill stages ran again with the changed fill script and gave the same layouts), release 1.5 was filled again with the slowest nets kept clear, and its sign-off ended SIGNOFF OPEN with 29 checks passed and only TM2.c open.
+Run release-1.5c then ran ``make release`` in a fresh clone of ``bc4666f`` with an empty build (51.5 min, exit 0): every release from 1.0 to 2.2 and release 1.5 equalled its recorded hashes, every own check passed, and the sign-off gave the same verdict and the same figures as run release-1.5.
 TNS is 0 in every mode and corner.
 ``runs/release_1_5.rst`` records the derivation's inputs, the trial outlines, the full layouts, the worst paths, the IR maps, the current density and every figure against release 1.4.
 

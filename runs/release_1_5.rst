@@ -82,6 +82,8 @@ Full layouts
 
 The disk of the machine ran full during the first release run (about 23:33), which stopped it and the sign-off of run r15-4's successor; the trial and older sign-off folders were deleted and both were started again from an empty build.
 
+Run release-1.5c repeated ``make release`` in a fresh clone of ``bc4666f`` with an empty build in 51.5 min and exited 0: release 1.5's DEF and GDS equal ``eco/release_1.5.sha256``, every earlier release equals its record, and its sign-off and own checks give the figures below.
+
 Regions as built
 ----------------
 

@@ -696,6 +696,17 @@ A dash marks a figure that the stage does not give.
      - die 3,550,520
      - ``release_1_5.rst``
 
+   * - release-1.5c
+     - ``bc4666f``, fresh clone, empty build
+     - make release from a clean checkout: releases 1.0 to 1.4, 2.0 to 2.2 and 1.5 equal to their hashes, every own check passed, SIGNOFF OPEN (29 passed, only TM2.c), 51.5 min, exit 0
+     - +0.579
+     - 0
+     - +0.082
+     - 6
+     - 0, and TM2.c (pending)
+     - die 3,550,520
+     - ``release_1_5.rst``
+
    * - drc-extra-1.5
      - ``d2128c2``, the main build with the release's layout
      - the kit's main, extra and density rules on release 1.5's filled GDS, only TM2.c (pending)
