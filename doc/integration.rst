@@ -304,6 +304,7 @@ Reset
      - asserts at once, released through two ``tck`` stages; the TAP controller ignores the first two rising edges of ``tck`` after ``trst_n`` rises and acts on ``tms`` from the third
 
 ``clk`` and ``tck`` must run during both resets and until they are released, because each release passes a synchronizer.
+``tck`` may stay stopped while ``trst_n`` is held low.
 ``tms`` must be held at 1 on the two ignored edges of ``tck``.
 Each reset acts alone, and the other domain sees it at once: the TAP refuses a memory test while ``rst_n`` is asserted, and the core takes no memory test start while ``trst_n`` is asserted.
 After ``rst_n`` every domain is parked, and the sequencer starts with a match event that names the domains it uses, offering its first vector in cycle 4 of that event or later.
@@ -329,7 +330,7 @@ The instruction register is 4 bits long, and the block has no boundary-scan regi
      - data register
    * - ``IDCODE``
      - 0001
-     - 32 bits, 0x2C7A5001 in releases 1.1 and 1.2, 0x1C7A5001 in release 1.0, 0x3C7A5001 in release 2.0 and 0x4C7A5001 in release 1.3, selected after TAP reset
+     - 32 bits, one value for each release (Interface, Test access port), selected after TAP reset
    * - ``MBIST_START``
      - 1000
      - 1 bit, Update-DR with 1 requests a memory test

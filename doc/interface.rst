@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 140 MHz, or 160 MHz in the grade of release 2.0
+     - core clock, 140 MHz, or 160 MHz in the grade of releases 2.0 to 2.2
    * - ``rst_n``
      - in
      - 1
@@ -246,6 +246,7 @@ With the domain empty, the first marker of a vector accepted in cycle ``a`` is i
 The lead of a vector is therefore 9 cycles: both edges of a vector accepted in cycle ``a`` are released on time when the later edge falls in cycle ``a+9`` or later, and in a cycle after the earlier edge, and the later edge is dropped as late when it falls in cycle ``a+8``.
 With a head window of one marker, the second marker moves into the window in the cycle after the first is popped.
 When the earlier edge of a vector fails the order check and the later one passes, the later marker still takes the second slot, so it is written in cycle ``a+4`` and reaches the head buffer in cycle ``a+9``.
+A vector that makes one marker, because its other edge has type 0, writes it in cycle ``a+3``.
 
 The fill of the queue sets ``vec_ready``.
 Each domain counts reserved entries ``R``.
@@ -259,7 +260,7 @@ A restart sets ``R`` to 0 at the end of its flush cycle, and releases of that cy
 
 ``vec_ready[d]`` in cycle ``t`` is
 
-- 0 while ``rst_n`` is asserted and while the domain is parked (below);
+- 0 while ``rst_n`` is asserted and while the domain is parked, outside the drain cycles below;
 - 1 in the drain cycles 2 and 3 of a realignment that names the domain;
 - otherwise 1 when the domain is started, no vector that reserved entries was accepted in cycle ``t-1``, and ``R(t)`` is at most 254.
 
@@ -395,7 +396,7 @@ It names the domains in ``match_domains``, which it flushes and restarts on the 
    * - 2, 3
      - drain: ``vec_ready`` is 1 on every named stream
    * - 3
-     - flush: every named domain releases no marker, and its port, slice input, write register, queue, reads in flight and head buffer are cleared; ``S`` and ``L`` are set to ``T``, ``R`` to 0; the domain is started
+     - flush: every named domain releases no marker and drops none as late, and its port, slice input, write register, queue, reads in flight and head buffer are cleared; ``S`` and ``L`` are set to ``T``, ``R`` to 0; the domain is started
    * - 4
      - the named domains accept vectors; ``match_restart`` is 1 and ``match_timestamp`` shows ``T``
    * - 5
@@ -415,7 +416,7 @@ A named event one cycle before or after it, or during its cycles 1 to 4, restart
 Every other behaviour of the realignment is that of release 1.3.
 
 Events are taken in every cycle and overlap freely.
-A domain named by two events is flushed twice and starts on the later ``T``, and the words it accepts between the two flushes are lost.
+A domain named by two events is flushed twice and starts on the later ``T``, and each event discards and flushes as its own cycles above give.
 
 Parked domains
 --------------
@@ -504,6 +505,9 @@ The block has no boundary-scan register.
    * - 2.2 (160 MHz grade with clock gates on idle register banks)
      - 0x7C7A5001
      - 7
+   * - 1.5 (release 2.2's function at 140 MHz on a smaller outline)
+     - 0x8C7A5001
+     - 8
 
 Release 2.0 is the 160 MHz grade, synthesized and laid out anew from the sources of release 1.2, so its netlist differs from every earlier one and it takes the next version.
 For the same inputs in ``clk`` cycles, every port of both grades behaves the same, cycle by cycle.
@@ -516,6 +520,7 @@ A revision made by metal and vias alone steps the version by moving each changed
 Release 1.3 holds 4 (0100): bit 2 on its tie-high cell, bits 0, 1 and 3 on their tie-low cells.
 Release 1.4 is a revision of release 1.3 in metal and vias alone and holds 5 (0101), with bit 0 moved to its tie-high cell.
 Release 2.1 is the 160 MHz grade built anew from release 1.4's sources, so it takes the next version, 6 (0110), with bits 1 and 2 on their tie-high cells.
+Release 2.2 holds 7 (0111), with bits 0, 1 and 2 on their tie-high cells, and release 1.5 holds 8 (1000), with bit 3 alone on its tie-high cell.
 
 Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 
@@ -551,7 +556,11 @@ Memory test
 An accepted request reaches the ``clk`` domain through synchronizers.
 There every domain is flushed as in a realignment's cycle 3 and parked, with no drain cycles, so ``vec_ready`` stays 0, and every match event in progress is cancelled.
 A cancelled or ignored event gives no ``match_restart`` and leaves ``match_timestamp`` unchanged.
-The cycle in which the request arrives is not specified, since it crosses from ``tck``, so the outcome of an event close to it is free.
+The request is set on the rising edge of ``tck`` that leaves Update-DR, and its arrival cycle, in which the domains are flushed, is the fourth or fifth ``clk`` cycle after the cycle in which that edge falls.
+An event taken in the four cycles before the arrival cycle is cancelled from the cycle before it, and later ones are ignored.
+One taken four cycles before the arrival cycle still flushes its domains in its cycle 3, the cycle before the arrival cycle.
+``vec_ready`` is 0 from the cycle after the arrival cycle and ``status_active`` from the cycle after that.
+A ``RESTART_LEAD`` or ``NOW_LOAD`` packet accepted two cycles before the arrival cycle still takes effect.
 Match events are ignored while the test runs.
 After one idle cycle of both ports of every SRAM, the SRAMs' ``BIST_EN`` inputs rise and all 16 macros are tested together through their own test ports with a March C- sequence over all 256 words, with all-zero and all-one data:
 up (write 0); up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down (read 1, write 0); up (read 0).
@@ -575,7 +584,7 @@ Outcomes where requests meet
    * - two match events on one domain
      - both flush it, the later ``T`` stands
    * - a match event that names no domain and a named one within four cycles
-     - the named event restarts in its own cycle 4, and the event without a domain gives ``match_restart`` in its cycle 4 up to release 1.3 and in release 2.0, and none in releases 1.4 and 2.1
+     - the named event restarts in its own cycle 4, and the event without a domain gives ``match_restart`` in its cycle 4 up to release 1.3 and in release 2.0, and none in releases 1.4, 1.5, 2.1 and 2.2
    * - a match event and a memory test
      - the test cancels events in progress and ignores new ones
    * - a flush and reads in flight
