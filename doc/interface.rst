@@ -238,9 +238,11 @@ A word accepted in cycle ``a`` passes these stages.
 A marker written at the end of cycle ``w`` can be read from cycle ``w+1``.
 The queue reads at most one marker a cycle.
 A read decided in cycle ``t`` puts the marker into the head buffer in cycle ``t+4`` (address register in ``t+1``, data capture register in ``t+3``).
-The head buffer is a first-in first-out store of ``HEAD_DEPTH + 2`` markers, of which the oldest ``HEAD_DEPTH`` form the head window.
-In cycle ``t`` the queue decides a read when it holds a marker not yet read and the head buffer's fill in that cycle plus the reads decided in cycles ``t-1``, ``t-2`` and ``t-3`` is below ``HEAD_DEPTH + 2``.
+The head buffer is a first-in first-out store of ``B`` markers, of which the oldest ``HEAD_DEPTH`` form the head window.
+``B`` is ``HEAD_DEPTH + 4`` from release 1.6 on, and ``HEAD_DEPTH + 2`` in releases 1.0 to 1.5 and 2.0 to 2.2.
+In cycle ``t`` the queue decides a read when it holds a marker not yet read and the head buffer's fill in that cycle plus the reads decided in cycles ``t-1``, ``t-2`` and ``t-3`` is below ``B``.
 Pops of cycle ``t`` do not count in that decision.
+A marker thus counts against ``B`` from the cycle after its read is decided to the cycle in which it is popped, at least four cycles, and a ``B`` of ``HEAD_DEPTH + 4`` lets the queue decide a read in every cycle in which a marker is popped.
 
 With the domain empty, the first marker of a vector accepted in cycle ``a`` is in the head buffer from cycle ``a+8`` and the second from cycle ``a+9``.
 The lead of a vector is therefore 9 cycles: both edges of a vector accepted in cycle ``a`` are released on time when the later edge falls in cycle ``a+9`` or later, and in a cycle after the earlier edge, and the later edge is dropped as late when it falls in cycle ``a+8``.
@@ -277,6 +279,15 @@ Late markers are dropped and set ``status_late[d]``.
 Due markers are the candidates of cycle ``c``.
 A domain therefore releases up to ``HEAD_DEPTH`` edges in one cycle.
 A due marker that is not yet in the head window when its cycle comes, for instance the second of two edges in one cycle at ``HEAD_DEPTH`` of 1, is dropped as late in a later cycle.
+
+The queue reads one marker a cycle, so over consecutive cycles the head buffer's content bounds what a domain releases.
+Take a run of consecutive cycles, each holding at least one edge of the domain, whose markers are queued early enough that the head buffer is full when the run begins.
+From release 1.6 on, the ``k``-th edge of the run in time order, falling in the run's ``n``-th cycle, is released when it is among the first ``HEAD_DEPTH`` edges of its cycle and ``k`` is at most ``B + max(0, n - 5)``.
+Otherwise it reaches the head window after its cycle and is dropped as late.
+
+- At ``HEAD_DEPTH`` 1 every edge of a run of any length is released, one a cycle.
+- At ``HEAD_DEPTH`` 2 a run of two edges a cycle is released in its first three cycles and loses edges from its fourth.
+- At ``HEAD_DEPTH`` 3 a run of three edges a cycle is released in its first two cycles and loses edges from its third.
 
 ``HEAD_DEPTH`` is 1 in this design, the depth whose synthesized cell count lies nearest the planned 32,000 cells.
 A domain therefore releases one edge a cycle, and two edges of one vector that fall in one cycle lose the second as late.
@@ -436,13 +447,17 @@ This count holds when ``rst_n`` rises at least 1 ns away from a rising edge of `
 ``rst_n`` must stay low for at least 150 ns, three ``tck`` periods, so that the test access port sees it.
 A reset of the ``clk`` domain clears every domain, the flags, ``now``, the configuration registers and a running memory test, and parks every domain.
 This holds also when ``rst_n`` falls inside a restart, in any of the four cycles after a match event: the restart is cancelled, no ``match_restart`` follows, and a match event is taken again from the first cycle after reset.
-The test access port sees it at once: its ``core_in_reset`` bit reads 1, a memory test start is refused, and a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
+The test access port samples the ``clk`` domain's reset through two ``tck`` flip-flops, so it sees the reset from the second rising edge of ``tck`` after ``rst_n`` falls, and its end from the second rising edge of ``tck`` after the block leaves reset.
+From release 1.6 on that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the test access port sees the reset at once.
+While it sees the reset, its ``core_in_reset`` bit reads 1, a memory test start is refused, and a request in progress is withdrawn, so a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
+A memory test start in Update-DR before the test access port sees the reset is accepted and then withdrawn in the same way, and ``refused`` stays 0.
 
 ``trst_n`` resets the ``tck`` domain and the TAP controller, also asynchronously, and must stay low for at least 150 ns.
 Its release passes a two-stage synchronizer on ``tck``, so the TAP controller ignores the first two rising edges of ``tck`` after ``trst_n`` rises and acts on ``tms`` from the third.
 The test equipment holds ``tms`` at 1 during those edges.
 It clears the TAP's result register, so every ``pass`` bit and ``done`` read 0.
-The ``clk`` domain sees it at once and takes no memory test start while it lasts.
+The ``clk`` domain samples ``trst_n`` through two ``clk`` flip-flops, so its memory-test state machine sees the reset from the second rising edge of ``clk`` after ``trst_n`` falls, and its end from the second rising edge after ``trst_n`` rises, and takes no memory test start in between.
+From release 1.6 on that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the ``clk`` domain sees ``trst_n`` fall at once.
 A test already running in the ``clk`` domain runs to its end and parks the domains, and its results are lost.
 In test mode (``test_mode`` at 1) ``rst_n`` acts directly, without the synchronizer, so the cycle in which ``rst_n`` rises is the first cycle after reset, and ``trst_n`` does not act on any ``clk`` register, so that every scan chain shifts while the TAP is held in reset.
 
@@ -508,6 +523,9 @@ The block has no boundary-scan register.
    * - 1.5 (release 2.2's function at 140 MHz on a smaller outline)
      - 0x8C7A5001
      - 8
+   * - 1.6 (release 1.5 with a head buffer of ``HEAD_DEPTH + 4`` and the reset flags sampled)
+     - 0x9C7A5001
+     - 9
 
 Release 2.0 is the 160 MHz grade, synthesized and laid out anew from the sources of release 1.2, so its netlist differs from every earlier one and it takes the next version.
 For the same inputs in ``clk`` cycles, every port of both grades behaves the same, cycle by cycle.
@@ -520,7 +538,7 @@ A revision made by metal and vias alone steps the version by moving each changed
 Release 1.3 holds 4 (0100): bit 2 on its tie-high cell, bits 0, 1 and 3 on their tie-low cells.
 Release 1.4 is a revision of release 1.3 in metal and vias alone and holds 5 (0101), with bit 0 moved to its tie-high cell.
 Release 2.1 is the 160 MHz grade built anew from release 1.4's sources, so it takes the next version, 6 (0110), with bits 1 and 2 on their tie-high cells.
-Release 2.2 holds 7 (0111), with bits 0, 1 and 2 on their tie-high cells, and release 1.5 holds 8 (1000), with bit 3 alone on its tie-high cell.
+Release 2.2 holds 7 (0111), with bits 0, 1 and 2 on their tie-high cells, release 1.5 holds 8 (1000), with bit 3 alone on its tie-high cell, and release 1.6 holds 9 (1001), with bits 0 and 3 on their tie-high cells.
 
 Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 
@@ -584,7 +602,7 @@ Outcomes where requests meet
    * - two match events on one domain
      - both flush it, the later ``T`` stands
    * - a match event that names no domain and a named one within four cycles
-     - the named event restarts in its own cycle 4, and the event without a domain gives ``match_restart`` in its cycle 4 up to release 1.3 and in release 2.0, and none in releases 1.4, 1.5, 2.1 and 2.2
+     - the named event restarts in its own cycle 4, and the event without a domain gives ``match_restart`` in its cycle 4 up to release 1.3 and in release 2.0, and none in releases 1.4 to 1.6, 2.1 and 2.2
    * - a match event and a memory test
      - the test cancels events in progress and ignores new ones
    * - a flush and reads in flight

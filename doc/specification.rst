@@ -77,7 +77,7 @@ Units
    * - ``tmu_head_window``
      - ``u_head_window``
      - 8
-     - head buffer of ``HEAD_DEPTH + 2`` markers, due and late compare, pop, release register
+     - head buffer of ``HEAD_DEPTH + 4`` markers (``HEAD_DEPTH + 2`` up to release 1.5 and in releases 2.0 to 2.2), due and late compare, pop, release register
    * - ``tmu_mbist_collar``
      - ``u_collar``
      - 8
@@ -288,16 +288,19 @@ The minimum lengths and the effect of each reset on the other domain are given i
    * - done and pass bits
      - ``clk`` to ``tck``
      - pass bits held stable, done through ``tmu_sync`` in ``u_tap``, pass bits copied into ``tck`` registers on the synchronized done, reset only by ``trst_n``
-   * - ``clk`` domain in reset
+   * - ``clk`` domain in reset (``core_in_reset``)
      - ``clk`` to ``tck``
-     - flag that asserts at once with ``rst_n`` and is released through two ``tck`` stages in ``u_tap``
+     - the synchronized core reset taken as data through ``tmu_sync`` ``u_core_reset`` in ``u_tap``, set and cleared at ``tck`` edges
    * - ``tck`` domain in reset (``tap_in_reset``)
      - ``tck`` to ``clk``
-     - flag that asserts at once with ``trst_n`` and is released through two ``clk`` stages in ``u_mbist``
+     - ``trst_n`` OR ``test_mode`` taken as data through ``tmu_sync`` ``u_tap_reset`` in ``u_mbist``, set and cleared at ``clk`` edges
 
-The asynchronous reset of the ``tap_in_reset`` synchronizer is ``trst_n`` OR ``test_mode``.
-Its two flip-flops are on the scan chains, and the tester holds ``trst_n`` low during scan, so without ``test_mode`` in their reset they could not shift.
-No other ``clk`` flip-flop sees ``trst_n``.
+Each flag changes only at an edge of the clock that reads it, so every register of the state machine behind it takes the same value of it in each cycle.
+A flag cleared by the other domain's reset pin would change at any moment, and registers whose inputs see it before their setup time would leave that state machine split between two next states.
+Up to release 1.5 and in releases 2.0 to 2.2 both flags assert at once, through the asynchronous clear of a reset synchronizer, and are released through its two stages.
+
+The two flip-flops of the ``tap_in_reset`` synchronizer are reset by the core reset and are on the scan chains.
+``test_mode`` in their data input keeps ``trst_n``, which the tester holds low during scan, away from every ``clk`` flip-flop in test mode.
 
 Scan
 ----
@@ -313,7 +316,7 @@ The chains follow these rules.
 - The test enable of each clock gate is ``scan_en``, so the gates are open during shift and their functional enables are exercised in capture.
 - In test mode ``u_reset_sync`` is bypassed and ``rst_n`` acts directly, so the tester controls the reset. ``rst_n`` is held high during shift.
 - No chain ends on the first stage of a synchronizer. A first stage that drove ``scan_out`` would carry an unresolved value to a port in functional mode and would take a larger load, which lengthens its settling.
-- The ``tap_in_reset`` synchronizer is released by ``test_mode`` as described above.
+- The ``tap_in_reset`` synchronizer takes a constant 1 in test mode, as described above.
 - ``scan_en`` is distributed by a buffer tree and timed in ``shift``.
 
 Floorplan
