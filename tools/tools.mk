@@ -102,6 +102,9 @@ simulate_scan = $(POPPY) sim -f $(1) --top scan_shift_tb -nospecify --threads $(
 # four-state reset run in the simulator: $(call simulate_reset_x,file list,log)
 simulate_reset_x = $(POPPY) sim -f $(1) --top reset_x_tb -nospecify --threads $(SIMULATION_THREADS) > $(2) 2>&1
 
+# a unit testbench of its own top: $(call simulate_unit,file list,top,log)
+simulate_unit = $(POPPY) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(SIMULATION_THREADS) > $(3) 2>&1
+
 # bench run with the net activity of the design from a start time to the end of the run, both in ps:
 # $(call simulate_activity,file list,run name,activity file,start,end,log)
 simulate_activity = $(POPPY) sim -f $(1) --top power_window_tb -nospecify --threads $(SIMULATION_THREADS) \
