@@ -7,6 +7,7 @@ paper "C++ and Esterel modeling for semi-formal validation of a DSP system"
 describes in section 3.1.
 """
 
+import math
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -15,7 +16,10 @@ LANES = 4
 HEAD_DEPTH = 1
 QUEUE_ENTRIES = 256
 READY_LIMIT = 254
+# head buffer beyond the window: 2 up to release 1.5 and in releases 2.0 to 2.2, 4 from release 1.6 on
+BUFFER_SPARE = 2
 RESTART_LEAD_RESET = 12
+TCK_NS = 50.0
 
 MASK48 = (1 << 48) - 1
 MASK56 = (1 << 56) - 1
@@ -198,8 +202,9 @@ class TmuModel:
     with the inputs sampled at the edge that ends it.
     """
 
-    def __init__(self, depth=HEAD_DEPTH, empty_event_restart=True):
+    def __init__(self, depth=HEAD_DEPTH, empty_event_restart=True, buffer_spare=BUFFER_SPARE):
         self.depth = depth
+        self.buffer_size = depth + buffer_spare
         # releases 1.0 to 1.3 pulse match_restart for an event that names no domain, 1.4 does not
         self.empty_event_restart = empty_event_restart
         self.domains = [Domain(d, depth) for d in range(DOMAINS)]
@@ -356,7 +361,7 @@ class TmuModel:
             if not flush:
                 # read decision
                 if domain.queue and domain.queue[0][0] <= t:
-                    if len(domain.buffer) + len(domain.in_flight) < self.depth + 2:
+                    if len(domain.buffer) + len(domain.in_flight) < self.buffer_size:
                         _, marker = domain.queue.popleft()
                         domain.in_flight.append((t + 4, marker))
                         releases += 1
@@ -387,7 +392,7 @@ class TmuModel:
                 domain.parked = False
             domain.reserved = next_reserved
             assert 0 <= domain.reserved <= QUEUE_ENTRIES
-            assert len(domain.buffer) + len(domain.in_flight) <= self.depth + 2
+            assert len(domain.buffer) + len(domain.in_flight) <= self.buffer_size
 
             # status shown one cycle after the internal flag
             domain.active_shown = 0 if was_parked else 1
@@ -531,6 +536,39 @@ class Segment:
 
 
 @dataclass
+class ResetFlags:
+    """How many clk cycles each side may take to see the other side's reset.
+
+    Up to release 1.5 and in releases 2.0 to 2.2 both flags are set at once
+    and released through two stages of the reading clock.  From release 1.6 on
+    both edges pass the two stages, and the TAP's core_in_reset reads 1 while
+    trst_n holds the TAP and for the two tck edges of its release.  Every
+    count holds at any phase of tck, so an access that starts after it reads
+    the settled flag.
+    """
+    period_ns: float
+    synchronous: bool = False
+
+    def tck_edges(self, count):
+        return math.ceil(count * TCK_NS / self.period_ns)
+
+    @property
+    def tap_set(self):
+        """From rst_n falling to core_in_reset at 1."""
+        return self.tck_edges(2) if self.synchronous else 0
+
+    @property
+    def tap_clear(self):
+        """From the first cycle after reset to core_in_reset at 0."""
+        return self.tck_edges(2)
+
+    @property
+    def tap_clear_after_trst(self):
+        """From trst_n rising to core_in_reset at 0, with the clk domain out of reset."""
+        return self.tck_edges(4) if self.synchronous else 0
+
+
+@dataclass
 class Trace:
     """Inputs and outputs of every cycle of one segment."""
     outputs: list
@@ -539,8 +577,8 @@ class Trace:
     model: TmuModel
 
 
-def run_segment(segment, depth=HEAD_DEPTH, empty_event_restart=True):
-    model = TmuModel(depth, empty_event_restart)
+def run_segment(segment, depth=HEAD_DEPTH, empty_event_restart=True, buffer_spare=BUFFER_SPARE):
+    model = TmuModel(depth, empty_event_restart, buffer_spare)
     sequencers = [Sequencer(segment.words[d]) for d in range(DOMAINS)]
     outputs = []
     offers_trace = []

@@ -10,6 +10,7 @@ committed = Path(__file__).resolve().parent / "cases"
 grade = committed / "grade_160"
 release_1_4 = committed / "release_1.4"
 release_2_1 = committed / "release_2.1"
+release_1_6 = committed / "release_1.6"
 GRADE_PERIOD_NS = 6.25
 
 
@@ -47,7 +48,7 @@ def test_grade_cases_are_current(tmp_path):
 
 def test_case_budget():
     assert len(RUNS | generate_cases.BLOCK_RUNS | generate_cases.RELEASE_1_4_RUNS) <= 12
-    for folder in (committed, grade, release_1_4, release_2_1):
+    for folder in (committed, grade, release_1_4, release_2_1, release_1_6):
         assert sum(path.stat().st_size for path in folder.glob("*.hex")) < 10 * 1024 * 1024
 
 
@@ -194,3 +195,70 @@ def test_empty_events_cover_each_restart_cycle():
     offsets = {cycle - near for cycle, domains in events.items() if domains == 0 for near in named
                if abs(cycle - near) <= 4}
     assert offsets == {-1, 1, 2, 3, 4}
+
+
+def test_release_1_6_cases_are_current(tmp_path):
+    report = generate_cases.generate_release_1_6(tmp_path)
+    same_cases(tmp_path, release_1_6)
+    assert set(report) - {"toggles"} == set(RUNS | generate_cases.BLOCK_RUNS | generate_cases.RELEASE_1_4_RUNS)
+    # the generator goes back to the block's model and plans
+    assert generate_cases.buffer_spare == 2
+    assert not (generate_cases.synchronous_reset_flags or generate_cases.bursts or generate_cases.minimum_trial_reset)
+    assert generate_cases.empty_event_restart
+    # every memory-test trial starts with rst_n at its minimum
+    for name in ("crossing_reset", "crossing_trst"):
+        plans, _ = report[name]
+        assert all(plan.flags & generate_cases.HEADER_EXACT_RESET for plan in plans), name
+
+
+def test_release_1_6_bursts_release_every_edge():
+    plans = generate_cases.run_directed()
+    assert len(plans) == 5
+    try:
+        generate_cases.bursts = True
+        plans = generate_cases.run_directed()
+    finally:
+        generate_cases.bursts = False
+    for plan, edges in zip(plans[1:3], (4, 12)):
+        assert plan.segment.events == {plan.first: 0b1}
+        trace = run_segment(plan.segment, buffer_spare=4)
+        cycles = [t for t, out in enumerate(trace.outputs) if out.edge_valid]
+        assert len(cycles) == edges
+        assert cycles == list(range(cycles[0], cycles[0] + edges))
+        # the burst is queued about 50 cycles ahead of its last vector
+        last_accept = max(t for t, accepted in enumerate(trace.accepted) if accepted)
+        assert 45 <= cycles[0] - 6 - last_accept <= 60
+        assert trace.model.late_drops == 0 and trace.outputs[-1].status_late == 0
+        # release 1.5's head buffer loses all but three edges of each burst
+        before = run_segment(plan.segment)
+        assert before.model.late_drops == edges - 3
+
+
+def test_tap_timing_check_refuses_an_unsettled_read(period):
+    plan = generate_cases.new_plan(2000, release=900)
+    plan.action(generate_cases.OP_STATUS, 10, arg0=generate_cases.STATUS_IN_RESET,
+                arg1=generate_cases.STATUS_IN_RESET)
+    generate_cases.check_tap_timing(plan)
+    try:
+        generate_cases.synchronous_reset_flags = True
+        # release 1.6's TAP sees rst_n only at the second tck edge, up to 15 cycles after it falls
+        with pytest.raises(ValueError, match="needs core_in_reset at 1"):
+            generate_cases.check_tap_timing(plan)
+        plan = generate_cases.new_plan(500, release=21)
+        plan.flags |= generate_cases.HEADER_TRST_TOGETHER
+        plan.action(generate_cases.OP_POLICY, 45)
+        # with trst_n the flag is held until four tck edges after it rises
+        with pytest.raises(ValueError, match="needs core_in_reset at 0"):
+            generate_cases.check_tap_timing(plan)
+    finally:
+        generate_cases.synchronous_reset_flags = False
+    generate_cases.check_tap_timing(plan)
+
+
+def test_clean_status_judges_refused_with_release_1_6_flags():
+    assert not generate_cases.clean_status()[1] & generate_cases.STATUS_REFUSED
+    try:
+        generate_cases.synchronous_reset_flags = True
+        assert generate_cases.clean_status()[1] & generate_cases.STATUS_REFUSED
+    finally:
+        generate_cases.synchronous_reset_flags = False

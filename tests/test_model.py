@@ -1,4 +1,4 @@
-from tmu_model import (Segment, config_word, merge, reserved_word, run_segment,
+from tmu_model import (ResetFlags, Segment, config_word, merge, reserved_word, run_segment,
                        vector_word, ADDRESS_NOW_LOAD, ADDRESS_RESTART_LEAD,
                        ADDRESS_STATUS_CLEAR)
 
@@ -410,3 +410,54 @@ def test_full_queue_at_depth_one():
     # three reads fill the head buffer of one plus two
     assert sum(trace.accepted[t] & 1 for t in range(len(trace.accepted))) == 129
     assert trace.model.domains[0].reserved == 255
+
+
+# head buffer of release 1.6
+
+def burst(segment, vectors, first):
+    # one edge in every cycle from T + first, two a vector
+    for n in range(vectors):
+        cycle = first - 2 * n
+        segment.add_word(0, vector_word(PERIOD, cycle * 256 + 8 * n, (cycle + 1) * 256 + 8 * n + 4, 1, 2),
+                         earliest=FIRST + 4)
+
+
+def test_burst_at_depth_one_keeps_every_edge_with_four_spare_slots():
+    segment = started(length=300, domains=1)
+    burst(segment, 12, 80)
+    trace = run_segment(segment, buffer_spare=4)
+    due = FIRST + 13 + 80
+    assert edge_cycles(trace) == list(range(due + 6, due + 6 + 24))
+    assert trace.model.late_drops == 0
+    assert trace.outputs[-1].status_late == 0
+
+
+def test_burst_at_depth_one_loses_edges_with_two_spare_slots():
+    segment = started(length=300, domains=1)
+    burst(segment, 2, 80)
+    trace = run_segment(segment)
+    due = FIRST + 13 + 80
+    # the fourth read waits for the first pop, so its marker reaches the window in due + 5, two cycles late
+    assert edge_cycles(trace) == [due + 6, due + 7, due + 8]
+    assert trace.model.late_drops == 1
+    assert trace.outputs[due + 6].status_late == 0
+    assert trace.outputs[due + 7].status_late == 1
+
+
+def test_full_queue_at_depth_one_with_four_spare_slots():
+    segment = started(length=900, domains=1)
+    for n in range(140):
+        segment.add_word(0, vector_word(1000 * 256, 900 * 256, 901 * 256, 1, 2), earliest=FIRST + 4)
+    trace = run_segment(segment, buffer_spare=4)
+    assert sum(trace.accepted[t] & 1 for t in range(len(trace.accepted))) == 130
+    assert trace.model.domains[0].reserved == 255
+
+
+# reset flags between the clocks
+
+def test_reset_flags_of_each_release():
+    before = ResetFlags(7.142)
+    after = ResetFlags(7.142, synchronous=True)
+    assert (before.tap_set, before.tap_clear, before.tap_clear_after_trst) == (0, 15, 0)
+    assert (after.tap_set, after.tap_clear, after.tap_clear_after_trst) == (15, 15, 29)
+    assert ResetFlags(6.25, synchronous=True).tap_set == 16

@@ -1,11 +1,18 @@
 #!/usr/bin/env python3
 """Writes the generated bench cases of crumhorn_tmu (tests/cases/*.hex), at
 --period-ns 6.25 those of the 160 MHz grade (tests/cases/grade_160/*.hex),
-with --release 1.4 those of release 1.4 (tests/cases/release_1.4/*.hex), and
+with --release 1.4 those of release 1.4 (tests/cases/release_1.4/*.hex),
 with --release 2.1 every run of release 1.4 at the grade's period
-(tests/cases/release_2.1/*.hex).
+(tests/cases/release_2.1/*.hex), and with --release 1.6 the same twelve runs
+at 7.142 ns under release 1.6's model (tests/cases/release_1.6/*.hex).
 
-usage: generate_cases.py [--head-depth N] [--period-ns NS] [--release 1.4|2.1] [OUTPUT_FOLDER]
+Release 1.6's head buffer holds HEAD_DEPTH + 4 markers, and its directed run
+adds two segments after its first, each a burst of domain 0 with an edge in
+every cycle of a run of 4 and of 12 cycles.  Each of its memory-test trials
+starts with rst_n at the 150 ns minimum, so that the reset falls in every cycle
+of both transfers between the clocks at that length.
+
+usage: generate_cases.py [--head-depth N] [--period-ns NS] [--release 1.4|1.6|2.1] [OUTPUT_FOLDER]
 
 Every file this script writes is generated: edit the script, not the files.
 Each run of the testbench reads one file with $readmemh.  The reference
@@ -23,8 +30,8 @@ from pathlib import Path
 here = Path(__file__).resolve().parent
 sys.path.insert(0, str(here.parents[1] / "model"))
 
-from tmu_model import (DOMAINS, HEAD_DEPTH, MASK48, QUEUE_ENTRIES, Segment, config_word, reserved_word,  # noqa: E402
-                       run_segment, vector_word, word_kind, ADDRESS_NOW_LOAD,
+from tmu_model import (BUFFER_SPARE, DOMAINS, HEAD_DEPTH, MASK48, QUEUE_ENTRIES, ResetFlags, Segment,  # noqa: E402
+                       config_word, reserved_word, run_segment, vector_word, word_kind, ADDRESS_NOW_LOAD,
                        ADDRESS_RESTART_LEAD, ADDRESS_STATUS_CLEAR, KIND_VECTOR)
 
 CYCLE = 256
@@ -102,6 +109,12 @@ TAP_TEST_DELAY = 300      # a memory test request reaches the clk domain well be
 
 depth = HEAD_DEPTH
 empty_event_restart = True
+buffer_spare = BUFFER_SPARE
+# each side of release 1.6 sees the other's reset through two stages of its own clock
+synchronous_reset_flags = False
+# release 1.6 adds bursts to the directed run and cuts every trial with rst_n at its minimum length
+bursts = False
+minimum_trial_reset = False
 
 
 def use_period(period_ns):
@@ -191,9 +204,48 @@ def status_payload(out):
             | out.status_active)
 
 
+def reset_flags():
+    return ResetFlags(period_in_use, synchronous_reset_flags)
+
+
+def check_tap_timing(plan):
+    """Each TAP access that depends on core_in_reset starts once the flag has settled.
+
+    A read that expects the flag at 1, and a request that must be refused, start
+    after the flag is set and finish well inside the reset.  A read that expects
+    it at 0, and a request that must be taken, start after it is cleared, also
+    after every trst_n of the segment.
+    """
+    flags = reset_flags()
+    settled = plan.first + flags.tap_clear
+    if plan.flags & HEADER_TRST_TOGETHER:
+        settled = max(settled, math.ceil(RESET_NS / period_in_use) + flags.tap_clear_after_trst)
+    for op, anchor, cycle, arg0, arg1, _ in sorted(plan.actions, key=lambda action: action[2]):
+        if anchor != ANCHOR_STATIC:
+            continue
+        if op == OP_TRST:
+            settled = max(settled, cycle + math.ceil(arg0 / period_in_use) + flags.tap_clear_after_trst)
+            continue
+        if op == OP_STATUS and arg1 & STATUS_IN_RESET:
+            in_reset = bool(arg0 & STATUS_IN_RESET)
+        elif op == OP_MBIST_START:
+            in_reset = cycle < plan.first
+        elif op == OP_POLICY:
+            in_reset = False
+        else:
+            continue
+        if in_reset and not flags.tap_set <= cycle <= plan.first - TAP_TEST_DELAY:
+            raise ValueError(f"TAP operation {op} in cycle {cycle} needs core_in_reset at 1, so it must start "
+                             f"in cycles {flags.tap_set} to {plan.first - TAP_TEST_DELAY}")
+        if not in_reset and cycle < settled:
+            raise ValueError(f"TAP operation {op} in cycle {cycle} needs core_in_reset at 0, "
+                             f"which holds from cycle {settled} on")
+
+
 def encode_plan(index, plan):
+    check_tap_timing(plan)
     segment = plan.segment
-    trace = run_segment(segment, depth, empty_event_restart)
+    trace = run_segment(segment, depth, empty_event_restart, buffer_spare)
     length = segment.length - 1
     body = []
 
@@ -478,6 +530,10 @@ def run_directed():
     plan.figures.append((FIGURE_LATENCY, 1, 1))
     plans.append(plan)
 
+    if bursts:
+        plans.append(burst_plan(BURST_FOUR))
+        plans.append(burst_plan(BURST_TWELVE))
+
     # a match in every cycle of a vector's path and of a configuration packet's
     plan = new_plan(length=RELEASE + 2 + 11 * 160 + 100)
     e = plan.first
@@ -507,7 +563,7 @@ def run_directed():
     e = plan.first
     plan.event(e, ALL)
     # the vectors that fill the queue and the head buffer, and one more that waits at the port
-    filling = (QUEUE_ENTRIES + depth) // 2 + 1
+    filling = (QUEUE_ENTRIES + depth + buffer_spare) // 2
     for n in range(filling + 1):
         plan.word(5, vector_word(300 * CYCLE, 1000 * CYCLE, 1001 * CYCLE, 1, 2), earliest=e + 4)
     sustained_traffic(plan, e + 4, 60, domains=[0, 1, 2, 3, 4, 6, 7])
@@ -557,6 +613,31 @@ def run_directed():
 
     plans.append(order_check_plan())
     return plans
+
+
+# vectors of domain 0 at the minimum period, each two edges in consecutive cycles, with the first
+# edge of the burst in cycle T + first
+BURST_FOUR = dict(vectors=2, first=45, fraction=16, step=32)
+BURST_TWELVE = dict(vectors=6, first=60, fraction=20, step=20)
+
+
+def burst_plan(burst):
+    """One domain with an edge in every cycle of a run, queued about 50 cycles ahead.
+
+    The event in the first cycle after reset names domain 0 alone, so that T is
+    now(1) + 12 at the reset value of RESTART_LEAD.
+    """
+    plan = new_plan(length=burst["first"] + 2 * burst["vectors"] + 120, release=EXACT_RELEASE)
+    e = plan.first
+    plan.event(e, 0b1)
+    fraction = burst["fraction"]
+    for n in range(burst["vectors"]):
+        # each vector starts four cycles after the one before, so the offsets step back two cycles
+        cycle = burst["first"] - 2 * n
+        offset0 = cycle * CYCLE + fraction + 2 * n * burst["step"]
+        offset1 = (cycle + 1) * CYCLE + fraction + (2 * n + 1) * burst["step"]
+        plan.word(0, vector_word(PERIOD, offset0, offset1, 1 + n, 17 + n), earliest=e + 4)
+    return plan
 
 
 # fractions of the last marker written, each bit both 0 and 1
@@ -823,6 +904,8 @@ def withdrawn_plan():
 
 def trial_plan(length, start, policy=None, status_check=None, release=None):
     """A reset, a restart in r+2, some traffic and a memory test request."""
+    if release is None and minimum_trial_reset:
+        release = EXACT_RELEASE
     plan = new_plan(length=length, release=release)
     e = plan.first
     if policy is not None:
@@ -837,7 +920,20 @@ def trial_plan(length, start, policy=None, status_check=None, release=None):
     return plan
 
 
-CLEAN = (0, STATUS_PASS | STATUS_DONE | STATUS_BUSY | STATUS_IN_RESET)
+def clean_status():
+    """No test and no result, after a reset that cut the request or the copy before it.
+
+    With release 1.6's flags the TAP sees a reset only two tck edges after it
+    falls, so a request whose Update-DR came before the reset is taken and then
+    withdrawn, and refused reads 0.  Earlier releases refuse it when the reset
+    falls before the next tck edge.
+    """
+    mask = STATUS_PASS | STATUS_DONE | STATUS_BUSY | STATUS_IN_RESET
+    if reset_flags().tap_set:
+        mask |= STATUS_REFUSED
+    return (0, mask)
+
+
 TRIAL_START = 600         # after the status read that opens a trial
 SHORT_TRIAL = 900
 LONG_TRIAL = 6000
@@ -855,7 +951,7 @@ def copy_policy(offset):
 
 def reference_trial(plans, start, length):
     """An uninterrupted memory test that measures its length with probing events."""
-    plan = trial_plan(length, start, status_check=CLEAN)
+    plan = trial_plan(length, start, status_check=clean_status())
     plan.action(OP_PROBE, PROBE_AFTER_UPDATE, anchor=ANCHOR_UPDATE, arg0=PROBE_MEASURE)
     plan.action(OP_POLL_DONE, start + 1, arg0=length - 10, arg1=STATUS_PASS)
     plans.append(plan)
@@ -872,7 +968,7 @@ def opening_plan(start):
 def run_crossing_reset():
     plans = [opening_plan(1100)]
     for k in REQUEST_CYCLES:
-        plan = trial_plan(SHORT_TRIAL, TRIAL_START, status_check=CLEAN)
+        plan = trial_plan(SHORT_TRIAL, TRIAL_START, status_check=clean_status())
         plan.anchor = (ANCHOR_UPDATE, k)
         plans.append(plan)
     reference_trial(plans, TRIAL_START, LONG_TRIAL)
@@ -916,7 +1012,7 @@ def run_crossing_trst():
         plan = trst_trial(ANCHOR_TEST_END, offset)
         plan.anchor = (ANCHOR_PROBE, 700)
         plans.append(plan)
-    last = trial_plan(SHORT_TRIAL, TRIAL_START, status_check=CLEAN)
+    last = trial_plan(SHORT_TRIAL, TRIAL_START, status_check=clean_status())
     last.actions = [action for action in last.actions if action[0] != OP_MBIST_START]
     last.anchor = (ANCHOR_PROBE, 700)
     plans.append(last)
@@ -1099,9 +1195,33 @@ def generate_release_2_1(folder):
     return report
 
 
+def generate_release_1_6(folder):
+    """Every run of release 2.1 at the block's period, under release 1.6's model."""
+    global empty_event_restart, buffer_spare, synchronous_reset_flags, bursts, minimum_trial_reset
+    folder = Path(folder)
+    empty_event_restart = False
+    buffer_spare = 4
+    synchronous_reset_flags = True
+    bursts = True
+    minimum_trial_reset = True
+    try:
+        report = generate(folder, PERIOD_NS, RUNS | BLOCK_RUNS | RELEASE_1_4_RUNS)
+    finally:
+        empty_event_restart = True
+        buffer_spare = BUFFER_SPARE
+        synchronous_reset_flags = False
+        bursts = False
+        minimum_trial_reset = False
+    for stale in folder.glob("*.hex"):
+        if stale.stem not in report:
+            stale.unlink()
+    return report
+
+
 # clk period of each later release
 RELEASE_PERIODS = {
     "1.4": PERIOD_NS,
+    "1.6": PERIOD_NS,
     "2.1": GRADE_PERIOD_NS,
 }
 
@@ -1130,6 +1250,8 @@ def main():
         return
     if arguments.release == "2.1":
         report = generate_release_2_1(folder)
+    elif arguments.release == "1.6":
+        report = generate_release_1_6(folder)
     else:
         report = generate(arguments.folder or here, arguments.period_ns or PERIOD_NS)
     sustained, virus = report.pop("toggles")
