@@ -21,7 +21,15 @@
    assign tap_in_reset = ~tap_ready;
 --- a/rtl/tmu_tap.sv
 +++ b/rtl/tmu_tap.sv
-@@ -76,11 +76,13 @@
+@@ -49,6 +49,7 @@
+   logic [31:0] data_shifted;
+   logic [19:0] status;
+   logic        done_tck;
++  logic        done_previous;
+   logic        busy;
+   logic        start_update;
+   logic        accept;
+@@ -76,11 +77,13 @@
      .rst_n_sync (tap_rst_n)
    );
  
@@ -40,3 +48,29 @@
    );
  
    assign core_in_reset = ~core_rst_n_tck;
+@@ -179,6 +182,16 @@
+     .q     (done_tck)
+   );
+ 
++  // a core reset clears done and the pass bits at once, and core_in_reset follows at most one edge
++  // after done_tck, so the result is taken only once done has read 0 at two edges
++  always_ff @(posedge tck or negedge tap_rst_n) begin
++    if (!tap_rst_n) begin
++      done_previous <= 1'b0;
++    end else begin
++      done_previous <= done_tck;
++    end
++  end
++
+   // done and the pass bits show only after done has returned to 0, so done and busy never read 1 together
+   assign busy = request || returning || done_tck;
+   assign start_update = (state == UPDATE_DR) && (instruction == INSTRUCTION_MBIST_START) && data_shift[0];
+@@ -206,7 +219,7 @@
+         request <= 1'b0;
+         returning <= 1'b1;
+         result_pass <= pass;
+-      end else if (returning && !done_tck) begin
++      end else if (returning && !done_tck && !done_previous) begin
+         returning <= 1'b0;
+         result_done <= 1'b1;
+       end
