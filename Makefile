@@ -118,14 +118,15 @@ NEEDS.handoff-1.1 = $(NEEDS.eco) $(NEEDS.handoff-views)
 NEEDS.handoff = $(NEEDS.eco2) $(NEEDS.handoff-views)
 NEEDS.eco2-checks = $(NEEDS.eco2) $(call needs_of,clock-tree scan-shift xcheck power handoff-views)
 NEEDS.eco2-signoff = $(NEEDS.eco2-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps)
-NEEDS.signoff = $(NEEDS.signoff-1.0) $(NEEDS.eco-signoff) $(NEEDS.eco2-signoff)
+NEEDS.signoff = $(NEEDS.r16-signoff)
 NEEDS.release-1.1 = $(NEEDS.eco-signoff)
 NEEDS.release-1.2 = $(NEEDS.eco2-signoff)
-NEEDS.release = $(NEEDS.release-2.2)
+NEEDS.release = $(NEEDS.release-1.6)
+NEEDS.all = $(NEEDS.release)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad)
-NEEDS.ci = $(call needs_of,needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff r22-function-signoff r15-function-signoff ci-flow early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad r16-function-signoff r16-ci-flow r16-early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
 NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
@@ -250,6 +251,31 @@ NEEDS.handoff-1.5 = $(NEEDS.handoff)
 NEEDS.r15-current-density = $(NEEDS.current-density)
 NEEDS.r15-match-margin = $(NEEDS.eco2) program:patch
 NEEDS.release-1.5 = $(NEEDS.release-2.2)
+NEEDS.r16-source = $(NEEDS.eco-source)
+$(foreach goal,r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
+NEEDS.r16-reset-flags += program:verilator
+NEEDS.r16-reset-flags-bad += program:verilator
+NEEDS.r16-function-signoff = $(NEEDS.eco-function-signoff)
+$(foreach goal,r16-pins r16-pin-table r16-pin-table-check,$(eval NEEDS.$(goal) = program:python3))
+NEEDS.r16-pin-table += $(NEEDS.r15-place)
+NEEDS.r16-pin-table-check += $(NEEDS.r15-place) program:diff
+$(foreach goal,r16-synth r16-floorplan r16-place r16-cts r16-route r16-finish,$(eval NEEDS.$(goal) = $$(NEEDS.finish) program:patch))
+NEEDS.r16-ci-flow = $(NEEDS.ci-flow) program:patch
+NEEDS.r16-early = $(NEEDS.r16-ci-flow) $(NEEDS.early)
+$(foreach goal,r16-fill r16-fill-bound release-1.6-hashes r16-gate-check r16-gate-check-bad r16-spare-clock-power r16-pins-check r16-pins-check-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) program:patch))
+NEEDS.r16-pins-check-bad += program:awk
+$(foreach goal,r16-track-usage r16-track-usage-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) program:patch program:sed module:numpy module:matplotlib))
+NEEDS.r16-lef-bad = $(NEEDS.handoff) program:awk
+NEEDS.r16-checks = $(NEEDS.r15-checks) $(NEEDS.r16-bench)
+NEEDS.r16-decap-report = $(NEEDS.r15-decap-report)
+NEEDS.r16-power = $(NEEDS.r15-power)
+NEEDS.r16-signoff = $(NEEDS.r15-signoff) $(NEEDS.r16-bench)
+NEEDS.r16-picture = $(NEEDS.r15-picture)
+NEEDS.handoff-1.6 = $(NEEDS.handoff)
+NEEDS.r16-current-density = $(NEEDS.current-density)
+NEEDS.r16-match-margin = $(NEEDS.eco2) program:patch
+NEEDS.drc-extra-1.6 = $(NEEDS.drc-extra) program:patch
+NEEDS.release-1.6 = $(NEEDS.r16-signoff) $(NEEDS.handoff) $(NEEDS.r16-picture)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -290,7 +316,7 @@ PLACE_DEF := $(BUILD_DIR)/place/4_place.def
 
 .PHONY: all synth synth-depths floorplan scan grid place early-def early ci-flow ci function-signoff model-tests check-floorplan picture cts route finish clean FORCE
 .PHONY: placed-netlist equiv equiv-mutant bench clock-tree clock-tree-signoff signoff
-all: place
+all: release
 
 # stage stamps
 # a stage reruns when the content of its inputs or the tool's version changes, so each stamp
@@ -464,7 +490,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad function-signoff eco-function-signoff eco2-config grade-function-signoff r13-function-signoff r14-function-signoff r21-function-signoff r22-function-signoff r15-function-signoff ci-flow early
+ci: needs-bad r16-function-signoff r16-ci-flow r16-early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -605,12 +631,9 @@ release-1.0: finish $(OWN_CHECKS)
 release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --record $(ECO_START_RECORD)
 
-# every level: release 1.0's layout, ECO 1 on it and ECO 2 on that, the 160 MHz grade, releases
-# 1.3 and 1.4, releases 2.1 and 2.2, and release 1.5, each with its sign-off and own checks
-signoff:
-	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) eco-signoff || status=1; $(MAKE) eco2-signoff || status=1; \
-	    $(MAKE) grade-signoff || status=1; $(MAKE) r13-signoff || status=1; $(MAKE) r14-signoff || status=1; \
-	    $(MAKE) r21-signoff || status=1; $(MAKE) r22-signoff || status=1; $(MAKE) r15-signoff || status=1; exit $$status
+# the delivered release from a clean checkout to its filled GDS, with its sign-off and own checks;
+# the earlier releases and their ECOs are built at the commit that the README names
+signoff: r16-signoff
 
 # release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
 # frozen files rebuilding release 1.0 to its recorded hashes
@@ -1456,7 +1479,7 @@ release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 
 # the latest release
 .PHONY: release-1.2
-release: release-1.5
+release: release-1.6
 
 # picture of the grade's routed block
 .PHONY: grade-picture
@@ -2914,3 +2937,273 @@ r15-track-usage-bad: scripts/track_usage.py r15-floorplan-regions-bad
 	if python3 scripts/track_usage.py --def $(R15_DIR)/regions/bad/unrouted.def --out $(R15_DIR)/track_usage/bad.png \
 	    --table $(R15_DIR)/track_usage/bad.tsv 2> $(R15_DIR)/track_usage/bad.txt; then echo "the layout without wires passed"; exit 1; fi
 	grep -F 'has no routed signal wires' $(R15_DIR)/track_usage/bad.txt
+
+# release 1.6: release 1.5 with a head buffer that keeps a domain supplied at one marker a cycle and
+# the two reset flags sampled by the clock that reads them, laid out anew on release 1.5's outline
+# and pins
+.PHONY: r16-source r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-pins r16-pin-table r16-pin-table-check \
+    r16-pins-check r16-pins-check-bad r16-synth r16-floorplan r16-place r16-cts r16-route r16-finish r16-fill \
+    r16-function-signoff r16-ci-flow r16-early
+R16_DIR := $(BUILD_DIR)/release_1.6
+R16_PATCHES := $(R15_PATCHES) $(sort $(wildcard eco/release_1.6/*.patch))
+R16_SOURCE := $(R16_DIR)/source
+R16_RTL_FILES := $(R16_SOURCE)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(R16_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+R16_CONFIG := signoff/$(DESIGN)_r16.toml
+R16_CASE_FOLDER := tests/cases/release_1.6
+R16_CASES := $(wildcard $(R16_CASE_FOLDER)/*.hex)
+R16_BENCH_RUNS ?= $(basename $(notdir $(R16_CASES)))
+R16_PIN_TABLE := flow/pins_r15.tsv
+R16_PINS := $(R16_DIR)/pins/$(DESIGN).def
+R16_RELEASE_SETTINGS := flow/release_1.3.tcl flow/release_2.1.tcl flow/release_2.2.tcl flow/release_1.5.tcl flow/release_1.6.tcl
+R16_FLOORPLAN_SETTINGS := flow/release_1.5.tcl flow/release_1.6.tcl
+R16_VARS = LAYOUT_RELEASE=1.6 RELEASE_SETTINGS="$(R16_RELEASE_SETTINGS)" DECAP_REGIONS=flow/virus_regions_r15.tsv \
+    RTL_FILES="$(R16_RTL_FILES)" BENCH_CASES="$(R16_CASES)" PINS_FROM=$(R16_PINS) SYNTH_AS_RELEASED= \
+    HANDOFF_CONFIG=$(R16_CONFIG) FLOORPLAN_SETTINGS="$(R16_FLOORPLAN_SETTINGS)"
+R16_MAKE = $(MAKE) BUILD_DIR=$(R16_DIR) $(R16_VARS)
+
+$(eval $(call stamp,$(R16_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R16_PATCHES) $(R16_CASES) scripts/eco_source.py,release_1.6))
+$(R16_SOURCE)/design.json: $(R16_DIR)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R16_PATCHES)) \
+	    --data '$(R16_CASE_FOLDER)/*.hex' $(addprefix --run ,$(R21_RUNS)) --out $(R16_SOURCE)
+r16-source: $(R16_SOURCE)/design.json
+
+# every case of release 1.6 on its RTL
+R16_BENCH_RTL ?= $(R16_RTL_FILES)
+R16_BENCH ?= $(R16_DIR)/bench
+$(R16_BENCH)/files.f: $(R16_SOURCE)/design.json
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(R16_BENCH_RTL) $(R16_SOURCE)/tb/tmu_tb.sv; \
+	  printf '%s\n' $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $@
+$(R16_BENCH)/%.log: $(R16_BENCH)/files.f $(R16_CASE_FOLDER)/%.hex
+	$(call simulate,$<,$*,$@.new) || { grep -m 5 -E '^(MISMATCH|BENCH)' $@.new; exit 1; }
+	grep -qx 'NOTE case $(R16_CASE_FOLDER)/$*.hex' $@.new
+	tail -1 $@.new | grep -qx 'BENCH PASS'
+	mv $@.new $@
+r16-bench: $(foreach run,$(R16_BENCH_RUNS),$(R16_BENCH)/$(run).log)
+	@echo "r16-bench: $(words $(R16_BENCH_RUNS)) runs passed at $(BENCH_PERIOD_NS) ns"
+
+# release 1.5's RTL, in its own bench with its own IDCODE, must fail release 1.6's directed case
+# first at the burst of four edges of one domain in four cycles (segment 1), and lose one edge there
+# and nine of the burst of twelve (segment 2)
+R16_BAD := $(R16_DIR)/bench_bad
+r16-bench-bad: $(R15_DIR)/bench/files.f
+	@mkdir -p $(R16_BAD)/r15_rtl
+	if $(call simulate,$<,directed +cases=$(R16_CASE_FOLDER),$(R16_BAD)/r15_rtl/directed.log); then \
+	    echo "r16-bench-bad: release 1.5's RTL passed"; exit 1; fi
+	tail -1 $(R16_BAD)/r15_rtl/directed.log | grep -qx 'BENCH FAIL'
+	grep -qx 'NOTE case $(R16_CASE_FOLDER)/directed.hex' $(R16_BAD)/r15_rtl/directed.log
+	grep -E '^MISMATCH ' $(R16_BAD)/r15_rtl/directed.log > $(R16_BAD)/r15_rtl/mismatches.txt
+	head -1 $(R16_BAD)/r15_rtl/mismatches.txt | grep -E '\(segment 1, cycle [0-9]+ of it\): status_late expected 0x0 seen 0x1$$'
+	test $$(grep -cE '\(segment 1, .*: edge_valid expected 0x1 seen 0x0$$' $(R16_BAD)/r15_rtl/mismatches.txt) -eq 1
+	test $$(grep -cE '\(segment 2, .*: edge_valid expected 0x1 seen 0x0$$' $(R16_BAD)/r15_rtl/mismatches.txt) -eq 9
+	if grep -F 'IDCODE' $(R16_BAD)/r15_rtl/mismatches.txt; then echo "r16-bench-bad: IDCODE differs"; exit 1; fi
+
+# the reset flags between the clocks change only at an edge of the clock that reads them, two
+# edges after the other side's reset, in the simulator and in Verilator
+R16_FLAGS := $(R16_DIR)/reset_flags
+reset_flag_files = { printf '%s\n' $(addprefix $(1)/rtl/,tmu_revision_bit.sv tmu_sync.sv tmu_reset_sync.sv tmu_mbist.sv tmu_tap.sv) \
+    tb/tmu_reset_flag_tb.sv; \
+    printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $(2)
+verilate_reset_flags = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --top-module tmu_reset_flag_tb \
+    -f $(1) -Mdir $(2) -o tmu_reset_flag_tb > $(2)_build.log 2>&1
+r16-reset-flags: $(R16_SOURCE)/design.json tb/tmu_reset_flag_tb.sv
+	@mkdir -p $(R16_FLAGS)
+	$(call reset_flag_files,$(R16_SOURCE),$(R16_FLAGS)/files.f)
+	$(call simulate_unit,$(R16_FLAGS)/files.f,tmu_reset_flag_tb,$(R16_FLAGS)/simulator.log)
+	tail -1 $(R16_FLAGS)/simulator.log | grep -qx 'RESET FLAGS PASS'
+	$(call verilate_reset_flags,$(R16_FLAGS)/files.f,$(R16_FLAGS)/verilator)
+	$(R16_FLAGS)/verilator/tmu_reset_flag_tb > $(R16_FLAGS)/verilator.log 2>&1
+	grep -qx 'RESET FLAGS PASS' $(R16_FLAGS)/verilator.log
+	grep -h '^SUMMARY' $(R16_FLAGS)/simulator.log $(R16_FLAGS)/verilator.log
+
+# release 1.5's flags, set at once by the other side's reset, must fail both edge assertions
+R16_FLAGS_BAD := $(R16_FLAGS)/r15_rtl
+r16-reset-flags-bad: $(R15_SOURCE)/design.json tb/tmu_reset_flag_tb.sv
+	@mkdir -p $(R16_FLAGS_BAD)
+	$(call reset_flag_files,$(R15_SOURCE),$(R16_FLAGS_BAD)/files.f)
+	if $(call simulate_unit,$(R16_FLAGS_BAD)/files.f,tmu_reset_flag_tb,$(R16_FLAGS_BAD)/simulator.log); then \
+	    echo "r16-reset-flags-bad: release 1.5's flags passed"; exit 1; fi
+	tail -1 $(R16_FLAGS_BAD)/simulator.log | grep -qx 'RESET FLAGS FAIL'
+	grep -m 1 -E 'u_mbist\.tap_in_reset changed to 1 at [0-9.]+ ns, between rising edges of clk' $(R16_FLAGS_BAD)/simulator.log
+	grep -m 1 -E 'u_tap\.core_in_reset changed to 1 at [0-9.]+ ns, between rising edges of tck' $(R16_FLAGS_BAD)/simulator.log
+	$(call verilate_reset_flags,$(R16_FLAGS_BAD)/files.f,$(R16_FLAGS_BAD)/verilator)
+	if $(R16_FLAGS_BAD)/verilator/tmu_reset_flag_tb > $(R16_FLAGS_BAD)/verilator.log 2>&1; then \
+	    echo "r16-reset-flags-bad: release 1.5's flags passed in Verilator"; exit 1; fi
+	grep -m 1 -E 'mbist_flag_at_clk_edge: u_mbist\.tap_in_reset changed to 1 at [0-9.]+ ns, between rising edges of clk' \
+	    $(R16_FLAGS_BAD)/verilator.log
+
+r16-function-signoff: r16-source
+	signoff run $(R16_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/r16_function -j $(TOOL_THREADS)
+
+# release 1.5's pins, taken from its layout after the floorplan and grid; the table is generated and committed, so that
+# release 1.6 builds without the layouts of the earlier releases
+r16-pin-table: r15-place scripts/pin_table.py
+	python3 scripts/pin_table.py extract --def $(R15_DIR)/grid/3_grid.def --out $(R16_PIN_TABLE) \
+	    --origin "release 1.5's layout after its floorplan and grid, by make r16-pin-table"
+r16-pin-table-check: r15-place scripts/pin_table.py
+	@mkdir -p $(R16_DIR)/pins
+	python3 scripts/pin_table.py extract --def $(R15_DIR)/grid/3_grid.def --out $(R16_DIR)/pins/release_1.5.tsv \
+	    --origin "release 1.5's layout after its floorplan and grid, by make r16-pin-table"
+	diff $(R16_PIN_TABLE) $(R16_DIR)/pins/release_1.5.tsv
+	@echo "r16-pin-table-check: $(R16_PIN_TABLE) holds the pins of release 1.5's layout"
+
+$(R16_PINS): $(R16_PIN_TABLE) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py def --table $< --design $(DESIGN) --out $@
+r16-pins: $(R16_PINS)
+
+# the layout stages, from the pins of the table
+r16-synth r16-floorplan r16-place r16-cts r16-route r16-finish: r16-%: r16-source $(R16_PINS)
+	$(R16_MAKE) $*
+
+# the checks of continuous integration on release 1.6: the flow through global placement with
+# its checks and the equivalence proof, and the early sign-off on the placed layout
+r16-ci-flow: r16-source $(R16_PINS)
+	$(R16_MAKE) ci-flow
+r16-early: r16-ci-flow
+	signoff run $(R16_CONFIG) --early $(R16_DIR)/place/4_place.def --out $(BUILD_DIR)/signoff/r16_early -j $(TOOL_THREADS)
+
+# the last violations are repaired on the routed layout, which is then filled as release 1.5 was
+R16_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R16_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
+    ECO_HOLD_START=$(R16_DIR)/finish/7_final.odb
+R16_FILL_VARS = $(R16_ECO_VARS) ECO2_START_DIR=$(R16_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R16_CONFIG) \
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish" FILL_SPACE_TO_FILL=Metal2=0.6 CRITICAL_FILL_SLACK=1.0
+R16_LAYOUT := $(R16_DIR)/eco2/layout
+r16-fill: r16-source $(R16_PINS)
+	$(R16_MAKE) $(R16_FILL_VARS) eco2-layout
+
+# the filled layout keeps every pin of the table, shape and place; a copy of the table with one
+# pin moved must be refused
+r16-pins-check: r16-fill scripts/pin_table.py
+	python3 scripts/pin_table.py compare --def $(R16_DIR)/eco2/finish/$(DESIGN).def --table $(R16_PIN_TABLE)
+r16-pins-check-bad: r16-fill scripts/pin_table.py
+	@mkdir -p $(R16_DIR)/pins/bad
+	awk -F '\t' 'BEGIN {OFS = "\t"} $$1 == "match_valid" {$$10 = $$10 + 420} {print}' $(R16_PIN_TABLE) > $(R16_DIR)/pins/bad/moved.tsv
+	if python3 scripts/pin_table.py compare --def $(R16_DIR)/eco2/finish/$(DESIGN).def --table $(R16_DIR)/pins/bad/moved.tsv \
+	    > $(R16_DIR)/pins/bad/check.txt 2>&1; then echo "the moved pin passed"; exit 1; fi
+	grep -F 'pin_table: FAIL match_valid' $(R16_DIR)/pins/bad/check.txt
+
+# power of both workloads on the filled layout at every corner
+.PHONY: r16-power r16-checks r16-gate-check r16-gate-check-bad r16-fill-bound r16-decap-report r16-spare-clock-power \
+    r16-match-margin r16-signoff release-1.6-hashes r16-picture handoff-1.6 r16-lef-bad r16-current-density \
+    r16-track-usage r16-track-usage-bad release-1.6 drc-extra-1.6
+r16-power: r16-fill
+	$(MAKE) BUILD_DIR=$(R16_LAYOUT) $(R16_VARS) SCAN_NETLIST=$(R16_LAYOUT)/finish/$(DESIGN).v POWER_BENCH=$(R16_SOURCE)/tb/tmu_tb.sv \
+	    power power-bad
+
+# own checks on the filled layout: those of release 1.5, with the pins held to the table
+R16_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad spare-clocked-bad
+R16_SPARE_BAD_CLUSTER ?= 0
+r16-checks: r16-fill r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad
+	$(R16_MAKE) $(R16_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
+	$(MAKE) BUILD_DIR=$(R16_LAYOUT) $(R16_VARS) SCAN_NETLIST=$(R16_LAYOUT)/finish/$(DESIGN).v \
+	    ROUTED_SPEF=$(R16_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R16_RTL_FILES)" POWER_BENCH=$(R16_SOURCE)/tb/tmu_tb.sv \
+	    SPARE_CHECK_ARGS=--clocked-flops SPARE_BAD_CLUSTER=$(R16_SPARE_BAD_CLUSTER) $(R16_CHECKS)
+	$(MAKE) r16-pins-check r16-pins-check-bad r16-gate-check r16-gate-check-bad r16-track-usage r16-track-usage-bad
+
+r16-gate-check: r16-fill scripts/gate_check.py
+	python3 scripts/gate_check.py --def $(R16_DIR)/eco2/finish/$(DESIGN).def --out $(R16_DIR)/gate_check/gates.tsv
+r16-gate-check-bad: r16-fill scripts/gate_check.py
+	@mkdir -p $(R16_DIR)/gate_check/bad
+	python3 scripts/def_rewire.py --def $(R16_DIR)/eco2/finish/$(DESIGN).def --pin 'u_realign.u_restart_gate.u_cell/SCE' \
+	    --net test_mode --out $(R16_DIR)/gate_check/bad/$(DESIGN).def
+	if python3 scripts/gate_check.py --def $(R16_DIR)/gate_check/bad/$(DESIGN).def --out $(R16_DIR)/gate_check/bad/gates.tsv \
+	    > $(R16_DIR)/gate_check/bad/check.txt; then echo "the gate on test_mode passed"; exit 1; fi
+	grep -F 'gate_check: FAIL u_realign.u_restart_gate.u_cell: test enable from' $(R16_DIR)/gate_check/bad/check.txt
+
+# timing with the fill held at ground: setup at least +0.40 ns in func and mbist, hold at least +0.050 ns
+R16_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_r16
+r16-fill-bound: r16-fill
+	$(R16_MAKE) FILL_BOUND_BASE=$(R16_DIR)/eco1/finish/$(DESIGN).def FILL_BOUND_DEF=$(R16_DIR)/eco2/finish/$(DESIGN).def \
+	    FILL_BOUND_SIGNOFF=$(R16_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0.40 FILL_BOUND_SETUP_MODES="func mbist" fill-bound fill-bound-bad
+
+r16-decap-report: r16-fill scripts/added_leakage.py
+	$(MAKE) BUILD_DIR=$(R16_LAYOUT) $(R16_VARS) DECAP_POWER=$(R16_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
+	python3 scripts/added_leakage.py --def $(R16_LAYOUT)/finish/$(DESIGN).def $(LEAKAGE_LIBERTY) --out $(R16_LAYOUT)/decap/added_leakage.tsv
+
+r16-spare-clock-power: r16-fill scripts/spare_clock_power.py
+	@mkdir -p $(R16_DIR)/spare_clock
+	python3 scripts/spare_clock_power.py --def $(R16_DIR)/eco2/finish/$(DESIGN).def --power $(R16_SIGNOFF_DIR)/power/instances.tsv \
+	    --out $(R16_DIR)/spare_clock/spare_clock_power.txt
+
+# the match interface's worst slack at the slow corner with the sign-off's parasitics
+R16_MATCH := $(R16_DIR)/match_margin
+r16-match-margin: r16-fill scripts/match_margin.tcl
+	@mkdir -p $(R16_MATCH)
+	LAYOUT_RELEASE=1.6 MATCH_DB=$(R16_DIR)/eco2/finish/7_final.odb MATCH_SPEF=$(R16_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	    MATCH_FIXED_NS=4.6 MATCH_OUT=$(R16_MATCH)/match_margin.tsv $(call layout,scripts/match_margin.tcl,$(R16_MATCH)/match_margin.log)
+
+# current density of the supply grid at the sign-off's currents
+r16-current-density: scripts/current_density.py
+	$(MAKE) current-density CURRENT_DENSITY_DEF=$(R16_DIR)/eco2/finish/$(DESIGN).def CURRENT_DENSITY_IR=$(R16_SIGNOFF_DIR)/ir \
+	    CURRENT_DENSITY_OUT=$(R16_DIR)/current_density
+
+# release 1.6's sign-off, with its own checks beside it
+r16-signoff: r16-fill
+	status=0; $(MAKE) r16-checks r16-power || status=1; \
+	    signoff run $(R16_CONFIG) --record --out $(R16_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) r16-fill-bound r16-decap-report r16-spare-clock-power r16-current-density || status=1; \
+	    $(MAKE) BUILD_DIR=$(R16_LAYOUT) $(R16_VARS) SIGNOFF_PARASITICS=$(R16_SIGNOFF_DIR)/parasitics clock-tree-signoff || status=1; \
+	    $(MAKE) BUILD_DIR=$(R16_LAYOUT) $(R16_VARS) SPARE_LEAVES_DB=$(R16_DIR)/eco2/finish/7_final.odb SPARE_LEAVES_CLOCKED=1 \
+	    SPARE_LEAVES_PARASITICS=$(R16_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad spare-clock-bad || status=1; \
+	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R16_SIGNOFF_DIR)/ir IRMAP=$(R16_DIR)/irmap IR_CONFIG=$(R16_CONFIG) || status=1; \
+	    $(MAKE) r16-match-margin mutant-104-proof mutant-104-proof-bad MUTANTS_DIR=$(R16_SIGNOFF_DIR)/mutants \
+	    MUTANT_NETLIST_PROOF=$(R16_DIR)/mutant_netlist_proof || status=1; \
+	    exit $$status
+
+# the layout that make builds for release 1.6 must be the released one, DEF and GDS
+release-1.6-hashes: r16-fill scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(R16_DIR)/eco2/finish/$(DESIGN).def --gds $(R16_DIR)/eco2/finish/$(DESIGN).gds \
+	    --record eco/release_1.6.sha256
+
+r16-picture: r16-fill scripts/spare_decap_map.py
+	$(MAKE) BUILD_DIR=$(R16_LAYOUT) $(R16_VARS) routed-picture
+	python3 scripts/spare_decap_map.py --def $(R16_LAYOUT)/finish/$(DESIGN).def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --picture $(R16_LAYOUT)/finish/layout.png --title "release 1.6" --out $(R16_LAYOUT)/finish/spares_decap.png
+
+# the views of release 1.6, whose abstract keeps release 1.5's outline and a supply shape on each
+# feed point; its pins are held to the table by r16-pins-check
+R16_LEF := $(R16_LAYOUT)/handoff/$(DESIGN).lef
+handoff-1.6: r16-fill
+	$(MAKE) BUILD_DIR=$(R16_LAYOUT) $(R16_VARS) handoff-views
+	python3 scripts/lef_compare.py --lef $(R16_LEF) --reference $(R16_LEF) --macro $(DESIGN) --outline $(R15_OUTLINE) \
+	    --taps $(R16_LAYOUT)/grid/feed_points.txt | tee $(R16_LAYOUT)/handoff/lef_compare.txt
+	grep -q '^ *sg13g2_dfrbp_1 spare_c000_flop ' $(R16_LAYOUT)/handoff/$(DESIGN).v
+
+# the comparison must fail on a copy of the abstract 2 um narrower
+r16-lef-bad: handoff-1.6
+	@mkdir -p $(R16_DIR)/lef_bad
+	awk '$$1 == "SIZE" {$$2 = $$2 - 2} {print}' $(R16_LEF) > $(R16_DIR)/lef_bad/$(DESIGN).lef
+	if python3 scripts/lef_compare.py --lef $(R16_DIR)/lef_bad/$(DESIGN).lef --reference $(R16_LEF) --macro $(DESIGN) \
+	    --outline $(R15_OUTLINE) --taps $(R16_LAYOUT)/grid/feed_points.txt > $(R16_DIR)/lef_bad/check.txt; then \
+	    echo "the narrower abstract passed"; exit 1; fi
+	grep -E '^lef_compare: FAIL outline .* against' $(R16_DIR)/lef_bad/check.txt
+
+# share of each layer's tracks that the routed signal wires take over the centre
+R16_CENTRE_WINDOW = $(R15_CENTRE_WINDOW)
+r16-track-usage: r16-fill scripts/track_usage.py
+	@mkdir -p $(R16_DIR)/track_usage
+	python3 scripts/track_usage.py --def $(R16_DIR)/eco2/finish/$(DESIGN).def --window $(R16_CENTRE_WINDOW) \
+	    --title "release 1.6, routed tracks over the centre" --out $(R16_DIR)/track_usage/centre.png \
+	    --table $(R16_DIR)/track_usage/fullest.tsv
+r16-track-usage-bad: r16-fill scripts/track_usage.py
+	@mkdir -p $(R16_DIR)/track_usage/bad
+	sed -E '/^NETS [0-9]+ ;/,/^END NETS/{/^NETS|^END NETS/!d}' $(R16_DIR)/eco2/finish/$(DESIGN).def > $(R16_DIR)/track_usage/bad/unrouted.def
+	if python3 scripts/track_usage.py --def $(R16_DIR)/track_usage/bad/unrouted.def --out $(R16_DIR)/track_usage/bad.png \
+	    --table $(R16_DIR)/track_usage/bad.tsv 2> $(R16_DIR)/track_usage/bad.txt; then echo "the layout without wires passed"; exit 1; fi
+	grep -F 'has no routed signal wires' $(R16_DIR)/track_usage/bad.txt
+
+# the kit's extra rules on the filled GDS
+drc-extra-1.6: r16-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r16.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r16.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r16 -j $(TOOL_THREADS)
+
+# release 1.6 from a clean checkout: from synthesis to the filled GDS with its own checks and
+# sign-off, the current density, its views and picture; the layouts of the earlier releases are
+# not rebuilt
+release-1.6: r16-fill
+	status=0; $(MAKE) r16-signoff R16_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r16 || status=1; \
+	    $(MAKE) handoff-1.6 r16-lef-bad r16-picture || status=1; \
+	    python3 scripts/layout_hash.py --def $(R16_DIR)/eco2/finish/$(DESIGN).def --gds $(R16_DIR)/eco2/finish/$(DESIGN).gds \
+	    --write $(R16_DIR)/release_1.6.sha256 || status=1; exit $$status

@@ -4,4 +4,4 @@ source flow/release_1.5.tcl
 
 # floorplan
 # the starting utilization that the larger head buffers give on the same outline
-set planned_utilization 0.642
+set planned_utilization 0.663
