@@ -306,7 +306,7 @@ Reset
 ``clk`` and ``tck`` must run during both resets and until they are released, because each release passes a synchronizer.
 ``tck`` may stay stopped while ``trst_n`` is held low.
 ``tms`` must be held at 1 on the two ignored edges of ``tck``.
-Each reset acts alone, and the other domain samples it through two flip-flops of its own clock: the TAP refuses a memory test from the second rising edge of ``tck`` after ``rst_n`` falls, and the core takes no memory test start from the second rising edge of ``clk`` after ``trst_n`` falls (release 1.6; earlier releases see both at once).
+Each reset acts alone, and the other domain samples it through two flip-flops of its own clock: the TAP refuses a memory test from the third rising edge of ``tck`` after ``rst_n`` falls, and the core takes no memory test start from the third rising edge of ``clk`` after ``trst_n`` falls, one edge later when the reset falls close to an edge (release 1.6; earlier releases see both at once).
 After ``rst_n`` every domain is parked, and the sequencer starts with a match event that names the domains it uses, offering its first vector in cycle 4 of that event or later.
 The timing of an ``rst_n`` release is exact when it rises at least 1 ns away from a rising edge of ``clk``, and may be one cycle later otherwise.
 

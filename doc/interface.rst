@@ -242,7 +242,7 @@ The head buffer is a first-in first-out store of ``B`` markers, of which the old
 ``B`` is ``HEAD_DEPTH + 4`` from release 1.6 on, and ``HEAD_DEPTH + 2`` in releases 1.0 to 1.5 and 2.0 to 2.2.
 In cycle ``t`` the queue decides a read when it holds a marker not yet read and the head buffer's fill in that cycle plus the reads decided in cycles ``t-1``, ``t-2`` and ``t-3`` is below ``B``.
 Pops of cycle ``t`` do not count in that decision.
-A marker thus counts against ``B`` from the cycle after its read is decided to the cycle in which it is popped, at least four cycles, and a ``B`` of ``HEAD_DEPTH + 4`` lets the queue decide a read in every cycle in which a marker is popped.
+A marker thus counts against ``B`` from the cycle after its read is decided to the cycle in which it is popped, at least four cycles, and a ``B`` of ``HEAD_DEPTH + 4`` lets the queue decide a read in the cycle after each pop.
 
 With the domain empty, the first marker of a vector accepted in cycle ``a`` is in the head buffer from cycle ``a+8`` and the second from cycle ``a+9``.
 The lead of a vector is therefore 9 cycles: both edges of a vector accepted in cycle ``a`` are released on time when the later edge falls in cycle ``a+9`` or later, and in a cycle after the earlier edge, and the later edge is dropped as late when it falls in cycle ``a+8``.
@@ -281,16 +281,19 @@ A domain therefore releases up to ``HEAD_DEPTH`` edges in one cycle.
 A due marker that is not yet in the head window when its cycle comes, for instance the second of two edges in one cycle at ``HEAD_DEPTH`` of 1, is dropped as late in a later cycle.
 
 The queue reads one marker a cycle, so over consecutive cycles the head buffer's content bounds what a domain releases.
-Take a run of consecutive cycles, each holding at least one edge of the domain, whose markers are queued early enough that the head buffer is full when the run begins.
-From release 1.6 on, the ``k``-th edge of the run in time order, falling in the run's ``n``-th cycle, is released when it is among the first ``HEAD_DEPTH`` edges of its cycle and ``k`` is at most ``B + max(0, n - 5)``.
+Take a run of consecutive cycles, each holding at least one and at most ``HEAD_DEPTH`` edges of the domain, whose markers are queued early enough that the head buffer is full when the run begins.
+From release 1.6 on, the ``k``-th edge of the run in time order, falling in the run's ``n``-th cycle, is released when ``k`` is at most ``B + max(0, n - 5)``.
 Otherwise it reaches the head window after its cycle and is dropped as late.
 
-- At ``HEAD_DEPTH`` 1 every edge of a run of any length is released, one a cycle.
+- At ``HEAD_DEPTH`` 1 every edge of such a run is released, one a cycle, however long the run.
 - At ``HEAD_DEPTH`` 2 a run of two edges a cycle is released in its first three cycles and loses edges from its fourth.
 - At ``HEAD_DEPTH`` 3 a run of three edges a cycle is released in its first two cycles and loses edges from its third.
 
+A cycle with more edges of one domain than ``HEAD_DEPTH`` loses the later ones as late, and a marker dropped as late takes its slot of the head window in the cycle in which it is popped.
+At ``HEAD_DEPTH`` 1 the edges of the following cycles then each reach the window one cycle late, so every later edge of the domain is lost up to the first cycle that holds none of its edges.
+
 ``HEAD_DEPTH`` is 1 in this design, the depth whose synthesized cell count lies nearest the planned 32,000 cells.
-A domain therefore releases one edge a cycle, and two edges of one vector that fall in one cycle lose the second as late.
+A domain therefore releases one edge a cycle, and two edges of one vector that fall in one cycle lose the second as late, with the domain's edges in the cycles that follow without a gap.
 The sequencer keeps the two edges of a vector in different cycles.
 
 Merge and lanes
@@ -447,16 +450,18 @@ This count holds when ``rst_n`` rises at least 1 ns away from a rising edge of `
 ``rst_n`` must stay low for at least 150 ns, three ``tck`` periods, so that the test access port sees it.
 A reset of the ``clk`` domain clears every domain, the flags, ``now``, the configuration registers and a running memory test, and parks every domain.
 This holds also when ``rst_n`` falls inside a restart, in any of the four cycles after a match event: the restart is cancelled, no ``match_restart`` follows, and a match event is taken again from the first cycle after reset.
-The test access port samples the ``clk`` domain's reset through two ``tck`` flip-flops, so it sees the reset from the second rising edge of ``tck`` after ``rst_n`` falls, and its end from the second rising edge of ``tck`` after the block leaves reset.
+The test access port samples the ``clk`` domain's reset through two ``tck`` flip-flops, so its flag is set at the second rising edge of ``tck`` after ``rst_n`` falls and acts from the third, and it is cleared at the second rising edge after the block leaves reset; when ``rst_n`` falls within a few nanoseconds of a rising edge of ``tck``, each count may be one edge more.
 From release 1.6 on that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the test access port sees the reset at once.
-While it sees the reset, its ``core_in_reset`` bit reads 1, a memory test start is refused, and a request in progress is withdrawn, so a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
-A memory test start in Update-DR before the test access port sees the reset is accepted and then withdrawn in the same way, and ``refused`` stays 0.
+While the flag is set, the ``core_in_reset`` bit reads 1, a memory test start is refused, and a request in progress is withdrawn, so a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
+A test counts as in progress until its result is complete: from release 1.6 on the result completes at the second rising edge of ``tck`` at which the TAP sees ``done`` at 0 (the first in earlier releases), so a reset that clears ``done`` and the pass bits while they are being copied always withdraws the test.
+A memory test start in Update-DR before the flag acts is accepted and then withdrawn in the same way, and ``refused`` stays 0.
 
 ``trst_n`` resets the ``tck`` domain and the TAP controller, also asynchronously, and must stay low for at least 150 ns.
 Its release passes a two-stage synchronizer on ``tck``, so the TAP controller ignores the first two rising edges of ``tck`` after ``trst_n`` rises and acts on ``tms`` from the third.
 The test equipment holds ``tms`` at 1 during those edges.
 It clears the TAP's result register, so every ``pass`` bit and ``done`` read 0.
-The ``clk`` domain samples ``trst_n`` through two ``clk`` flip-flops, so its memory-test state machine sees the reset from the second rising edge of ``clk`` after ``trst_n`` falls, and its end from the second rising edge after ``trst_n`` rises, and takes no memory test start in between.
+The ``clk`` domain samples ``trst_n`` through two ``clk`` flip-flops, so the flag of its memory-test state machine is set at the second rising edge of ``clk`` after ``trst_n`` falls and acts from the third, and is cleared at the second rising edge after ``trst_n`` rises; the machine takes no memory test start while the flag is set.
+A request that reaches the ``clk`` domain before the flag acts starts a test, which then runs as a test already running.
 From release 1.6 on that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the ``clk`` domain sees ``trst_n`` fall at once.
 A test already running in the ``clk`` domain runs to its end and parks the domains, and its results are lost.
 In test mode (``test_mode`` at 1) ``rst_n`` acts directly, without the synchronizer, so the cycle in which ``rst_n`` rises is the first cycle after reset, and ``trst_n`` does not act on any ``clk`` register, so that every scan chain shifts while the TAP is held in reset.
@@ -616,4 +621,4 @@ Outcomes where requests meet
    * - edges of several domains at one instant
      - one group, led by the lowest domain, with all of them in ``edge_merged``
    * - ``rst_n`` during the copy of test results
-     - the copy may lose pass bits, never gain one
+     - from release 1.6 on the test is withdrawn, with ``done``, ``busy`` and every pass bit at 0, unless its result completed before the TAP saw the reset; in earlier releases the copy may lose pass bits, never gain one

@@ -287,7 +287,7 @@ The minimum lengths and the effect of each reset on the other domain are given i
      - level held by ``u_tap`` until seen, ``tmu_sync`` in ``u_mbist``
    * - done and pass bits
      - ``clk`` to ``tck``
-     - pass bits held stable, done through ``tmu_sync`` in ``u_tap``, pass bits copied into ``tck`` registers on the synchronized done, reset only by ``trst_n``
+     - pass bits held stable, done through ``tmu_sync`` in ``u_tap``, pass bits copied into ``tck`` registers on the synchronized done, reset only by ``trst_n``; the result completes once done has read 0 at two ``tck`` edges (``done_previous``), one edge after ``core_in_reset`` has caught up with a core reset that cleared it
    * - ``clk`` domain in reset (``core_in_reset``)
      - ``clk`` to ``tck``
      - the synchronized core reset taken as data through ``tmu_sync`` ``u_core_reset`` in ``u_tap``, set and cleared at ``tck`` edges
