@@ -126,7 +126,7 @@ NEEDS.all = $(NEEDS.release)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad)
-NEEDS.ci = $(call needs_of,needs-bad r16-function-signoff r16-ci-flow r16-early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad r16-function-signoff r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad r16-ci-flow r16-early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
 NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
@@ -252,9 +252,11 @@ NEEDS.r15-current-density = $(NEEDS.current-density)
 NEEDS.r15-match-margin = $(NEEDS.eco2) program:patch
 NEEDS.release-1.5 = $(NEEDS.release-2.2)
 NEEDS.r16-source = $(NEEDS.eco-source)
-$(foreach goal,r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
+$(foreach goal,r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
 NEEDS.r16-reset-flags += program:verilator
 NEEDS.r16-reset-flags-bad += program:verilator
+NEEDS.r16-reset-tap += program:verilator
+NEEDS.r16-reset-tap-bad += program:verilator program:sed
 NEEDS.r16-function-signoff = $(NEEDS.eco-function-signoff)
 $(foreach goal,r16-pins r16-pin-table r16-pin-table-check,$(eval NEEDS.$(goal) = program:python3))
 NEEDS.r16-pin-table += $(NEEDS.r15-place)
@@ -490,7 +492,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad r16-function-signoff r16-ci-flow r16-early
+ci: needs-bad r16-function-signoff r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad r16-ci-flow r16-early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -2941,7 +2943,7 @@ r15-track-usage-bad: scripts/track_usage.py r15-floorplan-regions-bad
 # release 1.6: release 1.5 with a head buffer that keeps a domain supplied at one marker a cycle and
 # the two reset flags sampled by the clock that reads them, laid out anew on release 1.5's outline
 # and pins
-.PHONY: r16-source r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-pins r16-pin-table r16-pin-table-check \
+.PHONY: r16-source r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad r16-pins r16-pin-table r16-pin-table-check \
     r16-pins-check r16-pins-check-bad r16-synth r16-floorplan r16-place r16-cts r16-route r16-finish r16-fill \
     r16-function-signoff r16-ci-flow r16-early
 R16_DIR := $(BUILD_DIR)/release_1.6
@@ -3054,6 +3056,61 @@ $(R16_PINS): $(R16_PIN_TABLE) scripts/pin_table.py
 	python3 scripts/pin_table.py def --table $< --design $(DESIGN) --out $@
 r16-pins: $(R16_PINS)
 
+# the TAP's result when a core reset meets the copy of the pass bits, and a request left pending
+# over a core reset of the minimum length, with delays on the wires between the core and the TAP,
+# in the simulator and in Verilator
+R16_RESET_TAP := $(R16_DIR)/reset_tap
+reset_tap_files = { printf '%s\n' $(addprefix $(1)/rtl/,tmu_revision_bit.sv tmu_sync.sv tmu_reset_sync.sv tmu_mbist.sv) $(2) \
+    tb/tmu_reset_tap_tb.sv; \
+    printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $(3)
+verilate_reset_tap = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --top-module tmu_reset_tap_tb \
+    -f $(1) -Mdir $(2) -o tmu_reset_tap_tb > $(2)_build.log 2>&1
+r16-reset-tap: $(R16_SOURCE)/design.json tb/tmu_reset_tap_tb.sv
+	@mkdir -p $(R16_RESET_TAP)
+	$(call reset_tap_files,$(R16_SOURCE),$(R16_SOURCE)/rtl/tmu_tap.sv,$(R16_RESET_TAP)/files.f)
+	$(call simulate_unit,$(R16_RESET_TAP)/files.f,tmu_reset_tap_tb,$(R16_RESET_TAP)/simulator.log)
+	tail -1 $(R16_RESET_TAP)/simulator.log | grep -qx 'RESET TAP PASS'
+	$(call verilate_reset_tap,$(R16_RESET_TAP)/files.f,$(R16_RESET_TAP)/verilator)
+	$(R16_RESET_TAP)/verilator/tmu_reset_tap_tb > $(R16_RESET_TAP)/verilator.log 2>&1
+	grep -qx 'RESET TAP PASS' $(R16_RESET_TAP)/verilator.log
+	grep -h '^SUMMARY' $(R16_RESET_TAP)/simulator.log $(R16_RESET_TAP)/verilator.log
+
+# a TAP that takes the result once done reads 0 at one edge must show done with every pass bit at 0
+# for a passing test, and wires of 8 ns each into the TAP and into the core, over the margin of two
+# core periods, must let the core start a test from a withdrawn request; each fails only its own checks
+R16_RESET_TAP_BAD := $(R16_RESET_TAP)/bad
+R16_EARLY_RESULT := $(R16_RESET_TAP_BAD)/early_result
+R16_LONG_WIRES := $(R16_RESET_TAP_BAD)/long_wires
+r16-reset-tap-bad: $(R16_SOURCE)/design.json tb/tmu_reset_tap_tb.sv
+	@mkdir -p $(R16_EARLY_RESULT) $(R16_LONG_WIRES)
+	sed 's/end else if (returning && !done_tck && !done_previous) begin/end else if (returning \&\& !done_tck) begin/' \
+	    $(R16_SOURCE)/rtl/tmu_tap.sv > $(R16_EARLY_RESULT)/tmu_tap.sv
+	grep -qxF '      end else if (returning && !done_tck) begin' $(R16_EARLY_RESULT)/tmu_tap.sv
+	$(call reset_tap_files,$(R16_SOURCE),$(R16_EARLY_RESULT)/tmu_tap.sv,$(R16_EARLY_RESULT)/files.f)
+	if $(call simulate_unit,$(R16_EARLY_RESULT)/files.f,tmu_reset_tap_tb,$(R16_EARLY_RESULT)/simulator.log); then \
+	    echo "r16-reset-tap-bad: the TAP without done_previous passed"; exit 1; fi
+	tail -1 $(R16_EARLY_RESULT)/simulator.log | grep -qx 'RESET TAP FAIL'
+	grep -m 1 -E 'TAP shows done with pass 0x0000 at [0-9.]+ ns, where the test passed with 0xffff' $(R16_EARLY_RESULT)/simulator.log
+	grep -m 1 -E 'reset [0-9.]+ ns before the copy: MBIST_STATUS 0x10000 \(done 1, busy 0, pass 0x0000\), where the test must be withdrawn' \
+	    $(R16_EARLY_RESULT)/simulator.log
+	if grep -F 'u_mbist left IDLE' $(R16_EARLY_RESULT)/simulator.log; then exit 1; fi
+	$(call verilate_reset_tap,$(R16_EARLY_RESULT)/files.f,$(R16_EARLY_RESULT)/verilator)
+	if $(R16_EARLY_RESULT)/verilator/tmu_reset_tap_tb > $(R16_EARLY_RESULT)/verilator.log 2>&1; then \
+	    echo "r16-reset-tap-bad: the TAP without done_previous passed in Verilator"; exit 1; fi
+	grep -m 1 -E 'result_pass_when_done: TAP shows done with pass 0x0000 at [0-9.]+ ns' $(R16_EARLY_RESULT)/verilator.log
+	$(call reset_tap_files,$(R16_SOURCE),$(R16_SOURCE)/rtl/tmu_tap.sv,$(R16_LONG_WIRES)/files.f)
+	if $(call simulate_unit,$(R16_LONG_WIRES)/files.f,tmu_reset_tap_tb +reset_wire_ns=8 +request_wire_ns=8,$(R16_LONG_WIRES)/simulator.log); then \
+	    echo "r16-reset-tap-bad: wires of 8 ns passed"; exit 1; fi
+	tail -1 $(R16_LONG_WIRES)/simulator.log | grep -qx 'RESET TAP FAIL'
+	grep -m 1 -E 'u_mbist left IDLE at [0-9.]+ ns after the core reset at [0-9.]+ ns, with no request accepted since' $(R16_LONG_WIRES)/simulator.log
+	grep -m 1 -E '8\.000 ns, 0\.050 ns after tck, 0\.050 ns before clk: request falls in the core -[0-9.]+ ns before it is sampled' \
+	    $(R16_LONG_WIRES)/simulator.log
+	if grep -F 'TAP shows done' $(R16_LONG_WIRES)/simulator.log; then exit 1; fi
+	$(call verilate_reset_tap,$(R16_LONG_WIRES)/files.f,$(R16_LONG_WIRES)/verilator)
+	if $(R16_LONG_WIRES)/verilator/tmu_reset_tap_tb +reset_wire_ns=8 +request_wire_ns=8 > $(R16_LONG_WIRES)/verilator.log 2>&1; then \
+	    echo "r16-reset-tap-bad: wires of 8 ns passed in Verilator"; exit 1; fi
+	grep -m 1 -E 'no_start_after_reset: u_mbist left IDLE at [0-9.]+ ns after the core reset' $(R16_LONG_WIRES)/verilator.log
+
 # the layout stages, from the pins of the table
 r16-synth r16-floorplan r16-place r16-cts r16-route r16-finish: r16-%: r16-source $(R16_PINS)
 	$(R16_MAKE) $*
@@ -3096,7 +3153,7 @@ r16-power: r16-fill
 # own checks on the filled layout: those of release 1.5, with the pins held to the table
 R16_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad spare-clocked-bad
 R16_SPARE_BAD_CLUSTER ?= 0
-r16-checks: r16-fill r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad
+r16-checks: r16-fill r16-bench r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad
 	$(R16_MAKE) $(R16_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
 	$(MAKE) BUILD_DIR=$(R16_LAYOUT) $(R16_VARS) SCAN_NETLIST=$(R16_LAYOUT)/finish/$(DESIGN).v \
 	    ROUTED_SPEF=$(R16_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R16_RTL_FILES)" POWER_BENCH=$(R16_SOURCE)/tb/tmu_tb.sv \
