@@ -1216,8 +1216,10 @@ ECO2_START_SPEF := $(ECO2)/start_parasitics/parasitics/fast_1p32V_m40C.spef
 $(ECO2_START_SPEF): $(ECO2)/start.txt
 	signoff run $(ECO2_START_CONFIG) $(ECO2_START_CONFIG_ARGS) --only parasitics --out $(ECO2)/start_parasitics -j $(TOOL_THREADS)
 
-# metal fill rules, from the platform's fill rules and the kit's rule values as installed
-$(ECO2)/fill/fill_rules.json: scripts/fill_rules.py $(PLATFORM_FILL_RULES) $(KIT_RULE_VALUES) $(KIT_RULE_OVERRIDE)
+# metal fill rules, from the platform's fill rules and the kit's rule values as installed, made
+# again when a layer's space between fill shapes changes
+$(eval $(call stamp,$(ECO2)/fill/inputs.sha256,scripts/fill_rules.py $(PLATFORM_FILL_RULES) $(KIT_RULE_VALUES) $(KIT_RULE_OVERRIDE),$(FILL_LAYERS) space to fill $(FILL_SPACE_TO_FILL)))
+$(ECO2)/fill/fill_rules.json: $(ECO2)/fill/inputs.sha256
 	@mkdir -p $(@D)
 	python3 scripts/fill_rules.py --platform-rules $(PLATFORM_FILL_RULES) --kit-rules $(KIT_RULE_VALUES) \
 	    --kit-override $(KIT_RULE_OVERRIDE) --layers $(FILL_LAYERS) $(addprefix --space-to-fill ,$(FILL_SPACE_TO_FILL)) \
@@ -3122,11 +3124,13 @@ r16-ci-flow: r16-source $(R16_PINS)
 r16-early: r16-ci-flow
 	signoff run $(R16_CONFIG) --early $(R16_DIR)/place/4_place.def --out $(BUILD_DIR)/signoff/r16_early -j $(TOOL_THREADS)
 
-# the last violations are repaired on the routed layout, which is then filled as release 1.5 was
+# the last violations are repaired on the routed layout, which is then filled as release 1.5 was;
+# the larger head buffers leave Metal4 under the kit's global 35% with the platform's 1.2 um between
+# fill shapes (34.14%), so Metal4's fill also stands at the kit's least space, 0.6 um (MFil.b)
 R16_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R16_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
     ECO_HOLD_START=$(R16_DIR)/finish/7_final.odb
 R16_FILL_VARS = $(R16_ECO_VARS) ECO2_START_DIR=$(R16_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R16_CONFIG) \
-    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish" FILL_SPACE_TO_FILL=Metal2=0.6 CRITICAL_FILL_SLACK=1.0
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish" FILL_SPACE_TO_FILL="Metal2=0.6 Metal4=0.6" CRITICAL_FILL_SLACK=1.0
 R16_LAYOUT := $(R16_DIR)/eco2/layout
 r16-fill: r16-source $(R16_PINS)
 	$(R16_MAKE) $(R16_FILL_VARS) eco2-layout
