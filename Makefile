@@ -25,8 +25,9 @@ export PINS_ORDER_FROM
 # settings (flow/release_RELEASE.tcl) add to them
 LAYOUT_RELEASE ?=
 export LAYOUT_RELEASE
-SDC_DIR := $(if $(GRADE),constraints/grade_$(GRADE),constraints)
-SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(if $(GRADE),$(sort $(wildcard $(SDC_DIR)/*.sdc)))
+# a release whose constraints differ from the block's names their folder (SDC_DIR)
+SDC_DIR ?= $(if $(GRADE),constraints/grade_$(GRADE),constraints)
+SDC_FILES := $(sort $(wildcard constraints/*.sdc)) $(if $(filter-out constraints,$(SDC_DIR)),$(sort $(wildcard $(SDC_DIR)/*.sdc)))
 # a release's settings file, with the files that it sources
 RELEASE_SETTINGS ?= $(if $(LAYOUT_RELEASE),flow/release_$(LAYOUT_RELEASE).tcl)
 FLOW_COMMON := flow/settings.tcl flow/procs.tcl flow/libraries.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) \
@@ -413,6 +414,8 @@ sdc-check: $(NETLIST) scripts/read_sdc.tcl flow/procs.tcl tests/cases/misname_sd
 	python3 tests/cases/misname_sdc_port.py constraints $(SDC_CHECK)/misnamed
 	SDC_DIR=constraints $(call layout,scripts/read_sdc.tcl,$(SDC_CHECK)/router.log)
 	SDC_DIR=constraints openroad -no_init -threads $(TOOL_THREADS) -exit scripts/read_sdc.tcl 2>&1 | tee $(SDC_CHECK)/openroad.log
+	$(if $(filter-out constraints,$(SDC_DIR)),SDC_DIR=$(SDC_DIR) $(call layout,scripts/read_sdc.tcl,$(SDC_CHECK)/router_release.log))
+	$(if $(filter-out constraints,$(SDC_DIR)),SDC_DIR=$(SDC_DIR) openroad -no_init -threads $(TOOL_THREADS) -exit scripts/read_sdc.tcl 2>&1 | tee $(SDC_CHECK)/openroad_release.log)
 	if SDC_DIR=$(SDC_CHECK)/misnamed $(call layout,scripts/read_sdc.tcl,$(SDC_CHECK)/router_misnamed.log); then \
 	    echo "the router read the misnamed port"; exit 1; fi
 	if SDC_DIR=$(SDC_CHECK)/misnamed openroad -no_init -threads $(TOOL_THREADS) -exit scripts/read_sdc.tcl \
@@ -438,21 +441,21 @@ sdc-read-bad: $(NETLIST) tools/synth.tcl flow/floorplan.tcl scripts/read_sdc.tcl
 
 	if (cd $(SDC_READ_WORK) && $(call synthesize,$(abspath $(SDC_READ_BAD))/synth,rtl,$(abspath $(RTL_FILES)))) \
 	    > $(SDC_READ_BAD)/synthesis.txt 2>&1; then echo "synthesis read the damaged constraints"; exit 1; fi
-	grep -E '^synthesis: FAIL constraints/(func|mbist)\.sdc:[0-9]+ could not read constraints/budgets\.sdc,' $(SDC_READ_BAD)/synthesis.txt
+	grep -E '^synthesis: FAIL $(SDC_DIR)/(func|mbist)\.sdc:[0-9]+ could not read $(SDC_DIR)/(\.\./)?budgets\.sdc,' $(SDC_READ_BAD)/synthesis.txt
 	test ! -e $(SDC_READ_BAD)/synth/$(DESIGN).v
 
 	if (cd $(SDC_READ_WORK) && BUILD_DIR=$(abspath $(SDC_READ_BAD))/layout \
 	    $(call layout,flow/floorplan.tcl,$(abspath $(SDC_READ_BAD))/floorplan.txt)) > /dev/null; then \
 	    echo "the floorplan stage read the damaged constraints"; exit 1; fi
-	grep -E 'read_checked_sdc: constraints/func\.sdc was not read: .*constraints/budgets\.sdc' $(SDC_READ_BAD)/floorplan.txt
+	grep -E 'read_checked_sdc: $(SDC_DIR)/func\.sdc was not read: .*budgets\.sdc' $(SDC_READ_BAD)/floorplan.txt
 	test ! -e $(SDC_READ_BAD)/layout/floorplan/1_floorplan.odb
 
-	if SDC_DIR=$(SDC_READ_WORK)/constraints $(call layout,scripts/read_sdc.tcl,$(SDC_READ_BAD)/read_sdc_router.txt) > /dev/null; then \
+	if SDC_DIR=$(SDC_READ_WORK)/$(SDC_DIR) $(call layout,scripts/read_sdc.tcl,$(SDC_READ_BAD)/read_sdc_router.txt) > /dev/null; then \
 	    echo "scripts/read_sdc.tcl read the damaged constraints in the router"; exit 1; fi
-	if SDC_DIR=$(SDC_READ_WORK)/constraints openroad -no_init -threads $(TOOL_THREADS) -exit scripts/read_sdc.tcl \
+	if SDC_DIR=$(SDC_READ_WORK)/$(SDC_DIR) openroad -no_init -threads $(TOOL_THREADS) -exit scripts/read_sdc.tcl \
 	    > $(SDC_READ_BAD)/read_sdc_openroad.txt 2>&1; then echo "scripts/read_sdc.tcl read the damaged constraints in OpenROAD"; exit 1; fi
-	grep -E 'read_checked_sdc: \S+/constraints/func\.sdc was not read: .*budgets\.sdc' $(SDC_READ_BAD)/read_sdc_router.txt
-	grep -E 'read_checked_sdc: \S+/constraints/func\.sdc was not read: .*budgets\.sdc' $(SDC_READ_BAD)/read_sdc_openroad.txt
+	grep -E 'read_checked_sdc: \S+/$(SDC_DIR)/func\.sdc was not read: .*budgets\.sdc' $(SDC_READ_BAD)/read_sdc_router.txt
+	grep -E 'read_checked_sdc: \S+/$(SDC_DIR)/func\.sdc was not read: .*budgets\.sdc' $(SDC_READ_BAD)/read_sdc_openroad.txt
 	@echo "sdc-read-bad: synthesis, the floorplan stage and scripts/read_sdc.tcl stopped on the missing budgets"
 
 # the port group must fail on a copy of the placed DEF with a match register in the middle of the die
@@ -2960,14 +2963,15 @@ R16_PIN_TABLE := flow/pins_r15.tsv
 R16_PINS := $(R16_DIR)/pins/$(DESIGN).def
 R16_RELEASE_SETTINGS := flow/release_1.3.tcl flow/release_2.1.tcl flow/release_2.2.tcl flow/release_1.5.tcl flow/release_1.6.tcl
 R16_FLOORPLAN_SETTINGS := flow/release_1.5.tcl flow/release_1.6.tcl
-R16_VARS = LAYOUT_RELEASE=1.6 RELEASE_SETTINGS="$(R16_RELEASE_SETTINGS)" DECAP_REGIONS=flow/virus_regions_r15.tsv \
+R16_SDC_DIR := constraints/release_1.6
+R16_VARS = LAYOUT_RELEASE=1.6 RELEASE_SETTINGS="$(R16_RELEASE_SETTINGS)" SDC_DIR=$(R16_SDC_DIR) DECAP_REGIONS=flow/virus_regions_r15.tsv \
     RTL_FILES="$(R16_RTL_FILES)" BENCH_CASES="$(R16_CASES)" PINS_FROM=$(R16_PINS) SYNTH_AS_RELEASED= \
     HANDOFF_CONFIG=$(R16_CONFIG) FLOORPLAN_SETTINGS="$(R16_FLOORPLAN_SETTINGS)"
 R16_MAKE = $(MAKE) BUILD_DIR=$(R16_DIR) $(R16_VARS)
 
-$(eval $(call stamp,$(R16_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R16_PATCHES) $(R16_CASES) scripts/eco_source.py,release_1.6))
+$(eval $(call stamp,$(R16_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R16_PATCHES) $(R16_CASES) $(R16_SDC_DIR)/func.sdc scripts/eco_source.py,release_1.6))
 $(R16_SOURCE)/design.json: $(R16_DIR)/source_inputs.sha256
-	python3 scripts/eco_source.py $(addprefix --patch ,$(R16_PATCHES)) \
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R16_PATCHES)) --sdc $(R16_SDC_DIR)/func.sdc \
 	    --data '$(R16_CASE_FOLDER)/*.hex' $(addprefix --run ,$(R21_RUNS)) --out $(R16_SOURCE)
 r16-source: $(R16_SOURCE)/design.json
 

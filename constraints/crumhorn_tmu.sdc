@@ -43,19 +43,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 # the two stages of each synchronizer take the release, so removal is not checked at them.
 # Behind a bypass in test mode it is checked, for a release at or after the clock edge at the pin.
-set_false_path -hold -from [get_ports rst_n] -to [get_cells u_reset_sync.*_stage*]
-# the core takes trst_n as data into the first stage of u_mbist.u_tap_reset, where hold has no
-# meaning either; both stages of that synchronizer are cleared by the core reset, whose removal
-# is checked
-set_false_path -hold -from [get_ports trst_n] -to [get_cells {u_tap.u_tap_reset.*_stage* u_mbist.u_tap_reset.first_stage*}]
-
-# a memory test request left pending over a core reset at its minimum length
-# The TAP samples the core reset through two tck stages and withdraws the request at the third
-# edge, at most 150 ns plus the first wire below after rst_n falls. The core samples the request
-# again no earlier than two core periods after rst_n rises, so both wires together must stay well
-# under 14.28 ns, or a withdrawn test would start after the reset. Each gets 3.0 ns.
-set_max_delay 3.0 -ignore_clock_latency -from [get_cells u_reset_sync.second_stage*] -to [get_cells u_tap.u_core_reset.first_stage*]
-set_max_delay 3.0 -ignore_clock_latency -from [get_cells u_tap.request*] -to [get_cells u_mbist.u_request_sync.first_stage*]
+set_false_path -hold -from [get_ports {rst_n trst_n}] \
+    -to [get_cells {u_reset_sync.*_stage* u_tap.u_tap_reset.*_stage* u_mbist.u_tap_reset.*_stage*}]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

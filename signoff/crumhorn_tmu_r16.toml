@@ -43,15 +43,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/release_1.6/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/release_1.6/shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/release_1.6/mbist.sdc"]
 
 # scan
 [[inserted]]
