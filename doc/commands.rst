@@ -16,9 +16,9 @@ Integration and releases
    * - command
      - result
    * - ``make ci``
-     - the checks of continuous integration: ``needs-bad``, the lock, design and bench sign-off of every release, ECO 2's configuration, ``ci-flow``, ``early`` and the model tests
+     - the checks of continuous integration on release 1.6: ``needs-bad``, its lock, design and bench sign-off, its unit benches and failing cases, ``r16-ci-flow``, ``r16-early`` and the model tests
    * - ``make ci-flow``
-     - global placement, scan stitch, the floorplan check and its failing case, the equivalence proof and the constraint reader checks
+     - in a build folder, global placement, scan stitch, the floorplan check and its failing case, the equivalence proof and the constraint reader checks
    * - ``make function-signoff``
      - sign-off of the sources: lock, design, the bench on the RTL, coverage and mutants
    * - ``make model-tests``
@@ -26,12 +26,12 @@ Integration and releases
    * - ``make needs-bad``
      - the check of needs failing on a missing program and module
    * - ``make signoff``
-     - every release from a clean checkout to GDS, each with its own checks and its sign-off with ``--record``
-   * - ``make release``
-     - the latest release, 1.5 (``release-1.5``)
+     - release 1.6 from a clean checkout to GDS, with its own checks and its sign-off with ``--record`` (``r16-signoff``)
+   * - ``make release``, ``make``
+     - the latest release, 1.6 (``release-1.6``), alone
    * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``, ``make release-1.3``, ``make release-1.4``, ``make release-2.1``, ``make release-2.2``, ``make release-1.5``
-     - each release as released, with every earlier release held to its recorded hashes
-   * - ``make release-1.0-hashes``, ``make release-1.1-hashes``, ``make release-1.2-hashes``, ``make release-2.0-hashes``, ``make release-1.3-hashes``, ``make release-1.4-hashes``, ``make release-2.1-hashes``, ``make release-2.2-hashes``, ``make release-1.5-hashes``
+     - each earlier release as released, with every release before it held to its recorded hashes; these ran at commit ``ae7695a`` (run release-1.5c), and later commits do not run them
+   * - ``make release-1.0-hashes`` to ``make release-1.5-hashes``, ``make release-1.6-hashes``
      - the DEF and GDS that make builds for each release against ``eco/release_*.sha256``
    * - ``make signoff-1.0``
      - release 1.0's layout with every own check and its sign-off
@@ -375,3 +375,35 @@ Release 1.5
      - the picture of its routed block, its views, whose abstract must have the new outline, release 1.4's ports in their order and a supply shape on each new feed point, and release 1.4's abstract, which must fail that check
    * - ``make drc-extra-1.5``
      - the kit's extra DRC rules on its filled GDS
+
+Release 1.6
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make r16-source``, ``make r16-synth``
+     - release 1.6's patched copy of the sources at 7.142 ns in ``build/release_1.6/source``, and its netlist
+   * - ``make r16-bench``, ``make r16-bench-bad``
+     - every case of ``tests/cases/release_1.6`` on the copy's RTL, and release 1.5's RTL in its own bench, which must lose edges of both bursts of ``directed`` as late
+   * - ``make r16-reset-flags``, ``make r16-reset-flags-bad``
+     - the unit bench of both reset flags in the simulator and in Verilator, and release 1.5's RTL, whose flags change between clock edges and must fail it
+   * - ``make r16-reset-tap``, ``make r16-reset-tap-bad``
+     - the unit bench of the TAP's result under a core reset and of a request pending over a reset, and a TAP without ``done_previous`` and wires of 8 ns, which must fail it
+   * - ``make r16-pins``, ``make r16-pin-table``, ``make r16-pin-table-check``
+     - the pins-only DEF from ``flow/pins_r15.tsv``, the table written from release 1.5's layout, and the table compared with it (both need release 1.5's layout, and so the earlier releases' targets)
+   * - ``make r16-floorplan``, ``make r16-place``, ``make r16-cts``, ``make r16-route``, ``make r16-finish``, ``make r16-fill``
+     - its layout stages on release 1.5's outline and pins, the hold repair on the routed database and the fill
+   * - ``make r16-ci-flow``, ``make r16-early``
+     - its flow through global placement with the checks of ``ci-flow``, and the early sign-off on its placed DEF
+   * - ``make r16-power``, ``make r16-checks``
+     - the power of both workloads at three corners, and the own checks on the filled layout with their failing cases, as for release 1.5, with every pin held to the table (``r16-pins-check``, ``r16-pins-check-bad``)
+   * - ``make r16-fill-bound``, ``make r16-decap-report``, ``make r16-match-margin``, ``make r16-spare-clock-power``, ``make r16-current-density``, ``make r16-track-usage``
+     - its timing with the fill held at ground, its decap report, the match interface's slack, the spares' clock power, the current density of its grid at the sign-off's currents, and the track usage over the centre
+   * - ``make r16-signoff``, ``make r16-function-signoff``
+     - its sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make r16-picture``, ``make handoff-1.6``, ``make r16-lef-bad``, ``make drc-extra-1.6``
+     - the picture of its routed block, its views, whose abstract must have release 1.5's outline and a supply shape on each feed point, a narrower abstract that must fail that check, and the kit's extra DRC rules on its filled GDS

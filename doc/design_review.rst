@@ -38,6 +38,10 @@ It recomputed the stack against the rows, the channel rows and tracks, the outli
 It found the pins, the stack, the outline and the feed points sound, and the faults below.
 Rows R53 and R54 were found by the sign-off of runs r15-1 and r15-4.
 
+Rows R55 and R56 are faults of release 1.5's RTL, found after its release by working cases through the interface's rules, and release 1.6 mends both.
+Rows R57 to R62 come from a review of that mend (the patches of ``eco/release_1.6/``, the interface's sections Domain pipeline, Head window and Resets, the specification's crossings, the constraints and the sign-off configuration) by a reading that had no part in it, on release 1.6's first layout.
+It ran the burst cases at every depth, random runs against the head window's bound, every use of both reset flags with delays injected on the crossing wires, the four-state reset check, the sign-off's crossings and the timer on the new paths, and found the counters, the quiesce, the lead, ``R`` and ``vec_ready``, test mode and the crossings sound, and the faults below.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -75,7 +79,7 @@ Rows R53 and R54 were found by the sign-off of runs r15-1 and r15-4.
    * - R6
      - ``rst_n`` asserted just before the ``tck`` edge that copies the test result clears done and the fail flags while the ``tck`` copy of done is still 1, so the TAP reads a false pass or a changing bit. The TAP also accepted a test start during ``rst_n``.
      - serious
-     - Results are copied into ``tck`` registers reset only by ``trst_n``. A reset flag that asserts at once makes the TAP refuse starts during ``rst_n``, the same holds for ``trst_n`` towards ``clk``, and each reset lasts at least 150 ns.
+     - Results are copied into ``tck`` registers reset only by ``trst_n``. A reset flag makes the TAP refuse starts during ``rst_n``, the same holds for ``trst_n`` towards ``clk``, and each reset lasts at least 150 ns. From release 1.6 each flag is sampled by the clock that reads it (R56).
      - ``+test=resets``, each reset alone and both together at the minimum length, and ``+test=crossing_reset`` and ``+test=crossing_trst``, in each cycle of each transfer between the clocks
    * - R7
      - ``now`` wraps after 2^48 cycles (23.3 days at 140 MHz). After the wrap a magnitude compare marks all markers late or blocks the windows.
@@ -317,3 +321,43 @@ Rows R53 and R54 were found by the sign-off of runs r15-1 and r15-4.
      - serious
      - Release 1.5 places Metal2's fill at the kit's least space between fill shapes, 0.6 um (MFil.b), in place of the platform's 1.2 um.
      - the sign-off's density deck on release 1.5; ``make density``
+   * - R55
+     - At ``HEAD_DEPTH`` 1 the head buffer holds three markers and a read reaches it four cycles after its decision, so a domain sustains three markers in five cycles: four edges of one domain in four consecutive cycles, queued 50 cycles ahead, release three and drop the fourth as late, and twelve in twelve release three.
+     - serious
+     - The head buffer holds ``HEAD_DEPTH + 4`` markers in the queue's read rule and in the window (release 1.6), so the queue reads a marker in the cycle after each pop.
+     - ``+test=directed``, with bursts of four and twelve edges of one domain in consecutive cycles (``make r16-bench``), and ``make r16-bench-bad``, where release 1.5's RTL loses one and nine of them
+   * - R56
+     - ``trst_n`` cleared the core's ``tap_in_reset`` flag at any moment, and the memory-test state machine read it in the next state of several registers, so a ``trst_n`` just before a ``clk`` edge could leave ``state`` and ``done`` split (IDLE with ``done`` at 1, or a March running with ``busy`` at 0). The TAP's ``core_in_reset`` fed ``accept``, ``refuse`` and five registers in the same way.
+     - serious
+     - Each flag is the other domain's reset taken as data through a ``tmu_sync`` of the reading clock, so it changes only at that clock's edges (release 1.6).
+     - ``make r16-reset-flags``, which asserts that each flag changes only at a rising edge of its clock, and ``make r16-reset-flags-bad`` on release 1.5's RTL
+   * - R57
+     - The head window's new bound claimed an edge released after a cycle with more edges than ``HEAD_DEPTH``, but the late marker takes the window's slot in its cycle, and at depth 1 every later edge of the run is lost.
+     - minor
+     - The bound is stated for runs of at most ``HEAD_DEPTH`` edges a cycle, and the loss after an over-full cycle is stated apart.
+     - the model, which pops late markers by the same rule, against the RTL in ``+test=random_heavy``, whose late drops it predicts cycle by cycle
+   * - R58
+     - With the core reset sampled in the TAP, ``core_in_reset`` can follow ``done_tck`` by one ``tck`` edge, so ``rst_n`` just before the edge that copies the pass bits let the TAP report ``done`` at 1 with every pass bit at 0 for a passing test.
+     - serious
+     - The TAP completes a result only once ``done`` has read 0 at two edges (``done_previous``), after ``core_in_reset`` has caught up.
+     - the reset-flag bench with the core reset's wire delayed against ``done``'s
+   * - R59
+     - The new reset sentences counted the flags' action from the second edge; a flag set at the second edge acts from the third, and one edge later when the reset falls close to an edge.
+     - minor
+     - The interface and integration notes count both.
+     - ``make r16-reset-flags``, which checks each flag two edges after the other side's reset
+   * - R60
+     - The hold exception from ``rst_n`` to ``u_mbist.u_tap_reset`` outlived the change, and since the core reset now clears those flip-flops, it hid their removal check behind the bypass in test mode.
+     - minor
+     - The exception from ``rst_n`` reaches only ``u_reset_sync``, and the one from ``trst_n`` only the TAP's synchronizer and the core's first stage.
+     - the sign-off's slack in ``shift``, where the removal at ``u_mbist.u_tap_reset`` is now timed
+   * - R61
+     - A request left pending over ``rst_n`` at its 150 ns minimum is withdrawn at the third ``tck`` edge after the TAP sees the reset, and the core samples it again two core periods after ``rst_n`` rises; the margin rested on the two crossing wires, which the 7.142 ns bounds let reach zero.
+     - minor
+     - The core reset's wire into the TAP and the request's into the core are held to 3.0 ns each (14.28 ns less both wires and setup leaves about 8 ns).
+     - the sign-off's slack on both bounds, and the reset-flag bench with both wires at 3.0 ns
+   * - R62
+     - The Domain pipeline said that the queue decides a read in every cycle in which a marker is popped; with a full buffer it decides in the cycle after each pop.
+     - minor
+     - The sentence is corrected.
+     - ``+test=directed``'s bursts, whose read cycles the model predicts
