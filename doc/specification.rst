@@ -1755,3 +1755,39 @@ With release 1.4's fill rules and Metal2's denser fill, the fill held at ground 
 The fill stage therefore times the routed block with the start's sign-off parasitics, and every net of a setup path under 1.0 ns keeps 1.0 um from fill on its own layer and keeps fill off its footprint, grown by the same 1.0 um, on the layers next to it, as the trunk nets do (``CRITICAL_FILL_SLACK``).
 That held 1,444 nets clear and cut the loss on ``release_valid`` to 0.049 ns, with the density windows still within the kit's limits.
 A path that starts above 1.0 ns can lose at most about 0.5 ns, so it ends above the bound's target of 0.40 ns.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with two faults of its RTL mended, laid out anew on release 1.5's outline with release 1.5's pins, feed points and settings.
+Its ``IDCODE`` is 0x9C7A5001 (version 9), and ``flow/release_1.6.tcl`` holds what differs from release 1.5.
+
+Head buffer
+~~~~~~~~~~~
+
+A read decided in cycle ``t`` reaches the head buffer in cycle ``t+4``, and its marker counts against the buffer's size from ``t+1`` until the cycle in which it is popped, so one slot serves at most one marker in five cycles.
+With ``HEAD_DEPTH + 2`` slots, a domain at depth 1 therefore sustained three markers in five cycles, and a run of edges in consecutive cycles lost every edge after its third as late.
+To decide a read in the cycle after each pop, the buffer must hold the four reads in flight and the marker in the window, so ``u_queue`` and ``u_head_window`` size it at ``HEAD_DEPTH + 4``.
+The queue still reads one marker a cycle, so at depths 2 and 3 a domain holds more than one edge a cycle only while the buffer lasts (Interface, Head window).
+
+At depth 1 the two extra entries of each slice add 1,008 flip-flops (two markers of 61 bits and two more bits in each of the one-hot head and tail pointers, eight times) and two clock gates, and synthesis gives 33,460 cells against release 1.5's 31,397.
+Depth 1 stays the depth nearest the planned 32,000 cells.
+The window's multiplexer grows by one AND-OR level in the head-select loop, which is no longer among the slowest paths after routing.
+On release 1.5's outline the synthesized cells and the macros fill 66.3% of the core at the start of placement, which ``flow/release_1.6.tcl`` states as the planned utilization.
+
+Reset flags
+~~~~~~~~~~~
+
+Each domain's view of the other domain's reset is a ``tmu_sync`` of the reading clock with that reset as its data input (Clocks and resets, the crossings table), so every register of the memory-test state machine and of the TAP's request logic reads one value of it in each cycle.
+The TAP completes a result once ``done`` has read 0 at two ``tck`` edges (``done_previous``), because ``core_in_reset`` can follow ``done_tck`` by one edge, and a core reset that clears the pass bits just before their copy must withdraw the test rather than report it.
+
+A request left pending over ``rst_n`` at its 150 ns minimum is withdrawn by the TAP at the third rising edge of ``tck`` after its flag is set, at most 150 ns plus the core reset's wire into the TAP after ``rst_n`` falls, and the core samples the request again no earlier than two core periods (14.28 ns) after ``rst_n`` rises.
+Release 1.6's constraints (``constraints/release_1.6/``, the block's with these changes) hold the core reset's wire into ``u_tap.u_core_reset`` and the request's wire into ``u_mbist.u_request_sync`` to 3.0 ns each, which leaves about 8 ns.
+Their hold exceptions from ``rst_n`` reach only ``u_reset_sync``, so the removal of the core reset at ``u_mbist.u_tap_reset`` is timed behind the bypass in test mode.
+
+Layout
+~~~~~~
+
+The pins are release 1.5's, shape and place, from ``flow/pins_r15.tsv``, which ``scripts/pin_table.py`` wrote from release 1.5's layout after its floorplan and grid (``make r16-pin-table``, checked by ``make r16-pin-table-check``), so release 1.6 builds without the earlier releases' layouts.
+Every other setting is release 1.5's.
+The larger head buffers change the routing enough that Metal4's global density fell to 34.14% with release 1.5's fill rules (M4.j), with one 800 um window at 24.79% (M4Fil.h), so Metal4's fill also stands at the kit's least space between fill shapes, 0.6 um (MFil.b), as Metal2's does.
