@@ -909,7 +909,7 @@ Release 2.2
 
 Release 2.2 is release 2.1 with its clock power recovered, built anew from synthesis (Specification, Release 2.2).
 It takes release 2.1's place in the chip without a floorplan change: the outline, pins, pin order, supply taps, obstructions, SRAM places and orientations and the feed trunks are release 2.1's, and ``make handoff-2.2`` compares its abstract with release 2.1's.
-A chip at 160 MHz should take release 2.2, and a chip at 140 MHz release 1.4 in release 1.4's slot or release 1.5 in the smaller one (below).
+A chip at 160 MHz should take release 2.2, and a chip at 140 MHz release 1.4 in release 1.4's slot or release 1.6 in the smaller one (below).
 
 Change at the interface
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,7 +935,7 @@ Release 1.5
 
 Release 1.5 is release 2.2's function at 140 MHz on an outline 17.3% smaller than release 1.4's, built anew from synthesis (Specification, Release 1.5).
 A chip at 140 MHz that keeps release 1.4's slot takes release 1.4, whose outline, pins and taps are those of every release before it.
-A chip at 140 MHz with the smaller slot takes release 1.5, and a chip at 160 MHz takes release 2.2.
+A chip at 140 MHz with the smaller slot takes release 1.6 (below), which replaces release 1.5 in the same slot, and a chip at 160 MHz takes release 2.2.
 Release 1.5 keeps every port, the edge of every pin and the order of the pins along each edge, but the outline, the pin positions, the feed points, the ``IDCODE`` and the power change, so the chip's floorplan and grid must take them from release 1.5's abstract.
 
 .. list-table:: Release 1.4 and release 1.5 at the chip
@@ -993,11 +993,55 @@ Views
 The views of release 1.5 come from ``make handoff-1.5`` in ``build/release_1.5/eco2/layout/handoff``.
 Its abstract check holds the outline to release 1.5's, the ports, their order, direction and use to release 1.4's abstract, and requires a supply shape on each of the six feed points of each rail.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with two faults mended, built anew from synthesis (Specification, Release 1.6), and it takes release 1.5's place in the chip without a floorplan change.
+Its outline, ports, pins (shape and place), feed points and trunks are release 1.5's: ``make r16-pins-check`` holds every pin of the filled layout to the table taken from release 1.5's layout, and ``make handoff-1.6`` holds its abstract to release 1.5's outline and to a supply shape on each feed point.
+
+.. list-table:: Release 1.5 and release 1.6 at the chip
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.5
+     - release 1.6
+   * - ``IDCODE``
+     - 0x8C7A5001
+     - 0x9C7A5001
+   * - one domain's edges in consecutive cycles
+     - the first three of a run, later ones late
+     - one edge a cycle, however long the run (Interface, Head window)
+   * - the other domain's reset
+     - seen at once
+     - sampled by two flip-flops of the reading clock, acting from the third edge (Interface, Resets)
+   * - power, sustained and virus, typical corner (``make r16-power``)
+     - 110.5 mW and 121.6 mW
+     - 111.9 mW and 124.0 mW (92.9 mW and 103.7 mW slow, 140.2 mW and 155.2 mW fast)
+   * - static IR drop of the block
+     - VDD 15.20 mV, VSS 7.48 mV, at the whole virus run's 113.5 mW
+     - VDD 14.05 mV, VSS 8.44 mV, at the virus's own 124.5 mW
+
+The block's part of the chip's IR budget is 14.05 mV at the virus's power, 1.17% of the supply, which leaves 0.83% of the 2% at 1.25 times that power to the chip's grid.
+The grid's current density is over the kit's limit on one Metal1 cell pin at 1.25 times the virus's power (1.06 of 1 mA per um, 0.74 of the process specification's fixed 0.36 mA), which stands open in the release notes.
+A ``rst_n`` or ``trst_n`` of the chip must still last at least 150 ns, and ``tck`` may stay stopped while ``trst_n`` is held low.
+
+Spares and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares follow release 2.1's rule on release 1.6's own placement: 654 spares in 109 clusters, every spare flip-flop clocked by the tree and held in reset.
+The revision cells give version 9 (1001).
+
+Views
+~~~~~
+
+The views of release 1.6 come from ``make handoff-1.6`` in ``build/release_1.6/eco2/layout/handoff``.
+
 Limits and what was not checked
 -------------------------------
 
 - The views have not been used by a chip-level run, and the chip's LVS has not been run with the physical netlist.
-- The clock gates of releases 2.2 and 1.5 are checked by the bench cases, which see the same ports as with release 2.1's RTL, and the sequential proof of release 2.2's RTL against release 2.1's (``make r22-equivalence``) proves only the timeline, the head windows and the merge tree and stays undecided at the queue's gates.
+- The clock gates of releases 2.2, 1.5 and 1.6 are checked by the bench cases, which see the same ports as with release 2.1's RTL, and the sequential proof of release 2.2's RTL against release 2.1's (``make r22-equivalence``) proves only the timeline, the head windows and the merge tree and stays undecided at the queue's gates.
 - The views model functional use only. Shift and the memory test run at the same or a lower clock rate and are timed inside the block by sign-off.
 - The power figures are given at three corners (Specification, Power grid and IR drop), and the IR case at the typical corner, as the sign-off takes it. The SRAM power rests on the kit's single access energy and is an estimate.
 - The IR drop is static and counts no glitch power. The current of each feed point is not given.

@@ -2,16 +2,18 @@ Release notes
 =============
 
 Crumhorn-TMU is released as a hard block in two speed grades.
-The 140 MHz block runs at a core clock of 7.142 ns (releases 1.0 to 1.5), and the 160 MHz grade at 6.25 ns (releases 2.0, 2.1 and 2.2).
-Releases 1.0 to 1.4 and 2.0 to 2.2 share one outline, one set of pins and the places of the sixteen SRAMs, and release 1.5 takes a smaller outline with the same ports in the same order.
-A release is a commit whose ``make release`` rebuilds every earlier release to the DEF and GDS hashes recorded in ``eco/``, then builds, checks and signs off its own layout.
-Later releases never change the frozen RTL, scripts and constraints.
-Their RTL and bench changes are patches in ``eco/``, applied to a copy under ``build/``, and each has its own sign-off configuration in ``signoff/`` with the block's locked limits and a ``[frozen]`` table against the layout that it starts from.
+The 140 MHz block runs at a core clock of 7.142 ns (releases 1.0 to 1.6), and the 160 MHz grade at 6.25 ns (releases 2.0, 2.1 and 2.2).
+Releases 1.0 to 1.4 and 2.0 to 2.2 share one outline, one set of pins and the places of the sixteen SRAMs, and releases 1.5 and 1.6 take a smaller outline with the same ports in the same order.
+Up to release 1.5 a release is a commit whose ``make release`` rebuilds every earlier release to the DEF and GDS hashes recorded in ``eco/``, then builds, checks and signs off its own layout; commit ``ae7695a`` did so for every release up to 1.5 (run release-1.5c).
+From release 1.6 on ``make release`` builds only the release itself, from synthesis, and the scripts and patches of the earlier ECOs and metal revisions that it no longer needs stay in the tree and run at that commit.
+Later releases never change the frozen RTL, bench and constraints, which the lock holds.
+Their RTL and bench changes are patches in ``eco/``, applied to a copy under ``build/``, a release whose constraints differ keeps its own copy of them in ``constraints/``, and each has its own sign-off configuration in ``signoff/`` with the block's locked limits and a ``[frozen]`` table.
 
 Every figure below names its run, and ``runs/runs.rst`` lists the runs with their records.
 Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty, and hold at the fast corner with 50 ps.
 TNS is 0 in every mode and corner of releases 1.0 to 1.4 and 2.0.
 The sign-off's extraction does not see the metal fill, so from release 1.2 on the fill's timing bound is measured apart, with the fill held at ground in the router's own extraction.
+Up to release 1.5 and in releases 2.0 to 2.2 the sign-off's power, on which the IR drop and the current density rest, is that of the whole virus run with its reset and last cycles, a few percent below the virus's own power; from release 1.6 on it is the virus's window of full traffic.
 
 Sign-off outcome
 ----------------
@@ -23,6 +25,84 @@ The sign-off has no setting that leaves a layer to the chip, so TM2.c stands in 
 ``make chip-layers`` stands in for it by finding no shape on any TopMetal2 or TopVia2 layer of the block's GDS, and ``make chip-layers-bad`` shows it failing on a copy with one TopMetal2 box.
 The release bars allow nothing open, so these releases run their sign-off without ``--release``.
 Until TM2.c can be closed the block is not signed off in the sense of SIGNOFF PASS.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with two faults of its RTL mended, built from synthesis on release 1.5's outline with release 1.5's pins, feed points and settings.
+A domain whose edges fall in consecutive cycles lost every edge after the third, because the head buffer of ``HEAD_DEPTH + 2`` markers sustained three markers in five cycles; it now holds ``HEAD_DEPTH + 4``, and a domain releases an edge in every cycle of such a run (Interface, Head window).
+``trst_n`` reached the memory-test state machine, and the core reset reached the TAP's request logic, as flags that changed at any moment, so one clock edge could leave either machine split; each flag is now taken through two flip-flops of the reading clock, and the TAP completes a result only once ``done`` has read 0 at two ``tck`` edges (Interface, Resets).
+``IDCODE`` is 0x9C7A5001, and release 1.6 reads its own constraints, ``constraints/release_1.6/``, the block's with the reset exceptions of the sampled flags and two 3.0 ns bounds on the crossing wires.
+Its bench cases are generated at 7.142 ns, so every reset that stands for the minimum lasts exactly 150 ns, its sign-off takes the virus's window of full traffic as the power of its IR case, and ``make ci`` runs its flow, checks and early sign-off.
+
+The release is commit ``93ae67c``.
+Run release-1.6 (``make release`` in a fresh clone with an empty build, 38.6 min) built release 1.6 alone and ended SIGNOFF OPEN with 29 checks passed and only TM2.c open; every own check passed but ``make r16-current-density``, so the command exited 2.
+TNS is 0 in every mode and corner.
+``runs/release_1_6.rst`` records the faults, the review of their mend, the layouts and every figure against release 1.5.
+
+.. list-table:: Targets of release 1.6, run release-1.6
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - target
+     - limit
+     - result
+   * - outline
+     - release 1.5's, with its pins
+     - 2307.84 um by 1538.46 um, every pin equal to ``flow/pins_r15.tsv`` (``make r16-pins-check``); 66.3% starting utilization against the requirements' 53% (pending)
+   * - setup WNS, func and mbist
+     - +0.47 ns at the sign-off, +0.40 ns with the fill's bound
+     - +0.531 ns, +0.520 ns with the fill grounded (``make r16-fill-bound``)
+   * - setup WNS, shift
+     - met
+     - +1.577 ns, +1.557 ns with the fill grounded
+   * - hold WNS, every mode
+     - +0.050 ns with and without the bound
+     - +0.080 ns, +0.082 ns with the fill grounded
+   * - clock skew and insertion, every corner
+     - 0.6 ns and 3.0 ns
+     - skew 0.463 / 0.305 / 0.216 ns, insertion 2.199 / 1.405 / 0.965 ns (slow, typical, fast, the sign-off's parasitics)
+   * - one domain's edges in consecutive cycles
+     - one edge a cycle at depth 1
+     - 4 of 4 and 12 of 12 in ``+test=directed``, ``status_late`` 0; release 1.5's RTL loses 1 and 9 of them (``make r16-bench-bad``)
+   * - reset flags across the clocks
+     - each changes only at its own clock's edges; no state that the interface does not give
+     - ``make r16-reset-flags`` (311 and 279 flag changes) and ``make r16-reset-tap`` (19 resets around the copy withdraw the test, 4 keep the result, no test after a request left over a 150 ns reset, 8.4 ns of margin), each with its failing case
+   * - static IR drop at the virus's own power
+     - 1.6% (19.2 mV) on each rail
+     - VDD 14.05 mV (1.17%), VSS 8.44 mV (0.70%), at 124.5 mW, the sign-off's power of the virus from 2,000 ns to 18,000 ns
+   * - current density at 1.25 times the virus's own power
+     - the kit's DC limits on both rails
+     - not met: 1.06 of the limit on one 0.25 um Metal1 cell pin of VSS (0.74 of the process specification's fixed 0.36 mA); VDD at most 0.83, vias at most 0.14 (pending)
+   * - spares
+     - every register within 150 um of a spare flip-flop clocked by the tree
+     - 654 spares in 109 clusters, 140.0 um at most, every spare flip-flop on the tree
+   * - density, DRC, LVS
+     - the kit's limits; clean
+     - every window within, lowest global Metal3 35.82%, Metal2 36.29%, Metal4 36.69% with Metal4's fill at 0.6 um; 0 DRC but TM2.c (pending); LVS clean; the kit's extra rules not run
+   * - first global route
+     - at most 12 overflowing gcell edges; detailed routing clean
+     - 2; 0 violations
+   * - bench
+     - every case on the RTL and both netlists, ``IDCODE`` 0x9C7A5001, coverage and mutants at their bars
+     - 12 cases pass on the RTL (``make r16-bench``) and both netlists (sign-off bench and gatesim); 99.67% and 99.20%; 30 of 30 and 19 of 20, the survivor 104 proved equivalent on release 1.6's mutated netlist
+   * - port budgets
+     - read by synthesis and met
+     - met in every mode; match +0.803 ns in and +1.189 ns out at 65% of 7.142 ns
+   * - power, every corner
+     - virus above sustained at every corner
+     - sustained 111.9 / 92.9 / 140.2 mW and virus 124.0 / 103.7 / 155.2 mW (typical, slow, fast)
+   * - cells
+     - about 32,000
+     - 33,566 synthesized (sign-off), 31,774 without buffers and ties; 46,920 placed
+
+The picture of the block, ``runs/release_1_6_routed.png``, was drawn from the final DEF of run release-1.6 by the script of ``make routed-picture`` and reduced to 64 colours with Pillow:
+
+.. code-block:: sh
+
+   python3 -c 'from PIL import Image; Image.open("build/release_1.6/eco2/layout/finish/layout.png").convert("RGB").quantize(64, dither=0).save("runs/release_1_6_routed.png", optimize=True)'
+
+Releases 1.5 and 2.2 keep both faults, and the 160 MHz grade has no release with the mend.
 
 Release 1.5
 -----------
@@ -61,10 +141,10 @@ TNS is 0 in every mode and corner.
    * - clock skew and insertion, every corner, the worse of both extractions
      - 0.6 ns and 3.0 ns
      - skew 0.362 / 0.241 / 0.169 ns, insertion 2.114 / 1.359 / 0.935 ns (slow, typical, fast, the sign-off's parasitics)
-   * - static IR drop at the virus's power
+   * - static IR drop at the power of the whole virus run (113.5 mW, 6.7% below the virus's own 121.6 mW)
      - 1.6% (19.2 mV) on each rail
      - VDD 15.20 mV (1.27%), VSS 7.48 mV (0.62%)
-   * - current density at 1.25 times the virus's power
+   * - current density at 1.25 times the power of the whole virus run
      - the kit's DC limits on both rails
      - at most 0.79 of the limit (VDD Metal1 in a cell pin), vias at most 0.12 (``make r15-current-density``)
    * - spares

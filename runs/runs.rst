@@ -717,6 +717,66 @@ A dash marks a figure that the stage does not give.
      - 0, and TM2.c (pending)
      - die 3,550,520
      - ``release_1_5.rst``
+   * - r16-1
+     - ``766e51c`` to ``36fedd2``, the main build
+     - release 1.6 from synthesis to the fill with release 1.5's fill rules, and the sign-off's logic, timing, layout and deck groups: Metal4's global density 34.14% (M4.j) and one window at 24.79% (M4Fil.h)
+     - +0.566
+     - 0
+     - +0.081
+     - 2
+     - 3 (M4.j, M4Fil.h, TM2.c)
+     - die 3,550,520
+     - ``release_1_6.rst``
+   * - r16-2
+     - ``3e67bc9``, the main build
+     - the fill again with Metal4's fill at 0.6 um: Metal4 36.69%, lowest window 26.48%, by the own density script
+     - +0.530 (flow, filled)
+     - 0
+     - +0.080 (flow)
+     - 2
+     - 
+     - die 3,550,520
+     - ``release_1_6.rst``
+   * - ci-1.6a
+     - ``c1657ed``, fresh clone, empty ``HOME``
+     - ``.ci/run``: the lock failed on the block's changed constraints file, which the lock holds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_6.rst``
+   * - release-1.6a, release-1.6b
+     - ``6923e45`` and ``c1657ed``, fresh clones
+     - make release, stopped: the first had r16-1's fill, the second the changed constraints file
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_6.rst``
+   * - release-1.6
+     - ``93ae67c``, fresh clone, empty build
+     - make release from a clean checkout: release 1.6 alone, SIGNOFF OPEN (29 passed, only TM2.c), every own check passed but the current density (1.06, pending), 38.6 min, exit 2
+     - +0.531
+     - 0
+     - +0.080
+     - 2
+     - 0, and TM2.c (pending)
+     - die 3,550,520
+     - ``release_1_6.rst``
+   * - ci-1.6
+     - ``93ae67c``, fresh clone, empty ``HOME``
+     - ``.ci/run``: lock, design and bench of release 1.6, its unit benches and failing cases, its flow through global placement with its checks and the equivalence proof, its early sign-off and the model tests, passed in 226 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_6.rst``
 
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.

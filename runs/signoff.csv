@@ -143,3 +143,19 @@ crumhorn_tmu_r22,setup_slack_ns,0.179891
 crumhorn_tmu_r22,synth_cells,32097
 crumhorn_tmu_r22,timed_endpoints,72113
 crumhorn_tmu_r22,wire_length_um,3.22268e+06
+crumhorn_tmu_r16,bench_due_latency_cycles,6
+crumhorn_tmu_r16,bench_edges_per_cycle,4
+crumhorn_tmu_r16,bench_restart_cycles,4
+crumhorn_tmu_r16,cell_area_um2,953549
+crumhorn_tmu_r16,core_area_um2,3.46762e+06
+crumhorn_tmu_r16,die_area_um2,3.55052e+06
+crumhorn_tmu_r16,excepted_endpoints,8547
+crumhorn_tmu_r16,exceptions,11
+crumhorn_tmu_r16,hold_slack_ns,0.079719
+crumhorn_tmu_r16,max_delays_ns,10.142
+crumhorn_tmu_r16,period_ns,7.142
+crumhorn_tmu_r16,power_mw,124.492
+crumhorn_tmu_r16,setup_slack_ns,0.531009
+crumhorn_tmu_r16,synth_cells,33566
+crumhorn_tmu_r16,timed_endpoints,81244
+crumhorn_tmu_r16,wire_length_um,3.31762e+06
