@@ -340,7 +340,7 @@ It ran the burst cases at every depth, random runs against the head window's bou
      - With the core reset sampled in the TAP, ``core_in_reset`` can follow ``done_tck`` by one ``tck`` edge, so ``rst_n`` just before the edge that copies the pass bits let the TAP report ``done`` at 1 with every pass bit at 0 for a passing test.
      - serious
      - The TAP completes a result only once ``done`` has read 0 at two edges (``done_previous``), after ``core_in_reset`` has caught up.
-     - the reset-flag bench with the core reset's wire delayed against ``done``'s
+     - ``make r16-reset-tap``, with the core reset's wire delayed against ``done``'s at phases around the copy, and ``make r16-reset-tap-bad``, where a TAP without ``done_previous`` reports ``done`` with every pass bit at 0
    * - R59
      - The new reset sentences counted the flags' action from the second edge; a flag set at the second edge acts from the third, and one edge later when the reset falls close to an edge.
      - minor
@@ -355,7 +355,7 @@ It ran the burst cases at every depth, random runs against the head window's bou
      - A request left pending over ``rst_n`` at its 150 ns minimum is withdrawn at the third ``tck`` edge after the TAP sees the reset, and the core samples it again two core periods after ``rst_n`` rises; the margin rested on the two crossing wires, which the 7.142 ns bounds let reach zero.
      - minor
      - The core reset's wire into the TAP and the request's into the core are held to 3.0 ns each (14.28 ns less both wires and setup leaves about 8 ns).
-     - the sign-off's slack on both bounds, and the reset-flag bench with both wires at 3.0 ns
+     - the sign-off's slack on both bounds, and ``make r16-reset-tap`` with both wires at 3.0 ns at the worst phases (8.4 ns of margin), which fails with both at 8 ns
    * - R62
      - The Domain pipeline said that the queue decides a read in every cycle in which a marker is popped; with a full buffer it decides in the cycle after each pop.
      - minor
