@@ -177,7 +177,9 @@ Current density
    current_density: FAIL VSS Metal1: 1 wire segments over the limit, worst at (1628.01, 548.31) with 0.265 mA in 0.25 um against 0.250 mA (1.06 times)
 
 The segment is a cell pin on a VSS rail in the channel of domain 6's pair, 17 um east of a VSS stripe's via stack; against the process specification's fixed 0.36 mA for narrow Metal1 it is at 0.74.
-The rail before it carries the same 0.265 mA, while the via stacks on either side carry 0.110 mA and 0.084 mA of that row, and the current file lists 0.002 mA leaving the segment's far node, so the path of this current was not resolved.
+The rail before it carries the same 0.265 mA, while the via stacks on either side carry 0.110 mA and 0.084 mA of that row.
+The DEF's 0.44 um follow-pin rail at y = 548.10 um runs unbroken through that place, which at its width would be 0.60 of the limit, but the current file has no rail segment from x = 1627.965 um to 1628.290 um, routes the rail's current through the pin segment to the pin node at (1628.055, 548.525), and lists 0.002 mA leaving that node, where the cell draws nearly none.
+The figure may therefore be an artifact of how the current file joins cell pins to the rail, which was not resolved, and the check still counts it.
 VDD reaches 0.83 of its limit and the vias 0.14.
 Release 1.5 gave 0.79 at the whole run's lower power.
 The row ``release_1.6_current_density`` stands in ``signoff/pending``, and no change of the grid has been tried.
