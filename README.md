@@ -70,7 +70,7 @@ For the same reason these releases run their sign-off without the release bars.
 ## What stays open
 
 - TM2.c on every release from 1.2 on, as above.
-- Release 1.6's current density: one 0.25 um Metal1 cell pin on a VSS rail of domain 6's channel carries 1.06 of the kit's 1 mA per um at 1.25 times the virus's own power (0.74 of the process specification's fixed 0.36 mA), so `make r16-current-density` fails and `make release` exits 2. The check now takes the virus's window of full traffic, 124.5 mW, where release 1.5's took the whole run's 113.5 mW. The row stands in `signoff/pending`, and no change of the grid has been tried.
+- Release 1.6's current density: one 0.25 um Metal1 cell pin on a VSS rail of domain 6's channel carries 1.06 of the kit's 1 mA per um at 1.25 times the virus's own power (0.74 of the process specification's fixed 0.36 mA), so `make r16-current-density` fails and `make release` exits 2. The check now takes the virus's window of full traffic, 124.5 mW, where release 1.5's took the whole run's 113.5 mW. The layout's rail runs unbroken there and would be at 0.60 at its width, but the sign-off's current file routes the rail's current through the pin and shows almost none leaving it, so the figure may be an artifact; this was not resolved. The row stands in `signoff/pending`, and no change of the grid has been tried.
 - Release 1.6 starts placement at 66.3% utilization, against the requirements' 53%, because it keeps release 1.5's outline of at most 3,650,000 um² and its head buffers add 1,008 flip-flops; release 1.5's 64.2% stands likewise. Both rows stand in `signoff/pending`.
 - Releases 1.5 and 2.2 keep the two faults that release 1.6 mends: a domain loses the edges of a run of consecutive cycles after the third, and each reset reaches the other domain's state machine at any moment. The 160 MHz grade has no release with the mend.
 - Release 2.0's skew is 0.624 ns at the slow corner with the parasitics of the sign-off's version 1.6d, over the limit of 0.6 ns (0.570 ns with the flow's extraction), and stands in `signoff/pending`; release 2.0 stays as released, and releases 2.1 and 2.2 replace it.
