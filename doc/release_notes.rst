@@ -79,7 +79,7 @@ TNS is 0 in every mode and corner.
      - 654 spares in 109 clusters, 140.0 um at most, every spare flip-flop on the tree
    * - density, DRC, LVS
      - the kit's limits; clean
-     - every window within, lowest global Metal3 35.82%, Metal2 36.29%, Metal4 36.69% with Metal4's fill at 0.6 um; 0 DRC but TM2.c (pending); LVS clean; the kit's extra rules not run
+     - every window within, lowest global Metal3 35.82%, Metal2 36.29%, Metal4 36.69% with Metal4's fill at 0.6 um; 0 DRC but TM2.c (pending), also with the extra rules (``make drc-extra-1.6``, 23.5 min at 8 threads); LVS clean
    * - first global route
      - at most 12 overflowing gcell edges; detailed routing clean
      - 2; 0 violations

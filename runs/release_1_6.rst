@@ -115,6 +115,7 @@ Layouts
      - SIGNOFF OPEN, 29 passed, only TM2.c open; ``make r16-current-density`` fails, so ``make release`` exits 2 after 38.6 min
 
 Run release-1.6's layout equals the main build's, DEF and GDS, and ``eco/release_1.6.sha256`` records it.
+On that layout the kit's extra DRC rules with the main and density rules (run drc-extra-1.6, ``make drc-extra-1.6``, 23.5 min) found nothing but TM2.c.
 
 .. list-table:: Release 1.6 against release 1.5
    :header-rows: 1
@@ -187,6 +188,5 @@ The row ``release_1.6_current_density`` stands in ``signoff/pending``, and no ch
 Not run
 -------
 
-- The kit's extra DRC rules (``make drc-extra-1.6``) did not run on release 1.6.
 - The sequential proof of release 2.2's RTL against release 2.1's was not run again; release 1.6's RTL is proved against its own netlists by the sign-off's equivalence and by ``make equiv`` in CI.
 - No dynamic IR analysis was run.

@@ -777,6 +777,16 @@ A dash marks a figure that the stage does not give.
      - 
      - 
      - ``release_1_6.rst``
+   * - drc-extra-1.6
+     - ``43805e2``, the main build, whose layout equals run release-1.6's
+     - the kit's main, extra and density rules on release 1.6's filled GDS, only TM2.c (pending), 23.5 min
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 3,550,520
+     - ``release_1_6.rst``
 
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.

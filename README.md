@@ -40,7 +40,7 @@ Each release's full table, with the figures of earlier releases, is in the [rele
 | cells | about 32,000 (ceiling 64,000) | 33,566 synthesized, 31,774 without buffers and ties, 46,920 placed | 32,097 synthesized, 30,754 without buffers and ties, 45,041 placed | sign-off size and placement |
 | spares and decap | every register within 150 um of an unused spare flip-flop | 654 spares in 109 clusters, none used, every spare flip-flop clocked by the tree, 140.0 um at most; 19,730 decap cells (0.671 nF) | 666 spares in 111 clusters, none used, every spare flip-flop clocked by the tree, 139.1 um at most; 26,776 decap cells (0.923 nF) | `make spare-check` |
 | `IDCODE` | 0x9C7A5001 (1.6), 0x7C7A5001 (2.2) | 0x9C7A5001 on the RTL and both netlists | 0x7C7A5001 on the RTL and both netlists | sign-off bench and gatesim |
-| density, DRC, LVS, routing | the kit's limits, no violation; first global route no worse than release 2.1's 12 overflowing edges | every window within, lowest Activ 36.13%, global Metal2 36.29%, Metal3 35.82%, Metal4 36.69%; 0 DRC but TM2.c (pending); LVS clean; 2 overflowing edges | every window within, lowest Activ 31.52%; 0 DRC but TM2.c (pending), also with the extra rules; LVS clean; 6 overflowing edges | sign-off drc and lvs; `make density`; route stage |
+| density, DRC, LVS, routing | the kit's limits, no violation; first global route no worse than release 2.1's 12 overflowing edges | every window within, lowest Activ 36.13%, global Metal2 36.29%, Metal3 35.82%, Metal4 36.69%; 0 DRC but TM2.c (pending), also with the extra rules; LVS clean; 2 overflowing edges | every window within, lowest Activ 31.52%; 0 DRC but TM2.c (pending), also with the extra rules; LVS clean; 6 overflowing edges | sign-off drc and lvs; `make density`; route stage |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.67% and 99.20%; 30 of 30, 19 of 20 (survivor 104 of `tmu_mbist`, proved equivalent on release 1.6's mutated netlist) | 99.67% and 99.20%; 30 of 30, 19 of 20 (the same survivor, proved equivalent) | sign-off coverage and mutants; `make mutant-104-proof` |
 | resets across the clocks | each domain's flag of the other's reset changes only at its own clock's edges | both flags, 311 and 279 changes at 64 phases; the TAP's result withdrawn in 19 of 23 resets around its copy and kept in 4, never reported wrong; no test after a pending request over a 150 ns reset (8.4 ns of margin) | not met: release 2.2's flags are release 1.5's, on whose RTL `make r16-reset-flags-bad` sees both change between edges | `make r16-reset-flags`, `make r16-reset-tap` and their failing cases |
 | port budgets | vectors 2.9 ns in, edges 3.2 ns out, status 3.6 ns out, match 65% of the period in and out | met in every mode; match +0.803 ns in and +1.189 ns out at 4.64 ns | met in every mode; match +0.817 ns in and +1.094 ns out at 4.06 ns | sign-off constrained and slack; `make r16-match-margin` |
