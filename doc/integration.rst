@@ -306,7 +306,7 @@ Reset
 ``clk`` and ``tck`` must run during both resets and until they are released, because each release passes a synchronizer.
 ``tck`` may stay stopped while ``trst_n`` is held low.
 ``tms`` must be held at 1 on the two ignored edges of ``tck``.
-Each reset acts alone, and the other domain samples it through two flip-flops of its own clock: the TAP refuses a memory test from the third rising edge of ``tck`` after ``rst_n`` falls, and the core takes no memory test start from the third rising edge of ``clk`` after ``trst_n`` falls, one edge later when the reset falls close to an edge (release 1.6; earlier releases see both at once).
+Each reset acts alone, and the other domain samples it through two flip-flops of its own clock: the TAP refuses a memory test from the third rising edge of ``tck`` after ``rst_n`` falls, and the core takes no memory test start from the third rising edge of ``clk`` after ``trst_n`` falls, one edge later when the reset falls, or ends, less than 7.2 ns before an edge (release 1.6; earlier releases see both at once).
 After ``rst_n`` every domain is parked, and the sequencer starts with a match event that names the domains it uses, offering its first vector in cycle 4 of that event or later.
 The timing of an ``rst_n`` release is exact when it rises at least 1 ns away from a rising edge of ``clk``, and may be one cycle later otherwise.
 
@@ -347,7 +347,7 @@ Memory test
 All 16 SRAMs are tested together through their own test ports with a March C- sequence over all 256 words.
 
 1. Shift ``MBIST_START`` into the instruction register and update its data register with 1.
-2. Wait for the test, or poll ``MBIST_STATUS`` until ``busy`` is 0 and ``done`` is 1. A request made during ``rst_n`` or during a test sets ``refused`` instead.
+2. Wait for the test, or poll ``MBIST_STATUS`` until ``busy`` is 0 and ``done`` is 1. A request made while ``core_in_reset`` reads 1 or during a test sets ``refused`` instead.
 3. Read the 16 ``pass`` bits, one per macro, where macros ``2d`` and ``2d+1`` are the low and high word of domain ``d``.
 4. Restart the domains with a match event, since the test leaves them parked with their queues overwritten.
 

@@ -450,7 +450,7 @@ This count holds when ``rst_n`` rises at least 1 ns away from a rising edge of `
 ``rst_n`` must stay low for at least 150 ns, three ``tck`` periods, so that the test access port sees it.
 A reset of the ``clk`` domain clears every domain, the flags, ``now``, the configuration registers and a running memory test, and parks every domain.
 This holds also when ``rst_n`` falls inside a restart, in any of the four cycles after a match event: the restart is cancelled, no ``match_restart`` follows, and a match event is taken again from the first cycle after reset.
-The test access port samples the ``clk`` domain's reset through two ``tck`` flip-flops, so its flag is set at the second rising edge of ``tck`` after ``rst_n`` falls and acts from the third, and it is cleared at the second rising edge after the block leaves reset; when ``rst_n`` falls within a few nanoseconds of a rising edge of ``tck``, each count may be one edge more.
+The test access port samples the ``clk`` domain's reset through two ``tck`` flip-flops, so its flag is set at the second rising edge of ``tck`` after ``rst_n`` falls and acts from the third, and it is cleared at the second rising edge after the block leaves reset; when ``rst_n`` falls, or the block leaves reset, less than 7.2 ns before a rising edge of ``tck``, the count from it may be one edge more.
 From release 1.6 on that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the test access port sees the reset at once.
 While the flag is set, the ``core_in_reset`` bit reads 1, a memory test start is refused, and a request in progress is withdrawn, so a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
 A test counts as in progress until its result is complete: from release 1.6 on the result completes at the second rising edge of ``tck`` at which the TAP sees ``done`` at 0 (the first in earlier releases), so a reset that clears ``done`` and the pass bits while they are being copied always withdraws the test.
@@ -460,8 +460,10 @@ A memory test start in Update-DR before the flag acts is accepted and then withd
 Its release passes a two-stage synchronizer on ``tck``, so the TAP controller ignores the first two rising edges of ``tck`` after ``trst_n`` rises and acts on ``tms`` from the third.
 The test equipment holds ``tms`` at 1 during those edges.
 It clears the TAP's result register, so every ``pass`` bit and ``done`` read 0.
-The ``clk`` domain samples ``trst_n`` through two ``clk`` flip-flops, so the flag of its memory-test state machine is set at the second rising edge of ``clk`` after ``trst_n`` falls and acts from the third, and is cleared at the second rising edge after ``trst_n`` rises; the machine takes no memory test start while the flag is set.
+The ``clk`` domain samples ``trst_n`` through two ``clk`` flip-flops, so the flag of its memory-test state machine is set at the second rising edge of ``clk`` after ``trst_n`` falls and acts from the third, and is cleared at the second rising edge after ``trst_n`` rises; when ``trst_n`` falls or rises less than 7.2 ns before a rising edge of ``clk``, the count from it may be one edge more.
+The machine takes no memory test start while the flag is set.
 A request that reaches the ``clk`` domain before the flag acts starts a test, which then runs as a test already running.
+The ``clk`` domain takes the request at the rising edge that begins the cycle before its arrival cycle, so a ``trst_n`` that falls in the fourth cycle before the arrival cycle or earlier stops it.
 From release 1.6 on that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the ``clk`` domain sees ``trst_n`` fall at once.
 A test already running in the ``clk`` domain runs to its end and parks the domains, and its results are lost.
 In test mode (``test_mode`` at 1) ``rst_n`` acts directly, without the synchronizer, so the cycle in which ``rst_n`` rises is the first cycle after reset, and ``trst_n`` does not act on any ``clk`` register, so that every scan chain shifts while the TAP is held in reset.
