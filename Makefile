@@ -94,6 +94,7 @@ NEEDS.ir-first = $(NEEDS.place) $(NEEDS_SIGNOFF) program:openroad $(NEEDS.ir-map
 NEEDS.ir-compare = program:python3 module:numpy env:FLOW_HOME env:PDK_ROOT
 NEEDS.ir-compare-bad = $(NEEDS.ir-compare)
 NEEDS.current-density = program:python3 env:PDK_ROOT env:FLOW_HOME $(NEEDS_LEF)
+NEEDS.rail-current-bad = $(NEEDS.current-density)
 NEEDS.r14-current-density = $(NEEDS.current-density)
 NEEDS.r21-current-density = $(NEEDS.current-density)
 NEEDS.current-density-bad = $(NEEDS.current-density) $(NEEDS_SIGNOFF_BENCH) program:openroad program:sed
@@ -818,16 +819,34 @@ ir-compare-bad: scripts/ir_compare.py
 # static current of every wire and via array of the supply grid, from the currents of a sign-off's
 # IR analysis, against the kit's DC limits; the analysis runs at the virus's own power, and the IR
 # case is 1.25 times that, so every current is scaled by 1.25
-.PHONY: current-density current-density-bad r14-current-density r21-current-density
+# The analysis's current file leaves out connections on Metal1: its currents there cannot sum to
+# zero at about 40,000 nodes of each supply net, and it runs rail current through pin fingers. The
+# follow-pin rails are therefore judged by a model of each rail between its via stacks, with the
+# cells' power and the stacks' voltages of the same sign-off.
+.PHONY: current-density current-density-bad rail-current-bad r14-current-density r21-current-density
 KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 CURRENT_DENSITY_SCALE := 1.25
+CURRENT_DENSITY_SUPPLY_V := 1.2
 CURRENT_DENSITY_DEF ?= $(FINAL_DEF)
 CURRENT_DENSITY_IR ?= $(IR_DIR)
 CURRENT_DENSITY_OUT ?= $(BUILD_DIR)/current_density
 current_density = python3 scripts/current_density.py --def $(1) --current $(2)/VDD.current.csv --current $(2)/VSS.current.csv \
-    --tech-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) --scale $(CURRENT_DENSITY_SCALE) --via-unit cut --out $(3)
-current-density: scripts/current_density.py
-	$(call current_density,$(CURRENT_DENSITY_DEF),$(CURRENT_DENSITY_IR),$(CURRENT_DENSITY_OUT))
+    --tech-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) --scale $(CURRENT_DENSITY_SCALE) --via-unit cut \
+    --by-rail-model Metal1 --out $(3)
+rail_current = python3 scripts/rail_current.py --def $(1) --tech-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) \
+    --power $(2)/../power/instances.tsv --voltage $(2)/VDD.voltage.csv --voltage $(2)/VSS.voltage.csv \
+    --supply-v $(CURRENT_DENSITY_SUPPLY_V) --scale $(4) --out $(3)
+current-density: scripts/current_density.py scripts/rail_current.py
+	status=0; $(call current_density,$(CURRENT_DENSITY_DEF),$(CURRENT_DENSITY_IR),$(CURRENT_DENSITY_OUT)) || status=1; \
+	    $(call rail_current,$(CURRENT_DENSITY_DEF),$(CURRENT_DENSITY_IR),$(CURRENT_DENSITY_OUT),$(CURRENT_DENSITY_SCALE)) || status=1; \
+	    exit $$status
+
+# the rail model must fail on the same layout and analysis at three times the virus's power
+rail-current-bad: scripts/rail_current.py
+	@mkdir -p $(CURRENT_DENSITY_OUT)/bad
+	if $(call rail_current,$(CURRENT_DENSITY_DEF),$(CURRENT_DENSITY_IR),$(CURRENT_DENSITY_OUT)/bad,3.0) \
+	    > $(CURRENT_DENSITY_OUT)/bad/check.txt; then echo "the rails at three times the power passed"; exit 1; else test $$? -eq 1; fi
+	grep -E '^rail_current: FAIL (VDD|VSS) rail at \(' $(CURRENT_DENSITY_OUT)/bad/check.txt
 
 # release 1.4's final layout with the sign-off of make release-1.4, and release 2.1's filled
 # layout with its own sign-off
@@ -3201,9 +3220,9 @@ r16-match-margin: r16-fill scripts/match_margin.tcl
 	    MATCH_FIXED_NS=4.6 MATCH_OUT=$(R16_MATCH)/match_margin.tsv $(call layout,scripts/match_margin.tcl,$(R16_MATCH)/match_margin.log)
 
 # current density of the supply grid at the sign-off's currents
-r16-current-density: scripts/current_density.py
-	$(MAKE) current-density CURRENT_DENSITY_DEF=$(R16_DIR)/eco2/finish/$(DESIGN).def CURRENT_DENSITY_IR=$(R16_SIGNOFF_DIR)/ir \
-	    CURRENT_DENSITY_OUT=$(R16_DIR)/current_density
+r16-current-density: scripts/current_density.py scripts/rail_current.py
+	$(MAKE) current-density rail-current-bad CURRENT_DENSITY_DEF=$(R16_DIR)/eco2/finish/$(DESIGN).def \
+	    CURRENT_DENSITY_IR=$(R16_SIGNOFF_DIR)/ir CURRENT_DENSITY_OUT=$(R16_DIR)/current_density
 
 # release 1.6's sign-off, with its own checks beside it
 r16-signoff: r16-fill

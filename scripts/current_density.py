@@ -11,6 +11,9 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", 
 # node coordinates are written to 0.1 nm and the layout is on a 1 nm grid
 TOLERANCE = 0.002
 BIN_UM = 20.0
+# a node of the current file whose currents cannot sum to within this, in mA at the IR case's power
+BALANCE_MA = 0.02
+MAX_BALANCE_DEGREE = 16
 
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
@@ -666,12 +669,42 @@ class Worst:
             self.ratio, self.row = ratio, row
 
 
-def check_rail(net, path, layout, technology, scale, via_unit):
+def unbalanced_nodes(segments, threshold_ma, scale):
+    """Nodes of each layer at which no choice of the currents' directions lets them sum to zero.
+
+    The file gives each current without its direction, so a node balances when some choice of signs
+    brings the sum within the threshold; a cell injects far less than the threshold. Nodes with more
+    than MAX_BALANCE_DEGREE segments are counted apart."""
+    currents = defaultdict(list)
+    for layer, x0, y0, other_layer, x1, y1, current in segments:
+        currents[layer, x0, y0].append(current * 1000.0 * scale)
+        currents[other_layer, x1, y1].append(current * 1000.0 * scale)
+    unbalanced = defaultdict(int)
+    crowded = defaultdict(int)
+    worst = {}
+    for (layer, x, y), values in currents.items():
+        if len(values) > MAX_BALANCE_DEGREE:
+            crowded[layer] += 1
+            continue
+        sums = {0.0}
+        for value in values:
+            sums = {total + value for total in sums} | {total - value for total in sums}
+        residual = min(abs(total) for total in sums)
+        if residual > threshold_ma:
+            unbalanced[layer] += 1
+            if residual > worst.get(layer, (0.0,))[0]:
+                worst[layer] = (residual, x, y)
+    return unbalanced, crowded, worst
+
+
+def check_rail(net, path, layout, technology, scale, via_unit, model_layers):
     wires = defaultdict(Worst)
+    modelled = defaultdict(Worst)
     arrays = defaultdict(float)
     joined = 0
     detached = 0
-    for layer, x0, y0, other_layer, x1, y1, current in read_segments(path):
+    segments = read_segments(path)
+    for layer, x0, y0, other_layer, x1, y1, current in segments:
         current_ma = current * 1000.0 * scale
         if layer == other_layer:
             found = wire_under(layout, net, layer, x0, y0, x1, y1)
@@ -680,7 +713,7 @@ def check_rail(net, path, layout, technology, scale, via_unit):
             width, source = found
             joined += " and " in source
             limit = technology.limit_of(layer) * width
-            wires[layer].offer(current_ma / limit, (x0, y0, x1, y1, width, source, current_ma, limit))
+            (modelled if layer in model_layers else wires)[layer].offer(current_ma / limit, (x0, y0, x1, y1, width, source, current_ma, limit))
         else:
             cut, bottom_layer, top_layer = technology.cut_between(layer, other_layer)
             bottom, top = ((x0, y0), (x1, y1)) if layer == bottom_layer else ((x1, y1), (x0, y0))
@@ -700,7 +733,7 @@ def check_rail(net, path, layout, technology, scale, via_unit):
         ratios = {"cut": current_ma / per_cut, "cut-area": current_ma / per_area}
         vias[cut].offer(ratios[via_unit], (x, y, name, definition.cuts, definition.cut_area, current_ma, per_cut, per_area,
                                            ratios["cut"], ratios["cut-area"]))
-    return wires, vias, joined, detached, len(arrays)
+    return wires, vias, joined, detached, len(arrays), modelled, unbalanced_nodes(segments, BALANCE_MA, scale)
 
 
 def layer_order(technology, layers):
@@ -710,7 +743,7 @@ def layer_order(technology, layers):
 def report(rails, technology):
     wire_rows = []
     via_rows = []
-    for net, (wires, vias, joined, detached, arrays) in rails.items():
+    for net, (wires, vias, joined, detached, arrays, modelled, balance) in rails.items():
         for layer in layer_order(technology, wires):
             x0, y0, x1, y1, width, source, current, limit = wires[layer].row
             wire_rows.append([net, layer, f"({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f})", source, f"{width:.2f}",
@@ -745,6 +778,9 @@ def main():
     parser.add_argument("--scale", type=float, required=True, help="factor from the analysed power to the IR case's power")
     parser.add_argument("--via-unit", choices=("cut", "cut-area"), required=True,
                         help="cut-layer limit in mA per cut or in mA per um2 of cut; the other reading is reported beside it")
+    parser.add_argument("--by-rail-model", action="append", default=[], metavar="LAYER",
+                        help="routing layer of the follow-pin rails, whose segments in the current file are reported "
+                             "but judged by scripts/rail_current.py")
     parser.add_argument("--out", required=True, help="folder for current_density.rst and current_density.tsv")
     arguments = parser.parse_args()
 
@@ -759,7 +795,12 @@ def main():
             fail(f"two current files for {net}: {rails[net]} and {path}")
         rails[net] = path
     layout = Layout(arguments.def_path, technology, macros, list(rails))
-    results = {net: check_rail(net, path, layout, technology, arguments.scale, arguments.via_unit) for net, path in rails.items()}
+    for layer in arguments.by_rail_model:
+        if technology.kind.get(layer) != "ROUTING":
+            fail(f"{layer} is no routing layer of {arguments.tech_lef}")
+    model_layers = set(arguments.by_rail_model)
+    results = {net: check_rail(net, path, layout, technology, arguments.scale, arguments.via_unit, model_layers)
+               for net, path in rails.items()}
 
     wire_rows, via_rows = report(results, technology)
     reading = "mA per cut" if arguments.via_unit == "cut" else "mA per um2 of cut"
@@ -777,9 +818,27 @@ def main():
         rst_table(VIA_HEADER, via_rows),
         "",
     ]
-    for net, (wires, vias, joined, detached, arrays) in results.items():
-        text.append(f"{net}: {sum(worst.count for worst in wires.values())} wire segments ({joined} across two touching shapes, "
+    for net, (wires, vias, joined, detached, arrays, modelled, balance) in results.items():
+        text.append(f"{net}: {sum(worst.count for worst in wires.values())} wire segments judged ({joined} across two touching shapes, "
                     f"judged at the narrower one) and {arrays} via arrays ({detached} via segments with neither end on the array's pads).")
+    text.append("")
+    for net, (wires, vias, joined, detached, arrays, modelled, balance) in results.items():
+        unbalanced, crowded, worst = balance
+        for layer in layer_order(technology, set(unbalanced) | set(crowded) | set(modelled)):
+            line = (f"{net} {layer}: {unbalanced.get(layer, 0)} nodes of the current file whose currents cannot sum to within "
+                    f"{BALANCE_MA:g} mA")
+            if layer in worst:
+                residual, x, y = worst[layer]
+                line += f" (worst {residual:.3f} mA at ({x:.2f}, {y:.2f}))"
+            if crowded.get(layer):
+                line += f", {crowded[layer]} nodes of more than {MAX_BALANCE_DEGREE} segments not summed"
+            if layer in modelled:
+                model = modelled[layer]
+                x0, y0, x1, y1, width, source, current, limit = model.row
+                line += (f"; its {model.count} wire segments are not judged here, because the rail model judges this layer; "
+                         f"read from the file the worst would be {model.ratio:.3f} of the limit, {current:.3f} mA in a "
+                         f"{width:.2f} um {source} at ({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f})")
+            text.append(line + ".")
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "current_density.rst").write_text("\n".join(text) + "\n")
@@ -793,7 +852,7 @@ def main():
     print("\n".join(text))
 
     failures = []
-    for net, (wires, vias, joined, detached, arrays) in results.items():
+    for net, (wires, vias, joined, detached, arrays, modelled, balance) in results.items():
         for layer in layer_order(technology, wires):
             worst = wires[layer]
             if worst.ratio > 1.0:
@@ -811,7 +870,8 @@ def main():
         print(f"current_density: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"current_density: PASS every wire and via array of {', '.join(rails)} within the limit, {reading} on cut layers")
+    judged_apart = f", {', '.join(sorted(model_layers))} left to the rail model" if model_layers else ""
+    print(f"current_density: PASS every wire and via array of {', '.join(rails)} within the limit, {reading} on cut layers{judged_apart}")
 
 
 if __name__ == "__main__":
