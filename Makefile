@@ -120,15 +120,16 @@ NEEDS.handoff-1.1 = $(NEEDS.eco) $(NEEDS.handoff-views)
 NEEDS.handoff = $(NEEDS.eco2) $(NEEDS.handoff-views)
 NEEDS.eco2-checks = $(NEEDS.eco2) $(call needs_of,clock-tree scan-shift xcheck power handoff-views)
 NEEDS.eco2-signoff = $(NEEDS.eco2-checks) $(NEEDS_SIGNOFF_BENCH) $(NEEDS.ir-maps)
-NEEDS.signoff = $(NEEDS.r16-signoff)
+NEEDS.signoff = $(NEEDS.r16-signoff) $(NEEDS.r23-signoff)
 NEEDS.release-1.1 = $(NEEDS.eco-signoff)
 NEEDS.release-1.2 = $(NEEDS.eco2-signoff)
-NEEDS.release = $(NEEDS.release-1.6)
+NEEDS.release = $(NEEDS.release-1.6) $(NEEDS.release-2.3)
 NEEDS.all = $(NEEDS.release)
 NEEDS.model-tests = program:python3 module:pytest
 NEEDS.needs-bad = program:python3
 NEEDS.ci-flow = $(call needs_of,place stitch check-floorplan check-floorplan-bad equiv sdc-check sdc-read-bad)
-NEEDS.ci = $(call needs_of,needs-bad r16-function-signoff r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad r16-ci-flow r16-early model-tests)
+NEEDS.ci = $(call needs_of,needs-bad r16-function-signoff r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad r16-ci-flow r16-early \
+    r23-function-signoff r23-bench-bad r23-reset-flags r23-reset-flags-bad r23-reset-tap r23-reset-tap-bad r23-ci-flow r23-early model-tests)
 NEEDS.eco2-config = $(NEEDS.eco-function-signoff) env:FLOW_HOME env:PDK_ROOT
 NEEDS.chip-layers = pyexe-module:klayout.db
 NEEDS.chip-layers-bad = $(NEEDS.chip-layers)
@@ -280,6 +281,32 @@ NEEDS.r16-current-density = $(NEEDS.current-density)
 NEEDS.r16-match-margin = $(NEEDS.eco2) program:patch
 NEEDS.drc-extra-1.6 = $(NEEDS.drc-extra) program:patch
 NEEDS.release-1.6 = $(NEEDS.r16-signoff) $(NEEDS.handoff) $(NEEDS.r16-picture)
+NEEDS.r23-source = $(NEEDS.eco-source)
+$(foreach goal,r23-bench r23-bench-bad r23-reset-flags r23-reset-flags-bad r23-reset-tap r23-reset-tap-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco-source) $(call needs_tools,simulation) $(NEEDS_MODELS)))
+NEEDS.r23-reset-flags += program:verilator
+NEEDS.r23-reset-flags-bad += program:verilator
+NEEDS.r23-reset-tap += program:verilator
+NEEDS.r23-reset-tap-bad += program:verilator program:sed
+NEEDS.r23-function-signoff = $(NEEDS.eco-function-signoff)
+$(foreach goal,r23-pins r23-pin-table r23-pin-table-check,$(eval NEEDS.$(goal) = program:python3))
+NEEDS.r23-pin-table += $(NEEDS.eco2)
+NEEDS.r23-pin-table-check += $(NEEDS.eco2) program:diff
+$(foreach goal,r23-synth r23-floorplan r23-place r23-cts r23-route r23-finish,$(eval NEEDS.$(goal) = $$(NEEDS.finish) program:patch))
+NEEDS.r23-ci-flow = $(NEEDS.ci-flow) program:patch
+NEEDS.r23-early = $(NEEDS.r23-ci-flow) $(NEEDS.early)
+$(foreach goal,r23-fill r23-fill-bound release-2.3-hashes r23-gate-check r23-gate-check-bad r23-spare-clock-power r23-pins-check r23-pins-check-bad,$(eval NEEDS.$(goal) = $$(NEEDS.eco2) program:patch))
+NEEDS.r23-pins-check-bad += program:awk
+NEEDS.r23-lef-bad = $(NEEDS.handoff) program:awk
+NEEDS.r23-checks = $(NEEDS.r22-checks) $(NEEDS.r23-bench)
+NEEDS.r23-decap-report = $(NEEDS.r22-decap-report)
+NEEDS.r23-power = $(NEEDS.r22-power)
+NEEDS.r23-signoff = $(NEEDS.r22-signoff) $(NEEDS.r23-bench)
+NEEDS.r23-picture = $(NEEDS.r22-picture)
+NEEDS.handoff-2.3 = $(NEEDS.handoff)
+NEEDS.r23-current-density = $(NEEDS.current-density)
+NEEDS.r23-match-margin = $(NEEDS.eco2) program:patch
+NEEDS.drc-extra-2.3 = $(NEEDS.drc-extra) program:patch
+NEEDS.release-2.3 = $(NEEDS.r23-signoff) $(NEEDS.handoff) $(NEEDS.r23-picture)
 NEEDS.tool-versions = $(call needs_tools,synthesis layout simulation equivalence)
 
 NEEDS_CHECK ?= 1
@@ -496,7 +523,8 @@ model-tests:
 	python3 -m pytest -q tests
 
 # the test command of continuous integration
-ci: needs-bad r16-function-signoff r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad r16-ci-flow r16-early
+ci: needs-bad r16-function-signoff r16-bench-bad r16-reset-flags r16-reset-flags-bad r16-reset-tap r16-reset-tap-bad r16-ci-flow r16-early \
+    r23-function-signoff r23-bench-bad r23-reset-flags r23-reset-flags-bad r23-reset-tap r23-reset-tap-bad r23-ci-flow r23-early
 	$(MAKE) model-tests
 
 # placed netlist, once as laid out and once without the scan outputs
@@ -637,9 +665,10 @@ release-1.0: finish $(OWN_CHECKS)
 release-1.0-hashes: $(FINAL_DEF) $(FINAL_GDS) scripts/layout_hash.py
 	python3 scripts/layout_hash.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --record $(ECO_START_RECORD)
 
-# the delivered release from a clean checkout to its filled GDS, with its sign-off and own checks;
+# the delivered releases from a clean checkout to their filled GDS, with their sign-off and own checks;
 # the earlier releases and their ECOs are built at the commit that the README names
-signoff: r16-signoff
+signoff:
+	status=0; $(MAKE) r16-signoff || status=1; $(MAKE) r23-signoff || status=1; exit $$status
 
 # release 1.1: ECO 1 from a clean checkout under the release bars, its own checks, and the
 # frozen files rebuilding release 1.0 to its recorded hashes
@@ -1503,9 +1532,10 @@ release-2.0: release-1.0-hashes release-1.1-hashes release-1.2-hashes grade-fill
 	    python3 scripts/layout_hash.py --def $(GRADE_DIR)/eco2/finish/$(DESIGN).def --gds $(GRADE_DIR)/eco2/finish/$(DESIGN).gds \
 	    --write $(GRADE_DIR)/release_2.0.sha256 || status=1; exit $$status
 
-# the latest release
+# the delivered releases, one after the other, each whatever the other's result
 .PHONY: release-1.2
-release: release-1.6
+release:
+	status=0; $(MAKE) release-1.6 || status=1; $(MAKE) release-2.3 || status=1; exit $$status
 
 # picture of the grade's routed block
 .PHONY: grade-picture
@@ -3291,3 +3321,314 @@ release-1.6: r16-fill
 	    $(MAKE) handoff-1.6 r16-lef-bad r16-picture || status=1; \
 	    python3 scripts/layout_hash.py --def $(R16_DIR)/eco2/finish/$(DESIGN).def --gds $(R16_DIR)/eco2/finish/$(DESIGN).gds \
 	    --write $(R16_DIR)/release_1.6.sha256 || status=1; exit $$status
+
+# release 2.3: release 2.2's grade at 160 MHz with release 1.6's head buffer and sampled reset
+# flags, laid out anew on release 2.2's outline and pins
+.PHONY: r23-source r23-bench r23-bench-bad r23-reset-flags r23-reset-flags-bad r23-reset-tap r23-reset-tap-bad r23-pins \
+    r23-pin-table r23-pin-table-check r23-pins-check r23-pins-check-bad r23-synth r23-floorplan r23-place r23-cts r23-route \
+    r23-finish r23-fill r23-function-signoff r23-ci-flow r23-early
+R23_DIR := $(BUILD_DIR)/release_2.3
+R23_PATCHES := $(R16_PATCHES) $(sort $(wildcard eco/release_2.3/*.patch))
+R23_SOURCE := $(R23_DIR)/source
+R23_RTL_FILES := $(R23_SOURCE)/rtl/tmu_revision_bit.sv $(patsubst rtl/%,$(R23_SOURCE)/rtl/%,$(FROZEN_RTL_FILES))
+R23_CONFIG := signoff/$(DESIGN)_r23.toml
+R23_CASE_FOLDER := tests/cases/release_2.3
+R23_CASES := $(wildcard $(R23_CASE_FOLDER)/*.hex)
+R23_BENCH_RUNS ?= $(basename $(notdir $(R23_CASES)))
+R23_PIN_TABLE := flow/pins_r22.tsv
+R23_PINS := $(R23_DIR)/pins/$(DESIGN).def
+R23_RELEASE_SETTINGS := flow/release_1.3.tcl flow/release_2.1.tcl flow/release_2.2.tcl flow/release_2.3.tcl
+R23_SDC_DIR := constraints/release_2.3
+R23_VARS = GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.3 RELEASE_SETTINGS="$(R23_RELEASE_SETTINGS)" SDC_DIR=$(R23_SDC_DIR) \
+    DECAP_REGIONS=flow/virus_regions_160.tsv RTL_FILES="$(R23_RTL_FILES)" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
+    POWER_WINDOW_PS="$(GRADE_POWER_WINDOW_PS)" PINS_FROM=$(R23_PINS) BENCH_CASES="$(R23_CASES)" CLOCK_SKEW_LIMIT=0.55 \
+    SYNTH_AS_RELEASED= HANDOFF_CONFIG=$(R23_CONFIG)
+R23_MAKE = $(MAKE) BUILD_DIR=$(R23_DIR) $(R23_VARS)
+
+$(eval $(call stamp,$(R23_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R23_PATCHES) $(R23_CASES) $(R23_SDC_DIR)/func.sdc $(R23_SDC_DIR)/period.sdc scripts/eco_source.py,release_2.3))
+$(R23_SOURCE)/design.json: $(R23_DIR)/source_inputs.sha256
+	python3 scripts/eco_source.py $(addprefix --patch ,$(R23_PATCHES)) --clock clk=$(GRADE_PERIOD_NS) --sdc $(R23_SDC_DIR)/func.sdc \
+	    --data '$(R23_CASE_FOLDER)/*.hex' $(addprefix --run ,$(R21_RUNS)) --out $(R23_SOURCE)
+r23-source: $(R23_SOURCE)/design.json
+
+# every case of release 2.3 on its RTL at the grade's period
+R23_BENCH_RTL ?= $(R23_RTL_FILES)
+R23_BENCH ?= $(R23_DIR)/bench
+$(R23_BENCH)/files.f: $(R23_SOURCE)/design.json
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(R23_BENCH_RTL) $(R23_SOURCE)/tb/tmu_tb.sv; \
+	  printf '%s\n' $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  printf -- '-v %s\n' $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v; } > $@
+$(R23_DIR)/%: BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
+$(R23_BENCH)/%.log: $(R23_BENCH)/files.f $(R23_CASE_FOLDER)/%.hex
+	$(call simulate,$<,$*,$@.new) || { grep -m 5 -E '^(MISMATCH|BENCH)' $@.new; exit 1; }
+	grep -qx 'NOTE case $(R23_CASE_FOLDER)/$*.hex' $@.new
+	tail -1 $@.new | grep -qx 'BENCH PASS'
+	mv $@.new $@
+r23-bench: $(foreach run,$(R23_BENCH_RUNS),$(R23_BENCH)/$(run).log)
+	@echo "r23-bench: $(words $(R23_BENCH_RUNS)) runs passed at $(GRADE_PERIOD_NS) ns"
+
+# release 2.2's RTL, in its own bench with its own IDCODE, must fail release 2.3's directed case
+# at the grade's period first at the burst of four edges of one domain in four cycles (segment 1),
+# and lose one edge there and nine of the burst of twelve (segment 2)
+R23_BAD := $(R23_DIR)/bench_bad
+r23-bench-bad: BENCH_PERIOD_NS = $(GRADE_PERIOD_NS)
+r23-bench-bad: $(R22_DIR)/bench/files.f
+	@mkdir -p $(R23_BAD)/r22_rtl
+	if $(call simulate,$<,directed +cases=$(R23_CASE_FOLDER),$(R23_BAD)/r22_rtl/directed.log); then \
+	    echo "r23-bench-bad: release 2.2's RTL passed"; exit 1; fi
+	tail -1 $(R23_BAD)/r22_rtl/directed.log | grep -qx 'BENCH FAIL'
+	grep -qx 'NOTE case $(R23_CASE_FOLDER)/directed.hex' $(R23_BAD)/r22_rtl/directed.log
+	grep -E '^MISMATCH ' $(R23_BAD)/r22_rtl/directed.log > $(R23_BAD)/r22_rtl/mismatches.txt
+	head -1 $(R23_BAD)/r22_rtl/mismatches.txt | grep -E '\(segment 1, cycle [0-9]+ of it\): status_late expected 0x0 seen 0x1$$'
+	test $$(grep -cE '\(segment 1, .*: edge_valid expected 0x1 seen 0x0$$' $(R23_BAD)/r22_rtl/mismatches.txt) -eq 1
+	test $$(grep -cE '\(segment 2, .*: edge_valid expected 0x1 seen 0x0$$' $(R23_BAD)/r22_rtl/mismatches.txt) -eq 9
+	if grep -F 'IDCODE' $(R23_BAD)/r22_rtl/mismatches.txt; then echo "r23-bench-bad: IDCODE differs"; exit 1; fi
+
+# the reset flags between the clocks at the grade's period, in the simulator and in Verilator
+R23_FLAGS := $(R23_DIR)/reset_flags
+R23_UNIT_PERIOD := +clk_period_ns=$(GRADE_PERIOD_NS)
+r23-reset-flags: $(R23_SOURCE)/design.json tb/tmu_reset_flag_tb.sv
+	@mkdir -p $(R23_FLAGS)
+	$(call reset_flag_files,$(R23_SOURCE),$(R23_FLAGS)/files.f)
+	$(call simulate_unit,$(R23_FLAGS)/files.f,tmu_reset_flag_tb $(R23_UNIT_PERIOD),$(R23_FLAGS)/simulator.log)
+	tail -1 $(R23_FLAGS)/simulator.log | grep -qx 'RESET FLAGS PASS'
+	$(call verilate_reset_flags,$(R23_FLAGS)/files.f,$(R23_FLAGS)/verilator)
+	$(R23_FLAGS)/verilator/tmu_reset_flag_tb $(R23_UNIT_PERIOD) > $(R23_FLAGS)/verilator.log 2>&1
+	grep -qx 'RESET FLAGS PASS' $(R23_FLAGS)/verilator.log
+	grep -h '^SUMMARY' $(R23_FLAGS)/simulator.log $(R23_FLAGS)/verilator.log
+
+# release 2.2's flags, set at once by the other side's reset, must fail both edge assertions
+R23_FLAGS_BAD := $(R23_FLAGS)/r22_rtl
+r23-reset-flags-bad: $(R22_SOURCE)/design.json tb/tmu_reset_flag_tb.sv
+	@mkdir -p $(R23_FLAGS_BAD)
+	$(call reset_flag_files,$(R22_SOURCE),$(R23_FLAGS_BAD)/files.f)
+	if $(call simulate_unit,$(R23_FLAGS_BAD)/files.f,tmu_reset_flag_tb $(R23_UNIT_PERIOD),$(R23_FLAGS_BAD)/simulator.log); then \
+	    echo "r23-reset-flags-bad: release 2.2's flags passed"; exit 1; fi
+	tail -1 $(R23_FLAGS_BAD)/simulator.log | grep -qx 'RESET FLAGS FAIL'
+	grep -m 1 -E 'u_mbist\.tap_in_reset changed to 1 at [0-9.]+ ns, between rising edges of clk' $(R23_FLAGS_BAD)/simulator.log
+	grep -m 1 -E 'u_tap\.core_in_reset changed to 1 at [0-9.]+ ns, between rising edges of tck' $(R23_FLAGS_BAD)/simulator.log
+	$(call verilate_reset_flags,$(R23_FLAGS_BAD)/files.f,$(R23_FLAGS_BAD)/verilator)
+	if $(R23_FLAGS_BAD)/verilator/tmu_reset_flag_tb $(R23_UNIT_PERIOD) > $(R23_FLAGS_BAD)/verilator.log 2>&1; then \
+	    echo "r23-reset-flags-bad: release 2.2's flags passed in Verilator"; exit 1; fi
+	grep -m 1 -E 'mbist_flag_at_clk_edge: u_mbist\.tap_in_reset changed to 1 at [0-9.]+ ns, between rising edges of clk' \
+	    $(R23_FLAGS_BAD)/verilator.log
+
+# the TAP's result when a core reset meets the copy of the pass bits, and a request left pending
+# over a core reset of the minimum length, at the grade's period
+R23_RESET_TAP := $(R23_DIR)/reset_tap
+r23-reset-tap: $(R23_SOURCE)/design.json tb/tmu_reset_tap_tb.sv
+	@mkdir -p $(R23_RESET_TAP)
+	$(call reset_tap_files,$(R23_SOURCE),$(R23_SOURCE)/rtl/tmu_tap.sv,$(R23_RESET_TAP)/files.f)
+	$(call simulate_unit,$(R23_RESET_TAP)/files.f,tmu_reset_tap_tb $(R23_UNIT_PERIOD),$(R23_RESET_TAP)/simulator.log)
+	tail -1 $(R23_RESET_TAP)/simulator.log | grep -qx 'RESET TAP PASS'
+	$(call verilate_reset_tap,$(R23_RESET_TAP)/files.f,$(R23_RESET_TAP)/verilator)
+	$(R23_RESET_TAP)/verilator/tmu_reset_tap_tb $(R23_UNIT_PERIOD) > $(R23_RESET_TAP)/verilator.log 2>&1
+	grep -qx 'RESET TAP PASS' $(R23_RESET_TAP)/verilator.log
+	grep -h '^SUMMARY' $(R23_RESET_TAP)/simulator.log $(R23_RESET_TAP)/verilator.log
+
+# the failing cases of release 1.6 at the grade's period: a TAP without done_previous shows done
+# with every pass bit at 0, and wires of 8 ns each, over the margin of two core periods of 12.5 ns,
+# let the core start a withdrawn test; release 2.2's TAP, which takes the core reset at once, makes
+# no copy at the third tck edge after done when the reset comes up to 52.5 ns ahead of that edge
+R23_RESET_TAP_BAD := $(R23_RESET_TAP)/bad
+R23_EARLY_RESULT := $(R23_RESET_TAP_BAD)/early_result
+R23_LONG_WIRES := $(R23_RESET_TAP_BAD)/long_wires
+R23_TAP_R22 := $(R23_RESET_TAP_BAD)/r22_rtl
+r23-reset-tap-bad: $(R23_SOURCE)/design.json $(R22_SOURCE)/design.json tb/tmu_reset_tap_tb.sv
+	@mkdir -p $(R23_EARLY_RESULT) $(R23_LONG_WIRES) $(R23_TAP_R22)
+	sed 's/end else if (returning && !done_tck && !done_previous) begin/end else if (returning \&\& !done_tck) begin/' \
+	    $(R23_SOURCE)/rtl/tmu_tap.sv > $(R23_EARLY_RESULT)/tmu_tap.sv
+	grep -qxF '      end else if (returning && !done_tck) begin' $(R23_EARLY_RESULT)/tmu_tap.sv
+	$(call reset_tap_files,$(R23_SOURCE),$(R23_EARLY_RESULT)/tmu_tap.sv,$(R23_EARLY_RESULT)/files.f)
+	if $(call simulate_unit,$(R23_EARLY_RESULT)/files.f,tmu_reset_tap_tb $(R23_UNIT_PERIOD),$(R23_EARLY_RESULT)/simulator.log); then \
+	    echo "r23-reset-tap-bad: the TAP without done_previous passed"; exit 1; fi
+	tail -1 $(R23_EARLY_RESULT)/simulator.log | grep -qx 'RESET TAP FAIL'
+	grep -m 1 -E 'TAP shows done with pass 0x0000 at [0-9.]+ ns, where the test passed with 0xffff' $(R23_EARLY_RESULT)/simulator.log
+	if grep -F 'u_mbist left IDLE' $(R23_EARLY_RESULT)/simulator.log; then exit 1; fi
+	$(call verilate_reset_tap,$(R23_EARLY_RESULT)/files.f,$(R23_EARLY_RESULT)/verilator)
+	if $(R23_EARLY_RESULT)/verilator/tmu_reset_tap_tb $(R23_UNIT_PERIOD) > $(R23_EARLY_RESULT)/verilator.log 2>&1; then \
+	    echo "r23-reset-tap-bad: the TAP without done_previous passed in Verilator"; exit 1; fi
+	grep -m 1 -E 'result_pass_when_done: TAP shows done with pass 0x0000 at [0-9.]+ ns' $(R23_EARLY_RESULT)/verilator.log
+	$(call reset_tap_files,$(R23_SOURCE),$(R23_SOURCE)/rtl/tmu_tap.sv,$(R23_LONG_WIRES)/files.f)
+	if $(call simulate_unit,$(R23_LONG_WIRES)/files.f,tmu_reset_tap_tb $(R23_UNIT_PERIOD) +reset_wire_ns=8 +request_wire_ns=8,$(R23_LONG_WIRES)/simulator.log); then \
+	    echo "r23-reset-tap-bad: wires of 8 ns passed"; exit 1; fi
+	tail -1 $(R23_LONG_WIRES)/simulator.log | grep -qx 'RESET TAP FAIL'
+	grep -m 1 -E 'u_mbist left IDLE at [0-9.]+ ns after the core reset at [0-9.]+ ns, with no request accepted since' $(R23_LONG_WIRES)/simulator.log
+	grep -m 1 -E '8\.000 ns, 0\.050 ns after tck, 0\.050 ns before clk: request falls in the core -[0-9.]+ ns before it is sampled' \
+	    $(R23_LONG_WIRES)/simulator.log
+	if grep -F 'TAP shows done' $(R23_LONG_WIRES)/simulator.log; then exit 1; fi
+	$(call verilate_reset_tap,$(R23_LONG_WIRES)/files.f,$(R23_LONG_WIRES)/verilator)
+	if $(R23_LONG_WIRES)/verilator/tmu_reset_tap_tb $(R23_UNIT_PERIOD) +reset_wire_ns=8 +request_wire_ns=8 > $(R23_LONG_WIRES)/verilator.log 2>&1; then \
+	    echo "r23-reset-tap-bad: wires of 8 ns passed in Verilator"; exit 1; fi
+	grep -m 1 -E 'no_start_after_reset: u_mbist left IDLE at [0-9.]+ ns after the core reset' $(R23_LONG_WIRES)/verilator.log
+	$(call reset_tap_files,$(R22_SOURCE),$(R22_SOURCE)/rtl/tmu_tap.sv,$(R23_TAP_R22)/files.f)
+	if $(call simulate_unit,$(R23_TAP_R22)/files.f,tmu_reset_tap_tb $(R23_UNIT_PERIOD),$(R23_TAP_R22)/simulator.log); then \
+	    echo "r23-reset-tap-bad: release 2.2's TAP passed"; exit 1; fi
+	tail -1 $(R23_TAP_R22)/simulator.log | grep -qx 'RESET TAP FAIL'
+	grep -m 1 -E 'reset 51\.000 ns before the copy: the copy took place at [0-9.]+ ns, not at the edge placed at [0-9.]+ ns' \
+	    $(R23_TAP_R22)/simulator.log
+
+r23-function-signoff: r23-source
+	signoff run $(R23_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/r23_function -j $(TOOL_THREADS)
+
+# release 2.2's pins, which it copies from release 1.2's final layout as releases 2.0 and 2.1 do; the
+# table is generated and committed, so that release 2.3 builds without the layouts of the earlier releases
+r23-pin-table: scripts/pin_table.py release-1.2-hashes
+	python3 scripts/pin_table.py extract --def $(ECO2)/finish/$(DESIGN).def --out $(R23_PIN_TABLE) \
+	    --origin "release 1.2's final layout, whose pins releases 2.0 to 2.2 copy, by make r23-pin-table"
+r23-pin-table-check: scripts/pin_table.py release-1.2-hashes
+	@mkdir -p $(R23_DIR)/pins
+	python3 scripts/pin_table.py extract --def $(ECO2)/finish/$(DESIGN).def --out $(R23_DIR)/pins/release_1.2.tsv \
+	    --origin "release 1.2's final layout, whose pins releases 2.0 to 2.2 copy, by make r23-pin-table"
+	diff $(R23_PIN_TABLE) $(R23_DIR)/pins/release_1.2.tsv
+	@echo "r23-pin-table-check: $(R23_PIN_TABLE) holds the pins of release 1.2's layout"
+
+$(R23_PINS): $(R23_PIN_TABLE) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py def --table $< --design $(DESIGN) --out $@
+r23-pins: $(R23_PINS)
+
+# the layout stages, from the pins of the table
+r23-synth r23-floorplan r23-place r23-cts r23-route r23-finish: r23-%: r23-source $(R23_PINS)
+	$(R23_MAKE) $*
+
+# the checks of continuous integration on release 2.3: the flow through global placement with
+# its checks and the equivalence proof, and the early sign-off on the placed layout
+r23-ci-flow: r23-source $(R23_PINS)
+	$(R23_MAKE) ci-flow
+r23-early: r23-ci-flow
+	signoff run $(R23_CONFIG) --early $(R23_DIR)/place/4_place.def --out $(BUILD_DIR)/signoff/r23_early -j $(TOOL_THREADS)
+
+# the last violations are repaired on the routed layout, which is then filled as release 2.2 was
+R23_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R23_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
+    ECO_HOLD_START=$(R23_DIR)/finish/7_final.odb
+R23_FILL_VARS = $(R23_ECO_VARS) ECO2_START_DIR=$(R23_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R23_CONFIG) \
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish"
+R23_LAYOUT := $(R23_DIR)/eco2/layout
+r23-fill: r23-source $(R23_PINS)
+	$(R23_MAKE) $(R23_FILL_VARS) eco2-layout
+
+# the filled layout keeps every pin of the table, shape and place; a copy of the table with one
+# pin moved must be refused
+r23-pins-check: r23-fill scripts/pin_table.py
+	python3 scripts/pin_table.py compare --def $(R23_DIR)/eco2/finish/$(DESIGN).def --table $(R23_PIN_TABLE)
+r23-pins-check-bad: r23-fill scripts/pin_table.py
+	@mkdir -p $(R23_DIR)/pins/bad
+	awk -F '\t' 'BEGIN {OFS = "\t"} $$1 == "match_valid" {$$10 = $$10 + 420} {print}' $(R23_PIN_TABLE) > $(R23_DIR)/pins/bad/moved.tsv
+	if python3 scripts/pin_table.py compare --def $(R23_DIR)/eco2/finish/$(DESIGN).def --table $(R23_DIR)/pins/bad/moved.tsv \
+	    > $(R23_DIR)/pins/bad/check.txt 2>&1; then echo "the moved pin passed"; exit 1; fi
+	grep -F 'pin_table: FAIL match_valid' $(R23_DIR)/pins/bad/check.txt
+
+# power of both workloads on the filled layout at every corner, with the sustained run at the
+# typical corner held to release 2.2's 130.0 mW
+.PHONY: r23-power r23-checks r23-gate-check r23-gate-check-bad r23-fill-bound r23-decap-report r23-spare-clock-power \
+    r23-match-margin r23-signoff release-2.3-hashes r23-picture handoff-2.3 r23-lef-bad r23-current-density \
+    release-2.3 drc-extra-2.3
+r23-power: r23-fill scripts/power_target.py
+	$(MAKE) BUILD_DIR=$(R23_LAYOUT) $(R23_VARS) SCAN_NETLIST=$(R23_LAYOUT)/finish/$(DESIGN).v POWER_BENCH=$(R23_SOURCE)/tb/tmu_tb.sv \
+	    power power-bad
+	python3 scripts/power_target.py --power $(R23_LAYOUT)/power/power.tsv --max-mw $(R22_POWER_MAX_MW) | tee $(R23_LAYOUT)/power/target.txt
+
+# own checks on the filled layout: those of release 2.2, with the pins held to the table
+R23_CHECKS := check-floorplan $(ECO2_CHECKS) spare-check spare-check-bad spare-clocked-bad
+R23_SPARE_BAD_CLUSTER ?= 0
+r23-checks: r23-fill r23-bench r23-bench-bad r23-reset-flags r23-reset-flags-bad r23-reset-tap r23-reset-tap-bad
+	$(R23_MAKE) $(R23_FILL_VARS) eco2-rules-bad eco2-front-fill-bad
+	$(MAKE) BUILD_DIR=$(R23_LAYOUT) $(R23_VARS) SCAN_NETLIST=$(R23_LAYOUT)/finish/$(DESIGN).v \
+	    ROUTED_SPEF=$(R23_DIR)/eco1/route/3_route.spef XCHECK_RTL="$(R23_RTL_FILES)" POWER_BENCH=$(R23_SOURCE)/tb/tmu_tb.sv \
+	    SPARE_CHECK_ARGS=--clocked-flops SPARE_BAD_CLUSTER=$(R23_SPARE_BAD_CLUSTER) $(R23_CHECKS)
+	$(MAKE) r23-pins-check r23-pins-check-bad r23-gate-check r23-gate-check-bad
+
+r23-gate-check: r23-fill scripts/gate_check.py
+	python3 scripts/gate_check.py --def $(R23_DIR)/eco2/finish/$(DESIGN).def --out $(R23_DIR)/gate_check/gates.tsv
+r23-gate-check-bad: r23-fill scripts/gate_check.py
+	@mkdir -p $(R23_DIR)/gate_check/bad
+	python3 scripts/def_rewire.py --def $(R23_DIR)/eco2/finish/$(DESIGN).def --pin 'u_realign.u_restart_gate.u_cell/SCE' \
+	    --net test_mode --out $(R23_DIR)/gate_check/bad/$(DESIGN).def
+	if python3 scripts/gate_check.py --def $(R23_DIR)/gate_check/bad/$(DESIGN).def --out $(R23_DIR)/gate_check/bad/gates.tsv \
+	    > $(R23_DIR)/gate_check/bad/check.txt; then echo "the gate on test_mode passed"; exit 1; fi
+	grep -F 'gate_check: FAIL u_realign.u_restart_gate.u_cell: test enable from' $(R23_DIR)/gate_check/bad/check.txt
+
+# timing with the fill held at ground: setup at least +0.05 ns in every mode, hold at least +0.050 ns
+R23_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)_r23
+r23-fill-bound: r23-fill
+	$(R23_MAKE) FILL_BOUND_BASE=$(R23_DIR)/eco1/finish/$(DESIGN).def FILL_BOUND_DEF=$(R23_DIR)/eco2/finish/$(DESIGN).def \
+	    FILL_BOUND_SIGNOFF=$(R23_SIGNOFF_DIR) FILL_BOUND_SETUP_MIN=0.05 FILL_BOUND_SETUP_MODES="func shift mbist" fill-bound fill-bound-bad
+
+r23-decap-report: r23-fill scripts/added_leakage.py
+	$(MAKE) BUILD_DIR=$(R23_LAYOUT) $(R23_VARS) DECAP_POWER=$(R23_SIGNOFF_DIR)/power/instances.tsv decap-report decap-report-bad
+	python3 scripts/added_leakage.py --def $(R23_LAYOUT)/finish/$(DESIGN).def $(LEAKAGE_LIBERTY) --out $(R23_LAYOUT)/decap/added_leakage.tsv
+
+r23-spare-clock-power: r23-fill scripts/spare_clock_power.py
+	@mkdir -p $(R23_DIR)/spare_clock
+	python3 scripts/spare_clock_power.py --def $(R23_DIR)/eco2/finish/$(DESIGN).def --power $(R23_SIGNOFF_DIR)/power/instances.tsv \
+	    --out $(R23_DIR)/spare_clock/spare_clock_power.txt
+
+# the match interface's worst slack at the slow corner with the sign-off's parasitics
+R23_MATCH := $(R23_DIR)/match_margin
+r23-match-margin: r23-fill scripts/match_margin.tcl
+	@mkdir -p $(R23_MATCH)
+	GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.3 MATCH_DB=$(R23_DIR)/eco2/finish/7_final.odb \
+	    MATCH_SPEF=$(R23_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef MATCH_FIXED_NS=4.6 MATCH_OUT=$(R23_MATCH)/match_margin.tsv \
+	    $(call layout,scripts/match_margin.tcl,$(R23_MATCH)/match_margin.log)
+
+# current density of the supply grid at the sign-off's currents
+r23-current-density: scripts/current_density.py scripts/rail_current.py
+	$(MAKE) current-density rail-current-bad CURRENT_DENSITY_DEF=$(R23_DIR)/eco2/finish/$(DESIGN).def \
+	    CURRENT_DENSITY_IR=$(R23_SIGNOFF_DIR)/ir CURRENT_DENSITY_OUT=$(R23_DIR)/current_density
+
+# release 2.3's sign-off, with its own checks beside it
+r23-signoff: r23-fill
+	status=0; $(MAKE) r23-checks r23-power || status=1; \
+	    signoff run $(R23_CONFIG) --record --out $(R23_SIGNOFF_DIR) -j $(TOOL_THREADS) || status=1; \
+	    $(MAKE) r23-fill-bound r23-decap-report r23-spare-clock-power r23-current-density || status=1; \
+	    $(MAKE) BUILD_DIR=$(R23_LAYOUT) $(R23_VARS) SIGNOFF_PARASITICS=$(R23_SIGNOFF_DIR)/parasitics clock-tree-signoff || status=1; \
+	    $(MAKE) BUILD_DIR=$(R23_LAYOUT) $(R23_VARS) SPARE_LEAVES_DB=$(R23_DIR)/eco2/finish/7_final.odb SPARE_LEAVES_CLOCKED=1 \
+	    SPARE_LEAVES_PARASITICS=$(R23_SIGNOFF_DIR)/parasitics spare-leaves spare-leaves-bad spare-clock-bad || status=1; \
+	    $(MAKE) ir-maps ir-maps-bad IR_DIR=$(R23_SIGNOFF_DIR)/ir IRMAP=$(R23_DIR)/irmap IR_CONFIG=$(R23_CONFIG) || status=1; \
+	    $(MAKE) r23-match-margin mutant-104-proof mutant-104-proof-bad MUTANTS_DIR=$(R23_SIGNOFF_DIR)/mutants \
+	    MUTANT_NETLIST_PROOF=$(R23_DIR)/mutant_netlist_proof || status=1; \
+	    exit $$status
+
+# the layout that make builds for release 2.3 must be the released one, DEF and GDS
+release-2.3-hashes: r23-fill scripts/layout_hash.py
+	python3 scripts/layout_hash.py --def $(R23_DIR)/eco2/finish/$(DESIGN).def --gds $(R23_DIR)/eco2/finish/$(DESIGN).gds \
+	    --record eco/release_2.3.sha256
+
+r23-picture: r23-fill scripts/spare_decap_map.py
+	$(MAKE) BUILD_DIR=$(R23_LAYOUT) $(R23_VARS) routed-picture
+	python3 scripts/spare_decap_map.py --def $(R23_LAYOUT)/finish/$(DESIGN).def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --picture $(R23_LAYOUT)/finish/layout.png --title "release 2.3" --out $(R23_LAYOUT)/finish/spares_decap.png
+
+# the views of release 2.3, whose abstract keeps release 2.2's outline and a supply shape on each
+# feed point; its pins are held to the table by r23-pins-check
+R23_LEF := $(R23_LAYOUT)/handoff/$(DESIGN).lef
+R23_OUTLINE = $(shell awk '$$1 == "set" && $$2 ~ /^die_(width|height)$$/ {print $$3}' flow/settings.tcl)
+handoff-2.3: r23-fill
+	$(MAKE) BUILD_DIR=$(R23_LAYOUT) $(R23_VARS) handoff-views
+	python3 scripts/lef_compare.py --lef $(R23_LEF) --reference $(R23_LEF) --macro $(DESIGN) --outline $(R23_OUTLINE) \
+	    --taps $(R23_LAYOUT)/grid/feed_points.txt | tee $(R23_LAYOUT)/handoff/lef_compare.txt
+	grep -q '^ *sg13g2_dfrbp_1 spare_c000_flop ' $(R23_LAYOUT)/handoff/$(DESIGN).v
+
+# the comparison must fail on a copy of the abstract 2 um narrower
+r23-lef-bad: handoff-2.3
+	@mkdir -p $(R23_DIR)/lef_bad
+	awk '$$1 == "SIZE" {$$2 = $$2 - 2} {print}' $(R23_LEF) > $(R23_DIR)/lef_bad/$(DESIGN).lef
+	if python3 scripts/lef_compare.py --lef $(R23_DIR)/lef_bad/$(DESIGN).lef --reference $(R23_LEF) --macro $(DESIGN) \
+	    --outline $(R23_OUTLINE) --taps $(R23_LAYOUT)/grid/feed_points.txt > $(R23_DIR)/lef_bad/check.txt; then \
+	    echo "the narrower abstract passed"; exit 1; fi
+	grep -E '^lef_compare: FAIL outline .* against' $(R23_DIR)/lef_bad/check.txt
+
+# the kit's extra rules on the filled GDS
+drc-extra-2.3: r23-fill $(BUILD_DIR)/drc_extra/$(DESIGN)_r23.toml
+	signoff run $(BUILD_DIR)/drc_extra/$(DESIGN)_r23.toml --only drc --out $(BUILD_DIR)/signoff/drc_extra_r23 -j $(TOOL_THREADS)
+
+# release 2.3 from a clean checkout: from synthesis to the filled GDS with its own checks and
+# sign-off, the current density, its views and picture
+release-2.3: r23-fill
+	status=0; $(MAKE) r23-signoff R23_SIGNOFF_DIR=$(BUILD_DIR)/signoff/release_r23 || status=1; \
+	    $(MAKE) handoff-2.3 r23-lef-bad r23-picture || status=1; \
+	    python3 scripts/layout_hash.py --def $(R23_DIR)/eco2/finish/$(DESIGN).def --gds $(R23_DIR)/eco2/finish/$(DESIGN).gds \
+	    --write $(R23_DIR)/release_2.3.sha256 || status=1; exit $$status

@@ -2,7 +2,6 @@
 
 module tmu_reset_flag_tb;
 
-  localparam real CLK_PERIOD_NS = 7.142;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam real RESET_NS = 150.0;
   localparam real SETTLE_NS = 260.0;
@@ -10,6 +9,17 @@ module tmu_reset_flag_tb;
   localparam int TEST_MODE_PULSES = 8;
   // steps of the golden ratio spread the pulses evenly over the phases of a period
   localparam real PHASE_STEP = 0.6180339887;
+
+  // the core clock's period, the block's by default and the 160 MHz grade's with +clk_period_ns=6.25
+  localparam real BLOCK_PERIOD_NS = 7.142;
+
+  function automatic real period_from_plusargs();
+    real period;
+    if (!$value$plusargs("clk_period_ns=%f", period)) period = BLOCK_PERIOD_NS;
+    return period;
+  endfunction
+
+  real clk_period_ns = period_from_plusargs();
 
   logic clk = 1'b0;
   logic tck = 1'b0;
@@ -58,7 +68,7 @@ module tmu_reset_flag_tb;
 
   // clocks
   initial begin
-    forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
   // tck is free-running and unrelated to clk
@@ -162,11 +172,11 @@ module tmu_reset_flag_tb;
   // trst_n falls and rises at a phase of clk, and the next pulse waits for every flag to settle
   task automatic pulse_trst(input int index);
     @(posedge clk);
-    #(phase(index, CLK_PERIOD_NS));
+    #(phase(index, clk_period_ns));
     trst_n = 1'b0;
     #(RESET_NS);
     @(posedge clk);
-    #(phase(index + 7 * PULSES, CLK_PERIOD_NS));
+    #(phase(index + 7 * PULSES, clk_period_ns));
     trst_n = 1'b1;
     #(SETTLE_NS + phase(index, TCK_PERIOD_NS));
   endtask
@@ -179,12 +189,12 @@ module tmu_reset_flag_tb;
     @(posedge tck);
     #(phase(index + 7 * PULSES, TCK_PERIOD_NS));
     core_rst_n = 1'b1;
-    #(SETTLE_NS + phase(index, CLK_PERIOD_NS));
+    #(SETTLE_NS + phase(index, clk_period_ns));
   endtask
 
   task automatic set_test_mode(input bit value);
     @(posedge clk);
-    #(CLK_PERIOD_NS / 3.0);
+    #(clk_period_ns / 3.0);
     test_mode = value;
     #(SETTLE_NS);
   endtask

@@ -2,7 +2,6 @@
 
 module tmu_reset_tap_tb;
 
-  localparam real CLK_PERIOD_NS = 7.142;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam real RESET_NS = 150.0;
   localparam real SETTLE_NS = 500.0;
@@ -12,6 +11,17 @@ module tmu_reset_tap_tb;
   localparam logic [15:0] PASS_ALL = 16'hFFFF;
   localparam logic [19:0] STATUS_WITHDRAWN = 20'h00000;
   localparam logic [19:0] STATUS_PASSED = {4'b0001, PASS_ALL};
+
+  // the core clock's period, the block's by default and the 160 MHz grade's with +clk_period_ns=6.25
+  localparam real BLOCK_PERIOD_NS = 7.142;
+
+  function automatic real period_from_plusargs();
+    real period;
+    if (!$value$plusargs("clk_period_ns=%f", period)) period = BLOCK_PERIOD_NS;
+    return period;
+  endfunction
+
+  real clk_period_ns = period_from_plusargs();
 
   logic clk = 1'b0;
   logic tck = 1'b0;
@@ -84,7 +94,7 @@ module tmu_reset_tap_tb;
 
   // clocks
   initial begin
-    forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
   // tck can be held low for longer before a rising edge, which moves its phase against clk
@@ -312,8 +322,8 @@ module tmu_reset_tap_tb;
     // after the release of rst_n
     @(posedge tck);
     earliest_edge = $realtime + TCK_PERIOD_NS;
-    release_edge = clk_rise + CLK_PERIOD_NS
-        * $ceil((earliest_edge + clk_lead_ns + RESET_NS - reset_wire_ns + tck_lag_ns - clk_rise) / CLK_PERIOD_NS);
+    release_edge = clk_rise + clk_period_ns
+        * $ceil((earliest_edge + clk_lead_ns + RESET_NS - reset_wire_ns + tck_lag_ns - clk_rise) / clk_period_ns);
     tck_edge = release_edge - clk_lead_ns - RESET_NS + reset_wire_ns - tck_lag_ns;
     tck_stretch_ns = (tck_edge > earliest_edge) ? tck_edge - earliest_edge : 0.0;
     #(tck_edge + tck_lag_ns - reset_wire_ns - $realtime);
@@ -343,7 +353,7 @@ module tmu_reset_tap_tb;
 
     // the core samples the request at the second clk edge after its own reset ends
     #(SETTLE_NS);
-    margin_ns = release_edge + 2.0 * CLK_PERIOD_NS - request_fall;
+    margin_ns = release_edge + 2.0 * clk_period_ns - request_fall;
     if (margin_ns < smallest_margin_ns) smallest_margin_ns = margin_ns;
     $display("NOTE %s: request falls in the core %0.3f ns before it is sampled", scenario, margin_ns);
     check_status(scenario, STATUS_WITHDRAWN);
@@ -366,7 +376,7 @@ module tmu_reset_tap_tb;
     request_over_reset(2000.0, 0.05, 0.05);
     request_over_reset(2000.0, 0.05, 3.5);
     request_over_reset(2000.0, 25.0, 0.05);
-    request_over_reset(2000.0, 49.9, 7.0);
+    request_over_reset(2000.0, 49.9, clk_period_ns - 0.142);
 
     // a new request after the reset runs to its result
     reset_wire_ns = 3.0;
@@ -397,14 +407,14 @@ module tmu_reset_tap_tb;
     result_race(0.1, 3.0, 51.5);
     result_race(0.5, 3.0, 25.0);
 
-    // both wires alike, and done the slower one
+    // both wires alike, and done the slower one at its bound of one core period
     result_race(2.0, 2.0, 1.0);
     result_race(2.0, 2.0, 2.5);
-    result_race(7.142, 0.2, 0.1);
-    result_race(7.142, 0.2, 3.0);
-    result_race(7.142, 0.2, 7.0);
-    result_race(7.142, 3.0, 2.0);
-    result_race(7.142, 3.0, 5.0);
+    result_race(clk_period_ns, 0.2, 0.1);
+    result_race(clk_period_ns, 0.2, 3.0);
+    result_race(clk_period_ns, 0.2, clk_period_ns - 0.142);
+    result_race(clk_period_ns, 3.0, 2.0);
+    result_race(clk_period_ns, 3.0, 5.0);
 
     // resets after the copy, up to and past the result's completion
     result_race(0.5, 3.0, -10.0);

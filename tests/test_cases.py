@@ -11,6 +11,7 @@ grade = committed / "grade_160"
 release_1_4 = committed / "release_1.4"
 release_2_1 = committed / "release_2.1"
 release_1_6 = committed / "release_1.6"
+release_2_3 = committed / "release_2.3"
 GRADE_PERIOD_NS = 6.25
 
 
@@ -48,7 +49,7 @@ def test_grade_cases_are_current(tmp_path):
 
 def test_case_budget():
     assert len(RUNS | generate_cases.BLOCK_RUNS | generate_cases.RELEASE_1_4_RUNS) <= 12
-    for folder in (committed, grade, release_1_4, release_2_1, release_1_6):
+    for folder in (committed, grade, release_1_4, release_2_1, release_1_6, release_2_3):
         assert sum(path.stat().st_size for path in folder.glob("*.hex")) < 10 * 1024 * 1024
 
 
@@ -209,6 +210,19 @@ def test_release_1_6_cases_are_current(tmp_path):
     for name in ("crossing_reset", "crossing_trst"):
         plans, _ = report[name]
         assert all(plan.flags & generate_cases.HEADER_EXACT_RESET for plan in plans), name
+
+
+def test_release_2_3_cases_are_current(tmp_path, period):
+    report = generate_cases.generate_release_1_6(tmp_path, GRADE_PERIOD_NS)
+    same_cases(tmp_path, release_2_3)
+    assert set(report) - {"toggles"} == set(RUNS | generate_cases.BLOCK_RUNS | generate_cases.RELEASE_1_4_RUNS)
+    # at 6.25 ns a minimum rst_n lasts exactly 24 cycles and rises at a falling edge of clk, and
+    # every memory-test trial starts with it
+    period(GRADE_PERIOD_NS)
+    assert generate_cases.EXACT_RELEASE == 24 and not generate_cases.exact_reset_timed
+    for name in ("crossing_reset", "crossing_trst"):
+        plans, _ = report[name]
+        assert all(plan.segment.release == 24 for plan in plans), name
 
 
 def test_release_1_6_bursts_release_every_edge():

@@ -3,8 +3,10 @@
 --period-ns 6.25 those of the 160 MHz grade (tests/cases/grade_160/*.hex),
 with --release 1.4 those of release 1.4 (tests/cases/release_1.4/*.hex),
 with --release 2.1 every run of release 1.4 at the grade's period
-(tests/cases/release_2.1/*.hex), and with --release 1.6 the same twelve runs
-at 7.142 ns under release 1.6's model (tests/cases/release_1.6/*.hex).
+(tests/cases/release_2.1/*.hex), with --release 1.6 the same twelve runs
+at 7.142 ns under release 1.6's model (tests/cases/release_1.6/*.hex), and
+with --release 2.3 those of release 1.6 at the grade's period
+(tests/cases/release_2.3/*.hex).
 
 Release 1.6's head buffer holds HEAD_DEPTH + 4 markers, and its directed run
 adds two segments after its first, each a burst of domain 0 with an edge in
@@ -12,7 +14,7 @@ every cycle of a run of 4 and of 12 cycles.  Each of its memory-test trials
 starts with rst_n at the 150 ns minimum, so that the reset falls in every cycle
 of both transfers between the clocks at that length.
 
-usage: generate_cases.py [--head-depth N] [--period-ns NS] [--release 1.4|1.6|2.1] [OUTPUT_FOLDER]
+usage: generate_cases.py [--head-depth N] [--period-ns NS] [--release 1.4|1.6|2.1|2.3] [OUTPUT_FOLDER]
 
 Every file this script writes is generated: edit the script, not the files.
 Each run of the testbench reads one file with $readmemh.  The reference
@@ -1195,8 +1197,8 @@ def generate_release_2_1(folder):
     return report
 
 
-def generate_release_1_6(folder):
-    """Every run of release 2.1 at the block's period, under release 1.6's model."""
+def generate_release_1_6(folder, period_ns=PERIOD_NS):
+    """Every run of release 2.1 under release 1.6's model, at the block's period or another."""
     global empty_event_restart, buffer_spare, synchronous_reset_flags, bursts, minimum_trial_reset
     folder = Path(folder)
     empty_event_restart = False
@@ -1205,7 +1207,7 @@ def generate_release_1_6(folder):
     bursts = True
     minimum_trial_reset = True
     try:
-        report = generate(folder, PERIOD_NS, RUNS | BLOCK_RUNS | RELEASE_1_4_RUNS)
+        report = generate(folder, period_ns, RUNS | BLOCK_RUNS | RELEASE_1_4_RUNS)
     finally:
         empty_event_restart = True
         buffer_spare = BUFFER_SPARE
@@ -1223,6 +1225,7 @@ RELEASE_PERIODS = {
     "1.4": PERIOD_NS,
     "1.6": PERIOD_NS,
     "2.1": GRADE_PERIOD_NS,
+    "2.3": GRADE_PERIOD_NS,
 }
 
 
@@ -1252,6 +1255,8 @@ def main():
         report = generate_release_2_1(folder)
     elif arguments.release == "1.6":
         report = generate_release_1_6(folder)
+    elif arguments.release == "2.3":
+        report = generate_release_1_6(folder, GRADE_PERIOD_NS)
     else:
         report = generate(arguments.folder or here, arguments.period_ns or PERIOD_NS)
     sustained, virus = report.pop("toggles")

@@ -1,0 +1,8 @@
+# memory test runs the core clock at speed with the scan logic off, so its budgets are the functional ones
+source [file join [file dirname [info script]] period.sdc]
+set clk_period $core_period
+set test_mode_value 0
+set scan_en_value 0
+
+source [file join [file dirname [info script]] crumhorn_tmu.sdc]
+source [file join [file dirname [info script]] .. budgets.sdc]
