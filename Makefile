@@ -3342,7 +3342,7 @@ R23_SDC_DIR := constraints/release_2.3
 R23_VARS = GRADE=$(GRADE_NAME) LAYOUT_RELEASE=2.3 RELEASE_SETTINGS="$(R23_RELEASE_SETTINGS)" SDC_DIR=$(R23_SDC_DIR) \
     DECAP_REGIONS=flow/virus_regions_160.tsv RTL_FILES="$(R23_RTL_FILES)" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
     POWER_WINDOW_PS="$(GRADE_POWER_WINDOW_PS)" PINS_FROM=$(R23_PINS) BENCH_CASES="$(R23_CASES)" CLOCK_SKEW_LIMIT=0.55 \
-    SYNTH_AS_RELEASED= HANDOFF_CONFIG=$(R23_CONFIG)
+    SYNTH_AS_RELEASED= HANDOFF_CONFIG=$(R23_CONFIG) FLOORPLAN_SETTINGS=flow/release_2.3.tcl
 R23_MAKE = $(MAKE) BUILD_DIR=$(R23_DIR) $(R23_VARS)
 
 $(eval $(call stamp,$(R23_DIR)/source_inputs.sha256,$(FROZEN_RTL_FILES) $(wildcard tb/*.sv) design.json $(R23_PATCHES) $(R23_CASES) $(R23_SDC_DIR)/func.sdc $(R23_SDC_DIR)/period.sdc scripts/eco_source.py,release_2.3))
@@ -3501,11 +3501,13 @@ r23-ci-flow: r23-source $(R23_PINS)
 r23-early: r23-ci-flow
 	signoff run $(R23_CONFIG) --early $(R23_DIR)/place/4_place.def --out $(BUILD_DIR)/signoff/r23_early -j $(TOOL_THREADS)
 
-# the last violations are repaired on the routed layout, which is then filled as release 2.2 was
+# the last violations are repaired on the routed layout, which is then filled as release 2.2 was;
+# the first fill took up to 0.21 ns from the setup paths under 0.2 ns and left 0.046 ns with the
+# fill grounded, so the nets of the setup paths under 0.3 ns keep fill off
 R23_ECO_VARS = ECO_START_CHECK= ECO_START_CONFIG=$(R23_CONFIG) ECO_START_CONFIG_ARGS="-D layout=finish" \
     ECO_HOLD_START=$(R23_DIR)/finish/7_final.odb
 R23_FILL_VARS = $(R23_ECO_VARS) ECO2_START_DIR=$(R23_DIR)/eco1/finish ECO2_START_RECORD= ECO2_START_CONFIG=$(R23_CONFIG) \
-    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish"
+    ECO2_START_CONFIG_ARGS="-D layout=eco1/finish" CRITICAL_FILL_SLACK=0.3
 R23_LAYOUT := $(R23_DIR)/eco2/layout
 r23-fill: r23-source $(R23_PINS)
 	$(R23_MAKE) $(R23_FILL_VARS) eco2-layout
