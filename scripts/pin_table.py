@@ -117,6 +117,11 @@ def write_def(arguments):
     print(f"pin_table: {len(rows)} signal pins written to {arguments.out}")
 
 
+def shape_and_place(row):
+    """A pin's direction, layer, shape, place and orientation; whether the placer may move it is no part of it."""
+    return row[1:7] + row[8:]
+
+
 def compare(arguments):
     units, die, rows = read_layout(arguments.def_file)
     table_units, table_die, table_rows = read_table(arguments.table)
@@ -130,8 +135,9 @@ def compare(arguments):
             faults.append(f"{name} is in the table and not in the layout")
         elif name not in expected:
             faults.append(f"{name} is in the layout and not in the table")
-        elif found[name][1:] != expected[name][1:]:
-            faults.append(f"{name} is {' '.join(found[name][1:])} in the layout, {' '.join(expected[name][1:])} in the table")
+        elif shape_and_place(found[name]) != shape_and_place(expected[name]):
+            faults.append(f"{name} is {' '.join(shape_and_place(found[name]))} in the layout, "
+                          f"{' '.join(shape_and_place(expected[name]))} in the table")
     for fault in faults:
         print(f"pin_table: FAIL {fault}")
     if faults:
