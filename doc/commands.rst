@@ -16,7 +16,7 @@ Integration and releases
    * - command
      - result
    * - ``make ci``
-     - the checks of continuous integration on release 1.6: ``needs-bad``, its lock, design and bench sign-off, its unit benches and failing cases, ``r16-ci-flow``, ``r16-early`` and the model tests
+     - the checks of continuous integration on releases 1.6 and 2.3: ``needs-bad``, the lock, design and bench sign-off of each, their unit benches and failing cases, ``r16-ci-flow``, ``r16-early``, ``r23-ci-flow``, ``r23-early`` and the model tests
    * - ``make ci-flow``
      - in a build folder, global placement, scan stitch, the floorplan check and its failing case, the equivalence proof and the constraint reader checks
    * - ``make function-signoff``
@@ -26,12 +26,12 @@ Integration and releases
    * - ``make needs-bad``
      - the check of needs failing on a missing program and module
    * - ``make signoff``
-     - release 1.6 from a clean checkout to GDS, with its own checks and its sign-off with ``--record`` (``r16-signoff``)
+     - releases 1.6 and 2.3 from a clean checkout to GDS, each with its own checks and its sign-off with ``--record`` (``r16-signoff``, ``r23-signoff``)
    * - ``make release``, ``make``
-     - the latest release, 1.6 (``release-1.6``), alone
+     - the delivered releases, 1.6 and 2.3 (``release-1.6``, then ``release-2.3``), each run whatever the other's result
    * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``, ``make release-1.3``, ``make release-1.4``, ``make release-2.1``, ``make release-2.2``, ``make release-1.5``
      - each earlier release as released, with every release before it held to its recorded hashes; these ran at commit ``ae7695a`` (run release-1.5c), and later commits do not run them
-   * - ``make release-1.0-hashes`` to ``make release-1.5-hashes``, ``make release-1.6-hashes``
+   * - ``make release-1.0-hashes`` to ``make release-1.5-hashes``, ``make release-1.6-hashes``, ``make release-2.3-hashes``
      - the DEF and GDS that make builds for each release against ``eco/release_*.sha256``
    * - ``make signoff-1.0``
      - release 1.0's layout with every own check and its sign-off
@@ -402,8 +402,42 @@ Release 1.6
    * - ``make r16-power``, ``make r16-checks``
      - the power of both workloads at three corners, and the own checks on the filled layout with their failing cases, as for release 1.5, with every pin held to the table (``r16-pins-check``, ``r16-pins-check-bad``)
    * - ``make r16-fill-bound``, ``make r16-decap-report``, ``make r16-match-margin``, ``make r16-spare-clock-power``, ``make r16-current-density``, ``make r16-track-usage``
-     - its timing with the fill held at ground, its decap report, the match interface's slack, the spares' clock power, the current density of its grid at the sign-off's currents, and the track usage over the centre
+     - its timing with the fill held at ground, its decap report, the match interface's slack, the spares' clock power, the current density of its grid at the sign-off's currents with the rail model's failing case, and the track usage over the centre
    * - ``make r16-signoff``, ``make r16-function-signoff``
      - its sign-off with its own checks, and its lock, design and bench as CI runs them
    * - ``make r16-picture``, ``make handoff-1.6``, ``make r16-lef-bad``, ``make drc-extra-1.6``
      - the picture of its routed block, its views, whose abstract must have release 1.5's outline and a supply shape on each feed point, a narrower abstract that must fail that check, and the kit's extra DRC rules on its filled GDS
+
+Release 2.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - result
+   * - ``make r23-source``, ``make r23-synth``
+     - release 2.3's patched copy of the sources at 6.25 ns in ``build/release_2.3/source``, and its netlist
+   * - ``make r23-bench``, ``make r23-bench-bad``
+     - every case of ``tests/cases/release_2.3`` on the copy's RTL at 6.25 ns, and release 2.2's RTL in its own bench, which must lose edges of both bursts of ``directed`` as late
+   * - ``make r23-reset-flags``, ``make r23-reset-flags-bad``
+     - the unit bench of both reset flags at 6.25 ns in the simulator and in Verilator, and release 2.2's RTL, whose flags change between clock edges and must fail it
+   * - ``make r23-reset-tap``, ``make r23-reset-tap-bad``
+     - the unit bench of the TAP at 6.25 ns, and a TAP without ``done_previous``, wires of 8 ns and release 2.2's TAP, which must each fail it
+   * - ``make r23-pins``, ``make r23-pin-table``, ``make r23-pin-table-check``
+     - the pins-only DEF from ``flow/pins_r22.tsv``, the table written from release 1.2's final layout, whose pins releases 2.0 to 2.2 copy, and the table compared with it (both need release 1.2's layout)
+   * - ``make r23-floorplan``, ``make r23-place``, ``make r23-cts``, ``make r23-route``, ``make r23-finish``, ``make r23-fill``
+     - its layout stages on release 2.2's outline and pins, the hold repair on the routed database and the fill, which keeps off the nets of the setup paths under 0.3 ns
+   * - ``make r23-ci-flow``, ``make r23-early``
+     - its flow through global placement with the checks of ``ci-flow``, and the early sign-off on its placed DEF
+   * - ``make r23-power``, ``make r23-checks``
+     - the power of both workloads at three corners with the sustained run held to 130.0 mW, and the own checks on the filled layout with their failing cases, with every pin held to the table (``r23-pins-check``, ``r23-pins-check-bad``)
+   * - ``make r23-fill-bound``, ``make r23-decap-report``, ``make r23-match-margin``, ``make r23-spare-clock-power``, ``make r23-current-density``
+     - its timing with the fill held at ground, its decap report, the match interface's slack, the spares' clock power, and the current density of its grid with the rail model's failing case
+   * - ``make r23-signoff``, ``make r23-function-signoff``
+     - its sign-off with its own checks, and its lock, design and bench as CI runs them
+   * - ``make release-2.3``, ``make release-2.3-hashes``
+     - release 2.3 from a clean checkout with its sign-off, views, picture and hashes, and its DEF and GDS against ``eco/release_2.3.sha256``
+   * - ``make r23-picture``, ``make handoff-2.3``, ``make r23-lef-bad``, ``make drc-extra-2.3``
+     - the picture of its routed block, its views, whose abstract must have release 2.2's outline and a supply shape on each feed point, a narrower abstract that must fail that check, and the kit's extra DRC rules on its filled GDS

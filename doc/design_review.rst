@@ -41,6 +41,7 @@ Rows R53 and R54 were found by the sign-off of runs r15-1 and r15-4.
 Rows R55 and R56 are faults of release 1.5's RTL, found after its release by working cases through the interface's rules, and release 1.6 mends both.
 Rows R57 to R62 come from a review of that mend (the patches of ``eco/release_1.6/``, the interface's sections Domain pipeline, Head window and Resets, the specification's crossings, the constraints and the sign-off configuration) by a reading that had no part in it, on release 1.6's first layout.
 It ran the burst cases at every depth, random runs against the head window's bound, every use of both reset flags with delays injected on the crossing wires, the four-state reset check, the sign-off's crossings and the timer on the new paths, and found the counters, the quiesce, the lead, ``R`` and ``vec_ready``, test mode and the crossings sound, and the faults below.
+Row R63 is the same two faults in the 160 MHz grade, which release 2.3 mends, and row R64 was found by reading the sign-off's current file of release 1.6 against its layout.
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +362,13 @@ It ran the burst cases at every depth, random runs against the head window's bou
      - minor
      - The sentence is corrected.
      - ``+test=directed``'s bursts, whose read cycles the model predicts
+   * - R63
+     - Release 2.2, the 160 MHz grade, keeps release 1.5's head buffer and reset flags, so a domain at depth 1 loses every edge of a run of consecutive cycles after the third, and either reset reaches the other domain's state machine at any moment; at 6.25 ns a request pending over a 150 ns ``rst_n`` has two core periods of 12.5 ns, 1.78 ns less than at 140 MHz.
+     - serious
+     - Release 2.3 takes release 1.6's RTL with its own ``IDCODE`` and the grade's constraints with both crossing wires held to 3.0 ns, which leaves about 6.5 ns.
+     - ``make r23-bench`` with its burst cases, ``make r23-reset-flags`` and ``make r23-reset-tap`` at 6.25 ns (6.6 ns of margin), each with a failing case on release 2.2's RTL
+   * - R64
+     - The sign-off's current file leaves out connections on Metal1: its currents cannot sum to zero at about 40,000 nodes of each supply net, and it runs a rail's current into a cell pin's finger, where release 1.6's check read 1.06 of the limit on an unbroken 0.44 um rail.
+     - minor
+     - The follow-pin rails are judged by a model of each rail between its via stacks, with the sign-off's cell power and stack voltages; the file still judges every other layer and via.
+     - ``make r16-current-density`` and ``make r23-current-density``, with ``make rail-current-bad``

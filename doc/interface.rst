@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 140 MHz, or 160 MHz in the grade of releases 2.0 to 2.2
+     - core clock, 140 MHz, or 160 MHz in the grade of releases 2.0 to 2.3
    * - ``rst_n``
      - in
      - 1
@@ -239,7 +239,7 @@ A marker written at the end of cycle ``w`` can be read from cycle ``w+1``.
 The queue reads at most one marker a cycle.
 A read decided in cycle ``t`` puts the marker into the head buffer in cycle ``t+4`` (address register in ``t+1``, data capture register in ``t+3``).
 The head buffer is a first-in first-out store of ``B`` markers, of which the oldest ``HEAD_DEPTH`` form the head window.
-``B`` is ``HEAD_DEPTH + 4`` from release 1.6 on, and ``HEAD_DEPTH + 2`` in releases 1.0 to 1.5 and 2.0 to 2.2.
+``B`` is ``HEAD_DEPTH + 4`` in releases 1.6 and 2.3, and ``HEAD_DEPTH + 2`` in releases 1.0 to 1.5 and 2.0 to 2.2.
 In cycle ``t`` the queue decides a read when it holds a marker not yet read and the head buffer's fill in that cycle plus the reads decided in cycles ``t-1``, ``t-2`` and ``t-3`` is below ``B``.
 Pops of cycle ``t`` do not count in that decision.
 A marker thus counts against ``B`` from the cycle after its read is decided to the cycle in which it is popped, at least four cycles, and a ``B`` of ``HEAD_DEPTH + 4`` lets the queue decide a read in the cycle after each pop.
@@ -282,7 +282,7 @@ A due marker that is not yet in the head window when its cycle comes, for instan
 
 The queue reads one marker a cycle, so over consecutive cycles the head buffer's content bounds what a domain releases.
 Take a run of consecutive cycles, each holding at least one and at most ``HEAD_DEPTH`` edges of the domain, whose markers are queued early enough that the head buffer is full when the run begins.
-From release 1.6 on, the ``k``-th edge of the run in time order, falling in the run's ``n``-th cycle, is released when ``k`` is at most ``B + max(0, n - 5)``.
+In releases 1.6 and 2.3, the ``k``-th edge of the run in time order, falling in the run's ``n``-th cycle, is released when ``k`` is at most ``B + max(0, n - 5)``.
 Otherwise it reaches the head window after its cycle and is dropped as late.
 
 - At ``HEAD_DEPTH`` 1 every edge of such a run is released, one a cycle, however long the run.
@@ -424,7 +424,7 @@ The sequencer learns of the restart from the match event, which it receives as t
 ``match_timestamp`` holds ``T`` until the next restart and is 0 after reset.
 In releases 1.0 to 1.3 and 2.0, ``match_restart`` is 1 for one cycle for each event, also for an event that names no domain, and ``match_timestamp`` then shows that event's ``T``.
 
-From release 1.4 on, and in releases 2.1 and 2.2, an event that names no domain (``match_domains`` at 0) gives no ``match_restart``, and ``match_timestamp`` keeps the value that it had before, in the event's cycle 4 and after it.
+In releases 1.4 to 1.6 and 2.1 to 2.3, an event that names no domain (``match_domains`` at 0) gives no ``match_restart``, and ``match_timestamp`` keeps the value that it had before, in the event's cycle 4 and after it.
 Such an event is still taken and passes cycles 1 to 4 as any other does, so the events before and after it keep their cycles.
 A named event one cycle before or after it, or during its cycles 1 to 4, restarts its domains in its own cycle 4 with its own ``T``.
 Every other behaviour of the realignment is that of release 1.3.
@@ -451,9 +451,9 @@ This count holds when ``rst_n`` rises at least 1 ns away from a rising edge of `
 A reset of the ``clk`` domain clears every domain, the flags, ``now``, the configuration registers and a running memory test, and parks every domain.
 This holds also when ``rst_n`` falls inside a restart, in any of the four cycles after a match event: the restart is cancelled, no ``match_restart`` follows, and a match event is taken again from the first cycle after reset.
 The test access port samples the ``clk`` domain's reset through two ``tck`` flip-flops, so its flag is set at the second rising edge of ``tck`` after ``rst_n`` falls and acts from the third, and it is cleared at the second rising edge after the block leaves reset; when ``rst_n`` falls, or the block leaves reset, less than 7.2 ns before a rising edge of ``tck``, the count from it may be one edge more.
-From release 1.6 on that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the test access port sees the reset at once.
+In releases 1.6 and 2.3 that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the test access port sees the reset at once.
 While the flag is set, the ``core_in_reset`` bit reads 1, a memory test start is refused, and a request in progress is withdrawn, so a test in progress ends with ``busy`` and ``done`` at 0 and every ``pass`` bit at 0.
-A test counts as in progress until its result is complete: from release 1.6 on the result completes at the second rising edge of ``tck`` at which the TAP sees ``done`` at 0 (the first in earlier releases), so a reset that clears ``done`` and the pass bits while they are being copied always withdraws the test.
+A test counts as in progress until its result is complete: in releases 1.6 and 2.3 the result completes at the second rising edge of ``tck`` at which the TAP sees ``done`` at 0 (the first in earlier releases), so a reset that clears ``done`` and the pass bits while they are being copied always withdraws the test.
 A memory test start in Update-DR before the flag acts is accepted and then withdrawn in the same way, and ``refused`` stays 0.
 
 ``trst_n`` resets the ``tck`` domain and the TAP controller, also asynchronously, and must stay low for at least 150 ns.
@@ -464,7 +464,7 @@ The ``clk`` domain samples ``trst_n`` through two ``clk`` flip-flops, so the fla
 The machine takes no memory test start while the flag is set.
 A request that reaches the ``clk`` domain before the flag acts starts a test, which then runs as a test already running.
 The ``clk`` domain takes the request at the rising edge that begins the cycle before its arrival cycle, so a ``trst_n`` that falls in the fourth cycle before the arrival cycle or earlier stops it.
-From release 1.6 on that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the ``clk`` domain sees ``trst_n`` fall at once.
+In releases 1.6 and 2.3 that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the ``clk`` domain sees ``trst_n`` fall at once.
 A test already running in the ``clk`` domain runs to its end and parks the domains, and its results are lost.
 In test mode (``test_mode`` at 1) ``rst_n`` acts directly, without the synchronizer, so the cycle in which ``rst_n`` rises is the first cycle after reset, and ``trst_n`` does not act on any ``clk`` register, so that every scan chain shifts while the TAP is held in reset.
 
@@ -533,6 +533,9 @@ The block has no boundary-scan register.
    * - 1.6 (release 1.5 with a head buffer of ``HEAD_DEPTH + 4`` and the reset flags sampled)
      - 0x9C7A5001
      - 9
+   * - 2.3 (release 2.2 with release 1.6's head buffer and sampled reset flags)
+     - 0xAC7A5001
+     - 10
 
 Release 2.0 is the 160 MHz grade, synthesized and laid out anew from the sources of release 1.2, so its netlist differs from every earlier one and it takes the next version.
 For the same inputs in ``clk`` cycles, every port of both grades behaves the same, cycle by cycle.
@@ -545,7 +548,7 @@ A revision made by metal and vias alone steps the version by moving each changed
 Release 1.3 holds 4 (0100): bit 2 on its tie-high cell, bits 0, 1 and 3 on their tie-low cells.
 Release 1.4 is a revision of release 1.3 in metal and vias alone and holds 5 (0101), with bit 0 moved to its tie-high cell.
 Release 2.1 is the 160 MHz grade built anew from release 1.4's sources, so it takes the next version, 6 (0110), with bits 1 and 2 on their tie-high cells.
-Release 2.2 holds 7 (0111), with bits 0, 1 and 2 on their tie-high cells, release 1.5 holds 8 (1000), with bit 3 alone on its tie-high cell, and release 1.6 holds 9 (1001), with bits 0 and 3 on their tie-high cells.
+Release 2.2 holds 7 (0111), with bits 0, 1 and 2 on their tie-high cells, release 1.5 holds 8 (1000), with bit 3 alone on its tie-high cell, release 1.6 holds 9 (1001), with bits 0 and 3 on their tie-high cells, and release 2.3 holds 10 (1010), with bits 1 and 3 on their tie-high cells.
 
 Bits 27 to 0 are the same in every release: part number 0xC7A5 in bits 27 to 12, manufacturer identity 0 in bits 11 to 1, and bit 0 fixed at 1.
 
@@ -609,7 +612,7 @@ Outcomes where requests meet
    * - two match events on one domain
      - both flush it, the later ``T`` stands
    * - a match event that names no domain and a named one within four cycles
-     - the named event restarts in its own cycle 4, and the event without a domain gives ``match_restart`` in its cycle 4 up to release 1.3 and in release 2.0, and none in releases 1.4 to 1.6, 2.1 and 2.2
+     - the named event restarts in its own cycle 4, and the event without a domain gives ``match_restart`` in its cycle 4 up to release 1.3 and in release 2.0, and none in releases 1.4 to 1.6 and 2.1 to 2.3
    * - a match event and a memory test
      - the test cancels events in progress and ignores new ones
    * - a flush and reads in flight
@@ -623,4 +626,4 @@ Outcomes where requests meet
    * - edges of several domains at one instant
      - one group, led by the lowest domain, with all of them in ``edge_merged``
    * - ``rst_n`` during the copy of test results
-     - from release 1.6 on the test is withdrawn, with ``done``, ``busy`` and every pass bit at 0, unless its result completed before the TAP saw the reset; in earlier releases the copy may lose pass bits, never gain one
+     - in releases 1.6 and 2.3 the test is withdrawn, with ``done``, ``busy`` and every pass bit at 0, unless its result completed before the TAP saw the reset; in earlier releases the copy may lose pass bits, never gain one

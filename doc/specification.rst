@@ -1791,3 +1791,16 @@ Layout
 The pins are release 1.5's, shape and place, from ``flow/pins_r15.tsv``, which ``scripts/pin_table.py`` wrote from release 1.5's layout after its floorplan and grid (``make r16-pin-table``, checked by ``make r16-pin-table-check``), so release 1.6 builds without the earlier releases' layouts.
 Every other setting is release 1.5's.
 The larger head buffers change the routing enough that Metal4's global density fell to 34.14% with release 1.5's fill rules (M4.j), with one 800 um window at 24.79% (M4Fil.h), so Metal4's fill also stands at the kit's least space between fill shapes, 0.6 um (MFil.b), as Metal2's does.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2, the 160 MHz grade, with release 1.6's two mends: the head buffer of ``HEAD_DEPTH + 4`` markers and the reset flags sampled by the reading clock, with ``done_previous`` in the TAP.
+Its RTL is release 1.6's with ``IDCODE`` 0xAC7A5001 (version 10), so every port behaves as in release 1.6, cycle by cycle, and the head buffer, reset flags and TAP sections of Release 1.6 hold for it unchanged.
+It is laid out anew from synthesis on release 2.2's outline with release 2.2's pins, feed points and settings, and ``flow/release_2.3.tcl`` holds what differs from release 2.2.
+
+At 6.25 ns two core periods are 12.5 ns, so a request left pending over ``rst_n`` at its 150 ns minimum has 1.78 ns less margin than at 140 MHz.
+Release 2.3's constraints (``constraints/release_2.3/``, the grade's with release 1.6's changes) keep both crossing wires at 3.0 ns, which leaves about 6.5 ns.
+
+The pins are release 2.2's, shape and place, from ``flow/pins_r22.tsv``, which ``scripts/pin_table.py`` wrote from release 1.2's final layout, whose pins releases 2.0 to 2.2 copy (``make r23-pin-table``, checked by ``make r23-pin-table-check``).
+On release 2.2's outline the synthesized cells and the macros fill 54.9% of the core at the start of placement, which ``flow/release_2.3.tcl`` states as the planned utilization.
