@@ -855,7 +855,7 @@ Release 2.1
 
 Release 2.1 is the 160 MHz grade built anew from synthesis on release 1.4's function (Specification, Release 2.1).
 It takes release 2.0's place in the chip without a floorplan change: the outline, pins, pin order, supply taps, obstructions, SRAM places and orientations and the feed trunks are release 2.0's, and ``make handoff-2.1`` compares its abstract with release 2.0's.
-Release 2.2 replaces it for a chip at 160 MHz (below).
+Release 2.3 replaces it for a chip at 160 MHz (below).
 Release 2.0 stays buildable as released, but its skew at the slow corner is 0.624 ns with the parasitics of the sign-off (version 1.6d), over the limit of 0.6 ns (``signoff/pending``), and it has neither spares nor release 1.4's function.
 
 Change at the interface
@@ -909,7 +909,7 @@ Release 2.2
 
 Release 2.2 is release 2.1 with its clock power recovered, built anew from synthesis (Specification, Release 2.2).
 It takes release 2.1's place in the chip without a floorplan change: the outline, pins, pin order, supply taps, obstructions, SRAM places and orientations and the feed trunks are release 2.1's, and ``make handoff-2.2`` compares its abstract with release 2.1's.
-A chip at 160 MHz should take release 2.2, and a chip at 140 MHz release 1.4 in release 1.4's slot or release 1.6 in the smaller one (below).
+Release 2.3 replaces it in the same slot (below).
 
 Change at the interface
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,7 +935,7 @@ Release 1.5
 
 Release 1.5 is release 2.2's function at 140 MHz on an outline 17.3% smaller than release 1.4's, built anew from synthesis (Specification, Release 1.5).
 A chip at 140 MHz that keeps release 1.4's slot takes release 1.4, whose outline, pins and taps are those of every release before it.
-A chip at 140 MHz with the smaller slot takes release 1.6 (below), which replaces release 1.5 in the same slot, and a chip at 160 MHz takes release 2.2.
+A chip at 140 MHz with the smaller slot takes release 1.6 (below), which replaces release 1.5 in the same slot, and a chip at 160 MHz takes release 2.3.
 Release 1.5 keeps every port, the edge of every pin and the order of the pins along each edge, but the outline, the pin positions, the feed points, the ``IDCODE`` and the power change, so the chip's floorplan and grid must take them from release 1.5's abstract.
 
 .. list-table:: Release 1.4 and release 1.5 at the chip
@@ -1023,7 +1023,7 @@ Its outline, ports, pins (shape and place), feed points and trunks are release 1
      - VDD 14.05 mV, VSS 8.44 mV, at the virus's own 124.5 mW
 
 The block's part of the chip's IR budget is 14.05 mV at the virus's power, 1.17% of the supply, which leaves 0.83% of the 2% at 1.25 times that power to the chip's grid.
-The grid's current density is over the kit's limit on one Metal1 cell pin at 1.25 times the virus's power (1.06 of 1 mA per um, 0.74 of the process specification's fixed 0.36 mA), which stands open in the release notes.
+The grid's current density is within the kit's limits at 1.25 times the virus's power, the follow-pin rails at most 0.471 of the limit by the rail model (release notes, Sign-off outcome).
 A ``rst_n`` or ``trst_n`` of the chip must still last at least 150 ns, and ``tck`` may stay stopped while ``trst_n`` is held low.
 
 Spares and revision cells
@@ -1037,11 +1037,57 @@ Views
 
 The views of release 1.6 come from ``make handoff-1.6`` in ``build/release_1.6/eco2/layout/handoff``.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with release 1.6's two mends, built anew from synthesis (Specification, Release 2.3), and it takes release 2.2's place in the chip without a floorplan change.
+A chip at 160 MHz should take release 2.3, and a chip at 140 MHz release 1.4 in release 1.4's slot or release 1.6 in the smaller one.
+Its outline, ports, pins (shape and place), feed points and trunks are release 2.2's: ``make r23-pins-check`` holds every pin of the filled layout to the table of release 2.2's pins, and ``make handoff-2.3`` holds its abstract to release 2.2's outline and to a supply shape on each feed point.
+Its SRAMs stand at release 2.2's places and orientations, which ``scripts/check_floorplan.py --macros-from`` found on run r23-2's layout against release 1.2's layout, whose places releases 2.0 to 2.2 keep; ``make release`` does not repeat that check, because it builds no earlier layout.
+
+.. list-table:: Release 2.2 and release 2.3 at the chip
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.2
+     - release 2.3
+   * - ``IDCODE``
+     - 0x7C7A5001
+     - 0xAC7A5001
+   * - one domain's edges in consecutive cycles
+     - the first three of a run, later ones late
+     - one edge a cycle, however long the run (Interface, Head window)
+   * - the other domain's reset
+     - seen at once
+     - sampled by two flip-flops of the reading clock, acting from the third edge (Interface, Resets)
+   * - power, sustained and virus, typical corner (``make r23-power``)
+     - 126.7 mW and 139.5 mW
+     - 127.4 mW and 141.1 mW (105.8 mW and 118.1 mW slow, 159.6 mW and 176.6 mW fast)
+   * - static IR drop of the block
+     - VDD 11.27 mV, VSS 8.88 mV, at the whole virus run's 130.1 mW
+     - VDD 18.04 mV, VSS 11.07 mV, at the virus's own 141.6 mW
+
+The block's part of the chip's IR budget is 18.04 mV at the virus's power, 1.50% of the supply, which leaves 0.50% of the 2% at 1.25 times that power to the chip's grid, against 1.06% left by release 2.2's figure.
+The grid's current density is within the kit's limits at 1.25 times the virus's power, the follow-pin rails at most 0.634 of the limit by the rail model.
+A ``rst_n`` or ``trst_n`` of the chip must still last at least 150 ns, and ``tck`` may stay stopped while ``trst_n`` is held low.
+
+Spares and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares follow release 2.1's rule on release 2.3's own placement: 684 spares in 114 clusters, every spare flip-flop clocked by the tree and held in reset.
+The revision cells give version 10 (1010).
+
+Views
+~~~~~
+
+The views of release 2.3 come from ``make handoff-2.3`` in ``build/release_2.3/eco2/layout/handoff``.
+
 Limits and what was not checked
 -------------------------------
 
 - The views have not been used by a chip-level run, and the chip's LVS has not been run with the physical netlist.
-- The clock gates of releases 2.2, 1.5 and 1.6 are checked by the bench cases, which see the same ports as with release 2.1's RTL, and the sequential proof of release 2.2's RTL against release 2.1's (``make r22-equivalence``) proves only the timeline, the head windows and the merge tree and stays undecided at the queue's gates.
+- The clock gates of releases 2.2, 1.5, 1.6 and 2.3 are checked by the bench cases, which see the same ports as with release 2.1's RTL, and the sequential proof of release 2.2's RTL against release 2.1's (``make r22-equivalence``) proves only the timeline, the head windows and the merge tree and stays undecided at the queue's gates.
 - The views model functional use only. Shift and the memory test run at the same or a lower clock rate and are timed inside the block by sign-off.
 - The power figures are given at three corners (Specification, Power grid and IR drop), and the IR case at the typical corner, as the sign-off takes it. The SRAM power rests on the kit's single access energy and is an estimate.
 - The IR drop is static and counts no glitch power. The current of each feed point is not given.

@@ -2,10 +2,11 @@ Release notes
 =============
 
 Crumhorn-TMU is released as a hard block in two speed grades.
-The 140 MHz block runs at a core clock of 7.142 ns (releases 1.0 to 1.6), and the 160 MHz grade at 6.25 ns (releases 2.0, 2.1 and 2.2).
-Releases 1.0 to 1.4 and 2.0 to 2.2 share one outline, one set of pins and the places of the sixteen SRAMs, and releases 1.5 and 1.6 take a smaller outline with the same ports in the same order.
+The 140 MHz block runs at a core clock of 7.142 ns (releases 1.0 to 1.6), and the 160 MHz grade at 6.25 ns (releases 2.0 to 2.3).
+Releases 1.0 to 1.4 and 2.0 to 2.3 share one outline and one set of pins, releases 1.0 to 1.4 and 2.0 to 2.2 also the places of the sixteen SRAMs, and releases 1.5 and 1.6 take a smaller outline with the same ports in the same order.
+Release 1.6 is the block to deliver at 140 MHz and release 2.3 at 160 MHz.
 Up to release 1.5 a release is a commit whose ``make release`` rebuilds every earlier release to the DEF and GDS hashes recorded in ``eco/``, then builds, checks and signs off its own layout; commit ``ae7695a`` did so for every release up to 1.5 (run release-1.5c).
-From release 1.6 on ``make release`` builds only the release itself, from synthesis, and the scripts and patches of the earlier ECOs and metal revisions that it no longer needs stay in the tree and run at that commit.
+From release 1.6 on ``make release`` builds only the delivered releases, 1.6 and 2.3, each from synthesis, and the scripts and patches of the earlier ECOs and metal revisions that they no longer need stay in the tree and run at that commit.
 Later releases never change the frozen RTL, bench and constraints, which the lock holds.
 Their RTL and bench changes are patches in ``eco/``, applied to a copy under ``build/``, a release whose constraints differ keeps its own copy of them in ``constraints/``, and each has its own sign-off configuration in ``signoff/`` with the block's locked limits and a ``[frozen]`` table.
 
@@ -13,7 +14,8 @@ Every figure below names its run, and ``runs/runs.rst`` lists the runs with thei
 Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and 0.21 ns uncertainty, and hold at the fast corner with 50 ps.
 TNS is 0 in every mode and corner of releases 1.0 to 1.4 and 2.0.
 The sign-off's extraction does not see the metal fill, so from release 1.2 on the fill's timing bound is measured apart, with the fill held at ground in the router's own extraction.
-Up to release 1.5 and in releases 2.0 to 2.2 the sign-off's power, on which the IR drop and the current density rest, is that of the whole virus run with its reset and last cycles, a few percent below the virus's own power; from release 1.6 on it is the virus's window of full traffic.
+Up to release 1.5 and in releases 2.0 to 2.2 the sign-off's power, on which the IR drop and the current density rest, is that of the whole virus run with its reset and last cycles, a few percent below the virus's own power; in releases 1.6 and 2.3 it is the virus's window of full traffic.
+The current density of releases 1.6 and 2.3 judges the follow-pin rails by a model of each rail between its via stacks and every other layer and via by the sign-off's current file (run current-density-1.6, ``runs/current_density_1_6.rst``); the earlier releases' figures read Metal1 from the file as well.
 
 Sign-off outcome
 ----------------
@@ -26,6 +28,94 @@ The sign-off has no setting that leaves a layer to the chip, so TM2.c stands in 
 The release bars allow nothing open, so these releases run their sign-off without ``--release``.
 Until TM2.c can be closed the block is not signed off in the sense of SIGNOFF PASS.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2, the 160 MHz grade, with release 1.6's two mends, built from synthesis on release 2.2's outline with release 2.2's pins, feed points and settings.
+Its RTL is release 1.6's with ``IDCODE`` 0xAC7A5001, so a domain releases an edge in every cycle of a run of consecutive cycles, and each clock domain sees the other's reset only at its own clock's edges (Interface, Head window and Resets).
+It reads its own constraints, ``constraints/release_2.3/``, the grade's with release 1.6's reset exceptions and the two 3.0 ns bounds on the crossing wires.
+Its bench cases (``tests/cases/release_2.3``) are release 1.6's generated at 6.25 ns, where a minimum ``rst_n`` is exactly 24 cycles, and the unit benches of the reset flags and the TAP run at 6.25 ns.
+Its fill keeps off the nets of the setup paths under 0.3 ns, because the first layout (run r23-1) left +0.046 ns with the fill grounded.
+``make ci`` runs its lock, design and bench sign-off, its unit benches with their failing cases, its flow through global placement and its early sign-off, beside release 1.6's.
+
+The release is commit ``fcf793b``.
+Run release-2.3 (``make release`` in a fresh clone with an empty build, 86.4 min for releases 1.6 and 2.3, exit 0) built it and ended SIGNOFF OPEN with 29 checks passed and only TM2.c open; every own check passed, and its DEF and GDS equal those of the main build's run r23-2 (``eco/release_2.3.sha256``).
+TNS is 0 in every mode and corner.
+``runs/release_2_3.rst`` records the layouts and every figure against release 2.2.
+
+.. list-table:: Targets of release 2.3, run release-2.3
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - target
+     - limit
+     - result
+   * - outline
+     - release 2.2's, with its pins
+     - 2536.32 um by 1693.44 um, every pin equal to ``flow/pins_r22.tsv`` (``make r23-pins-check``); 54.9% starting utilization against the requirements' 53% (pending)
+   * - setup WNS, func and mbist
+     - +0.10 ns at the sign-off, +0.05 ns with the fill's bound
+     - +0.114 ns, +0.064 ns with the fill grounded (``make r23-fill-bound``)
+   * - setup WNS, shift
+     - +0.05 ns with the fill's bound
+     - +1.075 ns, +1.029 ns with the fill grounded
+   * - hold WNS, every mode
+     - +0.050 ns with and without the bound
+     - +0.081 ns, +0.087 ns with the fill grounded
+   * - clock skew and insertion, every corner
+     - 0.55 ns and 3.0 ns
+     - skew 0.438 / 0.299 / 0.211 ns, insertion 2.201 / 1.418 / 0.973 ns (slow, typical, fast, the sign-off's parasitics); 0.404 / 0.266 / 0.176 ns and 2.114 / 1.357 / 0.918 ns with the flow's extraction
+   * - one domain's edges in consecutive cycles
+     - one edge a cycle at depth 1
+     - 4 of 4 and 12 of 12 in ``+test=directed`` at 6.25 ns, ``status_late`` 0; release 2.2's RTL loses 1 and 9 of them (``make r23-bench-bad``)
+   * - reset flags across the clocks
+     - each changes only at its own clock's edges; no state that the interface does not give
+     - ``make r23-reset-flags`` (316 and 277 flag changes) and ``make r23-reset-tap`` (19 resets around the copy withdraw the test, 4 keep the result, no test after a request left over a 150 ns reset, 6.6 ns of margin), each failing on release 2.2's RTL and the TAP's also without ``done_previous`` and with wires of 8 ns
+   * - static IR drop at the virus's own power
+     - 1.6% (19.2 mV) on each rail
+     - VDD 18.04 mV (1.50%), VSS 11.07 mV (0.92%), at 141.6 mW, the sign-off's power of the virus from 1,750 ns to 15,750 ns
+   * - current density at 1.25 times the virus's own power
+     - the kit's DC limits on both rails
+     - follow-pin rails at most 0.634 of the limit (VDD, rail model), Metal4 to TopMetal1 at most 0.351, vias at most 0.151 per cut (``make r23-current-density``)
+   * - power, every corner
+     - sustained at most 130.0 mW at the typical corner, virus above sustained at every corner
+     - sustained 127.4 / 105.8 / 159.6 mW and virus 141.1 / 118.1 / 176.6 mW (typical, slow, fast, ``make r23-power``)
+   * - spares and decap
+     - every register within 150 um of a spare flip-flop clocked by the tree
+     - 684 spares in 114 clusters, 141.5 um at most, every spare flip-flop on the tree; 25,152 decap cells (0.863 nF)
+   * - density, DRC, LVS
+     - the kit's limits; clean
+     - every window within, lowest Activ window 32.21%, global Metal2 36.11%, Metal3 38.05%, Metal4 36.63%; 0 DRC but TM2.c (pending), also with the extra rules (``make drc-extra-2.3``, 33.1 min at 4 threads); LVS clean
+   * - first global route
+     - no worse than release 2.1's 12 overflowing edges; detailed routing clean
+     - 12; 0 violations
+   * - bench
+     - every case on the RTL and both netlists, ``IDCODE`` 0xAC7A5001, coverage and mutants at their bars
+     - 12 cases pass on the RTL (``make r23-bench``) and both netlists (sign-off bench and gatesim); 99.67% and 99.20%; 30 of 30 and 19 of 20, the survivor 104 proved equivalent on release 2.3's mutated netlist (75 s)
+   * - port budgets
+     - the grade's, the match interface at 65% of 6.25 ns
+     - met in every mode; match +0.571 ns in and +0.981 ns out at 4.06 ns (``make r23-match-margin``)
+   * - cells
+     - about 32,000
+     - 34,027 synthesized (sign-off), 32,627 without buffers and ties; 48,432 placed
+
+.. list-table:: Make targets of release 2.3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``make release-2.3``
+     - release 2.3 from synthesis to the filled GDS, its own checks, its sign-off with ``--record``, the fill's timing bound, the decap report, the match margin, the spares' clock, the current density, the IR maps, the mutant proof, its views and picture, and the hashes of its DEF and GDS in ``build/release_2.3/release_2.3.sha256``
+   * - ``make release-2.3-hashes``
+     - release 2.3 against ``eco/release_2.3.sha256``
+   * - ``make r23-fill``, ``make r23-checks``, ``make r23-signoff``
+     - release 2.3 in ``build/release_2.3``, its own checks and its sign-off
+   * - ``make r23-bench``, ``make r23-reset-flags``, ``make r23-reset-tap``
+     - its bench and unit benches at 6.25 ns, with the failing cases ``-bad`` on release 2.2's RTL
+
+The picture of the block, ``runs/release_2_3_routed.png``, was drawn from the final DEF of run release-2.3 by the script of ``make routed-picture`` and reduced to 64 colours with Pillow, as release 1.6's was (``build/release_2.3/eco2/layout/finish/layout.png``), and ``runs/release_2_3_ir_vdd.png`` is ``make ir-maps``'s VDD map of that run reduced the same way.
+
 Release 1.6
 -----------
 
@@ -37,6 +127,7 @@ Its bench cases are generated at 7.142 ns, so every reset that stands for the mi
 
 The release is commit ``93ae67c``.
 Run release-1.6 (``make release`` in a fresh clone with an empty build, 38.6 min) built release 1.6 alone and ended SIGNOFF OPEN with 29 checks passed and only TM2.c open; every own check passed but ``make r16-current-density``, so the command exited 2.
+Run current-density-1.6 read the sign-off files of that run again with the rail model, and the current density then passes (``runs/current_density_1_6.rst``).
 TNS is 0 in every mode and corner.
 ``runs/release_1_6.rst`` records the faults, the review of their mend, the layouts and every figure against release 1.5.
 
@@ -73,7 +164,7 @@ TNS is 0 in every mode and corner.
      - VDD 14.05 mV (1.17%), VSS 8.44 mV (0.70%), at 124.5 mW, the sign-off's power of the virus from 2,000 ns to 18,000 ns
    * - current density at 1.25 times the virus's own power
      - the kit's DC limits on both rails
-     - not met: 1.06 of the limit on one 0.25 um Metal1 cell pin of VSS (0.74 of the process specification's fixed 0.36 mA); VDD at most 0.83, vias at most 0.14 (pending)
+     - follow-pin rails at most 0.471 of the limit (VDD, rail model, run current-density-1.6), Metal4 to TopMetal1 at most 0.232, vias at most 0.144 per cut; run release-1.6 read 1.06 in a 0.25 um cell pin of VSS from the current file, which cannot be read on Metal1
    * - spares
      - every register within 150 um of a spare flip-flop clocked by the tree
      - 654 spares in 109 clusters, 140.0 um at most, every spare flip-flop on the tree
@@ -102,7 +193,7 @@ The picture of the block, ``runs/release_1_6_routed.png``, was drawn from the fi
 
    python3 -c 'from PIL import Image; Image.open("build/release_1.6/eco2/layout/finish/layout.png").convert("RGB").quantize(64, dither=0).save("runs/release_1_6_routed.png", optimize=True)'
 
-Releases 1.5 and 2.2 keep both faults, and the 160 MHz grade has no release with the mend.
+Releases 1.5 and 2.2 keep both faults, and release 2.3 carries the mend to the 160 MHz grade.
 
 Release 1.5
 -----------

@@ -79,6 +79,9 @@ Results
    * - ``make mutant-104-proof``, run release-1.6
      - release 1.6's ``mutated.v``, the same mutant under the same number
      - proved, 2,798 checks, 1 mutated register, 67 s
+   * - ``make mutant-104-proof``, run release-2.3
+     - release 2.3's ``mutated.v``, the same mutant under the same number
+     - proved, 2,798 checks, 1 mutated register, 75 s
    * - ``make mutant-104-proof-bad``
      - the same netlist, where bit 104 also stops ``withdrawn`` from taking a withdrawal outside IDLE (``tests/cases/drop_withdrawal.py``)
      - refuted in 8 s, the next values of ``_1645_`` (the 3-bit state), ``_1638_`` and ``_1644_`` (16 bits) differ at step 1

@@ -787,6 +787,66 @@ A dash marks a figure that the stage does not give.
      - 0, and TM2.c (pending)
      - die 3,550,520
      - ``release_1_6.rst``
+   * - current-density-1.6
+     - ``fd488da``, run release-1.6's sign-off files
+     - the current density of release 1.6 again, with the follow-pin rails judged by the rail model: rails at most 0.471 of the limit, other layers at most 0.232, vias at most 0.144, passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 3,550,520
+     - ``current_density_1_6.rst``
+   * - r23-1
+     - ``ebbc589``, the main build
+     - release 2.3 from synthesis to the fill and its sign-off: only TM2.c failing, its row not yet written; the fill's bound +0.046 ns against +0.05 ns, and check-floorplan without the release's settings
+     - +0.114
+     - 0
+     - +0.081
+     - 12
+     - 0, and TM2.c
+     - die 4,295,106
+     - ``release_2_3.rst``
+   * - r23-2
+     - ``19a3c20`` and ``8c70517``, the main build
+     - the fill again with the nets of the setup paths under 0.3 ns kept free, the sign-off (SIGNOFF OPEN, only TM2.c) and every own check: bound +0.064 ns; the pin check refused the pins' status until ``8c70517``
+     - +0.114
+     - 0
+     - +0.081
+     - 12
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_2_3.rst``
+   * - ci-2.3
+     - ``fcf793b``, fresh clone, empty ``HOME``
+     - ``.ci/run``: lock, design and bench of releases 1.6 and 2.3, their unit benches and failing cases, their flows through global placement with their checks and equivalence proofs, their early sign-offs and the model tests, passed in 434 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_2_3.rst``
+   * - release-2.3
+     - ``fcf793b``, fresh clone, empty build
+     - make release from a clean checkout: release 1.6 to its recorded hashes and release 2.3 from synthesis, each SIGNOFF OPEN (29 passed, only TM2.c) with every own check passed, 86.4 min, exit 0
+     - +0.114
+     - 0
+     - +0.081
+     - 12
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_2_3.rst``
+   * - drc-extra-2.3
+     - ``ca3bbd8``, the main build, whose layout equals run release-2.3's
+     - the kit's main, extra and density rules on release 2.3's filled GDS, only TM2.c (pending), 33.1 min at 4 threads
+     - 
+     - 
+     - 
+     - 
+     - 0, and TM2.c (pending)
+     - die 4,295,106
+     - ``release_2_3.rst``
 
 Overflow and DRC come with global and detailed routing, which the placement runs did not reach.
 For full-1 the WNS and hold columns are the flow's own report after detailed routing, and the second row gives the sign-off figures. For full-2 and the runs after it they are the sign-off figures, except where a row says (flow), the flow's own report after detailed routing.

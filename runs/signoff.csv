@@ -111,6 +111,22 @@ crumhorn_tmu_r15,setup_slack_ns,0.578772
 crumhorn_tmu_r15,synth_cells,31381
 crumhorn_tmu_r15,timed_endpoints,72113
 crumhorn_tmu_r15,wire_length_um,3.08737e+06
+crumhorn_tmu_r16,bench_due_latency_cycles,6
+crumhorn_tmu_r16,bench_edges_per_cycle,4
+crumhorn_tmu_r16,bench_restart_cycles,4
+crumhorn_tmu_r16,cell_area_um2,953549
+crumhorn_tmu_r16,core_area_um2,3.46762e+06
+crumhorn_tmu_r16,die_area_um2,3.55052e+06
+crumhorn_tmu_r16,excepted_endpoints,8547
+crumhorn_tmu_r16,exceptions,11
+crumhorn_tmu_r16,hold_slack_ns,0.079719
+crumhorn_tmu_r16,max_delays_ns,10.142
+crumhorn_tmu_r16,period_ns,7.142
+crumhorn_tmu_r16,power_mw,124.492
+crumhorn_tmu_r16,setup_slack_ns,0.531009
+crumhorn_tmu_r16,synth_cells,33566
+crumhorn_tmu_r16,timed_endpoints,81244
+crumhorn_tmu_r16,wire_length_um,3.31762e+06
 crumhorn_tmu_r21,bench_due_latency_cycles,6
 crumhorn_tmu_r21,bench_edges_per_cycle,4
 crumhorn_tmu_r21,bench_restart_cycles,4
@@ -143,19 +159,19 @@ crumhorn_tmu_r22,setup_slack_ns,0.179891
 crumhorn_tmu_r22,synth_cells,32097
 crumhorn_tmu_r22,timed_endpoints,72113
 crumhorn_tmu_r22,wire_length_um,3.22268e+06
-crumhorn_tmu_r16,bench_due_latency_cycles,6
-crumhorn_tmu_r16,bench_edges_per_cycle,4
-crumhorn_tmu_r16,bench_restart_cycles,4
-crumhorn_tmu_r16,cell_area_um2,953549
-crumhorn_tmu_r16,core_area_um2,3.46762e+06
-crumhorn_tmu_r16,die_area_um2,3.55052e+06
-crumhorn_tmu_r16,excepted_endpoints,8547
-crumhorn_tmu_r16,exceptions,11
-crumhorn_tmu_r16,hold_slack_ns,0.079719
-crumhorn_tmu_r16,max_delays_ns,10.142
-crumhorn_tmu_r16,period_ns,7.142
-crumhorn_tmu_r16,power_mw,124.492
-crumhorn_tmu_r16,setup_slack_ns,0.531009
-crumhorn_tmu_r16,synth_cells,33566
-crumhorn_tmu_r16,timed_endpoints,81244
-crumhorn_tmu_r16,wire_length_um,3.31762e+06
+crumhorn_tmu_r23,bench_due_latency_cycles,6
+crumhorn_tmu_r23,bench_edges_per_cycle,4
+crumhorn_tmu_r23,bench_restart_cycles,4
+crumhorn_tmu_r23,cell_area_um2,956058
+crumhorn_tmu_r23,core_area_um2,4.2039e+06
+crumhorn_tmu_r23,die_area_um2,4.29511e+06
+crumhorn_tmu_r23,excepted_endpoints,8547
+crumhorn_tmu_r23,exceptions,11
+crumhorn_tmu_r23,hold_slack_ns,0.08147
+crumhorn_tmu_r23,max_delays_ns,9.25
+crumhorn_tmu_r23,period_ns,6.25
+crumhorn_tmu_r23,power_mw,141.552
+crumhorn_tmu_r23,setup_slack_ns,0.113673
+crumhorn_tmu_r23,synth_cells,34027
+crumhorn_tmu_r23,timed_endpoints,81244
+crumhorn_tmu_r23,wire_length_um,3.43495e+06
