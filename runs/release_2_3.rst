@@ -20,6 +20,7 @@ At 6.25 ns the cycles count as at 7.142 ns: ``make r23-bench-bad`` runs release 
 The unit benches take ``+clk_period_ns`` and run at 6.25 ns.
 ``make r23-reset-flags-bad`` fails on release 2.2's flags (``u_mbist.tap_in_reset changed to 1 at 415.635 ns, between rising edges of clk (last at 415.625 ns)``).
 ``make r23-reset-tap-bad`` fails on a TAP without ``done_previous``, on wires of 8 ns, and on release 2.2's TAP, which takes the core reset at once and so makes no copy at the third ``tck`` edge after ``done`` for a reset 51 ns ahead of that edge.
+On release 2.2's TAP the bench fails only there, at its own check of where the copy falls; its assertions on the reported result pass, because a simulation without delays cannot show a flag that changes between clock edges, and the reset-flag bench is the one that catches that fault.
 
 A request left pending over a 150 ns ``rst_n`` has two core periods of 12.5 ns at 6.25 ns, against 14.28 ns at 140 MHz.
 With both crossing wires at their bound of 3.0 ns the bench finds 6.600 ns between the request's fall in the core and the edge that samples it, at the worst of its five phases (8.384 ns at 7.142 ns).
