@@ -306,7 +306,7 @@ Reset
 ``clk`` and ``tck`` must run during both resets and until they are released, because each release passes a synchronizer.
 ``tck`` may stay stopped while ``trst_n`` is held low.
 ``tms`` must be held at 1 on the two ignored edges of ``tck``.
-Each reset acts alone, and the other domain samples it through two flip-flops of its own clock: the TAP refuses a memory test from the third rising edge of ``tck`` after ``rst_n`` falls, and the core takes no memory test start from the third rising edge of ``clk`` after ``trst_n`` falls, one edge later when the reset falls, or ends, less than 7.2 ns before an edge (release 1.6; earlier releases see both at once).
+Each reset acts alone, and the other domain samples it through two flip-flops of its own clock: the TAP refuses a memory test from the third rising edge of ``tck`` after ``rst_n`` falls, and the core takes no memory test start from the third rising edge of ``clk`` after ``trst_n`` falls, one edge later when the reset falls, or ends, less than 7.2 ns before an edge (releases 1.6 and 2.3; earlier releases see both at once).
 After ``rst_n`` every domain is parked, and the sequencer starts with a match event that names the domains it uses, offering its first vector in cycle 4 of that event or later.
 The timing of an ``rst_n`` release is exact when it rises at least 1 ns away from a rising edge of ``clk``, and may be one cycle later otherwise.
 
@@ -1022,7 +1022,7 @@ Its outline, ports, pins (shape and place), feed points and trunks are release 1
      - VDD 15.20 mV, VSS 7.48 mV, at the whole virus run's 113.5 mW
      - VDD 14.05 mV, VSS 8.44 mV, at the virus's own 124.5 mW
 
-The block's part of the chip's IR budget is 14.05 mV at the virus's power, 1.17% of the supply, which leaves 0.83% of the 2% at 1.25 times that power to the chip's grid.
+The block's part of the chip's IR budget is 14.05 mV at the virus's power, 1.17% of the supply, and 1.46% at 1.25 times that power, which leaves 0.54% (6.44 mV) of the 2% to the chip's grid.
 The grid's current density is within the kit's limits at 1.25 times the virus's power, the follow-pin rails at most 0.471 of the limit by the rail model (release notes, Sign-off outcome).
 A ``rst_n`` or ``trst_n`` of the chip must still last at least 150 ns, and ``tck`` may stay stopped while ``trst_n`` is held low.
 
@@ -1068,7 +1068,7 @@ Its SRAMs stand at release 2.2's places and orientations, which ``scripts/check_
      - VDD 11.27 mV, VSS 8.88 mV, at the whole virus run's 130.1 mW
      - VDD 18.04 mV, VSS 11.07 mV, at the virus's own 141.6 mW
 
-The block's part of the chip's IR budget is 18.04 mV at the virus's power, 1.50% of the supply, which leaves 0.50% of the 2% at 1.25 times that power to the chip's grid, against 1.06% left by release 2.2's figure.
+The block's part of the chip's IR budget is 18.04 mV at the virus's power, 1.50% of the supply, and 1.88% at 1.25 times that power, which leaves 0.12% (1.45 mV) of the 2% to the chip's grid, against 0.83% left by release 2.2's figure.
 The grid's current density is within the kit's limits at 1.25 times the virus's power, the follow-pin rails at most 0.634 of the limit by the rail model.
 A ``rst_n`` or ``trst_n`` of the chip must still last at least 150 ns, and ``tck`` may stay stopped while ``trst_n`` is held low.
 

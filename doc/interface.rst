@@ -463,7 +463,7 @@ It clears the TAP's result register, so every ``pass`` bit and ``done`` read 0.
 The ``clk`` domain samples ``trst_n`` through two ``clk`` flip-flops, so the flag of its memory-test state machine is set at the second rising edge of ``clk`` after ``trst_n`` falls and acts from the third, and is cleared at the second rising edge after ``trst_n`` rises; when ``trst_n`` falls or rises less than 7.2 ns before a rising edge of ``clk``, the count from it may be one edge more.
 The machine takes no memory test start while the flag is set.
 A request that reaches the ``clk`` domain before the flag acts starts a test, which then runs as a test already running.
-The ``clk`` domain takes the request at the rising edge that begins the cycle before its arrival cycle, so a ``trst_n`` that falls in the fourth cycle before the arrival cycle or earlier stops it.
+The ``clk`` domain takes the request at the rising edge that begins the cycle before its arrival cycle, so a ``trst_n`` that falls in the fifth cycle before the arrival cycle or earlier stops it, and one in the fourth cycle may.
 In releases 1.6 and 2.3 that is so in both directions; up to release 1.5 and in releases 2.0 to 2.2 the ``clk`` domain sees ``trst_n`` fall at once.
 A test already running in the ``clk`` domain runs to its end and parks the domains, and its results are lost.
 In test mode (``test_mode`` at 1) ``rst_n`` acts directly, without the synchronizer, so the cycle in which ``rst_n`` rises is the first cycle after reset, and ``trst_n`` does not act on any ``clk`` register, so that every scan chain shifts while the TAP is held in reset.
